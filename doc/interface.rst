@@ -466,7 +466,7 @@ states that their order is free.
 +------+--------------------------------------------+------------------------------------------------------------------+
 | 7    | a new page while a lane is still coding or | The page start is accepted into the incoming buffer as far as    |
 |      | flushing the previous segment              | ``pix_ready`` allows. Coding waits until every lane has flushed  |
-|      |                                            | and cleared (the Lingen-JBE specification, section 7.2).                         |
+|      |                                            | and cleared (specification, section 7.2).                        |
 +------+--------------------------------------------+------------------------------------------------------------------+
 | 8    | a write to ``WIDTH`` or ``HEIGHT`` during  | It affects only pages whose start reaches the lane feed after    |
 |      | a page                                     | the write completes. A write that completes in the cycle of the  |
