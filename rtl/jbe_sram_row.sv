@@ -41,36 +41,11 @@ module jbe_sram_row (
         .A_BIST_BM   (16'hffff)
     );
 
-    // Idle enables around BIST_EN
-    logic       bist_en_last;
-    logic [1:0] enables_seen;
-    logic       changed_last;
-    logic       enables_now;
-
-    assign enables_now = men | bist_men;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            bist_en_last <= 1'b0;
-            enables_seen <= 2'b00;
-            changed_last <= 1'b0;
-        end else begin
-            bist_en_last <= bist_en;
-            enables_seen <= {enables_seen[0], enables_now};
-            changed_last <= bist_en != bist_en_last;
-        end
-    end
-
-    // The datasheet asks for one idle cycle on each side of a BIST_EN change
-    always_ff @(posedge clk) begin
-        if (rst_n && bist_en != bist_en_last) begin
-            assert (!enables_seen[0] && !enables_now)
-                else $error("%m: BIST_EN changed next to an access");
-        end
-        if (rst_n && changed_last) begin
-            assert (!enables_now)
-                else $error("%m: access right after a BIST_EN change");
-        end
-    end
+    jbe_sram_check u_check (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .bist_en (bist_en),
+        .enables (men | bist_men)
+    );
 
 endmodule
