@@ -95,6 +95,11 @@ registers held when the last write to them completed. The host must therefore co
 ``WIDTH`` and ``HEIGHT`` before it sends the page start (section 10). Later writes affect only later
 pages.
 
+The lane feed takes the page start from the async FIFO before the FIFO can accept the eighth
+transfer after it, because the FIFO holds eight entries and the page start is the oldest. The host
+may therefore write the next page's ``WIDTH`` and ``HEIGHT`` once the eighth transfer after a page
+start has been accepted. For a page of eight transfers or fewer, it waits for ``PAGE_DONE``.
+
 W must be a multiple of 4 from 4 to 8,192, and H from 1 to 65,535.
 
 2.3 Framing errors
@@ -147,7 +152,8 @@ ends with 0xFF 0xAC.
 4. Byte output
 ==============
 
-``bo_clk`` runs continuously at half the core clock frequency. ``bo_data``, ``bo_lane``, ``bo_valid``
+``bo_clk`` runs at half the core clock frequency whenever ``core_clk`` runs and ``rst_n`` is high.
+It is held low while ``rst_n`` is low, because the divider is reset with the core. ``bo_data``, ``bo_lane``, ``bo_valid``
 and ``bo_eos`` are launched on the rising edge of ``byte_clk`` and captured by the host on the next
 rising edge of ``bo_clk``. ``bo_stall`` is driven by the host after a rising edge of ``bo_clk`` and
 sampled by the chip at the next one.
@@ -183,6 +189,9 @@ A write frame carries the data in edges 8 to 23, ``D15`` first. At edge 23 the a
 loaded into the write holding register and a request toggle flips. The core synchronizes the toggle
 and performs the write a few core cycles later. A frame that ends before edge 23 writes nothing, and
 edges after 23 are ignored. ``spi_csn`` may rise at any time after edge 23.
+
+``spi_csn`` must fall at least 20 ns before edge 0, and must stay high for at least 40 ns between
+frames. It may rise as early as 2 ns after the last rising edge of a frame.
 
 .. code-block:: text
 
@@ -415,7 +424,7 @@ engines, the byte FIFOs and the byte output.
 
 ``rst_n`` is asserted asynchronously. Its release is synchronized separately in ``core_clk`` and in
 ``pix_clk``, so both clocks must run for the chip to leave reset. It resets the write holding
-register and stops a running BIST. The host must keep ``spi_csn`` high while ``rst_n`` is low. A frame
+register and stops a running BIST. SPI writes are ignored and reads return 0 while ``rst_n`` is low. A frame
 may start as soon as ``rst_n`` is high, because the register logic leaves reset a few core cycles
 after the release, long before edge 7.
 

@@ -39,8 +39,10 @@ mkdir -p "$build"
 #  Build
 # ------------------------------------------------------------------
 
+# The kit pad models declare the pad pin inout, which Verilator reports on
+# the chip's input ports; -Wno-ASSIGNIN accepts that.
 # shellcheck disable=SC2086
-verilator --binary --timing -j "$jobs" -Wno-fatal ${BENCH_VERILATOR_FLAGS:-} \
+verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-ASSIGNIN ${BENCH_VERILATOR_FLAGS:-} \
     +define+FUNCTIONAL \
     --top-module jbe_tb \
     --Mdir "$build/obj" -o jbe_tb \
