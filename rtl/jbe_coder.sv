@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------
 
 module jbe_coder #(
-    parameter int BYTE_FIFO_DEPTH = 48
+    parameter int BYTE_FIFO_DEPTH = 96
 ) (
     input  logic        clk,
     input  logic        rst_n,

@@ -2,8 +2,10 @@
 //  jbe_core.sv    encoder core inside the pad ring
 // ----------------------------------------------------------------
 
+// Byte FIFO depth set at trial synthesis: the largest accepted depth
+// comes nearest the planned cell count
 module jbe_core #(
-    parameter int BYTE_FIFO_DEPTH = 48
+    parameter int BYTE_FIFO_DEPTH = 96
 ) (
     input  logic       core_clk,
     input  logic       rst_n,
