@@ -267,10 +267,10 @@ module jbe_mq_code (
             phase <= PHASE_CODE;
         end else begin
             case (phase)
-                PHASE_CODE:    phase <= (valid && last) ? PHASE_SETBITS : PHASE_CODE;
+                PHASE_CODE:    phase <= phase_t'((valid && last) ? PHASE_SETBITS : PHASE_CODE);
                 PHASE_SETBITS: phase <= PHASE_FLUSH;
                 PHASE_FLUSH:   phase <= PHASE_HELD;
-                PHASE_HELD:    phase <= held_ff ? PHASE_CODE : PHASE_MARKER;
+                PHASE_HELD:    phase <= phase_t'(held_ff ? PHASE_CODE : PHASE_MARKER);
                 default:       phase <= PHASE_CODE;
             endcase
         end
