@@ -22,6 +22,7 @@
     "rtl/jbe_regs.sv",
     "rtl/jbe_reset_ctrl.sv",
     "rtl/jbe_row_store.sv",
+    "rtl/jbe_scan_mux.sv",
     "rtl/jbe_spi_slave.sv",
     "rtl/jbe_sram_check.sv",
     "rtl/jbe_sram_row.sv",

@@ -167,7 +167,14 @@ module jbe_chip (
     // ------------------------------------------------------------
 
     // Scan chains come out on bo_data in test mode
-    assign bo_data_pad = test_mode_core ? scan_out : bo_data_core;
+    for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_scan_mux
+        jbe_scan_mux u_scan_mux (
+            .data_in   (bo_data_core[bit_index]),
+            .scan_in   (scan_out[bit_index]),
+            .test_mode (test_mode_core),
+            .data_out  (bo_data_pad[bit_index])
+        );
+    end
 
     sg13g2_IOPadOut16mA u_pad_bo_clk (
         .pad (bo_clk),

@@ -348,7 +348,12 @@ module jbe_core #(
     //  Scan
     // ------------------------------------------------------------
 
-    // scan_en is taken by scan insertion, which also drives scan_out
-    assign scan_out = 8'd0;
+    // scan_en is taken by scan insertion. Each tie cell holds the place
+    // of a chain's last flip-flop, which the stitching connects instead.
+    for (genvar chain = 0; chain < 8; chain++) begin : g_scan_tie
+        sg13g2_tielo u_tie (
+            .L_LO (scan_out[chain])
+        );
+    end
 
 endmodule

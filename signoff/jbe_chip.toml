@@ -63,3 +63,18 @@ sdc  = ["constraints/jbe_chip.bist.sdc"]
 
 [power]
 workload = "test=workload"
+
+# ------------------------------------------------------------------
+#  Scan
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_en", "pix_data", "pix_valid", "pix_row_start", "pix_page_start", "spi_mosi"]
+stage  = "layout"
+reason = "scan chains are stitched after placement by flow/scan_chains.tcl"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain changes clock domain"
