@@ -37,6 +37,10 @@ module jbe_tb;
     // Chip-select hold after the last edge of a write, the shortest the bench uses
     localparam real SHORT_HOLD = 2.0;
 
+    // Scan shift clocks, 25 MHz, and shifts that flush chains of up to 4096 flip-flops
+    localparam real SHIFT_PERIOD = 40.0;
+    localparam int  SHIFT_CYCLES = 4096;
+
     // Virus run limits
     localparam int MIN_PIXELS_PER_KCYCLE = 1990;
     localparam int MAX_VIRUS_CYCLES      = 50000;
@@ -593,6 +597,24 @@ module jbe_tb;
         end
     endtask
 
+    // Waits until pix_ready has stayed low for 2 us while the source has
+    // transfers left, so the async FIFO is full and its head is held
+    task automatic wait_backed_up(input string what);
+        realtime limit;
+        realtime low_since;
+        limit = $realtime + 2.0e5;
+        low_since = $realtime;
+        while ($realtime - low_since < 2000.0) begin
+            if ($realtime > limit)
+                fail($sformatf("%s: pix_ready never stayed low under stall", what));
+            if (!u_source.busy)
+                fail($sformatf("%s: the page was taken whole before the input backed up", what));
+            if (pix_ready !== 1'b0)
+                low_since = $realtime;
+            #(10.0);
+        end
+    endtask
+
     task automatic abort_source();
         u_source.abort = 1'b1;
         wait (!u_source.busy);
@@ -906,6 +928,28 @@ module jbe_tb;
         wait_segments(0, 0, 1.0e6, "page across cut frames");
         check_pages(0, 0, "page across cut frames");
 
+        // Soft reset with the async FIFO full and its head held
+        u_sink.clear();
+        start_transfers(page_base[0], page_base[0] + page_transfers[0]);
+        hold_output_byte("soft reset when backed up");
+        wait_backed_up("soft reset when backed up");
+        u_sink.hold_check = 1'b0;
+        write_register(ADDR_CTRL, 16'h0001);
+        #(200.0);
+        abort_source();
+        u_sink.force_stall = 1'b0;
+        expect_quiet(100.0, "soft reset when backed up");
+        write_register(ADDR_STATUS, 16'h000F);
+        expect_register(ADDR_STATUS, 16'h0000, 16'h000F, "STATUS cleared during soft reset");
+        u_sink.clear();
+        start_transfers(page_base[0], page_base[0] + page_transfers[0]);
+        write_register(ADDR_CTRL, 16'h0000);
+        u_sink.hold_check = 1'b1;
+        wait_segments(0, 0, 1.0e6, "page after a backed-up soft reset");
+        check_pages(0, 0, "page after a backed-up soft reset");
+        expect_register(ADDR_STATUS, 16'h0002, 16'h000F,
+                        "STATUS after a backed-up soft reset, nothing of the old page may remain");
+
         // Shortest chip-select hold after writes, read back
         u_spi.write_hold(ADDR_IRQ_EN, 16'h0005, SHORT_HOLD);
         u_spi.write_hold(ADDR_HEIGHT, 16'h1234, SHORT_HOLD);
@@ -915,6 +959,78 @@ module jbe_tb;
         read_status(status);
         if (status[FRAME_ERR])
             fail($sformatf("FRAME_ERR set after the resets (STATUS 0x%04h)", status));
+
+        // Scan shift mode, then back to functional mode through rst_n
+        shift_mode_clocks();
+        run_pages(0, 0, "page after scan shift mode");
+        expect_register(ADDR_STATUS, 16'h0002, 16'hFFFF, "STATUS after scan shift mode and a page");
+    endtask
+
+    // Checks count periods of bo_clk in a row against period_ns
+    task automatic expect_bo_clk_period(input real period_ns, input int count, input string what);
+        realtime last;
+        @(posedge bo_clk);
+        last = $realtime;
+        repeat (count) begin
+            @(posedge bo_clk);
+            if ($realtime - last < period_ns - 0.01 || $realtime - last > period_ns + 0.01)
+                fail($sformatf("%s: bo_clk period %0.3f ns, expected %0.3f ns", what, $realtime - last, period_ns));
+            last = $realtime;
+        end
+    endtask
+
+    // In shift mode byte_clk, and so bo_clk, is core_clk itself, and bo_data
+    // carries the scan outputs. The other pins are unspecified in test mode,
+    // so their checks are off until rst_n.
+    task automatic shift_mode_clocks();
+        real functional_core;
+        real functional_pixel;
+        real functional_sclk;
+
+        // Functional mode before
+        expect_bo_clk_period(2.0 * core_period, 16, "functional mode");
+
+        // Shift mode at 25 MHz
+        checks_on = 1'b0;
+        u_sink.hold_check = 1'b0;
+        functional_core = core_period;
+        functional_pixel = u_source.period;
+        functional_sclk = u_spi.half_period;
+        core_period = SHIFT_PERIOD;
+        u_source.period = SHIFT_PERIOD;
+        u_spi.half_period = SHIFT_PERIOD / 2.0;
+        #(4.0 * SHIFT_PERIOD);
+        test_mode = 1'b1;
+        scan_en = 1'b1;
+        fork
+            u_spi.run_clock(SHIFT_CYCLES + 256);
+        join_none
+        #(4.0 * SHIFT_PERIOD);
+        expect_bo_clk_period(SHIFT_PERIOD, 64, "shift mode");
+
+        // Every scan input is 0, so the chains fill with zeros
+        repeat (SHIFT_CYCLES) @(posedge core_clk);
+        repeat (128) begin
+            @(negedge core_clk);
+            if (bo_data !== 8'h00)
+                fail($sformatf("shift mode: bo_data is %02h after %0d shifts of zeros", bo_data, SHIFT_CYCLES));
+        end
+        wait (!u_spi.clock_running);
+        scan_en = 1'b0;
+        #(4.0 * SHIFT_PERIOD);
+        expect_bo_clk_period(SHIFT_PERIOD, 16, "test mode with scan_en 0");
+
+        // Functional mode after rst_n
+        test_mode = 1'b0;
+        core_period = functional_core;
+        u_source.period = functional_pixel;
+        u_spi.half_period = functional_sclk;
+        #(4.0 * SHIFT_PERIOD);
+        reset_chip();
+        u_sink.clear();
+        u_sink.hold_check = 1'b1;
+        expect_bo_clk_period(2.0 * core_period, 64, "functional mode after rst_n");
+        $display("bo_clk ran at %0.3f ns in shift mode and %0.3f ns after it", SHIFT_PERIOD, 2.0 * core_period);
     endtask
 
     // Polls STATUS until BIST_DONE. The source presents a page meanwhile, and
@@ -1212,6 +1328,35 @@ module jbe_tb;
                             $sformatf("STATUS after a page %s", trial == 0 ? "wider than 8192" : "of height 0"));
             write_register(ADDR_STATUS, 16'h0001);
             run_pages(0, 0, "page after a dropped page");
+            write_register(ADDR_STATUS, 16'h0002);
+        end
+
+        // A dropped page streaming in keeps the async FIFO in use, so a
+        // BIST start meanwhile is refused
+        begin
+            int copy;
+            int length;
+            copy = u_source.word_count + 16;
+            length = 8 * page_transfers[0];
+            for (int index = 0; index < length; index++)
+                u_source.words[copy + index] = u_source.words[page_base[0] + index % page_transfers[0]];
+            write_register(ADDR_WIDTH, 16'h3FFC);
+            u_sink.clear();
+            start_transfers(copy, copy + length);
+            wait (u_source.position >= copy + 16);
+            write_register(ADDR_BIST_CTRL, 16'h0001);
+            if (!u_source.busy)
+                fail("the dropped page ended before the BIST start was written");
+            read_status(status);
+            if (!status[BIST_REFUSED] || status[BIST_BUSY] || status[BIST_DONE])
+                fail($sformatf("STATUS 0x%04h after a BIST start during a dropped page, expected BIST_REFUSED", status));
+            wait (!u_source.busy);
+            #(2000.0);
+            if (u_sink.lane0.size() + u_sink.lane1.size() != 0)
+                fail("bytes came out of a dropped page with a refused BIST");
+            expect_register(ADDR_STATUS, 16'h0009, 16'hFFFF, "STATUS after a dropped page with a refused BIST");
+            write_register(ADDR_STATUS, 16'h0009);
+            run_pages(0, 0, "page after a refused BIST");
             write_register(ADDR_STATUS, 16'h0002);
         end
 

@@ -76,6 +76,21 @@ module jbe_tb_spi_host (
         #(csn_idle);
     endtask
 
+    // Free-running SCLK with MOSI at 0, as a tester drives it in scan shift
+    bit clock_running = 1'b0;
+
+    task automatic run_clock(input int cycles);
+        clock_running = 1'b1;
+        spi_mosi = 1'b0;
+        repeat (cycles) begin
+            #(half_period);
+            spi_sclk = 1'b1;
+            #(half_period);
+            spi_sclk = 1'b0;
+        end
+        clock_running = 1'b0;
+    endtask
+
     function automatic void miso_error(input string text);
         miso_errors++;
         if (miso_errors == 1)
