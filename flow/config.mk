@@ -1,0 +1,75 @@
+# ------------------------------------------------------------------
+#  config.mk    ORFS settings of jbe_chip, by stage
+# ------------------------------------------------------------------
+
+export DESIGN_NAME           = jbe_chip
+export DESIGN_NICKNAME       = jbe_chip
+export PLATFORM              = ihp-sg13g2
+export NUM_CORES            ?= 8
+
+FLOW_DIR = $(JBE_ROOT)/flow
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS    = RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# ------------------------------------------------------------------
+#  Inputs
+# ------------------------------------------------------------------
+
+export SYNTH_NETLIST_FILES   = $(JBE_NETLIST)
+export SDC_FILE              = $(JBE_ROOT)/constraints/jbe_chip.func.sdc
+
+export ADDITIONAL_LEFS      += $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       += $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS += $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS += $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS  += $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+
+# The pads' Liberty functions would let repair use them as buffers
+export DONT_USE_CELLS       += sg13g2_IOPad*
+
+# Repair sees the slow and the fast corner together
+export CORNERS               = slow fast
+
+# ------------------------------------------------------------------
+#  Floorplan
+# ------------------------------------------------------------------
+
+# Die and core outline, derived from the netlist by flow/size.tcl
+include $(JBE_FLOORPLAN)
+
+export PRE_FLOORPLAN_TCL     = $(FLOW_DIR)/protect.tcl
+export FOOTPRINT_TCL         = $(FLOW_DIR)/pads.tcl
+export MAKE_TRACKS           = $(FLOW_DIR)/tracks.tcl
+export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan.tcl
+export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL           = $(FLOW_DIR)/rows.tcl
+export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
+
+export DONT_BUFFER_PORTS     = 1
+export REMOVE_ABC_BUFFERS    = 1
+export MACRO_PLACE_HALO      = 10 10
+
+# ------------------------------------------------------------------
+#  Placement
+# ------------------------------------------------------------------
+
+export PLACE_DENSITY         = 0.60
+export SKIP_REPORT_METRICS   = 1
+export TNS_END_PERCENT       = 100
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# The placement optimizer stops with "bad optional access" on this
+# floorplan, so legalization alone places the cells.
+export ENABLE_DPO            = 0
+
+# ------------------------------------------------------------------
+#  Clock tree and routing
+# ------------------------------------------------------------------
+
+export CTS_CLUSTER_SIZE      = 8
+export CTS_BUF_DISTANCE      = 100
+export SETUP_SLACK_MARGIN    = 0.05
+export HOLD_SLACK_MARGIN     = 0.05
+export FASTROUTE_TCL         = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER     = Metal2
+export MAX_ROUTING_LAYER     = Metal5

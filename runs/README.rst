@@ -1,0 +1,47 @@
+Runs of the jbe_chip flow
+=========================
+
+1. Runs
+-------
+
+The chip is built by ``make place`` from the RTL in ``rtl/``: Yosys
+synthesis (``flow/synth.tcl``), the outline from the netlist
+(``flow/size.tcl``), then the OpenROAD flow with the project's pad ring,
+macro placement, power grid, scan and repair scripts. Timing is taken by
+``make report`` at the slow corner in functional mode, with 5% OCV, the
+specification's clock uncertainty and ideal clocks, on placement
+parasitics. Congestion is the global router's on the placed database.
+
+The table below lists each run that decided something. Hold is the
+worst hold slack at the fast corner with ideal clocks, which the flow
+does not repair before the clock tree. Cell area is the standard cell
+area of the placed design, macros and pads left out. The RTL changed
+between runs, so each figure belongs to its own netlist.
+
+==========================  ======================  ========  ========  =========  ========  =======  ===============
+Run                         Stage reached           WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC      Cell area (um2)
+==========================  ======================  ========  ========  =========  ========  =======  ===============
+``trial_synthesis``         synthesis, outline      --        --        --         --        not run  372,556 (est.)
+``place_1``                 placement, no repair    -0.237    -4.405    -0.150     0         not run  403,855
+``ring_top_metals``         power grid              --        --        --         --        not run  --
+``state_one_pitch``         power grid              --        --        --         --        not run  --
+``detailed_placement_dpo``  failed in placement     --        --        --         --        not run  --
+``place_4``                 placement with repair   0.000     0.000     -0.065     0         not run  405,787
+``place_6``                 placement with repair   0.000     0.000     -0.208     0         not run  502,955
+==========================  ======================  ========  ========  =========  ========  =======  ===============
+
+2. Records
+----------
+
+The records below give cause, fix and figures of these runs.
+
+* ``trial_synthesis.rst``: cell count, byte FIFO depth and the outline.
+* ``power_grid.rst``: ring layers at the pads and the state macros'
+  Metal5 stripes (``ring_top_metals``, ``state_one_pitch``).
+* ``detailed_placement.rst``: the placement optimizer's failure
+  (``detailed_placement_dpo``).
+* ``placement_repair.rst``: setup repair after placement (``place_1``,
+  ``place_4``, ``place_6``).
+
+``place_6`` is the first run with 96 byte FIFO entries per lane. Its
+layout is shown in ``jbe_chip_placed.png``.
