@@ -1,0 +1,292 @@
+# ------------------------------------------------------------------
+#  clock_tree.tcl    core clock trunk and taps for the tree builder
+# ------------------------------------------------------------------
+
+# Sourced on the placed design with Liberty and the SDC loaded. The
+# flow sources it inside a procedure, so the names that the procedures
+# below share are global.
+global block dbu database centre_x
+
+set block   [ord::get_db_block]
+set dbu     [$block getDefUnits]
+set database [ord::get_db]
+
+set trunk_cell  sg13g2_buf_16
+set delay_cell  sg13g2_buf_2
+set trunk_step  200.0
+set lane_offset 20.0
+
+proc microns {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+# Buffer at x, y (um) between two nets
+proc add_clock_buffer {name cell x y input_net output_net} {
+    set master [$::database findMaster $cell]
+    set inst [odb::dbInst_create $::block $master $name]
+    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm X] connect $output_net
+    return $inst
+}
+
+proc move_pins {pins net} {
+    foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+    }
+}
+
+# ------------------------------------------------------------------
+#  Floorplan by query
+# ------------------------------------------------------------------
+
+set core [$block getCoreArea]
+set core_xmin [microns [$core xMin]]
+set core_ymin [microns [$core yMin]]
+set core_xmax [microns [$core xMax]]
+set core_ymax [microns [$core yMax]]
+
+set spine_xmin $core_xmax
+set spine_xmax $core_xmin
+set spine_ymin $core_ymax
+set spine_ymax $core_ymin
+set state_macros {}
+set row_buffers {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "RM_IHPSG13_2P_256x32_c2_bm_bist"} {
+        lappend state_macros $inst
+        set box [$inst getBBox]
+        set spine_xmin [expr {min($spine_xmin, [microns [$box xMin]])}]
+        set spine_xmax [expr {max($spine_xmax, [microns [$box xMax]])}]
+        set spine_ymin [expr {min($spine_ymin, [microns [$box yMin]])}]
+        set spine_ymax [expr {max($spine_ymax, [microns [$box yMax]])}]
+    } elseif {$master eq "RM_IHPSG13_1P_256x16_c2_bm_bist"} {
+        lappend row_buffers $inst
+    }
+}
+if {[llength $state_macros] != 2} {
+    error "clock_tree: expected two state macros, found [llength $state_macros]"
+}
+set centre_x [expr {($spine_xmin + $spine_xmax) / 2}]
+set centre_y [expr {($spine_ymin + $spine_ymax) / 2}]
+
+# The trunk runs in the channel between the south row buffers and the spine
+set south_top $core_ymin
+foreach inst $row_buffers {
+    set top [microns [[$inst getBBox] yMax]]
+    if {$top < $spine_ymin} {
+        set south_top [expr {max($south_top, $top)}]
+    }
+}
+set trunk_y [expr {($south_top + $spine_ymin) / 2}]
+
+# Clock pad and its core-side net
+set pad_net [[$block findBTerm core_clk] getNet]
+set clock_pad ""
+foreach pin [$pad_net getITerms] {
+    set clock_pad [$pin getInst]
+}
+set root_net [[$clock_pad findITerm p2c] getNet]
+
+set west_x [expr {$spine_xmin - $lane_offset}]
+set east_x [expr {$spine_xmax + $lane_offset}]
+puts [format "clock_tree: core %.1f %.1f %.1f %.1f, spine %.1f..%.1f x %.1f..%.1f, trunk at y %.1f" \
+    $core_xmin $core_ymin $core_xmax $core_ymax $spine_xmin $spine_xmax $spine_ymin $spine_ymax $trunk_y]
+
+# ------------------------------------------------------------------
+#  Sinks by region
+# ------------------------------------------------------------------
+
+# The test clock mux and the divider buffer are dont_touch for the
+# SDC's clock definitions. They are released while pins are moved.
+set protected {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend protected $inst
+        $inst setDoNotTouch 0
+    }
+}
+
+# Named shared units on the west side (pixel input, lane feed,
+# registers) get a tap of their own. Flattened glue logic carries no
+# unit name and goes by location like the lanes.
+proc region_of {name x} {
+    if {[string match u_core.u_byte_out.* $name] || [string match u_core.u_clk_* $name]} {
+        return byte
+    }
+    set side [expr {$x < $::centre_x ? "west" : "east"}]
+    if {$side eq "west" && [string match u_core.u_*.* $name] && ![string match u_core.u_lane* $name]} {
+        return shared
+    }
+    return $side
+}
+
+set band_height [expr {($core_ymax - $core_ymin) / 3}]
+set sinks [dict create]
+set sram_pins {}
+foreach pin [$root_net getITerms] {
+    if {[$pin isOutputSignal]} {
+        continue
+    }
+    set inst [$pin getInst]
+    set master [[$inst getMaster] getName]
+    lassign [$pin getAvgXY] found x y
+    set x [microns $x]
+    set y [microns $y]
+    if {[string match RM_IHPSG13_* $master]} {
+        lappend sram_pins $pin
+        continue
+    }
+    set region [region_of [$inst getName] $x]
+    if {$master eq "sg13g2_slgcp_1"} {
+        set key [expr {$x < $centre_x ? "west_gates" : "east_gates"}]
+    } elseif {$region eq "west" || $region eq "east"} {
+        set band [expr {min(2, int(($y - $core_ymin) / $band_height))}]
+        set key ${region}_[lindex {south middle north} $band]
+    } else {
+        set key $region
+    }
+    dict lappend sinks $key $pin
+}
+
+# SRAM clock pins leave the tree until the register tree is built,
+# because the tree builder would give them a macro tree of their own
+# that arrives far earlier than the registers.
+foreach pin $sram_pins {
+    $pin disconnect
+}
+
+# ------------------------------------------------------------------
+#  Trunk
+# ------------------------------------------------------------------
+
+# Buffers spread east along the south channel from the core's west
+# edge to the centre line, so that the corner holds only the first.
+set trunk_x0 [expr {$core_xmin + 10.0}]
+set segments [expr {int(ceil(($centre_x - $trunk_x0) / $trunk_step))}]
+set net $root_net
+for {set i 0} {$i <= $segments} {incr i} {
+    set x [expr {$trunk_x0 + $i * ($centre_x - $trunk_x0) / $segments}]
+    set next [odb::dbNet_create $block clk_trunk_$i]
+    $next setSigType CLOCK
+    add_clock_buffer clk_trunk_$i $trunk_cell $x $trunk_y $net $next
+    set net $next
+}
+set centre_net $net
+
+# North along each lane beside the spine, from its middle
+foreach side {west east} {
+    set lane_net($side) [odb::dbNet_create $block clk_lane_$side]
+    $lane_net($side) setSigType CLOCK
+    add_clock_buffer clk_lane_$side $trunk_cell [set ${side}_x] $centre_y $centre_net $lane_net($side)
+}
+
+# ------------------------------------------------------------------
+#  Taps
+# ------------------------------------------------------------------
+
+# Tap buffers sit on the lane lines at the middle of their sinks.
+# The gate taps hang one trunk buffer before the centre and the
+# divider two, so that the gate's own delay, or the divider register,
+# its buffer and the test clock mux, land their registers near the
+# lanes' leaves.
+set early_net [$block findNet clk_trunk_[expr {$segments - 1}]]
+set earlier_net [$block findNet clk_trunk_[expr {max(0, $segments - 2)}]]
+set tap_nets {}
+dict for {key pins} $sinks {
+    set count [llength $pins]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found x y
+        set sum_x [expr {$sum_x + [microns $x]}]
+        set sum_y [expr {$sum_y + [microns $y]}]
+    }
+    set mean_x [expr {$sum_x / $count}]
+    set mean_y [expr {$sum_y / $count}]
+    switch -glob $key {
+        west_gates { set driver $early_net; set x $west_x; set y $trunk_y }
+        east_gates { set driver $early_net; set x $east_x; set y $trunk_y }
+        west_*     { set driver $lane_net(west); set x $west_x; set y $mean_y }
+        east_*     { set driver $lane_net(east); set x $east_x; set y $mean_y }
+        shared     { set driver $lane_net(west); set x $mean_x; set y $mean_y }
+        byte       { set driver $earlier_net; set x $mean_x; set y $mean_y }
+    }
+    set tap [odb::dbNet_create $block clk_tap_$key]
+    $tap setSigType CLOCK
+    add_clock_buffer clk_tap_$key $trunk_cell $x $y $driver $tap
+    move_pins $pins $tap
+    if {$key ne "byte"} {
+        lappend tap_nets clk_tap_$key
+    }
+    puts [format "clock_tree: tap %-14s %5d sinks at %7.1f %7.1f" $key $count $x $y]
+}
+
+# Gated branches: every clock gate output, whatever its fanout, so
+# that the weak gate drives only tree buffers and the flops see a
+# sharp edge
+set gate_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend gate_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+
+# Byte clock after the test clock mux, and the pixel and SPI clocks
+set mux [$block findInst u_core.u_clk_mux.u_mux]
+set byte_net [[$mux findITerm X] getNet]
+set pixel_net [[[$block findInst u_pad_pix_clk] findITerm p2c] getNet]
+set spi_net [[[$block findInst u_pad_spi_sclk] findITerm p2c] getNet]
+
+# pix_ready is launched from the first pix_clk buffer at the pad, for
+# its 0.25 ns of output margin. The other pix_clk registers follow.
+set pixel_pad_pin [[$block findInst u_pad_pix_clk] findITerm p2c]
+lassign [$pixel_pad_pin getAvgXY] found x y
+set pixel_first [odb::dbNet_create $block clk_pix_first]
+$pixel_first setSigType CLOCK
+set pixel_tap [odb::dbNet_create $block clk_pix_tap]
+$pixel_tap setSigType CLOCK
+set pixel_loads {}
+set ready_pins {}
+foreach pin [$pixel_net getITerms] {
+    if {[$pin isOutputSignal]} {
+        continue
+    }
+    if {[string match *pix_ready_reg [[$pin getInst] getName]]} {
+        lappend ready_pins $pin
+    } else {
+        lappend pixel_loads $pin
+    }
+}
+add_clock_buffer clk_pix_first $trunk_cell [expr {$core_xmin + 5.0}] [microns $y] $pixel_net $pixel_first
+add_clock_buffer clk_pix_tap $trunk_cell [expr {$core_xmin + 15.0}] [microns $y] $pixel_first $pixel_tap
+move_pins $ready_pins $pixel_first
+move_pins $pixel_loads $pixel_tap
+
+# ------------------------------------------------------------------
+#  Leaf trees
+# ------------------------------------------------------------------
+
+# Every clock buffer is legalized before the tree builder sees it
+detailed_placement
+
+foreach inst $protected {
+    $inst setDoNotTouch 1
+}
+
+# The stage's own clock_tree_synthesis call builds the leaves below
+# the taps with these arguments. Given the list, it leaves the trunk
+# alone. A second call in the same session stops (CTS-0065), so the
+# tree builder must not be called here as well.
+set clock_nets [concat $tap_nets $gate_nets [$byte_net getName] clk_pix_tap [$spi_net getName]]
+set ::env(CTS_ARGS) [list -clk_nets $clock_nets \
+    -sink_clustering_enable \
+    -sink_clustering_size 8 \
+    -macro_clustering_size 8 \
+    -sink_clustering_max_diameter 100 \
+    -distance_between_buffers 150 \
+    -repair_clock_nets]
+puts "clock_tree: [llength $clock_nets] nets for the tree builder"
