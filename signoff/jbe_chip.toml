@@ -7,9 +7,9 @@ design   = "design.json"
 patience = 4
 
 [files]
-synth = "build/jbe_chip/results/1_synth.v"
-odb   = "build/jbe_chip/results/6_final.odb"
-gds   = "build/jbe_chip/results/6_final.gds"
+synth = "build/jbe_chip/synth.v"
+odb   = "build/jbe_chip/final.odb"
+gds   = "build/jbe_chip/jbe_chip.gds"
 
 # ------------------------------------------------------------------
 #  Corners
@@ -56,6 +56,60 @@ sdc  = ["constraints/jbe_chip.shift.sdc"]
 [[mode]]
 name = "bist"
 sdc  = ["constraints/jbe_chip.bist.sdc"]
+
+# ------------------------------------------------------------------
+#  Clock-domain crossings
+# ------------------------------------------------------------------
+
+# Scan shift: every asynchronous reset comes from the rst_n pad, which
+# the tester holds high, and the scan inputs change in step with the
+# tester's 25 MHz clocks
+[[crossing]]
+scheme = "other"
+modes  = ["shift"]
+from   = ["rst_n", "pix_data", "pix_valid", "pix_row_start", "pix_page_start", "spi_mosi", "bo_stall"]
+reason = "scan shift: rst_n is held high and the scan inputs are driven in step with the tester's clocks"
+
+# The SPI frame registers take rst_n without a synchronizer: spi_sclk
+# runs only inside a frame, which starts with rst_n already high
+[[crossing]]
+scheme = "other"
+modes  = ["func", "bist"]
+from   = ["rst_n"]
+to     = ["u_core.u_spi_slave.*"]
+reason = "spi_sclk is stopped while rst_n changes; a frame starts only after rst_n is high"
+
+[[crossing]]
+scheme = "reset"
+modes  = ["func", "bist"]
+from   = ["rst_n"]
+reason = "rst_n is released through a synchronizer in core_clk and in pix_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_async_fifo.wr_gray[*]_reg", "u_core.u_async_fifo.rd_gray[*]_reg", "u_core.u_async_fifo.rd_binary[3]_reg", "u_core.u_async_fifo.wr_active_reg", "u_core.u_reset_ctrl.request", "u_core.u_reset_ctrl.acknowledge", "u_core.u_reset_ctrl.path_rst_core_reg", "u_core.u_spi_slave.wr_toggle_reg", "u_core.u_spi_slave.rd_toggle_reg"]
+reason = "Gray pointers of the pixel FIFO (the top binary bit equals the top Gray bit), the soft-reset handshake and the SPI request toggles, each bit through jbe_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_async_fifo.entries[*][*]_reg"]
+to     = ["u_core.u_async_fifo.rd_data[*]_reg"]
+reason = "FIFO words are read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core.u_spi_slave.wr_data[*]_reg", "u_core.u_spi_slave.wr_address[*]_reg", "u_core.u_spi_slave.rd_address[*]_reg"]
+to     = ["u_core.u_regs.write_data[*]_reg", "u_core.u_regs.write_address[*]_reg", "u_core.u_regs.read_address[*]_reg"]
+reason = "the holding registers are stable while their request toggle crosses, and the core takes them behind the synchronized toggle"
+
+# SPI read data is not qualified by a synchronizer in spi_sclk: the core
+# writes it about five core cycles after SCLK edge 7 and the SPI side
+# takes it at edge 15, eight SCLK periods later
+[[crossing]]
+scheme = "other"
+from   = ["u_core.u_regs.spi_rd_data[*]_reg"]
+to     = ["u_core.u_spi_slave.shift_out[*]_reg", "u_core.u_spi_slave.spi_miso_reg"]
+reason = "read data is written between SCLK edges 7 and 8 and taken at edge 15; the dummy byte covers the crossing"
 
 # ------------------------------------------------------------------
 #  Power
