@@ -19,7 +19,8 @@ ORFS_OUT   := $(ORFS_WORK)/results/ihp-sg13g2/$(DESIGN)/base
 FLOORPLAN  := $(BUILD)/floorplan.odb
 PLACED     := $(BUILD)/placed.odb
 
-.PHONY: all synth floorplan place report picture early fpcheck clean
+
+.PHONY: all synth floorplan place cts grt route final gds signoff report picture picture-routed early fpcheck clean
 all: place
 
 # ------------------------------------------------------------------
@@ -86,22 +87,89 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     JBE_NETLIST=$(ROOT)/$(NETLIST) \
     JBE_FLOORPLAN=$(ROOT)/$(OUTLINE)
 
-# A change to any flow script or constraint starts the layout afresh
-LAYOUT_SOURCES := $(filter-out flow/check_floorplan.tcl flow/report_place.tcl, \
-    $(wildcard flow/*.tcl flow/*.mk)) $(wildcard constraints/*.sdc)
+# Each stage starts again when its own scripts change. A change to the
+# settings or the constraints starts the layout afresh.
+FLOORPLAN_SOURCES := flow/config.mk flow/protect.tcl flow/pads.tcl flow/tracks.tcl \
+    flow/scan.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/fastroute.tcl \
+    $(wildcard constraints/*.sdc)
+PLACE_SOURCES := flow/place_repair.tcl
+CTS_SOURCES   := flow/cts_prepare.tcl flow/scan_chains.tcl flow/clock_tree.tcl \
+    flow/clock_balance.tcl flow/cts_repair.tcl
+GRT_SOURCES   := flow/route.mk flow/global_route.tcl
+GDS_SOURCES   := flow/chip_finish.py
 
-$(FLOORPLAN): $(OUTLINE) $(LAYOUT_SOURCES)
+CTS_DB     := $(BUILD)/cts.odb
+GRT_DB     := $(BUILD)/global_route.odb
+ROUTED     := $(BUILD)/routed.odb
+FINAL      := $(BUILD)/final.odb
+FINAL_V    := $(BUILD)/final.v
+CHAINS     := $(BUILD)/scan_chains.txt
+GDS        := $(BUILD)/$(DESIGN).gds
+
+$(FLOORPLAN): $(OUTLINE) $(FLOORPLAN_SOURCES)
 	rm -rf $(ORFS_WORK)
 	$(ORFS) floorplan
 	cp $(ORFS_OUT)/2_floorplan.odb $@
 
-$(PLACED): $(FLOORPLAN)
-	$(ORFS) place
+$(PLACED): $(FLOORPLAN) $(PLACE_SOURCES)
+	$(ORFS) do-place
 	cp $(ORFS_OUT)/3_place.odb $@
+
+$(CTS_DB): $(PLACED) $(CTS_SOURCES)
+	$(ORFS) do-cts
+	cp $(ORFS_OUT)/scan_chains.txt $(CHAINS)
+	cp $(ORFS_OUT)/4_cts.odb $@
+
+$(CHAINS): $(CTS_DB)
+
+$(GRT_DB): $(CTS_DB) $(GRT_SOURCES)
+	$(ORFS) do-grt
+	cp $(ORFS_OUT)/5_1_grt.odb $@
+
+$(ROUTED): $(GRT_DB)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ORFS_OUT)/5_route.odb $@
+
+# The final report extracts parasitics and writes the netlist. Its GDS
+# is the flow's merge of cells and macros, before seal ring and fill.
+$(FINAL): $(ROUTED)
+	$(ORFS) do-finish do-gds
+	cp $(ORFS_OUT)/6_final.v $(FINAL_V)
+	cp $(ORFS_OUT)/6_final.odb $@
+
+$(FINAL_V): $(FINAL)
 
 floorplan: $(FLOORPLAN)
 
 place: $(PLACED)
+
+cts: $(CTS_DB)
+
+grt: $(GRT_DB)
+
+route: $(ROUTED)
+
+final: $(FINAL)
+
+# ------------------------------------------------------------------
+#  GDS
+# ------------------------------------------------------------------
+
+# The flow's GDS gets the seal ring on the die edge and the kit's metal
+# fill, both in the design's top cell.
+KLAYOUT_KIT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+
+$(GDS): $(FINAL) $(GDS_SOURCES)
+	$(KLAYOUT_KIT) klayout -e -n sg13g2 -zz -r flow/chip_finish.py \
+	    -rd die=$$(awk '/DIE_AREA/ {print $$6}' $(OUTLINE)) -rd output=$@ \
+	    $(ORFS_OUT)/6_final.gds > $(BUILD)/chip_finish.log 2>&1 || (tail $(BUILD)/chip_finish.log; false)
+
+gds: $(GDS)
+
+
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+    $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 
 REPORT_ENV := \
     PLACED_DB=$(PLACED) \
@@ -109,9 +177,7 @@ REPORT_ENV := \
     SDC_FILE=constraints/$(DESIGN).func.sdc \
     PLATFORM_DIR=$(PLATFORM_DIR) \
     FASTROUTE_TCL=flow/fastroute.tcl \
-    SLOW_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-               $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-               $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)" \
+    SLOW_LIBS="$(SLOW_LIBS)" \
     FAST_LIBS="$(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
                $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)"
@@ -131,6 +197,10 @@ picture: $(PLACED)
 	klayout -zz -r flow/picture.py -rd def=$(BUILD)/placed.def -rd png=runs/$(DESIGN)_placed.png \
 	    -rd size=1200 -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp -rd lefs="$(PICTURE_LEFS)"
 
+picture-routed: $(FINAL)
+	klayout -zz -r flow/picture.py -rd def=$(ORFS_OUT)/6_final.def -rd png=runs/$(DESIGN)_routed.png \
+	    -rd size=1200 -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp -rd lefs="$(PICTURE_LEFS)"
+
 # ------------------------------------------------------------------
 #  Checks
 # ------------------------------------------------------------------
@@ -141,6 +211,31 @@ early: $(PLACED)
 fpcheck: $(PLACED)
 	FLOORPLAN_DB=$(FLOORPLAN) PLACED_DB=$(PLACED) FLOW_CONFIG=flow/config.mk \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/check_floorplan.tcl
+
+# ------------------------------------------------------------------
+#  Sign-off
+# ------------------------------------------------------------------
+
+# The sign-off command and the project's own checks on the final
+# netlist and database. Every check runs, and any failure fails.
+SKEW_ENV := \
+    CLOCK_DB=$(FINAL) \
+    SPEF_FILE=$(ORFS_OUT)/6_final.spef \
+    SDC_FILE=constraints/$(DESIGN).func.sdc \
+    SLOW_LIBS="$(SLOW_LIBS)" \
+    REPORT_FILE=$(BUILD)/reports/clock_skew.txt
+
+signoff: $(GDS) $(FINAL_V) $(CHAINS)
+	mkdir -p $(BUILD)/reports
+	status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	checks/four_state.sh $(FINAL_V) || status=1; \
+	checks/scan_shift.sh $(FINAL_V) $(CHAINS) || status=1; \
+	$(SKEW_ENV) openroad -no_init -no_splash -threads $(NUM_CORES) -exit checks/clock_skew.tcl || status=1; \
+	POWER_BUILD=$(BUILD)/power checks/power_runs.sh $(FINAL_V) $(FINAL) $(ORFS_OUT)/6_final.spef || status=1; \
+	IR_DATABASE=$(FINAL) IR_POWER=$(BUILD)/power/workload_instances.tsv IR_MAPS=$(BUILD)/ir \
+	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit checks/ir_drop.tcl || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -52,6 +52,16 @@ if {[llength $sram_pins] == 0} {
 #  SRAM clock pins
 # ------------------------------------------------------------------
 
+proc drives_register {inst} {
+    foreach pin [[[$inst findITerm X] getNet] getITerms] {
+        if {[$pin isInputSignal] && [[$pin getMTerm] getName] eq "CLK"
+            && [string match sg13g2_*df* [[[$pin getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Each SRAM gets a buffer of its own beside its clock pins, driven
 # from the net that feeds the nearest register leaf of its lane, so
 # that it is clocked at the same depth as the registers.
@@ -77,7 +87,11 @@ foreach inst [concat $state_macros $row_buffers] {
     set best ""
     set best_distance 0
     foreach leaf [$block getInsts] {
-        if {![string match clkbuf_leaf_*_clk_tap_${side}_* [$leaf getName]]} {
+        # The tree builder names its last level clkbuf_leaf_* on a large
+        # tap and clkbuf_*_f_* on a small one, so a leaf is any buffer
+        # of a register tap of the lane that drives a flop.
+        if {![regexp "^clkbuf_.*_clk_tap_${side}_(south|middle|north)\$" [$leaf getName]]
+            || ![drives_register $leaf]} {
             continue
         }
         if {[llength [[[$leaf findITerm A] getNet] getITerms]] > 8} {

@@ -63,13 +63,34 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export ENABLE_DPO            = 0
 
 # ------------------------------------------------------------------
-#  Clock tree and routing
+#  Clock tree
 # ------------------------------------------------------------------
 
+# Scan stitching and the core_clk trunk run on the placed design, ahead
+# of the tree builder. flow/clock_tree.tcl hands the tap nets to it in
+# CTS_ARGS, which replaces the cluster and distance settings below.
+export PRE_CTS_TCL           = $(FLOW_DIR)/cts_prepare.tcl
+export POST_CTS_TCL          = $(FLOW_DIR)/cts_repair.tcl
 export CTS_CLUSTER_SIZE      = 8
 export CTS_BUF_DISTANCE      = 100
+export SCAN_CHAIN_FILE       = $(RESULTS_DIR)/scan_chains.txt
+
+# Timing repair after the tree runs in flow/cts_repair.tcl, once the
+# SDC has been read again with the tree built. SDC_FILE is unset by
+# then, so the path goes under a name of its own.
+export SKIP_CTS_REPAIR_TIMING = 1
+export JBE_SDC               = $(SDC_FILE)
 export SETUP_SLACK_MARGIN    = 0.05
 export HOLD_SLACK_MARGIN     = 0.05
+
+# ------------------------------------------------------------------
+#  Routing
+# ------------------------------------------------------------------
+
 export FASTROUTE_TCL         = $(FLOW_DIR)/fastroute.tcl
 export MIN_ROUTING_LAYER     = Metal2
 export MAX_ROUTING_LAYER     = Metal5
+
+# Routing and fill settings stand in a file of their own, so that a
+# change to them starts the flow again at global routing
+include $(FLOW_DIR)/route.mk

@@ -128,3 +128,16 @@ foreach {bottom top} [list \
     set blockage [odb::dbBlockage_create $block $spine_left $bottom $spine_right $top]
     $blockage setMaxDensity 50
 }
+
+# The channels between the row buffer pairs at the north and south
+# edges hold the register file logic and its clock gates. Filled to
+# the placement density, they had no room left for the clock tree, and
+# legalization then moved cells out by up to 370 um.
+set channel_left  [expr {$core_x + $step + $row_w + $halo}]
+set channel_right [expr {$east_x - $step - $halo}]
+foreach {bottom top} [list \
+        $south_y [expr {$south_y + $row_h + $halo}] \
+        [expr {$north_y - $halo}] [expr {$core_y + $core_h}]] {
+    set blockage [odb::dbBlockage_create $block $channel_left $bottom $channel_right $top]
+    $blockage setMaxDensity 50
+}

@@ -28,6 +28,12 @@ Run                         Stage reached           WNS (ns)  TNS (ns)  Hold (ns
 ``detailed_placement_dpo``  failed in placement     --        --        --         --        not run  --
 ``place_4``                 placement with repair   0.000     0.000     -0.065     0         not run  405,787
 ``place_6``                 placement with repair   0.000     0.000     -0.208     0         not run  502,955
+``cts_odb0370``             failed in clock tree    --        --        --         --        not run  --
+``cts_1``                   clock tree with repair  -3.470    -28.124   -3.450     --        not run  592,911
+``cts_2``                   clock tree with repair  -0.257    -2.769    -3.426     --        not run  597,444
+``route_1``                 global route, stopped   --        --        --         0         not run  --
+``route_2``                 global route, stopped   --        --        --         282       not run  --
+``route_3``                 detailed route          --        --        --         0         --       --
 ==========================  ======================  ========  ========  =========  ========  =======  ===============
 
 2. Records
@@ -43,5 +49,15 @@ The records below give cause, fix and figures of these runs.
 * ``placement_repair.rst``: setup repair after placement (``place_1``,
   ``place_4``, ``place_6``).
 
+* ``clock_tree.rst``: scan stitching and the designed core clock tree
+  (``cts_odb0370``, ``cts_1``, ``cts_2``).
+* ``routing.rst``: antenna repair, overflow and the first routed
+  database (``route_1``, ``route_2``, ``route_3``).
+
 ``place_6`` is the first run with 96 byte FIFO entries per lane. Its
 layout is shown in ``jbe_chip_placed.png``.
+
+From ``cts_1`` on, WNS, TNS and hold are the flow's own figures at the
+end of the clock tree step, on placement parasitics with propagated
+clocks and both corners loaded in one session. ``route_3`` routes the
+``cts_1`` tree without repair at global routing.

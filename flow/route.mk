@@ -1,0 +1,24 @@
+# ------------------------------------------------------------------
+#  route.mk    ORFS settings of jbe_chip from global routing on
+# ------------------------------------------------------------------
+
+# ------------------------------------------------------------------
+#  Global routing
+# ------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
+
+# The antenna repair after global routing had not ended after 27
+# minutes. Antennas are repaired on the detailed routes instead.
+export SKIP_ANTENNA_REPAIR   = 1
+
+# ------------------------------------------------------------------
+#  Detailed routing
+# ------------------------------------------------------------------
+
+# Each round of antenna repair routes the design again, about ten
+# minutes here, so one round is allowed
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+
+# Plain fill only: the kit's decap cells break M1.b
+export FILL_CELLS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
