@@ -141,3 +141,21 @@ foreach {bottom top} [list \
     set blockage [odb::dbBlockage_create $block $channel_left $bottom $channel_right $top]
     $blockage setMaxDensity 50
 }
+
+# Along the pin edge of every row buffer: about 90 signal pins leave on
+# Metal2 and Metal3 within 237 um, and the first global route without
+# this strip overflowed there (route_2). Cells in the strip are held to
+# 40% so that the pin escapes have tracks.
+set strip [expr {round(25.0 * $units)}]
+foreach name $rows {
+    set box [[$block findInst $name] getBBox]
+    if {[$box yMin] == $south_y} {
+        set bottom [expr {[$box yMax] + $halo}]
+        set top    [expr {$bottom + $strip}]
+    } else {
+        set top    [expr {[$box yMin] - $halo}]
+        set bottom [expr {$top - $strip}]
+    }
+    set blockage [odb::dbBlockage_create $block [$box xMin] $bottom [$box xMax] $top]
+    $blockage setMaxDensity 40
+}

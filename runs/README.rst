@@ -53,6 +53,9 @@ The records below give cause, fix and figures of these runs.
   (``cts_odb0370``, ``cts_1``, ``cts_2``).
 * ``routing.rst``: antenna repair, overflow and the first routed
   database (``route_1``, ``route_2``, ``route_3``).
+* ``gate_simulation.rst``: the gate-level bench failure and the clock
+  gates of the byte path (``gate1``, ``gate_nocg``, ``gate_inlanes``,
+  ``gate_nobyte``, ``gate_onlybyte``).
 
 ``place_6`` is the first run with 96 byte FIFO entries per lane. Its
 layout is shown in ``jbe_chip_placed.png``.
