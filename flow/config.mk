@@ -16,7 +16,7 @@ SRAMS    = RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 # ------------------------------------------------------------------
 
 export SYNTH_NETLIST_FILES   = $(JBE_NETLIST)
-export SDC_FILE              = $(JBE_ROOT)/constraints/jbe_chip.func.sdc
+export SDC_FILE              = $(JBE_ROOT)/constraints/jbe_chip.flow.sdc
 
 export ADDITIONAL_LEFS      += $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
 export ADDITIONAL_GDS       += $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
