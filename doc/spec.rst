@@ -450,16 +450,19 @@ timing stays closed.
 10. Size
 ========
 
-The planned size is about 31,000 standard cells and ten SRAMs at the first synthesis (an estimate).
-The lanes hold most of it, with the MQ encoder the largest unit. The byte FIFO moves most with its
-parameter, since each entry costs about 1,100 um2 per lane.
+The plan asked for about 31,000 standard cells and ten SRAMs at the first synthesis. The lanes hold
+most of the logic, with the MQ encoder the largest unit. The byte FIFO moves most with its parameter.
 
 ``BYTE_FIFO_DEPTH`` may be set from 16 to 96. Trial synthesis counts the cells and sets the depth
-nearest the planned 31,000 cells, never below the depth that the function needs. That depth covers
-the bytes that the pipeline can still write after the almost-full flag, the flush, and the wait for
-the other lane's turn at the output. The core is sized after the depth is set. The depth stays at the
-planned 48 until the trial-synthesis record sets it. If the count is still off, the planned size is
-corrected, and nothing is padded or cut.
+nearest the planned cell count, never below the depth that the function needs. That depth is 17
+entries: the decisions in S0 to S4 can still write two bytes each (10), S5 holds two, the flush writes
+two more and the held byte, 0xFF and 0xAC follow (3). The smallest depth of the accepted range, 16,
+therefore cannot code, and the RTL refuses depths outside 17 to 96.
+
+The trial synthesis gave about 20,000 cells at 48 entries and 24,400 at 96, so 96 entries come
+nearest the plan, and the planned size is corrected to about 24,500 cells. Each entry costs about
+46 cells and 914 um2 over both lanes. The figures and the runs that gave them are in the trial
+synthesis record of the runs. Nothing was padded or cut to reach a size.
 
 11. Test
 ========
