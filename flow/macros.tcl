@@ -159,3 +159,20 @@ foreach name $rows {
     set blockage [odb::dbBlockage_create $block [$box xMin] $bottom [$box xMax] $top]
     $blockage setMaxDensity 40
 }
+
+# Along the pin edge of each state macro: the first global route after
+# the clock tree overflowed most beside lane 1's state macro pins (r4,
+# 1,295 overflows, three quarters of them within 300 um of that edge).
+set strip [expr {round(30.0 * $units)}]
+foreach name $states {
+    set box [[$block findInst $name] getBBox]
+    if {[$box xMin] < $centre_x} {
+        set right [expr {[$box xMin] - $halo}]
+        set left  [expr {$right - $strip}]
+    } else {
+        set left  [expr {[$box xMax] + $halo}]
+        set right [expr {$left + $strip}]
+    }
+    set blockage [odb::dbBlockage_create $block $left [$box yMin] $right [$box yMax]]
+    $blockage setMaxDensity 40
+}
