@@ -253,12 +253,18 @@ module jbe_regs (
     logic        perf_running;
     logic [31:0] perf_elapsed;
     logic [31:0] perf_index;
+    logic [31:0] perf_count;
     logic [31:0] perf_last;
     logic [31:0] perf;
     logic        decision;
 
     assign decision   = |decision_issue;
     assign perf_index = perf_armed ? 32'd1 : perf_elapsed;
+
+    // The increment starts from the counter alone: with the armed select
+    // ahead of it, the carry chain missed the clock by 1.2 ns after the
+    // tree was built
+    assign perf_count = perf_elapsed + 32'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -277,7 +283,7 @@ module jbe_regs (
                 perf_running <= 1'b1;
             end
             if ((perf_armed && decision) || perf_running) begin
-                perf_elapsed <= perf_index + 32'd1;
+                perf_elapsed <= perf_armed ? 32'd2 : perf_count;
             end
             if (decision && (perf_armed || perf_running)) begin
                 perf_last <= perf_index;
