@@ -33,7 +33,11 @@ Run                         Stage reached           WNS (ns)  TNS (ns)  Hold (ns
 ``cts_2``                   clock tree with repair  -0.257    -2.769    -3.426     --        not run  597,444
 ``route_1``                 global route, stopped   --        --        --         0         not run  --
 ``route_2``                 global route, stopped   --        --        --         282       not run  --
-``route_3``                 detailed route          --        --        --         0         --       --
+``route_3``                 detailed route, stopped --        --        --         0         --       --
+``r4``                      clock tree, global rte  -2.141    -45.2     -3.534     stopped   not run  --
+``r5``                      clock tree with repair  -4.216    -73.5     0.033      --        not run  --
+``r6``                      clock tree with repair  -6.702    -126.5    0.010      --        not run  --
+``r7``                      clock tree, global rte  -1.192    -33.3     0.016      16,403    not run  --
 ==========================  ======================  ========  ========  =========  ========  =======  ===============
 
 2. Records
@@ -53,6 +57,8 @@ The records below give cause, fix and figures of these runs.
   (``cts_odb0370``, ``cts_1``, ``cts_2``).
 * ``routing.rst``: antenna repair, overflow and the first routed
   database (``route_1``, ``route_2``, ``route_3``).
+* ``repair_after_tree.rst``: scan enable buffering, rebuffer chains,
+  divided-clock hold in the flow and overflow (``r4`` to ``r8``).
 * ``gate_simulation.rst``: the gate-level bench failure and the clock
   gates of the byte path (``gate1``, ``gate_nocg``, ``gate_inlanes``,
   ``gate_nobyte``, ``gate_onlybyte``).

@@ -62,7 +62,10 @@ To have a routed database and a GDS for the sign-off run, the ``cts_1``
 tree was routed again without repair at global routing
 (``SKIP_INCREMENTAL_REPAIR = 1``) and without antenna repair (run
 ``route_3``). Its timing carries the 3.47 ns setup miss of ``cts_1``,
-and the scan enable is unbuffered.
+and the scan enable is unbuffered. Its global route ended without
+overflow in 4 minutes. Detailed routing was stopped in its first pass
+(30% of the design, 1,471 violations open), before any database was
+written, so no routed database or GDS came from it.
 
 4. Not checked
 --------------
