@@ -33,22 +33,6 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint
-
-# Setup repair strung up to 55 rebuffer cells in series on the interval
-# loop of lane 0 (cts run of r4, -2.14 ns). They are taken out, and the
-# loop is repaired again by sizing alone.
-set chain {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match rebuffer* [$inst getName]]} {
-        lappend chain [$inst getName]
-    }
-}
-puts "rebuffer cells removed: [llength $chain]"
-if {[llength $chain] > 0} {
-    remove_buffers {*}$chain
-}
-estimate_parasitics -placement
-repair_timing -setup -skip_buffering -setup_margin 0.05 -repair_tns 100 -match_cell_footprint
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 detailed_placement
 global_connect

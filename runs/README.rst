@@ -33,7 +33,7 @@ Run                         Stage reached           WNS (ns)  TNS (ns)  Hold (ns
 ``cts_2``                   clock tree with repair  -0.257    -2.769    -3.426     --        not run  597,444
 ``route_1``                 global route, stopped   --        --        --         0         not run  --
 ``route_2``                 global route, stopped   --        --        --         282       not run  --
-``route_3``                 detailed route, stopped --        --        --         0         --       --
+``route_3``                 detail route, stopped   --        --        --         0         --       --
 ``r4``                      clock tree, global rte  -2.141    -45.2     -3.534     stopped   not run  --
 ``r5``                      clock tree with repair  -4.216    -73.5     0.033      --        not run  --
 ``r6``                      clock tree with repair  -6.702    -126.5    0.010      --        not run  --
