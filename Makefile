@@ -96,6 +96,7 @@ PLACE_SOURCES := flow/place_repair.tcl
 CTS_SOURCES   := flow/cts_prepare.tcl flow/scan_chains.tcl flow/clock_tree.tcl \
     flow/clock_balance.tcl flow/cts_repair.tcl
 GRT_SOURCES   := flow/route.mk flow/global_route.tcl
+FINAL_SOURCES := flow/names.tcl
 GDS_SOURCES   := flow/chip_finish.py
 
 CTS_DB     := $(BUILD)/cts.odb
@@ -132,8 +133,8 @@ $(ROUTED): $(GRT_DB)
 
 # The final report extracts parasitics and writes the netlist. Its GDS
 # is the flow's merge of cells and macros, before seal ring and fill.
-$(FINAL): $(ROUTED)
-	$(ORFS) do-finish do-gds
+$(FINAL): $(ROUTED) $(FINAL_SOURCES)
+	$(ORFS) do-finish do-gds PRE_FINAL_REPORT_TCL=$(ROOT)/flow/names.tcl
 	cp $(ORFS_OUT)/6_final.v $(FINAL_V)
 	cp $(ORFS_OUT)/6_final.odb $@
 
@@ -228,7 +229,7 @@ SKEW_ENV := \
 signoff: $(GDS) $(FINAL_V) $(CHAINS)
 	mkdir -p $(BUILD)/reports
 	status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) || status=1; \
 	checks/four_state.sh $(FINAL_V) || status=1; \
 	checks/scan_shift.sh $(FINAL_V) $(CHAINS) || status=1; \
 	$(SKEW_ENV) openroad -no_init -no_splash -threads $(NUM_CORES) -exit checks/clock_skew.tcl || status=1; \

@@ -6,10 +6,14 @@ include  = "signoff/jbe_chip.limits.toml"
 design   = "design.json"
 patience = 4
 
+# The flow's build folder; make signoff passes its own
+[vars]
+build = "build/jbe_chip"
+
 [files]
-synth = "build/jbe_chip/synth.v"
-odb   = "build/jbe_chip/final.odb"
-gds   = "build/jbe_chip/jbe_chip.gds"
+synth = "$build/synth.v"
+odb   = "$build/final.odb"
+gds   = "$build/jbe_chip.gds"
 
 # ------------------------------------------------------------------
 #  Corners
