@@ -71,7 +71,7 @@ sdc  = ["constraints/jbe_chip.bist.sdc"]
 [[crossing]]
 scheme = "other"
 modes  = ["shift"]
-from   = ["rst_n", "pix_data", "pix_valid", "pix_row_start", "pix_page_start", "spi_mosi", "bo_stall"]
+from   = ["rst_n", "pix_data", "pix_valid", "pix_row_start", "pix_page_start", "spi_mosi"]
 reason = "scan shift: rst_n is held high and the scan inputs are driven in step with the tester's clocks"
 
 # The SPI frame registers take rst_n without a synchronizer: spi_sclk
