@@ -38,6 +38,7 @@ Run                         Stage reached           WNS (ns)  TNS (ns)  Hold (ns
 ``r5``                      clock tree with repair  -4.216    -73.5     0.033      --        not run  --
 ``r6``                      clock tree with repair  -6.702    -126.5    0.010      --        not run  --
 ``r7``                      clock tree, global rte  -1.192    -33.3     0.016      16,403    not run  --
+``r8``                      GDS                     0.057     0.000     0.051      0         0        --
 ==========================  ======================  ========  ========  =========  ========  =======  ===============
 
 2. Records
@@ -69,4 +70,7 @@ layout is shown in ``jbe_chip_placed.png``.
 From ``cts_1`` on, WNS, TNS and hold are the flow's own figures at the
 end of the clock tree step, on placement parasitics with propagated
 clocks and both corners loaded in one session. ``route_3`` routes the
-``cts_1`` tree without repair at global routing.
+``cts_1`` tree without repair at global routing. For ``r8`` the slack is
+the flow's figure after its repair at global routing, and DRC is the
+detailed router's count; its layout is shown in
+``jbe_chip_routed.png``.

@@ -17,7 +17,7 @@ Run     Change                                            WNS (ns)  TNS (ns)  Ho
 ``r5``  rebuffer chains removed, sizing-only repair       -4.216    -73.5     +0.033     not run
 ``r6``  byte-clock holds left to sign-off, strips         -6.702    -126.5    +0.010     not run
 ``r7``  setup then hold repair, no chain removal          -1.192    -33.3     +0.016     16,403 at iteration 5
-``r8``  edge-channel blockages and strips taken out       --        --        --         see table of runs
+``r8``  edge-channel blockages and strips taken out       -2.938    -19.9     +0.041     0 after extra iterations
 ======  ================================================  ========  ========  =========  ======================
 
 2. Causes and fixes
@@ -71,8 +71,39 @@ design of ``cts_1``, without those blockages, had routed globally with
 no overflow (``routing.rst``). ``r8`` takes the edge-channel
 blockages and the strips out again.
 
-3. Not checked
+3. The first routed run
+-----------------------
+
+``r8`` routed globally without overflow after its extra iterations:
+
+::
+
+    Total          2052949        332514           16.20%             0 /  0 /  0
+
+The repair at global routing then took setup from -4.824 ns to
++0.057 ns and hold to +0.051 ns, with both corners loaded:
+
+::
+
+    final |       0 |     145 |       83 |      0 |    46 |    +0.1% |    0.057 |        0.0 |        0.0 |      0 |
+    [INFO RSZ-0032] Inserted 55 hold buffers.
+
+Detailed routing ended with no violation. One round of antenna repair
+left 11 nets:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO ANT-0002] Found 11 net violations.
+
+On the global-route database the project's checks gave: clock
+insertion 3.056 ns and skew 0.324 ns (``checks/clock_skew.tcl``), scan
+shift 8 of 8 chains, BIST passing and no unknown control output after
+reset on its netlist, and the sign-off gate simulation 20 of 20.
+
+4. Not checked
 --------------
 
-The congestion maps were read from the router's reports, not from a
-picture. Detailed routing has not run on any of these databases.
+The congestion maps were read from the router's reports and the
+routed picture. Timing of ``r8`` with extracted parasitics, one corner
+at a time, comes from the sign-off run.

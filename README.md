@@ -8,11 +8,12 @@ cycle, which gives 274 Mpixel/s. Each lane has four 256x16 row buffers, a contex
 1,024-context state store in one 256x32 two-port macro, a pipelined MQ encoder and a byte FIFO.
 The chip is one flat level, `jbe_chip`, with its 51-pad ring.
 
-<img src="runs/jbe_chip_placed.png" alt="jbe_chip after placement" width="420">
+<img src="runs/jbe_chip_routed.png" alt="jbe_chip after routing" width="420">
 
-The picture shows the placed design (run `place_6`): the pixel input on the west side, the byte
-output on the east side, the two state macros back to back in the centre spine and the eight row
-buffers on the north and south core edges.
+The picture shows the routed design (run `r8`): the pixel input on the west side, the byte
+output on the east side, the two state macros back to back in the centre spine, the eight row
+buffers on the north and south core edges, and the traffic between the lanes through the channels
+above and below the spine.
 
 ## Status
 
@@ -38,7 +39,8 @@ gave it.
 | Hold, fast corner | >= 0 | +0.051 ns (flow; byte-clock holds left to sign-off) | `r8` global route |
 | Clock insertion from the pad | at most 3.5 ns | 3.056 ns | checks/clock_skew.tcl, `r8` global route |
 | Clock skew | at most 0.6 ns | 0.324 ns | checks/clock_skew.tcl, `r8` global route |
-| Detailed-route violations | 0 | 0 before antenna repair | `r8` detailed route |
+| Detailed-route violations | 0 | 0 | `r8` detailed route |
+| Antenna violations | 0 | 11 nets after one repair round (open) | `r8` detailed route |
 | Static IR drop at 1.25 x virus power | at most 24 mV per rail | 3.76 mV VDD, 2.54 mV VSS (estimate, placed database) | checks/ir_drop.tcl |
 | Virus power highest of all runs | workload highest | 32.6 mW, next 26.7 mW (estimate, placed database) | checks/power_runs.sh |
 | Scan shift through eight chains | all chains shift | 8 passed | checks/scan_shift.sh, `r8` global route |
