@@ -231,7 +231,9 @@ signoff: $(GDS) $(FINAL_V) $(CHAINS)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) || status=1; \
 	checks/four_state.sh $(FINAL_V) || status=1; \
+	python3 checks/route_layers.py $(ORFS_OUT)/6_final.def || status=1; \
 	checks/scan_shift.sh $(FINAL_V) $(CHAINS) || status=1; \
+	checks/bist_sim.sh $(FINAL_V) $(BUILD)/bist_sim || status=1; \
 	$(SKEW_ENV) openroad -no_init -no_splash -threads $(NUM_CORES) -exit checks/clock_skew.tcl || status=1; \
 	POWER_BUILD=$(BUILD)/power checks/power_runs.sh $(FINAL_V) $(FINAL) $(ORFS_OUT)/6_final.spef || status=1; \
 	IR_DATABASE=$(FINAL) IR_POWER=$(BUILD)/power/workload_instances.tsv IR_MAPS=$(BUILD)/ir \

@@ -62,6 +62,20 @@ name = "bist"
 sdc  = ["constraints/jbe_chip.bist.sdc"]
 
 # ------------------------------------------------------------------
+#  Pads
+# ------------------------------------------------------------------
+
+# The output pads' Liberty caps load at 0.7 to 2.6 pF and slew at 1.2 ns,
+# below the 5 pF board load of the specification, while their tables
+# reach 10 to 30 pF
+[[timing.macro_pin]]
+name   = ["u_pad_bo_clk/pad", "u_pad_bo_data_0/pad", "u_pad_bo_data_1/pad", "u_pad_bo_data_2/pad",
+          "u_pad_bo_data_3/pad", "u_pad_bo_data_4/pad", "u_pad_bo_data_5/pad", "u_pad_bo_data_6/pad",
+          "u_pad_bo_data_7/pad", "u_pad_bo_eos/pad", "u_pad_bo_lane/pad", "u_pad_bo_valid/pad",
+          "u_pad_irq/pad", "u_pad_pix_ready/pad", "u_pad_spi_miso/pad"]
+reason = "a board load of 5 pF lies above the pad's Liberty limit and within its tables"
+
+# ------------------------------------------------------------------
 #  Clock-domain crossings
 # ------------------------------------------------------------------
 
