@@ -60,6 +60,9 @@ The records below give cause, fix and figures of these runs.
   database (``route_1``, ``route_2``, ``route_3``).
 * ``repair_after_tree.rst``: scan enable buffering, rebuffer chains,
   divided-clock hold in the flow and overflow (``r4`` to ``r8``).
+* ``signoff_r8.rst``: the first whole sign-off run, its figures and
+  misses, with the static drop maps ``ir_vdd_r8.png`` and
+  ``ir_vss_r8.png`` at 1.25 times the virus power.
 * ``gate_simulation.rst``: the gate-level bench failure and the clock
   gates of the byte path (``gate1``, ``gate_nocg``, ``gate_inlanes``,
   ``gate_nobyte``, ``gate_onlybyte``).

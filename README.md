@@ -18,9 +18,10 @@ above and below the spine.
 ## Status
 
 The design is **not signed off**, and the RTL is not frozen. RTL, bench, constraints and the flow
-through placement are complete and in CI. The first layout through the clock tree, global and
-detailed routing is run `r8` (commit `27d41fc` for its flow and RTL); its GDS and a whole
-`signoff run` have not been completed. `signoff/pending` lists what is known to miss.
+through placement are complete and in CI. The first layout to GDS is run `r8` (flow and RTL of
+commit `27d41fc`): routed with no router violation, LVS clean, and a whole `signoff run` that ends
+`SIGNOFF FAIL` with 22 checks passed (`runs/signoff_r8.rst`). Its misses stand in
+`signoff/pending`.
 
 The table gives each target of the specification against the measured result and the run that
 gave it.
@@ -29,40 +30,41 @@ gave it.
 |---|---|---|---|
 | Throughput, virus page 8192 x 11, two lanes | at least 1,990 pixels per 1,000 cycles | 1,999 | signoff bench, `test=workload` |
 | Virus length | under 50,000 cycles | 48,948 | signoff bench, `test=workload` |
-| Bench runs on the RTL | all pass | 10 of 10 | signoff `--only lock,design,bench` |
-| Bench runs on gate netlists | all pass | 20 of 20 (synthesized and `r8` global-route netlists) | signoff `--only gatesim`, `r8pre2` |
-| Line and branch coverage | 90% | 97.9% lines, 97.1% branches | signoff `--only coverage`, `mut2` |
-| Mutants caught | 26 of 30, 14 of 20 control | 25 of 30 (open), 18 of 20 | signoff `--only mutants`, `mut2` |
-| Cells | about 31,000 planned, corrected to 24,500 | 26,490 logic cells synthesized (28,543 with buffers and ties) | signoff `--only size`, `r8pre` |
-| Utilization of the free core area | 53% at the start | 53.9% floorplan, 57.4% placed | CI rehearsal, `make fpcheck` |
-| Setup, slow corner, 137 MHz, 5% OCV | WNS >= 0 | +0.057 ns (flow, both corners, global-route parasitics) | `r8` global route |
-| Hold, fast corner | >= 0 | +0.051 ns (flow; byte-clock holds left to sign-off) | `r8` global route |
-| Clock insertion from the pad | at most 3.5 ns | 3.056 ns | checks/clock_skew.tcl, `r8` global route |
-| Clock skew | at most 0.6 ns | 0.324 ns | checks/clock_skew.tcl, `r8` global route |
-| Detailed-route violations | 0 | 0 | `r8` detailed route |
-| Antenna violations | 0 | 11 nets after one repair round (open) | `r8` detailed route |
-| Static IR drop at 1.25 x virus power | at most 24 mV per rail | 3.76 mV VDD, 2.54 mV VSS (estimate, placed database) | checks/ir_drop.tcl |
-| Virus power highest of all runs | workload highest | 32.6 mW, next 26.7 mW (estimate, placed database) | checks/power_runs.sh |
+| Bench runs, RTL and gate netlists | all pass | 10 of 10 RTL, 20 of 20 gate | signoff, `r8` |
+| Line and branch coverage | 90% | 97.9% lines, 97.1% branches | signoff, `r8` |
+| Mutants caught | 26 of 30, 14 of 20 control | 25 of 30 (open), 18 of 20 | signoff, `r8` |
+| Equivalence, netlist to RTL | proved | pass (equiv, rtl) | signoff, `r8` |
+| Cells | about 31,000 planned, corrected to 24,500 | 26,490 logic cells synthesized | signoff, `r8` |
+| Starting utilization of the free core area | 53% | 53.9% at the floorplan | `make fpcheck` |
+| Setup, slow corner, 137 MHz, 5% OCV | WNS >= 0 | -8.743 ns (open) | signoff, `r8` |
+| Hold, fast corner | >= 0 | -0.050 ns (open) | signoff, `r8` |
+| Clock insertion from the pad | at most 3.5 ns | 2.906 ns | checks/clock_skew.tcl, `r8` |
+| Clock skew | at most 0.6 ns | 0.374 ns own check; 2.503 ns as the command reports it | `r8` |
+| Static IR drop at 1.25 x virus power | at most 24 mV per rail | 6.89 mV VDD, 4.83 mV VSS | checks/ir_drop.tcl, `r8` |
+| Static IR drop at virus power | at most 1.6% | 0.45% (5.43 mV) | signoff, `r8` |
+| Virus power highest of all runs | workload highest | 63.8 mW core, next 56.8 mW (check fails, see below) | checks/power_runs.sh, `r8` |
+| Router violations, antennas | 0 | 0, 11 antenna nets (open) | signoff, `r8` |
+| DRC, LVS | clean | 6 density markers (open), LVS clean | signoff, `r8` |
 | Scan shift through eight chains | all chains shift | 8 passed | checks/scan_shift.sh, `r8` global route |
 | BIST on a gate netlist | all macros pass | pass | checks/bist_sim.sh, `r8` global route |
-| No unknown control output after reset | none | 9 passed | checks/four_state.sh, RTL and `r8` netlist |
-| Clock-domain crossings | every crossing listed | 11 of 11 | signoff `--only crossings`, `r8pre3` |
+| No unknown control output after reset | none | 9 passed | checks/four_state.sh, RTL and `r8` |
 | Model against an independent decoder | all segments decode | 41 of 41 with jbig2dec | model/check_jbig2dec.py |
-
-Figures named "flow" are the flow's own, with both corners loaded in one session; sign-off times one
-corner at a time with extracted parasitics, which has not been run on `r8`. The IR and power figures
-come from the placed database of an earlier netlist and are estimates.
 
 ## Open items
 
-- The whole `signoff run` on a routed database and GDS (timing in every mode and corner, layout,
-  power and drop, DRC and LVS) has not been completed.
+- Timing after routing: setup -8.74 ns, recovery -4.07 ns and slew misses on nets that detailed
+  routing lengthened behind minimum drivers; the flow has no repair after detailed routing yet.
+  The flow's own figure at global routing was +0.057 ns setup and +0.051 ns hold.
+- Eleven antenna nets at SRAM inputs, six DRC density markers (Activ fill not run), clock-pin slew
+  on nine byte-path pins, two tree buffers over the fanout limit of 8.
 - The mutation check misses by one mutant. The five survivors change nothing that the specification
   defines, and no test can reach them.
+- `checks/power_runs.sh` finds the workload highest but fails, because its own gate simulation
+  fails nine bench runs that the sign-off gate simulation passes; its cell models are suspect.
 - Clock gates are left out of the byte FIFOs and the byte output, where they made the gate-level
   bench fail; the finer cause is not isolated (`runs/gate_simulation.rst`).
-- Timing after the tree moves between runs; the PERF counter and lane 1's context former were the
-  worst paths (`runs/repair_after_tree.rst`).
+- `runs/signoff.csv` (the record check) is written by a `--record` run; the command's
+  top-layer item counts the bond pads' own TopMetal2 pins (a `tool:` row).
 
 ## Tools
 
