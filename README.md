@@ -63,8 +63,10 @@ gave it.
   fails nine bench runs that the sign-off gate simulation passes; its cell models are suspect.
 - Clock gates are left out of the byte FIFOs and the byte output, where they made the gate-level
   bench fail; the finer cause is not isolated (`runs/gate_simulation.rst`).
-- `runs/signoff.csv` (the record check) is written by a `--record` run; the command's
-  top-layer item counts the bond pads' own TopMetal2 pins (a `tool:` row).
+- The command's top-layer item counts the bond pads' own TopMetal2 pins (a `tool:` row);
+  `checks/route_layers.py` finds no routed signal wire above Metal5.
+- The locked limits plan 62,000 cells, twice the specification's 31,000 (listed in
+  `signoff/pending`).
 
 ## Tools
 
