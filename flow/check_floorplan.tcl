@@ -469,13 +469,35 @@ foreach inst [$block getInsts] {
 }
 item scan_flip_flops [expr {$plain == 0 && $scan > 0}] "$scan scan flip-flops, $plain without scan"
 
+# The scan enable may reach a gate through the buffers that repair adds,
+# so each SCE is traced back through buffers to the pad
+proc buffered_source {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver $pin
+            }
+        }
+        if {$driver eq ""} {
+            return $net
+        }
+        set master [[$driver getInst] getMaster]
+        if {![string match sg13g2_buf_* [$master getName]]} {
+            return $net
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
 set scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
 set loose 0
 set gates 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
     incr gates
-    if {[[$inst findITerm SCE] getNet] ne $scan_enable} {
+    if {[buffered_source [[$inst findITerm SCE] getNet]] ne $scan_enable} {
         incr loose
     }
 }
