@@ -18,8 +18,8 @@ above and below the spine.
 ## Status
 
 The design is **not signed off**, and the RTL is not frozen. RTL, bench, constraints and the flow
-through placement are complete and in CI. The first layout to GDS is run `r8` (flow and RTL of
-commit `27d41fc`): routed with no router violation, LVS clean, and a whole `signoff run` that ends
+through placement are complete and in CI. The first layout to GDS is run `r8` (RTL and flow of
+commit `27d41fc` through routing, finish stage of commit `8026a4e`): routed with no router violation, LVS clean, and a whole `signoff run` that ends
 `SIGNOFF FAIL` with 22 checks passed (`runs/signoff_r8.rst`). Its misses stand in
 `signoff/pending`.
 
