@@ -172,7 +172,9 @@ proc branch_pins {stage} {
     set pins {}
     foreach inst [$::block getInsts] {
         set name [$inst getName]
-        if {$stage eq "taps" && [string match clk_tap_* $name]} {
+        # The byte clock's own taps follow the divider's tap, which is
+        # balanced on the byte registers
+        if {$stage eq "taps" && [string match clk_tap_* $name] && ![string match clk_tap_byte_*_buf $name]} {
             lappend pins [$inst findITerm A]
         } elseif {$stage eq "leaves" && [string match clk_sram_* $name]} {
             lappend pins [$inst findITerm A]
@@ -219,7 +221,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
     set added 0
     foreach pin [branch_pins $stage] {
         set inst [$pin getInst]
-        if {[$inst getName] eq "clk_tap_byte"} {
+        if {[$inst getName] eq "clk_tap_byte_buf"} {
             set latest $byte_latest
         } else {
             set output [$inst findITerm X]

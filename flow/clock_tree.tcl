@@ -20,10 +20,12 @@ proc microns {value} {
     return [expr {$value / double($::dbu)}]
 }
 
-# Buffer at x, y (um) between two nets
+# Buffer at x, y (um) between two nets, named after its output net.
+# Verilog readers refuse a cell and a net of one name, so the cell
+# takes a suffix.
 proc add_clock_buffer {name cell x y input_net output_net} {
     set master [$::database findMaster $cell]
-    set inst [odb::dbInst_create $::block $master $name]
+    set inst [odb::dbInst_create $::block $master ${name}_buf]
     $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $input_net
@@ -238,6 +240,41 @@ foreach inst [$block getInsts] {
 # Byte clock after the test clock mux, and the pixel and SPI clocks
 set mux [$block findInst u_core.u_clk_mux.u_mux]
 set byte_net [[$mux findITerm X] getNet]
+
+# The byte clock's registers lie in both lanes and at the east output.
+# One tree over all of them leaves long leaf wires into lane 0, so each
+# side gets a tap of its own behind a root buffer at the mux. The
+# bo_clk pad stays on the mux output.
+lassign [[$mux findITerm X] getAvgXY] found mux_x mux_y
+set byte_root [odb::dbNet_create $block clk_byte_root]
+$byte_root setSigType CLOCK
+set byte_sinks [dict create]
+foreach pin [$byte_net getITerms] {
+    if {[$pin isOutputSignal] || [string match sg13g2_IOPad* [[[$pin getInst] getMaster] getName]]} {
+        continue
+    }
+    lassign [$pin getAvgXY] found x y
+    dict lappend byte_sinks [expr {[microns $x] < $centre_x ? "byte_west" : "byte_east"}] $pin
+}
+add_clock_buffer clk_byte_root $trunk_cell [microns $mux_x] [microns $mux_y] $byte_net $byte_root
+set byte_taps {}
+dict for {key pins} $byte_sinks {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found x y
+        set sum_x [expr {$sum_x + [microns $x]}]
+        set sum_y [expr {$sum_y + [microns $y]}]
+    }
+    set count [llength $pins]
+    set tap [odb::dbNet_create $block clk_tap_$key]
+    $tap setSigType CLOCK
+    add_clock_buffer clk_tap_$key $trunk_cell [expr {$sum_x / $count}] [expr {$sum_y / $count}] $byte_root $tap
+    move_pins $pins $tap
+    lappend byte_taps clk_tap_$key
+    puts [format "clock_tree: tap %-14s %5d sinks at %7.1f %7.1f" $key $count \
+        [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
 set pixel_net [[[$block findInst u_pad_pix_clk] findITerm p2c] getNet]
 set spi_net [[[$block findInst u_pad_spi_sclk] findITerm p2c] getNet]
 
@@ -281,7 +318,7 @@ foreach inst $protected {
 # the taps with these arguments. Given the list, it leaves the trunk
 # alone. A second call in the same session stops (CTS-0065), so the
 # tree builder must not be called here as well.
-set clock_nets [concat $tap_nets $gate_nets [$byte_net getName] clk_pix_tap [$spi_net getName]]
+set clock_nets [concat $tap_nets $gate_nets $byte_taps clk_pix_tap [$spi_net getName]]
 set ::env(CTS_ARGS) [list -clk_nets $clock_nets \
     -sink_clustering_enable \
     -sink_clustering_size 8 \

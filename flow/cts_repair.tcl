@@ -3,6 +3,62 @@
 # ------------------------------------------------------------------
 
 # ------------------------------------------------------------------
+#  Clock fanout
+# ------------------------------------------------------------------
+
+# On a tap of about 130 sinks the tree builder drives all sixteen
+# fourth-level buffers from its root buffer, over the kit's fanout
+# limit of 8. Each such net gets one more level: its loads are split
+# by location into groups of at most 8, every group behind a buffer of
+# the driver's type, so that the branches stay equal.
+set fanout_limit 8
+set dbu [[ord::get_db_block] getDefUnits]
+set split_count 0
+set clock_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+        lappend clock_nets $net
+    }
+}
+foreach net $clock_nets {
+    set driver ""
+    set loads {}
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            set driver [$pin getInst]
+        } else {
+            lassign [$pin getAvgXY] found x y
+            lappend loads [list $x $y $pin]
+        }
+    }
+    if {$driver eq "" || [llength $loads] <= $fanout_limit} {
+        continue
+    }
+    set cell [[$driver getMaster] getName]
+    set groups [expr {int(ceil([llength $loads] / double($fanout_limit)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    set loads [lsort -real -index 0 $loads]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set sum_x 0.0
+        set sum_y 0.0
+        set pins {}
+        foreach member $members {
+            lassign $member x y pin
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            lappend pins [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+        }
+        set name clk_split_${split_count}
+        insert_buffer -buffer_cell $cell -load_pins $pins -buffer_name $name -net_name $name \
+            -location [list [expr {$sum_x / [llength $members] / $dbu}] [expr {$sum_y / [llength $members] / $dbu}]]
+        incr split_count
+    }
+    puts [format "clock fanout: %s drove %d loads, now %d buffers" [$net getName] [llength $loads] $groups]
+}
+detailed_placement
+
+# ------------------------------------------------------------------
 #  SRAM clock pins and branch balance
 # ------------------------------------------------------------------
 
