@@ -161,10 +161,16 @@ fix_saif() {
     ' "$raw" > "$fixed"
 }
 
+# The window's closing POWER line follows the bench's verdict, and
+# Verilator's own report lines start with "- ", so both are skipped.
 bench_passed() {
     local last
-    last=$(grep -v '^- ' "$1" | tail -n 1)
-    [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$1"
+    last=$(grep -v -E '^(- |POWER )' "$1" | tail -n 1)
+    [ "$last" = "BENCH PASS" ] && bench_clean "$1"
+}
+
+bench_clean() {
+    ! grep -q -E '^BENCH FAIL|^%Error' "$1"
 }
 
 # One bench run: simulation, activity, power. A run that fails the bench
@@ -180,8 +186,8 @@ power_run() {
     # The workload's window comes from its own figures, so it runs twice
     # shellcheck disable=SC2086
     if [ "$name" = "$workload" ]; then
-        "$build/obj/power_tb" $plusargs "+period_ns=$period_ns" +no_dump > "$base.window.log" 2>&1
         bench=pass
+        "$build/obj/power_tb" $plusargs "+period_ns=$period_ns" +no_dump > "$base.window.log" 2>&1 || bench=FAIL
         bench_passed "$base.window.log" || bench=FAIL
         from=$(awk '$1 == "FIGURE" && $2 == "virus_start_ns" { print $3 }' "$base.window.log")
         to=$(awk '$1 == "FIGURE" && $2 == "virus_end_ns" { print $3 }' "$base.window.log")
@@ -190,11 +196,12 @@ power_run() {
             return
         fi
         "$build/obj/power_tb" $plusargs "+period_ns=$period_ns" "+saif=$saif" \
-            "+from_ns=$from" "+to_ns=$to" > "$log" 2>&1
+            "+from_ns=$from" "+to_ns=$to" > "$log" 2>&1 || bench=FAIL
+        bench_clean "$log" || bench=FAIL
         instances=$build/workload_instances.tsv
     else
-        "$build/obj/power_tb" $plusargs "+period_ns=$period_ns" "+saif=$saif" > "$log" 2>&1
         bench=pass
+        "$build/obj/power_tb" $plusargs "+period_ns=$period_ns" "+saif=$saif" > "$log" 2>&1 || bench=FAIL
         bench_passed "$log" || bench=FAIL
     fi
 
