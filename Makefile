@@ -20,7 +20,7 @@ FLOORPLAN  := $(BUILD)/floorplan.odb
 PLACED     := $(BUILD)/placed.odb
 
 
-.PHONY: all synth floorplan place cts grt route final gds signoff report picture picture-routed early fpcheck clean
+.PHONY: all synth floorplan place cts grt route eco final gds signoff report picture picture-routed early fpcheck clean
 all: place
 
 # ------------------------------------------------------------------
@@ -96,12 +96,15 @@ PLACE_SOURCES := flow/place_repair.tcl
 CTS_SOURCES   := flow/cts_prepare.tcl flow/scan_chains.tcl flow/clock_tree.tcl \
     flow/clock_balance.tcl flow/cts_repair.tcl
 GRT_SOURCES   := flow/route.mk flow/global_route.tcl
+ECO_SOURCES   := flow/eco.tcl
 FINAL_SOURCES := flow/names.tcl
 GDS_SOURCES   := flow/chip_finish.py
 
 CTS_DB     := $(BUILD)/cts.odb
 GRT_DB     := $(BUILD)/global_route.odb
 ROUTED     := $(BUILD)/routed.odb
+ECO_DB     := $(BUILD)/eco.odb
+ECO_ROUNDS ?= 2
 FINAL      := $(BUILD)/final.odb
 FINAL_V    := $(BUILD)/final.v
 CHAINS     := $(BUILD)/scan_chains.txt
@@ -131,10 +134,20 @@ $(ROUTED): $(GRT_DB)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ORFS_OUT)/5_route.odb $@
 
+# Repair on the routed database with extracted wires. The flow's run
+# target hides the tool's exit status, so the result is removed first.
+$(ECO_DB): $(ROUTED) $(ECO_SOURCES)
+	rm -f $(ORFS_OUT)/6_1_fill.odb
+	cp $(ROUTED) $(ORFS_OUT)/5_route.odb
+	ECO_ROUNDS=$(ECO_ROUNDS) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(ORFS_OUT)/6_1_fill.odb $@
+
 # The final report extracts parasitics and writes the netlist. Its GDS
 # is the flow's merge of cells and macros, before seal ring and fill.
-$(FINAL): $(ROUTED) $(FINAL_SOURCES)
-	$(ORFS) do-finish do-gds PRE_FINAL_REPORT_TCL=$(ROOT)/flow/names.tcl
+$(FINAL): $(ECO_DB) $(FINAL_SOURCES)
+	cp $(ECO_DB) $(ORFS_OUT)/6_1_fill.odb
+	cp $(ORFS_OUT)/5_route.sdc $(ORFS_OUT)/6_1_fill.sdc
+	$(ORFS) do-6_final.sdc do-6_report do-gds PRE_FINAL_REPORT_TCL=$(ROOT)/flow/names.tcl
 	cp $(ORFS_OUT)/6_final.v $(FINAL_V)
 	cp $(ORFS_OUT)/6_final.odb $@
 
@@ -149,6 +162,8 @@ cts: $(CTS_DB)
 grt: $(GRT_DB)
 
 route: $(ROUTED)
+
+eco: $(ECO_DB)
 
 final: $(FINAL)
 
@@ -231,6 +246,8 @@ signoff: $(GDS) $(FINAL_V) $(CHAINS)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) || status=1; \
 	checks/four_state.sh $(FINAL_V) || status=1; \
+	FLOORPLAN_DB=$(FLOORPLAN) PLACED_DB=$(FINAL) FLOW_CONFIG=flow/config.mk \
+	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/check_floorplan.tcl || status=1; \
 	python3 checks/route_layers.py $(ORFS_OUT)/6_final.def || status=1; \
 	checks/scan_shift.sh $(FINAL_V) $(CHAINS) || status=1; \
 	checks/bist_sim.sh $(FINAL_V) $(BUILD)/bist_sim || status=1; \

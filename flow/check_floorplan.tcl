@@ -120,7 +120,7 @@ item utilization_start [expr {abs($start - $target_utilization) <= $utilization_
 
 set placed [utilization $block]
 item utilization_placed [expr {$placed <= $placed_utilization_limit}] \
-    [format "%.1f%% after placement and repair (limit %.0f%%)" $placed $placed_utilization_limit]
+    [format "%.1f%% of the free core area in %s (limit %.0f%%)" $placed [file tail $::env(PLACED_DB)] $placed_utilization_limit]
 
 # ------------------------------------------------------------------
 #  Macros

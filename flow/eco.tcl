@@ -1,0 +1,183 @@
+# ------------------------------------------------------------------
+#  eco.tcl    repair on the routed database with extracted wires
+# ------------------------------------------------------------------
+
+# Run by the flow's own environment (make run RUN_SCRIPT=...), which
+# gives the corners' Liberty, the RC rules and the results folder.
+# Writes 6_1_fill.odb and its SDC, which the final report reads.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+set block      [ord::get_db_block]
+set results    $::env(RESULTS_DIR)
+set rounds     $::env(ECO_ROUNDS)
+set spef       $results/5_4_eco.spef
+
+set route_args [list \
+    -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+    -output_maze $results/maze_eco.log \
+    -drc_report_iter_step 5 \
+    -verbose 1]
+
+# Antenna repair reroutes the design each time, so it runs while the
+# router's own check still finds a net over the ratio, at most thrice.
+set antenna_rounds 3
+
+# ------------------------------------------------------------------
+#  Procedures
+# ------------------------------------------------------------------
+
+proc extract_wires {} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::spef
+    read_spef $::spef
+}
+
+proc report_state {label} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set slew  [sta::max_slew_violation_count]
+    set cap   [sta::max_capacitance_violation_count]
+    # The fanout count crashes unless the check's limits are read first
+    sta::max_fanout_check_slack
+    set fanout [sta::max_fanout_violation_count]
+    puts [format "eco %-12s setup %8.3f ns  hold %8.3f ns  slew %5d  cap %5d  fanout %5d" \
+        $label $setup $hold $slew $cap $fanout]
+    return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0 || $fanout > 0}]
+}
+
+# Cell placement and pins of every net, to find what repair touched
+proc snapshot {} {
+    set cells [dict create]
+    foreach inst [$::block getInsts] {
+        lassign [$inst getLocation] x y
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+    }
+    set nets [dict create]
+    foreach net [$::block getNets] {
+        set pins {}
+        foreach pin [$net getITerms] {
+            lappend pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+        }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return [list $cells $nets]
+}
+
+# ------------------------------------------------------------------
+#  Routed state
+# ------------------------------------------------------------------
+
+extract_wires
+report_state routed
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
+
+# ------------------------------------------------------------------
+#  Repair rounds
+# ------------------------------------------------------------------
+
+for {set round 1} {$round <= $rounds} {incr round} {
+    remove_fillers
+    lassign [snapshot] cells_before nets_before
+
+    # Repair works on placement estimates, since with extracted
+    # parasitics the resizer inserts no buffer (RSZ-0075). The channel
+    # north of the spine is full, so legalizing moves some repaired
+    # cells up to 330 um away. Repair and legalization therefore
+    # alternate while setup fails. Locking the unchanged cells made
+    # those moves longer.
+    global_route -start_incremental
+    estimate_parasitics -placement
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        repair_design -slew_margin 10 -cap_margin 10 -verbose
+        repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+        detailed_placement
+        estimate_parasitics -placement
+        set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        puts [format "eco round %d, pass %d: setup %.3f ns on placement estimates" $round $pass $slack]
+        if {$slack >= 0} {
+            break
+        }
+    }
+    repair_timing -hold -hold_margin 0.05 -verbose
+    detailed_placement
+    global_connect
+
+    # Wires of every net whose pins changed or moved are routed again
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        lassign [$inst getLocation] x y
+        set now [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
+            lappend moved $inst
+        }
+    }
+    set dirty [dict create]
+    foreach inst $moved {
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set dirty [$net getName] $net
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set name [$net getName]
+        set pins {}
+        foreach pin [$net getITerms] {
+            lappend pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+        }
+        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [lsort $pins]} {
+            dict set dirty $name $net
+        }
+    }
+    dict for {name net} $dirty {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts [format "eco round %d: %d cells new or moved, %d nets to route again" \
+        $round [llength $moved] [dict size $dirty]]
+
+    global_route -end_incremental
+    detailed_route {*}$route_args
+
+    for {set pass 1} {$pass <= $antenna_rounds && [check_antennas] > 0} {incr pass} {
+        repair_antennas
+        detailed_route {*}$route_args
+    }
+
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+
+    extract_wires
+    if {![report_state "round $round"]} {
+        break
+    }
+}
+
+# ------------------------------------------------------------------
+#  Results
+# ------------------------------------------------------------------
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} {
+    error "eco: the design has unrouted nets"
+}
+
+write_db $results/6_1_fill.odb
+file copy -force $results/5_route.sdc $results/6_1_fill.sdc
