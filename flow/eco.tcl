@@ -48,24 +48,6 @@ proc report_state {label} {
     return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0 || $fanout > 0}]
 }
 
-# Cell placement and pins of every net, to find what repair touched
-proc snapshot {} {
-    set cells [dict create]
-    foreach inst [$::block getInsts] {
-        lassign [$inst getLocation] x y
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
-    }
-    set nets [dict create]
-    foreach net [$::block getNets] {
-        set pins {}
-        foreach pin [$net getITerms] {
-            lappend pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-        }
-        dict set nets [$net getName] [lsort $pins]
-    }
-    return [list $cells $nets]
-}
-
 # ------------------------------------------------------------------
 #  Routed state
 # ------------------------------------------------------------------
@@ -82,7 +64,6 @@ report_checks -path_delay max -format full_clock_expanded -fields {slew cap fano
 
 for {set round 1} {$round <= $rounds} {incr round} {
     remove_fillers
-    lassign [snapshot] cells_before nets_before
 
     # Repair works on placement estimates, since with extracted
     # parasitics the resizer inserts no buffer (RSZ-0075). The channel
@@ -90,7 +71,6 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # cells up to 330 um away. Repair and legalization therefore
     # alternate while setup fails. Locking the unchanged cells made
     # those moves longer.
-    global_route -start_incremental
     estimate_parasitics -placement
     for {set pass 1} {$pass <= 3} {incr pass} {
         repair_design -slew_margin 10 -cap_margin 10 -verbose
@@ -107,48 +87,20 @@ for {set round 1} {$round <= $rounds} {incr round} {
     detailed_placement
     global_connect
 
-    # Wires of every net whose pins changed or moved are routed again
-    set moved {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        lassign [$inst getLocation] x y
-        set now [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
-        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $now} {
-            lappend moved $inst
-        }
-    }
-    set dirty [dict create]
-    foreach inst $moved {
-        foreach pin [$inst getITerms] {
-            set net [$pin getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set dirty [$net getName] $net
-            }
-        }
-    }
+    # Every signal net is routed again from fresh guides. Rerouting only
+    # the nets that repair touched failed twice: the incremental global
+    # route stalled in maze routing for over 35 minutes on 1,338 nets,
+    # and the detailed router joined old wires at SRAM and pad pins to
+    # new access points at an angle (DRT-1010), or met 186,000 conflicts
+    # between old wires and new guides.
     foreach net [$block getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set name [$net getName]
-        set pins {}
-        foreach pin [$net getITerms] {
-            lappend pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
-        }
-        if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [lsort $pins]} {
-            dict set dirty $name $net
+        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
         }
     }
-    dict for {name net} $dirty {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-    }
-    puts [format "eco round %d: %d cells new or moved, %d nets to route again" \
-        $round [llength $moved] [dict size $dirty]]
 
-    global_route -end_incremental
+    source $::env(JBE_ROOT)/flow/global_route.tcl
+    global_route -congestion_iterations 30 -verbose
     detailed_route {*}$route_args
 
     for {set pass 1} {$pass <= $antenna_rounds && [check_antennas] > 0} {incr pass} {

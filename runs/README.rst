@@ -39,6 +39,11 @@ Run                         Stage reached           WNS (ns)  TNS (ns)  Hold (ns
 ``r6``                      clock tree with repair  -6.702    -126.5    0.010      --        not run  --
 ``r7``                      clock tree, global rte  -1.192    -33.3     0.016      16,403    not run  --
 ``r8``                      GDS                     0.057     0.000     0.051      0         0        --
+``s2``                      detail route            -7.437    -280.2    -0.018     0         0        579,726
+``c3``                      detail route            -12.776   --        -0.150     0         0        580,387
+``c3f``                     GDS, sign-off           -14.703   -426.4    -0.135     0         0        580,387
+``d4``                      global route            0.034     0.000     --         0         not run  --
+``d5``                      global route, stopped   -1.489    -31.9     --         --        not run  --
 ==========================  ======================  ========  ========  =========  ========  =======  ===============
 
 2. Records
@@ -63,6 +68,13 @@ The records below give cause, fix and figures of these runs.
 * ``signoff_r8.rst``: the first whole sign-off run, its figures and
   misses, with the static drop maps ``ir_vdd_r8.png`` and
   ``ir_vss_r8.png`` at 1.25 times the virus power.
+* ``rtl_freeze.rst``: the RTL freeze and the outline recorded with it
+  (``s2``).
+* ``post_route_repair.rst``: the setup miss after routing, its cause,
+  the repair stage on the routed database and two placement experiments
+  (``s2``, ``c3``, ``d4``, ``d5``).
+* ``signoff_c3f.rst``: the whole sign-off run and the project's own
+  checks on ``c3f``, with the clock tree changes of ``c3``.
 * ``gate_simulation.rst``: the gate-level bench failure and the clock
   gates of the byte path (``gate1``, ``gate_nocg``, ``gate_inlanes``,
   ``gate_nobyte``, ``gate_onlybyte``).
@@ -75,5 +87,16 @@ end of the clock tree step, on placement parasitics with propagated
 clocks and both corners loaded in one session. ``route_3`` routes the
 ``cts_1`` tree without repair at global routing. For ``r8`` the slack is
 the flow's figure after its repair at global routing, and DRC is the
-detailed router's count; its layout is shown in
-``jbe_chip_routed.png``.
+detailed router's count.
+
+``s2`` rebuilt ``r8``'s RTL and flow in a clean build folder, and ``c3``
+took ``s2``'s placement through the changed clock tree and routing.
+Their slack is the OpenRCX extraction at the slow corner by the repair
+stage, before it repairs; ``s2``'s TNS comes from the resizer's first
+report on that extraction. ``c3f`` is ``c3``'s routed database taken to
+GDS without the repair stage, and its figures are the sign-off
+command's (setup at the slow corner, hold at any corner, DRC of the
+GDS); its layout is shown in ``jbe_chip_routed.png``. For ``d4`` and
+``d5`` the slack is the flow's figure at global routing before the
+stage legalizes its repair. Cell area is the standard cell area of the
+routed design, macros and pads left out.

@@ -10,57 +10,69 @@ The chip is one flat level, `jbe_chip`, with its 51-pad ring.
 
 <img src="runs/jbe_chip_routed.png" alt="jbe_chip after routing" width="420">
 
-The picture shows the routed design (run `r8`): the pixel input on the west side, the byte
+The picture shows the routed design (run `c3f`): the pixel input on the west side, the byte
 output on the east side, the two state macros back to back in the centre spine, the eight row
 buffers on the north and south core edges, and the traffic between the lanes through the channels
 above and below the spine.
 
 ## Status
 
-The design is **not signed off**, and the RTL is not frozen. RTL, bench, constraints and the flow
-through placement are complete and in CI. The first layout to GDS is run `r8` (RTL and flow of
-commit `27d41fc` through routing, finish stage of commit `8026a4e`): routed with no router violation, LVS clean, and a whole `signoff run` that ends
-`SIGNOFF FAIL` with 22 checks passed (`runs/signoff_r8.rst`). Its misses stand in
-`signoff/pending`.
+The design is **not signed off**. The RTL is **frozen** at commit `7e8c5f0`, the last commit that
+changed `rtl/`; later RTL changes need a reason from a report, a review finding or a failing test.
+The outline that 53% of the free core area gives is recorded in the specification's floorplan
+section and in `runs/rtl_freeze.rst`: die 2,080 x 2,080 um (4,326,400 um2), core 1,173.60 x
+1,175.58 um.
+
+The latest layout to GDS is run `c3f`: the RTL above, synthesis, floorplan and placement of
+commit `1d9d506` (run `s2`), clock tree and routing of commit `145d096` (run `c3`), and the GDS
+finish of commit `0cc1d0a`, taken from the routed database to GDS without the repair stage
+(`make eco`, commit `56f9214`), which had not yet finished a run. Its whole `signoff run` ends
+`SIGNOFF FAIL` with 22 checks passed, DRC, LVS, clocks and gate simulation among them. Timing,
+slew and antennas stay open after routing; their cause and the repair stage are in
+`runs/post_route_repair.rst`. Every miss stands in `signoff/pending`. `runs/signoff.csv` still
+holds run `r8`'s figures, so the record check fails until a run writes it again.
 
 The table gives each target of the specification against the measured result and the run that
 gave it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, virus page 8192 x 11, two lanes | at least 1,990 pixels per 1,000 cycles | 1,999 | signoff bench, `test=workload` |
-| Virus length | under 50,000 cycles | 48,948 | signoff bench, `test=workload` |
-| Bench runs, RTL and gate netlists | all pass | 10 of 10 RTL, 20 of 20 gate | signoff, `r8` |
-| Line and branch coverage | 90% | 97.9% lines, 97.1% branches | signoff, `r8` |
-| Mutants caught | 26 of 30, 14 of 20 control | 25 of 30 (open), 18 of 20 | signoff, `r8` |
-| Equivalence, netlist to RTL | proved | pass (equiv, rtl) | signoff, `r8` |
-| Cells | about 31,000 planned, corrected to 24,500 | 26,490 logic cells synthesized | signoff, `r8` |
-| Starting utilization of the free core area | 53% | 53.9% at the floorplan | `make fpcheck` |
-| Setup, slow corner, 137 MHz, 5% OCV | WNS >= 0 | -8.743 ns (open) | signoff, `r8` |
-| Hold, fast corner | >= 0 | -0.050 ns (open) | signoff, `r8` |
-| Clock insertion from the pad | at most 3.5 ns | 2.906 ns | checks/clock_skew.tcl, `r8` |
-| Clock skew | at most 0.6 ns | 0.374 ns own check; 2.503 ns as the command reports it | `r8` |
-| Static IR drop at 1.25 x virus power | at most 24 mV per rail | 6.89 mV VDD, 4.83 mV VSS | checks/ir_drop.tcl, `r8` |
-| Static IR drop at virus power | at most 1.6% | 0.45% (5.43 mV) | signoff, `r8` |
-| Virus power highest of all runs | workload highest | 63.8 mW core, next 56.8 mW (check fails, see below) | checks/power_runs.sh, `r8` |
-| Router violations, antennas | 0 | 0, 11 antenna nets (open) | signoff, `r8` |
-| DRC, LVS | clean | 6 density markers (open), LVS clean | signoff, `r8` |
-| Scan shift through eight chains | all chains shift | 8 passed | checks/scan_shift.sh, `r8` global route |
-| BIST on a gate netlist | all macros pass | pass | checks/bist_sim.sh, `r8` global route |
-| No unknown control output after reset | none | 9 passed | checks/four_state.sh, RTL and `r8` |
-| Model against an independent decoder | all segments decode | 41 of 41 with jbig2dec | model/check_jbig2dec.py |
+| Throughput, virus page 8192 x 11, two lanes | at least 1,990 pixels per 1,000 cycles | 1,999 | signoff bench, `test=workload`, `c3f` |
+| Virus length | under 50,000 cycles | 48,948 | signoff bench, `test=workload`, `c3f` |
+| Bench runs, RTL and gate netlists | all pass | 10 of 10 RTL, 20 of 20 gate | signoff, `c3f` |
+| Line and branch coverage | 90% | 97.9% lines, 97.1% branches | signoff, `c3f` (also in CI) |
+| Mutants caught | 26 of 30, 14 of 20 control | 25 of 30 (open), 18 of 20 | signoff, `c3f` |
+| Equivalence, netlist to RTL | proved | pass (equiv, rtl) | signoff, `c3f` |
+| Cells | about 31,000 planned, corrected to 24,500 | 26,490 logic cells synthesized | signoff, `c3f` |
+| Utilization of the free core area | 53% at the start | 54.0% at the floorplan, 64.8% routed | `flow/check_floorplan.tcl`, `c3f` |
+| Setup, slow corner, 137 MHz, 5% OCV | WNS >= 0 | -14.703 ns (open) | signoff, `c3f` |
+| Hold, every corner | >= 0 | -0.135 ns (open) | signoff, `c3f` |
+| Clock insertion from the pad | at most 3.5 ns | 2.912 ns | `checks/clock_skew.tcl`, `c3f` |
+| Clock skew | at most 0.6 ns | 0.346 ns own check; 2.517 ns as the command reports it | `c3f` |
+| Clock-pin slew | at most 150 ps at typical | 64.6 ps | signoff, `c3f` |
+| Static IR drop at 1.25 x virus power | at most 24 mV per rail | 6.89 mV VDD, 5.00 mV VSS | `checks/ir_drop.tcl`, `c3f` |
+| Static IR drop at virus power | at most 1.6% | 0.45% (5.42 mV) | signoff, `c3f` |
+| Power at the virus workload | -- | 74.40 mW (pads 12.19, macros 14.23) | signoff, `c3f` |
+| Virus power highest of all runs | workload highest | 63.70 mW core, next 56.77 mW | `checks/power_runs.sh`, `c3f` |
+| Router violations, antennas | 0 | 0, 15 antenna nets (open) | signoff, `c3f` |
+| DRC, LVS | clean | clean, 26 of 26 | signoff, `c3f` |
+| Scan shift through eight chains | all chains shift | 8 passed | `checks/scan_shift.sh`, `c3f` |
+| BIST on a gate netlist | all macros pass | pass | `checks/bist_sim.sh`, `c3f` |
+| No unknown control output after reset | none | 9 passed | `checks/four_state.sh`, `c3f` |
+| Model against an independent decoder | all segments decode | 41 of 41 with jbig2dec | `model/check_jbig2dec.py` |
 
 ## Open items
 
-- Timing after routing: setup -8.74 ns, recovery -4.07 ns and slew misses on nets that detailed
-  routing lengthened behind minimum drivers; the flow has no repair after detailed routing yet.
-  The flow's own figure at global routing was +0.057 ns setup and +0.051 ns hold.
-- Eleven antenna nets at SRAM inputs, six DRC density markers (Activ fill not run), clock-pin slew
-  on nine byte-path pins, two tree buffers over the fanout limit of 8.
-- The mutation check misses by one mutant. The five survivors change nothing that the specification
-  defines, and no test can reach them.
-- `checks/power_runs.sh` finds the workload highest but fails, because its own gate simulation
-  fails nine bench runs that the sign-off gate simulation passes; its cell models are suspect.
+- Timing after routing: setup -14.703 ns at the slow corner on the PERF counter, recovery
+  -3.157 ns, hold -0.135 ns at a row buffer's address, slew and capacitance on long nets. The
+  channel north of the spine is full, so legalizing a repaired cell moves it up to 330 um, which
+  makes a new long net (`runs/post_route_repair.rst`). The repair stage (`flow/eco.tcl`) reached
+  +0.098 ns on placement estimates before its reroute; no run with it has reached sign-off.
+  Joining the scan enables at the floorplan cut the largest move to 164 um in run `d5`, which
+  then stopped at global routing (GRT-0183); that change is not in the flow yet.
+- Fifteen antenna nets after the routing stage's single repair round.
+- The mutation check misses by one mutant. The five survivors leave every pin trace of the bench
+  unchanged, so no test at the pins can catch them.
 - Clock gates are left out of the byte FIFOs and the byte output, where they made the gate-level
   bench fail; the finer cause is not isolated (`runs/gate_simulation.rst`).
 - The command's top-layer item counts the bond pads' own TopMetal2 pins (a `tool:` row);
@@ -86,7 +98,8 @@ lock,design,bench,mutants,coverage`, the flow through placement (`make place`), 
 | `make place` | synthesis, floorplan, power grid and placement into `build/jbe_chip/` |
 | `make early` | `signoff run --early` on the placed database |
 | `make fpcheck` | floorplan and scan targets held against the placed design |
-| `make route`, `make final`, `make gds` | clock tree, routing, final report and the GDS with seal ring and fill |
+| `make route`, `make eco` | clock tree and routing, then the repair stage on the routed database |
+| `make final`, `make gds` | final report and the GDS with seal ring and fill |
 | `make signoff` | everything to GDS, the whole `signoff run` and the project's checks in `checks/` |
 | `tb/run_bench.sh` | the ten bench runs in Verilator |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the model |
