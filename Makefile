@@ -104,7 +104,7 @@ CTS_DB     := $(BUILD)/cts.odb
 GRT_DB     := $(BUILD)/global_route.odb
 ROUTED     := $(BUILD)/routed.odb
 ECO_DB     := $(BUILD)/eco.odb
-ECO_ROUNDS ?= 1
+ECO_ROUNDS ?= 0
 FINAL      := $(BUILD)/final.odb
 FINAL_V    := $(BUILD)/final.v
 CHAINS     := $(BUILD)/scan_chains.txt
@@ -134,13 +134,19 @@ $(ROUTED): $(GRT_DB)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ORFS_OUT)/5_route.odb $@
 
-# Repair on the routed database with extracted wires. The flow's run
-# target hides the tool's exit status, so the result is removed first.
+# Repair on the routed database with extracted wires, run only when
+# ECO_ROUNDS is above 0. Its reroute still breaks the minimum area
+# rule on Metal2 and Metal3 (runs/post_route_repair.rst), so the final
+# stage takes the routed database unchanged by default.
 $(ECO_DB): $(ROUTED) $(ECO_SOURCES)
+ifeq ($(ECO_ROUNDS),0)
+	cp $(ROUTED) $@
+else
 	rm -f $(ORFS_OUT)/6_1_fill.odb
 	cp $(ROUTED) $(ORFS_OUT)/5_route.odb
 	ECO_ROUNDS=$(ECO_ROUNDS) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(ORFS_OUT)/6_1_fill.odb $@
+endif
 
 # The final report extracts parasitics and writes the netlist. Its GDS
 # is the flow's merge of cells and macros, before seal ring and fill.

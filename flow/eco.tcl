@@ -112,6 +112,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
     global_connect
     check_placement
 
+    # Extraction drops the router's patches from the wires, which then
+    # break the minimum area rule, so the database is written first
+    write_db $results/6_1_fill.odb
     extract_wires
     if {![report_state "round $round"]} {
         break
@@ -131,5 +134,4 @@ if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
 }
 
-write_db $results/6_1_fill.odb
 file copy -force $results/5_route.sdc $results/6_1_fill.sdc

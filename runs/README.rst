@@ -42,6 +42,7 @@ Run                         Stage reached           WNS (ns)  TNS (ns)  Hold (ns
 ``s2``                      detail route            -7.437    -280.2    -0.018     0         0        579,726
 ``c3``                      detail route            -12.776   --        -0.150     0         0        580,387
 ``c3f``                     GDS, sign-off           -14.703   -426.4    -0.135     0         0        580,387
+``c3e``                     GDS, sign-off           -5.962    -313.2    -0.169     0         9,726    --
 ``d4``                      global route            0.034     0.000     --         0         not run  --
 ``d5``                      global route, stopped   -1.489    -31.9     --         --        not run  --
 ==========================  ======================  ========  ========  =========  ========  =======  ===============
@@ -96,7 +97,10 @@ stage, before it repairs; ``s2``'s TNS comes from the resizer's first
 report on that extraction. ``c3f`` is ``c3``'s routed database taken to
 GDS without the repair stage, and its figures are the sign-off
 command's (setup at the slow corner, hold at any corner, DRC of the
-GDS); its layout is shown in ``jbe_chip_routed.png``. For ``d4`` and
+GDS); its layout is shown in ``jbe_chip_routed.png``. ``c3e`` is
+``c3``'s routed database through the repair stage to GDS, with the
+sign-off command's figures; its DRC column counts the command's routing
+rule markers. For ``d4`` and
 ``d5`` the slack is the flow's figure at global routing before the
 stage legalizes its repair. Cell area is the standard cell area of the
 routed design, macros and pads left out.

@@ -85,7 +85,48 @@ conflicts between the kept wires and the new guides, ten times a fresh
 route's. The stage now removes every signal wire and routes the design
 again from fresh guides, followed by antenna repair.
 
-3. Placement experiments
+3. First run of the stage
+-------------------------
+
+``c3e`` ran the stage once (``make eco ECO_ROUNDS=1``) on ``c3``'s
+routed database. Repair reached +0.098 ns on placement estimates, the
+full reroute ended with no router violation, and three antenna rounds
+took the antenna nets from 170 to 9, 2 and 0. The sign-off run on its
+GDS compares with ``c3f``, the same routed database without the stage,
+as follows.
+
+==============================  ==================  ==================
+Figure (sign-off)               ``c3f``             ``c3e``
+==============================  ==================  ==================
+Setup, func, slow               -14.703 ns          -5.962 ns
+Setup, func, typical            -5.063 ns           -0.271 ns
+Recovery, func, slow            -3.157 ns           -2.446 ns
+Hold, worst corner              -0.135 ns           -0.169 ns
+Slew misses, slow               79 pins             95 pins
+Capacitance misses, slow        34 pins             13 pins
+Antenna nets                    15                  0
+Routing rules                   pass                9,726 markers
+==============================  ==================  ==================
+
+The routing markers are minimum-area misses on Metal2 to Metal4 at cell
+pins and two Metal2 spacing markers. The command names the cause:
+
+::
+
+    note: no wire has a patch: extract_parasitics drops them, so write
+          the database and the DEF before it
+
+The stage wrote its database after its last extraction. It now writes
+the database before extracting, which has not been run yet. Because the
+stage is not yet clean, ``make`` runs it only when ``ECO_ROUNDS`` is
+above 0, and the default flow takes the routed database to the final
+stage unchanged, as in ``c3f``.
+
+The setup miss that remains after the stage is on the SPI read data
+(``u_regs.read_address[2]_reg`` to ``spi_rd_data[2]_reg``) and the PERF
+counter's reset, again in the channel north of the spine.
+
+4. Placement experiments
 ------------------------
 
 Two changes were judged at global routing on the netlist of ``s2``,

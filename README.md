@@ -25,12 +25,17 @@ section and in `runs/rtl_freeze.rst`: die 2,080 x 2,080 um (4,326,400 um2), core
 
 The latest layout to GDS is run `c3f`: the RTL above, synthesis, floorplan and placement of
 commit `1d9d506` (run `s2`), clock tree and routing of commit `145d096` (run `c3`), and the GDS
-finish of commit `0cc1d0a`, taken from the routed database to GDS without the repair stage
-(`make eco`, commit `56f9214`), which had not yet finished a run. Its whole `signoff run` ends
+finish of commit `0cc1d0a`, taken from the routed database to GDS without the repair stage.
+This is the path that `make signoff` takes by default. Its whole `signoff run` ends
 `SIGNOFF FAIL` with 22 checks passed, DRC, LVS, clocks and gate simulation among them. Timing,
-slew and antennas stay open after routing; their cause and the repair stage are in
-`runs/post_route_repair.rst`. Every miss stands in `signoff/pending`. `runs/signoff.csv` still
-holds run `r8`'s figures, so the record check fails until a run writes it again.
+slew and antennas stay open after routing; their cause is in `runs/post_route_repair.rst`.
+Every miss stands in `signoff/pending`.
+
+The repair stage on the routed database (`make eco ECO_ROUNDS=1`, `flow/eco.tcl`) ran once, as
+run `c3e`: setup -5.962 ns against -14.703, no antenna net, but 9,726 minimum-area markers,
+because the stage wrote its database after extraction had dropped the router's patches. The
+script now writes it first; that change has not been run, so the stage stays off by default.
+`runs/signoff.csv` holds the figures of `c3e`'s sign-off run (written by `--record`).
 
 The table gives each target of the specification against the measured result and the run that
 gave it.
@@ -66,8 +71,9 @@ gave it.
 - Timing after routing: setup -14.703 ns at the slow corner on the PERF counter, recovery
   -3.157 ns, hold -0.135 ns at a row buffer's address, slew and capacitance on long nets. The
   channel north of the spine is full, so legalizing a repaired cell moves it up to 330 um, which
-  makes a new long net (`runs/post_route_repair.rst`). The repair stage (`flow/eco.tcl`) reached
-  +0.098 ns on placement estimates before its reroute; no run with it has reached sign-off.
+  makes a new long net (`runs/post_route_repair.rst`). The repair stage (`flow/eco.tcl`) took
+  setup to -5.962 ns in run `c3e` and cleared the antennas, but broke the minimum-area rule
+  through a write after extraction, since corrected and not yet rerun.
   Joining the scan enables at the floorplan cut the largest move to 164 um in run `d5`, which
   then stopped at global routing (GRT-0183); that change is not in the flow yet.
 - Fifteen antenna nets after the routing stage's single repair round.
@@ -98,7 +104,8 @@ lock,design,bench,mutants,coverage`, the flow through placement (`make place`), 
 | `make place` | synthesis, floorplan, power grid and placement into `build/jbe_chip/` |
 | `make early` | `signoff run --early` on the placed database |
 | `make fpcheck` | floorplan and scan targets held against the placed design |
-| `make route`, `make eco` | clock tree and routing, then the repair stage on the routed database |
+| `make route` | clock tree and routing |
+| `make eco ECO_ROUNDS=1` | the repair stage on the routed database (off by default) |
 | `make final`, `make gds` | final report and the GDS with seal ring and fill |
 | `make signoff` | everything to GDS, the whole `signoff run` and the project's checks in `checks/` |
 | `tb/run_bench.sh` | the ten bench runs in Verilator |
