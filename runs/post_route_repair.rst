@@ -106,10 +106,12 @@ Slew misses, slow               79 pins             95 pins
 Capacitance misses, slow        34 pins             13 pins
 Antenna nets                    15                  0
 Routing rules                   pass                9,726 markers
+DRC of the GDS                  clean               33,267 markers
 ==============================  ==================  ==================
 
 The routing markers are minimum-area misses on Metal2 to Metal4 at cell
-pins and two Metal2 spacing markers. The command names the cause:
+pins and two Metal2 spacing markers. The DRC deck finds the same in the
+GDS (M2.d 27,753, M3.d 4,265, M4.d 1,248, M2.b 1). The command names the cause:
 
 ::
 

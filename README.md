@@ -32,7 +32,8 @@ slew and antennas stay open after routing; their cause is in `runs/post_route_re
 Every miss stands in `signoff/pending`.
 
 The repair stage on the routed database (`make eco ECO_ROUNDS=1`, `flow/eco.tcl`) ran once, as
-run `c3e`: setup -5.962 ns against -14.703, no antenna net, but 9,726 minimum-area markers,
+run `c3e`: setup -5.962 ns against -14.703, no antenna net, but 9,726 routing and 33,267 DRC
+minimum-area markers,
 because the stage wrote its database after extraction had dropped the router's patches. The
 script now writes it first; that change has not been run, so the stage stays off by default.
 `runs/signoff.csv` holds the figures of `c3e`'s sign-off run (written by `--record`).
