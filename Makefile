@@ -95,7 +95,7 @@ FLOORPLAN_SOURCES := flow/config.mk flow/protect.tcl flow/pads.tcl flow/tracks.t
 PLACE_SOURCES := flow/place_repair.tcl
 CTS_SOURCES   := flow/cts_prepare.tcl flow/scan_chains.tcl flow/clock_tree.tcl \
     flow/clock_balance.tcl flow/cts_repair.tcl
-GRT_SOURCES   := flow/route.mk flow/global_route.tcl
+GRT_SOURCES   := flow/route.mk flow/global_route.tcl flow/grt_report.tcl
 ECO_SOURCES   := flow/eco.tcl
 FINAL_SOURCES := flow/names.tcl
 GDS_SOURCES   := flow/chip_finish.py
@@ -230,9 +230,18 @@ picture-routed: $(FINAL)
 early: $(PLACED)
 	signoff run signoff/$(DESIGN).toml --early $(PLACED)
 
-fpcheck: $(PLACED)
+# Worst 40 um bin and largest legalization move of each stage named in
+# FPCHECK_STAGES. CI stops at placement; make signoff checks all three.
+DENSITY_place  := place=$(PLACED):$(ORFS_OUT)/3_3_place_gp.odb
+DENSITY_cts    := cts=$(CTS_DB):$(PLACED)
+DENSITY_grt    := grt=$(GRT_DB):$(CTS_DB)
+FPCHECK_STAGES ?= place
+FPCHECK_DBS    := $(PLACED) $(if $(filter cts,$(FPCHECK_STAGES)),$(CTS_DB)) $(if $(filter grt,$(FPCHECK_STAGES)),$(GRT_DB))
+
+fpcheck: $(FPCHECK_DBS)
 	FLOORPLAN_DB=$(FLOORPLAN) PLACED_DB=$(PLACED) FLOW_CONFIG=flow/config.mk \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/check_floorplan.tcl
+	openroad -python -no_splash -exit flow/check_density.py $(foreach s,$(FPCHECK_STAGES),$(DENSITY_$(s)))
 
 # ------------------------------------------------------------------
 #  Sign-off
@@ -254,6 +263,7 @@ signoff: $(GDS) $(FINAL_V) $(CHAINS)
 	checks/four_state.sh $(FINAL_V) || status=1; \
 	FLOORPLAN_DB=$(FLOORPLAN) PLACED_DB=$(FINAL) FLOW_CONFIG=flow/config.mk \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/check_floorplan.tcl || status=1; \
+	openroad -python -no_splash -exit flow/check_density.py $(DENSITY_place) $(DENSITY_cts) $(DENSITY_grt) || status=1; \
 	python3 checks/route_layers.py $(ORFS_OUT)/6_final.def || status=1; \
 	checks/scan_shift.sh $(FINAL_V) $(CHAINS) || status=1; \
 	checks/bist_sim.sh $(FINAL_V) $(BUILD)/bist_sim || status=1; \

@@ -137,11 +137,15 @@ detailed_placement
 # branches not at all. Branches whose latest register arrives early
 # at the slow corner get buffers in front of them: first the taps,
 # each measured over everything below it, then each gate and SRAM
-# buffer within its tap.
+# buffer within its tap. The target is the latest core_clk register.
+# byte_clk stays out of it: with both corners loaded its arrival takes
+# the slow latency up to the divider, about 1 ns late, which padded
+# every other branch in c3.
 set_propagated_clock [all_clocks]
 set balance_tolerance 0.08
 set balance_step      0.11
 set balance_rounds    12
+set balance_spacing   8.0
 
 # Latest register arrival below a net, through buffers and gates
 proc latest_below {net arrivals} {
@@ -188,6 +192,20 @@ proc branch_pins {stage} {
     return $pins
 }
 
+proc driver_location {net} {
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            lassign [$pin getAvgXY] found x y
+            return [list $x $y]
+        }
+    }
+    foreach term [$net getBTerms] {
+        lassign [$term getFirstPinLocation] found x y
+        return [list $x $y]
+    }
+    error "clock_balance: no driver on [$net getName]"
+}
+
 set delay_count 0
 set stage taps
 for {set round 0} {$round < $balance_rounds} {incr round} {
@@ -198,7 +216,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
         set arrival [get_property $pin arrival_max_rise]
         dict set arrivals [sta::sta_to_db_pin $pin] $arrival
         set clocks [get_full_name [get_property $pin clocks]]
-        if {($clocks eq "core_clk" || $clocks eq "byte_clk") && $arrival > $slowest} {
+        if {$clocks eq "core_clk" && $arrival > $slowest} {
             set slowest $arrival
         }
     }
@@ -233,13 +251,28 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
         if {$latest eq "" || $target - $latest <= $balance_tolerance} {
             continue
         }
+        # The chain runs from the branch root back towards its driver,
+        # one buffer every few rows, so that no pin gets a pile
         lassign [$pin getAvgXY] found x y
+        lassign [driver_location [$pin getNet]] driver_x driver_y
         set count [expr {max(1, int(($target - $latest) / $balance_step))}]
+        set dx [expr {$driver_x - $x}]
+        set dy [expr {$driver_y - $y}]
+        set length [expr {hypot($dx, $dy)}]
+        if {$length < 1.0} {
+            set dx 1.0
+            set dy 0.0
+            set length 1.0
+        }
+        set spacing [expr {max($length / ($count + 1), $balance_spacing * $::dbu)}]
         for {set i 0} {$i < $count} {incr i} {
+            set distance [expr {($count - $i) * $spacing}]
             set name clk_delay_$delay_count
             set load [get_pins [$inst getName]/[[$pin getMTerm] getName]]
             insert_buffer -buffer_cell $delay_cell -load_pins $load \
-                -location [list [microns $x] [microns $y]] -buffer_name $name -net_name $name
+                -location [list [microns [expr {$x + $dx / $length * $distance}]] \
+                                [microns [expr {$y + $dy / $length * $distance}]]] \
+                -buffer_name $name -net_name $name
             incr delay_count
             incr added
         }

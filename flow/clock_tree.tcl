@@ -319,7 +319,13 @@ foreach inst $protected {
 # alone. A second call in the same session stops (CTS-0065), so the
 # tree builder must not be called here as well.
 set clock_nets [concat $tap_nets $gate_nets $byte_taps clk_pix_tap [$spi_net getName]]
+# Left to itself the tree builder takes sg13g2_buf_16 for every level,
+# 1,025 of them (46,500 um2) in c3, 92 of them in the full
+# channel north of the spine. A leaf drives at most eight flops, which
+# sg13g2_buf_4 does with a sharp edge.
 set ::env(CTS_ARGS) [list -clk_nets $clock_nets \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+    -root_buf sg13g2_buf_8 \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
     -macro_clustering_size 8 \

@@ -118,13 +118,20 @@ place $fourth MY   [expr {$east_x - $step}] $north_y
 # ------------------------------------------------------------------
 
 # The channels above and below the spine carry lane 1's row writes,
-# lane 0's bytes and the clock trunk. Cells there are held to half
-# density so that the routes through them have room.
+# lane 0's bytes and the clock trunk. A partial blockage left them
+# empty in placement and legalization alike (0% in c3, with 97 to 100%
+# in the bins beside them), so every third row is blocked instead,
+# which holds both placers to two thirds of the area.
 set spine_left  [expr {$centre_x - $gap / 2 - $state_w - $halo}]
 set spine_right [expr {$centre_x + $gap / 2 + $site + $state_w + $halo}]
+set blocked 0
 foreach {bottom top} [list \
         [expr {$south_y + $row_h + $halo}] [expr {$spine_y - $halo}] \
         [expr {$spine_y + $state_h + $halo}] [expr {$north_y - $halo}]] {
-    set blockage [odb::dbBlockage_create $block $spine_left $bottom $spine_right $top]
-    $blockage setMaxDensity 50
+    set first [expr {$core_y + int(ceil(double($bottom - $core_y) / $row)) * $row}]
+    for {set y [expr {$first + $row}]} {$y + $row <= $top} {incr y [expr {3 * $row}]} {
+        odb::dbBlockage_create $block $spine_left $y $spine_right [expr {$y + $row}]
+        incr blocked
+    }
 }
+puts "channel rows blocked: $blocked"

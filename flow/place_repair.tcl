@@ -2,6 +2,84 @@
 #  place_repair.tcl    setup repair after detailed placement
 # ------------------------------------------------------------------
 
+# ------------------------------------------------------------------
+#  Macro ties
+# ------------------------------------------------------------------
+
+# The tie cells of the SRAMs' mask and test pins come out of tie
+# repair in one heap on the core edge, about 50 to a 40 um bin. Each
+# goes beside its own pin, just outside the macro's halo.
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set offset [expr {12 * $dbu}]
+set moved_ties 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} continue
+    set output [lindex [lmap pin [$inst getITerms] {expr {[$pin isOutputSignal] ? $pin : [continue]}}] 0]
+    if {$output eq "" || [$output getNet] eq "NULL"} continue
+    foreach pin [[$output getNet] getITerms] {
+        set macro [$pin getInst]
+        if {![[$macro getMaster] isBlock]} continue
+        lassign [$pin getAvgXY] found x y
+        set box [$macro getBBox]
+        set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+            [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+        switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+            0 { set x [expr {[$box xMin] - $offset - [[$inst getMaster] getWidth]}] }
+            1 { set x [expr {[$box xMax] + $offset}] }
+            2 { set y [expr {[$box yMin] - $offset - [[$inst getMaster] getHeight]}] }
+            3 { set y [expr {[$box yMax] + $offset}] }
+        }
+        $inst setLocation $x $y
+        incr moved_ties
+        break
+    }
+}
+puts "macro ties placed at their pins: $moved_ties"
+detailed_placement
+
+# ------------------------------------------------------------------
+#  Test mode net
+# ------------------------------------------------------------------
+
+# test_mode is a constant under case analysis, so repair leaves its
+# 16 loads across the core on the pad's weak output (1.265 ns slew in
+# c3f). It gets a buffer beside its pad and a repair with the case
+# lifted.
+set pad_pin [get_pins u_pad_test_mode/p2c]
+set pad_xy [[sta::sta_to_db_pin $pad_pin] getAvgXY]
+set loads [get_pins -of_objects [get_nets -of_objects $pad_pin] -filter "direction == input"]
+set dbu [[ord::get_db_block] getDefUnits]
+set buffer_x [lindex $pad_xy 1]
+set buffer_y [expr {[[[ord::get_db_block] getCoreArea] yMax] - 10 * $dbu}]
+
+# Straight below the pad, past any row buffer and its halo
+set margin [expr {12 * $dbu}]
+set moved 1
+while {$moved} {
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {$buffer_x > [$box xMin] - $margin && $buffer_x < [$box xMax] + $margin
+            && $buffer_y > [$box yMin] - $margin && $buffer_y < [$box yMax] + $margin} {
+            set buffer_y [expr {[$box yMin] - $margin}]
+            set moved 1
+        }
+    }
+}
+insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name test_mode_buf -net_name test_mode_core \
+    -location [list [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}]]
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports test_mode]
+detailed_placement
+
+# ------------------------------------------------------------------
+#  Setup repair
+# ------------------------------------------------------------------
+
 # Cells added by the resizer join the supply nets first.
 global_connect
 

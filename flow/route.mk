@@ -7,6 +7,7 @@
 # ------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
 
 # The antenna repair after global routing had not ended after 27
 # minutes. Antennas are repaired on the detailed routes instead.
@@ -17,8 +18,9 @@ export SKIP_ANTENNA_REPAIR   = 1
 # ------------------------------------------------------------------
 
 # Each round of antenna repair routes the design again, about ten
-# minutes here, so one round is allowed
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# minutes here. One round left 15 nets over the ratio in c3f, and the
+# repair stage's rounds took 170 nets to 9, 2 and 0 in c3e.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # Plain fill only: the kit's decap cells break M1.b
 export FILL_CELLS            = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -33,3 +33,17 @@ puts "clock gates joined to scan_en: $gates"
 # scan_replace crashes on this kit once the power grid exists, so it
 # runs at the end of the floorplan step.
 scan_replace
+
+# Scan enables join scan_en here rather than when the chains are
+# stitched, so that placement sees the 4,500-pin net and buffers it
+# into the rows it spreads. Buffered only ahead of the tree, it moved
+# cells by up to 344 um in legalization (runs/post_route_repair.rst).
+set flops 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm SCE]
+    $pin disconnect
+    $pin connect $scan_enable
+    incr flops
+}
+puts "scan flops joined to scan_en: $flops"

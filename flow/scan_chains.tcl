@@ -50,13 +50,29 @@ foreach name {pix_data_0 pix_data_1 pix_data_2 pix_data_3 pix_valid pix_row_star
 }
 set inputs [lsort -integer -index 3 $inputs]
 
+# test_mode reaches its loads through the buffer beside its pad and
+# the repair buffers after it
+proc on_test_mode {net} {
+    while {$net ne "NULL"} {
+        if {$net eq $::test_mode} {
+            return 1
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
 set outputs {}
 for {set bit 0} {$bit < 8} {incr bit} {
     set pad  [$block findInst u_pad_bo_data_$bit]
     set port [[[$pad findITerm pad] getNet] getName]
     set mux  [driver_of [[$pad findITerm c2p] getNet]]
     if {$mux eq "NULL" || [[$mux getInst] findITerm S] eq "NULL"
-        || [[[$mux getInst] findITerm S] getNet] ne $test_mode} {
+        || ![on_test_mode [[[$mux getInst] findITerm S] getNet]]} {
         error "scan_chains: $port is not driven by a test-mode mux"
     }
     set scan_pin [[$mux getInst] findITerm A1]
@@ -73,7 +89,6 @@ set chain_count [llength $outputs]
 # inverters and clock gates. The byte clock's test mux selects core_clk
 # in test mode, but its branch has a latency of its own, so it counts
 # as a domain and gets lockup latches too.
-set ::scan_test_mode $test_mode
 set ::scan_domains   [dict create]
 
 proc clock_domain {net} {
@@ -95,7 +110,7 @@ proc clock_domain {net} {
             break
         } elseif {[$inst findITerm GCLK] ne "NULL"} {
             set net [[$inst findITerm CLK] getNet]
-        } elseif {[$inst findITerm S] ne "NULL" && [[$inst findITerm S] getNet] eq $::scan_test_mode} {
+        } elseif {[$inst findITerm S] ne "NULL" && [on_test_mode [[$inst findITerm S] getNet]]} {
             set net [[$inst findITerm A1] getNet]
             set through_mux 1
         } elseif {[string match sg13g2_inv* $master]} {
@@ -275,6 +290,24 @@ proc connect {inst pin net} {
     $iterm connect $net
 }
 
+# Scan enables are joined at the floorplan and buffered in placement.
+# A flop on scan_en or on one of its repair buffers keeps its pin.
+proc on_scan_enable {flop} {
+    set net [[$flop findITerm SCE] getNet]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    if {$net eq $::scan_en} {
+        return 1
+    }
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal] && [string match sg13g2_buf_* [[[$pin getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # A lockup latch is open while the launching clock is low, so the next
 # domain captures the bit a half cycle after it was launched, whatever
 # the skew between the two trees.
@@ -325,7 +358,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         }
         foreach flop $members {
             connect $flop SCD $net
-            connect $flop SCE $scan_en
+            if {![on_scan_enable $flop]} {
+                connect $flop SCE $scan_en
+            }
             lappend names [string map {\\ ""} [$flop getName]]
             set net [output_net $flop]
         }

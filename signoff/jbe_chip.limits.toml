@@ -5,8 +5,9 @@
 kind  = "block"
 kit   = "ihp-sg13g2"
 
-# Twice the planned 31,000 cells at the first synthesis
-cells = 62000
+# Twice the specification's size, corrected at trial synthesis to about
+# 24,500 cells with the byte FIFO at its largest accepted depth
+cells = 49000
 
 [limits]
 # 24 mV (2% of 1.2 V) at 1.25 times the power-virus power. Static drop is
@@ -132,3 +133,9 @@ density = true
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min    = 1990
+
+# The outline fixed at RTL freeze: 53% of the core area left free by
+# macros and halos, die 2,080 x 2,080 um
+[[goal]]
+figure = "die_area_um2"
+max    = 4326400
