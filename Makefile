@@ -275,3 +275,4 @@ signoff: $(GDS) $(FINAL_V) $(CHAINS)
 
 clean:
 	rm -rf $(BUILD)
+include flow/handoff.mk

@@ -1,0 +1,238 @@
+===================
+Lingen-JBE hand-off
+===================
+
+1. Design
+=========
+
+Lingen-JBE is a JBIG2 generic-region encoder for production scanners, built on IHP SG13G2. It takes
+1-bit pages of up to 8,192 pixels per row from the scanner's image processor on a 4-bit pixel port and
+returns arithmetic-coded bytes to the host on a byte port. Two lanes code the left and right halves of
+each page as two generic-region segments, each at one decision per 137 MHz core cycle. The registers
+are reached through an SPI slave. The chip is one flat level, ``jbe_chip``, with its pad ring, seal
+ring and metal fill.
+
+The pins, protocols and registers are specified in the Lingen-JBE interface specification. The board
+connections are described in the Lingen-JBE integration notes.
+
+2. Outline and pads
+===================
+
+The die is square, and the outline was fixed at RTL freeze. Its dimensions are given below.
+
+==========================  ==========================================
+Item                        Value
+==========================  ==========================================
+Die                         2,080.00 x 2,080.00 um, origin at 0, 0
+Core                        453.12, 453.60 to 1,626.72, 1,629.18 um
+Pad cells                   180 um deep, 140 um inside the die edge
+Bond pads                   70 x 70 um, centres 105 um from the die edge
+Seal ring allowance         70 um at the die edge
+==========================  ==========================================
+
+The chip has 51 pads: 31 signal pads, six core VDD, six core VSS and four I/O supply pairs. The
+number of pads on each side is listed below.
+
+==========  ============  =========  ==========  =======
+Side        Signal pads   Core VDD,  IOVDD,      Total
+                          VSS        IOVSS
+==========  ============  =========  ==========  =======
+West        10            4          2           16
+North       8             2          2           12
+East        13            2          2           17
+South       0             4          2           6
+==========  ============  =========  ==========  =======
+
+The pin list (``jbe_chip.pins.csv`` in the hand-off package, section 5) gives every pad with its
+columns as below. It is written from the final database, so its coordinates are those of the layout.
+
+===============  ==================================================================
+Column           Content
+===============  ==================================================================
+pad, cell        pad instance and its pad cell
+side, order      side of the die, and position along it from 1: south to north on
+                 the west and east sides, west to east on the north and south sides
+x_um, y_um       centre of the bond pad
+direction        input, output or supply
+net              port or supply net
+function         interface, clock, and the scan chain that the pin starts or ends
+drive_ma         drive current of an output pad
+max_load_pf      largest load in the output pad's Liberty tables, typical corner
+input_pf         input pad capacitance, typical corner
+===============  ==================================================================
+
+Every output is timed into the 5 pF board load of the specification, which is above the
+``max_load_pf`` of both output pad cells (1.11 pF for ``sg13g2_IOPadOut4mA``, 4.21 pF for
+``sg13g2_IOPadOut16mA``). Sign-off times the pads at that load within their delay tables.
+
+3. Clocks and modes
+===================
+
+The board supplies three clocks, and the chip forwards one. They are listed below.
+
+===========  ============  ==========  ============================================================
+Clock        Pin           Frequency   Use
+===========  ============  ==========  ============================================================
+core_clk     ``core_clk``  137 MHz     coding lanes, registers and BIST; 25 MHz in scan shift
+pix_clk      ``pix_clk``   100 MHz     pixel input, asynchronous to ``core_clk``
+spi_sclk     ``spi_sclk``  25 MHz      SPI frames, asynchronous to ``core_clk``
+bo_clk       ``bo_clk``    68.5 MHz    ``core_clk`` divided by 2, forwarded with the byte output
+===========  ============  ==========  ============================================================
+
+The chip is timed in three modes, selected by two static pins as below. Each
+mode has its own SDC in the hand-off package.
+
+=======  =============  ===========  =====================================================
+Mode     ``test_mode``  ``scan_en``  Use
+=======  =============  ===========  =====================================================
+func     0              0            normal operation
+shift    1              1            scan shift at 25 MHz on every clock pin
+bist     0              0            memory BIST at 137 MHz, started through SPI
+=======  =============  ===========  =====================================================
+
+4. Test
+=======
+
+4.1 Scan shift
+--------------
+
+The flip-flops form eight scan chains. In scan shift the tester holds ``test_mode`` and ``scan_en``
+at 1 and ``rst_n`` at 1, and drives ``core_clk``, ``pix_clk`` and ``spi_sclk`` together at 25 MHz.
+With ``test_mode`` at 1 the byte registers take ``core_clk`` instead of the divided clock, every
+asynchronous reset comes from ``rst_n`` alone and the SRAM enables are held off. Chains cross clock
+domains only through lockup latches. Data is applied on the scan inputs and read on ``bo_data``.
+
+The chains of run ``c3f`` are listed below. The chain list of the release run's build folder
+(``scan_chains.txt``) governs the tester program.
+
+=======  ==================  ===============  =======
+Chain    Scan in             Scan out         Flops
+=======  ==================  ===============  =======
+0        pix_page_start      bo_data[0]       563
+1        pix_row_start       bo_data[2]       564
+2        pix_valid           bo_data[1]       563
+3        pix_data[0]         bo_data[3]       564
+4        pix_data[1]         bo_data[4]       564
+5        pix_data[2]         bo_data[6]       563
+6        pix_data[3]         bo_data[5]       564
+7        spi_mosi            bo_data[7]       564
+=======  ==================  ===============  =======
+
+A full load takes 564 shift cycles, or 22.56 us at 25 MHz. The constraints time shift only, and no
+mode times the capture cycle. In run ``c3f`` the scan simulation on the final netlist shifted ones,
+zeros and an alternating pattern through every chain and compared what left each scan output.
+
+4.2 Memory BIST
+---------------
+
+BIST runs in functional mode with ``core_clk`` at 137 MHz, so the macros are tested at speed. The
+tester follows the sequence below over SPI.
+
+1. Release ``rst_n`` with ``test_mode`` and ``scan_en`` at 0 and the clocks running.
+2. Write 1 to ``BIST_CTRL.START``. The start is accepted only while the coding path is idle or
+   ``CTRL.SOFT_RESET`` is 1, and otherwise ``STATUS.BIST_REFUSED`` is set.
+3. Wait for ``irq`` (``STATUS.BIST_DONE`` is enabled after reset) or poll ``STATUS`` until
+   ``BIST_DONE`` is 1.
+4. Read ``STATUS.BIST_FAIL`` and ``BIST_RESULT``. ``BIST_RESULT`` names the first failing macro of
+   each lane.
+5. Clear ``BIST_DONE`` by writing 1 to it.
+
+Each lane's engine runs March C- (10N) on its four row buffers together and then on its state macro,
+2 x 2,560 operations. With the switch of BIST_EN before and after, a run takes 5,135 core cycles, or
+37.5 us at 137 MHz. The registers and their bits are given in the Lingen-JBE interface specification,
+sections 6.6 to 6.9 and 8.
+
+4.3 Clock insertion delay
+-------------------------
+
+The production tester's strobe timing assumes a core clock insertion delay of at most 3.5 ns from the
+``core_clk`` pad, with at most 0.6 ns of skew. The clock check of run ``c3f`` measured the figures
+below at the slow corner, with the final report's extracted parasitics.
+
+===========  =========  ==========  ==========  =========
+Clock        Pins       Earliest    Latest      Skew
+===========  =========  ==========  ==========  =========
+core_clk     4,336      2.567 ns    2.912 ns    0.346 ns
+byte_clk     30         2.719 ns    2.853 ns    0.133 ns
+===========  =========  ==========  ==========  =========
+
+The check measures the slow corner only. The Liberty views in the hand-off package carry the
+smallest and largest clock tree delay of ``core_clk`` at each corner.
+
+5. Hand-off package
+===================
+
+``make handoff`` writes the package into the ``handoff`` folder of the build folder, from the final
+database, the final netlist and the GDS. The run name is the build folder's name unless
+``HANDOFF_RUN`` is given, and the commits of the layout are given in ``LAYOUT_COMMIT``.
+
+.. code-block:: text
+
+   make handoff BUILD=build/NAME HANDOFF_RUN=NAME LAYOUT_COMMIT="COMMIT"
+
+The package holds the files below.
+
+==================================  ==============================================================
+File                                Content
+==================================  ==============================================================
+``jbe_chip.gds``                    layout with seal ring and fill
+``jbe_chip.v``                      final netlist, without supply pins or fill cells
+``jbe_chip.pg.v``                   final netlist with supply pins and every instance
+``jbe_chip.def``                    final database as DEF
+``jbe_chip.lef``                    abstract of the die, pins on the bond pads
+``jbe_chip.spef``                   parasitics extracted by OpenRCX with the kit's rules
+``jbe_chip.MODE.sdc``               constraints of mode func, shift or bist, with the files that
+                                    they share written in
+``jbe_chip.CORNER.lib``             timing model in func mode at corner slow_1p08V_125C,
+                                    typ_1p20V_25C or fast_1p32V_m40C
+``jbe_chip.pins.csv``               pin list (section 2)
+``ir/``                             static IR drop maps of VDD and VSS at 1.25 times virus power
+``scan_shift*/``                    logs of the scan shift simulation on the final netlist
+``bist_sim/``                       logs of the BIST simulation on the final netlist
+``manifest.csv``                    every file above with its size, SHA-256, run and commit
+==================================  ==============================================================
+
+The kit's extraction rules hold one process model, so one SPEF serves all three corners, as in the
+flow's final report. In the timing models the byte outputs are timed against the forwarded
+``bo_clk`` pin. OpenSTA reads these arcs with a warning (STA-1212), because their related pin is an
+output, and a reader that refuses such arcs loses the byte output timing.
+
+The IR maps and the scan and BIST logs are made by ``make signoff`` in the same build folder. The
+manifest lists a file that is not there as missing, and ``make handoff`` then fails. The pin list
+and the manifest are also copied into ``runs/handoff/`` to be committed with the release.
+
+6. Sign-off figures
+===================
+
+The figures below are to be filled from the release run's sign-off report and own checks. None is
+filled in yet.
+
+=========================================  ================  ===================================
+Figure                                     Limit             Release run
+=========================================  ================  ===================================
+Sign-off verdict                           SIGNOFF PASS      *to be filled from the release run*
+Setup slack, slow corner, every mode       >= 0 ns           *to be filled from the release run*
+Hold slack, every corner and mode          >= 0 ns           *to be filled from the release run*
+Core clock insertion delay from the pad    <= 3.5 ns         *to be filled from the release run*
+Core clock skew                            <= 0.6 ns         *to be filled from the release run*
+Static IR drop, VDD, 1.25 x virus power    <= 24 mV          *to be filled from the release run*
+Static IR drop, VSS, 1.25 x virus power    <= 24 mV          *to be filled from the release run*
+Power at the virus workload                no limit          *to be filled from the release run*
+DRC markers                                0                 *to be filled from the release run*
+LVS                                        clean             *to be filled from the release run*
+Antenna nets                               0                 *to be filled from the release run*
+Scan shift, eight chains                   all pass          *to be filled from the release run*
+BIST on the final netlist                  pass              *to be filled from the release run*
+=========================================  ================  ===================================
+
+7. Open items
+=============
+
+The open items are to be filled from the release run's pending list and its sign-off report. Until
+then this section holds no entries.
+
+=====================================  ========================================================
+Item                                   Figure and cause
+=====================================  ========================================================
+*to be filled from the release run*    *to be filled from the release run*
+=====================================  ========================================================
