@@ -20,7 +20,7 @@ FLOORPLAN  := $(BUILD)/floorplan.odb
 PLACED     := $(BUILD)/placed.odb
 
 
-.PHONY: all synth floorplan place cts grt route eco final gds signoff report picture picture-routed early fpcheck clean
+.PHONY: all synth floorplan place cts grt route eco final gds signoff timing report picture picture-routed early fpcheck clean
 all: place
 
 # ------------------------------------------------------------------
@@ -90,7 +90,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Each stage starts again when its own scripts change. A change to the
 # settings or the constraints starts the layout afresh.
 FLOORPLAN_SOURCES := flow/config.mk flow/protect.tcl flow/pads.tcl flow/tracks.tcl \
-    flow/scan.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/fastroute.tcl \
+    flow/scan.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/fastroute.tcl flow/set_rc.tcl \
     $(wildcard constraints/*.sdc)
 PLACE_SOURCES := flow/place_repair.tcl
 CTS_SOURCES   := flow/cts_prepare.tcl flow/scan_chains.tcl flow/clock_tree.tcl \
@@ -242,6 +242,30 @@ fpcheck: $(FPCHECK_DBS)
 	FLOORPLAN_DB=$(FLOORPLAN) PLACED_DB=$(PLACED) FLOW_CONFIG=flow/config.mk \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/check_floorplan.tcl
 	openroad -python -no_splash -exit flow/check_density.py $(foreach s,$(FPCHECK_STAGES),$(DENSITY_$(s)))
+
+# The flow's own timing of the final database on its extracted wires,
+# one mode and corner a session, to set beside the sign-off slack
+TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(PLATFORM_DIR)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+    $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(PLATFORM_DIR)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+    $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+TIMING_MODES   := func shift bist
+TIMING_CORNERS := slow typ fast
+TIMING_DIR     := $(BUILD)/reports/timing
+
+timing: $(FINAL)
+	mkdir -p $(TIMING_DIR)
+	status=0; \
+	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	    case $$corner in slow) libs="$(SLOW_LIBS)";; typ) libs="$(TYP_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+	    TIMING_DB=$(FINAL) SPEF_FILE=$(ORFS_OUT)/6_final.spef SDC_FILE=constraints/$(DESIGN).$$mode.sdc \
+	        MODE=$$mode CORNER=$$corner LIBS="$$libs" \
+	        openroad -no_init -no_splash -threads $(NUM_CORES) -exit checks/routed_timing.tcl \
+	        > $(TIMING_DIR)/$$mode.$$corner.txt 2>&1 || status=1; \
+	    grep -h "^routed timing\|^FAIL" $(TIMING_DIR)/$$mode.$$corner.txt || status=1; \
+	done; done; exit $$status
 
 # ------------------------------------------------------------------
 #  Sign-off

@@ -27,8 +27,10 @@ export ADDITIONAL_TYP_LIBS  += $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p2
 # The pads' Liberty functions would let repair use them as buffers
 export DONT_USE_CELLS       += sg13g2_IOPad*
 
-# Repair sees the slow and the fast corner together
+# Repair sees the slow and the fast corner together, each with the
+# wire capacitance that sign-off extracts for it
 export CORNERS               = slow fast
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
 
 # ------------------------------------------------------------------
 #  Floorplan

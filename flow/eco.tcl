@@ -28,11 +28,18 @@ set antenna_rounds 3
 #  Procedures
 # ------------------------------------------------------------------
 
+# Each corner reads the nominal extraction with its own capacitance
+# unit, 12% up at the slow corner and down at the fast one, as in
+# flow/set_rc.tcl
 proc extract_wires {} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::spef
-    read_spef $::spef
+    foreach {corner unit} {slow 1.12 fast 0.88} {
+        set copy [file rootname $::spef].$corner.spef
+        exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $unit PF/" $::spef > $copy
+        read_spef -corner $corner $copy
+    }
 }
 
 proc report_state {label} {

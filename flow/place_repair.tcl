@@ -2,6 +2,9 @@
 #  place_repair.tcl    setup repair after detailed placement
 # ------------------------------------------------------------------
 
+# The detailed placement step reads the platform's nominal wire values
+source $::env(JBE_ROOT)/flow/set_rc.tcl
+
 # ------------------------------------------------------------------
 #  Macro ties
 # ------------------------------------------------------------------
