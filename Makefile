@@ -292,6 +292,12 @@ signoff: $(GDS) $(FINAL_V) $(CHAINS)
 	checks/scan_shift.sh $(FINAL_V) $(CHAINS) || status=1; \
 	checks/bist_sim.sh $(FINAL_V) $(BUILD)/bist_sim || status=1; \
 	$(SKEW_ENV) openroad -no_init -no_splash -threads $(NUM_CORES) -exit checks/clock_skew.tcl || status=1; \
+	for mode in func shift bist; do \
+	    DATABASE=$(FINAL) SPEF_FILE=$(ORFS_OUT)/6_final.spef SDC_FILE=constraints/$(DESIGN).$$mode.sdc \
+	        SLOW_LIBS="$(SLOW_LIBS)" REPORT_FILE=$(BUILD)/reports/exceptions_$$mode.txt \
+	        openroad -no_init -no_splash -threads $(NUM_CORES) -exit checks/exceptions.tcl || status=1; \
+	done; \
+	$(MAKE) --no-print-directory timing || status=1; \
 	POWER_BUILD=$(BUILD)/power checks/power_runs.sh $(FINAL_V) $(FINAL) $(ORFS_OUT)/6_final.spef || status=1; \
 	IR_DATABASE=$(FINAL) IR_POWER=$(BUILD)/power/workload_instances.tsv IR_MAPS=$(BUILD)/ir \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit checks/ir_drop.tcl || status=1; \
