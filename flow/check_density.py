@@ -8,8 +8,9 @@
 # stage's input database, the largest move of a cell present in both
 # is measured too. Cells that started on a macro or its halo had to
 # move and are only counted, as are cells that the stage added. The
-# tree builder takes each clock gate to its registers, so gates are
-# counted apart as well.
+# tree builder takes each clock gate to its registers, and placement
+# repair takes each macro's tie cells to its pins, so both are counted
+# apart as well.
 
 import sys
 import collections
@@ -23,6 +24,7 @@ MOVE_LIMIT_UM = 30.0
 HALO_UM = 10.0
 FILL_PREFIXES = ("sg13g2_fill", "sg13g2_decap")
 CLOCK_GATES = ("sg13g2_slgcp_1", "sg13g2_lgcp_1")
+TIES = ("sg13g2_tiehi", "sg13g2_tielo")
 
 
 def spans(x0, x1, step):
@@ -103,7 +105,7 @@ def largest_move(path, input_path):
         location = start.get(inst.getName())
         if location is None:
             continue
-        if inst.getMaster().getName() in CLOCK_GATES:
+        if inst.getMaster().getName() in CLOCK_GATES + TIES:
             gates += 1
             continue
         x, y = location
@@ -143,7 +145,7 @@ for argument in arguments:
         failures += not passed
         print(f"{'ok' if passed else 'MISS':4s} {stage:6s} largest move {move:.1f} um "
               f"(limit {MOVE_LIMIT_UM:.0f}) at {name}, {forced} cells started on a macro, "
-              f"{gates} clock gates")
+              f"{gates} clock gates and ties")
 
 print(f"DENSITY CHECK {'PASS' if failures == 0 else 'FAIL'}")
 sys.exit(1 if failures else 0)
