@@ -56,6 +56,7 @@
   "bench": {
     "top": "jbe_tb",
     "files": [
+      "tb/jbe_tb_faults.sv",
       "tb/jbe_tb_spi_host.sv",
       "tb/jbe_tb_pixel_source.sv",
       "tb/jbe_tb_byte_sink.sv",

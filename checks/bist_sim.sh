@@ -5,8 +5,10 @@
 #
 # Usage: checks/bist_sim.sh NETLIST [BUILD]
 # NETLIST is a Verilog netlist whose top is jbe_chip. The testbench runs
-# +test=bist on it in Verilator, and the exit status is 1 unless the run
-# passes with both BIST runs finished.
+# +test=bist and +test=bist_faults on it in Verilator, with the bench's own
+# SRAM models, which take the faults. The exit status is 1 unless both runs
+# pass, both BIST runs of test=bist finish, and every fault case of
+# test=bist_faults is reported as specified.
 
 set -u
 
@@ -19,7 +21,6 @@ build=${2:-build/bist_sim}
 jobs=${BIST_SIM_JOBS:-2}
 period_ns=${BIST_SIM_PERIOD_NS:-7.299}
 libs=$PDK_ROOT/ihp-sg13g2/libs.ref
-sram=$libs/sg13g2_sram/verilog
 mkdir -p "$build"
 
 fail() {
@@ -64,10 +65,9 @@ verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-ASSIGNIN \
     "$models" \
     checks/scan_clock_gate.v \
     "$libs/sg13g2_io/verilog/sg13g2_io.v" \
-    "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" \
-    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
-    "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+    tb/jbe_tb_sram_1p.sv \
+    tb/jbe_tb_sram_2p.sv \
+    tb/jbe_tb_faults.sv \
     tb/jbe_tb_spi_host.sv \
     tb/jbe_tb_pixel_source.sv \
     tb/jbe_tb_byte_sink.sv \
@@ -78,22 +78,47 @@ verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-ASSIGNIN \
 build_end=$(date +%s)
 
 # ------------------------------------------------------------------
-#  Run
+#  Runs
 # ------------------------------------------------------------------
 
-log=$build/test_bist.log
-run_start=$(date +%s.%N)
-"$build/obj/jbe_tb" +test=bist "+period_ns=$period_ns" > "$log" 2>&1
-run_end=$(date +%s.%N)
-
-grep -E 'BIST|STATUS|^BENCH|^run took' "$log"
-printf 'built in %d s, simulated in %.1f s, log in %s\n' \
-    "$((build_end - build_start))" "$(echo "$run_end - $run_start" | bc)" "$log"
+fault_cases=10
+failed=0
 
 # Verilator's own closing lines start with "- "
-last=$(grep -v '^- ' "$log" | tail -n 1)
-finished=$(grep -c -E '^BIST (under soft reset )?finished after' "$log")
-if [ "$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log" && [ "$finished" -eq 2 ]; then
+run_test() {
+    local test=$1 log=$build/test_$1.log start end
+    start=$(date +%s.%N)
+    "$build/obj/jbe_tb" "+test=$test" "+period_ns=$period_ns" > "$log" 2>&1
+    end=$(date +%s.%N)
+    grep -E '^(BIST|STATUS|BENCH)|^run took' "$log"
+    printf 'test=%s simulated in %.1f s, log in %s\n' "$test" "$(echo "$end - $start" | bc)" "$log"
+    [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"
+}
+
+echo "built in $((build_end - build_start)) s"
+
+if ! run_test bist; then
+    echo "test=bist did not pass"
+    failed=1
+fi
+finished=$(grep -c -E '^BIST (under soft reset )?finished after' "$build/test_bist.log")
+if [ "$finished" -ne 2 ]; then
+    echo "test=bist finished $finished of 2 BIST runs"
+    failed=1
+fi
+
+if ! run_test bist_faults; then
+    echo "test=bist_faults did not pass"
+    failed=1
+fi
+for number in $(seq 1 "$fault_cases"); do
+    if ! grep -q -E "^BIST case $number reported as specified:" "$build/test_bist_faults.log"; then
+        echo "fault case $number not reported as specified"
+        failed=1
+    fi
+done
+
+if [ $failed -eq 0 ]; then
     echo "bist sim: PASS"
     exit 0
 fi

@@ -1130,6 +1130,178 @@ module jbe_tb;
         write_register(ADDR_STATUS, 16'h000F);
     endtask
 
+    // ============================================================
+    //  Memory faults
+    // ============================================================
+
+    // Faults go into the SRAM models of tb/, which each register under
+    // their lane and macro number. The kit's models take no fault.
+    task automatic require_fault_models();
+        if (jbe_tb_faults::registrations != jbe_tb_faults::LANES * jbe_tb_faults::MACROS)
+            fail($sformatf("%0d SRAM models take faults, expected %0d: the bench needs the models in tb/",
+                           jbe_tb_faults::registrations, jbe_tb_faults::LANES * jbe_tb_faults::MACROS));
+        for (int lane = 0; lane < jbe_tb_faults::LANES; lane++)
+            for (int macro = 0; macro < jbe_tb_faults::MACROS; macro++)
+                if (!jbe_tb_faults::registered[lane][macro])
+                    fail($sformatf("no SRAM model registered as lane %0d macro %0d", lane, macro));
+    endtask
+
+    function automatic void stuck_fault(input int lane, input int macro, input logic [7:0] address,
+                                        input int bit_index, input logic value);
+        jbe_tb_faults::fault_t fault;
+        fault = '0;
+        fault.kind = jbe_tb_faults::STUCK;
+        fault.address = address;
+        fault.bit_index = 5'(bit_index);
+        fault.value = value;
+        jbe_tb_faults::faults[lane][macro] = fault;
+    endfunction
+
+    function automatic void coupling_fault(input int lane, input int macro,
+                                           input logic [7:0] aggressor_address, input int aggressor_bit,
+                                           input logic aggressor_value,
+                                           input logic [7:0] address, input int bit_index, input logic value);
+        jbe_tb_faults::fault_t fault;
+        fault = '0;
+        fault.kind = jbe_tb_faults::COUPLING;
+        fault.address = address;
+        fault.bit_index = 5'(bit_index);
+        fault.value = value;
+        fault.aggressor_address = aggressor_address;
+        fault.aggressor_bit = 5'(aggressor_bit);
+        fault.aggressor_value = aggressor_value;
+        jbe_tb_faults::faults[lane][macro] = fault;
+    endfunction
+
+    function automatic string macro_name(input int macro);
+        return macro == jbe_tb_faults::STATE ? "state macro" : $sformatf("row buffer %0d", macro);
+    endfunction
+
+    function automatic string fault_text();
+        string text;
+        text = "";
+        for (int lane = 0; lane < jbe_tb_faults::LANES; lane++) begin
+            for (int macro = 0; macro < jbe_tb_faults::MACROS; macro++) begin
+                jbe_tb_faults::fault_t fault;
+                fault = jbe_tb_faults::faults[lane][macro];
+                if (fault.kind == jbe_tb_faults::NONE)
+                    continue;
+                if (text != "")
+                    text = {text, ", "};
+                text = {text, $sformatf("lane %0d %s ", lane, macro_name(macro))};
+                if (fault.kind == jbe_tb_faults::STUCK)
+                    text = {text, $sformatf("0x%02h.%0d stuck at %0b", fault.address, fault.bit_index, fault.value)};
+                else
+                    text = {text, $sformatf("0x%02h.%0d set to %0b when 0x%02h.%0d goes to %0b",
+                                            fault.address, fault.bit_index, fault.value,
+                                            fault.aggressor_address, fault.aggressor_bit, fault.aggressor_value)};
+            end
+        end
+        return text == "" ? "no fault" : text;
+    endfunction
+
+    // BIST_RESULT for the faults in place, at most one per lane
+    function automatic logic [15:0] expected_result();
+        logic [15:0] result;
+        result = 16'h0000;
+        for (int lane = 0; lane < jbe_tb_faults::LANES; lane++) begin
+            for (int macro = 0; macro < jbe_tb_faults::MACROS; macro++) begin
+                if (jbe_tb_faults::faults[lane][macro].kind != jbe_tb_faults::NONE) begin
+                    result[lane] = 1'b1;
+                    result[2 + 3 * lane +: 3] = 3'(macro);
+                end
+            end
+        end
+        return result;
+    endfunction
+
+    // One BIST run with the faults in place
+    task automatic bist_case(input int number);
+        logic [15:0] status;
+        logic [15:0] previous;
+        logic [15:0] expected;
+        logic [15:0] result;
+        string       what;
+        int          polls;
+
+        what = $sformatf("BIST case %0d (%s)", number, fault_text());
+        expected = expected_result();
+        read_register(ADDR_BIST_RESULT, previous);
+
+        // Start clears BIST_FAIL, the last result stays until the end
+        write_register(ADDR_BIST_CTRL, 16'h0001);
+        read_status(status);
+        if (!status[BIST_BUSY] || status[BIST_FAIL] || status[BIST_REFUSED] || status[BIST_DONE])
+            fail($sformatf("%s: STATUS 0x%04h after the start, expected BIST_BUSY alone", what, status));
+        expect_register(ADDR_BIST_RESULT, previous, 16'hFFFF, $sformatf("%s: BIST_RESULT while running", what));
+
+        polls = 0;
+        do begin
+            #(2000.0);
+            read_status(status);
+            polls++;
+            if (polls > 100)
+                fail($sformatf("%s: BIST did not finish", what));
+        end while (!status[BIST_DONE]);
+
+        // Result
+        if (status[BIST_BUSY] || status[BIST_REFUSED] || status[BIST_FAIL] != (expected[1:0] != 2'b00))
+            fail($sformatf("%s: STATUS 0x%04h at the end, expected BIST_DONE%s", what, status,
+                           expected[1:0] != 2'b00 ? " and BIST_FAIL" : " alone"));
+        read_register(ADDR_BIST_RESULT, result);
+        if (result != expected)
+            fail($sformatf("%s: BIST_RESULT 0x%04h, expected 0x%04h", what, result, expected));
+        expect_irq(1'b1, $sformatf("%s: BIST_DONE set", what));
+        write_register(ADDR_STATUS, 16'h0004);
+        expect_register(ADDR_STATUS, {11'd0, status[BIST_FAIL], 4'd0}, 16'h031F,
+                        $sformatf("%s: STATUS after BIST_DONE cleared", what));
+        expect_irq(1'b0, $sformatf("%s: BIST_DONE cleared", what));
+        $display("BIST case %0d reported as specified: %s, BIST_RESULT 0x%04h", number, fault_text(), result);
+    endtask
+
+    // Stuck-at and coupling faults in each lane and each macro type. A
+    // fault in one lane must leave the other lane's fields at 0.
+    task automatic test_bist_faults();
+        require_fault_models();
+        reset_chip();
+
+        // Stuck-at
+        jbe_tb_faults::clear();
+        stuck_fault(0, 0, 8'h00, 0, 1'b0);
+        bist_case(1);
+        jbe_tb_faults::clear();
+        stuck_fault(1, 3, 8'hFF, 15, 1'b1);
+        bist_case(2);
+        jbe_tb_faults::clear();
+        stuck_fault(0, jbe_tb_faults::STATE, 8'h37, 31, 1'b1);
+        bist_case(3);
+        jbe_tb_faults::clear();
+        stuck_fault(1, jbe_tb_faults::STATE, 8'hC8, 6, 1'b0);
+        bist_case(4);
+
+        // Coupling, with the victim above and below the aggressor
+        jbe_tb_faults::clear();
+        coupling_fault(0, 2, 8'h41, 3, 1'b1, 8'h40, 9, 1'b1);
+        bist_case(5);
+        jbe_tb_faults::clear();
+        coupling_fault(1, 1, 8'h90, 12, 1'b0, 8'hA5, 2, 1'b0);
+        bist_case(6);
+        jbe_tb_faults::clear();
+        coupling_fault(0, jbe_tb_faults::STATE, 8'h10, 17, 1'b1, 8'hE0, 17, 1'b0);
+        bist_case(7);
+        jbe_tb_faults::clear();
+        coupling_fault(1, jbe_tb_faults::STATE, 8'hFE, 0, 1'b0, 8'h02, 30, 1'b1);
+        bist_case(8);
+
+        // Both lanes at once, then none
+        jbe_tb_faults::clear();
+        stuck_fault(0, 1, 8'h80, 8, 1'b1);
+        coupling_fault(1, 2, 8'h05, 7, 1'b1, 8'h06, 7, 1'b0);
+        bist_case(9);
+        jbe_tb_faults::clear();
+        bist_case(10);
+    endtask
+
     // Sets FRAME_ERR with one transfer outside any page
     task automatic stray_transfer();
         u_source.send_word(8'h05);
@@ -1402,21 +1574,26 @@ module jbe_tb;
         rst_n = 1'b0;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("cases=%s", case_dir));
-        case_name = test_name == "stall" ? "pages" : test_name;
+        case (test_name)
+            "stall":       case_name = "pages";
+            "bist_faults": case_name = "bist";
+            default:       case_name = test_name;
+        endcase
 
         // Clocks of each run, within 1% of the stated periods
         case (test_name)
-            "workload": begin u_source.period = 10.00; u_source.phase = 2.9;  core_phase = 0.37; watchdog_ns = 1.0e6; end
-            "pages":    begin u_source.period = 9.93;  u_source.phase = 4.1;  core_phase = 1.13; end
-            "hazards":  begin u_source.period = 10.07; u_source.phase = 0.7;  core_phase = 2.71; end
-            "carry":    begin u_source.period = 9.96;  u_source.phase = 6.3;  core_phase = 0.59; end
-            "widths":   begin u_source.period = 10.04; u_source.phase = 3.3;  core_phase = 3.17; end
-            "boundary": begin u_source.period = 9.91;  u_source.phase = 5.7;  core_phase = 1.91; end
-            "stall":    begin u_source.period = 10.09; u_source.phase = 1.9;  core_phase = 0.83; watchdog_ns = 4.0e6; end
-            "resets":   begin u_source.period = 10.00; u_source.phase = 4.7;  core_phase = 2.23; end
-            "bist":     begin u_source.period = 9.97;  u_source.phase = 7.1;  core_phase = 1.47; end
-            "spi":      begin u_source.period = 10.03; u_source.phase = 2.3;  core_phase = 3.41; u_spi.half_period = 19.9; end
-            default:    fail($sformatf("unknown test %s", test_name));
+            "workload":    begin u_source.period = 10.00; u_source.phase = 2.9;  core_phase = 0.37; watchdog_ns = 1.0e6; end
+            "pages":       begin u_source.period = 9.93;  u_source.phase = 4.1;  core_phase = 1.13; end
+            "hazards":     begin u_source.period = 10.07; u_source.phase = 0.7;  core_phase = 2.71; end
+            "carry":       begin u_source.period = 9.96;  u_source.phase = 6.3;  core_phase = 0.59; end
+            "widths":      begin u_source.period = 10.04; u_source.phase = 3.3;  core_phase = 3.17; end
+            "boundary":    begin u_source.period = 9.91;  u_source.phase = 5.7;  core_phase = 1.91; end
+            "stall":       begin u_source.period = 10.09; u_source.phase = 1.9;  core_phase = 0.83; watchdog_ns = 4.0e6; end
+            "resets":      begin u_source.period = 10.00; u_source.phase = 4.7;  core_phase = 2.23; end
+            "bist":        begin u_source.period = 9.97;  u_source.phase = 7.1;  core_phase = 1.47; end
+            "bist_faults": begin u_source.period = 10.02; u_source.phase = 5.3;  core_phase = 2.93; end
+            "spi":         begin u_source.period = 10.03; u_source.phase = 2.3;  core_phase = 3.41; u_spi.half_period = 19.9; end
+            default:       fail($sformatf("unknown test %s", test_name));
         endcase
         $display("test=%s case=%s core_clk %0.3f ns pix_clk %0.3f ns spi_sclk %0.3f ns",
                  test_name, case_name, core_period, u_source.period, 2.0 * u_spi.half_period);
@@ -1432,17 +1609,18 @@ module jbe_tb;
 
         #(20.0);
         case (test_name)
-            "workload": test_workload();
-            "pages":    test_case_pages("pages");
-            "hazards":  test_case_pages("hazards");
-            "carry":    test_case_pages("carry");
-            "widths":   test_case_pages("widths");
-            "boundary": test_boundary();
-            "stall":    test_stall();
-            "resets":   test_resets();
-            "bist":     test_bist();
-            "spi":      test_spi();
-            default:    ;
+            "workload":    test_workload();
+            "pages":       test_case_pages("pages");
+            "hazards":     test_case_pages("hazards");
+            "carry":       test_case_pages("carry");
+            "widths":      test_case_pages("widths");
+            "boundary":    test_boundary();
+            "stall":       test_stall();
+            "resets":      test_resets();
+            "bist":        test_bist();
+            "bist_faults": test_bist_faults();
+            "spi":         test_spi();
+            default:       ;
         endcase
 
         if (u_sink.hold_errors != 0)

@@ -15,7 +15,6 @@ cd "$root"
 build=${BENCH_BUILD:-build/bench}
 jobs=${BENCH_JOBS:-3}
 period_ns=${BENCH_PERIOD_NS:-7.299}
-sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 runs=(
     "+test=workload"
@@ -27,6 +26,7 @@ runs=(
     "+test=stall"
     "+test=resets"
     "+test=bist"
+    "+test=bist_faults"
     "+test=spi"
 )
 if [ $# -gt 0 ]; then
@@ -40,7 +40,8 @@ mkdir -p "$build"
 # ------------------------------------------------------------------
 
 # The kit pad models declare the pad pin inout, which Verilator reports on
-# the chip's input ports; -Wno-ASSIGNIN accepts that.
+# the chip's input ports; -Wno-ASSIGNIN accepts that. The SRAM models are
+# the bench's own, which take the faults of test=bist_faults.
 # shellcheck disable=SC2086
 verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-ASSIGNIN ${BENCH_VERILATOR_FLAGS:-} \
     +define+FUNCTIONAL \
@@ -50,10 +51,9 @@ verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-ASSIGNIN ${BENCH_VERILATO
     "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/verilog/sg13g2_io.v" \
     "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v" \
     "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
-    "$sram/RM_IHPSG13_1P_256x16_c2_bm_bist.v" \
-    "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-    "$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
-    "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+    tb/jbe_tb_sram_1p.sv \
+    tb/jbe_tb_sram_2p.sv \
+    tb/jbe_tb_faults.sv \
     tb/jbe_tb_spi_host.sv \
     tb/jbe_tb_pixel_source.sv \
     tb/jbe_tb_byte_sink.sv \
