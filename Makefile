@@ -273,6 +273,8 @@ timing: $(FINAL)
 
 # The sign-off command and the project's own checks on the final
 # netlist and database. Every check runs, and any failure fails.
+IR_RUN ?= $(notdir $(BUILD))
+
 SKEW_ENV := \
     CLOCK_DB=$(FINAL) \
     SPEF_FILE=$(ORFS_OUT)/6_final.spef \
@@ -301,6 +303,7 @@ signoff: $(GDS) $(FINAL_V) $(CHAINS)
 	POWER_BUILD=$(BUILD)/power checks/power_runs.sh $(FINAL_V) $(FINAL) $(ORFS_OUT)/6_final.spef || status=1; \
 	IR_DATABASE=$(FINAL) IR_POWER=$(BUILD)/power/workload_instances.tsv IR_MAPS=$(BUILD)/ir \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit checks/ir_drop.tcl || status=1; \
+	python3 checks/ir_map.py $(BUILD)/ir $(IR_RUN) || status=1; \
 	exit $$status
 
 clean:

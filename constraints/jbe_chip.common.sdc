@@ -43,16 +43,14 @@ set_false_path -hold -to [get_ports irq]
 # Pixel FIFO pointers and the soft-reset handshake cross between
 # pix_clk and core_clk through two-flop synchronizers (Gray pointers,
 # toggles). The wires are bounded by one core clock period so that
-# the synchronizers see every bit within one cycle of each other.
+# the synchronizers see every bit within one cycle of each other. Their
+# hold cuts are set by each mode, since in scan shift every clock comes
+# from one tester clock.
 set_max_delay 7.299 -ignore_clock_latency -from [get_clocks pix_clk] -to [get_clocks core_clk]
 set_max_delay 7.299 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pix_clk]
-set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pix_clk]
 
 # SPI request toggles cross through two-flop synchronizers, and the
 # write holding register and read data are stable while they cross.
 # The same one-period bound applies.
 set_max_delay 7.299 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks core_clk]
 set_max_delay 7.299 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sclk]
-set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]

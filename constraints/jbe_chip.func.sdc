@@ -41,6 +41,13 @@ set_case_analysis 0 [get_ports scan_en]
 
 source constraints/jbe_chip.common.sdc
 
+# pix_clk and spi_sclk are asynchronous to the core, so the crossings
+# keep only the one-period bound of the common constraints
+set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pix_clk]
+set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks spi_sclk]
+
 # ------------------------------------------------------------------
 #  Pixel input (pix_clk)
 # ------------------------------------------------------------------

@@ -25,6 +25,15 @@ set_case_analysis 1 [get_ports scan_en]
 
 source constraints/jbe_chip.common.sdc
 
+# Every clock comes from the tester's one 25 MHz clock here, so a scan
+# hop from one clock to another through its lockup latch is a
+# synchronous path and keeps its hold check. The functional D inputs of
+# the crossings stay cut, since scan_en selects the scan input.
+set core_d [get_pins -of_objects [all_registers -clock core_clk] -filter "lib_pin_name == D"]
+set side_d [get_pins -of_objects [all_registers -clock {pix_clk spi_sclk}] -filter "lib_pin_name == D"]
+set_false_path -hold -from [get_clocks {pix_clk spi_sclk}] -to $core_d
+set_false_path -hold -from [get_clocks core_clk] -to $side_d
+
 # ------------------------------------------------------------------
 #  Scan inputs and outputs
 # ------------------------------------------------------------------

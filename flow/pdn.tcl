@@ -42,7 +42,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # be reached by straps in the preferred direction of a ring layer, and
 # with TopMetal2 there the north and south pads got none. Straps on both
 # top metals cover the core, and the Metal1 rails reach TopMetal1
-# through stacked vias.
+# through stacked vias. Without a Metal5 connection to the top metals
+# the grid dropped the Metal5 sides, which left the north and south
+# pads' straps open (c3f). The TopMetal1 offset of 17 um keeps every
+# strap clear of the row buffers' halos, where one VSS strap at 20 um
+# got no via in 35 rows (PDN-0110).
 set block      [ord::get_db_block]
 set units      [$block getDbUnitsPerMicron]
 set die        [$block getDieArea]
@@ -58,10 +62,12 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_ring    -grid core -layers {Metal5 TopMetal1} -widths $ring_width -spacings $ring_space \
                 -core_offsets $ring_offset -connect_to_pads
 add_pdn_stripe  -grid core -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe  -grid core -layer TopMetal1 -width 3.0 -pitch 50.0 -offset 20.0 -extend_to_core_ring
+add_pdn_stripe  -grid core -layer TopMetal1 -width 3.0 -pitch 50.0 -offset 17.0 -extend_to_core_ring
 add_pdn_stripe  -grid core -layer TopMetal2 -width 5.0 -pitch 50.0 -offset 20.0 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal2}
 
 # ------------------------------------------------------------------
 #  Row buffers

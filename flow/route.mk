@@ -9,6 +9,10 @@
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
 
+# Repair at global routing aims 0.2 ns above zero. Its legalization took
+# 0.06 ns back in e3, and detailed routing's detours take more.
+export SETUP_SLACK_MARGIN    = 0.2
+
 # The antenna repair after global routing had not ended after 27
 # minutes. Antennas are repaired on the detailed routes instead.
 export SKIP_ANTENNA_REPAIR   = 1
