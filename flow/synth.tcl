@@ -52,12 +52,7 @@ synth -top $top -run fine:check
 
 # The test enable SCE is tied low here and joined to scan_en by the
 # scan step of the floorplan.
-# The byte FIFOs and the byte output keep plain clocks. Gated there, the
-# gate-level bench failed in every run (lane 0 decoded wrongly from its
-# first pixel), while gating every other module passed; see
-# runs/gate_simulation.rst.
-clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS) \
-    * jbe_byte_fifo* %d jbe_byte_out* %d
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -tie_lo SCE -min_net_size $::env(CLOCK_GATE_MIN_FLOPS) *
 
 # ------------------------------------------------------------------
 #  Mapping

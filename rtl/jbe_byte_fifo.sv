@@ -26,8 +26,11 @@ module jbe_byte_fifo #(
     localparam int INDEX_BITS = $clog2(DEPTH);
     localparam int COUNT_BITS = $clog2(DEPTH + 1);
 
-    // byte_clk is clk divided by two with aligned rising edges, so both
-    // pointers are used across the domains as they are, from their flops.
+    // byte_clk is clk divided by two with aligned rising edges. The core
+    // side reads read_index straight from its flops. The read side takes
+    // the write pointer through a byte_clk register, so that every read
+    // side flop and clock gate sees a pointer that is stable across the
+    // shared edge, in a zero-delay simulation as on silicon.
     logic [INDEX_BITS-1:0] write_index;
     logic                  write_lap;
     logic [INDEX_BITS-1:0] read_index;
@@ -107,10 +110,22 @@ module jbe_byte_fifo #(
     //  Read side
     // ------------------------------------------------------------
 
-    logic read_wrap;
+    logic [INDEX_BITS-1:0] write_index_seen;
+    logic                  write_lap_seen;
+    logic                  read_wrap;
+
+    always_ff @(posedge byte_clk or negedge byte_rst_n) begin
+        if (!byte_rst_n) begin
+            write_index_seen <= '0;
+            write_lap_seen   <= 1'b0;
+        end else begin
+            write_index_seen <= write_index;
+            write_lap_seen   <= write_lap;
+        end
+    end
 
     assign read_wrap = read_index == INDEX_BITS'(DEPTH - 1);
-    assign bf_valid  = read_index != write_index || read_lap != write_lap;
+    assign bf_valid  = read_index != write_index_seen || read_lap != write_lap_seen;
     assign bf_byte   = entries[read_index][7:0];
     assign bf_eos    = entries[read_index][8];
 
