@@ -341,7 +341,8 @@ Bits     Field     Access  Reset   Description
 ----------------------
 
 The BIST result register is updated when a BIST finishes. The macros of a lane are numbered 0 to 3
-for the row buffers and 4 for the state macro. A macro number is meaningful only when the lane's fail
+for the row buffers and 4 for the state macro. Row buffer k is the instance ``g_buffer[k]`` of the
+lane's row store. A macro number is meaningful only when the lane's fail
 bit is 1.
 
 =======  ===============  ======  ======  ==========================================

@@ -543,10 +543,19 @@ MQ decoder. A run is chosen with the plusarg ``test=NAME``, and the runs are lis
 | spi        | a 64 x 4 page                                      | frames, shortest chip-select hold after  |
 |            |                                                    | a write, register map                    |
 +------------+----------------------------------------------------+------------------------------------------+
+| bist_faults| no page; ten BIST runs, each with one stuck-at or  | BIST_RESULT names the faulty lane and    |
+|            | coupling fault forced into the bench's model of a  | macro, the fault-free lane reads 0,      |
+|            | row buffer or state macro of one lane, one with    | BIST_FAIL and the interrupt              |
+|            | faults in both lanes and one with none             |                                          |
++------------+----------------------------------------------------+------------------------------------------+
 
 The power-virus workload is ``test=workload``. Both lanes code a decision every cycle, both state
 macros are read and written every cycle, and the byte path toggles, so its core power must be the
 highest of all runs.
+
+The run ``bist_faults`` needs the bench's own SRAM models (``tb/jbe_tb_sram_1p.sv`` and
+``tb/jbe_tb_sram_2p.sv``), which behave as the kit's models until a fault is set. Sign-off's bench
+keeps the kit's models, so ``tb/run_bench.sh`` and the BIST simulation of the final netlist run it.
 
 Further scripts run the scan shift simulation through every chain and the BIST simulation on the
 final netlist, and a four-state simulation in which no control output is unknown after reset.
