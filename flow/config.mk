@@ -49,6 +49,13 @@ export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
 
 export DONT_BUFFER_PORTS     = 1
 export REMOVE_ABC_BUFFERS    = 1
+
+# Every repair_design holds slew and capacitance 20% inside Liberty's
+# limits. At the limit itself, o21ai_1 and nor4_2 drove 0.15 pF with
+# 2.27 ns slews on the worst path of r2 at global routing (-0.505 ns),
+# which repair_timing did not mend, and routed nets only grow.
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
 export MACRO_PLACE_HALO      = 10 10
 
 # ------------------------------------------------------------------
