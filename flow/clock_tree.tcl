@@ -278,8 +278,11 @@ dict for {key pins} $byte_sinks {
 set pixel_net [[[$block findInst u_pad_pix_clk] findITerm p2c] getNet]
 set spi_net [[[$block findInst u_pad_spi_sclk] findITerm p2c] getNet]
 
-# pix_ready is launched from the first pix_clk buffer at the pad, for
-# its 0.25 ns of output margin. The other pix_clk registers follow.
+# The pixel port registers (pix_ready and the input capture) take the
+# first pix_clk buffer at the pad, for pix_ready's output margin and so
+# that the port registers stay within 0.5 ns of their mean arrival.
+# With only pix_ready there, the capture registers behind the leaf tree
+# came 0.54 ns later (r2). The other pix_clk registers follow.
 set pixel_pad_pin [[$block findInst u_pad_pix_clk] findITerm p2c]
 lassign [$pixel_pad_pin getAvgXY] found x y
 set pixel_first [odb::dbNet_create $block clk_pix_first]
@@ -292,7 +295,8 @@ foreach pin [$pixel_net getITerms] {
     if {[$pin isOutputSignal]} {
         continue
     }
-    if {[string match *pix_ready_reg [[$pin getInst] getName]]} {
+    set name [[$pin getInst] getName]
+    if {[string match *pix_ready_reg $name] || [string match u_core.u_pix_in.captured_* $name]} {
         lappend ready_pins $pin
     } else {
         lappend pixel_loads $pin

@@ -10,8 +10,11 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_report.tcl
 
 # Repair at global routing aims 0.2 ns above zero. Its legalization took
-# 0.06 ns back in e3, and detailed routing's detours take more.
+# 0.06 ns back in e3, and detailed routing's detours take more. Hold
+# keeps 0.1 ns, since the SRAM data inputs that it mended to 0.05 ns
+# missed by up to 0.025 ns on the routed wires of r2.
 export SETUP_SLACK_MARGIN    = 0.2
+export HOLD_SLACK_MARGIN     = 0.1
 
 # The antenna repair after global routing had not ended after 27
 # minutes. Antennas are repaired on the detailed routes instead.
