@@ -96,7 +96,7 @@ PLACE_SOURCES := flow/place_repair.tcl
 CTS_SOURCES   := flow/cts_prepare.tcl flow/scan_chains.tcl flow/clock_tree.tcl \
     flow/clock_balance.tcl flow/cts_repair.tcl
 GRT_SOURCES   := flow/route.mk flow/global_route.tcl flow/grt_report.tcl
-ECO_SOURCES   := flow/eco.tcl
+ECO_SOURCES   := flow/eco.tcl flow/eco_local.tcl
 FINAL_SOURCES := flow/names.tcl
 GDS_SOURCES   := flow/chip_finish.py
 
@@ -135,16 +135,22 @@ $(ROUTED): $(GRT_DB)
 	cp $(ORFS_OUT)/5_route.odb $@
 
 # Repair on the routed database with extracted wires, run only when
-# ECO_ROUNDS is above 0. Its reroute still breaks the minimum area
-# rule on Metal2 and Metal3 (runs/post_route_repair.rst), so the final
-# stage takes the routed database unchanged by default.
+# ECO_ROUNDS is above 0. ECO_MODE=local (flow/eco_local.tcl) moves only
+# the cells that it changes and routes only their nets again; the
+# default, reroute (flow/eco.tcl), routes every net again. Neither is
+# on by default yet (runs/closure.rst), so the final stage takes the
+# routed database unchanged.
+ECO_MODE ?= reroute
+ECO_SCRIPT_reroute := flow/eco.tcl
+ECO_SCRIPT_local   := flow/eco_local.tcl
+
 $(ECO_DB): $(ROUTED) $(ECO_SOURCES)
 ifeq ($(ECO_ROUNDS),0)
 	cp $(ROUTED) $@
 else
 	rm -f $(ORFS_OUT)/6_1_fill.odb
 	cp $(ROUTED) $(ORFS_OUT)/5_route.odb
-	ECO_ROUNDS=$(ECO_ROUNDS) $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	ECO_ROUNDS=$(ECO_ROUNDS) $(ORFS) run RUN_SCRIPT=$(ROOT)/$(ECO_SCRIPT_$(ECO_MODE)) RUN_LOG_NAME_STEM=5_4_eco
 	cp $(ORFS_OUT)/6_1_fill.odb $@
 endif
 

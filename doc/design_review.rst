@@ -136,3 +136,83 @@ plusarg (``test=NAME``). Results are kept with the runs.
 |      | row, and the page start, which waited  |          | condition and sends no segment.        |                            |
 |      | for both lanes, hangs.                 |          |                                        |                            |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------+
+
+3. Implementation findings
+==========================
+
+The layout runs after the RTL freeze were read against the plan in the same way. Each finding
+below names its failing case, its fix and the run that shows the fix. The runs are recorded in
+``runs/closure.rst`` unless another record is named.
+
++------+----------------------------------------+----------+----------------------------------------+----------------------------+
+| No.  | Failing case                           | Severity | Fix, or reason for none                | Covered by                 |
++======+========================================+==========+========================================+============================+
+| I1   | The clock balance padded every gated   | moderate | The balance target is the latest       | Own checks                 |
+|      | and SRAM branch to the latest arrival  |          | ``core_clk`` register alone. Leaf      | ``clock_report.tcl`` and   |
+|      | of ``core_clk`` and ``byte_clk``       |          | trees use ``sg13g2_buf_4`` and         | ``clock_skew.tcl``, runs   |
+|      | together. With both corners loaded the |          | ``sg13g2_buf_8`` (core clock buffer    | ``c3`` and ``e3``          |
+|      | divided clock read about 1 ns late.    |          | area 46,022 to 26,532 um2). Delay      |                            |
+|      | The tree builder used its largest      |          | chains run from a branch root towards  |                            |
+|      | buffer at every level, 1,025 cells.    |          | its driver instead of piling at a pin. |                            |
+|      |                                        |          | The gated branches still take about    |                            |
+|      |                                        |          | 350 delay buffers (open).              |                            |
++------+----------------------------------------+----------+----------------------------------------+----------------------------+
+| I2   | The channel north of the spine held    | serious  | The 50% partial blockage kept both     | ``flow/check_density.py``  |
+|      | under 1% free rows, so legalization    |          | placers out of the spine channels      | in ``make fpcheck``; runs  |
+|      | moved repaired cells up to 446 um and  |          | altogether. Every third row there is   | ``c3``, ``e3``             |
+|      | made the long nets that missed setup.  |          | blocked instead. Scan enables join     |                            |
+|      |                                        |          | ``scan_en`` at the floorplan, and the  |                            |
+|      |                                        |          | SRAMs' tie cells go to their pins.     |                            |
++------+----------------------------------------+----------+----------------------------------------+----------------------------+
+| I3   | The flow's figures were not those that | serious  | Global routing reports after its last  | ``flow/grt_report.tcl``,   |
+|      | sign-off sees: global routing reported |          | legalization. Estimates, the repair    | ``make timing``, runs      |
+|      | before legalizing its repair, and      |          | stage and ``checks/routed_timing.tcl`` | ``c3e``, ``e3``            |
+|      | sign-off reads the slow corner with    |          | take each corner's capacitance         |                            |
+|      | 12% more wire capacitance (1.2 ns on   |          | (``flow/set_rc.tcl``).                 |                            |
+|      | ``c3e``'s worst path).                 |          |                                        |                            |
++------+----------------------------------------+----------+----------------------------------------+----------------------------+
+| I4   | Recovery missed by 3.157 ns (4.691 ns  | serious  | With the moves of I2 gone the reset    | sign-off ``slack``         |
+|      | in scan shift) on reset nets that      |          | repair buffers stay beside their       | (recovery) in every mode   |
+|      | legalization had stretched.            |          | loads: recovery +1.396 ns at global    |                            |
+|      |                                        |          | routing in ``e3``.                     |                            |
++------+----------------------------------------+----------+----------------------------------------+----------------------------+
+| I5   | Exceptions covered 9,417 of 41,804     | minor    | Counted per mode by                    | ``checks/exceptions.tcl``, |
+|      | endpoints without a count per          |          | ``checks/exceptions.tcl``. None covers |                            |
+|      | exception.                             |          | a same-clock path in a sign-off mode.  | ``constraints/exceptions`` |
+|      |                                        |          | Scan shift now keeps hold on the       | ``.rst``                   |
+|      |                                        |          | lockup-latch hops between clocks.      |                            |
++------+----------------------------------------+----------+----------------------------------------+----------------------------+
+| I6   | The flow leaves hold between           | moderate | Timed with sign-off's parasitics on    | ``constraints/exceptions`` |
+|      | ``core_clk`` and ``byte_clk`` and at   |          | ``c3f`` these paths meet (0.170 and    | ``.rst``, sign-off         |
+|      | the byte outputs to sign-off alone.    |          | 0.045 ns at the fast corner). A repair |                            |
+|      |                                        |          | stage with one corner loaded is not    |                            |
+|      |                                        |          | built (open).                          |                            |
++------+----------------------------------------+----------+----------------------------------------+----------------------------+
+| I7   | The repair stage wrote its database    | moderate | The write comes first. The stage stays | ``runs/post_route_repair`` |
+|      | after extraction had dropped the       |          | off by default and was not rerun.      | ``.rst``                   |
+|      | router's patches (9,726 markers).      |          |                                        |                            |
++------+----------------------------------------+----------+----------------------------------------+----------------------------+
+| I8   | ``test_mode`` is a constant under case | minor    | A buffer beside the pad's column and a | sign-off ``electrical``    |
+|      | analysis, so repair left 16 loads      |          | repair with the case lifted, in        |                            |
+|      | across the core on the pad (1.265 ns). |          | ``flow/place_repair.tcl``.             |                            |
++------+----------------------------------------+----------+----------------------------------------+----------------------------+
+| I9   | One antenna round after routing left   | moderate | Three rounds after detailed routing.   | sign-off ``antenna``       |
+|      | 15 nets over the ratio.                |          |                                        |                            |
++------+----------------------------------------+----------+----------------------------------------+----------------------------+
+| I10  | The bench never ran BIST against a     | moderate | ``test=bist_faults`` forces stuck-at   | ``runs/bist_faults.rst``   |
+|      | faulty memory.                         |          | and coupling faults into the bench's   |                            |
+|      |                                        |          | SRAM models of each lane and macro.    |                            |
++------+----------------------------------------+----------+----------------------------------------+----------------------------+
+| I11  | With the byte path gated the gate-level| serious  | The byte FIFO's read side registers    | ``runs/gate_simulation``   |
+|      | bench failed: the read side used the   |          | the write pointer on ``byte_clk``. The | ``.rst``                   |
+|      | ``core_clk`` write pointer across the  |          | byte path is gated again (16.4 to      |                            |
+|      | shared edge, which plain flops and     |          | 2.7 mW at the virus load).             |                            |
+|      | clock-gate latches took differently.   |          |                                        |                            |
++------+----------------------------------------+----------+----------------------------------------+----------------------------+
+| I12  | The command's clock skew (2.517 ns)    | minor    | It is the divider flip-flop against a  | ``runs/clock_skew.rst``    |
+|      | and the project's (0.346 ns) differed. |          | lockup latch's falling edge, no timed  |                            |
+|      |                                        |          | path.                                  |                            |
++------+----------------------------------------+----------+----------------------------------------+----------------------------+
+| I13  | The top-layer row rested on no list.   | minor    | ``checks/top_layer_shapes.py`` lists   | ``runs/top_layer_shapes``  |
+|      |                                        |          | every shape above Metal5 per net.      | ``.rst``                   |
++------+----------------------------------------+----------+----------------------------------------+----------------------------+

@@ -399,15 +399,16 @@ Core side      Core area       Free of macros      Cell area at 53%      Per cel
 The core is expected near 1.2 to 1.3 mm square, centred in the pad ring. That leaves 30 to 80 um on
 each side for the core ring and the pad connections.
 
-The outline was fixed at RTL freeze from the frozen netlist (26,500 cells, 475,126 um2 of cell area)
-at 53% of the free core area. It is given in the table below.
+The outline was fixed at RTL freeze from the frozen netlist at 53% of the free core area. The byte
+FIFO change after the freeze (24,797 cells, 465,771 um2 of cell area) gave the outline in the table
+below, with the die unchanged.
 
 ==========================  ===================================  ==================
 Item                        Outline (um)                         Area (um2)
 ==========================  ===================================  ==================
 Die                         0 0 2,080.00 2,080.00                4,326,400
-Core                        453.12 453.60 1,626.72 1,629.18      1,379,660
-Core free of macros, halos  --                                   899,012
+Core                        456.96 457.38 1,623.36 1,625.40      1,362,378
+Core free of macros, halos  --                                   881,730
 Cells in the free area      --                                   52.8%
 ==========================  ===================================  ==================
 

@@ -472,7 +472,7 @@ item scan_flip_flops [expr {$plain == 0 && $scan > 0}] "$scan scan flip-flops, $
 # The scan enable may reach a gate through the buffers that repair adds,
 # so each SCE is traced back through buffers to the pad
 proc buffered_source {net} {
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    for {set depth 0} {$depth < 1000 && $net ne "NULL"} {incr depth} {
         set driver ""
         foreach pin [$net getITerms] {
             if {[$pin isOutputSignal]} {

@@ -78,7 +78,21 @@ The records below give cause, fix and figures of these runs.
   checks on ``c3f``, with the clock tree changes of ``c3``.
 * ``gate_simulation.rst``: the gate-level bench failure and the clock
   gates of the byte path (``gate1``, ``gate_nocg``, ``gate_inlanes``,
-  ``gate_nobyte``, ``gate_onlybyte``).
+  ``gate_nobyte``, ``gate_onlybyte``), the cause of the failure and the
+  fix in the byte FIFO (``gate2``, ``gate2_bytegated``, ``gate3``,
+  ``gate3_nobyte``).
+* ``closure.rst``: placement room, the clock tree's buffers and
+  padding, the corner capacitance and the runs of the closure work
+  (``e1``, ``e3``, ``r2``, ``r3``), with their figures at global routing
+  and after routing.
+* ``clock_skew.rst``: what the command's clock skew and the project's
+  own figure measure.
+* ``bist_faults.rst``: memory BIST with faults forced into the bench's
+  SRAM models.
+* ``ir_drop.rst``: static drop at 1.25 times the virus power, fed from
+  the core supply pads, with the maps ``ir_vdd_c3f.png`` and
+  ``ir_vss_c3f.png``, and the grid faults found.
+* ``top_layer_shapes.rst``: every shape above Metal5, per net.
 
 ``place_6`` is the first run with 96 byte FIFO entries per lane. Its
 layout is shown in ``jbe_chip_placed.png``.

@@ -46,3 +46,39 @@ Free core       core less macros and halos          899,012
 The locked limits carry no outline entry. The outline stands in the
 specification's floorplan section and in ``flow/size.tcl``'s settings
 (``CORE_CELL_UTILIZATION = 0.53``), from which ``make`` derives it.
+
+3. Change after the freeze
+--------------------------
+
+The RTL changed once after the freeze, at commit ``d6efd34``, with a
+failing test as its reason. With clock gates in the byte FIFOs and the
+byte output, the gate-level bench failed every run, because the byte
+FIFO's read side used the ``core_clk`` write pointer across the edge
+that both clocks share (``gate_simulation.rst``). The read side now
+registers the pointer on ``byte_clk``, and synthesis gates the byte
+path again. The RTL is frozen at ``d6efd34`` from then on.
+
+The netlist changed with it, and ``flow/size.tcl`` derived a slightly
+smaller core at the same 53% of the free area (run ``r2``). The die is
+unchanged.
+
+::
+
+    cells               24797
+    flip_flops           4525
+    cell_area_um2        465771
+    core_um           1166.40 x 1168.02
+    free_area_um2        881730
+    utilization_pct      52.8
+
+    export DIE_AREA  = 0 0 2080.00 2080.00
+    export CORE_AREA = 456.96 457.38 1623.36 1625.40
+
+==============  ==================================  ================
+Item            Outline (um)                        Area (um2)
+==============  ==================================  ================
+Die             0 0 2080.00 2080.00                 4,326,400
+Core            456.96 457.38 1623.36 1625.40       1,362,378
+Free core       core less macros and halos          881,730
+==============  ==================================  ================
+

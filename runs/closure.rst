@@ -1,0 +1,86 @@
+Timing closure after routing
+============================
+
+1. Runs
+-------
+
+Every run below starts from the netlist of ``c3`` (RTL frozen at
+7e8c5f0, same synthesis), so the figures differ by the layout flow
+alone. Setup and hold are the worst slack over every path group, as
+the stage reports them after its last legalization (``grt final`` in
+the global-route log, from ``flow/grt_report.tcl``). Bins and moves are
+those of ``flow/check_density.py``: the worst 40 um bin of placed cells
+over free row area, and the largest move of a cell between the stage's
+input and output databases, clock gates, ties and cells that started on
+a macro left out.
+
+The table gives the state at global routing, on the database that
+detailed routing reads.
+
+=======  ========  ===========  ==========  ==========  ===========  ===========  =============  ========  ==========
+Run      Commit    Setup slow   Hold slow   Hold fast   Recovery     Worst bin    Largest move   Overflow  Core clock
+                   (ns)         (ns)        (ns)        slow (ns)    (%)          (um)                     buffers
+=======  ========  ===========  ==========  ==========  ===========  ===========  =============  ========  ==========
+``c3``   145d096   -4.45        --          --          --           100.0        329.6          0         1,213
+``e1``   8e8e06f*  0.018        0.054       0.051       0.738        96.9         16.2           0         1,263
+``e3``   c765f97   -0.045       0.067       0.050       1.396        97.4         15.1           0         1,347
+=======  ========  ===========  ==========  ==========  ===========  ===========  =============  ========  ==========
+
+``e1`` (marked \*) ran from 8e8e06f without its change to the tie
+cells of the SRAMs and before the corner capacitance of section 3, so
+its slack is on nominal wires. ``e3`` repaired with the slow corner's wires 12% heavier
+in capacitance.
+
+2. Placement room
+-----------------
+
+In ``c3`` legalization moved cells by up to 446 um in the clock tree
+stage and 330 um at global routing. The cause was in three parts.
+
+* The partial blockage that ``flow/macros.tcl`` set at 50% over the
+  channels above and below the spine kept both placers out of it
+  altogether. The bins inside it held 0% of cells after placement, and
+  the bins beside it 97 to 100%. Every third row there is now blocked
+  outright instead, which holds the channel to two thirds.
+* The tree builder took ``sg13g2_buf_16`` for every level of the leaf
+  trees, 1,025 cells and 46,500 um2, 92 of them in the channel north
+  of the spine. It now takes ``sg13g2_buf_4`` and ``sg13g2_buf_8``.
+* The scan enable net (4,509 pins) was joined only when the chains
+  were stitched, so the tree stage's repair buffered it in rows that
+  placement had already filled. It is joined in the floorplan step now,
+  and placement buffers it.
+
+Placement repair also moves the SRAMs' tie cells, which tie repair
+left in one heap of about 50 on the core edge (95% bin), to their own
+pins.
+
+==========================  ============  ============
+Figure                      ``c3``        ``e3``
+==========================  ============  ============
+Worst bin, placement        99.8%         78.6%
+Bins over 85%, placement    26            0
+Largest move, placement     189.0 um      25.5 um
+Worst bin, clock tree       100.0%        97.4%
+Largest move, clock tree    446.1 um      32.6 um
+Worst bin, global route     100.0%        97.4%
+Largest move, global route  329.6 um      15.1 um
+==========================  ============  ============
+
+The moves of ``c3`` are measured by the same script on its databases.
+
+3. Corner capacitance
+---------------------
+
+The flow's slack on the routed database and sign-off's disagreed by
+more than a nanosecond. On ``c3e``'s final database, the flow's own
+extraction timed at the slow corner in ``func`` gives -4.779 ns, and
+sign-off -5.962 ns. The two SPEF files hold the same values, but
+sign-off's header gives ``*C_UNIT 1.12 PF`` at the slow corner and
+``0.88 PF`` at the fast one. Read with that unit, the flow's extraction
+gives exactly -5.962 ns.
+
+``flow/set_rc.tcl`` now gives the flow's estimates the same capacitance
+per corner, taken from the platform's values where they lie, and the
+repair stage and ``checks/routed_timing.tcl`` read the extraction with
+the same units. ``make timing`` writes the flow's own slack per mode and
+corner for each layout.
