@@ -288,7 +288,19 @@ SKEW_ENV := \
     SLOW_LIBS="$(SLOW_LIBS)" \
     REPORT_FILE=$(BUILD)/reports/clock_skew.txt
 
-signoff: $(GDS) $(FINAL_V) $(CHAINS)
+# Routed delays for the scan simulation, one corner a session
+SDF_SLOW := $(BUILD)/final_slow.sdf
+SDF_FAST := $(BUILD)/final_fast.sdf
+
+$(SDF_SLOW): $(FINAL) checks/sdf_write.tcl
+	SDF_DATABASE=$(FINAL) SDF_LIBS="$(SLOW_LIBS)" SDF_FILE=$@ \
+	    openroad -no_init -no_splash -exit checks/sdf_write.tcl > $(BUILD)/sdf_slow.log 2>&1 || (tail $(BUILD)/sdf_slow.log; false)
+
+$(SDF_FAST): $(FINAL) checks/sdf_write.tcl
+	SDF_DATABASE=$(FINAL) SDF_LIBS="$(FAST_LIBS)" SDF_FILE=$@ \
+	    openroad -no_init -no_splash -exit checks/sdf_write.tcl > $(BUILD)/sdf_fast.log 2>&1 || (tail $(BUILD)/sdf_fast.log; false)
+
+signoff: $(GDS) $(FINAL_V) $(CHAINS) $(SDF_SLOW) $(SDF_FAST)
 	mkdir -p $(BUILD)/reports
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) || status=1; \
@@ -297,7 +309,7 @@ signoff: $(GDS) $(FINAL_V) $(CHAINS)
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/check_floorplan.tcl || status=1; \
 	openroad -python -no_splash -exit flow/check_density.py $(DENSITY_place) $(DENSITY_cts) $(DENSITY_grt) || status=1; \
 	python3 checks/route_layers.py $(ORFS_OUT)/6_final.def || status=1; \
-	checks/scan_shift.sh $(FINAL_V) $(CHAINS) || status=1; \
+	checks/scan_shift.sh $(FINAL_V) $(CHAINS) $(SDF_SLOW) $(SDF_FAST) $(BUILD)/scan_shift || status=1; \
 	checks/bist_sim.sh $(FINAL_V) $(BUILD)/bist_sim || status=1; \
 	$(SKEW_ENV) openroad -no_init -no_splash -threads $(NUM_CORES) -exit checks/clock_skew.tcl || status=1; \
 	for mode in func shift bist; do \

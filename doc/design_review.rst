@@ -216,3 +216,15 @@ below names its failing case, its fix and the run that shows the fix. The runs a
 | I13  | The top-layer row rested on no list.   | minor    | ``checks/top_layer_shapes.py`` lists   | ``runs/top_layer_shapes``  |
 |      |                                        |          | every shape above Metal5 per net.      | ``.rst``                   |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------+
+| I14  | The SRAM enables are not held off in   | serious  | Not fixed: ``men`` comes from the      | ``runs/scan_test.rst``     |
+|      | test mode, as the plan requires. The   |          | row store's write and read requests    | (28 unknown capture bits)  |
+|      | row store drives ``men`` from scan     |          | alone. The wrappers must gate MEN and  |                            |
+|      | flops, so shift and capture write the  |          | BIST_MEN with ``test_mode`` (an RTL    |                            |
+|      | row buffers and their read data is     |          | change, open).                         |                            |
+|      | unknown at capture.                    |          |                                        |                            |
++------+----------------------------------------+----------+----------------------------------------+----------------------------+
+| I15  | The placement repair buffers the       | moderate | Not fixed. The floorplan check traces  | ``flow/check_floorplan``   |
+|      | 4,525-pin scan enable as chains, up to |          | the enable to its pad at any depth.    | ``.tcl`` (``r2``)          |
+|      | 54 buffers deep (``r2``), where a tree |          | A designed tree for ``scan_en`` is     |                            |
+|      | needs about five levels.               |          | open.                                  |                            |
++------+----------------------------------------+----------+----------------------------------------+----------------------------+

@@ -93,6 +93,8 @@ The records below give cause, fix and figures of these runs.
   the core supply pads, with the maps ``ir_vdd_c3f.png`` and
   ``ir_vss_c3f.png``, and the grid faults found.
 * ``top_layer_shapes.rst``: every shape above Metal5, per net.
+* ``scan_test.rst``: shift and capture through the eight chains of the
+  final netlist with routed delays at the slow and fast corners.
 
 ``place_6`` is the first run with 96 byte FIFO entries per lane. Its
 layout is shown in ``jbe_chip_placed.png``.

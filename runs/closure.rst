@@ -84,3 +84,60 @@ per corner, taken from the platform's values where they lie, and the
 repair stage and ``checks/routed_timing.tcl`` read the extraction with
 the same units. ``make timing`` writes the flow's own slack per mode and
 corner for each layout.
+
+4. Routed runs and sign-off
+---------------------------
+
+``r2`` is the first full ``make signoff`` from a clean checkout after
+these changes (commit ``d6efd34``, with the byte FIFO change of
+``gate_simulation.rst`` and the byte path gated). Its whole
+``signoff run`` ended ``SIGNOFF FAIL`` with 22 checks passed. DRC and
+LVS were clean, antennas clean after three rounds, and the misses were
+small:
+
+::
+
+    fail setup/func/slow_1p08V_125C: -0.59706 ns, u_core.u_lane0.u_bist.check_value_reg/Q
+         to u_core.u_lane0.u_bist.fail_macro[0]_reg/D; 4 of 9959 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.024647 ns, u_core.u_lane1.u_row_store.write_word[8]_reg/Q
+         to u_core.u_lane1.u_row_store.g_buffer[3].u_buffer.u_macro/A_DIN[8]; 6 of 9907 endpoints miss
+    fail slew/func/slow_1p08V_125C: 9 pins over; worst _21550_/B 2.859 ns (at most 2.507)
+    fail capacitance/func/slow_1p08V_125C: 6 pins over; worst u_core.u_lane0.u_coder.u_state.u_macro/A_DOUT[8]
+         83.36 fF (at most 64)
+    fail port_skew/func/slow_1p08V_125C/pix_clk: 0.53911 ns (at most 0.5),
+         u_core.u_pix_in.pix_ready_reg/CLK at 0.4195, mean 0.9586
+
+Each has a cause in the flow, and each fix went into ``r4``:
+
+* The setup miss runs through two gates that drive 0.15 pF at 2.27 ns
+  slew at global routing, under Liberty's limit of 2.507 ns, so repair
+  left them. Every repair now holds slew and capacitance 20% inside the
+  limits (``SLEW_MARGIN``, ``CAP_MARGIN``).
+* Global routing mended hold to 0.05 ns, which the routed wires took
+  back at the SRAM data inputs. It now keeps 0.1 ns.
+* The pixel port registers other than ``pix_ready`` sat behind the
+  leaf tree. All eight now take the first ``pix_clk`` buffer at the pad.
+
+``r3`` (the first fix alone) was stopped in detailed routing to give
+``r4`` the cores.
+
+5. Repair on the routed database
+--------------------------------
+
+``flow/eco_local.tcl`` repairs on the extracted wires, legalizes only
+the cells that it adds or resizes and routes only their nets again. On
+``r2``'s routed database its extraction gave the sign-off figures
+exactly (setup -0.597 ns, hold -0.025 ns), and repair took setup to
+-0.012 ns with 23 buffers, 7 pin swaps and 72 hold buffers, before
+routing. The router then stopped on the wires of SRAM and pad nets that
+it reads back at an angle, as in ``post_route_repair.rst``:
+
+::
+
+    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(319.68, 1524.6)
+        end=(320.64, 1480.08), layer Metal3 on net net17439
+
+With every net on an SRAM or pad pin routed again too (1,509 nets), its
+first pass stood at 157,713 conflicts at 60%, and the run was stopped.
+The stage stays off (``ECO_MODE=local``), and the full reroute of
+``flow/eco.tcl`` is the only working repair after routing.
