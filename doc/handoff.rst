@@ -98,9 +98,16 @@ bist     0              0            memory BIST at 137 MHz, started through SPI
 
 The flip-flops form eight scan chains. In scan shift the tester holds ``test_mode`` and ``scan_en``
 at 1 and ``rst_n`` at 1, and drives ``core_clk``, ``pix_clk`` and ``spi_sclk`` together at 25 MHz.
-With ``test_mode`` at 1 the byte registers take ``core_clk`` instead of the divided clock, every
-asynchronous reset comes from ``rst_n`` alone and the SRAM enables are held off. Chains cross clock
+With ``test_mode`` at 1 the byte registers take ``core_clk`` instead of the divided clock and every
+asynchronous reset comes from ``rst_n`` alone. Note that the SRAM enables are not held off in test
+mode, although the specification requires it (an open item), so scan shift and capture may write the
+row buffers and the bits that load SRAM read data are unknown after capture. Chains cross clock
 domains only through lockup latches. Data is applied on the scan inputs and read on ``bo_data``.
+
+For a capture cycle (``scan_en`` at 0) the tester must pulse ``core_clk`` first and ``pix_clk`` and
+``spi_sclk`` in the next cycle. With all three in phase, the first stage of the soft-reset
+acknowledge synchronizer takes the new value of its ``pix_clk`` source, since that crossing has no
+hold check by design (``runs/scan_test.rst``).
 
 The chains of run ``c3f`` are listed below. The chain list of the release run's build folder
 (``scan_chains.txt``) governs the tester program.
@@ -119,8 +126,9 @@ Chain    Scan in             Scan out         Flops
 =======  ==================  ===============  =======
 
 A full load takes 564 shift cycles, or 22.56 us at 25 MHz. The constraints time shift only, and no
-mode times the capture cycle. In run ``c3f`` the scan simulation on the final netlist shifted ones,
-zeros and an alternating pattern through every chain and compared what left each scan output.
+mode times the capture cycle. The scan simulation on the final netlist (``checks/scan_shift.sh``,
+with routed delays at the slow and fast corners) shifts ones, zeros and an alternating pattern
+through every chain, then loads a known pattern, captures once and unloads it.
 
 4.2 Memory BIST
 ---------------

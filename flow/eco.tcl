@@ -80,7 +80,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # those moves longer.
     estimate_parasitics -placement
     for {set pass 1} {$pass <= 3} {incr pass} {
-        repair_design -slew_margin 10 -cap_margin 10 -verbose
+        repair_design -slew_margin 20 -cap_margin 20 -verbose
         repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
         detailed_placement
         estimate_parasitics -placement
@@ -90,7 +90,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
             break
         }
     }
-    repair_timing -hold -hold_margin 0.05 -verbose
+    repair_timing -hold -hold_margin 0.1 -verbose
     detailed_placement
     global_connect
 
