@@ -20,7 +20,7 @@ FLOORPLAN  := $(BUILD)/floorplan.odb
 PLACED     := $(BUILD)/placed.odb
 
 
-.PHONY: all synth floorplan place cts grt route eco final gds signoff timing report picture picture-routed early fpcheck clean
+.PHONY: all synth floorplan place cts grt route eco final gds signoff checks timing report picture picture-routed early fpcheck clean
 all: place
 
 # ------------------------------------------------------------------
@@ -261,9 +261,7 @@ TIMING_MODES   := func shift bist
 TIMING_CORNERS := slow typ fast
 TIMING_DIR     := $(BUILD)/reports/timing
 
-timing: $(FINAL)
-	mkdir -p $(TIMING_DIR)
-	status=0; \
+TIMING_LOOP = \
 	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
 	    case $$corner in slow) libs="$(SLOW_LIBS)";; typ) libs="$(TYP_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
 	    TIMING_DB=$(FINAL) SPEF_FILE=$(ORFS_OUT)/6_final.spef SDC_FILE=constraints/$(DESIGN).$$mode.sdc \
@@ -271,7 +269,11 @@ timing: $(FINAL)
 	        openroad -no_init -no_splash -threads $(NUM_CORES) -exit checks/routed_timing.tcl \
 	        > $(TIMING_DIR)/$$mode.$$corner.txt 2>&1 || status=1; \
 	    grep -h "^routed timing\|^FAIL" $(TIMING_DIR)/$$mode.$$corner.txt || status=1; \
-	done; done; exit $$status
+	done; done
+
+timing: $(FINAL)
+	mkdir -p $(TIMING_DIR)
+	status=0; $(TIMING_LOOP); exit $$status
 
 # ------------------------------------------------------------------
 #  Sign-off
@@ -300,10 +302,19 @@ $(SDF_FAST): $(FINAL) checks/sdf_write.tcl
 	SDF_DATABASE=$(FINAL) SDF_LIBS="$(FAST_LIBS)" SDF_FILE=$@ \
 	    openroad -no_init -no_splash -exit checks/sdf_write.tcl > $(BUILD)/sdf_fast.log 2>&1 || (tail $(BUILD)/sdf_fast.log; false)
 
+# SIGNOFF_ARGS takes --record for a run whose figures go to runs/
+SIGNOFF_ARGS ?=
+
 signoff: $(GDS) $(FINAL_V) $(CHAINS) $(SDF_SLOW) $(SDF_FAST)
-	mkdir -p $(BUILD)/reports
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) || status=1; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# The project's own checks on the final netlist and database
+checks: $(GDS) $(FINAL_V) $(CHAINS) $(SDF_SLOW) $(SDF_FAST)
+	mkdir -p $(BUILD)/reports $(TIMING_DIR)
+	status=0; \
 	checks/four_state.sh $(FINAL_V) || status=1; \
 	FLOORPLAN_DB=$(FLOORPLAN) PLACED_DB=$(FINAL) FLOW_CONFIG=flow/config.mk \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/check_floorplan.tcl || status=1; \
@@ -317,7 +328,7 @@ signoff: $(GDS) $(FINAL_V) $(CHAINS) $(SDF_SLOW) $(SDF_FAST)
 	        SLOW_LIBS="$(SLOW_LIBS)" REPORT_FILE=$(BUILD)/reports/exceptions_$$mode.txt \
 	        openroad -no_init -no_splash -threads $(NUM_CORES) -exit checks/exceptions.tcl || status=1; \
 	done; \
-	$(MAKE) --no-print-directory timing || status=1; \
+	$(TIMING_LOOP); \
 	POWER_BUILD=$(BUILD)/power checks/power_runs.sh $(FINAL_V) $(FINAL) $(ORFS_OUT)/6_final.spef || status=1; \
 	IR_DATABASE=$(FINAL) IR_POWER=$(BUILD)/power/workload_instances.tsv IR_MAPS=$(BUILD)/ir \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit checks/ir_drop.tcl || status=1; \
