@@ -91,7 +91,15 @@ The lines of the two failing runs were::
 A missing database and a placed database without routing also fail (``no database``, ``no routed
 signal net``).
 
-4. Not checked
+4. Run r4e
+----------
+
+The same check on the final database of run ``r4e`` passed with the same result: 31 signal nets
+above Metal5, each with the five pad and port pin shapes and no routed wire, out of 34,123 routed
+signal nets. ``top_layer_shapes_r4e.tsv`` lists every shape of those 31 nets, written by the
+check's ``--listing`` option with the supply nets left out.
+
+5. Not checked
 --------------
 
 Segments are drawn at their layer's default width, so a wire on a nondefault rule is placed
