@@ -4,7 +4,9 @@
 
 # openroad -python -exit flow/check_density.py STAGE=DB[:INPUT_DB] ...
 # Each database gets its worst 40 um bin of placed cells over free row
-# area. A bin counts once a quarter of it is free row area. With the
+# area. A bin counts once half of it is free row area: a bin cut by a
+# macro halo holds a strip of rows as narrow as 10 um, which the cells
+# beside the halo fill whatever the density around it. With the
 # stage's input database, the largest move of a cell present in both
 # is measured too. Cells that started on a macro or its halo had to
 # move and are only counted, as are cells that the stage added. The
@@ -18,7 +20,7 @@ import collections
 import odb
 
 BIN_UM = 40.0
-MIN_FREE = 0.25
+MIN_FREE = 0.5
 BIN_LIMIT = 0.85
 MOVE_LIMIT_UM = 30.0
 HALO_UM = 10.0
