@@ -104,7 +104,7 @@ CTS_DB     := $(BUILD)/cts.odb
 GRT_DB     := $(BUILD)/global_route.odb
 ROUTED     := $(BUILD)/routed.odb
 ECO_DB     := $(BUILD)/eco.odb
-ECO_ROUNDS ?= 0
+ECO_ROUNDS ?= 1
 FINAL      := $(BUILD)/final.odb
 FINAL_V    := $(BUILD)/final.v
 CHAINS     := $(BUILD)/scan_chains.txt
@@ -134,12 +134,13 @@ $(ROUTED): $(GRT_DB)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ORFS_OUT)/5_route.odb $@
 
-# Repair on the routed database with extracted wires, run only when
-# ECO_ROUNDS is above 0. ECO_MODE=local (flow/eco_local.tcl) moves only
-# the cells that it changes and routes only their nets again; the
-# default, reroute (flow/eco.tcl), routes every net again. Neither is
-# on by default yet (runs/closure.rst), so the final stage takes the
-# routed database unchanged.
+# Repair on the routed database with extracted wires, one round by
+# default (ECO_ROUNDS=0 takes the routed database unchanged). The
+# default mode (flow/eco.tcl) routes every net again; it closed setup
+# and hold on r4's routed database (r4e). ECO_MODE=local
+# (flow/eco_local.tcl) moves only the cells that it changes and routes
+# only their nets again, but its router stops on SRAM and pad nets
+# (runs/closure.rst).
 ECO_MODE ?= reroute
 ECO_SCRIPT_reroute := flow/eco.tcl
 ECO_SCRIPT_local   := flow/eco_local.tcl

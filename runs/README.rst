@@ -45,6 +45,11 @@ Run                         Stage reached           WNS (ns)  TNS (ns)  Hold (ns
 ``c3e``                     GDS, sign-off           -5.962    -313.2    -0.169     0         9,726    --
 ``d4``                      global route            0.034     0.000     --         0         not run  --
 ``d5``                      global route, stopped   -1.489    -31.9     --         --        not run  --
+``e1``                      global route            0.018     0.000     0.051      0         not run  --
+``e3``                      global route            -0.045    -0.161    0.050      0         not run  --
+``r2``                      GDS, sign-off           -0.597    --        -0.025     0         0        569,435
+``r4``                      GDS, sign-off           0.086     --        -0.010     0         0        573,648
+``r4e``                     GDS, sign-off           0.084     --        0.019      0         0        575,468
 ==========================  ======================  ========  ========  =========  ========  =======  ===============
 
 2. Records
@@ -118,5 +123,8 @@ GDS); its layout is shown in ``jbe_chip_routed.png``. ``c3e`` is
 sign-off command's figures; its DRC column counts the command's routing
 rule markers. For ``d4`` and
 ``d5`` the slack is the flow's figure at global routing before the
-stage legalizes its repair. Cell area is the standard cell area of the
+stage legalizes its repair. For ``e1`` and ``e3`` it is the flow's
+figure after that legalization (``closure.rst``), and for ``r2``,
+``r4`` and ``r4e`` the sign-off command's, with ``r4e``'s written to
+``signoff.csv``. Cell area is the standard cell area of the
 routed design, macros and pads left out.

@@ -180,7 +180,27 @@ the same in every mode and corner:
 The table compares the two runs with ``c3f`` and ``r2``, all from the
 sign-off command.
 
-SIGNOFF_TABLE
+==============================  ============  ============  ============  ============
+Figure (sign-off)               ``c3f``       ``r2``        ``r4``        ``r4e``
+==============================  ============  ============  ============  ============
+Setup, func, slow (ns)          -14.703       -0.597        +0.086        +0.084
+Setup, shift, slow (ns)         --            +0.567        +0.565        +0.531
+Hold, worst corner (ns)         -0.135        -0.025        -0.0099       +0.019
+Slew pins, slow                 79            9             4             4
+Capacitance pins, slow          34            6             2             1
+Pixel port skew (ns)            passed        0.539         0.5015        0.5041
+Antenna nets                    15            0             0             0
+DRC markers of the GDS          0             0             0             0
+LVS                             26 of 26      26 of 26      26 of 26      26 of 26
+Power at the virus (mW)         74.40         59.83         59.95         60.00
+Verdict                         FAIL          FAIL          FAIL          OPEN
+==============================  ============  ============  ============  ============
+
+The verdicts of ``r2`` and ``r4`` also carry a stale antenna row in
+``signoff/pending`` (no antenna net was left, so the row alone failed
+the item) and a record item against the old figures. ``r4e`` ran with
+``--record``, and its figures are in ``signoff.csv``. The shift setup
+of ``c3f`` is not in its record.
 
 The clock tree of ``r4`` has 2,579 ``core_clk`` buffers (44,284 um2).
 With the byte path gated there are 265 clock gates, and the balance put
