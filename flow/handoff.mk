@@ -59,6 +59,22 @@ $(HANDOFF_SESSION) &: $(FINAL) $(HANDOFF_SDC) constraints/$(DESIGN).common.sdc f
 	    > $(HANDOFF)/views.log 2>&1 || (tail -20 $(HANDOFF)/views.log; false)
 
 # ------------------------------------------------------------------
+#  Parasitics by corner
+# ------------------------------------------------------------------
+
+# The extraction is nominal. The slow and fast corners read it with the
+# capacitance unit that sign-off gives them, 1.12 and 0.88 pF.
+HANDOFF_SPEFS := $(HANDOFF)/$(DESIGN).slow.spef $(HANDOFF)/$(DESIGN).fast.spef
+
+$(HANDOFF)/$(DESIGN).slow.spef: $(HANDOFF)/$(DESIGN).spef
+	sed -e 's/^\*C_UNIT 1 PF/*C_UNIT 1.12 PF/' $< > $@
+	grep -q '^\*C_UNIT 1.12 PF' $@
+
+$(HANDOFF)/$(DESIGN).fast.spef: $(HANDOFF)/$(DESIGN).spef
+	sed -e 's/^\*C_UNIT 1 PF/*C_UNIT 0.88 PF/' $< > $@
+	grep -q '^\*C_UNIT 0.88 PF' $@
+
+# ------------------------------------------------------------------
 #  Timing models
 # ------------------------------------------------------------------
 
@@ -93,6 +109,8 @@ HANDOFF_LIST := \
     --view netlist_supplies=$(DESIGN).pg.v \
     --view lef=$(DESIGN).lef \
     --view spef=$(DESIGN).spef \
+    --view spef_slow=$(DESIGN).slow.spef \
+    --view spef_fast=$(DESIGN).fast.spef \
     $(foreach sdc,$(HANDOFF_SDC),--view sdc=$(notdir $(sdc))) \
     $(foreach corner,$(HANDOFF_CORNERS),--view liberty=$(DESIGN).$(corner).lib) \
     --view pin_list=$(DESIGN).pins.csv \
@@ -101,7 +119,7 @@ HANDOFF_LIST := \
     --collect scan_shift_log='scan_shift*/**/*.log' \
     --collect bist_log='bist_sim/*.log'
 
-handoff: $(HANDOFF_COPIES) $(HANDOFF_SESSION) $(HANDOFF_MODELS) $(HANDOFF_PINS)
+handoff: $(HANDOFF_COPIES) $(HANDOFF_SESSION) $(HANDOFF_SPEFS) $(HANDOFF_MODELS) $(HANDOFF_PINS)
 	rm -rf $(HANDOFF)/ir $(HANDOFF)/scan_shift* $(HANDOFF)/bist_sim
 	status=0; \
 	python3 flow/manifest.py --handoff $(HANDOFF) --build $(BUILD) --run $(HANDOFF_RUN) \
