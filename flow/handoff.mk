@@ -114,8 +114,8 @@ HANDOFF_LIST := \
     $(foreach sdc,$(HANDOFF_SDC),--view sdc=$(notdir $(sdc))) \
     $(foreach corner,$(HANDOFF_CORNERS),--view liberty=$(DESIGN).$(corner).lib) \
     --view pin_list=$(DESIGN).pins.csv \
-    --collect ir_map_vdd='ir/VDD*.png' \
-    --collect ir_map_vss='ir/VSS*.png' \
+    --collect ir_map_vdd='ir/ir_vdd_*.png' \
+    --collect ir_map_vss='ir/ir_vss_*.png' \
     --collect scan_shift_log='scan_shift*/**/*.log' \
     --collect bist_log='bist_sim/*.log'
 
