@@ -109,23 +109,23 @@ For a capture cycle (``scan_en`` at 0) the tester must pulse ``core_clk`` first 
 acknowledge synchronizer takes the new value of its ``pix_clk`` source, since that crossing has no
 hold check by design (``runs/scan_test.rst``).
 
-The chains of run ``c3f`` are listed below. The chain list of the release run's build folder
+The chains of run ``r4e`` are listed below. The chain list of the release run's build folder
 (``scan_chains.txt``) governs the tester program.
 
 =======  ==================  ===============  =======
 Chain    Scan in             Scan out         Flops
 =======  ==================  ===============  =======
-0        pix_page_start      bo_data[0]       563
-1        pix_row_start       bo_data[2]       564
-2        pix_valid           bo_data[1]       563
-3        pix_data[0]         bo_data[3]       564
-4        pix_data[1]         bo_data[4]       564
-5        pix_data[2]         bo_data[6]       563
-6        pix_data[3]         bo_data[5]       564
-7        spi_mosi            bo_data[7]       564
+0        pix_page_start      bo_data[0]       565
+1        pix_row_start       bo_data[1]       566
+2        pix_valid           bo_data[2]       565
+3        pix_data[0]         bo_data[3]       566
+4        pix_data[1]         bo_data[4]       566
+5        pix_data[2]         bo_data[7]       565
+6        pix_data[3]         bo_data[5]       566
+7        spi_mosi            bo_data[6]       566
 =======  ==================  ===============  =======
 
-A full load takes 564 shift cycles, or 22.56 us at 25 MHz. The constraints time shift only, and no
+A full load takes 566 shift cycles, or 22.64 us at 25 MHz. The constraints time shift only, and no
 mode times the capture cycle. The scan simulation on the final netlist (``checks/scan_shift.sh``,
 with routed delays at the slow and fast corners) shifts ones, zeros and an alternating pattern
 through every chain, then loads a known pattern, captures once and unloads it.
@@ -154,14 +154,14 @@ sections 6.6 to 6.9 and 8.
 -------------------------
 
 The production tester's strobe timing assumes a core clock insertion delay of at most 3.5 ns from the
-``core_clk`` pad, with at most 0.6 ns of skew. The clock check of run ``c3f`` measured the figures
+``core_clk`` pad, with at most 0.6 ns of skew. The clock check of run ``r4e`` measured the figures
 below at the slow corner, with the final report's extracted parasitics.
 
 ===========  =========  ==========  ==========  =========
 Clock        Pins       Earliest    Latest      Skew
 ===========  =========  ==========  ==========  =========
-core_clk     4,336      2.567 ns    2.912 ns    0.346 ns
-byte_clk     30         2.719 ns    2.853 ns    0.133 ns
+core_clk     4,338      2.653 ns    2.939 ns    0.286 ns
+byte_clk     47         2.728 ns    3.124 ns    0.395 ns
 ===========  =========  ==========  ==========  =========
 
 The check measures the slow corner only. The Liberty views in the hand-off package carry the
@@ -212,35 +212,48 @@ and the manifest are also copied into ``runs/handoff/`` to be committed with the
 6. Sign-off figures
 ===================
 
-The figures below are to be filled from the release run's sign-off report and own checks. None is
-filled in yet.
+The figures below are those of run ``r4e``: the routed database of ``r4`` (``make signoff`` from a
+clean checkout of ``9c5906e``) through the repair stage, the final report and the GDS, with its
+whole ``signoff run --record`` and the project's checks.
 
 =========================================  ================  ===================================
-Figure                                     Limit             Release run
+Figure                                     Limit             Run ``r4e``
 =========================================  ================  ===================================
-Sign-off verdict                           SIGNOFF PASS      *to be filled from the release run*
-Setup slack, slow corner, every mode       >= 0 ns           *to be filled from the release run*
-Hold slack, every corner and mode          >= 0 ns           *to be filled from the release run*
-Core clock insertion delay from the pad    <= 3.5 ns         *to be filled from the release run*
-Core clock skew                            <= 0.6 ns         *to be filled from the release run*
-Static IR drop, VDD, 1.25 x virus power    <= 24 mV          *to be filled from the release run*
-Static IR drop, VSS, 1.25 x virus power    <= 24 mV          *to be filled from the release run*
-Power at the virus workload                no limit          *to be filled from the release run*
-DRC markers                                0                 *to be filled from the release run*
-LVS                                        clean             *to be filled from the release run*
-Antenna nets                               0                 *to be filled from the release run*
-Scan shift, eight chains                   all pass          *to be filled from the release run*
-BIST on the final netlist                  pass              *to be filled from the release run*
+Sign-off verdict                           SIGNOFF PASS      SIGNOFF OPEN, 25 checks passed
+Setup slack, slow corner, every mode       >= 0 ns           +0.084 ns (func, bist), +0.531 ns (shift)
+Hold slack, every corner and mode          >= 0 ns           +0.019 ns (fast corner)
+Core clock insertion delay from the pad    <= 3.5 ns         2.939 ns
+Core clock skew                            <= 0.6 ns         0.286 ns
+Static IR drop, VDD, 1.25 x virus power    <= 24 mV          3.80 mV
+Static IR drop, VSS, 1.25 x virus power    <= 24 mV          2.67 mV
+Power at the virus workload                no limit          60.00 mW
+DRC markers                                0                 0
+LVS                                        clean             26 of 26
+Antenna nets                               0                 0
+Scan shift, eight chains                   all pass          8 of 8 at the slow and fast corners
+Scan capture, eight chains                 all pass          8 of 8 fast, 0 of 8 slow (open)
+BIST on the final netlist                  pass              pass
 =========================================  ================  ===================================
 
 7. Open items
 =============
 
-The open items are to be filled from the release run's pending list and its sign-off report. Until
-then this section holds no entries.
+The open items of ``r4e`` are listed below, with their figures. The sign-off items stand in
+``signoff/pending``.
 
 =====================================  ========================================================
 Item                                   Figure and cause
 =====================================  ========================================================
-*to be filled from the release run*    *to be filled from the release run*
+Slew and capacitance                   4 pins over the slew limit (2.785 ns against 2.507) and
+                                       1 over the capacitance limit (325.9 fF against 300) on
+                                       routed nets that came out longer than estimated.
+Pixel clock port skew                  0.5041 ns against 0.5 ns. The pixel port registers take
+                                       the first clock buffer at the pad.
+Scan capture at the slow corner        Fails in all eight chains, while shift passes. The scan
+                                       enable is buffered as chains of up to 54 buffers.
+SRAM enables in test mode              Not held off, as the specification requires. An RTL
+                                       change in the SRAM wrappers is needed.
+Mutation check                         25 of 30 mutants caught, 26 needed.
+Top-layer item                         The command counts the bond pads' own pins (a ``tool:``
+                                       row). No routed wire lies above Metal5.
 =====================================  ========================================================
