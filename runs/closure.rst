@@ -4,9 +4,9 @@ Timing closure after routing
 1. Runs
 -------
 
-Every run below starts from the netlist of ``c3`` (RTL frozen at
-7e8c5f0, same synthesis), so the figures differ by the layout flow
-alone. Setup and hold are the worst slack over every path group, as
+``c3``, ``e1`` and ``e3`` start from the netlist of ``c3`` (RTL
+frozen at 7e8c5f0, same synthesis), so their figures differ by the
+layout flow alone. Setup and hold are the worst slack over every path group, as
 the stage reports them after its last legalization (``grt final`` in
 the global-route log, from ``flow/grt_report.tcl``). Bins and moves are
 those of ``flow/check_density.py``: the worst 40 um bin of placed cells
@@ -24,7 +24,13 @@ Run      Commit    Setup slow   Hold slow   Hold fast   Recovery     Worst bin  
 ``c3``   145d096   -4.45        --          --          --           100.0        329.6          0         1,213
 ``e1``   8e8e06f*  0.018        0.054       0.051       0.738        96.9         16.2           0         1,263
 ``e3``   c765f97   -0.045       0.067       0.050       1.396        97.4         15.1           0         1,347
+``r4``   9c5906e   -0.129       0.201       0.084       1.799        98.3         25.6           0         2,579
 =======  ========  ===========  ==========  ==========  ===========  ===========  =============  ========  ==========
+
+``r4`` is the release run, on the netlist of the byte FIFO change
+(``d6efd34``, byte path gated), so its clock tree has 265 gates; its
+bin is by the half rule of section 2 and its clock buffer count is
+that of the final database.
 
 ``e1`` (marked \*) ran from 8e8e06f without its change to the tie
 cells of the SRAMs and before the corner capacitance of section 3, so
