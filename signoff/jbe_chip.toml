@@ -75,6 +75,14 @@ name   = ["u_pad_bo_clk/pad", "u_pad_bo_data_0/pad", "u_pad_bo_data_1/pad", "u_p
           "u_pad_irq/pad", "u_pad_pix_ready/pad", "u_pad_spi_miso/pad"]
 reason = "a board load of 5 pF lies above the pad's Liberty limit and within its tables"
 
+# The pixel port registers take the first pix_clk buffer at the pad,
+# about 0.5 ns ahead of the pixel leaf tree, so that the 0.0 ns minimum
+# input delay holds at the capture registers and pix_ready meets its
+# 5.0 ns output delay. Their paths are timed at the pins.
+[[timing.offset]]
+name   = ["u_core.u_pix_in.captured_*", "u_core.u_pix_in.pix_ready_reg"]
+reason = "pixel port registers clocked from the first pix_clk buffer at the pad for pin timing (flow/clock_tree.tcl)"
+
 # ------------------------------------------------------------------
 #  Clock-domain crossings
 # ------------------------------------------------------------------
