@@ -8,6 +8,7 @@ module jbe_coder #(
     input  logic        clk,
     input  logic        rst_n,
     input  logic        macro_rst_n,
+    input  logic        test_mode,
     input  logic        dec_valid,
     output logic        dec_ready,
     input  logic [9:0]  dec_cx,
@@ -164,6 +165,7 @@ module jbe_coder #(
     jbe_sram_state u_state (
         .clk          (clk),
         .rst_n        (macro_rst_n),
+        .test_mode    (test_mode),
         .rd_en        (issue),
         .rd_addr      (dec_cx[9:2]),
         .rd_data      (read_data),

@@ -8,6 +8,7 @@ module jbe_lane #(
     input  logic        clk,
     input  logic        rst_n,
     input  logic        path_rst_n,
+    input  logic        test_mode,
 
     input  logic        feed_valid,
     output logic        feed_ready,
@@ -69,6 +70,7 @@ module jbe_lane #(
         .clk             (clk),
         .rst_n           (rst_n),
         .path_rst_n      (path_rst_n),
+        .test_mode       (test_mode),
         .feed_valid      (feed_valid),
         .feed_ready      (feed_ready),
         .feed_pixels     (feed_pixels),
@@ -174,6 +176,7 @@ module jbe_lane #(
         .clk          (clk),
         .rst_n        (path_rst_n),
         .macro_rst_n  (rst_n),
+        .test_mode    (test_mode),
         .dec_valid    (dec_valid),
         .dec_ready    (dec_ready),
         .dec_cx       (dec_cx),

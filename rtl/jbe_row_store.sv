@@ -6,6 +6,7 @@ module jbe_row_store (
     input  logic             clk,
     input  logic             rst_n,
     input  logic             path_rst_n,
+    input  logic             test_mode,
 
     input  logic             feed_valid,
     output logic             feed_ready,
@@ -233,6 +234,7 @@ module jbe_row_store (
         jbe_sram_row u_buffer (
             .clk       (clk),
             .rst_n     (rst_n),
+            .test_mode (test_mode),
             .men       (men),
             .wen       (wen),
             .ren       (ren),

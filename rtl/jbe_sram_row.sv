@@ -5,6 +5,7 @@
 module jbe_sram_row (
     input  logic        clk,
     input  logic        rst_n,
+    input  logic        test_mode,
     input  logic        men,
     input  logic        wen,
     input  logic        ren,
@@ -20,10 +21,17 @@ module jbe_sram_row (
     input  logic [15:0] bist_din
 );
 
+    logic macro_men;
+    logic macro_bist_men;
+
+    // Held off in test mode, so that shift and capture never write the array
+    assign macro_men      = men & !test_mode;
+    assign macro_bist_men = bist_men & !test_mode;
+
     // A_DLY must be tied high, as the macro datasheet requires
     RM_IHPSG13_1P_256x16_c2_bm_bist u_macro (
         .A_CLK       (clk),
-        .A_MEN       (men),
+        .A_MEN       (macro_men),
         .A_WEN       (wen),
         .A_REN       (ren),
         .A_ADDR      (addr),
@@ -33,7 +41,7 @@ module jbe_sram_row (
         .A_BM        (bm),
         .A_BIST_CLK  (clk),
         .A_BIST_EN   (bist_en),
-        .A_BIST_MEN  (bist_men),
+        .A_BIST_MEN  (macro_bist_men),
         .A_BIST_WEN  (bist_wen),
         .A_BIST_REN  (bist_ren),
         .A_BIST_ADDR (bist_addr),
@@ -45,7 +53,7 @@ module jbe_sram_row (
         .clk     (clk),
         .rst_n   (rst_n),
         .bist_en (bist_en),
-        .enables (men | bist_men)
+        .enables (macro_men | macro_bist_men)
     );
 
 endmodule
