@@ -70,6 +70,10 @@ report_checks -path_delay max -format full_clock_expanded -fields {slew cap fano
 # ------------------------------------------------------------------
 
 for {set round 1} {$round <= $rounds} {incr round} {
+    # On the extracted wires the resizer cannot insert buffers along a
+    # net (RSZ-0075), but it resizes drivers and buffers at the pins.
+    # On r4's routed database that cleared the four core slew pins.
+    repair_design -slew_margin 20 -cap_margin 20 -verbose
     remove_fillers
 
     # Repair works on placement estimates, since with extracted
@@ -77,10 +81,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # north of the spine is full, so legalizing moves some repaired
     # cells up to 330 um away. Repair and legalization therefore
     # alternate while setup fails. Locking the unchanged cells made
-    # those moves longer.
+    # those moves longer. The routed wires of some nets load their
+    # drivers up to 39% more than the estimate (bf_eos[0] in r4), so
+    # slew and capacitance are repaired 35% inside the limits here
+    # (35 more buffers on r4), against 20% before routing.
     estimate_parasitics -placement
     for {set pass 1} {$pass <= 3} {incr pass} {
-        repair_design -slew_margin 20 -cap_margin 20 -verbose
+        repair_design -slew_margin 35 -cap_margin 35 -verbose
         repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
         detailed_placement
         estimate_parasitics -placement

@@ -42,6 +42,91 @@ puts "macro ties placed at their pins: $moved_ties"
 detailed_placement
 
 # ------------------------------------------------------------------
+#  Scan enable tree
+# ------------------------------------------------------------------
+
+# Placement repair buffers the 4,790 scan enable pins as chains of
+# sg13g2_buf_1, up to 55 deep (r4). They are taken out, and the pins
+# are driven by a tree built by location instead, eight loads a buffer.
+proc scan_enable_pins {net} {
+    get_pins -of_objects $net -filter "direction == input"
+}
+
+# Groups of eight pins, by cutting the wider side in turn
+proc scan_enable_groups {pins} {
+    if {[llength $pins] <= 8} {
+        return [list $pins]
+    }
+    set points {}
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        lappend points [list $x $y $pin]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set points [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+    set half [expr {8 * ((([llength $points] + 7) / 8 + 1) / 2)}]
+    set lower [lmap point [lrange $points 0 [expr {$half - 1}]] {lindex $point 2}]
+    set upper [lmap point [lrange $points $half end] {lindex $point 2}]
+    return [concat [scan_enable_groups $lower] [scan_enable_groups $upper]]
+}
+
+set scan_pad_pin [[$block findInst u_pad_scan_en] findITerm p2c]
+set scan_net [$scan_pad_pin getNet]
+set scan_buffers {}
+set frontier [list $scan_net]
+while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+        foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            if {[$pin isOutputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+            lappend scan_buffers [$inst getName]
+            lappend next [[$inst findITerm X] getNet]
+        }
+    }
+    set frontier $next
+}
+if {[llength $scan_buffers] > 0} {
+    remove_buffers {*}$scan_buffers
+}
+set scan_net [$scan_pad_pin getNet]
+set scan_net_name [$scan_net getName]
+puts "scan enable: [llength $scan_buffers] repair buffers removed, [llength [scan_enable_pins $scan_net_name]] pins"
+
+set level 0
+while {[llength [scan_enable_pins $scan_net_name]] > 8} {
+    set cell [expr {$level == 0 ? "sg13g2_buf_4" : "sg13g2_buf_8"}]
+    set index 0
+    foreach group [scan_enable_groups [scan_enable_pins $scan_net_name]] {
+        set sum_x 0
+        set sum_y 0
+        foreach pin $group {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set count [llength $group]
+        insert_buffer -buffer_cell $cell -load_pins $group \
+            -buffer_name scan_en_buf_${level}_$index -net_name scan_en_${level}_$index \
+            -location [list [expr {$sum_x / $count / double($dbu)}] [expr {$sum_y / $count / double($dbu)}]]
+        incr index
+    }
+    puts "scan enable: level $level, $index buffers ($cell)"
+    incr level
+}
+
+# The top of the tree is driven from beside the pad
+lassign [$scan_pad_pin getAvgXY] found x y
+set top_y [expr {min($y, [[$block getCoreArea] yMax] - 10 * $dbu)}]
+insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [scan_enable_pins $scan_net_name] \
+    -buffer_name scan_en_root -net_name scan_en_top \
+    -location [list [expr {$x / double($dbu)}] [expr {$top_y / double($dbu)}]]
+detailed_placement
+
+# ------------------------------------------------------------------
 #  Test mode net
 # ------------------------------------------------------------------
 
