@@ -17,6 +17,7 @@ module scan_shift_tb;
     localparam logic [2:0] ALL_CLOCKS     = 3'b111;
     localparam logic [2:0] CORE_CLOCK     = 3'b001;
     localparam logic [2:0] PORT_CLOCKS    = 3'b110;
+    localparam logic [2:0] NO_CLOCKS      = 3'b000;
 
     // ------------------------------------------------------------
     //  Chip in test mode
@@ -247,6 +248,7 @@ module scan_shift_tb;
     // the list to the netlist.
     logic [PROBE_LENGTH-1:0] last_state [MAX_CHAINS];
     logic [7:0]              last_inputs;
+    logic [2:0]              last_clocks = NO_CLOCKS;
     logic [7:0]              sampled;
     int                      order_errors [MAX_CHAINS];
     int                      first_order  [MAX_CHAINS];
@@ -258,7 +260,7 @@ module scan_shift_tb;
 
         #(PERIOD_PS / 4);
         sampled = bo_data;
-        if (cycle_count > 0 && scan_enable) begin
+        if (cycle_count > 0 && scan_enable && last_clocks == ALL_CLOCKS) begin
             for (int chain = 0; chain < chain_count; chain++) begin
                 shifted    = last_state[chain] << 1;
                 shifted[0] = last_inputs[input_index[chain]];
@@ -283,6 +285,7 @@ module scan_shift_tb;
             last_state[chain] = chain_state[chain];
         end
         last_inputs = inputs;
+        last_clocks = clocks;
         tester_clk  = clocks;
         edge_time   = $realtime;
         #(PERIOD_PS / 2);
@@ -373,6 +376,12 @@ module scan_shift_tb;
             tester_cycle(inputs, 1'b1, ALL_CLOCKS);
         end
 
+        // scan_en is a static pin with no timing to the clocks, so it
+        // changes in a tester cycle of its own without clock pulses. At
+        // the slow corner its buffer tree is slower than the quarter
+        // period between an input change and the next edge.
+        tester_cycle(CAPTURE_INPUTS, 1'b0, NO_CLOCKS);
+
         // With scan_en low, core_clk captures first and pix_clk with
         // spi_sclk one cycle later. Pulsed in phase, the shorter pix_clk
         // tree launches new data into the core_clk synchronizers ahead of
@@ -386,6 +395,7 @@ module scan_shift_tb;
             end
         end
         tester_cycle(CAPTURE_INPUTS, 1'b0, PORT_CLOCKS);
+        tester_cycle(8'd0, 1'b1, NO_CLOCKS);
 
         for (int cycle = 0; cycle < longest; cycle++) begin
             tester_cycle(8'd0, 1'b1, ALL_CLOCKS);
