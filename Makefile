@@ -97,7 +97,7 @@ CTS_SOURCES   := flow/cts_prepare.tcl flow/scan_chains.tcl flow/clock_tree.tcl \
     flow/clock_balance.tcl flow/cts_repair.tcl
 GRT_SOURCES   := flow/route.mk flow/global_route.tcl flow/grt_report.tcl
 ECO_SOURCES   := flow/eco.tcl flow/eco_local.tcl
-FINAL_SOURCES := flow/names.tcl
+FINAL_SOURCES := flow/names.tcl flow/port_pins.tcl
 GDS_SOURCES   := flow/chip_finish.py
 
 CTS_DB     := $(BUILD)/cts.odb

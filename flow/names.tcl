@@ -23,3 +23,5 @@ foreach inst [$block getInsts] {
     incr renamed
 }
 puts "instances renamed clear of nets: $renamed"
+
+source $::env(JBE_ROOT)/flow/port_pins.tcl
