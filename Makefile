@@ -9,6 +9,11 @@ RTL_FILES  ?= $(sort $(wildcard rtl/*.sv))
 NUM_CORES  ?= 8
 export NUM_CORES
 
+# Delay cells for the clock balance at the gates, by name and delay
+# (flow/clock_balance.tcl); empty takes sg13g2_buf_2 alone
+BALANCE_DELAY_CELLS ?=
+export BALANCE_DELAY_CELLS
+
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS        := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist

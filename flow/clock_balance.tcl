@@ -13,6 +13,14 @@ set database [ord::get_db]
 
 set delay_cell sg13g2_buf_2
 
+# Optional delay cells for the gate branches, each with its delay at
+# the slow corner (BALANCE_DELAY_CELLS="sg13g2_dlygate4sd2_1 0.38 ...").
+# Off by default: tried at the tree stage only (runs/closure.rst).
+set delay_cells {}
+if {[info exists ::env(BALANCE_DELAY_CELLS)]} {
+    set delay_cells $::env(BALANCE_DELAY_CELLS)
+}
+
 # ------------------------------------------------------------------
 #  Macros by query
 # ------------------------------------------------------------------
@@ -255,7 +263,24 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
         # one buffer every few rows, so that no pin gets a pile
         lassign [$pin getAvgXY] found x y
         lassign [driver_location [$pin getNet]] driver_x driver_y
-        set count [expr {max(1, int(($target - $latest) / $balance_step))}]
+        # Delay cells first, largest to smallest, if the build names
+        # them, and buffers for the rest
+        set remaining [expr {$target - $latest}]
+        set cells {}
+        if {$stage eq "leaves"} {
+            foreach {cell step} $delay_cells {
+                while {$remaining >= $step} {
+                    lappend cells $cell
+                    set remaining [expr {$remaining - $step}]
+                }
+            }
+        }
+        set buffers [expr {int($remaining / $balance_step)}]
+        if {[llength $cells] == 0} {
+            set buffers [expr {max(1, $buffers)}]
+        }
+        lappend cells {*}[lrepeat $buffers $delay_cell]
+        set count [llength $cells]
         set dx [expr {$driver_x - $x}]
         set dy [expr {$driver_y - $y}]
         set length [expr {hypot($dx, $dy)}]
@@ -269,7 +294,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
             set distance [expr {($count - $i) * $spacing}]
             set name clk_delay_$delay_count
             set load [get_pins [$inst getName]/[[$pin getMTerm] getName]]
-            insert_buffer -buffer_cell $delay_cell -load_pins $load \
+            insert_buffer -buffer_cell [lindex $cells $i] -load_pins $load \
                 -location [list [microns [expr {$x + $dx / $length * $distance}]] \
                                 [microns [expr {$y + $dy / $length * $distance}]]] \
                 -buffer_name $name -net_name $name
