@@ -154,8 +154,12 @@ below names its failing case, its fix and the run that shows the fix. The runs a
 |      | divided clock read about 1 ns late.    |          | area 46,022 to 26,532 um2). Delay      |                            |
 |      | The tree builder used its largest      |          | chains run from a branch root towards  |                            |
 |      | buffer at every level, 1,025 cells.    |          | its driver instead of piling at a pin. |                            |
-|      |                                        |          | The gated branches still take about    |                            |
-|      |                                        |          | 350 delay buffers (open).              |                            |
+|      |                                        |          | The gated branches still take 1,181    |                            |
+|      |                                        |          | delay buffers in ``rel5`` (open).      |                            |
+|      |                                        |          | Hanging the gate taps later moved the  |                            |
+|      |                                        |          | target with them (``k1``, ``k2``).     |                            |
+|      |                                        |          | Delay cells (``k4``, off by default)   |                            |
+|      |                                        |          | take 698 cells for the same balance.   |                            |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------+
 | I2   | The channel north of the spine held    | serious  | The 50% partial blockage kept both     | ``flow/check_density.py``  |
 |      | under 1% free rows, so legalization    |          | placers out of the spine channels      | in ``make fpcheck``; runs  |
@@ -216,15 +220,29 @@ below names its failing case, its fix and the run that shows the fix. The runs a
 | I13  | The top-layer row rested on no list.   | minor    | ``checks/top_layer_shapes.py`` lists   | ``runs/top_layer_shapes``  |
 |      |                                        |          | every shape above Metal5 per net.      | ``.rst``                   |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------+
-| I14  | The SRAM enables are not held off in   | serious  | Not fixed: ``men`` comes from the      | ``runs/scan_test.rst``     |
-|      | test mode, as the plan requires. The   |          | row store's write and read requests    | (28 unknown capture bits)  |
-|      | row store drives ``men`` from scan     |          | alone. The wrappers must gate MEN and  |                            |
-|      | flops, so shift and capture write the  |          | BIST_MEN with ``test_mode`` (an RTL    |                            |
-|      | row buffers and their read data is     |          | change, open).                         |                            |
-|      | unknown at capture.                    |          |                                        |                            |
+| I14  | The SRAM enables were not held off in  | serious  | MEN and BIST_MEN are gated with        | ``runs/scan_test.rst``,    |
+|      | test mode, as the plan requires. The   |          | ``test_mode`` in both macro wrappers,  | sign-off ``bench``,        |
+|      | row store drove ``men`` from scan      |          | and ``test_mode`` reaches them through | ``gatesim``, ``rtl``       |
+|      | flops, so shift and capture wrote the  |          | the lanes (RTL ``63355aa``).           | (``rel5p``)                |
+|      | row buffers.                           |          |                                        |                            |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------+
-| I15  | The placement repair buffers the       | moderate | Not fixed. The floorplan check traces  | ``flow/check_floorplan``   |
-|      | 4,525-pin scan enable as chains, up to |          | the enable to its pad at any depth.    | ``.tcl`` (``r2``)          |
-|      | 54 buffers deep (``r2``), where a tree |          | A designed tree for ``scan_en`` is     |                            |
-|      | needs about five levels.               |          | open.                                  |                            |
+| I15  | Placement repair buffered the          | moderate | ``flow/place_repair.tcl`` removes the  | ``runs/scan_test.rst``     |
+|      | 4,790-pin scan enable as chains, up to |          | chains and builds a tree by location,  | (``rel5``)                 |
+|      | 55 buffers deep. At the slow corner it |          | eight loads a buffer, six levels. The  |                            |
+|      | reached its last flops 21.4 ns after   |          | worst arrival is 2.5 ns in ``rel5``.   |                            |
+|      | the pad (``r4e``), so capture failed.  |          |                                        |                            |
++------+----------------------------------------+----------+----------------------------------------+----------------------------+
+| I16  | The scan bench changed ``scan_en`` a   | moderate | ``scan_en`` changes in a tester cycle  | ``runs/scan_test.rst``,    |
+|      | quarter period before the capture      |          | without clock pulses, as a static pin. | hand-off note, 4.1         |
+|      | edge, which the specification does not |          | The hand-off note states the rule for  |                            |
+|      | time.                                  |          | the tester.                            |                            |
++------+----------------------------------------+----------+----------------------------------------+----------------------------+
+| I17  | The command counted the ports' pins    | minor    | The signal ports are drawn on the pad  | sign-off ``routing``,      |
+|      | over the bond pads on TopMetal2        |          | cells' Metal5 pad pin                  | ``lvs`` (``rel5p``)        |
+|      | against the Metal5 top layer.          |          | (``flow/port_pins.tcl``).              |                            |
++------+----------------------------------------+----------+----------------------------------------+----------------------------+
+| I18  | The pixel port registers take the      | minor    | Listed as registers clocked apart for  | sign-off ``clocks``        |
+|      | first ``pix_clk`` buffer by design,    |          | pin timing (``[[timing.offset]]``);    |                            |
+|      | 0.5 ns ahead of the pixel tree, and    |          | their paths are timed at the pins.     |                            |
+|      | failed the port skew bound by 4 ps.    |          |                                        |                            |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------+

@@ -50,6 +50,9 @@ Run                         Stage reached           WNS (ns)  TNS (ns)  Hold (ns
 ``r2``                      GDS, sign-off           -0.597    --        -0.025     0         0        569,435
 ``r4``                      GDS, sign-off           0.086     --        -0.010     0         0        573,648
 ``r4e``                     GDS, sign-off           0.084     --        0.019      0         0        575,468
+``k1``, ``k2``, ``k4``      clock tree              --        --        --         --        not run  --
+``rel5``                    GDS, sign-off stopped   0.005     --        0.009      0         --       --
+``rel5p``                   GDS, sign-off           0.005     --        0.009      0         0        582,056
 ==========================  ======================  ========  ========  =========  ========  =======  ===============
 
 2. Records
@@ -88,8 +91,8 @@ The records below give cause, fix and figures of these runs.
   ``gate3_nobyte``).
 * ``closure.rst``: placement room, the clock tree's buffers and
   padding, the corner capacitance and the runs of the closure work
-  (``e1``, ``e3``, ``r2``, ``r3``), with their figures at global routing
-  and after routing.
+  (``e1``, ``e3``, ``r2``, ``r3``, ``r4``, ``r4e``, ``rel5``, ``rel5p``),
+  with their figures at global routing and after routing.
 * ``clock_skew.rst``: what the command's clock skew and the project's
   own figure measure.
 * ``bist_faults.rst``: memory BIST with faults forced into the bench's
@@ -99,7 +102,10 @@ The records below give cause, fix and figures of these runs.
   ``ir_vss_c3f.png``, and the grid faults found.
 * ``top_layer_shapes.rst``: every shape above Metal5, per net.
 * ``scan_test.rst``: shift and capture through the eight chains of the
-  final netlist with routed delays at the slow and fast corners.
+  final netlist with routed delays at the slow and fast corners, and
+  the scan enable tree (``r4e``, ``rel5``).
+* ``mutants.rst``: the mutation check's figures and its survivors.
+* ``release.rst``: the release runs and their verdicts.
 
 ``place_6`` is the first run with 96 byte FIFO entries per lane. Its
 layout is shown in ``jbe_chip_placed.png``.
@@ -118,13 +124,18 @@ stage, before it repairs; ``s2``'s TNS comes from the resizer's first
 report on that extraction. ``c3f`` is ``c3``'s routed database taken to
 GDS without the repair stage, and its figures are the sign-off
 command's (setup at the slow corner, hold at any corner, DRC of the
-GDS); its layout is shown in ``jbe_chip_routed.png``. ``c3e`` is
+GDS). ``c3e`` is
 ``c3``'s routed database through the repair stage to GDS, with the
 sign-off command's figures; its DRC column counts the command's routing
 rule markers. For ``d4`` and
 ``d5`` the slack is the flow's figure at global routing before the
 stage legalizes its repair. For ``e1`` and ``e3`` it is the flow's
 figure after that legalization (``closure.rst``), and for ``r2``,
-``r4`` and ``r4e`` the sign-off command's, with ``r4e``'s written to
-``signoff.csv``. Cell area is the standard cell area of the
-routed design, macros and pads left out.
+``r4``, ``r4e`` and ``rel5p`` the sign-off command's, with ``rel5p``'s
+written to ``signoff.csv``. ``rel5``'s are the repair stage's own, from
+its extraction; its sign-off run was stopped in DRC. ``rel5p`` is
+``rel5``'s repair database taken to GDS again with the ports drawn on
+Metal5, and its layout is shown in ``jbe_chip_routed.png``. ``k1``,
+``k2`` and ``k4`` are clock balance trials on ``rel5``'s placement
+(``closure.rst``, section 7). Cell area is the standard cell area of
+the routed design, macros and pads left out.

@@ -25,6 +25,7 @@ Run      Commit    Setup slow   Hold slow   Hold fast   Recovery     Worst bin  
 ``e1``   8e8e06f*  0.018        0.054       0.051       0.738        96.9         16.2           0         1,263
 ``e3``   c765f97   -0.045       0.067       0.050       1.396        97.4         15.1           0         1,347
 ``r4``   9c5906e   -0.129       0.201       0.084       1.799        98.3         25.6           0         2,579
+``rel5`` c3e4d3e   -0.263       0.193       0.094       1.632        97.8         23.9           0         2,628
 =======  ========  ===========  ==========  ==========  ===========  ===========  =============  ========  ==========
 
 ``r4`` is the release run, on the netlist of the byte FIFO change
@@ -214,3 +215,94 @@ With the byte path gated there are 265 clock gates, and the balance put
 subtree is shallower than a lane tap's. That padding is the open part
 of finding I1: the gated branches need to be balanced by the tree
 builder itself or hung at the tree level that matches their depth.
+
+7. Release run
+--------------
+
+``rel5`` is ``make signoff NUM_CORES=8`` from a clean checkout of
+``c3e4d3e`` with an empty build folder, started at 22:31 and through
+the repair stage, GDS and SDF files 1 hour 52 minutes later (detailed
+routing 40 minutes, repair stage 42 minutes). It carried four changes
+over ``r4``:
+
+* the SRAM enables gated with ``test_mode`` (RTL, design review I14);
+* the scan enable tree of ``flow/place_repair.tcl`` (I15);
+* the repair stage's ``repair_design`` on the extracted wires, then
+  slew and capacitance 35% inside the limits on placement estimates.
+  On ``r4``'s routed database the first resized 3 drivers and
+  buffered 3 pins, which cleared the four core slew pins, and the
+  second added 35 buffers in 37 nets;
+* the pixel port registers listed under ``[[timing.offset]]`` in the
+  sign-off configuration (I18).
+
+The repair stage's own extraction gave:
+
+::
+
+    eco routed       setup    0.004 ns  hold   -0.052 ns  slew    15  cap    15  fanout     0
+    eco round 1      setup    0.005 ns  hold    0.009 ns  slew    15  cap    15  fanout     0
+
+The 15 slew and capacitance pins are the output pads' board pins,
+which sign-off holds to their delay tables. No core pin was over.
+
+The whole ``signoff run`` of ``rel5`` was stopped in DRC and wrote no
+report. Every other check had ended: all passed except the pending
+rows that no longer failed (electrical, mutants) and the top-layer
+item. ``rel5p`` takes ``rel5``'s repair database through the final
+report, the GDS and the SDF files again at ``fca2f1d``, where the
+signal ports are drawn on the pad cells' Metal5 pad pin
+(``flow/port_pins.tcl``, I17) and no row stands in ``signoff/pending``.
+The netlist and the routing are those of ``rel5``. Its
+``signoff run --record`` ended ``SIGNOFF PASS`` with 28 checks passed
+(``signoff.csv``). The table compares it with ``r4e``.
+
+==============================  ============  ============
+Figure (sign-off)               ``r4e``       ``rel5p``
+==============================  ============  ============
+Setup, func and bist, slow (ns) +0.084        +0.005
+Setup, shift, slow (ns)         +0.531        +0.583
+Hold, worst corner (ns)         +0.019        +0.009
+Slew pins, slow                 4             0
+Capacitance pins, slow          1             0
+Port skew, worst clock (ns)     0.5041        0.294
+Top-layer item                  tool: row     passed
+Mutants, all and control        25, 18        26, 18
+Antenna nets                    0             0
+DRC markers of the GDS          0             0
+LVS                             26 of 26      26 of 26
+Power at the virus (mW)         60.00         60.13
+Cell area (um2)                 575,468       582,056
+Verdict                         OPEN          PASS
+==============================  ============  ============
+
+The worst port skew of ``rel5p`` is ``byte_clk``'s (``bo_valid``
+against the byte registers' mean). For ``pix_clk`` the command now
+measures the two port registers that are not listed (0.040 ns), and
+times the nine listed ones at the pins. Setup
+closes with 5 ps to spare at the slow corner, on the path that the
+repair stage's last round left worst, and hold with 9 ps at the fast
+corner. Both margins are small, and the repair stage holds 0.1 ns
+only on placement estimates.
+
+The clock balance of ``rel5`` put 1,181 delay buffers in front of the
+gates, as in ``r4``. Three trials at the tree stage on ``rel5``'s
+placed database looked for fewer:
+
+=======  ==========================================  ==============  ==============  ===========
+Trial    Change                                      Target (ns)     Gate padding    Setup after
+                                                                     (cells)         tree (ns)
+=======  ==========================================  ==============  ==============  ===========
+``rel5`` gate taps one trunk buffer before centre    3.133           1,181           -0.314
+``k1``   gate taps from the lane buffers             3.446           1,108           --
+``k2``   gate taps from the centre net               3.322           1,164           --
+``k4``   delay cells ``sg13g2_dlygate4sd1..3_1``     3.133           698             -0.309
+=======  ==========================================  ==============  ==============  ===========
+
+Hanging the gates later moved the target with them, since the latest
+registers are gated, so the spread among the gates' own subtrees is
+the cause. Delay cells take 698 cells where buffers took 1,181 (core
+clock tree 2,145 cells and 41,579 um2 against 2,628 and 44,583), with
+hold after the tree the same (+0.050 ns). The worst bin after the tree
+fell from 97.2% to 95.5% and the largest move from 37.3 to 27.2 um.
+``k4`` was not taken through routing, so the delay cells stay an option
+of the flow (``BALANCE_DELAY_CELLS``), off by default.

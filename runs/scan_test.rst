@@ -7,8 +7,9 @@ Scan test on the final netlist
 ``checks/scan_shift.sh`` tests the eight scan chains of the final
 netlist of run ``c3f`` (``final.v``, ``scan_chains.txt``) at the
 specification's shift rate of 25 MHz. The tester cycle is 40 ns. The
-scan inputs and ``scan_en`` change, and ``bo_data`` is read, 10 ns
-before each rising edge. ``test_mode`` and ``rst_n`` stay at 1.
+scan inputs change, and ``bo_data`` is read, 10 ns before each rising
+edge. ``scan_en`` changes in a cycle of its own with no clock pulse
+(section 7). ``test_mode`` and ``rst_n`` stay at 1.
 
 Each run holds two tests:
 
@@ -187,3 +188,47 @@ for it.
 * A capture with ``pix_clk`` and ``spi_sclk`` apart. They are pulsed
   together in the second capture cycle, and no bit between them
   missed.
+
+7. Scan enable at the slow corner
+---------------------------------
+
+On run ``r4e`` the check shifted every chain at both corners and
+captured at the fast corner, but missed 614 capture bits at the slow
+corner, in every chain. Each wrong bit held its predecessor's loaded
+bit, so those flops had taken their scan input at the capture edge.
+Placement repair had buffered ``scan_en`` as chains of 54
+``sg13g2_buf_1``, and timing of ``r4e``'s final database with its slow
+extraction put the last scan-enable pin 21.4 ns behind the pad (19.5 ns
+falling), against the 10 ns that the bench left between changing
+``scan_en`` and the capture edge. The capture paths themselves met
+setup (+0.59 ns) in that analysis.
+
+Two changes answer it. The flow builds the scan enable as a tree by
+location (``flow/place_repair.tcl``): 599 ``sg13g2_buf_4``, 87
+``sg13g2_buf_8`` and one ``sg13g2_buf_16`` at the pad, six levels. The
+bench changes ``scan_en`` in a tester cycle with no clock pulse, before
+the capture and before the unload, since the specification gives the
+pin no timing to the clocks. The table gives the runs.
+
+==========================  ================  ================  ==============  ==============
+Run                         Scan enable,      Bench             Capture, slow   Capture, fast
+                            worst arrival
+==========================  ================  ================  ==============  ==============
+``r4e``                     21.4 ns           10 ns lead        0 of 8          8 of 8
+``r4e``                     21.4 ns           own cycle         8 of 8          8 of 8
+``rel5``                    2.5 ns            10 ns lead        8 of 8          8 of 8
+==========================  ================  ================  ==============  ==============
+
+The arrivals are the latest of rise and fall at the 4,525 flop
+scan-enable pins, slow corner, from the pad with no input delay. The
+second ``r4e`` row ran the changed bench on ``r4e``'s files, and with
+one expected bit flipped in each chain the same run failed all eight
+chains. The ``rel5`` row is the bench of ``c3e4d3e``
+(``checks/scan_shift.sh`` in that run's checkout, 818 s), which still
+changed ``scan_en`` 10 ns before the edge, so the tree alone mends the
+capture. Shift passed 8 of 8 at both corners in every row.
+
+With the SRAM enables held off in test mode (design review I14), the
+macros keep their contents through shift and capture. The prediction
+still takes them as black boxes, so the bits that load macro read data
+stay masked.
