@@ -99,17 +99,21 @@ bist     0              0            memory BIST at 137 MHz, started through SPI
 The flip-flops form eight scan chains. In scan shift the tester holds ``test_mode`` and ``scan_en``
 at 1 and ``rst_n`` at 1, and drives ``core_clk``, ``pix_clk`` and ``spi_sclk`` together at 25 MHz.
 With ``test_mode`` at 1 the byte registers take ``core_clk`` instead of the divided clock and every
-asynchronous reset comes from ``rst_n`` alone. Note that the SRAM enables are not held off in test
-mode, although the specification requires it (an open item), so scan shift and capture may write the
-row buffers and the bits that load SRAM read data are unknown after capture. Chains cross clock
-domains only through lockup latches. Data is applied on the scan inputs and read on ``bo_data``.
+asynchronous reset comes from ``rst_n`` alone. The SRAM enables are held off while ``test_mode`` is
+1, so shift and capture never read or write the macros. Chains cross clock domains only through
+lockup latches. Data is applied on the scan inputs and read on ``bo_data``.
+
+``scan_en`` is a static pin with no timing to the clocks. The tester changes it in a tester cycle of
+its own, with no clock pulse, before the capture cycle and again before the unload. It drives a
+buffer tree of six levels to 4,790 scan-enable pins, and reaches the last of them 2.5 ns after the
+pad at the slow corner (run ``rel5``).
 
 For a capture cycle (``scan_en`` at 0) the tester must pulse ``core_clk`` first and ``pix_clk`` and
 ``spi_sclk`` in the next cycle. With all three in phase, the first stage of the soft-reset
 acknowledge synchronizer takes the new value of its ``pix_clk`` source, since that crossing has no
 hold check by design (``runs/scan_test.rst``).
 
-The chains of run ``r4e`` are listed below. The chain list of the release run's build folder
+The chains of run ``rel5p`` are listed below. The chain list of the release run's build folder
 (``scan_chains.txt``) governs the tester program.
 
 =======  ==================  ===============  =======
@@ -120,9 +124,9 @@ Chain    Scan in             Scan out         Flops
 2        pix_valid           bo_data[2]       565
 3        pix_data[0]         bo_data[3]       566
 4        pix_data[1]         bo_data[4]       566
-5        pix_data[2]         bo_data[7]       565
-6        pix_data[3]         bo_data[5]       566
-7        spi_mosi            bo_data[6]       566
+5        pix_data[2]         bo_data[5]       565
+6        pix_data[3]         bo_data[6]       566
+7        spi_mosi            bo_data[7]       566
 =======  ==================  ===============  =======
 
 A full load takes 566 shift cycles, or 22.64 us at 25 MHz. The constraints time shift only, and no
@@ -154,14 +158,15 @@ sections 6.6 to 6.9 and 8.
 -------------------------
 
 The production tester's strobe timing assumes a core clock insertion delay of at most 3.5 ns from the
-``core_clk`` pad, with at most 0.6 ns of skew. The clock check of run ``r4e`` measured the figures
-below at the slow corner, with the final report's extracted parasitics.
+``core_clk`` pad, with at most 0.6 ns of skew. The clock check of run ``rel5p`` measured the
+figures below at the slow corner, with the final report's extracted parasitics. The skew of
+``byte_clk`` is over the bound (section 7).
 
 ===========  =========  ==========  ==========  =========
 Clock        Pins       Earliest    Latest      Skew
 ===========  =========  ==========  ==========  =========
-core_clk     4,338      2.653 ns    2.939 ns    0.286 ns
-byte_clk     47         2.728 ns    3.124 ns    0.395 ns
+core_clk     4,337      2.642 ns    2.994 ns    0.352 ns
+byte_clk     47         2.570 ns    3.244 ns    0.674 ns
 ===========  =========  ==========  ==========  =========
 
 The check measures the slow corner only. The Liberty views in the hand-off package carry the
@@ -187,7 +192,8 @@ File                                Content
 ``jbe_chip.v``                      final netlist, without supply pins or fill cells
 ``jbe_chip.pg.v``                   final netlist with supply pins and every instance
 ``jbe_chip.def``                    final database as DEF
-``jbe_chip.lef``                    abstract of the die, pins on the bond pads
+``jbe_chip.lef``                    abstract of the die, signal pins on the pad cells' Metal5
+                                    pad pin, supply pins on the bond pads
 ``jbe_chip.spef``                   parasitics extracted by OpenRCX with the kit's rules
 ``jbe_chip.MODE.sdc``               constraints of mode func, shift or bist, with the files that
                                     they share written in
@@ -212,48 +218,48 @@ and the manifest are also copied into ``runs/handoff/`` to be committed with the
 6. Sign-off figures
 ===================
 
-The figures below are those of run ``r4e``: the routed database of ``r4`` (``make signoff`` from a
-clean checkout of ``9c5906e``) through the repair stage, the final report and the GDS, with its
-whole ``signoff run --record`` and the project's checks.
+The figures below are those of run ``rel5p``: the repair database of ``rel5`` (``make signoff``
+from a clean checkout of ``c3e4d3e``) through the final report, the GDS and the SDF files at
+``fca2f1d``, with its whole ``signoff run --record`` and the project's checks.
 
 =========================================  ================  ===================================
-Figure                                     Limit             Run ``r4e``
+Figure                                     Limit             Run ``rel5p``
 =========================================  ================  ===================================
-Sign-off verdict                           SIGNOFF PASS      SIGNOFF OPEN, 25 checks passed
-Setup slack, slow corner, every mode       >= 0 ns           +0.084 ns (func, bist), +0.531 ns (shift)
-Hold slack, every corner and mode          >= 0 ns           +0.019 ns (fast corner)
-Core clock insertion delay from the pad    <= 3.5 ns         2.939 ns
-Core clock skew                            <= 0.6 ns         0.286 ns
-Static IR drop, VDD, 1.25 x virus power    <= 24 mV          3.80 mV
-Static IR drop, VSS, 1.25 x virus power    <= 24 mV          2.67 mV
-Power at the virus workload                no limit          60.00 mW
+Sign-off verdict                           SIGNOFF PASS      SIGNOFF PASS, 28 checks passed
+Release bars (``--release``)               SIGNOFF PASS      SIGNOFF PASS, 29 checks passed
+Setup slack, slow corner, every mode       >= 0 ns           +0.005 ns (func, bist), +0.583 ns (shift)
+Hold slack, every corner and mode          >= 0 ns           +0.009 ns (fast corner)
+Core clock insertion delay from the pad    <= 3.5 ns         2.994 ns
+Core clock skew                            <= 0.6 ns         0.352 ns
+Static IR drop, VDD, 1.25 x virus power    <= 24 mV          4.07 mV
+Static IR drop, VSS, 1.25 x virus power    <= 24 mV          2.68 mV
+Power at the virus workload                no limit          60.13 mW
 DRC markers                                0                 0
 LVS                                        clean             26 of 26
 Antenna nets                               0                 0
 Scan shift, eight chains                   all pass          8 of 8 at the slow and fast corners
-Scan capture, eight chains                 all pass          8 of 8 fast, 0 of 8 slow (open)
+Scan capture, eight chains                 all pass          8 of 8 at the slow and fast corners
 BIST on the final netlist                  pass              pass
 =========================================  ================  ===================================
 
 7. Open items
 =============
 
-The open items of ``r4e`` are listed below, with their figures. The sign-off items stand in
-``signoff/pending``.
+No sign-off item is open. The project's own checks and the weaknesses below remain, with their
+figures from ``rel5p``.
 
 =====================================  ========================================================
 Item                                   Figure and cause
 =====================================  ========================================================
-Slew and capacitance                   4 pins over the slew limit (2.785 ns against 2.507) and
-                                       1 over the capacitance limit (325.9 fF against 300) on
-                                       routed nets that came out longer than estimated.
-Pixel clock port skew                  0.5041 ns against 0.5 ns. The pixel port registers take
-                                       the first clock buffer at the pad.
-Scan capture at the slow corner        Fails in all eight chains, while shift passes. The scan
-                                       enable is buffered as chains of up to 54 buffers.
-SRAM enables in test mode              Not held off, as the specification requires. An RTL
-                                       change in the SRAM wrappers is needed.
-Mutation check                         25 of 30 mutants caught, 26 needed.
-Top-layer item                         The command counts the bond pads' own pins (a ``tool:``
-                                       row). No routed wire lies above Metal5.
+Byte clock skew                        0.674 ns against 0.6 ns. The gated read side of the
+                                       byte FIFOs arrives 0.67 ns after the ungated byte taps.
+                                       Sign-off times every byte path with it and meets them.
+Exception check, shift mode            One clock gate enable changes slack when the exceptions
+                                       are applied, with no exception reaching it. Cause not
+                                       found.
+Placement density                      Worst 40 um bin 97.2% after the tree and 97.8% at global
+                                       routing (bound 85%), largest tree move 37.3 um (30 um).
+Timing margins                         Setup +5 ps at the slow corner, hold +9 ps at the fast
+                                       corner.
+Mutation check                         Passes with 26 of 30. Four drawn mutants survive.
 =====================================  ========================================================

@@ -227,16 +227,16 @@ Metal5 sides of the core ring are joined to the top metals, and the TopMetal1 st
 offset of 17 um, which gives the strap beside the row buffers' halo its vias. The table gives the
 worst drop per rail at 1.25 times the virus power, and the sign-off slack, before and after.
 
-=====================================  ===================  ===================  ===================
-Figure                                 ``c3f`` (before)     ``r4``               ``r4e``
-=====================================  ===================  ===================  ===================
-Worst drop, VDD                        6.87 mV              3.80 mV              3.80 mV
-Worst drop, VSS                        4.88 mV              2.67 mV              2.67 mV
-Virus power of the power runs (core)   63.70 mW             48.98 mW             49.02 mW
-Setup, func and bist, slow             -14.703 ns           +0.086 ns            +0.084 ns
-Setup, shift, slow                     --                   +0.565 ns            +0.531 ns
-Hold, worst corner                     -0.135 ns            -0.0099 ns           +0.019 ns
-=====================================  ===================  ===================  ===================
+=====================================  ===================  ===================  ===================  ===================
+Figure                                 ``c3f`` (before)     ``r4``               ``r4e``              ``rel5p``
+=====================================  ===================  ===================  ===================  ===================
+Worst drop, VDD                        6.87 mV              3.80 mV              3.80 mV              4.07 mV
+Worst drop, VSS                        4.88 mV              2.67 mV              2.67 mV              2.68 mV
+Virus power of the power runs (core)   63.70 mW             48.98 mW             49.02 mW             49.16 mW
+Setup, func and bist, slow             -14.703 ns           +0.086 ns            +0.084 ns            +0.005 ns
+Setup, shift, slow                     --                   +0.565 ns            +0.531 ns            +0.583 ns
+Hold, worst corner                     -0.135 ns            -0.0099 ns           +0.019 ns            +0.009 ns
+=====================================  ===================  ===================  ===================  ===================
 
 The grid change came in the same runs as the byte path's clock gates (which lowered the virus power)
 and the placement and clock tree changes of ``closure.rst``, so no pair of runs isolates its effect
@@ -244,6 +244,12 @@ on timing or on the drop. The worst points of ``r4e`` are at (860.2, 1292.8) um 
 lane 0 state macro, and at (1196.2, 1039.5) um for VSS, beside the lane 1 state macro
 (``ir_vdd_r4e.png``, ``ir_vss_r4e.png``). Neither is at the clock trunk in the southwest corner, and
 no further hot spot fix was made, since both rails stay under a sixth of the 24 mV limit.
+
+The release layout ``rel5p`` has the same grid, with the scan enable tree and the repair stage's
+cells added. Its worst points are at (876.5, 1383.5) um for VDD, a filler's rail pin north of the
+lane 0 state macro, and at (1191.1, 948.8) um for VSS, an antenna diode's pin beside the lane 1
+state macro, whose neighbours include the byte clock's east tap buffer and the clock divider
+(``ir_vdd_rel5p.png``, ``ir_vss_rel5p.png``).
 
 7. Not checked
 --------------

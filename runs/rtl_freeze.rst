@@ -82,3 +82,22 @@ Core            456.96 457.38 1623.36 1625.40       1,362,378
 Free core       core less macros and halos          881,730
 ==============  ==================================  ================
 
+
+4. Second change after the freeze
+---------------------------------
+
+At commit ``63355aa`` the two SRAM wrappers gate MEN and BIST_MEN with
+``test_mode``, which reaches them through the lanes, as the plan's test
+section requires (design review I14). The bench, the gate-level bench
+and the equivalence checks of the release run pass on it. The outline
+that ``flow/size.tcl`` derives is the same to the hundredth of a micron
+(run ``rel5``):
+
+::
+
+    cells               24845
+    flip_flops           4525
+    cell_area_um2        466206
+    core_um           1166.40 x 1168.02
+    free_area_um2        881730
+    utilization_pct      52.9

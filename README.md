@@ -10,109 +10,112 @@ The chip is one flat level, `jbe_chip`, with its 51-pad ring.
 
 <img src="runs/jbe_chip_routed.png" alt="jbe_chip after routing" width="420">
 
-The picture shows the routed design of run `r4e`: the pixel input on the west side, the byte
+The picture shows the routed design of run `rel5p`: the pixel input on the west side, the byte
 output on the east side, the two state macros back to back in the centre spine, the eight row
 buffers on the north and south core edges, and the channels above and below the spine, where
 every third row is kept free of cells.
 
 ## Status
 
-The design is **not signed off**. Run `r4e` ends `SIGNOFF OPEN` with 25 checks passed: setup and
-hold are met in every mode and corner, DRC, LVS and antennas are clean, and what stays open is
-small: slew on 4 pins and capacitance on 1, the pixel clock's port skew 4 ps over its 0.5 ns
-bound, one mutant short, and the command's top-layer item (a `tool:` row). `runs/signoff.csv`
-holds `r4e`'s figures, written by `--record`. The closure work from run `c3f` (setup -14.703 ns)
-to `r4e` is in `runs/closure.rst`.
+The design is **signed off**. Run `rel5p` ends `SIGNOFF PASS` with 28 checks passed, and
+`signoff run --release` on the same build ends `SIGNOFF PASS` with 29 (the record check among
+them). Setup and hold are met in every mode and corner, slew, capacitance and fanout are within
+the limits, DRC, LVS and antennas are clean, and nothing stands in `signoff/pending`. The margins
+are small: setup +0.005 ns in `func` and `bist` at the slow corner and hold +0.009 ns at the fast
+corner. `runs/signoff.csv` holds `rel5p`'s figures, written by `--record`. Three of the project's
+own checks fail on `rel5p` (open items below).
 
-Run `r4` is `make signoff NUM_CORES=8` from a clean checkout of commit `9c5906e` with an empty
-build folder, with the repair stage off as it then was by default: `SIGNOFF FAIL`, setup met,
-hold -0.0099 ns at two SRAM address inputs, and a stale antenna row in `signoff/pending` that alone
-failed its item. Run `r4e` took `r4`'s routed database through the repair stage
-(`make eco ECO_ROUNDS=1`, final report and GDS at commit `80c626d`), then the whole
-`signoff run --record` at commit `63b0c81` and the project's checks (`make checks`) at commit
-`4a5f647`; the density figures below were taken again with the bin rule of `6d3c757`. The repair
-stage is on by default from then on, so one `make signoff` from a clean checkout now takes `r4e`'s
-path; that one command has not been run end to end with the stage on.
+Run `rel5` is `make signoff NUM_CORES=8` from a clean checkout of commit `c3e4d3e` with an empty
+build folder, with the repair stage on: 1 hour 52 minutes to the GDS and SDF files. Its whole
+`signoff run` was stopped in DRC and wrote no report. Run `rel5p` took `rel5`'s repair database
+through the final report, the GDS and the SDF files again at commit `fca2f1d`, where the signal
+ports are drawn on the pad cells' Metal5 pad pin and the pending list is empty, then ran
+`signoff run --record` and the project's checks (`make checks`). The netlist and routing of the two
+runs are the same. Commits after `fca2f1d` change documents and records only. A `make signoff` of
+the current commit follows `rel5`'s flow with the port pins of `rel5p`; that one command has not
+been run end to end.
 
-The RTL is frozen at commit `d6efd34`. It changed once after the first freeze (`7e8c5f0`), with
-a failing gate-level test as its reason: the byte FIFO's read side now registers the write pointer
-on `byte_clk`, and the byte path is clock gated again (`runs/gate_simulation.rst`). The outline
+The RTL changed after the freeze at `d6efd34` once more, at `63355aa`, with design review finding
+I14 as its reason: the SRAM enables are gated with `test_mode` in both macro wrappers. The outline
 that 53% of the free core area gives is recorded in the specification's floorplan section and in
-`runs/rtl_freeze.rst`: die 2,080 x 2,080 um (4,326,400 um2), core 1,166.40 x 1,168.02 um.
-Commits after `9c5906e` changed checks and documents, and turned the repair stage on by default
-(`7e6f7a3`).
+`runs/rtl_freeze.rst`: die 2,080 x 2,080 um (4,326,400 um2), core 1,166.40 x 1,168.02 um. The
+closure work from run `c3f` (setup -14.703 ns) to `rel5p` is in `runs/closure.rst`.
 
 The table gives each target of the specification against the measured result and the run that
-gave it. Sign-off figures are those of `r4e`'s `signoff run`.
+gave it. Sign-off figures are those of `rel5p`'s `signoff run`, and own checks are `make checks`
+on `rel5p`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, virus page 8192 x 11, two lanes | at least 1,990 pixels per 1,000 cycles | 1,999 | signoff bench, `test=workload`, `r4e` |
-| Virus length | under 50,000 cycles | 48,955 | signoff bench, `test=workload`, `r4e` |
-| Bench runs, RTL and gate netlists | all pass | 10 of 10 RTL, 20 of 20 gate (byte path gated) | signoff, `r4e` |
-| BIST against faulty SRAM models | each fault reported | 10 of 10 cases | `tb/run_bench.sh`, `checks/bist_sim.sh` on `c3f` and `r4e` |
-| Line and branch coverage | 90% | 97.96% lines, 97.16% branches | signoff, `r4e` (also in CI) |
-| Mutants caught | 26 of 30, 14 of 20 control | 25 of 30 (open), 18 of 20 | signoff, `r4e` |
-| Equivalence, netlist to RTL | proved | pass (equiv, rtl) | signoff, `r4e` |
-| Cells | about 31,000 planned, corrected to 24,500 | 24,787 logic cells synthesized | signoff, `r4e` |
-| Die area | at most 4,326,400 um2 | 4,326,400 um2 | signoff goals, `r4e` |
-| Utilization of the free core area | 53% at the start | 54.1% at the floorplan, 65.5% routed | `flow/check_floorplan.tcl`, `r4e` |
-| Setup, slow corner, 137 MHz, 5% OCV, every mode | WNS >= 0 | +0.084 ns in func and bist, +0.531 ns in shift | signoff, `r4e` |
-| Hold, every corner and mode | >= 0 | +0.019 ns (fast corner) | signoff, `r4e` |
-| Flow's routed slack against sign-off's | within 0.1 ns | equal to 1 ps in every mode and corner (`make timing`) | `r4`, `r4e` |
-| Slew and capacitance | Liberty's limits | 4 slew pins (2.785 ns against 2.507), 1 capacitance pin (open) | signoff, `r4e` |
-| Clock insertion from the pad | at most 3.5 ns | 2.939 ns | `checks/clock_skew.tcl`, `r4e` |
-| Clock skew | at most 0.6 ns | 0.286 ns `core_clk`, 0.395 ns `byte_clk` own check; the command's figure measures the divider against a lockup latch (`runs/clock_skew.rst`) | `r4e` |
-| Port skew of `pix_clk` | at most 0.5 ns | 0.5041 ns (open) | signoff, `r4e` |
-| Clock-pin slew | at most 150 ps at typical | 87.1 ps | signoff, `r4e` |
-| Static IR drop at 1.25 x virus power, twelve core supply pads | at most 24 mV per rail | 3.80 mV VDD, 2.67 mV VSS (`c3f`: 6.87, 4.88) | `checks/ir_drop.tcl`, `r4e` |
-| Static IR drop at virus power | at most 1.6% | 0.25% (2.98 mV) | signoff, `r4e` |
-| Power at the virus workload | -- | 60.00 mW (clock 15.57, pads 12.19, macros 14.19); 74.40 mW in `c3f` | signoff, `r4e` |
-| Virus power highest of all runs | workload highest | 49.02 mW core, next 42.09 mW | `checks/power_runs.sh`, `r4e` |
-| Router violations, antennas | 0 | 0, 0 | signoff, `r4e` |
-| DRC, LVS | clean | clean, 26 of 26 | signoff, `r4e` |
-| Scan shift through eight chains, routed delays | all chains shift and capture | shift 8 of 8 at both corners; capture 8 of 8 fast, 0 of 8 slow (open) | `checks/scan_shift.sh`, `r4e` |
-| BIST on the final netlist | all macros pass | pass | `checks/bist_sim.sh`, `r4e` |
-| No unknown control output after reset | none | 9 passed | `checks/four_state.sh`, `r4e` |
-| Worst 40 um bin, largest legalization move | 85%, 30 um | placement 75.7%, 17.5 um; tree 98.3%, 44.6 um; global route 98.3%, 25.6 um (open) | `flow/check_density.py`, `r4e` |
+| Throughput, virus page 8192 x 11, two lanes | at least 1,990 pixels per 1,000 cycles | 1,999 | signoff bench, `test=workload`, `rel5p` |
+| Virus length | under 50,000 cycles | 48,955 | signoff bench, `test=workload`, `rel5p` |
+| Bench runs, RTL and gate netlists | all pass | 10 of 10 RTL, 20 of 20 gate | signoff, `rel5p` |
+| BIST against faulty SRAM models | each fault reported | 10 of 10 cases | `checks/bist_sim.sh`, `rel5p` |
+| Line and branch coverage | 90% | 97.96% lines, 97.16% branches | signoff, `rel5p` (also in CI) |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 (`runs/mutants.rst`) | signoff, `rel5p` |
+| Equivalence, netlist to RTL | proved | pass (equiv, rtl) | signoff, `rel5p` |
+| Cells | about 31,000 planned, corrected to 24,500 | 24,835 logic cells synthesized | signoff, `rel5p` |
+| Die area | at most 4,326,400 um2 | 4,326,400 um2 | signoff goals, `rel5p` |
+| Utilization of the free core area | 53% at the start | 54.2% at the floorplan, 66.3% routed | `flow/check_floorplan.tcl`, `rel5p` |
+| Setup, slow corner, 137 MHz, 5% OCV, every mode | WNS >= 0 | +0.005 ns in func and bist, +0.583 ns in shift | signoff, `rel5p` |
+| Hold, every corner and mode | >= 0 | +0.009 ns (fast corner) | signoff, `rel5p` |
+| Flow's routed slack against sign-off's | within 0.1 ns | equal to 1 ps in every mode and corner (`make timing`) | `rel5p` |
+| Slew, capacitance and fanout | Liberty's limits | 0, 0, 0 pins over | signoff, `rel5p` |
+| Clock insertion from the pad | at most 3.5 ns | 2.994 ns `core_clk`, 3.244 ns `byte_clk` | `checks/clock_skew.tcl`, `rel5p` |
+| Clock skew | at most 0.6 ns | 0.352 ns `core_clk`; 0.674 ns `byte_clk` (open); the command's 2.49 ns measures the divider against a lockup latch (`runs/clock_skew.rst`) | `rel5p` |
+| Port skew | 0.5 ns (3% of the period with macros) | 0.294 ns (`byte_clk`); the nine pixel port registers are timed at the pins | signoff, `rel5p` |
+| Clock-pin slew | at most 150 ps at typical | 87.5 ps | signoff, `rel5p` |
+| Static IR drop at 1.25 x virus power, twelve core supply pads | at most 24 mV per rail | 4.07 mV VDD, 2.68 mV VSS (`r4e`: 3.80, 2.67) | `checks/ir_drop.tcl`, `rel5p` |
+| Static IR drop at virus power | at most 1.6% | 0.27% (3.18 mV) | signoff, `rel5p` |
+| Power at the virus workload | -- | 60.13 mW (clock 15.64, pads 12.18, macros 14.19) | signoff, `rel5p` |
+| Virus power highest of all runs | workload highest | 49.16 mW core, next 42.19 mW (`test=boundary`) | `checks/power_runs.sh`, `rel5p` |
+| Router violations, antennas | 0 | 0, 0 | signoff, `rel5p` |
+| DRC, LVS | clean | clean, 26 of 26 | signoff, `rel5p` |
+| Top layer of signal routing | Metal5 | passed (ports on the pad cells' Metal5) | signoff, `rel5p` |
+| Scan shift and capture through eight chains, routed delays | all chains shift and capture | 8 of 8 at both corners | `checks/scan_shift.sh`, `rel5p` |
+| Scan enable, worst arrival at the slow corner | -- | 2.5 ns (21.4 ns in `r4e`) | `runs/scan_test.rst`, `rel5` |
+| BIST on the final netlist | all macros pass | pass | `checks/bist_sim.sh`, `rel5p` |
+| No unknown control output after reset | none | 9 passed | `checks/four_state.sh`, `rel5p` |
+| Worst 40 um bin, largest legalization move | 85%, 30 um | placement 79.5%, 15.9 um; tree 97.2%, 37.3 um; global route 97.8%, 23.9 um (open) | `flow/check_density.py`, `rel5p` |
 | Model against an independent decoder | all segments decode | 41 of 41 with jbig2dec | `model/check_jbig2dec.py` |
 
 ## Release 1.0
 
-Release 1.0 (tag `v1.0`) is the hand-off of run `r4e` as it stands, **not signed off**:
-`SIGNOFF OPEN` with the open items below, and `signoff run --release` on the same build
-ends `SIGNOFF FAIL` with 26 checks passed, since the release bars allow no pending row (electrical,
-clocks, mutants and the top-layer item). `make handoff` writes the GDS that sign-off judged, the netlists with and without
-supply pins, the LEF abstract, the SPEF of the slow, typical and fast corners, the SDC of each mode,
-Liberty timing models, the pin list, the IR maps, the scan and BIST logs and a manifest with each
-file's checksum. The pin list and the manifest of `r4e` are in `runs/handoff/`, and
-`doc/handoff.rst` is the hand-off note. The release run and its figures, line by line against this
-README, are in `runs/release.rst`.
+Release 1.0 is the hand-off of run `rel5p`, signed off: `SIGNOFF PASS`, and `signoff run
+--release` on the same build also `SIGNOFF PASS`. `make handoff` writes the GDS that sign-off
+judged, the netlists with and without supply pins, the LEF abstract, the SPEF of the slow, typical
+and fast corners, the SDC of each mode, Liberty timing models, the pin list, the IR maps, the scan
+and BIST logs and a manifest with each file's checksum. The pin list and the manifest of `rel5p`
+are in `runs/handoff/`, and `doc/handoff.rst` is the hand-off note. The release runs and their
+figures, line by line against this README, are in `runs/release.rst`. The tag `v1.0` marks this
+release. It was first set on commit `2e67040`, the records of run `r4e`, which were not signed off,
+and was moved here.
 
 ## Open items
 
-Each item below stands in `signoff/pending` (sign-off items) or in the implementation findings
-of the design review (own checks and design weaknesses), with its cause.
+Each item below is a miss of the project's own checks or a design weakness, recorded in the
+implementation findings of the design review or in `runs/`, with its cause. No sign-off item is
+open.
 
-- Slew on 4 pins (worst 2.785 ns against 2.507) and capacitance on 1 pin (325.9 fF against 300)
-  after routing in run `r4e`. Repair holds both 20% inside the limits before routing; a repair on
-  extracted wires cannot buffer a routed net (RSZ-0075).
-- Port skew of `pix_clk`, 0.5041 ns against 0.5: the pixel port registers take the first clock
-  buffer at the pad, and the rest of the pixel tree arrives about 0.5 ns later on average.
-- Scan capture at the slow corner fails in all eight chains of `r4e`, while shift passes at both
-  corners and capture at the fast corner. The likely cause is the scan enable net, which placement
-  buffered as chains of up to 54 buffers (design review I15); it passed on `c3f`, whose deepest
-  chain was 13. Not isolated in the waveform.
-- The SRAM enables are not held off in test mode, as the plan requires (design review I14). The
-  wrappers must gate MEN and BIST_MEN with `test_mode`, an RTL change.
-- The mutation check misses by one mutant (25 of 30). The five survivors leave every pin trace of
-  the bench unchanged.
-- The clock balance puts 1,118 delay buffers in front of 259 of the 265 clock gates, whose own
-  subtrees are shallower than the lane taps (design review I1).
-- After the tree and at global routing the worst 40 um bins reach 98.3% at the mouth of the north
-  spine channel (bound 85%), and the tree stage moves one cell 44.6 um (bound 30 um).
-- The command's top-layer item counts the bond pads' own pins (a `tool:` row);
-  `checks/top_layer_shapes.py` lists every shape above Metal5 and finds no routed wire there.
+- The project's clock check reads 0.674 ns of skew on `byte_clk` (bound 0.6 ns): the byte FIFOs'
+  gated read side arrives at 3.24 ns and the ungated byte taps at 2.57 ns, since the balance pads
+  towards `core_clk`'s latest register only. Sign-off times every byte path with this skew and
+  meets it.
+- The project's exception check fails in `shift` on one clock gate enable, `_36588_/GATE`: its
+  slack changes when the exceptions are applied, but no exception's trace reaches it. Its worst path
+  with every exception in place is a `core_clk` path with 35.905 ns of slack, and no path from an
+  input, `pix_clk` or `spi_sclk` reaches it. The cause is not found.
+- After the tree and at global routing the worst 40 um bins reach 97.2% and 97.8% at the mouth of
+  the north spine channel (bound 85%), and the tree stage moves one cell 37.3 um (bound 30 um).
+- The clock balance puts 1,181 delay buffers in front of the clock gates, whose own subtrees differ
+  in depth (design review I1). Delay cells took 698 cells for the same balance at the tree stage
+  (`BALANCE_DELAY_CELLS`, not taken through routing).
+- Setup and hold close with 5 ps and 9 ps to spare.
+- Four drawn mutants survive, and a fifth (the inverted state-macro BIST write clock) would
+  survive if drawn (`runs/mutants.rst`). The figure reached 26 of 30 when the SRAM enable change
+  moved the draw, not by a new test.
+- The single-corner hold stage for the paths that the flow leaves to sign-off is not built
+  (design review I6).
 - The local repair stage (`ECO_MODE=local`) stops in detailed routing on SRAM and pad nets, so
   repair after routing reroutes every net (`runs/closure.rst`).
 
@@ -143,8 +146,9 @@ lock,design,bench,mutants,coverage`, the flow through placement (`make place`), 
 | `tb/run_bench.sh` | the eleven bench runs in Verilator (`bist_faults` with the bench's SRAM models) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the model |
 
-One `make signoff` rebuilds every result from committed files, in about three and a half hours on
-eight threads (`r4` and `r4e` together).
+One `make signoff` rebuilds every result from committed files: about two hours to the GDS and SDF
+files on eight threads (`rel5`), 40 minutes of `signoff run` and about an hour of own checks
+(`rel5p`).
 
 ## Documents
 
