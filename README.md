@@ -104,7 +104,8 @@ open.
 - The project's exception check fails in `shift` on one clock gate enable, `_36588_/GATE`: its
   slack changes when the exceptions are applied, but no exception's trace reaches it. Its worst path
   with every exception in place is a `core_clk` path with 35.905 ns of slack, and no path from an
-  input, `pix_clk` or `spi_sclk` reaches it. The cause is not found.
+  input, `pix_clk` or `spi_sclk` reaches it. Its scan enable pin is held at 1 in `shift`, so the
+  gate passes the clock whatever its enable holds. The cause is not found.
 - After the tree and at global routing the worst 40 um bins reach 97.2% and 97.8% at the mouth of
   the north spine channel (bound 85%), and the tree stage moves one cell 37.3 um (bound 30 um).
 - The clock balance puts 1,181 delay buffers in front of the clock gates, whose own subtrees differ
