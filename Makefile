@@ -14,6 +14,10 @@ export NUM_CORES
 BALANCE_DELAY_CELLS ?=
 export BALANCE_DELAY_CELLS
 
+# 1 pads the ungated byte clock leaves up to the gated byte branches
+BALANCE_BYTE_LEAVES ?= 0
+export BALANCE_BYTE_LEAVES
+
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS        := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist

@@ -21,6 +21,11 @@ if {[info exists ::env(BALANCE_DELAY_CELLS)]} {
     set delay_cells $::env(BALANCE_DELAY_CELLS)
 }
 
+# Optional padding of the ungated byte leaves up to the byte clock's
+# gated branches (BALANCE_BYTE_LEAVES=1), which arrive 0.5 to 0.7 ns
+# later. Off by default: tried at the tree stage only (runs/closure.rst).
+set ::balance_byte_leaves [expr {[info exists ::env(BALANCE_BYTE_LEAVES)] && $::env(BALANCE_BYTE_LEAVES) eq "1"}]
+
 # ------------------------------------------------------------------
 #  Macros by query
 # ------------------------------------------------------------------
@@ -190,6 +195,9 @@ proc branch_pins {stage} {
             lappend pins [$inst findITerm A]
         } elseif {$stage eq "leaves" && [string match clk_sram_* $name]} {
             lappend pins [$inst findITerm A]
+        } elseif {$stage eq "leaves" && $::balance_byte_leaves && [string match clkbuf_*clk_tap_byte_* $name]
+                  && [drives_register $inst]} {
+            lappend pins [$inst findITerm A]
         } elseif {$stage eq "leaves" && [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
             set clocks [get_property [get_pins $name/CLK] clocks]
             if {[get_full_name $clocks] eq "core_clk"} {
@@ -256,7 +264,11 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
             }
             set latest [latest_below [$output getNet] $arrivals]
         }
-        if {$latest eq "" || $target - $latest <= $balance_tolerance} {
+        set goal $target
+        if {[string match clkbuf_*clk_tap_byte_* [$inst getName]]} {
+            set goal $byte_latest
+        }
+        if {$latest eq "" || $goal - $latest <= $balance_tolerance} {
             continue
         }
         # The chain runs from the branch root back towards its driver,
@@ -265,7 +277,7 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
         lassign [driver_location [$pin getNet]] driver_x driver_y
         # Delay cells first, largest to smallest, if the build names
         # them, and buffers for the rest
-        set remaining [expr {$target - $latest}]
+        set remaining [expr {$goal - $latest}]
         set cells {}
         if {$stage eq "leaves"} {
             foreach {cell step} $delay_cells {

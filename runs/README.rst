@@ -50,7 +50,7 @@ Run                         Stage reached           WNS (ns)  TNS (ns)  Hold (ns
 ``r2``                      GDS, sign-off           -0.597    --        -0.025     0         0        569,435
 ``r4``                      GDS, sign-off           0.086     --        -0.010     0         0        573,648
 ``r4e``                     GDS, sign-off           0.084     --        0.019      0         0        575,468
-``k1``, ``k2``, ``k4``      clock tree              --        --        --         --        not run  --
+``k1`` to ``k5``            clock tree              --        --        --         --        not run  --
 ``rel5``                    GDS, sign-off stopped   0.005     --        0.009      0         --       --
 ``rel5p``                   GDS, sign-off           0.005     --        0.009      0         0        582,056
 ==========================  ======================  ========  ========  =========  ========  =======  ===============
@@ -136,6 +136,6 @@ written to ``signoff.csv``. ``rel5``'s are the repair stage's own, from
 its extraction; its sign-off run was stopped in DRC. ``rel5p`` is
 ``rel5``'s repair database taken to GDS again with the ports drawn on
 Metal5, and its layout is shown in ``jbe_chip_routed.png``. ``k1``,
-``k2`` and ``k4`` are clock balance trials on ``rel5``'s placement
+``k2``, ``k4`` and ``k5`` are clock balance trials on ``rel5``'s placement
 (``closure.rst``, section 7). Cell area is the standard cell area of
 the routed design, macros and pads left out.

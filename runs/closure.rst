@@ -17,16 +17,16 @@ a macro left out.
 The table gives the state at global routing, on the database that
 detailed routing reads.
 
-=======  ========  ===========  ==========  ==========  ===========  ===========  =============  ========  ==========
-Run      Commit    Setup slow   Hold slow   Hold fast   Recovery     Worst bin    Largest move   Overflow  Core clock
-                   (ns)         (ns)        (ns)        slow (ns)    (%)          (um)                     buffers
-=======  ========  ===========  ==========  ==========  ===========  ===========  =============  ========  ==========
-``c3``   145d096   -4.45        --          --          --           100.0        329.6          0         1,213
-``e1``   8e8e06f*  0.018        0.054       0.051       0.738        96.9         16.2           0         1,263
-``e3``   c765f97   -0.045       0.067       0.050       1.396        97.4         15.1           0         1,347
-``r4``   9c5906e   -0.129       0.201       0.084       1.799        98.3         25.6           0         2,579
-``rel5`` c3e4d3e   -0.263       0.193       0.094       1.632        97.8         23.9           0         2,628
-=======  ========  ===========  ==========  ==========  ===========  ===========  =============  ========  ==========
+========  ========  ===========  ==========  ==========  ===========  ===========  =============  ========  ==========
+Run       Commit    Setup slow   Hold slow   Hold fast   Recovery     Worst bin    Largest move   Overflow  Core clock
+                    (ns)         (ns)        (ns)        slow (ns)    (%)          (um)                     buffers
+========  ========  ===========  ==========  ==========  ===========  ===========  =============  ========  ==========
+``c3``    145d096   -4.45        --          --          --           100.0        329.6          0         1,213
+``e1``    8e8e06f*  0.018        0.054       0.051       0.738        96.9         16.2           0         1,263
+``e3``    c765f97   -0.045       0.067       0.050       1.396        97.4         15.1           0         1,347
+``r4``    9c5906e   -0.129       0.201       0.084       1.799        98.3         25.6           0         2,579
+``rel5``  c3e4d3e   -0.263       0.193       0.094       1.632        97.8         23.9           0         2,628
+========  ========  ===========  ==========  ==========  ===========  ===========  =============  ========  ==========
 
 ``r4`` is the release run, on the netlist of the byte FIFO change
 (``d6efd34``, byte path gated), so its clock tree has 265 gates; its
@@ -259,7 +259,7 @@ The netlist and the routing are those of ``rel5``. Its
 ==============================  ============  ============
 Figure (sign-off)               ``r4e``       ``rel5p``
 ==============================  ============  ============
-Setup, func and bist, slow (ns) +0.084        +0.005
+Setup, func and bist (ns)       +0.084        +0.005
 Setup, shift, slow (ns)         +0.531        +0.583
 Hold, worst corner (ns)         +0.019        +0.009
 Slew pins, slow                 4             0
@@ -285,20 +285,23 @@ corner. Both margins are small, and the repair stage holds 0.1 ns
 only on placement estimates.
 
 The clock balance of ``rel5`` put 1,181 delay buffers in front of the
-gates, as in ``r4``. Three trials at the tree stage on ``rel5``'s
+gates, as in ``r4``. Four trials at the tree stage on ``rel5``'s
 placed database looked for fewer:
 
-=======  ==========================================  ==============  ==============  ===========
-Trial    Change                                      Target (ns)     Gate padding    Setup after
-                                                                     (cells)         tree (ns)
-=======  ==========================================  ==============  ==============  ===========
-``rel5`` gate taps one trunk buffer before centre    3.133           1,181           -0.314
-``k1``   gate taps from the lane buffers             3.446           1,108           --
-``k2``   gate taps from the centre net               3.322           1,164           --
-``k4``   delay cells ``sg13g2_dlygate4sd1..3_1``     3.133           698             -0.309
-=======  ==========================================  ==============  ==============  ===========
+========  ==========================================  ==============  ==============  ===========
+Trial     Change                                      Target (ns)     Gate padding    Setup after
+                                                                      (cells)         tree (ns)
+========  ==========================================  ==============  ==============  ===========
+``rel5``  gate taps one trunk buffer before centre    3.133           1,181           -0.314
+``k1``    gate taps from the lane buffers             3.446           1,108           --
+``k2``    gate taps from the centre net               3.322           1,164           --
+``k3``    ``sg13g2_dlygate4sd3_1`` at taps and gates  3.311           18 + 471         -0.318
+``k4``    delay cells ``sg13g2_dlygate4sd1..3_1``     3.133           698             -0.309
+========  ==========================================  ==============  ==============  ===========
 
-Hanging the gates later moved the target with them, since the latest
+In ``k3`` the delay cells at the taps overshot by 0.25 ns and raised
+the target for every gate, so ``k4`` keeps buffers at the taps and
+mixes three delay cells at the gates. Hanging the gates later moved the target with them, since the latest
 registers are gated, so the spread among the gates' own subtrees is
 the cause. Delay cells take 698 cells where buffers took 1,181 (core
 clock tree 2,145 cells and 41,579 um2 against 2,628 and 44,583), with
@@ -306,3 +309,25 @@ hold after the tree the same (+0.050 ns). The worst bin after the tree
 fell from 97.2% to 95.5% and the largest move from 37.3 to 27.2 um.
 ``k4`` was not taken through routing, so the delay cells stay an option
 of the flow (``BALANCE_DELAY_CELLS``), off by default.
+
+The project's clock check on ``rel5p`` reads 0.674 ns of skew on
+``byte_clk`` (bound 0.6 ns): the ungated byte registers hang on the
+leaves of the byte taps and arrive at 2.57 ns, and those behind the byte
+path's clock gates at 3.24 ns. The balance pads only towards
+``core_clk``'s latest register, and the byte taps are left to the
+divider's tap. Trial ``k5`` pads the byte taps' leaf buffers that drive
+registers up to the latest byte register (``BALANCE_BYTE_LEAVES=1``).
+On ``rel5``'s placement, timed at the tree stage on placement
+estimates by ``checks/clock_skew.tcl``:
+
+==================  ==============  ==============  ==============  ===========
+Run                 Byte earliest   Byte latest     Byte skew       Added cells
+==================  ==============  ==============  ==============  ===========
+``rel5`` (default)  2.955 ns        3.500 ns        0.546 ns        --
+``k5``              3.375 ns        3.508 ns        0.133 ns        18
+==================  ==============  ==============  ==============  ===========
+
+Setup and hold after the tree were unchanged (-0.314 and +0.050 ns).
+With the option off the tree stage wrote a database equal byte for
+byte to ``rel5``'s. ``k5`` was not taken through routing, so the option
+stays off by default.

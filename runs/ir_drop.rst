@@ -220,7 +220,7 @@ slack must be taken again after routing.
 No clock buffer needs to move for the limit.
 
 6. Grid fixes in the layout
---------------------------
+---------------------------
 
 The first two changes of the hot spot study went into ``flow/pdn.tcl`` at commit ``53a5bdd``: the
 Metal5 sides of the core ring are joined to the top metals, and the TopMetal1 straps start at an

@@ -100,7 +100,9 @@ open.
 - The project's clock check reads 0.674 ns of skew on `byte_clk` (bound 0.6 ns): the byte FIFOs'
   gated read side arrives at 3.24 ns and the ungated byte taps at 2.57 ns, since the balance pads
   towards `core_clk`'s latest register only. Sign-off times every byte path with this skew and
-  meets it.
+  meets it. Padding the ungated byte leaves (`BALANCE_BYTE_LEAVES=1`, off by default) took the
+  byte skew at the tree stage from 0.546 to 0.133 ns with 18 cells (`runs/closure.rst`, trial
+  `k5`); it has not been taken through routing.
 - The project's exception check fails in `shift` on one clock gate enable, `_36588_/GATE`: its
   slack changes when the exceptions are applied, but no exception's trace reaches it. Its worst path
   with every exception in place is a `core_clk` path with 35.905 ns of slack, and no path from an
