@@ -295,7 +295,7 @@ Trial     Change                                      Target (ns)     Gate paddi
 ``rel5``  gate taps one trunk buffer before centre    3.133           1,181           -0.314
 ``k1``    gate taps from the lane buffers             3.446           1,108           --
 ``k2``    gate taps from the centre net               3.322           1,164           --
-``k3``    ``sg13g2_dlygate4sd3_1`` at taps and gates  3.311           18 + 471         -0.318
+``k3``    ``sg13g2_dlygate4sd3_1`` at taps and gates  3.311           18 + 471        -0.318
 ``k4``    delay cells ``sg13g2_dlygate4sd1..3_1``     3.133           698             -0.309
 ========  ==========================================  ==============  ==============  ===========
 
