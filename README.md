@@ -31,9 +31,10 @@ build folder, with the repair stage on: 1 hour 52 minutes to the GDS and SDF fil
 through the final report, the GDS and the SDF files again at commit `fca2f1d`, where the signal
 ports are drawn on the pad cells' Metal5 pad pin and the pending list is empty, then ran
 `signoff run --record` and the project's checks (`make checks`). The netlist and routing of the two
-runs are the same. Commits after `fca2f1d` change documents and records only. A `make signoff` of
-the current commit follows `rel5`'s flow with the port pins of `rel5p`; that one command has not
-been run end to end.
+runs are the same. Commits after `fca2f1d` change documents and records, and add two clock balance
+options that are off by default. A `make signoff` of the current commit follows `rel5`'s flow with
+the port pins of `rel5p`: with the options off, its tree stage on `rel5`'s placement wrote a
+database equal byte for byte to `rel5`'s. That one command has not been run end to end.
 
 The RTL changed after the freeze at `d6efd34` once more, at `63355aa`, with design review finding
 I14 as its reason: the SRAM enables are gated with `test_mode` in both macro wrappers. The outline
