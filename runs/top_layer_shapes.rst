@@ -99,7 +99,19 @@ above Metal5, each with the five pad and port pin shapes and no routed wire, out
 signal nets. ``top_layer_shapes_r4e.tsv`` lists every shape of those 31 nets, written by the
 check's ``--listing`` option with the supply nets left out.
 
-5. Not checked
+5. Ports on Metal5
+------------------
+
+``signoff`` 1.6d still counted the 31 nets. With the ports' pins taken out of a copy of ``r4e``'s
+final database, the top-layer item passed and the open-net item failed (a port with no placed shape),
+so the command counts the port pins over the bond pads and not the pad cells' or bond pads' own
+pins. ``flow/port_pins.tcl`` now draws each signal port on the pad cell's pad pin on Metal5, where
+the cell carries the same pin from Metal2 to TopMetal2. On ``r4e``'s repair database taken through
+``make final gds`` again, ``signoff run --only routing,lvs`` passed both (routing 6 of 6, LVS 26 of
+26), and ``rel5p`` passed the whole run. The ``tool:`` row is gone, and this check stays as the
+project's own.
+
+6. Not checked
 --------------
 
 Segments are drawn at their layer's default width, so a wire on a nondefault rule is placed
