@@ -106,6 +106,8 @@ The records below give cause, fix and figures of these runs.
   the scan enable tree (``r4e``, ``rel5``).
 * ``mutants.rst``: the mutation check's figures and its survivors.
 * ``release.rst``: the release runs and their verdicts.
+* ``worst_paths_rel5p.rst``: worst paths of each mode and corner and the
+  congestion report of the release layout.
 
 ``place_6`` is the first run with 96 byte FIFO entries per lane. Its
 layout is shown in ``jbe_chip_placed.png``.

@@ -279,10 +279,11 @@ The worst port skew of ``rel5p`` is ``byte_clk``'s (``bo_valid``
 against the byte registers' mean). For ``pix_clk`` the command now
 measures the two port registers that are not listed (0.040 ns), and
 times the nine listed ones at the pins. Setup
-closes with 5 ps to spare at the slow corner, on the path that the
-repair stage's last round left worst, and hold with 9 ps at the fast
-corner. Both margins are small, and the repair stage holds 0.1 ns
-only on placement estimates.
+closes with 5 ps to spare at the slow corner on ``pix_ready``'s output
+path, where the output pad into the 5 pF board load takes 3.67 ns of the
+4.78 ns that the output delay leaves, and hold with 9 ps at the fast
+corner at a state macro's write data (``worst_paths_rel5p.rst``). Both
+margins are small.
 
 The clock balance of ``rel5`` put 1,181 delay buffers in front of the
 gates, as in ``r4``. Four trials at the tree stage on ``rel5``'s

@@ -114,7 +114,8 @@ open.
 - The clock balance puts 1,181 delay buffers in front of the clock gates, whose own subtrees differ
   in depth (design review I1). Delay cells took 698 cells for the same balance at the tree stage
   (`BALANCE_DELAY_CELLS`, not taken through routing).
-- Setup and hold close with 5 ps and 9 ps to spare.
+- Setup and hold close with 5 ps and 9 ps to spare. The setup path is `pix_ready`'s output, whose
+  pad takes 3.67 ns into the 5 pF board load (`runs/worst_paths_rel5p.rst`).
 - Four drawn mutants survive, and a fifth (the inverted state-macro BIST write clock) would
   survive if drawn (`runs/mutants.rst`). The figure reached 26 of 30 when the SRAM enable change
   moved the draw, not by a new test.
