@@ -322,6 +322,10 @@ signoff: $(GDS) $(FINAL_V) $(CHAINS) $(SDF_SLOW) $(SDF_FAST)
 	exit $$status
 
 # The project's own checks on the final netlist and database
+# The exception check compares each endpoint's worst slack before and
+# after the exceptions to 1e-6 ns, so it runs on one thread: on eight,
+# the timer's path search returned a path 27 fs short of the worst at one
+# endpoint in shift (constraints/exceptions.rst, section 4).
 checks: $(GDS) $(FINAL_V) $(CHAINS) $(SDF_SLOW) $(SDF_FAST)
 	mkdir -p $(BUILD)/reports $(TIMING_DIR)
 	status=0; \
@@ -336,7 +340,7 @@ checks: $(GDS) $(FINAL_V) $(CHAINS) $(SDF_SLOW) $(SDF_FAST)
 	for mode in func shift bist; do \
 	    DATABASE=$(FINAL) SPEF_FILE=$(ORFS_OUT)/6_final.spef SDC_FILE=constraints/$(DESIGN).$$mode.sdc \
 	        SLOW_LIBS="$(SLOW_LIBS)" REPORT_FILE=$(BUILD)/reports/exceptions_$$mode.txt \
-	        openroad -no_init -no_splash -threads $(NUM_CORES) -exit checks/exceptions.tcl || status=1; \
+	        openroad -no_init -no_splash -threads 1 -exit checks/exceptions.tcl || status=1; \
 	done; \
 	$(TIMING_LOOP); \
 	POWER_BUILD=$(BUILD)/power checks/power_runs.sh $(FINAL_V) $(FINAL) $(ORFS_OUT)/6_final.spef || status=1; \

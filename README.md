@@ -104,11 +104,11 @@ open.
   meets it. Padding the ungated byte leaves (`BALANCE_BYTE_LEAVES=1`, off by default) took the
   byte skew at the tree stage from 0.546 to 0.133 ns with 18 cells (`runs/closure.rst`, trial
   `k5`); it has not been taken through routing.
-- The project's exception check fails in `shift` on one clock gate enable, `_36588_/GATE`: its
-  slack changes when the exceptions are applied, but no exception's trace reaches it. Its worst path
-  with every exception in place is a `core_clk` path with 35.905 ns of slack, and no path from an
-  input, `pix_clk` or `spi_sclk` reaches it. Its scan enable pin is held at 1 in `shift`, so the
-  gate passes the clock whatever its enable holds. The cause is not found.
+- The project's exception check failed in `shift` on one clock gate enable, `_36588_/GATE`, when
+  `make checks` ran it on eight threads: the timer's eight-thread path search returned a path 27 fs
+  short of the worst there with the exceptions taken out, and the true worst with them in place.
+  Both are `core_clk` paths that no exception names. The check now runs on one thread and passes in
+  all three modes on `rel5p`'s database (`constraints/exceptions.rst`, section 4).
 - After the tree and at global routing the worst 40 um bins reach 97.2% and 97.8% at the mouth of
   the north spine channel (bound 85%), and the tree stage moves one cell 37.3 um (bound 30 um).
 - The clock balance puts 1,181 delay buffers in front of the clock gates, whose own subtrees differ
