@@ -113,7 +113,7 @@ For a capture cycle (``scan_en`` at 0) the tester must pulse ``core_clk`` first 
 acknowledge synchronizer takes the new value of its ``pix_clk`` source, since that crossing has no
 hold check by design (``runs/scan_test.rst``).
 
-The chains of run ``rel5p`` are listed below. The chain list of the release run's build folder
+The chains of run ``rel6`` are listed below. The chain list of the release run's build folder
 (``scan_chains.txt``) governs the tester program.
 
 =======  ==================  ===============  =======
@@ -158,7 +158,7 @@ sections 6.6 to 6.9 and 8.
 -------------------------
 
 The production tester's strobe timing assumes a core clock insertion delay of at most 3.5 ns from the
-``core_clk`` pad, with at most 0.6 ns of skew. The clock check of run ``rel5p`` measured the
+``core_clk`` pad, with at most 0.6 ns of skew. The clock check of run ``rel6`` measured the
 figures below at the slow corner, with the final report's extracted parasitics. The skew of
 ``byte_clk`` is over the bound (section 7).
 
@@ -218,12 +218,12 @@ and the manifest are also copied into ``runs/handoff/`` to be committed with the
 6. Sign-off figures
 ===================
 
-The figures below are those of run ``rel5p``: the repair database of ``rel5`` (``make signoff``
-from a clean checkout of ``c3e4d3e``) through the final report, the GDS and the SDF files at
-``fca2f1d``, with its whole ``signoff run --record`` and the project's checks.
+The figures below are those of run ``rel6``: ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``
+from a clean checkout of ``36c19a4`` with an empty build folder, with its whole ``signoff run
+--record``, the project's checks that it ran, and ``signoff run --release`` on the same build.
 
 =========================================  ================  ===================================
-Figure                                     Limit             Run ``rel5p``
+Figure                                     Limit             Run ``rel6``
 =========================================  ================  ===================================
 Sign-off verdict                           SIGNOFF PASS      SIGNOFF PASS, 28 checks passed
 Release bars (``--release``)               SIGNOFF PASS      SIGNOFF PASS, 29 checks passed
@@ -246,7 +246,7 @@ BIST on the final netlist                  pass              pass
 =============
 
 No sign-off item is open. The project's own checks and the weaknesses below remain, with their
-figures from ``rel5p``.
+figures from ``rel6``.
 
 =====================================  ========================================================
 Item                                   Figure and cause
@@ -254,12 +254,17 @@ Item                                   Figure and cause
 Byte clock skew                        0.674 ns against 0.6 ns. The gated read side of the
                                        byte FIFOs arrives 0.67 ns after the ungated byte taps.
                                        Sign-off times every byte path with it and meets them.
-Exception check, shift mode            One clock gate enable changes slack when the exceptions
-                                       are applied, with no exception reaching it. Cause not
-                                       found.
+Exception check, shift mode            Passed in ``rel6``. On eight threads it failed on the
+                                       same database in other runs, at one clock gate enable
+                                       where the timer's path search returned a path 27 fs
+                                       short of the worst; the Makefile now runs it on one
+                                       thread, where it passes.
 Placement density                      Worst 40 um bin 97.2% after the tree and 97.8% at global
                                        routing (bound 85%), largest tree move 37.3 um (30 um).
 Timing margins                         Setup +5 ps at the slow corner, hold +9 ps at the fast
                                        corner.
 Mutation check                         Passes with 26 of 30. Four drawn mutants survive.
+Repair stage after routing             One round by default; it passes its database on even
+                                       when the last reroute leaves a miss (trial ``r6b``).
+                                       ``rel6``'s round ended with none.
 =====================================  ========================================================

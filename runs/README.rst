@@ -53,6 +53,8 @@ Run                         Stage reached           WNS (ns)  TNS (ns)  Hold (ns
 ``k1`` to ``k5``            clock tree              --        --        --         --        not run  --
 ``rel5``                    GDS, sign-off stopped   0.005     --        0.009      0         --       --
 ``rel5p``                   GDS, sign-off           0.005     --        0.009      0         0        582,056
+``r6b``                     GDS, sign-off stopped   -0.290    -0.701    0.003      0         --       --
+``rel6``                    GDS, sign-off           0.005     --        0.009      0         0        582,056
 ==========================  ======================  ========  ========  =========  ========  =======  ===============
 
 2. Records
@@ -91,7 +93,8 @@ The records below give cause, fix and figures of these runs.
   ``gate3_nobyte``).
 * ``closure.rst``: placement room, the clock tree's buffers and
   padding, the corner capacitance and the runs of the closure work
-  (``e1``, ``e3``, ``r2``, ``r3``, ``r4``, ``r4e``, ``rel5``, ``rel5p``),
+  (``e1``, ``e3``, ``r2``, ``r3``, ``r4``, ``r4e``, ``rel5``, ``rel5p``,
+  ``r6b``, ``rel6``),
   with their figures at global routing and after routing.
 * ``clock_skew.rst``: what the command's clock skew and the project's
   own figure measure.
@@ -106,8 +109,8 @@ The records below give cause, fix and figures of these runs.
   the scan enable tree (``r4e``, ``rel5``).
 * ``mutants.rst``: the mutation check's figures and its survivors.
 * ``release.rst``: the release runs and their verdicts.
-* ``worst_paths_rel5p.rst``: worst paths of each mode and corner and the
-  congestion report of the release layout.
+* ``worst_paths_rel6.rst``: worst paths of each mode and corner and the
+  congestion report of the release run.
 
 ``place_6`` is the first run with 96 byte FIFO entries per lane. Its
 layout is shown in ``jbe_chip_placed.png``.
@@ -137,7 +140,13 @@ figure after that legalization (``closure.rst``), and for ``r2``,
 written to ``signoff.csv``. ``rel5``'s are the repair stage's own, from
 its extraction; its sign-off run was stopped in DRC. ``rel5p`` is
 ``rel5``'s repair database taken to GDS again with the ports drawn on
-Metal5, and its layout is shown in ``jbe_chip_routed.png``. ``k1``,
+Metal5. ``rel6`` is the release run, ``make signoff`` from a clean
+checkout of ``36c19a4``, whose final database equals ``rel5p``'s byte
+for byte; its figures are the sign-off command's, written to
+``signoff.csv``, and its layout is shown in ``jbe_chip_routed.png``.
+``r6b`` is the trial of the byte leaves padding through routing
+(``closure.rst``, section 8); its figures are the repair stage's own,
+and its sign-off run was stopped. ``k1``,
 ``k2``, ``k4`` and ``k5`` are clock balance trials on ``rel5``'s placement
 (``closure.rst``, section 7). Cell area is the standard cell area of
 the routed design, macros and pads left out.

@@ -282,7 +282,7 @@ times the nine listed ones at the pins. Setup
 closes with 5 ps to spare at the slow corner on ``pix_ready``'s output
 path, where the output pad into the 5 pF board load takes 3.67 ns of the
 4.78 ns that the output delay leaves, and hold with 9 ps at the fast
-corner at a state macro's write data (``worst_paths_rel5p.rst``). Both
+corner at a state macro's write data (``worst_paths_rel6.rst``). Both
 margins are small.
 
 The clock balance of ``rel5`` put 1,181 delay buffers in front of the
@@ -332,3 +332,49 @@ Setup and hold after the tree were unchanged (-0.314 and +0.050 ns).
 With the option off the tree stage wrote a database equal byte for
 byte to ``rel5``'s. ``k5`` was not taken through routing, so the option
 stays off by default.
+
+8. Release run ``rel6`` and trial ``r6b``
+-----------------------------------------
+
+``rel6`` is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in a
+clean clone of commit ``36c19a4`` with an empty build folder: one
+command from the checkout to the sign-off verdict (``release.rst``).
+Its placed and tree databases, its repair database, its final database
+and its final netlist are equal byte for byte to ``rel5``'s and
+``rel5p``'s, and its global-route log equals ``rel5``'s line for line
+apart from paths and times. The flow at eight threads repeats exactly;
+the GDS files differ only in their header.
+
+``r6b`` ran beside it as a trial of the byte leaves padding through
+routing: ``make signoff NUM_CORES=6`` in a clean clone of a commit that
+turned ``BALANCE_BYTE_LEAVES`` on by default (six threads, so its
+placement differs from ``rel6``'s). Its stages gave:
+
+===========================  ==================  ==================
+Figure                       ``rel6``            ``r6b``
+===========================  ==================  ==================
+Gate padding (cells)         1,181               1,199
+Setup at global route (ns)   -0.263              -0.342
+Routed setup, hold (ns)      +0.004, -0.052      +0.001, -0.009
+Repair round 1 setup (ns)    +0.005              -0.290
+Repair round 1 hold (ns)     +0.009              +0.003
+Core pins over slew limit    0                   3 (one net)
+Byte clock skew, routed      0.674 ns            0.232 ns
+===========================  ==================  ==================
+
+The figures of the repair stage are its own, on its extraction with
+both corners loaded; the byte skew is ``checks/clock_skew.tcl`` on the
+final database. The padding did what it was meant to: the byte skew
+after routing is 0.232 ns. The repair stage then failed the run
+elsewhere. Its full reroute gave one net of lane 0's BIST compare,
+``_21599_`` (an ``sg13g2_nor4_2`` that also drives an antenna diode,
+``ANTENNA_122``), 0.221 pF at the slow corner: 2.87 ns of slew against
+the 2.51 ns limit and -0.290 ns of setup from
+``u_core.u_lane0.u_bist.check_value_reg`` to
+``u_core.u_lane0.u_bist.fail_macro[1]_reg``. The stage ran one round
+(``ECO_ROUNDS``) and passed the database on with the miss. ``r6b``'s
+sign-off run was stopped in its first checks, so that ``rel6``'s could
+have the cores; it wrote no verdict. ``BALANCE_BYTE_LEAVES`` stays off
+by default. Two findings follow: the byte skew has a fix that works
+after routing, and the repair stage can end on a reroute that it does
+not repair (open items in the README).

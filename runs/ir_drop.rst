@@ -228,7 +228,7 @@ offset of 17 um, which gives the strap beside the row buffers' halo its vias. Th
 worst drop per rail at 1.25 times the virus power, and the sign-off slack, before and after.
 
 =====================================  ===================  ===================  ===================  ===================
-Figure                                 ``c3f`` (before)     ``r4``               ``r4e``              ``rel5p``
+Figure                                 ``c3f`` (before)     ``r4``               ``r4e``              ``rel5p``, ``rel6``
 =====================================  ===================  ===================  ===================  ===================
 Worst drop, VDD                        6.87 mV              3.80 mV              3.80 mV              4.07 mV
 Worst drop, VSS                        4.88 mV              2.67 mV              2.67 mV              2.68 mV
@@ -245,11 +245,12 @@ lane 0 state macro, and at (1196.2, 1039.5) um for VSS, beside the lane 1 state 
 (``ir_vdd_r4e.png``, ``ir_vss_r4e.png``). Neither is at the clock trunk in the southwest corner, and
 no further hot spot fix was made, since both rails stay under a sixth of the 24 mV limit.
 
-The release layout ``rel5p`` has the same grid, with the scan enable tree and the repair stage's
-cells added. Its worst points are at (876.5, 1383.5) um for VDD, a filler's rail pin north of the
+The release layout (``rel5p``, made again by the release run ``rel6`` with a final database equal
+byte for byte, and the same figures in every row) has the same grid, with the scan enable tree and
+the repair stage's cells added. Its worst points are at (876.5, 1383.5) um for VDD, a filler's rail pin north of the
 lane 0 state macro, and at (1191.1, 948.8) um for VSS, an antenna diode's pin beside the lane 1
 state macro, whose neighbours include the byte clock's east tap buffer and the clock divider
-(``ir_vdd_rel5p.png``, ``ir_vss_rel5p.png``).
+(``ir_vdd_rel6.png``, ``ir_vss_rel6.png``, from ``rel6``'s own checks).
 
 7. Not checked
 --------------

@@ -4,49 +4,49 @@ Release run
 1. Runs
 -------
 
-Run ``rel5`` is the release run: ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in a clean
-clone of commit ``c3e4d3e`` with an empty build folder, with the repair stage on by default. It
-started at 22:31:34 and wrote the GDS and SDF files at 00:23:05 (1 h 52 min). The stages took the
-times below.
+Run ``rel6`` is the release run: ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in a clean
+clone of commit ``36c19a4`` with an empty build folder, with the repair stage on by default. It
+started at 03:46:28 and wrote the GDS and SDF files at 05:56:42 (2 h 10 min), with the trial
+``r6b`` running beside it on six threads until 06:05 (``closure.rst``, section 8). Its ``signoff
+run --record`` ended at 06:35:45 (39 min) with ``SIGNOFF PASS``, 28 checks passed, and make then
+ran the project's checks (``make checks``) in the same build folder. The stages took the times
+below, from the dates of the files that each wrote.
 
 ==================  =========
 Stage               Minutes
 ==================  =========
 Synthesis           1
 Floorplan           0.5
-Placement           8
-Clock tree          3
-Global routing      8
-Detailed routing    40
-Repair stage        42
-Final report, GDS   7
+Placement           9
+Clock tree          3.5
+Global routing      7.5
+Detailed routing    46.5
+Repair stage        53
+Final report, GDS   8
 SDF files           1.5
+Sign-off run        39
 ==================  =========
 
-Its ``signoff run`` was stopped during DRC, after every other check had ended, and wrote neither a
-report nor the record. Its own checks were not run to the end.
+The routing and repair stages took 7 and 11 minutes longer than in ``rel5``, which ran alone. The
+placed, tree, repair and final databases and the final netlist of ``rel6`` are equal byte for byte
+to those of ``rel5`` and ``rel5p``: the flow at eight threads repeats exactly, and ``rel6`` is
+``rel5p``'s layout made by one command. ``runs/signoff.csv``, which ``--record`` wrote, equals
+``rel5p``'s.
 
-Run ``rel5p`` takes ``rel5``'s repair database through the final report, the GDS and the SDF files
-again at commit ``fca2f1d`` (``make signoff`` with the earlier stages held), where the signal ports
-are drawn on the pad cells' Metal5 pad pin and no row stands in ``signoff/pending``. The final
-database and netlist equal ``rel5``'s apart from the port pins. Its ``signoff run --record`` ended
-``SIGNOFF PASS`` with 28 checks passed, and ``make checks`` ran on the same build at the same
-commit. The checks of that ``make signoff`` were first started by make's own call, which rebuilt
-the floorplan because the held stages' dates were older than the checkout; it was stopped, the flow
-folder was restored from ``rel5`` and the final report rerun (its database equal byte for byte to
-the signed-off one), and ``make checks`` was run with the stages held.
-
-``signoff run signoff/jbe_chip.toml -D build=build/jbe_chip --release`` on ``rel5p``'s build (at
-``fca2f1d``) ended as given in section 3.
+``signoff run signoff/jbe_chip.toml -D build=build/jbe_chip --release`` on ``rel6``'s build ended
+as given in section 3.
 
 2. Figures against the README
 -----------------------------
 
-The table sets every line of the README's targets table beside ``rel5p`` and the previous
-release candidate ``r4e``.
+The table sets every line of the README's targets table, as measured on ``rel6``, beside the
+previous release candidate ``r4e``. The README states each ``rel6`` figure as given here. The
+sign-off report of ``rel6`` (``report.json``) equals ``rel5p``'s in all 1,682 fields but the GDS
+checksum and the run times, and the project's checks gave ``rel6`` the figures of ``rel5p`` in
+every line (section 4).
 
 =============================================  ================================  ================================
-README line                                    ``rel5p`` (README)                ``r4e``
+README line                                    ``rel6`` (README)                 ``r4e``
 =============================================  ================================  ================================
 Throughput, virus page                         1,999 pixels per 1,000 cycles     1,999
 Virus length                                   48,955 cycles                     48,955
@@ -83,24 +83,68 @@ Worst bin, largest legalization move           fail after the tree and at       
 3. Release bars
 ---------------
 
-``signoff run --release`` on ``rel5p``'s build ended ``SIGNOFF PASS`` with 29 checks passed. The
-record check found ``rel5p``'s figures equal to ``signoff.csv`` (19 of 19). The command noted that
-the kit's extra DRC rules were not run, since the release holds over 10,000 cells. The lock check
-was not applicable in the clone, and ``signoff lock`` in the main checkout passed.
+``signoff run --release`` on ``rel6``'s build (in the clone of ``36c19a4``, out folder of its own)
+ended ``SIGNOFF PASS`` with 29 checks passed. The record check found ``rel6``'s figures equal to
+``signoff.csv`` (19 of 19). The command noted that the kit's extra DRC rules were not run, since
+the release holds over 10,000 cells. The lock check was not applicable in the clone.
 
 ::
 
-    PASS  electrical   28 of 28 items passed, 158 s
-    PASS  clocks       24 of 24 items passed, 236 s
-    PASS  routing      6 of 6 items passed, 553 s
-    PASS  mutants      2 of 2 items passed, 626 s
-    PASS  lvs          26 of 26 items passed, 1095 s
+    PASS  electrical   28 of 28 items passed, 178 s
+    PASS  clocks       24 of 24 items passed, 260 s
+    PASS  routing      6 of 6 items passed, 528 s
+    PASS  mutants      2 of 2 items passed, 649 s
+    PASS  lvs          26 of 26 items passed, 1132 s
     PASS  drc          3 of 3 items passed, 1308 s
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS jbe_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
-4. Earlier candidate
---------------------
+4. Own checks
+-------------
+
+``make signoff`` called ``make checks`` after the sign-off run, in the same build folder, at
+``36c19a4``. It ran from 06:35:45 to 07:24:55 (49 min), and ``make signoff`` then exited with
+status 2, since two of the checks failed. The whole command took 3 h 38 min.
+
+=====================================  ===========================================  ========
+Check                                  ``rel6``                                     Verdict
+=====================================  ===========================================  ========
+No unknown control output after reset  9 passed (``checks/four_state.sh``)           pass
+Floorplan and scan targets             utilization 54.2% at the floorplan, 66.3%    pass
+                                       routed; 4,525 scan flops, 265 clock gates
+Worst 40 um bin, largest move          placement 79.5%, 15.9 um; tree 97.2%,         fail
+                                       37.3 um; global route 97.8%, 23.9 um
+Signal routing layers                  34,193 nets, none above Metal5                pass
+Scan shift and capture, routed SDF     8 of 8 shift and 8 of 8 capture at the slow   pass
+                                       and fast corners (990 s)
+BIST on the final netlist              pass, 10 of 10 fault cases                    pass
+Clock insertion and skew               ``core_clk`` 2.994 ns, skew 0.352 ns;         fail
+                                       ``byte_clk`` 3.244 ns, skew 0.674 ns
+Exceptions, func, shift, bist          12, 15 and 12 exceptions, no same-clock       pass
+                                       path outside the allowed list (eight
+                                       threads)
+Flow's routed timing, nine views       equal to sign-off's worst paths               pass
+Power runs                             ``test=workload`` 49.161 mW, next             pass
+                                       ``test=boundary`` 42.193 mW
+Static IR drop, 1.25 x virus power     VDD 4.07 mV, VSS 2.68 mV                      pass
+=====================================  ===========================================  ========
+
+Every figure equals ``rel5p``'s but the exception check's verdict, which failed in ``shift`` on
+``rel5p`` on eight threads (``constraints/exceptions.rst``, section 4). The IR maps of the check
+carry the build folder's name; ``checks/ir_map.py build/jbe_chip/ir rel6`` wrote them again as
+``ir_vdd_rel6.png`` and ``ir_vss_rel6.png`` from the same solution, and ``make handoff
+HANDOFF_RUN=rel6 LAYOUT_COMMIT=36c19a4`` then wrote the package (28 of 28 files present). The pin
+list equals ``rel5p``'s.
+
+5. Earlier candidates
+---------------------
+
+Run ``rel5`` (``make signoff NUM_CORES=8`` from a clean clone of ``c3e4d3e``, 1 h 52 min to the
+GDS and SDF files) made the same layout; its ``signoff run`` was stopped in DRC and wrote no
+report. ``rel5p`` took ``rel5``'s repair database through the final report, the GDS and the SDF
+files again at ``fca2f1d``, where the signal ports are drawn on the pad cells' Metal5 pad pin, and
+ended ``SIGNOFF PASS`` (28 checks), and ``--release`` on it ``SIGNOFF PASS`` (29). It was the
+release until ``rel6``, since it was not one command from a clean build folder to the verdict.
 
 Run ``r4`` (``make signoff NUM_CORES=8`` from a clean clone of ``9c5906e``, 2 h 17 min, repair
 stage off) and its repair run ``r4e`` were the previous candidate. ``r4e`` ended ``SIGNOFF OPEN``

@@ -1,15 +1,17 @@
-Worst paths and congestion of run rel5p
-=======================================
+Worst paths and congestion of run rel6
+======================================
 
 1. Worst paths
 --------------
 
 The table gives the worst setup and hold path of each mode and corner
-in the sign-off command's timing reports of ``rel5p``
+in the sign-off command's timing reports of ``rel6``
 (``build/signoff/jbe_chip/timing/MODE/CORNER/``), as written by
-``checks/path_excerpt.py``.
+``checks/path_excerpt.py``. The table equals the one that the same
+script wrote from ``rel5p``'s reports, whose final database ``rel6``
+repeats byte for byte.
 
-.. Written by checks/path_excerpt.py from the sign-off timing reports of run rel5p.
+.. Written by checks/path_excerpt.py from the sign-off timing reports of run rel6.
 
 =====  ======  =====  ==========  ========  ======================================================  =======================================================
 Mode   Corner  Check  Slack (ns)  Group     Startpoint                                              Endpoint
@@ -56,7 +58,7 @@ register of lane 1 into the state macro's write data, +0.009 ns.
 2. Congestion
 -------------
 
-Global routing of ``rel5`` ended with no overflow on any layer. Its
+Global routing of ``rel6`` ended with no overflow on any layer. Its
 final congestion report, from the global-route log:
 
 ::
@@ -72,6 +74,6 @@ final congestion report, from the global-route log:
     Total          2020162        247251           12.24%             0 /  0 /  0
 
 Detailed routing ended with no violation, and the repair stage's full
-reroute also. The routed wire length is 1,828,223 um, 33% on Metal2,
+reroute also. The routed wire length is 1,828,223 um (``rel6``'s sign-off report), 33% on Metal2,
 41% on Metal3, 21% on Metal4 and 5% on Metal5, none above
 (``signoff.csv``).

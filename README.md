@@ -10,87 +10,86 @@ The chip is one flat level, `jbe_chip`, with its 51-pad ring.
 
 <img src="runs/jbe_chip_routed.png" alt="jbe_chip after routing" width="420">
 
-The picture shows the routed design of run `rel5p`: the pixel input on the west side, the byte
+The picture shows the routed design of run `rel6`: the pixel input on the west side, the byte
 output on the east side, the two state macros back to back in the centre spine, the eight row
 buffers on the north and south core edges, and the channels above and below the spine, where
 every third row is kept free of cells.
 
 ## Status
 
-The design is **signed off**. Run `rel5p` ends `SIGNOFF PASS` with 28 checks passed, and
-`signoff run --release` on the same build ends `SIGNOFF PASS` with 29 (the record check among
-them). Setup and hold are met in every mode and corner, slew, capacitance and fanout are within
-the limits, DRC, LVS and antennas are clean, and nothing stands in `signoff/pending`. The margins
-are small: setup +0.005 ns in `func` and `bist` at the slow corner and hold +0.009 ns at the fast
-corner. `runs/signoff.csv` holds `rel5p`'s figures, written by `--record`. Three of the project's
-own checks fail on `rel5p` (open items below).
+The design is **signed off**. Run `rel6` is `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a
+clean checkout of commit `36c19a4` with an empty build folder, started at 03:46: 2 hours 10 minutes
+to the GDS and SDF files (with a second layout run beside it), then `signoff run --record`, which
+ended `SIGNOFF PASS` with 28 checks passed after 39 minutes, then the project's own checks
+(`make checks`). `signoff run --release` on the same build ends `SIGNOFF PASS` with 29 (the record
+check among them). Setup and hold are met in every mode and corner, slew, capacitance and fanout
+are within the limits, DRC, LVS and antennas are clean, and nothing stands in `signoff/pending`.
+The margins are small: setup +0.005 ns in `func` and `bist` at the slow corner and hold +0.009 ns
+at the fast corner. `runs/signoff.csv` holds `rel6`'s figures, written by `--record`. Two of the
+project's own checks fail on `rel6`, the byte clock skew and the placement density (open items
+below).
 
-Run `rel5` is `make signoff NUM_CORES=8` from a clean checkout of commit `c3e4d3e` with an empty
-build folder, with the repair stage on: 1 hour 52 minutes to the GDS and SDF files. Its whole
-`signoff run` was stopped in DRC and wrote no report. Run `rel5p` took `rel5`'s repair database
-through the final report, the GDS and the SDF files again at commit `fca2f1d`, where the signal
-ports are drawn on the pad cells' Metal5 pad pin and the pending list is empty, then ran
-`signoff run --record` and the project's checks (`make checks`). The netlist and routing of the two
-runs are the same. Commits after `fca2f1d` change documents and records, and add two clock balance
-options that are off by default. A `make signoff` of the current commit follows `rel5`'s flow with
-the port pins of `rel5p`: with the options off, its tree stage on `rel5`'s placement wrote a
-database equal byte for byte to `rel5`'s. That one command has not been run end to end.
+`rel6`'s final database and netlist are equal byte for byte to those of `rel5p`, the layout first
+signed off, which was made of the clean run `rel5` (commit `c3e4d3e`) and a rerun of its final
+stages at `fca2f1d`; `rel6` makes it in one command (`runs/release.rst`). Commits after `36c19a4`
+change documents and records, and the project's exception check, which now runs on one thread;
+the layout flow is that of `36c19a4`.
 
 The RTL changed after the freeze at `d6efd34` once more, at `63355aa`, with design review finding
 I14 as its reason: the SRAM enables are gated with `test_mode` in both macro wrappers. The outline
 that 53% of the free core area gives is recorded in the specification's floorplan section and in
 `runs/rtl_freeze.rst`: die 2,080 x 2,080 um (4,326,400 um2), core 1,166.40 x 1,168.02 um. The
-closure work from run `c3f` (setup -14.703 ns) to `rel5p` is in `runs/closure.rst`.
+closure work from run `c3f` (setup -14.703 ns) to `rel6` is in `runs/closure.rst`.
 
 The table gives each target of the specification against the measured result and the run that
-gave it. Sign-off figures are those of `rel5p`'s `signoff run`, and own checks are `make checks`
-on `rel5p`.
+gave it. Sign-off figures are those of `rel6`'s `signoff run`, and own checks are those of `make
+checks` that `rel6`'s `make signoff` ran.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, virus page 8192 x 11, two lanes | at least 1,990 pixels per 1,000 cycles | 1,999 | signoff bench, `test=workload`, `rel5p` |
-| Virus length | under 50,000 cycles | 48,955 | signoff bench, `test=workload`, `rel5p` |
-| Bench runs, RTL and gate netlists | all pass | 10 of 10 RTL, 20 of 20 gate | signoff, `rel5p` |
-| BIST against faulty SRAM models | each fault reported | 10 of 10 cases | `checks/bist_sim.sh`, `rel5p` |
-| Line and branch coverage | 90% | 97.96% lines, 97.16% branches | signoff, `rel5p` (also in CI) |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 (`runs/mutants.rst`) | signoff, `rel5p` |
-| Equivalence, netlist to RTL | proved | pass (equiv, rtl) | signoff, `rel5p` |
-| Cells | about 31,000 planned, corrected to 24,500 | 24,835 logic cells synthesized | signoff, `rel5p` |
-| Die area | at most 4,326,400 um2 | 4,326,400 um2 | signoff goals, `rel5p` |
-| Utilization of the free core area | 53% at the start | 54.2% at the floorplan, 66.3% routed | `flow/check_floorplan.tcl`, `rel5p` |
-| Setup, slow corner, 137 MHz, 5% OCV, every mode | WNS >= 0 | +0.005 ns in func and bist, +0.583 ns in shift | signoff, `rel5p` |
-| Hold, every corner and mode | >= 0 | +0.009 ns (fast corner) | signoff, `rel5p` |
-| Flow's routed slack against sign-off's | within 0.1 ns | equal to 1 ps in every mode and corner (`make timing`) | `rel5p` |
-| Slew, capacitance and fanout | Liberty's limits | 0, 0, 0 pins over | signoff, `rel5p` |
-| Clock insertion from the pad | at most 3.5 ns | 2.994 ns `core_clk`, 3.244 ns `byte_clk` | `checks/clock_skew.tcl`, `rel5p` |
-| Clock skew | at most 0.6 ns | 0.352 ns `core_clk`; 0.674 ns `byte_clk` (open); the command's 2.49 ns measures the divider against a lockup latch (`runs/clock_skew.rst`) | `rel5p` |
-| Port skew | 0.5 ns (3% of the period with macros) | 0.294 ns (`byte_clk`); the nine pixel port registers are timed at the pins | signoff, `rel5p` |
-| Clock-pin slew | at most 150 ps at typical | 87.5 ps | signoff, `rel5p` |
-| Static IR drop at 1.25 x virus power, twelve core supply pads | at most 24 mV per rail | 4.07 mV VDD, 2.68 mV VSS (`r4e`: 3.80, 2.67) | `checks/ir_drop.tcl`, `rel5p` |
-| Static IR drop at virus power | at most 1.6% | 0.27% (3.18 mV) | signoff, `rel5p` |
-| Power at the virus workload | -- | 60.13 mW (clock 15.64, pads 12.18, macros 14.19) | signoff, `rel5p` |
-| Virus power highest of all runs | workload highest | 49.16 mW core, next 42.19 mW (`test=boundary`) | `checks/power_runs.sh`, `rel5p` |
-| Router violations, antennas | 0 | 0, 0 | signoff, `rel5p` |
-| DRC, LVS | clean | clean, 26 of 26 | signoff, `rel5p` |
-| Top layer of signal routing | Metal5 | passed (ports on the pad cells' Metal5) | signoff, `rel5p` |
-| Scan shift and capture through eight chains, routed delays | all chains shift and capture | 8 of 8 at both corners | `checks/scan_shift.sh`, `rel5p` |
+| Throughput, virus page 8192 x 11, two lanes | at least 1,990 pixels per 1,000 cycles | 1,999 | signoff bench, `test=workload`, `rel6` |
+| Virus length | under 50,000 cycles | 48,955 | signoff bench, `test=workload`, `rel6` |
+| Bench runs, RTL and gate netlists | all pass | 10 of 10 RTL, 20 of 20 gate | signoff, `rel6` |
+| BIST against faulty SRAM models | each fault reported | 10 of 10 cases | `checks/bist_sim.sh`, `rel6` |
+| Line and branch coverage | 90% | 97.96% lines, 97.16% branches | signoff, `rel6` (also in CI) |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 (`runs/mutants.rst`) | signoff, `rel6` |
+| Equivalence, netlist to RTL | proved | pass (equiv, rtl) | signoff, `rel6` |
+| Cells | about 31,000 planned, corrected to 24,500 | 24,835 logic cells synthesized | signoff, `rel6` |
+| Die area | at most 4,326,400 um2 | 4,326,400 um2 | signoff goals, `rel6` |
+| Utilization of the free core area | 53% at the start | 54.2% at the floorplan, 66.3% routed | `flow/check_floorplan.tcl`, `rel6` |
+| Setup, slow corner, 137 MHz, 5% OCV, every mode | WNS >= 0 | +0.005 ns in func and bist, +0.583 ns in shift | signoff, `rel6` |
+| Hold, every corner and mode | >= 0 | +0.009 ns (fast corner) | signoff, `rel6` |
+| Flow's routed slack against sign-off's | within 0.1 ns | equal to 1 ps in every mode and corner (`make timing`) | `rel6` |
+| Slew, capacitance and fanout | Liberty's limits | 0, 0, 0 pins over | signoff, `rel6` |
+| Clock insertion from the pad | at most 3.5 ns | 2.994 ns `core_clk`, 3.244 ns `byte_clk` | `checks/clock_skew.tcl`, `rel6` |
+| Clock skew | at most 0.6 ns | 0.352 ns `core_clk`; 0.674 ns `byte_clk` (open); the command's 2.49 ns measures the divider against a lockup latch (`runs/clock_skew.rst`) | `rel6` |
+| Port skew | 0.5 ns (3% of the period with macros) | 0.294 ns (`byte_clk`); the nine pixel port registers are timed at the pins | signoff, `rel6` |
+| Clock-pin slew | at most 150 ps at typical | 87.5 ps | signoff, `rel6` |
+| Static IR drop at 1.25 x virus power, twelve core supply pads | at most 24 mV per rail | 4.07 mV VDD, 2.68 mV VSS (`r4e`: 3.80, 2.67) | `checks/ir_drop.tcl`, `rel6` |
+| Static IR drop at virus power | at most 1.6% | 0.27% (3.18 mV) | signoff, `rel6` |
+| Power at the virus workload | -- | 60.13 mW (clock 15.64, pads 12.18, macros 14.19) | signoff, `rel6` |
+| Virus power highest of all runs | workload highest | 49.16 mW core, next 42.19 mW (`test=boundary`) | `checks/power_runs.sh`, `rel6` |
+| Router violations, antennas | 0 | 0, 0 | signoff, `rel6` |
+| DRC, LVS | clean | clean, 26 of 26 | signoff, `rel6` |
+| Top layer of signal routing | Metal5 | passed (ports on the pad cells' Metal5) | signoff, `rel6` |
+| Scan shift and capture through eight chains, routed delays | all chains shift and capture | 8 of 8 at both corners | `checks/scan_shift.sh`, `rel6` |
 | Scan enable, worst arrival at the slow corner | -- | 2.5 ns (21.4 ns in `r4e`) | `runs/scan_test.rst`, `rel5` |
-| BIST on the final netlist | all macros pass | pass | `checks/bist_sim.sh`, `rel5p` |
-| No unknown control output after reset | none | 9 passed | `checks/four_state.sh`, `rel5p` |
-| Worst 40 um bin, largest legalization move | 85%, 30 um | placement 79.5%, 15.9 um; tree 97.2%, 37.3 um; global route 97.8%, 23.9 um (open) | `flow/check_density.py`, `rel5p` |
+| BIST on the final netlist | all macros pass | pass | `checks/bist_sim.sh`, `rel6` |
+| No unknown control output after reset | none | 9 passed | `checks/four_state.sh`, `rel6` |
+| Worst 40 um bin, largest legalization move | 85%, 30 um | placement 79.5%, 15.9 um; tree 97.2%, 37.3 um; global route 97.8%, 23.9 um (open) | `flow/check_density.py`, `rel6` |
 | Model against an independent decoder | all segments decode | 41 of 41 with jbig2dec | `model/check_jbig2dec.py` |
 
 ## Release 1.0
 
-Release 1.0 is the hand-off of run `rel5p`, signed off: `SIGNOFF PASS`, and `signoff run
+Release 1.0 is the hand-off of run `rel6`, signed off: `SIGNOFF PASS`, and `signoff run
 --release` on the same build also `SIGNOFF PASS`. `make handoff` writes the GDS that sign-off
 judged, the netlists with and without supply pins, the LEF abstract, the SPEF of the slow, typical
 and fast corners, the SDC of each mode, Liberty timing models, the pin list, the IR maps, the scan
-and BIST logs and a manifest with each file's checksum. The pin list and the manifest of `rel5p`
-are in `runs/handoff/`, and `doc/handoff.rst` is the hand-off note. The release runs and their
+and BIST logs and a manifest with each file's checksum. The pin list and the manifest of `rel6`
+are in `runs/handoff/`, and `doc/handoff.rst` is the hand-off note. The release run and its
 figures, line by line against this README, are in `runs/release.rst`. The tag `v1.0` marks this
-release. It was first set on commit `2e67040`, the records of run `r4e`, which were not signed off,
-and was moved here.
+release. It was first set on commit `2e67040` (run `r4e`, not signed off), then on `36c19a4`
+(`rel5p`, signed off but not made by one command), and was moved here.
 
 ## Open items
 
@@ -102,20 +101,26 @@ open.
   gated read side arrives at 3.24 ns and the ungated byte taps at 2.57 ns, since the balance pads
   towards `core_clk`'s latest register only. Sign-off times every byte path with this skew and
   meets it. Padding the ungated byte leaves (`BALANCE_BYTE_LEAVES=1`, off by default) took the
-  byte skew at the tree stage from 0.546 to 0.133 ns with 18 cells (`runs/closure.rst`, trial
-  `k5`); it has not been taken through routing.
-- The project's exception check failed in `shift` on one clock gate enable, `_36588_/GATE`, when
-  `make checks` ran it on eight threads: the timer's eight-thread path search returned a path 27 fs
-  short of the worst there with the exceptions taken out, and the true worst with them in place.
-  Both are `core_clk` paths that no exception names. The check now runs on one thread and passes in
-  all three modes on `rel5p`'s database (`constraints/exceptions.rst`, section 4).
+  byte skew to 0.232 ns after routing in trial `r6b`, but that run's repair stage left a setup
+  miss of -0.290 ns on a net that its reroute made long, so the option stays off
+  (`runs/closure.rst`, section 8).
+- The repair stage after routing runs one round by default and passes its database on even when
+  its last reroute leaves a miss (`r6b`: one BIST compare net at 0.221 pF, 2.87 ns slew, -0.290 ns
+  setup). `rel6`'s round ended with setup +0.005 ns and hold +0.009 ns.
+- The project's exception check does not give the same verdict on eight threads every time. On
+  `rel5p`'s database it failed three times out of three in `shift` at one clock gate enable,
+  `_36588_/GATE`: the timer's eight-thread path search returned there a path 27 fs short of the
+  worst with the exceptions taken out, and the true worst with them in place. Both are `core_clk`
+  paths that no exception names. In `rel6`'s `make checks` (at `36c19a4`, eight threads) it passed
+  in all three modes on the same database. The Makefile now runs the check on one thread, where it
+  passes in all three modes (`constraints/exceptions.rst`, section 4).
 - After the tree and at global routing the worst 40 um bins reach 97.2% and 97.8% at the mouth of
   the north spine channel (bound 85%), and the tree stage moves one cell 37.3 um (bound 30 um).
 - The clock balance puts 1,181 delay buffers in front of the clock gates, whose own subtrees differ
   in depth (design review I1). Delay cells took 698 cells for the same balance at the tree stage
   (`BALANCE_DELAY_CELLS`, not taken through routing).
 - Setup and hold close with 5 ps and 9 ps to spare. The setup path is `pix_ready`'s output, whose
-  pad takes 3.67 ns into the 5 pF board load (`runs/worst_paths_rel5p.rst`).
+  pad takes 3.67 ns into the 5 pF board load (`runs/worst_paths_rel6.rst`).
 - Four drawn mutants survive, and a fifth (the inverted state-macro BIST write clock) would
   survive if drawn (`runs/mutants.rst`). The figure reached 26 of 30 when the SRAM enable change
   moved the draw, not by a new test.
@@ -152,8 +157,7 @@ lock,design,bench,mutants,coverage`, the flow through placement (`make place`), 
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the model |
 
 One `make signoff` rebuilds every result from committed files: about two hours to the GDS and SDF
-files on eight threads (`rel5`), 40 minutes of `signoff run` and about an hour of own checks
-(`rel5p`).
+files on eight threads, 40 minutes of `signoff run` and about an hour of own checks (`rel6`).
 
 ## Documents
 
