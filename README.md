@@ -27,7 +27,7 @@ are within the limits, DRC, LVS and antennas are clean, and nothing stands in `s
 The margins are small: setup +0.005 ns in `func` and `bist` at the slow corner and hold +0.009 ns
 at the fast corner. `runs/signoff.csv` holds `rel6`'s figures, written by `--record`. Two of the
 project's own checks fail on `rel6`, the byte clock skew and the placement density (open items
-below).
+below), so the command itself exited with status 2 after 3 hours 38 minutes.
 
 `rel6`'s final database and netlist are equal byte for byte to those of `rel5p`, the layout first
 signed off, which was made of the clean run `rel5` (commit `c3e4d3e`) and a rerun of its final
