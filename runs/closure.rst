@@ -371,7 +371,14 @@ elsewhere. Its full reroute gave one net of lane 0's BIST compare,
 ``ANTENNA_122``), 0.221 pF at the slow corner: 2.87 ns of slew against
 the 2.51 ns limit and -0.290 ns of setup from
 ``u_core.u_lane0.u_bist.check_value_reg`` to
-``u_core.u_lane0.u_bist.fail_macro[1]_reg``. The stage ran one round
+``u_core.u_lane0.u_bist.fail_macro[1]_reg``. The net had two pins
+395 um apart in one row from placement on (driver at x 1,199.5 um, its
+one load at x 804.5 um, the same in the placed, tree, global-route and
+routed databases). In the routed database it was within the limits
+(the repair stage's first count found only the 15 output pad pins over
+slew); its reroute, with the diode added beside the load, took it
+over. No stage buffered the long net; why the repairs on placement
+estimates left it was not traced. The stage ran one round
 (``ECO_ROUNDS``) and passed the database on with the miss. ``r6b``'s
 sign-off run was stopped in its first checks, so that ``rel6``'s could
 have the cores; it wrote no verdict. ``BALANCE_BYTE_LEAVES`` stays off
