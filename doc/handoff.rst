@@ -221,6 +221,9 @@ and the manifest are also copied into ``runs/handoff/`` to be committed with the
 The figures below are those of run ``rel6``: ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``
 from a clean checkout of ``36c19a4`` with an empty build folder, with its whole ``signoff run
 --record``, the project's checks that it ran, and ``signoff run --release`` on the same build.
+The design is signed off when the command ends ``SIGNOFF PASS`` and every one of the project's own
+checks passes. In ``rel6`` two own checks fail, the byte clock's skew and the placement density
+(section 7), so release 1.0 is not signed off. Both misses stand in ``signoff/pending``.
 
 =========================================  ================  ===================================
 Figure                                     Limit             Run ``rel6``
@@ -231,6 +234,8 @@ Setup slack, slow corner, every mode       >= 0 ns           +0.005 ns (func, bi
 Hold slack, every corner and mode          >= 0 ns           +0.009 ns (fast corner)
 Core clock insertion delay from the pad    <= 3.5 ns         2.994 ns
 Core clock skew                            <= 0.6 ns         0.352 ns
+Byte clock skew (own check)                <= 0.6 ns         0.674 ns (fails)
+Worst 40 um bin, tree stage (own check)    <= 85%            97.2% (fails)
 Static IR drop, VDD, 1.25 x virus power    <= 24 mV          4.07 mV
 Static IR drop, VSS, 1.25 x virus power    <= 24 mV          2.68 mV
 Power at the virus workload                no limit          60.13 mW
@@ -245,8 +250,9 @@ BIST on the final netlist                  pass              pass
 7. Open items
 =============
 
-No sign-off item is open. The project's own checks and the weaknesses below remain, with their
-figures from ``rel6``.
+No item of the sign-off command is open. Two of the project's own checks fail, the byte clock
+skew and the placement density, so the release is not signed off. They and the weaknesses below
+remain, with their figures from ``rel6``.
 
 =====================================  ========================================================
 Item                                   Figure and cause

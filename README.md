@@ -17,7 +17,14 @@ every third row is kept free of cells.
 
 ## Status
 
-The design is **signed off**. Run `rel6` is `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a
+Release 1.0 is **not signed off** by the specification's definition, which asks for `SIGNOFF PASS`
+from one `make signoff` and every one of the project's own checks passing. The sign-off command's
+verdict on run `rel6` is `SIGNOFF PASS`, but two own checks fail on it: the byte clock's skew
+(0.674 ns against 0.6 ns) and the placement density after the tree and at global routing (97.2%
+and 97.8% against 85%, a move of 37.3 um against 30 um). Both stand in `signoff/pending` with their
+figures. The rework of the clock tree that addresses them is release 1.1, in progress.
+
+Run `rel6` is `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a
 clean checkout of commit `36c19a4` with an empty build folder, started at 03:46: 2 hours 10 minutes
 to the GDS and SDF files (with a second layout run beside it), then `signoff run --record`, which
 ended `SIGNOFF PASS` with 28 checks passed after 39 minutes, then the project's own checks
@@ -29,8 +36,8 @@ at the fast corner. `runs/signoff.csv` holds `rel6`'s figures, written by `--rec
 project's own checks fail on `rel6`, the byte clock skew and the placement density (open items
 below), so the command itself exited with status 2 after 3 hours 38 minutes.
 
-`rel6`'s final database and netlist are equal byte for byte to those of `rel5p`, the layout first
-signed off, which was made of the clean run `rel5` (commit `c3e4d3e`) and a rerun of its final
+`rel6`'s final database and netlist are equal byte for byte to those of `rel5p`, the first layout
+to end `SIGNOFF PASS`, which was made of the clean run `rel5` (commit `c3e4d3e`) and a rerun of its final
 stages at `fca2f1d`; `rel6` makes it in one command (`runs/release.rst`). Commits after `36c19a4`
 change documents and records, and the project's exception check, which now runs on one thread;
 the layout flow is that of `36c19a4`.
@@ -81,21 +88,22 @@ checks` that `rel6`'s `make signoff` ran.
 
 ## Release 1.0
 
-Release 1.0 is the hand-off of run `rel6`, signed off: `SIGNOFF PASS`, and `signoff run
---release` on the same build also `SIGNOFF PASS`. `make handoff` writes the GDS that sign-off
-judged, the netlists with and without supply pins, the LEF abstract, the SPEF of the slow, typical
+Release 1.0 is the hand-off of run `rel6`. The sign-off command ends `SIGNOFF PASS` on it, and
+`signoff run --release` on the same build also `SIGNOFF PASS`, but two of the project's own checks
+fail (clock skew and density, above), so the release is not signed off. `make handoff` writes the
+GDS that sign-off judged, the netlists with and without supply pins, the LEF abstract, the SPEF of the slow, typical
 and fast corners, the SDC of each mode, Liberty timing models, the pin list, the IR maps, the scan
 and BIST logs and a manifest with each file's checksum. The pin list and the manifest of `rel6`
 are in `runs/handoff/`, and `doc/handoff.rst` is the hand-off note. The release run and its
 figures, line by line against this README, are in `runs/release.rst`. The tag `v1.0` marks this
 release. It was first set on commit `2e67040` (run `r4e`, not signed off), then on `36c19a4`
-(`rel5p`, signed off but not made by one command), and was moved here.
+(`rel5p`, `SIGNOFF PASS` but not made by one command), and was moved here.
 
 ## Open items
 
 Each item below is a miss of the project's own checks or a design weakness, recorded in the
-implementation findings of the design review or in `runs/`, with its cause. No sign-off item is
-open.
+implementation findings of the design review or in `runs/`, with its cause. No item of the
+sign-off command is open. The two own checks that fail are listed in `signoff/pending`.
 
 - The project's clock check reads 0.674 ns of skew on `byte_clk` (bound 0.6 ns): the byte FIFOs'
   gated read side arrives at 3.24 ns and the ungated byte taps at 2.57 ns, since the balance pads
