@@ -165,6 +165,94 @@ set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 
 # ------------------------------------------------------------------
+#  Macro crossings
+# ------------------------------------------------------------------
+
+# Placement estimates price a net at its Steiner length, but the
+# macros block Metal1 to Metal4. A net from one side of the state
+# macros to the other crosses them on Metal5, or, where Metal5 is
+# taken, goes round the nearer end of the spine, up to 723 um further.
+# The repair stage's reroute in r6b took _00580_ (an sg13g2_nor4_2,
+# 395 um on the estimate) round the south end: 907 um, 0.221 pF and a
+# 2.87 ns slew. Each crossing is therefore driven by a buffer placed
+# beside the driver, unless the driver is a buffer or inverter of size
+# 2 or more. sg13g2_buf_2 is the smallest buffer whose capacitance
+# limit less the 20% margin (0.48 pF) holds the whole detour (0.17 pF
+# at the slow corner with coupling) on top of its estimated load. Pad
+# inputs are left out, since no row lies beside a pad.
+set halo [expr {10 * $dbu}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+}
+
+# A load is across a macro when the macro lies between it and the
+# driver, and one of the two faces the macro's side
+proc across_macro {boxes driver_x driver_y x y} {
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {min($driver_x, $x) < $x0 && max($driver_x, $x) > $x1
+            && (($driver_y > $y0 && $driver_y < $y1) || ($y > $y0 && $y < $y1))} {
+            return 1
+        }
+        if {min($driver_y, $y) < $y0 && max($driver_y, $y) > $y1
+            && (($driver_x > $x0 && $driver_x < $x1) || ($x > $x0 && $x < $x1))} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc buffer_macro_crossings {boxes} {
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set crossings {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver $pin
+            }
+        }
+        if {$driver eq ""} continue
+        set cell [[[$driver getInst] getMaster] getName]
+        if {[regexp {^sg13g2_(buf|inv)_([0-9]+)$} $cell -> kind size] && $size >= 2} continue
+        if {$cell in {sg13g2_tiehi sg13g2_tielo} || [[[$driver getInst] getMaster] isPad]} continue
+        set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
+        if {[get_property [get_pins $driver_name] is_clock]} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set loads {}
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} continue
+            lassign [$pin getAvgXY] found x y
+            if {[across_macro $boxes $driver_x $driver_y $x $y]} {
+                lappend loads [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+            }
+        }
+        if {[llength $loads] > 0} {
+            lappend crossings [list [$net getName] $cell $driver_x $driver_y $loads]
+        }
+    }
+
+    foreach crossing $crossings {
+        lassign $crossing name cell x y loads
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads \
+            -buffer_name macro_cross -net_name macro_cross \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        puts [format "macro crossing: %s (%s) buffered to %d loads" $name $cell [llength $loads]]
+    }
+    return [llength $crossings]
+}
+
+puts "macro crossings buffered: [buffer_macro_crossings $macro_boxes]"
+detailed_placement
+
+# ------------------------------------------------------------------
 #  Setup repair
 # ------------------------------------------------------------------
 
@@ -186,6 +274,14 @@ for {set round 1} {$round <= 3} {incr round} {
     if {$slack >= 0} {
         break
     }
+}
+
+# Setup repair may take out a crossing buffer on a failing path
+set rebuffered [buffer_macro_crossings $macro_boxes]
+puts "macro crossings buffered after setup repair: $rebuffered"
+if {$rebuffered > 0} {
+    detailed_placement
+    estimate_parasitics -placement
 }
 global_connect
 report_tns -digits 3

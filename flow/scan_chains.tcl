@@ -70,7 +70,12 @@ set outputs {}
 for {set bit 0} {$bit < 8} {incr bit} {
     set pad  [$block findInst u_pad_bo_data_$bit]
     set port [[[$pad findITerm pad] getNet] getName]
+    # Placement repair may buffer the mux's net to the pad (a net
+    # across a macro), so the mux is found back through buffers
     set mux  [driver_of [[$pad findITerm c2p] getNet]]
+    while {$mux ne "NULL" && [string match sg13g2_buf_* [[[$mux getInst] getMaster] getName]]} {
+        set mux [driver_of [[[$mux getInst] findITerm A] getNet]]
+    }
     if {$mux eq "NULL" || [[$mux getInst] findITerm S] eq "NULL"
         || ![on_test_mode [[[$mux getInst] findITerm S] getNet]]} {
         error "scan_chains: $port is not driven by a test-mode mux"

@@ -347,8 +347,10 @@ the GDS files differ only in their header.
 
 ``r6b`` ran beside it as a trial of the byte leaves padding through
 routing: ``make signoff NUM_CORES=6`` in a clean clone of a commit that
-turned ``BALANCE_BYTE_LEAVES`` on by default (six threads, so its
-placement differs from ``rel6``'s). Its stages gave:
+turned ``BALANCE_BYTE_LEAVES`` on by default, on six threads. Its
+placed database is equal byte for byte to ``rel6``'s (compared after
+both runs), so the two layouts part at the tree stage, where the
+setting acts. Its stages gave:
 
 ===========================  ==================  ==================
 Figure                       ``rel6``            ``r6b``
@@ -377,8 +379,10 @@ one load at x 804.5 um, the same in the placed, tree, global-route and
 routed databases). In the routed database it was within the limits
 (the repair stage's first count found only the 15 output pad pins over
 slew); its reroute, with the diode added beside the load, took it
-over. No stage buffered the long net; why the repairs on placement
-estimates left it was not traced. The stage ran one round
+over. No stage buffered the long net: the estimate priced it at its
+Steiner length, well inside the limits, and no stage bounds wire
+length, while the reroute went round the macros (traced in
+``placement_repair.rst``, section 5). The stage ran one round
 (``ECO_ROUNDS``) and passed the database on with the miss. ``r6b``'s
 sign-off run was stopped in its first checks, so that ``rel6``'s could
 have the cores; it wrote no verdict. ``BALANCE_BYTE_LEAVES`` stays off
