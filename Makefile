@@ -105,7 +105,7 @@ PLACE_SOURCES := flow/place_repair.tcl
 CTS_SOURCES   := flow/cts_prepare.tcl flow/scan_chains.tcl flow/clock_tree.tcl \
     flow/clock_balance.tcl flow/cts_repair.tcl
 GRT_SOURCES   := flow/route.mk flow/global_route.tcl flow/grt_report.tcl
-ECO_SOURCES   := flow/eco.tcl flow/eco_local.tcl
+ECO_SOURCES   := flow/eco.tcl flow/eco_rounds.sh flow/hold_fast.tcl flow/eco_local.tcl
 FINAL_SOURCES := flow/names.tcl flow/port_pins.tcl
 GDS_SOURCES   := flow/chip_finish.py
 
@@ -113,7 +113,6 @@ CTS_DB     := $(BUILD)/cts.odb
 GRT_DB     := $(BUILD)/global_route.odb
 ROUTED     := $(BUILD)/routed.odb
 ECO_DB     := $(BUILD)/eco.odb
-ECO_ROUNDS ?= 1
 FINAL      := $(BUILD)/final.odb
 FINAL_V    := $(BUILD)/final.v
 CHAINS     := $(BUILD)/scan_chains.txt
@@ -128,9 +127,15 @@ $(PLACED): $(FLOORPLAN) $(PLACE_SOURCES)
 	$(ORFS) do-place
 	cp $(ORFS_OUT)/3_place.odb $@
 
-$(CTS_DB): $(PLACED) $(CTS_SOURCES)
+# The tree stage's hold is repaired again at the fast corner alone
+# (flow/hold_fast.tcl), where the holds that the flow's SDC cuts are
+# timed. Global routing reads the repaired 4_cts.odb.
+$(CTS_DB): $(PLACED) $(CTS_SOURCES) flow/hold_fast.tcl
 	$(ORFS) do-cts
 	cp $(ORFS_OUT)/scan_chains.txt $(CHAINS)
+	HOLD_DB=$(ORFS_OUT)/4_1_cts.odb HOLD_OUTPUT=$(ORFS_OUT)/4_2_hold_fast.odb HOLD_MARGIN=0.05 \
+	    $(ORFS) run RUN_SCRIPT=$(ROOT)/flow/hold_fast.tcl RUN_LOG_NAME_STEM=4_2_hold_fast
+	cp $(ORFS_OUT)/4_2_hold_fast.odb $(ORFS_OUT)/4_cts.odb
 	cp $(ORFS_OUT)/4_cts.odb $@
 
 $(CHAINS): $(CTS_DB)
@@ -143,25 +148,37 @@ $(ROUTED): $(GRT_DB)
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ORFS_OUT)/5_route.odb $@
 
-# Repair on the routed database with extracted wires, one round by
-# default (ECO_ROUNDS=0 takes the routed database unchanged). The
-# default mode (flow/eco.tcl) routes every net again; it closed setup
-# and hold on r4's routed database (r4e). ECO_MODE=local
-# (flow/eco_local.tcl) moves only the cells that it changes and routes
-# only their nets again, but its router stops on SRAM and pad nets
-# (runs/closure.rst).
-ECO_MODE ?= reroute
-ECO_SCRIPT_reroute := flow/eco.tcl
-ECO_SCRIPT_local   := flow/eco_local.tcl
+# Repair on the routed database with extracted wires, in rounds until
+# nothing that sign-off judges is over (flow/eco_rounds.sh), at most
+# ECO_ROUNDS of them. A miss after the last round stops the flow, and
+# no database is written. ECO_ROUNDS=0 takes the routed database
+# unchanged. The default mode (flow/eco.tcl) routes every net again.
+# ECO_MODE=local (flow/eco_local.tcl) is one session that moves only
+# the cells that it changes and routes only their nets again, but its
+# router stops on SRAM and pad nets (runs/closure.rst).
+ECO_ROUNDS ?= 3
+ECO_MODE   ?= reroute
+
+# ECO_ACCEPT=<reason> takes the best round on to the final stages with
+# its misses and records it in $(BUILD)/eco_accept.txt. It is for use
+# only after three different attempts have failed, with the miss
+# listed in signoff/pending.
+ECO_ACCEPT ?=
 
 $(ECO_DB): $(ROUTED) $(ECO_SOURCES)
+	rm -f $@ $(BUILD)/eco_accept.txt
 ifeq ($(ECO_ROUNDS),0)
 	cp $(ROUTED) $@
-else
+else ifeq ($(ECO_MODE),local)
 	rm -f $(ORFS_OUT)/6_1_fill.odb
 	cp $(ROUTED) $(ORFS_OUT)/5_route.odb
-	ECO_ROUNDS=$(ECO_ROUNDS) $(ORFS) run RUN_SCRIPT=$(ROOT)/$(ECO_SCRIPT_$(ECO_MODE)) RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(ROOT)/flow/eco_local.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(ORFS_OUT)/6_1_fill.odb $@
+else
+	cp $(ROUTED) $(ORFS_OUT)/5_route.odb
+	ECO_ORFS="$(ORFS)" ECO_RESULTS=$(ORFS_OUT) ECO_LOGS=$(ORFS_WORK)/logs/ihp-sg13g2/$(DESIGN)/base \
+	    ECO_ROUNDS=$(ECO_ROUNDS) ECO_TARGET=$@ ECO_RECORD=$(BUILD)/eco_accept.txt \
+	    ECO_ACCEPT="$(ECO_ACCEPT)" flow/eco_rounds.sh
 endif
 
 # The final report extracts parasitics and writes the netlist. Its GDS

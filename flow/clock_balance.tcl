@@ -103,7 +103,7 @@ foreach inst [concat $state_macros $row_buffers] {
         # The tree builder names its last level clkbuf_leaf_* on a large
         # tap and clkbuf_*_f_* on a small one, so a leaf is any buffer
         # of a register tap of the lane that drives a flop.
-        if {![regexp "^clkbuf_.*_clk_tap_${side}_(south|middle|north)\$" [$leaf getName]]
+        if {![regexp "^clkbuf_.*_clk_tap_${side}_(south|middle|north)(_\[0-9\]+)?\$" [$leaf getName]]
             || ![drives_register $leaf]} {
             continue
         }
@@ -146,25 +146,32 @@ detailed_placement
 #  Balance
 # ------------------------------------------------------------------
 
-# The tree builder balances each tap net on its own, and gated
-# branches not at all. Branches whose latest register arrives early
-# at the slow corner get buffers in front of them: first the taps,
-# each measured over everything below it, then each gate and SRAM
-# buffer within its tap. The target is the latest core_clk register.
-# byte_clk stays out of it: with both corners loaded its arrival takes
-# the slow latency up to the divider, about 1 ns late, which padded
-# every other branch in c3.
+# The tree builder balances each tap net on its own. Branches whose
+# latest register arrives early at the slow corner get buffers in front
+# of them: first the taps, each measured over everything below it,
+# within 0.08 ns, then each gate and SRAM buffer within its tap, within
+# 0.2 ns, which keeps the padding to a few cells inside the skew bound.
+# The target is the latest core_clk register. A chain in front of a tap
+# buffer adds more than its buffers' own delay, so the taps count a
+# larger step. byte_clk stays out of it: with both corners loaded its
+# arrival takes the slow latency up to the divider, about 1 ns late,
+# which padded every other branch in c3. The clock gates are hung in
+# the tree between the two stages.
 set_propagated_clock [all_clocks]
 set balance_tolerance 0.08
+set leaf_tolerance    0.2
 set balance_step      0.11
+set tap_step          0.14
 set balance_rounds    12
 set balance_spacing   8.0
 
-# Latest register arrival below a net, through buffers and gates
+# Latest register arrival below a net, through buffers and gates, but
+# not through the gates in ::skipped_gates
+set skipped_gates [dict create]
 proc latest_below {net arrivals} {
     set latest ""
     foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} {
+        if {[$pin isOutputSignal] || [dict exists $::skipped_gates [$pin getInst]]} {
             continue
         }
         set arrival ""
@@ -222,106 +229,346 @@ proc driver_location {net} {
     error "clock_balance: no driver on [$net getName]"
 }
 
-set delay_count 0
-set stage taps
-for {set round 0} {$round < $balance_rounds} {incr round} {
-    estimate_parasitics -placement
-    set arrivals [dict create]
-    set slowest 0.0
-    foreach pin [all_registers -clock_pins] {
-        set arrival [get_property $pin arrival_max_rise]
-        dict set arrivals [sta::sta_to_db_pin $pin] $arrival
-        set clocks [get_full_name [get_property $pin clocks]]
-        if {$clocks eq "core_clk" && $arrival > $slowest} {
-            set slowest $arrival
-        }
+proc branch_output {inst} {
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} {
+        set output [$inst findITerm GCLK]
     }
+    return [$output getNet]
+}
 
-    # The target is held through a stage, because a delay buffer can
-    # also slow the branches that share its net
-    if {![info exists target]} {
-        set target $slowest
-    }
-
-    # The divider is the byte clock's source, so the byte registers
-    # stand for the byte tap
-    set byte_latest 0.0
-    foreach pin [all_registers -clock_pins -clock byte_clk] {
-        if {[get_full_name [get_property $pin clocks]] eq "byte_clk"} {
-            set byte_latest [expr {max($byte_latest, [dict get $arrivals [sta::sta_to_db_pin $pin]])}]
-        }
-    }
-
-    set added 0
-    foreach pin [branch_pins $stage] {
-        set inst [$pin getInst]
-        if {[$inst getName] eq "clk_tap_byte_buf"} {
-            set latest $byte_latest
-        } else {
-            set output [$inst findITerm X]
-            if {$output eq "NULL"} {
-                set output [$inst findITerm GCLK]
+# Pads the branches of a stage up to the target, in rounds
+proc pad_stage {stage} {
+    global target delay_count balance_tolerance leaf_tolerance balance_step tap_step balance_rounds balance_spacing delay_cells
+    for {set round 0} {$round < $balance_rounds} {incr round} {
+        estimate_parasitics -placement
+        set arrivals [dict create]
+        set slowest 0.0
+        foreach pin [all_registers -clock_pins] {
+            set arrival [get_property $pin arrival_max_rise]
+            dict set arrivals [sta::sta_to_db_pin $pin] $arrival
+            set clocks [get_full_name [get_property $pin clocks]]
+            if {$clocks eq "core_clk" && $arrival > $slowest} {
+                set slowest $arrival
             }
-            set latest [latest_below [$output getNet] $arrivals]
         }
-        set goal $target
-        if {[string match clkbuf_*clk_tap_byte_* [$inst getName]]} {
-            set goal $byte_latest
+
+        # The divider is the byte clock's source, so the byte registers
+        # stand for the byte tap
+        set byte_latest 0.0
+        foreach pin [all_registers -clock_pins -clock byte_clk] {
+            if {[get_full_name [get_property $pin clocks]] eq "byte_clk"} {
+                set byte_latest [expr {max($byte_latest, [dict get $arrivals [sta::sta_to_db_pin $pin]])}]
+            }
         }
-        if {$latest eq "" || $goal - $latest <= $balance_tolerance} {
-            continue
+
+        set branches {}
+        foreach pin [branch_pins $stage] {
+            set inst [$pin getInst]
+            if {[$inst getName] eq "clk_tap_byte_buf"} {
+                set latest $byte_latest
+            } else {
+                set latest [latest_below [branch_output $inst] $arrivals]
+            }
+            lappend branches $pin $latest
         }
-        # The chain runs from the branch root back towards its driver,
-        # one buffer every few rows, so that no pin gets a pile
-        lassign [$pin getAvgXY] found x y
-        lassign [driver_location [$pin getNet]] driver_x driver_y
-        # Delay cells first, largest to smallest, if the build names
-        # them, and buffers for the rest
-        set remaining [expr {$goal - $latest}]
-        set cells {}
-        if {$stage eq "leaves"} {
-            foreach {cell step} $delay_cells {
-                while {$remaining >= $step} {
-                    lappend cells $cell
-                    set remaining [expr {$remaining - $step}]
+
+        # The leaves' target is held through the stage, because a delay
+        # buffer can also slow the branches that share its net. The taps
+        # follow the latest register, so that a tap that overshoots
+        # raises the others at their roots, not at every gate.
+        if {![info exists target] || $stage eq "taps"} {
+            set target $slowest
+        }
+
+        set added 0
+        foreach {pin latest} $branches {
+            set inst [$pin getInst]
+            set goal $target
+            if {[string match clkbuf_*clk_tap_byte_* [$inst getName]]} {
+                set goal $byte_latest
+            }
+            set tolerance [expr {$stage eq "taps" ? $balance_tolerance : $leaf_tolerance}]
+            if {$latest eq "" || $goal - $latest <= $tolerance} {
+                continue
+            }
+            # The chain runs from the branch root back towards its driver,
+            # one buffer every few rows, so that no pin gets a pile
+            lassign [$pin getAvgXY] found x y
+            lassign [driver_location [$pin getNet]] driver_x driver_y
+            # Delay cells first, largest to smallest, if the build names
+            # them, and buffers for the rest
+            set remaining [expr {$goal - $latest}]
+            set cells {}
+            if {$stage eq "leaves"} {
+                foreach {cell step} $delay_cells {
+                    while {$remaining >= $step} {
+                        lappend cells $cell
+                        set remaining [expr {$remaining - $step}]
+                    }
+                }
+            }
+            set step [expr {$stage eq "taps" ? $tap_step : $balance_step}]
+            set buffers [expr {int($remaining / $step)}]
+            if {[llength $cells] == 0} {
+                set buffers [expr {max(1, $buffers)}]
+            }
+            lappend cells {*}[lrepeat $buffers $::delay_cell]
+            set count [llength $cells]
+            set dx [expr {$driver_x - $x}]
+            set dy [expr {$driver_y - $y}]
+            set length [expr {hypot($dx, $dy)}]
+            if {$length < 1.0} {
+                set dx 1.0
+                set dy 0.0
+                set length 1.0
+            }
+            set spacing [expr {max($length / ($count + 1), $balance_spacing * $::dbu)}]
+            for {set i 0} {$i < $count} {incr i} {
+                set distance [expr {($count - $i) * $spacing}]
+                set name clk_delay_$delay_count
+                set load [get_pins [$inst getName]/[[$pin getMTerm] getName]]
+                insert_buffer -buffer_cell [lindex $cells $i] -load_pins $load \
+                    -location [list [microns [expr {$x + $dx / $length * $distance}]] \
+                                    [microns [expr {$y + $dy / $length * $distance}]]] \
+                    -buffer_name $name -net_name $name
+                incr delay_count
+                incr added
+            }
+        }
+        puts [format "clock_balance: round %d, %s, target %.3f ns, latest %.3f ns, %d buffers added" \
+            $round $stage $target $slowest $added]
+        if {$added == 0} {
+            break
+        }
+    }
+    unset target
+}
+
+# ------------------------------------------------------------------
+#  Gates hung in the tree
+# ------------------------------------------------------------------
+
+# The byte path's gates wait on the byte root net, and a core gate
+# whose registers arrive later than most of its gate tap's (a gate of
+# many registers) is taken off the tap. Each moves to the
+# tree net whose arrival, plus the gate's own depth to its latest
+# register, brings that register to the latest ungated register of its
+# clock, less a margin. Nets keep at most eight loads, and a driver
+# beyond reach costs extra. What a gate still lacks is padded later,
+# at the roots and leaves.
+set hang_margin    0.08
+set hang_tolerance 0.05
+set hang_reach     250.0
+set hang_wire      0.0002
+set hang_distance  0.0004
+set hang_rounds    3
+set fanout_limit   8
+
+proc driver_pin {net} {
+    if {$net eq "NULL"} {
+        return ""
+    }
+    foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+            return $pin
+        }
+    }
+    return ""
+}
+
+proc pin_arrival {pin} {
+    set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+    return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc pin_location {pin} {
+    lassign [$pin getAvgXY] found x y
+    return [list [microns $x] [microns $y]]
+}
+
+proc input_count {net} {
+    set count 0
+    foreach pin [$net getITerms] {
+        if {[$pin isInputSignal]} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc register_arrivals {} {
+    set arrivals [dict create]
+    foreach pin [all_registers -clock_pins] {
+        dict set arrivals [sta::sta_to_db_pin $pin] [get_property $pin arrival_max_rise]
+    }
+    return $arrivals
+}
+
+# Nets below a root through buffers only
+proc branch_nets {root} {
+    set nets [list $root]
+    for {set i 0} {$i < [llength $nets]} {incr i} {
+        foreach pin [[lindex $nets $i] getITerms] {
+            set inst [$pin getInst]
+            if {[$pin isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                set output [driver_pin [[$inst findITerm X] getNet]]
+                if {$output ne ""} {
+                    lappend nets [$output getNet]
                 }
             }
         }
-        set buffers [expr {int($remaining / $balance_step)}]
-        if {[llength $cells] == 0} {
-            set buffers [expr {max(1, $buffers)}]
-        }
-        lappend cells {*}[lrepeat $buffers $delay_cell]
-        set count [llength $cells]
-        set dx [expr {$driver_x - $x}]
-        set dy [expr {$driver_y - $y}]
-        set length [expr {hypot($dx, $dy)}]
-        if {$length < 1.0} {
-            set dx 1.0
-            set dy 0.0
-            set length 1.0
-        }
-        set spacing [expr {max($length / ($count + 1), $balance_spacing * $::dbu)}]
-        for {set i 0} {$i < $count} {incr i} {
-            set distance [expr {($count - $i) * $spacing}]
-            set name clk_delay_$delay_count
-            set load [get_pins [$inst getName]/[[$pin getMTerm] getName]]
-            insert_buffer -buffer_cell [lindex $cells $i] -load_pins $load \
-                -location [list [microns [expr {$x + $dx / $length * $distance}]] \
-                                [microns [expr {$y + $dy / $length * $distance}]]] \
-                -buffer_name $name -net_name $name
-            incr delay_count
-            incr added
+    }
+    return $nets
+}
+
+proc ungated_latest {root arrivals} {
+    set latest ""
+    foreach net [branch_nets $root] {
+        foreach pin [$net getITerms] {
+            if {[dict exists $arrivals $pin]} {
+                set arrival [dict get $arrivals $pin]
+                if {$latest eq "" || $arrival > $latest} {
+                    set latest $arrival
+                }
+            }
         }
     }
-    puts [format "clock_balance: round %d, %s, target %.3f ns, latest %.3f ns, %d buffers added" \
-        $round $stage $target $slowest $added]
-    if {$added == 0} {
-        if {$stage eq "leaves"} {
-            break
+    return $latest
+}
+
+set byte_mux [$block findInst u_core.u_clk_mux.u_mux]
+set hang_roots [list core [$block findNet clk_lane_west] core [$block findNet clk_lane_east] \
+    core [$block findNet clk_gate_lane_west] core [$block findNet clk_gate_lane_east] \
+    byte [[$byte_mux findITerm X] getNet]]
+
+# Candidate nets with the latest ungated register of their clock, the
+# driver's arrival and location
+proc hang_candidates {arrivals} {
+    set reference [dict create]
+    dict set reference core [ungated_latest [$::block findNet clk_lane_west] $arrivals]
+    dict set reference core [expr {max([dict get $reference core], [ungated_latest [$::block findNet clk_lane_east] $arrivals])}]
+    dict set reference byte [expr {max([ungated_latest [$::block findNet clk_tap_byte_west] $arrivals],
+                                       [ungated_latest [$::block findNet clk_tap_byte_east] $arrivals])}]
+    set candidates {}
+    foreach {kind root} $::hang_roots {
+        foreach net [branch_nets $root] {
+            set driver [driver_pin $net]
+            if {$driver eq "" || [[[$driver getInst] getMaster] getName] eq $::delay_cell} {
+                continue
+            }
+            lassign [pin_location $driver] x y
+            lappend candidates [list $net $kind [dict get $reference $kind] [pin_arrival $driver] $x $y]
         }
-        set stage leaves
-        unset target
+    }
+    return $candidates
+}
+
+# The candidate that lands a gate of the given depth nearest the latest
+# ungated register of its clock, less the margin
+proc best_net {pin kind depth candidates} {
+    lassign [pin_location $pin] x y
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate net branch reference arrival driver_x driver_y
+        if {$branch ne $kind} {
+            continue
+        }
+        if {[$pin getNet] ne $net && [input_count $net] >= $::fanout_limit} {
+            continue
+        }
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        set error [expr {$arrival + $::hang_wire * $distance + $depth - ($reference - $::hang_margin)}]
+        set cost [expr {abs($error) + $::hang_distance * $distance + 0.002 * max(0.0, $distance - $::hang_reach)}]
+        if {$best eq "" || $cost < [lindex $best 2]} {
+            set best [list $net $error $cost]
+        }
+    }
+    return $best
+}
+
+proc hang {pin net} {
+    $pin disconnect
+    $pin connect $net
+}
+
+# Gates to hang and rounds that correct them by their measured error
+set hung {}
+for {set round 0} {$round <= $hang_rounds} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [register_arrivals]
+    set candidates [hang_candidates $arrivals]
+    if {$round == 0} {
+        set gate_latest [dict create]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+                continue
+            }
+            set pin [$inst findITerm CLK]
+            set latest [latest_below [branch_output $inst] $arrivals]
+            if {[[$pin getNet] getName] eq "clk_byte_root"} {
+                lappend hung [list $pin byte]
+            } elseif {[regexp {clk_tap_gates_[a-z]+_[a-z]+} [[$pin getNet] getName] tap]} {
+                dict lappend gate_latest $tap [list $pin $latest]
+            }
+        }
+        # A gate deeper than most of its tap's is hung apart
+        dict for {tap gates} $gate_latest {
+            set values [lsort -real [lmap gate $gates {lindex $gate 1}]]
+            set median [lindex $values [expr {[llength $values] / 2}]]
+            foreach gate $gates {
+                if {[lindex $gate 1] > $median + $hang_tolerance} {
+                    lappend hung [list [lindex $gate 0] core]
+                }
+            }
+        }
+    }
+    set moved 0
+    set worst_early 0.0
+    set worst_late 0.0
+    foreach entry $hung {
+        lassign $entry pin kind
+        set latest [latest_below [branch_output [$pin getInst]] $arrivals]
+        set reference [lindex [lsearch -index 1 -inline $candidates $kind] 2]
+        set error [expr {$latest - ($reference - $hang_margin)}]
+        set worst_early [expr {min($worst_early, $error)}]
+        set worst_late [expr {max($worst_late, $error)}]
+        if {abs($error) <= $hang_tolerance && $round > 0} {
+            continue
+        }
+        set best [best_net $pin $kind [expr {$latest - [pin_arrival $pin]}] $candidates]
+        if {$best eq ""} {
+            error "clock_balance: no tree net with room for [[$pin getInst] getName]"
+        }
+        if {[lindex $best 0] ne [$pin getNet] && ($round == 0 || abs([lindex $best 1]) < abs($error) - 0.02)} {
+            hang $pin [lindex $best 0]
+            incr moved
+        }
+    }
+    puts [format "clock_balance: hang round %d, %d gates, error %.3f to %.3f ns, %d moved" \
+        $round [llength $hung] $worst_early $worst_late $moved]
+    if {$moved == 0} {
+        break
     }
 }
+
+# ------------------------------------------------------------------
+#  Roots
+# ------------------------------------------------------------------
+
+# A tap is measured without the gates hung in it, whose own error
+# would set its padding
+foreach entry $hung {
+    dict set skipped_gates [[lindex $entry 0] getInst] 1
+}
+set delay_count 0
+pad_stage taps
+set skipped_gates [dict create]
+detailed_placement
+
+# ------------------------------------------------------------------
+#  Leaves
+# ------------------------------------------------------------------
+
+pad_stage leaves
 detailed_placement

@@ -143,11 +143,11 @@ foreach pin [$root_net getITerms] {
         continue
     }
     set region [region_of [$inst getName] $x]
+    set band [lindex {south middle north} [expr {min(2, int(($y - $core_ymin) / $band_height))}]]
     if {$master eq "sg13g2_slgcp_1"} {
-        set key [expr {$x < $centre_x ? "west_gates" : "east_gates"}]
+        set key gates_[expr {$x < $centre_x ? "west" : "east"}]_$band
     } elseif {$region eq "west" || $region eq "east"} {
-        set band [expr {min(2, int(($y - $core_ymin) / $band_height))}]
-        set key ${region}_[lindex {south middle north} $band]
+        set key ${region}_$band
     } else {
         set key $region
     }
@@ -159,6 +159,33 @@ foreach pin [$root_net getITerms] {
 # that arrives far earlier than the registers.
 foreach pin $sram_pins {
     $pin disconnect
+}
+
+# A tap of many sinks gets a deep tree that sets the latest arrival
+# for every other tap, so large regions are split by location
+set tap_limit 160
+foreach key [dict keys $sinks] {
+    set pins [dict get $sinks $key]
+    if {[llength $pins] <= $tap_limit} {
+        continue
+    }
+    set points {}
+    foreach pin $pins {
+        lassign [$pin getAvgXY] found x y
+        lappend points [list $x $y $pin]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set points [lsort -integer -index [expr {$width > $height ? 0 : 1}] $points]
+    set parts [expr {int(ceil([llength $pins] / double($tap_limit)))}]
+    set size [expr {int(ceil([llength $pins] / double($parts)))}]
+    dict unset sinks $key
+    for {set part 0} {$part < $parts} {incr part} {
+        set members [lrange $points [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+        dict set sinks ${key}_$part [lmap member $members {lindex $member 2}]
+    }
 }
 
 # ------------------------------------------------------------------
@@ -186,16 +213,27 @@ foreach side {west east} {
     add_clock_buffer clk_lane_$side $trunk_cell [set ${side}_x] $centre_y $centre_net $lane_net($side)
 }
 
+# The clock gates' lanes leave the trunk one buffer before the centre,
+# so that a gate's own delay and its registers' leaf land with the
+# lanes' leaves
+set early_net [$block findNet clk_trunk_[expr {$segments - 1}]]
+foreach side {west east} {
+    set gate_lane($side) [odb::dbNet_create $block clk_gate_lane_$side]
+    $gate_lane($side) setSigType CLOCK
+    add_clock_buffer clk_gate_lane_$side $trunk_cell [set ${side}_x] [expr {$centre_y - 20.0}] $early_net $gate_lane($side)
+}
+
 # ------------------------------------------------------------------
 #  Taps
 # ------------------------------------------------------------------
 
-# Tap buffers sit on the lane lines at the middle of their sinks.
-# The gate taps hang one trunk buffer before the centre and the
-# divider two, so that the gate's own delay, or the divider register,
-# its buffer and the test clock mux, land their registers near the
+# Tap buffers sit on the lane lines at the middle of their sinks, a
+# split tap at the middle of its part. The clock gates get taps of
+# their own by band on the gate lanes, whose trees end at the gates.
+# The divider hangs two
+# trunk buffers before the centre, so that the divider register, its
+# buffer and the test clock mux land the byte registers near the
 # lanes' leaves.
-set early_net [$block findNet clk_trunk_[expr {$segments - 1}]]
 set earlier_net [$block findNet clk_trunk_[expr {max(0, $segments - 2)}]]
 set tap_nets {}
 dict for {key pins} $sinks {
@@ -210,8 +248,10 @@ dict for {key pins} $sinks {
     set mean_x [expr {$sum_x / $count}]
     set mean_y [expr {$sum_y / $count}]
     switch -glob $key {
-        west_gates { set driver $early_net; set x $west_x; set y $trunk_y }
-        east_gates { set driver $early_net; set x $east_x; set y $trunk_y }
+        gates_west_* { set driver $gate_lane(west); set x $west_x; set y $mean_y }
+        gates_east_* { set driver $gate_lane(east); set x $east_x; set y $mean_y }
+        west_*_*   { set driver $lane_net(west); set x $mean_x; set y $mean_y }
+        east_*_*   { set driver $lane_net(east); set x $mean_x; set y $mean_y }
         west_*     { set driver $lane_net(west); set x $west_x; set y $mean_y }
         east_*     { set driver $lane_net(east); set x $east_x; set y $mean_y }
         shared     { set driver $lane_net(west); set x $mean_x; set y $mean_y }
@@ -249,14 +289,23 @@ lassign [[$mux findITerm X] getAvgXY] found mux_x mux_y
 set byte_root [odb::dbNet_create $block clk_byte_root]
 $byte_root setSigType CLOCK
 set byte_sinks [dict create]
+set byte_gates {}
 foreach pin [$byte_net getITerms] {
     if {[$pin isOutputSignal] || [string match sg13g2_IOPad* [[[$pin getInst] getMaster] getName]]} {
         continue
     }
     lassign [$pin getAvgXY] found x y
+    if {[[[$pin getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend byte_gates $pin
+        continue
+    }
     dict lappend byte_sinks [expr {[microns $x] < $centre_x ? "byte_west" : "byte_east"}] $pin
 }
 add_clock_buffer clk_byte_root $trunk_cell [microns $mux_x] [microns $mux_y] $byte_net $byte_root
+
+# The byte path's gates wait on the root net, like the core gates on
+# their taps, until flow/clock_balance.tcl hangs them in the byte tree
+move_pins $byte_gates $byte_root
 set byte_taps {}
 dict for {key pins} $byte_sinks {
     set sum_x 0.0

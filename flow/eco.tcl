@@ -1,28 +1,36 @@
 # ------------------------------------------------------------------
-#  eco.tcl    repair on the routed database with extracted wires
+#  eco.tcl    one step of a repair round on the routed database
 # ------------------------------------------------------------------
 
-# Run by the flow's own environment (make run RUN_SCRIPT=...), which
-# gives the corners' Liberty, the RC rules and the results folder.
-# Writes 6_1_fill.odb and its SDC, which the final report reads.
+# Run by flow/eco_rounds.sh in the flow's own environment (make run
+# RUN_SCRIPT=...), which gives the corners' Liberty, the RC rules and
+# the results folder. ECO_STEP (repair or route), ECO_ROUND, ECO_INPUT
+# and ECO_OUTPUT are set, and the databases lie in the results folder.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design $::env(ECO_INPUT) 5_route.sdc
 set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
 
-set block      [ord::get_db_block]
-set results    $::env(RESULTS_DIR)
-set rounds     $::env(ECO_ROUNDS)
-set spef       $results/5_4_eco.spef
+set block   [ord::get_db_block]
+set results $::env(RESULTS_DIR)
+set step    $::env(ECO_STEP)
+set round   $::env(ECO_ROUND)
+set output  $results/$::env(ECO_OUTPUT)
+set spef    [file rootname $output].spef
 
-set route_args [list \
-    -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-    -output_maze $results/maze_eco.log \
-    -drc_report_iter_step 5 \
-    -verbose 1]
-
-# Antenna repair reroutes the design each time, so it runs while the
-# router's own check still finds a net over the ratio, at most thrice.
-set antenna_rounds 3
+# The output pad pins drive the 5 pF board load, over their Liberty
+# limits. Sign-off holds them to their delay tables instead, so the
+# pins listed in its configuration are left out of the counts here.
+set table_pins [exec python3 -c {
+import sys, tomllib
+with open(sys.argv[1], "rb") as file:
+    config = tomllib.load(file)
+for table in config["timing"]["macro_pin"]:
+    print(*table["name"])
+} $::env(JBE_ROOT)/signoff/jbe_chip.toml]
+if {[llength $table_pins] == 0} {
+    error "eco: no pad pin listed in signoff/jbe_chip.toml"
+}
 
 # ------------------------------------------------------------------
 #  Procedures
@@ -38,38 +46,85 @@ proc extract_wires {} {
     foreach {corner unit} {slow 1.12 fast 0.88} {
         set copy [file rootname $::spef].$corner.spef
         exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT $unit PF/" $::spef > $copy
+        exec grep -q "^\\*C_UNIT $unit PF" $copy
         read_spef -corner $corner $copy
+        file delete $copy
     }
+}
+
+# Pins over the slew, capacitance and fanout limits at either corner,
+# by check, less the pins that sign-off holds to their tables. The
+# timer's own counts must match the report's pin lines.
+proc over_pins {} {
+    # The fanout count crashes unless the check's limits are read first
+    sta::max_fanout_check_slack
+    set counts [dict create \
+        slew   [sta::max_slew_violation_count] \
+        cap    [sta::max_capacitance_violation_count] \
+        fanout [sta::max_fanout_violation_count]]
+
+    set report $::results/eco_limits.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators -max_count 100000 > $report
+    set file [open $report]
+    set lines [split [read $file] \n]
+    close $file
+
+    # A fanout line gives the limit and the fanout without a slack
+    set pins [dict create slew {} cap {} fanout {}]
+    set check ""
+    foreach line $lines {
+        switch -regexp -- $line {
+            {^max slew$}        { set check slew }
+            {^max capacitance$} { set check cap }
+            {^max fanout$}      { set check fanout }
+            {VIOLATED} {
+                if {$check eq "" || ![regexp {^(\S+)(\s+\S+){2,3}\s+\(VIOLATED\)$} $line -> pin]} {
+                    error "eco: unread line of $report: $line"
+                }
+                dict lappend pins $check $pin
+            }
+        }
+    }
+    dict for {check count} $counts {
+        set listed [llength [lsort -unique [dict get $pins $check]]]
+        if {$listed != $count} {
+            error "eco: $count $check misses counted, $listed listed in $report"
+        }
+        set core {}
+        foreach pin [lsort -unique [dict get $pins $check]] {
+            if {$pin ni $::table_pins} {
+                lappend core $pin
+            }
+        }
+        dict set pins $check $core
+    }
+    return $pins
 }
 
 proc report_state {label} {
     set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    set slew  [sta::max_slew_violation_count]
-    set cap   [sta::max_capacitance_violation_count]
-    # The fanout count crashes unless the check's limits are read first
-    sta::max_fanout_check_slack
-    set fanout [sta::max_fanout_violation_count]
+    set pins  [over_pins]
     puts [format "eco %-12s setup %8.3f ns  hold %8.3f ns  slew %5d  cap %5d  fanout %5d" \
-        $label $setup $hold $slew $cap $fanout]
-    return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0 || $fanout > 0}]
+        $label $setup $hold [llength [dict get $pins slew]] [llength [dict get $pins cap]] \
+        [llength [dict get $pins fanout]]]
+    return [dict create setup $setup hold $hold pins $pins]
 }
 
 # ------------------------------------------------------------------
-#  Routed state
+#  Repair
 # ------------------------------------------------------------------
 
-extract_wires
-report_state routed
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
+if {$step eq "repair"} {
+    extract_wires
+    puts "eco: [llength $table_pins] pad pins held to their delay tables, not counted"
+    if {$round == 1} {
+        report_state routed
+        report_worst_slack -max -digits 3
+        report_worst_slack -min -digits 3
+        report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
+    }
 
-# ------------------------------------------------------------------
-#  Repair rounds
-# ------------------------------------------------------------------
-
-for {set round 1} {$round <= $rounds} {incr round} {
     # On the extracted wires the resizer cannot insert buffers along a
     # net (RSZ-0075), but it resizes drivers and buffers at the pins.
     # On r4's routed database that cleared the four core slew pins.
@@ -101,51 +156,85 @@ for {set round 1} {$round <= $rounds} {incr round} {
     detailed_placement
     global_connect
 
-    # Every signal net is routed again from fresh guides. Rerouting only
-    # the nets that repair touched failed twice: the incremental global
-    # route stalled in maze routing for over 35 minutes on 1,338 nets,
-    # and the detailed router joined old wires at SRAM and pad pins to
-    # new access points at an angle (DRT-1010), or met 186,000 conflicts
-    # between old wires and new guides.
-    foreach net [$block getNets] {
-        if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
+    write_db $output
+    exit 0
+}
 
-    source $::env(JBE_ROOT)/flow/global_route.tcl
-    global_route -congestion_iterations 30 -verbose
-    detailed_route {*}$route_args
-
-    for {set pass 1} {$pass <= $antenna_rounds && [check_antennas] > 0} {incr pass} {
-        repair_antennas
-        detailed_route {*}$route_args
-    }
-
-    filler_placement $::env(FILL_CELLS)
-    global_connect
-    check_placement
-
-    # Extraction drops the router's patches from the wires, which then
-    # break the minimum area rule, so the database is written first
-    write_db $results/6_1_fill.odb
-    extract_wires
-    if {![report_state "round $round"]} {
-        break
-    }
+if {$step ne "route"} {
+    error "eco: unknown ECO_STEP $step"
 }
 
 # ------------------------------------------------------------------
-#  Results
+#  Routing
 # ------------------------------------------------------------------
 
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-report_tns -digits 3
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+# Every signal net is routed again from fresh guides. Rerouting only
+# the nets that repair touched failed twice: the incremental global
+# route stalled in maze routing for over 35 minutes on 1,338 nets, and
+# the detailed router joined old wires at SRAM and pad pins to new
+# access points at an angle (DRT-1010), or met 186,000 conflicts
+# between old wires and new guides.
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+set route_args [list \
+    -output_drc $::env(REPORTS_DIR)/5_4_eco_${round}_drc.rpt \
+    -output_maze $results/maze_eco.log \
+    -drc_report_iter_step 5 \
+    -verbose 1]
+
+global_connect
+source $::env(JBE_ROOT)/flow/global_route.tcl
+global_route -congestion_iterations 30 -verbose
+detailed_route {*}$route_args
+
+# Antenna repair reroutes the design each time, so it runs while the
+# router's own check still finds a net over the ratio, at most thrice.
+for {set pass 1} {$pass <= 3 && [check_antennas] > 0} {incr pass} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+set router_violations [drt::detailed_route_num_drvs]
+set antenna_nets [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_${round}_antennas.log]
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
 if {![design_is_routed]} {
     error "eco: the design has unrouted nets"
 }
 
-file copy -force $results/5_route.sdc $results/6_1_fill.sdc
+# Extraction drops the router's patches from the wires, which then
+# break the minimum area rule, so the database is written first
+write_db $output
+extract_wires
+
+# ------------------------------------------------------------------
+#  Round figures
+# ------------------------------------------------------------------
+
+set state [report_state "round $round"]
+puts [format "eco round %-6d router %5d  antenna %5d" $round $router_violations $antenna_nets]
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 3
+
+# One figure a line for flow/eco_rounds.sh, then each pin over a limit
+set file [open [file rootname $output].state w]
+puts $file "setup   [dict get $state setup]"
+puts $file "hold    [dict get $state hold]"
+foreach check {slew cap fanout} {
+    puts $file "$check [llength [dict get $state pins $check]]"
+}
+puts $file "router  $router_violations"
+puts $file "antenna $antenna_nets"
+foreach check {slew cap fanout} {
+    foreach pin [dict get $state pins $check] {
+        puts $file "pin $check $pin"
+    }
+}
+close $file
