@@ -1,0 +1,218 @@
+Timing margins of run rel6
+==========================
+
+1. Margins by path class
+------------------------
+
+The margins below are the worst slack of each class of path in
+``rel6``'s sign-off timing, one session per mode and corner with
+extracted parasitics and 5% OCV. They are read from the slack lines of
+the sign-off command's timing tables
+(``build/signoff/jbe_chip/timing/MODE/CORNER/sta.tsv``), which give
+every timed endpoint with its slack and the startpoint of its worst
+path. A path is counted as clock to clock when it runs between two
+pins of the core, as an input path when it starts at a port and as an
+output path when it ends at one. Recovery and removal checks on the
+reset pins are counted apart. The worst of each mode and corner equals
+``report.json`` of ``rel6`` to the femtosecond.
+
+The setup margins follow, in ns. ``bist`` gives the ``func`` figures in
+every class and corner.
+
+=====  ======  ==============  ======  =======  ========  =====
+Mode   Corner  Clock to clock  Inputs  Outputs  Recovery  Worst
+=====  ======  ==============  ======  =======  ========  =====
+func   slow    +0.017          +1.419  +0.005   +1.927    +0.005
+func   typ     +2.332          +1.937  +1.894   +3.965    +1.894
+func   fast    +2.714          +2.262  +2.783   +5.116    +2.262
+shift  slow    +5.818          +3.944  +0.583   +1.501    +0.583
+shift  typ     +6.393          +5.247  +3.204   +3.860    +3.204
+shift  fast    +6.726          +5.983  +4.531   +5.164    +4.531
+bist   slow    +0.017          +1.419  +0.005   +1.927    +0.005
+bist   typ     +2.332          +1.937  +1.894   +3.965    +1.894
+bist   fast    +2.714          +2.262  +2.783   +5.116    +2.262
+=====  ======  ==============  ======  =======  ========  =====
+
+In ``shift`` the port paths are bounded by one core clock period
+(7.299 ns) instead of the specification's port timing, and the path
+from the ``core_clk`` pin to the ``bo_clk`` pin through the test clock
+mux has +1.808, +4.119 and +5.132 ns at the slow, typical and fast
+corners.
+
+The hold margins follow, in ns. ``shift`` times hold only between
+registers, because its port paths and resets carry no hold check.
+
+=====  ======  ==============  ======  =======  =======  =====
+Mode   Corner  Clock to clock  Inputs  Outputs  Removal  Worst
+=====  ======  ==============  ======  =======  =======  =====
+func   slow    +0.043          +0.592  +1.193   +0.717   +0.043
+func   typ     +0.064          +0.328  +0.512   +0.389   +0.064
+func   fast    +0.009          +0.197  +0.187   +0.205   +0.009
+shift  slow    +0.149          --      --       --       +0.149
+shift  typ     +0.104          --      --       --       +0.104
+shift  fast    +0.073          --      --       --       +0.073
+bist   slow    +0.043          +0.592  +1.193   +0.717   +0.043
+bist   typ     +0.064          +0.328  +0.512   +0.389   +0.064
+bist   fast    +0.009          +0.197  +0.187   +0.205   +0.009
+=====  ======  ==============  ======  =======  =======  =====
+
+The limiting path of each class in ``func`` is listed below, at the
+corner where it is smallest.
+
+=======  ===============  ======  ==================================================================================================================
+Check    Class            Corner  Path
+=======  ===============  ======  ==================================================================================================================
+setup    clock to clock   slow    ``u_core.u_lane0.u_coder.u_state.u_macro/A_DOUT[18]`` to ``u_core.u_lane0.u_coder.u_forward.read_word[18]_reg/D``
+setup    inputs           slow    ``pix_page_start`` to ``u_core.u_lane0.u_row_store.buffer_data[0][1]_reg/SCD``
+setup    outputs          slow    ``u_core.u_pix_in.pix_ready_reg/Q`` to ``pix_ready``
+setup    recovery         slow    ``u_core.u_reset_ctrl.u_core_rst_sync.q_reg/Q`` to ``u_core.u_clk_div2.divided_reg/RESET_B``
+hold     clock to clock   fast    ``u_core.u_lane1.u_coder.u_interval.word[24]_reg/Q`` to ``u_core.u_lane1.u_coder.u_state.u_macro/B_DIN[24]``
+hold     inputs           fast    ``pix_data[3]`` to ``u_core.u_async_fifo.entries[0][5]_reg/SCD``
+hold     outputs          fast    ``u_core.u_byte_out.bo_valid_reg/Q`` to ``bo_valid``
+hold     removal          fast    ``u_core.u_reset_ctrl.byte_rst_q_reg/Q`` to ``u_core.u_lane0.u_coder.u_bytes.read_index[0]_reg/RESET_B``
+=======  ===============  ======  ==================================================================================================================
+
+A table line gives only the worst path of its endpoint. An input path
+into an endpoint whose worst path starts at a register is therefore
+counted under clock to clock.
+
+2. Margins by path group
+------------------------
+
+The timer groups paths by their capture clock, with ``path`` for the
+paths under a maximum delay and ``asynchronous`` for recovery and
+removal. The worst slack of each group in ``func``, in ns, is taken from
+the sign-off setup and hold reports (``setup.rpt``, ``hold.rpt`` in the
+same folders). ``bist`` gives the same figures.
+
+================  =======  =======  =======  ======  ======  ======
+Group             Setup    Setup    Setup    Hold    Hold    Hold
+                  slow     typ      fast     slow    typ     fast
+================  =======  =======  =======  ======  ======  ======
+``core_clk``      +0.017   +2.809   +3.300   +0.043  +0.064  +0.009
+``byte_clk``      +1.692   +2.332   +2.714   +0.342  +0.209  +0.138
+``bo_clk``        +4.728   +5.986   +6.684   +1.193  +0.512  +0.187
+``pix_clk``       +0.005   +1.894   +2.783   +0.346  +0.177  +0.092
+``spi_sclk``      +14.218  +17.154  +18.668  +0.347  +0.201  +0.107
+``path``          +0.756   +1.937   +2.262   --      --      --
+``asynchronous``  +1.927   +3.965   +5.116   +0.717  +0.389  +0.205
+================  =======  =======  =======  ======  ======  ======
+
+In ``shift`` the groups are ``core_clk`` (setup +17.521, +18.355,
++18.850 ns, hold +0.149, +0.104, +0.073 ns), ``pix_clk`` (setup
++18.117, +18.757, +19.137 ns, hold +0.346, +0.177, +0.092 ns),
+``spi_sclk`` (setup +19.879, +19.861, +19.825 ns, hold +0.347, +0.201,
++0.107 ns) and ``path`` (setup +0.583, +3.204, +4.531 ns), at the slow,
+typical and fast corners.
+
+3. Output pad of pix_ready
+--------------------------
+
+``pix_ready`` closes setup with 5 ps at the slow corner. Its register
+takes ``pix_clk`` 0.589 ns after the clock edge at the port, its Q
+reaches the pad's input (``c2p``) 0.530 ns later with a slew of
+0.286 ns, and the 16 mA pad (``sg13g2_IOPadOut16mA``) takes 3.656 ns
+with the late derate into the 5 pF board load, out of the 4.78 ns that
+the 5.0 ns output delay and 0.22 ns of uncertainty leave.
+
+The kit's Liberty gives the pad and its 30 mA counterpart
+(``sg13g2_IOPadOut30mA``) the figures below, at 5 pF and at the slew
+that ``rel6`` has at ``c2p`` (0.286, 0.185 and 0.125 ns at the slow,
+typical and fast corners), interpolated between the tables' 3 and 7 pF
+columns. The I/O supply is 3.0, 3.3 and 3.6 V at the three corners.
+
+=====================================  ==========  ==========  ==========  ==========  ==========  ==========
+Figure                                 Slow        Slow        Typical     Typical     Fast        Fast
+                                       16 mA       30 mA       16 mA       30 mA       16 mA       30 mA
+=====================================  ==========  ==========  ==========  ==========  ==========  ==========
+Delay ``c2p`` to ``pad``, rise (ns)    3.481       3.618       2.076       2.198       1.454       1.566
+Delay ``c2p`` to ``pad``, fall (ns)    3.261       3.451       1.758       1.894       1.135       1.239
+Output transition, rise (ns)           2.084       1.550       1.368       1.042       0.978       0.766
+Output transition, fall (ns)           2.024       1.852       1.306       1.236       0.940       0.918
+``c2p`` capacitance (fF)               37.1        37.1        39.2        39.2        41.8        41.8
+``pad`` max_capacitance (pF)           2.095       2.628       4.213       4.532       6.496       9.694
+IOVDD internal energy, rise (pJ)       4.9         7.8         6.1         9.9         7.5         12.5
+IOVDD internal energy, fall (pJ)       8.3         34.8        10.9        46.8        14.3        62.0
+Edge current into 5 pF, rise (mA)      5.8         7.7         9.6         12.7        14.7        18.8
+Edge current into 5 pF, fall (mA)      5.9         6.5         10.1        10.7        15.3        15.7
+=====================================  ==========  ==========  ==========  ==========  ==========  ==========
+
+The transitions run from 10% to 90% of the swing, so the edge current
+is the average over that part of the edge, I = C dV/dt = 5 pF times
+0.8 of the I/O supply over the transition time. Charging and
+discharging the board load takes C V^2 = 45.0, 54.4 and 64.8 pJ per
+cycle from IOVDD at the three corners with either pad. At typical, one
+transition thus costs 35.7 pJ with the 16 mA pad and 55.5 pJ with the
+30 mA pad. ``pix_ready`` switches seldom: its pad draws 2.1 uW in
+sign-off's power figure of the virus run.
+
+Both cells have an area of 14,400 um2 and the Liberty footprint
+``inout``. In the kit's I/O LEF both are ``CLASS PAD OUTPUT``,
+80 x 180 um on site ``sg13g2_ioSite``, with the same pins and pin
+shapes, so the 30 mA pad fits the 16 mA pad's position unchanged, and
+the register sees the same load.
+
+The 30 mA pad was put in place of ``u_pad_pix_ready`` in a timing
+session on ``rel6``'s final database and extraction, one corner a
+session, without writing the database. The 16 mA pad there gives
+sign-off's slack at each corner.
+
+======  ===================  ===================  ======
+Corner  16 mA, setup (ns)    30 mA, setup (ns)    Change
+======  ===================  ===================  ======
+slow    +0.005               -0.138               -0.144
+typ     +1.894               +1.766               -0.128
+fast    +2.783               +2.664               -0.118
+======  ===================  ===================  ======
+
+The change is not recommended. The 30 mA pad's faster edge does not
+make it earlier: its 50% point at 5 pF comes 0.10 to 0.19 ns later at
+every corner and edge, so setup at the slow corner would fail by 0.138 ns. It
+also takes 55% more energy a transition, up to 33% more edge current
+on a rising edge, and four times the internal energy on a falling edge,
+and 5 pF stays above its ``max_capacitance`` at the slow and typical
+corners, as for the 16 mA pad. Margin for ``pix_ready`` has to come
+from the register side, where the clock takes 0.589 ns to the register
+(0.298 ns to the pad's output and two ``sg13g2_buf_16``) and the
+register 0.520 ns to its Q.
+
+4. Commands
+-----------
+
+The class tables were made with this program on each ``sta.tsv``:
+
+::
+
+    awk -F'\t' '
+    $1 == "slack" {
+        class = ($3 ~ /recovery|removal/) ? "reset" : ($6 !~ /\//) ? (($7 !~ /\//) ? "through" : "outputs") : ($7 !~ /\//) ? "inputs" : "clocks"
+        key = $2 " " class
+        if (!(key in worst) || $5 + 0 < worst[key]) { worst[key] = $5 + 0; path[key] = $7 " > " $6 }
+    }
+    END { for (key in worst) printf "%s %+.3f %s\n", key, worst[key], path[key] }' sta.tsv
+
+The group table takes the first slack after each ``Path Group:`` line
+of ``setup.rpt`` and ``hold.rpt``. The pad figures were read from
+``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_{slow_1p08V_3p0V_125C,typ_1p2V_3p3V_25C,fast_1p32V_3p6V_m40C}.lib``,
+whose tables for these two cells equal the platform's copies that the
+flow reads, and the LEF from ``sg13g2_io/lef/sg13g2_io.lef``. The
+interpolated delays times the 1.05 derate equal the timer's pad delays
+to 1 ps. The timing session read the Makefile's Liberty of the corner,
+``final.odb``, ``6_final.spef`` with the corner's capacitance unit and
+``constraints/jbe_chip.func.sdc`` with propagated clocks, then ran:
+
+::
+
+    report_checks -to [get_ports pix_ready] -path_delay max -fields {slew cap input_pins}
+    replace_cell u_pad_pix_ready sg13g2_IOPadOut30mA
+    report_checks -to [get_ports pix_ready] -path_delay max -fields {slew cap input_pins}
+
+5. Not checked
+--------------
+
+Only ``pix_ready`` was tried with the 30 mA pad, and only for setup in
+``func``. Its hold (+4.016 ns at the slow corner) and the other output
+pads were not checked with the 30 mA pad. The edge currents are
+averages from the Liberty transition times, not simulated peak
+currents, and the pad's effect on the I/O supply pairs was not
+analysed.
