@@ -55,6 +55,26 @@ proc extract_wires {} {
 # Pins over the slew, capacitance and fanout limits at either corner,
 # by check, less the pins that sign-off holds to their tables. The
 # timer's own counts must match the report's pin lines.
+# Sign-off counts fanout without the antenna diodes, which the router's
+# antenna repair hangs on clock lanes and long nets (clk_lane_east_buf
+# drives six buffers and four diodes on rel7's routed database)
+set fanout_limit 8
+
+proc fanout_without_diodes {pin_name} {
+    set sta_pin [get_pins -quiet $pin_name]
+    if {$sta_pin eq ""} {
+        return [expr {$::fanout_limit + 1}]
+    }
+    set pin [sta::sta_to_db_pin $sta_pin]
+    set count 0
+    foreach load [[$pin getNet] getITerms] {
+        if {[$load isInputSignal] && ![string match sg13g2_antenna* [[[$load getInst] getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+
 proc over_pins {} {
     # The fanout count crashes unless the check's limits are read first
     sta::max_fanout_check_slack
@@ -92,9 +112,13 @@ proc over_pins {} {
         }
         set core {}
         foreach pin [lsort -unique [dict get $pins $check]] {
-            if {$pin ni $::table_pins} {
-                lappend core $pin
+            if {$pin in $::table_pins} {
+                continue
             }
+            if {$check eq "fanout" && [fanout_without_diodes $pin] <= $::fanout_limit} {
+                continue
+            }
+            lappend core $pin
         }
         dict set pins $check $core
     }
