@@ -18,6 +18,11 @@ export BALANCE_DELAY_CELLS
 BALANCE_BYTE_LEAVES ?= 0
 export BALANCE_BYTE_LEAVES
 
+# 1 moves the cells that the tree and global-route stages add out of
+# 40 um bins over 78% and 84% (flow/spread.tcl)
+SPREAD_BINS ?= 0
+export SPREAD_BINS
+
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS        := RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
@@ -103,8 +108,8 @@ FLOORPLAN_SOURCES := flow/config.mk flow/protect.tcl flow/pads.tcl flow/tracks.t
     $(wildcard constraints/*.sdc)
 PLACE_SOURCES := flow/place_repair.tcl
 CTS_SOURCES   := flow/cts_prepare.tcl flow/scan_chains.tcl flow/clock_tree.tcl \
-    flow/clock_balance.tcl flow/cts_repair.tcl
-GRT_SOURCES   := flow/route.mk flow/global_route.tcl flow/grt_report.tcl
+    flow/clock_balance.tcl flow/cts_repair.tcl flow/spread.tcl
+GRT_SOURCES   := flow/route.mk flow/global_route.tcl flow/grt_report.tcl flow/spread.tcl
 ECO_SOURCES   := flow/eco.tcl flow/eco_rounds.sh flow/hold_fast.tcl flow/eco_local.tcl
 FINAL_SOURCES := flow/names.tcl flow/port_pins.tcl
 GDS_SOURCES   := flow/chip_finish.py

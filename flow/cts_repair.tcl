@@ -89,6 +89,24 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint
+
+# ------------------------------------------------------------------
+#  Crowded bins
+# ------------------------------------------------------------------
+
+# Tree buffers, tap buffers and the clock gates that the tree builder
+# takes to their registers fill the bins beside the densest registers
+# past the 85% bound of flow/check_density.py. With SPREAD_BINS=1 the
+# cells that this stage added leave every bin over 78%, which keeps
+# room for the hold buffers of this stage and of global routing. Hold
+# is repaired after the move, on the final tree.
+if {[info exists ::env(SPREAD_BINS)] && $::env(SPREAD_BINS) eq "1"} {
+    detailed_placement
+    uplevel #0 [list source $::env(JBE_ROOT)/flow/spread.tcl]
+    spread_bins 0.78 {clkbuf_* clkload* clk_delay_* clk_split_* clk_tap_* scan_lockup_*} 80
+    estimate_parasitics -placement
+}
+
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 detailed_placement
 global_connect

@@ -2,6 +2,25 @@
 #  grt_report.tcl    timing of the legalized global-route database
 # ------------------------------------------------------------------
 
+# ------------------------------------------------------------------
+#  Crowded bins
+# ------------------------------------------------------------------
+
+# With SPREAD_BINS=1 the repair's hold and rebuffer cells leave every
+# 40 um bin over 84% for a free gap at most 28 um from where the repair
+# left them, inside the 30 um move bound of flow/check_density.py for
+# the cells that the tree stage placed. Their nets are routed again.
+if {[info exists ::env(SPREAD_BINS)] && $::env(SPREAD_BINS) eq "1"} {
+    source $::env(JBE_ROOT)/flow/spread.tcl
+    global_route -start_incremental
+    spread_bins 0.84 {hold* rebuffer* wire* load_slew*} 28
+    global_route -end_incremental
+}
+
+# ------------------------------------------------------------------
+#  Timing
+# ------------------------------------------------------------------
+
 # The stage's repair reports its slack before legalization. These
 # figures are taken on the database that detailed routing reads.
 estimate_parasitics -global_routing
