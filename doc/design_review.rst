@@ -246,3 +246,70 @@ below names its failing case, its fix and the run that shows the fix. The runs a
 |      | 0.5 ns ahead of the pixel tree, and    |          | their paths are timed at the pins.     |                            |
 |      | failed the port skew bound by 4 ps.    |          |                                        |                            |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------+
+
+4. Findings of release 1.1
+==========================
+
+The plan of release 1.1 (the clock tree built through the gates, the byte clock's skew, clock
+power, a repair stage that repeats, room after the tree, the holds that the flow cuts) was read
+against the released design before the work started, and five faults were found in it (P1 to P5).
+The runs that built it found three more (I19 to I21). Each is listed below with its fix and the run
+that covers it. The runs are recorded in ``runs/clock_rework.rst``.
+
++------+--------------------------------------+----------+--------------------------------------+------------------------------------+
+| No.  | Failing case                         | Severity | Fix, or reason for none              | Covered by                         |
++======+======================================+==========+======================================+====================================+
+| P1   | Leaf clusters over eight, or a byte  | serious  | Each gate's output net stays a clock | ``checks/clock_report.tcl``,       |
+|      | FIFO entry gate (sg13g2_slgcp_1,     |          | net of the tree builder, with sink   | largest clock fanout 8 (``t1``);   |
+|      | nine flops) driving its flops        |          | clusters of eight, so every entry    | sign-off ``electrical`` and        |
+|      | directly, break the fanout limit of  |          | gate drives its flops through leaf   | ``clocks`` (``rel7``)              |
+|      | eight that sign-off applies to clock |          | buffers. The gates' inputs are hung  |                                    |
+|      | nets, and the gate's output slew     |          | in the tree by                       |                                    |
+|      | nears the 150 ps clock-pin bound.    |          | ``flow/clock_balance.tcl``, at most  |                                    |
+|      |                                      |          | eight loads a net, antenna diodes    |                                    |
+|      |                                      |          | aside.                               |                                    |
++------+--------------------------------------+----------+--------------------------------------+------------------------------------+
+| P2   | A repair loop that counts every pin  | serious  | ``flow/eco.tcl`` leaves out the pins | Repair stage of ``rel7``; failing  |
+|      | over a Liberty limit never ends,     |          | that sign-off lists under            | input ``ecotest``                  |
+|      | because the 15 output pad pins at    |          | ``[[timing.macro_pin]]`` and the     |                                    |
+|      | the 5 pF board load are over in      |          | antenna diodes that it leaves out of |                                    |
+|      | every round.                         |          | fanout.                              |                                    |
++------+--------------------------------------+----------+--------------------------------------+------------------------------------+
+| P3   | A stage that writes nothing on a     | serious  | ``flow/eco_rounds.sh`` fails by      | Failing input ``ecotest``;         |
+|      | miss stops the release before the    |          | default and writes ``eco.odb`` under | ``rel7`` (no override)             |
+|      | final report, while a stage that     |          | a temporary name only when nothing   |                                    |
+|      | writes anyway passes a miss on.      |          | is over. ``ECO_ACCEPT`` names a      |                                    |
+|      |                                      |          | reason, carries the best round on    |                                    |
+|      |                                      |          | and records it in                    |                                    |
+|      |                                      |          | ``eco_accept.txt``.                  |                                    |
++------+--------------------------------------+----------+--------------------------------------+------------------------------------+
+| P4   | The flow cuts hold between           | serious  | ``flow/hold_fast.tcl`` times the cut | Tree stage of ``t1`` and ``rel7``  |
+|      | ``core_clk`` and ``byte_clk`` and at |          | holds with the fast corner alone     | (byte outputs -0.045 to +0.058     |
+|      | the byte outputs. The tree rework    |          | loaded and repairs them at the tree  | ns); sign-off hold at the fast     |
+|      | moves exactly these clocks, and no   |          | stage and in each repair round.      | corner (``rel7``)                  |
+|      | stage figure shows it.               |          | Output ports get delay cells before  |                                    |
+|      |                                      |          | their pads.                          |                                    |
++------+--------------------------------------+----------+--------------------------------------+------------------------------------+
+| P5   | Extending ``make fpcheck`` past      | minor    | ``make fpcheck`` stays at placement. | CI at each landing; ``make         |
+|      | placement pulls the tree and routing |          | The tree and global-route bounds are | checks`` of ``rel7``               |
+|      | into CI.                             |          | held in ``make checks``.             |                                    |
++------+--------------------------------------+----------+--------------------------------------+------------------------------------+
+| I19  | The resizer left hold misses at      | moderate | ``flow/hold_fast.tcl`` puts          | Tree stage of ``t1`` and ``rel7``  |
+|      | output ports in place (``bo_valid``  |          | ``sg13g2_dlygate4sd1_1`` cells       |                                    |
+|      | -0.045 ns at the fast corner after   |          | before the pad of each port still    |                                    |
+|      | the tree of ``t1``), inserting its   |          | under the margin. The byte outputs   |                                    |
+|      | buffers elsewhere.                   |          | keep over 4 ns of setup.             |                                    |
++------+--------------------------------------+----------+--------------------------------------+------------------------------------+
+| I20  | A buffer on a net across a macro     | minor    | ``flow/scan_chains.tcl`` finds the   | Tree stage of ``t1``;              |
+|      | broke scan stitching: the test mux   |          | mux back through buffers.            | ``checks/scan_shift.sh``           |
+|      | in front of ``bo_data[7]`` was no    |          |                                      | (``rel7``)                         |
+|      | longer the pad's driver.             |          |                                      |                                    |
++------+--------------------------------------+----------+--------------------------------------+------------------------------------+
+| I21  | Antenna diodes counted as loads in   | serious  | Fanout is counted without            | Repair stage of ``rel7``           |
+|      | the repair stage's fanout            |          | ``sg13g2_antenna*`` loads. The       |                                    |
+|      | (``clk_lane_east_buf`` drove six     |          | placed database still shows 254 gate |                                    |
+|      | buffers and four diodes after        |          | outputs over the limit.              |                                    |
+|      | routing), which sign-off does not    |          |                                      |                                    |
+|      | count. Every round would have        |          |                                      |                                    |
+|      | failed.                              |          |                                      |                                    |
++------+--------------------------------------+----------+--------------------------------------+------------------------------------+

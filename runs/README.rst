@@ -55,6 +55,11 @@ Run                         Stage reached           WNS (ns)  TNS (ns)  Hold (ns
 ``rel5p``                   GDS, sign-off           0.005     --        0.009      0         0        582,056
 ``r6b``                     GDS, sign-off stopped   -0.290    -0.701    0.003      0         --       --
 ``rel6``                    GDS, sign-off           0.005     --        0.009      0         0        582,056
+``t1``                      global route            -0.410    -7.391    0.093      0         not run  --
+``dens1`` to ``dens3``      global route            -0.290    --        0.098      0         not run  --
+``sp1``                     global route            -0.290    -2.719    0.098      0         not run  --
+``ecotest``                 repair stage, failed    -0.680    --        -0.002     --        0        --
+``rel7``                    GDS, sign-off           0.004     --        0.006      0         0        571,465
 ==========================  ======================  ========  ========  =========  ========  =======  ===============
 
 2. Records
@@ -111,6 +116,14 @@ The records below give cause, fix and figures of these runs.
 * ``release.rst``: the release runs and their verdicts.
 * ``worst_paths_rel6.rst``: worst paths of each mode and corner and the
   congestion report of the release run.
+* ``clock_rework.rst``: the clock tree built through the gates, the
+  holds that the flow cuts, the repair stage in rounds and the room
+  after the tree (``t1``, ``dens1`` to ``dens3``, ``sp1``, ``ecotest``,
+  ``rel7``).
+* ``clock_power.rst``: the clock network of ``rel6`` and ``rel7`` by
+  cell, level and arrival, and its power at the virus workload.
+* ``margins.rst``: setup and hold margins by class, mode and corner,
+  and the 30 mA pad for ``pix_ready``.
 
 ``place_6`` is the first run with 96 byte FIFO entries per lane. Its
 layout is shown in ``jbe_chip_placed.png``.
@@ -148,5 +161,11 @@ for byte; its figures are the sign-off command's, written to
 (``closure.rst``, section 8); its figures are the repair stage's own,
 and its sign-off run was stopped. ``k1``,
 ``k2``, ``k4`` and ``k5`` are clock balance trials on ``rel5``'s placement
-(``closure.rst``, section 7). Cell area is the standard cell area of
-the routed design, macros and pads left out.
+(``closure.rst``, section 7). ``t1``, ``dens1`` to ``dens3`` and ``sp1``
+give the flow's figures after global routing's legalization, with
+hold at both corners, on ``t1``'s placement (``clock_rework.rst``).
+``sp1`` is the committed bin spreading of ``5dbb940`` on four threads.
+``ecotest``'s are the repair stage's own on its failing input.
+``rel7`` is the release run of release 1.1, with the sign-off
+command's figures written to ``signoff.csv``. Cell area is the
+standard cell area of the routed design, macros and pads left out.

@@ -1,5 +1,5 @@
-Clock network and clock power of run rel6
-=========================================
+Clock network and clock power of runs rel6 and rel7
+===================================================
 
 1. Clock network
 ----------------
@@ -228,7 +228,81 @@ Own, propagated, 15.96 mW   typical       ``6_final.spef``       same           
 Estimate, 3.7 mW padding    typical       none                   two transitions a cycle at 137 MHz          --
 ==========================  ============  =====================  ==========================================  ==========
 
-4. Commands
+4. Release 1.1
+--------------
+
+The same report on ``rel7``'s final database and extraction gives the
+clock cells below, the same at every corner. The 55 padding cells sit
+at the roots of 15 taps (47 cells, at most five in a chain) and in
+front of three gates (8 cells). The four antenna diodes on the east
+lane net count as loads.
+
+==========  ========  ======================  =====  ========
+Clock       Class     Cell                    Count  Area um2
+==========  ========  ======================  =====  ========
+core_clk    buffer    ``sg13g2_buf_16``          24   1,088.6
+core_clk    buffer    ``sg13g2_buf_8``        1,384  32,644.7
+core_clk    padding   ``sg13g2_buf_2``           55     499.0
+core_clk    gate      ``sg13g2_slgcp_1``        259   7,988.8
+core_clk    load      ``sg13g2_inv_1``          371   2,019.4
+core_clk    load      ``sg13g2_inv_2``           15     108.9
+core_clk    load      ``sg13g2_antennanp``        4      21.8
+byte_clk    buffer    ``sg13g2_buf_16``           3     136.1
+byte_clk    buffer    ``sg13g2_buf_8``           16     377.4
+byte_clk    gate      ``sg13g2_slgcp_1``          3      92.5
+byte_clk    mux       ``sg13g2_mux2_2``           1      20.0
+byte_clk    load      ``sg13g2_inv_1``            4      21.8
+==========  ========  ======================  =====  ========
+
+``pix_clk`` and ``spi_sclk`` are unchanged (29 and 34 cells). The
+``core_clk`` network falls from 3,230 cells and 54,622.5 um2 to 2,112
+cells and 44,371.2 um2, and its buffers from 2,628 to 1,463.
+
+The arrivals from the pad follow, in ns, with the sign-off
+capacitance units of each corner (slow 1.12, fast 0.88).
+
+==========  ======  ======  ========  ========  =========  =========  =========  ======
+Clock       Corner  Levels  Earliest  Latest    Skew (ns)  Sink slew  Tree slew  Fanout
+                            (ns)      (ns)                 (ps)       (ps)
+==========  ======  ======  ========  ========  =========  =========  =========  ======
+core_clk    slow    11-14   2.398     2.762     0.364      152.3      220.3      10
+core_clk    typ     11-14   1.498     1.723     0.225      95.6       135.3      10
+core_clk    fast    11-14   0.984     1.134     0.150      62.8       105.0      10
+byte_clk    slow    10-11   2.599     2.822     0.223      77.7       440.8      6
+byte_clk    typ     10-11   1.636     1.777     0.141      48.1       275.0      6
+byte_clk    fast    10-11   1.082     1.177     0.094      31.0       171.6      6
+==========  ======  ======  ========  ========  =========  =========  =========  ======
+
+The fanout of 10 is ``clk_lane_east`` with six padding buffers and four
+antenna diodes, which sign-off leaves out of the limit. At the nominal
+capacitance ``checks/clock_skew.tcl`` gives 2.329, 2.672 and 0.343 ns
+for ``core_clk`` and 2.531, 2.751 and 0.220 ns for ``byte_clk``.
+
+Sign-off's power item gives 56.13 mW for ``test=workload`` (``rel6``:
+60.13 mW): clock 11.68, sequential 12.89, combinational 5.19, macro
+14.19 and pad 12.18 mW. Split over the clock cells with its instance
+table, at the typical corner:
+
+==========================  ==============  ==============
+Clock                       ``rel6`` (mW)   ``rel7`` (mW)
+==========================  ==============  ==============
+core_clk tree buffers       9.633           10.153
+core_clk padding            4.711           0.346
+core_clk gates              0.643           0.638
+core_clk dummy loads        0.127           0.067
+core_clk                    15.113          11.203
+byte_clk                    0.213           0.154
+pix_clk                     0.317           0.319
+spi_sclk                    0.001           0.001
+All clocks                  15.645          11.678
+==========================  ==============  ==============
+
+The clock network draws 3.97 mW less, nearly all of it the padding
+that was removed. The tree buffers draw 0.52 mW more. Eight of the
+``sg13g2_buf_16`` are new: two gate lane buffers, four more gate taps
+and two more register taps where one was split in three.
+
+5. Commands
 -----------
 
 The reports were made from the repository root on ``rel6``'s build
@@ -266,7 +340,7 @@ The first asked for ``CLOCKS="core_clk bo_clk"``, the second gave the
 first 1,999 lines of the instance table, and the third gave sign-off's
 fast extraction, which already carries its 0.88 pF unit.
 
-5. Not checked
+6. Not checked
 --------------
 
 Clock power was computed only at the typical corner, from the two

@@ -389,3 +389,12 @@ have the cores; it wrote no verdict. ``BALANCE_BYTE_LEAVES`` stays off
 by default. Two findings follow: the byte skew has a fix that works
 after routing, and the repair stage can end on a reroute that it does
 not repair (open items in the README).
+
+9. Release 1.1
+--------------
+
+The clock tree built through the gates, the holds that the flow cut,
+the repair stage in rounds and the bin spreading trials are recorded
+in ``clock_rework.rst``. Its release run ``rel7`` ended ``SIGNOFF PASS``
+with setup +0.004 ns and hold +0.006 ns, the byte clock's skew at
+0.220 ns and 55 padding cells.

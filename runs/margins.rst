@@ -1,5 +1,5 @@
-Timing margins of run rel6
-==========================
+Timing margins of runs rel6 and rel7
+====================================
 
 1. Margins by path class
 ------------------------
@@ -176,7 +176,40 @@ from the register side, where the clock takes 0.589 ns to the register
 (0.298 ns to the pad's output and two ``sg13g2_buf_16``) and the
 register 0.520 ns to its Q.
 
-4. Commands
+4. Release 1.1
+--------------
+
+The table compares the worst slack of each path group in ``func``
+between ``rel6`` and ``rel7``, in ns, from the path group lines of the
+sign-off setup and hold reports (``setup.rpt``, ``hold.rpt``) of each
+run. ``bist`` gives the same figures in both runs.
+
+================  ========  ========  ========  ========  ========  ========
+Group             Setup     Setup     Setup     Hold      Hold      Hold
+                  slow      slow      typ       fast      fast      typ
+                  ``rel6``  ``rel7``  ``rel7``  ``rel6``  ``rel7``  ``rel7``
+================  ========  ========  ========  ========  ========  ========
+``core_clk``      +0.017    +0.185    +2.826    +0.009    +0.006    +0.072
+``byte_clk``      +1.692    +1.929    +2.478    +0.138    +0.100    +0.182
+``bo_clk``        +4.728    +4.791    +6.018    +0.187    +0.138    +0.408
+``pix_clk``       +0.005    +0.004    +1.894    +0.092    +0.084    +0.163
+``spi_sclk``      +14.218   +14.496   +17.318   +0.107    +0.111    +0.205
+``path``          +0.756    +0.986    +1.940    --        --        --
+``asynchronous``  +1.927    +2.298    +4.151    +0.205    +0.392    +0.690
+================  ========  ========  ========  ========  ========  ========
+
+The register paths of ``core_clk`` gained 168 ps of setup, since the
+tree no longer holds the padded gate branches late, and the worst of
+them is now lane 0's MQ coder (``u_code.count[0]_reg`` to
+``u_code.held[0]_reg``, +0.185 ns). The chip's worst setup path is
+still ``pix_ready``'s output, 1.8 ps less than in ``rel6``, and its
+worst hold path is lane 1's row store address to its row buffer
+macro (``u_core.u_lane1.u_row_store.write_address[1]_reg`` to
+``g_buffer[1].u_buffer.u_macro``, +0.006 ns at the fast corner), 3 ps
+less than ``rel6``'s worst. Those two margins were not recovered. The
+16 mA pad stays on ``pix_ready`` (section 3).
+
+5. Commands
 -----------
 
 The class tables were made with this program on each ``sta.tsv``:
@@ -207,7 +240,7 @@ to 1 ps. The timing session read the Makefile's Liberty of the corner,
     replace_cell u_pad_pix_ready sg13g2_IOPadOut30mA
     report_checks -to [get_ports pix_ready] -path_delay max -fields {slew cap input_pins}
 
-5. Not checked
+6. Not checked
 --------------
 
 Only ``pix_ready`` was tried with the 30 mA pad, and only for setup in
