@@ -158,19 +158,21 @@ sections 6.6 to 6.9 and 8.
 -------------------------
 
 The production tester's strobe timing assumes a core clock insertion delay of at most 3.5 ns from the
-``core_clk`` pad, with at most 0.6 ns of skew. The clock check of run ``rel6`` measured the
-figures below at the slow corner, with the final report's extracted parasitics. The skew of
-``byte_clk`` is over the bound (section 7).
+``core_clk`` pad, with at most 0.6 ns of skew. The clock check of run ``rel7`` measured the
+figures below at the slow corner with the final report's extraction, and the clock report the fast
+corner's beside them, with the fast corner's 12% less wire capacitance. Both clocks are within the
+bounds at every corner.
 
-===========  =========  ==========  ==========  =========
-Clock        Pins       Earliest    Latest      Skew
-===========  =========  ==========  ==========  =========
-core_clk     4,337      2.642 ns    2.994 ns    0.352 ns
-byte_clk     47         2.570 ns    3.244 ns    0.674 ns
-===========  =========  ==========  ==========  =========
+===========  =========  ==========  ==========  =========  ==========  ==========  =========
+Clock        Pins       Earliest    Latest      Skew       Earliest    Latest      Skew
+                        slow        slow        slow       fast        fast        fast
+===========  =========  ==========  ==========  =========  ==========  ==========  =========
+core_clk     4,337      2.329 ns    2.672 ns    0.343 ns   0.984 ns    1.134 ns    0.150 ns
+byte_clk     47         2.531 ns    2.751 ns    0.220 ns   1.082 ns    1.177 ns    0.094 ns
+===========  =========  ==========  ==========  =========  ==========  ==========  =========
 
-The check measures the slow corner only. The Liberty views in the hand-off package carry the
-smallest and largest clock tree delay of ``core_clk`` at each corner.
+The Liberty views in the hand-off package carry the smallest and largest clock tree delay of
+``core_clk`` at each corner.
 
 5. Hand-off package
 ===================
@@ -218,27 +220,28 @@ and the manifest are also copied into ``runs/handoff/`` to be committed with the
 6. Sign-off figures
 ===================
 
-The figures below are those of run ``rel6``: ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``
-from a clean checkout of ``36c19a4`` with an empty build folder, with its whole ``signoff run
---record``, the project's checks that it ran, and ``signoff run --release`` on the same build.
-The design is signed off when the command ends ``SIGNOFF PASS`` and every one of the project's own
-checks passes. In ``rel6`` two own checks fail, the byte clock's skew and the placement density
-(section 7), so release 1.0 is not signed off. Both misses stand in ``signoff/pending``.
+The figures below are those of run ``rel7``, release 1.1: ``make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record`` from a clean clone with an empty build folder, started at ``f2736c4`` and
+resumed at ``7fa53da`` in the repair stage with the earlier databases kept, with its whole
+``signoff run --record``, the project's checks that it ran, and ``signoff run --release`` on the
+same build. The design is signed off when the command ends ``SIGNOFF PASS`` and every one of the
+project's own checks passes. In ``rel7`` one own check fails, the placement density (section 7),
+so release 1.1 is not signed off. The miss stands in ``signoff/pending``.
 
 =========================================  ================  ===================================
-Figure                                     Limit             Run ``rel6``
+Figure                                     Limit             Run ``rel7``
 =========================================  ================  ===================================
 Sign-off verdict                           SIGNOFF PASS      SIGNOFF PASS, 28 checks passed
 Release bars (``--release``)               SIGNOFF PASS      SIGNOFF PASS, 29 checks passed
-Setup slack, slow corner, every mode       >= 0 ns           +0.005 ns (func, bist), +0.583 ns (shift)
-Hold slack, every corner and mode          >= 0 ns           +0.009 ns (fast corner)
-Core clock insertion delay from the pad    <= 3.5 ns         2.994 ns
-Core clock skew                            <= 0.6 ns         0.352 ns
-Byte clock skew (own check)                <= 0.6 ns         0.674 ns (fails)
-Worst 40 um bin, tree stage (own check)    <= 85%            97.2% (fails)
-Static IR drop, VDD, 1.25 x virus power    <= 24 mV          4.07 mV
-Static IR drop, VSS, 1.25 x virus power    <= 24 mV          2.68 mV
-Power at the virus workload                no limit          60.13 mW
+Setup slack, slow corner, every mode       >= 0 ns           +0.004 ns (func, bist), +0.887 ns (shift)
+Hold slack, every corner and mode          >= 0 ns           +0.006 ns (fast corner)
+Core clock insertion delay from the pad    <= 3.5 ns         2.672 ns
+Core clock skew                            <= 0.6 ns         0.343 ns
+Byte clock skew (own check)                <= 0.6 ns         0.220 ns
+Worst 40 um bin, tree stage (own check)    <= 85%            93.7% (fails)
+Static IR drop, VDD, 1.25 x virus power    <= 24 mV          3.84 mV
+Static IR drop, VSS, 1.25 x virus power    <= 24 mV          2.37 mV
+Power at the virus workload                no limit          56.13 mW
 DRC markers                                0                 0
 LVS                                        clean             26 of 26
 Antenna nets                               0                 0
@@ -250,27 +253,22 @@ BIST on the final netlist                  pass              pass
 7. Open items
 =============
 
-No item of the sign-off command is open. Two of the project's own checks fail, the byte clock
-skew and the placement density, so the release is not signed off. They and the weaknesses below
-remain, with their figures from ``rel6``.
+No item of the sign-off command is open. One of the project's own checks fails, the placement
+density, so the release is not signed off. It and the weaknesses below remain, with their figures
+from ``rel7``.
 
 =====================================  ========================================================
 Item                                   Figure and cause
 =====================================  ========================================================
-Byte clock skew                        0.674 ns against 0.6 ns. The gated read side of the
-                                       byte FIFOs arrives 0.67 ns after the ungated byte taps.
-                                       Sign-off times every byte path with it and meets them.
-Exception check, shift mode            Passed in ``rel6``. On eight threads it failed on the
-                                       same database in other runs, at one clock gate enable
-                                       where the timer's path search returned a path 27 fs
-                                       short of the worst; the Makefile now runs it on one
-                                       thread, where it passes.
-Placement density                      Worst 40 um bin 97.2% after the tree and 97.8% at global
-                                       routing (bound 85%), largest tree move 37.3 um (30 um).
-Timing margins                         Setup +5 ps at the slow corner, hold +9 ps at the fast
-                                       corner.
+Placement density                      Worst 40 um bin 93.7% after the tree and at global
+                                       routing (bound 85%), where the tree stage adds its tree
+                                       and tap buffers. Largest move 26.6 um (30 um).
+Timing margins                         Setup +3.6 ps at ``pix_ready``'s output at the slow
+                                       corner, hold +5.9 ps at the fast corner, both a few
+                                       picoseconds below release 1.0's.
+Exception check, shift mode            Runs on one thread, since on eight the timer's path
+                                       search once returned a path 27 fs short of the worst.
 Mutation check                         Passes with 26 of 30. Four drawn mutants survive.
-Repair stage after routing             One round by default; it passes its database on even
-                                       when the last reroute leaves a miss (trial ``r6b``).
-                                       ``rel6``'s round ended with none.
+BIST compare of lane 0                 Placed by the placer across the spine from its macro;
+                                       its long nets are buffered at placement.
 =====================================  ========================================================

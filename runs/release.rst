@@ -1,5 +1,5 @@
-Release run
-===========
+Release runs
+============
 
 1. Runs
 -------
@@ -150,3 +150,86 @@ Run ``r4`` (``make signoff NUM_CORES=8`` from a clean clone of ``9c5906e``, 2 h 
 stage off) and its repair run ``r4e`` were the previous candidate. ``r4e`` ended ``SIGNOFF OPEN``
 with 25 checks passed, and ``signoff run --release`` on it ``SIGNOFF FAIL`` with 26, since the
 release bars allow no pending row (electrical, clocks, mutants and the top-layer item).
+
+6. Release 1.1, run ``rel7``
+----------------------------
+
+Run ``rel7`` is the release run of release 1.1: ``make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record`` in a clean clone with an empty build folder. It was started at commit
+``f2736c4`` at 13:34:40. At 15:00 its repair stage was stopped in its first step, since its fanout
+count took four antenna diodes on ``clk_lane_east`` for loads, which would have failed every
+round (``clock_rework.rst``, section 5). Commit ``7fa53da`` changes ``flow/eco.tcl`` alone. After
+``git pull`` the same command was started again in the same clone at 15:02:17, and make kept the
+databases up to the routed one, whose inputs had not changed. The stages took the times below,
+from the dates of the files that each wrote.
+
+==================  =========
+Stage               Minutes
+==================  =========
+Synthesis           1
+Floorplan           0.5
+Placement           10
+Clock tree          5
+Global routing      9
+Detailed routing    51.5
+Repair stage        54
+Final report, GDS   7
+SDF files           1
+Sign-off run        35
+==================  =========
+
+The repair stage passed in its first round (setup +0.003 ns, hold +0.006 ns, no pin over a
+limit, no router or antenna violation). ``signoff run --record`` ended ``SIGNOFF PASS`` with 28
+checks passed, and ``runs/signoff.csv`` is its record. The placed and tree databases equal those
+of the trial ``t1`` byte for byte.
+
+7. Release bars of ``rel7``
+---------------------------
+
+``signoff run signoff/jbe_chip.toml -D build=build/jbe_chip --release --out
+build/signoff_release -j 6`` on ``rel7``'s build ran from 16:39:23 to 17:07, beside the project's
+checks, and ended as below. The record check found ``rel7``'s figures equal to ``signoff.csv``.
+
+::
+
+    PASS  electrical   28 of 28 items passed, 457 s
+    PASS  power        5 of 5 items passed, 1203 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS jbe_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+8. Own checks of ``rel7``
+-------------------------
+
+``make signoff`` called ``make checks`` after the sign-off run, in the same build folder, from
+16:39. The table gives each check's figures.
+
+=====================================  ===========================================  ========
+Check                                  ``rel7``                                     Verdict
+=====================================  ===========================================  ========
+No unknown control output after reset  9 passed (``checks/four_state.sh``)           pass
+Floorplan and scan targets             utilization 54.2% at the floorplan, 65.1%    pass
+                                       routed; 4,525 scan flops, 265 clock gates
+Worst 40 um bin, largest move          placement 79.5%, 15.9 um; tree 93.7%,         fail
+                                       26.6 um; global route 93.7%, 23.9 um
+Signal routing layers                  none above Metal5                             pass
+Scan shift and capture, routed SDF     8 of 8 shift and 8 of 8 capture at the slow   pass
+                                       and fast corners (923 s)
+BIST on the final netlist              pass, 10 of 10 fault cases                    pass
+Clock insertion and skew               ``core_clk`` 2.672 ns, skew 0.343 ns;         pass
+                                       ``byte_clk`` 2.751 ns, skew 0.220 ns
+Exceptions, func, shift, bist          12, 15 and 12 exceptions, no same-clock       pass
+                                       path outside the allowed list
+Flow's routed timing, nine views       equal to sign-off's worst paths               pass
+Power runs                             ``test=workload`` 45.106 mW, next             pass
+                                       ``test=boundary`` 38.151 mW
+Static IR drop, 1.25 x virus power     VDD 3.84 mV, VSS 2.37 mV                      pass
+=====================================  ===========================================  ========
+
+``make checks`` ended at 17:25:48, and ``make signoff`` then exited with status 2, since the
+density check failed. The whole command took 2 h 23 min after its second start. The IR maps of
+the check carry the build folder's name; ``checks/ir_map.py build/jbe_chip/ir rel7`` wrote them
+again as ``ir_vdd_rel7.png`` and ``ir_vss_rel7.png`` from the same solution. ``make handoff
+HANDOFF_RUN=rel7 LAYOUT_COMMIT="f2736c4 7fa53da"`` then wrote the package, 30 of 30 files present.
+The manifest names the checkout ``7fa53da-dirty``, since ``--record`` and the routed picture had
+changed ``runs/signoff.csv`` and ``runs/jbe_chip_routed.png`` in the clone. The pin list equals
+``rel6``'s.

@@ -10,132 +10,150 @@ The chip is one flat level, `jbe_chip`, with its 51-pad ring.
 
 <img src="runs/jbe_chip_routed.png" alt="jbe_chip after routing" width="420">
 
-The picture shows the routed design of run `rel6`: the pixel input on the west side, the byte
-output on the east side, the two state macros back to back in the centre spine, the eight row
-buffers on the north and south core edges, and the channels above and below the spine, where
+The picture shows the routed design of run `rel7`, release 1.1: the pixel input on the west side,
+the byte output on the east side, the two state macros back to back in the centre spine, the eight
+row buffers on the north and south core edges, and the channels above and below the spine, where
 every third row is kept free of cells.
 
 ## Status
 
-Release 1.0 is **not signed off** by the specification's definition, which asks for `SIGNOFF PASS`
-from one `make signoff` and every one of the project's own checks passing. The sign-off command's
-verdict on run `rel6` is `SIGNOFF PASS`, but two own checks fail on it: the byte clock's skew
-(0.674 ns against 0.6 ns) and the placement density after the tree and at global routing (97.2%
-and 97.8% against 85%, a move of 37.3 um against 30 um). Both stand in `signoff/pending` with their
-figures. The rework of the clock tree that addresses them is release 1.1, in progress.
+Release 1.1 (run `rel7`) ends `SIGNOFF PASS` with 28 checks passed, and `signoff run --release` on
+the same build also ends `SIGNOFF PASS`, with 29 checks passed (the record check among them). One of the project's own checks still fails, the placement density after the tree
+and at global routing (93.7% in the worst 40 um bin against 85%), so release 1.1 is **not signed
+off** by the specification's definition, which asks for `SIGNOFF PASS` and every own check
+passing. The miss stands in `signoff/pending` with its figures. Every other own check passes,
+among them the byte clock's skew, which failed in release 1.0 (0.220 ns against 0.6 ns, was
+0.674 ns).
 
-Run `rel6` is `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a
-clean checkout of commit `36c19a4` with an empty build folder, started at 03:46: 2 hours 10 minutes
-to the GDS and SDF files (with a second layout run beside it), then `signoff run --record`, which
-ended `SIGNOFF PASS` with 28 checks passed after 39 minutes, then the project's own checks
-(`make checks`). `signoff run --release` on the same build ends `SIGNOFF PASS` with 29 (the record
-check among them). Setup and hold are met in every mode and corner, slew, capacitance and fanout
-are within the limits, DRC, LVS and antennas are clean, and nothing stands in `signoff/pending`.
-The margins are small: setup +0.005 ns in `func` and `bist` at the slow corner and hold +0.009 ns
-at the fast corner. `runs/signoff.csv` holds `rel6`'s figures, written by `--record`. Two of the
-project's own checks fail on `rel6`, the byte clock skew and the placement density (open items
-below), so the command itself exited with status 2 after 3 hours 38 minutes.
+Run `rel7` is `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a clean clone with an empty
+build folder. It was started at commit `f2736c4` at 13:34 and stopped at 15:00 in the repair stage,
+whose fanout count took four antenna diodes on a clock lane for loads. Commit `7fa53da` changes
+`flow/eco.tcl` alone. The same command was started again in the same clone at 15:02, and make
+kept the placed, tree, global-route and routed databases, whose inputs had not changed. The
+repair stage passed in its first round, the GDS and SDF files were written at 16:05, and `signoff
+run --record` ended `SIGNOFF PASS` at 16:39 (`runs/release.rst`). The layout flow of every later
+commit is that of `7fa53da` unless `SPREAD_BINS=1` is given. `runs/signoff.csv` holds `rel7`'s
+figures, written by `--record`.
 
-`rel6`'s final database and netlist are equal byte for byte to those of `rel5p`, the first layout
-to end `SIGNOFF PASS`, which was made of the clean run `rel5` (commit `c3e4d3e`) and a rerun of its final
-stages at `fca2f1d`; `rel6` makes it in one command (`runs/release.rst`). Commits after `36c19a4`
-change documents and records, and the project's exception check, which now runs on one thread;
-the layout flow is that of `36c19a4`.
-
-The RTL changed after the freeze at `d6efd34` once more, at `63355aa`, with design review finding
-I14 as its reason: the SRAM enables are gated with `test_mode` in both macro wrappers. The outline
-that 53% of the free core area gives is recorded in the specification's floorplan section and in
-`runs/rtl_freeze.rst`: die 2,080 x 2,080 um (4,326,400 um2), core 1,166.40 x 1,168.02 um. The
-closure work from run `c3f` (setup -14.703 ns) to `rel6` is in `runs/closure.rst`.
+The RTL is that of release 1.0 (freeze at `d6efd34`, SRAM enable change at `63355aa`, design
+review I14), and the bench in `tb/` and `tests/cases/` is unchanged. The outline is recorded in
+the specification's floorplan section and in `runs/rtl_freeze.rst`: die 2,080 x 2,080 um
+(4,326,400 um2), core 1,166.40 x 1,168.02 um. The closure work is in `runs/closure.rst` and the
+clock tree rework of release 1.1 in `runs/clock_rework.rst`.
 
 The table gives each target of the specification against the measured result and the run that
-gave it. Sign-off figures are those of `rel6`'s `signoff run`, and own checks are those of `make
-checks` that `rel6`'s `make signoff` ran.
+gave it. Sign-off figures are those of `rel7`'s `signoff run --record`, and own checks are those
+of `make checks` that `rel7`'s `make signoff` ran.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, virus page 8192 x 11, two lanes | at least 1,990 pixels per 1,000 cycles | 1,999 | signoff bench, `test=workload`, `rel6` |
-| Virus length | under 50,000 cycles | 48,955 | signoff bench, `test=workload`, `rel6` |
-| Bench runs, RTL and gate netlists | all pass | 10 of 10 RTL, 20 of 20 gate | signoff, `rel6` |
-| BIST against faulty SRAM models | each fault reported | 10 of 10 cases | `checks/bist_sim.sh`, `rel6` |
-| Line and branch coverage | 90% | 97.96% lines, 97.16% branches | signoff, `rel6` (also in CI) |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 (`runs/mutants.rst`) | signoff, `rel6` |
-| Equivalence, netlist to RTL | proved | pass (equiv, rtl) | signoff, `rel6` |
-| Cells | about 31,000 planned, corrected to 24,500 | 24,835 logic cells synthesized | signoff, `rel6` |
-| Die area | at most 4,326,400 um2 | 4,326,400 um2 | signoff goals, `rel6` |
-| Utilization of the free core area | 53% at the start | 54.2% at the floorplan, 66.3% routed | `flow/check_floorplan.tcl`, `rel6` |
-| Setup, slow corner, 137 MHz, 5% OCV, every mode | WNS >= 0 | +0.005 ns in func and bist, +0.583 ns in shift | signoff, `rel6` |
-| Hold, every corner and mode | >= 0 | +0.009 ns (fast corner) | signoff, `rel6` |
-| Flow's routed slack against sign-off's | within 0.1 ns | equal to 1 ps in every mode and corner (`make timing`) | `rel6` |
-| Slew, capacitance and fanout | Liberty's limits | 0, 0, 0 pins over | signoff, `rel6` |
-| Clock insertion from the pad | at most 3.5 ns | 2.994 ns `core_clk`, 3.244 ns `byte_clk` | `checks/clock_skew.tcl`, `rel6` |
-| Clock skew | at most 0.6 ns | 0.352 ns `core_clk`; 0.674 ns `byte_clk` (open); the command's 2.49 ns measures the divider against a lockup latch (`runs/clock_skew.rst`) | `rel6` |
-| Port skew | 0.5 ns (3% of the period with macros) | 0.294 ns (`byte_clk`); the nine pixel port registers are timed at the pins | signoff, `rel6` |
-| Clock-pin slew | at most 150 ps at typical | 87.5 ps | signoff, `rel6` |
-| Static IR drop at 1.25 x virus power, twelve core supply pads | at most 24 mV per rail | 4.07 mV VDD, 2.68 mV VSS (`r4e`: 3.80, 2.67) | `checks/ir_drop.tcl`, `rel6` |
-| Static IR drop at virus power | at most 1.6% | 0.27% (3.18 mV) | signoff, `rel6` |
-| Power at the virus workload | -- | 60.13 mW (clock 15.64, pads 12.18, macros 14.19) | signoff, `rel6` |
-| Virus power highest of all runs | workload highest | 49.16 mW core, next 42.19 mW (`test=boundary`) | `checks/power_runs.sh`, `rel6` |
-| Router violations, antennas | 0 | 0, 0 | signoff, `rel6` |
-| DRC, LVS | clean | clean, 26 of 26 | signoff, `rel6` |
-| Top layer of signal routing | Metal5 | passed (ports on the pad cells' Metal5) | signoff, `rel6` |
-| Scan shift and capture through eight chains, routed delays | all chains shift and capture | 8 of 8 at both corners | `checks/scan_shift.sh`, `rel6` |
-| Scan enable, worst arrival at the slow corner | -- | 2.5 ns (21.4 ns in `r4e`) | `runs/scan_test.rst`, `rel5` |
-| BIST on the final netlist | all macros pass | pass | `checks/bist_sim.sh`, `rel6` |
-| No unknown control output after reset | none | 9 passed | `checks/four_state.sh`, `rel6` |
-| Worst 40 um bin, largest legalization move | 85%, 30 um | placement 79.5%, 15.9 um; tree 97.2%, 37.3 um; global route 97.8%, 23.9 um (open) | `flow/check_density.py`, `rel6` |
+| Throughput, virus page 8192 x 11, two lanes | at least 1,990 pixels per 1,000 cycles | 1,999 | signoff bench, `test=workload`, `rel7` |
+| Virus length | under 50,000 cycles | 48,955 | signoff bench, `test=workload`, `rel7` |
+| Bench runs, RTL and gate netlists | all pass | 10 of 10 RTL, 20 of 20 gate | signoff, `rel7` |
+| BIST against faulty SRAM models | each fault reported | 10 of 10 cases | `checks/bist_sim.sh`, `rel7` |
+| Line and branch coverage | 90% | 97.96% lines, 97.16% branches | signoff, `rel7` (also in CI) |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 (`runs/mutants.rst`) | signoff, `rel7` |
+| Equivalence, netlist to RTL | proved | pass (equiv, rtl) | signoff, `rel7` |
+| Cells | about 31,000 planned, corrected to 24,500 | 24,835 logic cells synthesized | signoff, `rel7` |
+| Die area | at most 4,326,400 um2 | 4,326,400 um2 | signoff goals, `rel7` |
+| Utilization of the free core area | 53% at the start | 54.2% at the floorplan, 65.1% routed | `flow/check_floorplan.tcl`, `rel7` |
+| Setup, slow corner, 137 MHz, 5% OCV, every mode | WNS >= 0 | +0.004 ns in func and bist, +0.887 ns in shift | signoff, `rel7` |
+| Hold, every corner and mode | >= 0 | +0.006 ns (fast corner) | signoff, `rel7` |
+| Flow's routed slack against sign-off's | within 0.1 ns | equal to 1 ps in every mode and corner | `make timing` in `make checks`, `rel7` |
+| Slew, capacitance and fanout | Liberty's limits | 0, 0, 0 pins over (antenna diodes aside) | signoff, `rel7` |
+| Clock insertion from the pad | at most 3.5 ns | 2.672 ns `core_clk`, 2.751 ns `byte_clk` | `checks/clock_skew.tcl`, `rel7` |
+| Clock skew | at most 0.6 ns | 0.343 ns `core_clk`, 0.220 ns `byte_clk`; the command's 2.28 ns measures the divider against a lockup latch (`runs/clock_skew.rst`) | `rel7` |
+| Port skew | 0.5 ns (3% of the period with macros) | 0.166 ns; the nine pixel port registers are timed at the pins | signoff, `rel7` |
+| Clock-pin slew | at most 150 ps at typical | 95.6 ps | signoff, `rel7` |
+| Static IR drop at 1.25 x virus power, twelve core supply pads | at most 24 mV per rail | 3.84 mV VDD, 2.37 mV VSS (maps `runs/ir_vdd_rel7.png`, `runs/ir_vss_rel7.png`) | `checks/ir_drop.tcl`, `rel7` |
+| Static IR drop at virus power | at most 1.6% | 0.25% (3.0 mV) | signoff, `rel7` |
+| Power at the virus workload | -- | 56.13 mW (clock 11.68, pads 12.18, macros 14.19) | signoff, `rel7` |
+| Virus power highest of all runs | workload highest | 45.11 mW core, next 38.15 mW (`test=boundary`) | `checks/power_runs.sh`, `rel7` |
+| Router violations, antennas | 0 | 0, 0 | signoff, `rel7` |
+| DRC, LVS | clean | clean, 26 of 26 | signoff, `rel7` |
+| Top layer of signal routing | Metal5 | passed (ports on the pad cells' Metal5) | signoff, `rel7` |
+| Scan shift and capture through eight chains, routed delays | all chains shift and capture | 8 of 8 at both corners | `checks/scan_shift.sh`, `rel7` |
+| BIST on the final netlist | all macros pass | pass | `checks/bist_sim.sh`, `rel7` |
+| No unknown control output after reset | none | 9 passed | `checks/four_state.sh`, `rel7` |
+| Worst 40 um bin, largest legalization move | 85%, 30 um | placement 79.5%, 15.9 um; tree 93.7%, 26.6 um; global route 93.7%, 23.9 um (open) | `flow/check_density.py`, `rel7` |
 | Model against an independent decoder | all segments decode | 41 of 41 with jbig2dec | `model/check_jbig2dec.py` |
+
+## Release 1.1
+
+Release 1.1 rebuilds the clock tree with the gates inside it, closes the byte clock's skew from the
+late side, and makes the repair stage after routing repeat until nothing is over or fail. The
+function, the bench and the specification's targets are those of release 1.0. The table sets
+release 1.0 (`rel6`, commit `36c19a4`) against release 1.1 (`rel7`, commit `7fa53da`).
+Sign-off's figures are its own, the skew and insertion are `checks/clock_skew.tcl` at the slow
+corner with the fast corner's arrivals from `checks/clock_report.tcl` beside them, and the clock
+cells are counted by `checks/clock_report.tcl` (`runs/clock_power.rst`).
+
+| Figure | Release 1.0 (`rel6`) | Release 1.1 (`rel7`) |
+|---|---|---|
+| `core_clk` cells (buffers, padding, gates, loads) | 3,230 (1,405, 1,223, 259, 343) | 2,112 (1,408, 55, 259, 390) |
+| `core_clk` cell area | 54,622.5 um2 | 44,371.2 um2 |
+| Clock network power, virus workload, typical | 15.64 mW | 11.68 mW |
+| Total power, virus workload | 60.13 mW | 56.13 mW |
+| `core_clk` insertion, skew, slow (fast) | 2.994, 0.352 ns (1.275, 0.123) | 2.672, 0.343 ns (1.134, 0.150) |
+| `byte_clk` insertion, skew, slow (fast) | 3.244, 0.674 ns (1.379, 0.263) | 2.751, 0.220 ns (1.177, 0.094) |
+| Setup, func and bist: slow, typical, fast | +0.005, +1.894, +2.262 ns | +0.004, +1.893, +2.264 ns |
+| Setup, shift: slow, typical, fast | +0.583, +3.204, +4.531 ns | +0.887, +3.385, +4.629 ns |
+| Hold, func and bist: slow, typical, fast | +0.043, +0.064, +0.009 ns | +0.057, +0.072, +0.006 ns |
+| Hold, shift: slow, typical, fast | +0.149, +0.104, +0.073 ns | +0.260, +0.153, +0.084 ns |
+| `core_clk` register paths, setup at the slow corner | +0.017 ns | +0.185 ns |
+| Standard cell area | 582,056 um2 | 571,465 um2 |
+| Wire length | 1,828,220 um | 1,822,281 um |
+| Static IR drop at 1.25 x virus power, VDD, VSS | 4.07, 2.68 mV | 3.84, 2.37 mV |
+| Worst bin after the tree, at global routing | 97.2%, 97.8% | 93.7%, 93.7% |
+| Largest move after the tree | 37.3 um | 26.6 um |
+
+Closed in release 1.1: the byte clock's skew (0.220 ns), the clock network's power (3.97 mW less,
+target 3 mW), the padding (55 cells, target 100), the tree stage's largest move (26.6 um), the
+hold that the flow cut, now timed and repaired at the fast corner alone at the tree stage and in
+each repair round, and a repair stage that repeats until nothing is over, exits non-zero on a
+miss and writes its database only on success (it failed on a bad input as it should,
+`runs/clock_rework.rst`, section 5). Open: the density bound, the two margins that were not
+recovered (1.8 ps of setup at `pix_ready`, 3 ps of hold) and the BIST compare's placement (below).
+
+`make handoff` was run on `rel7`'s build (pin list and manifest in `runs/handoff/`), and
+`doc/handoff.rst` is the hand-off note. The tag `v1.1` marks this release; `v1.0` stays on
+release 1.0.
 
 ## Release 1.0
 
-Release 1.0 is the hand-off of run `rel6`. The sign-off command ends `SIGNOFF PASS` on it, and
-`signoff run --release` on the same build also `SIGNOFF PASS`, but two of the project's own checks
-fail (clock skew and density, above), so the release is not signed off. `make handoff` writes the
-GDS that sign-off judged, the netlists with and without supply pins, the LEF abstract, the SPEF of the slow, typical
-and fast corners, the SDC of each mode, Liberty timing models, the pin list, the IR maps, the scan
-and BIST logs and a manifest with each file's checksum. The pin list and the manifest of `rel6`
-are in `runs/handoff/`, and `doc/handoff.rst` is the hand-off note. The release run and its
-figures, line by line against this README, are in `runs/release.rst`. The tag `v1.0` marks this
-release. It was first set on commit `2e67040` (run `r4e`, not signed off), then on `36c19a4`
-(`rel5p`, `SIGNOFF PASS` but not made by one command), and was moved here.
+Release 1.0 is the hand-off of run `rel6` (commit `36c19a4`). The sign-off command ends `SIGNOFF
+PASS` on it, and `signoff run --release` on the same build also, but two of the project's own
+checks fail on it: the byte clock's skew (0.674 ns) and the placement density after the tree and
+at global routing (97.2% and 97.8%, a move of 37.3 um), so it is not signed off. The release run
+and its figures are in `runs/release.rst`. The tag `v1.0` marks it.
 
 ## Open items
 
-Each item below is a miss of the project's own checks or a design weakness, recorded in the
-implementation findings of the design review or in `runs/`, with its cause. No item of the
-sign-off command is open. The two own checks that fail are listed in `signoff/pending`.
+Each item below is a miss of the project's own checks, a target of release 1.1 that was not met,
+or a design weakness, recorded in the implementation findings of the design review or in `runs/`,
+with its cause. No item of the sign-off command is open. The own check that fails is listed in
+`signoff/pending`.
 
-- The project's clock check reads 0.674 ns of skew on `byte_clk` (bound 0.6 ns): the byte FIFOs'
-  gated read side arrives at 3.24 ns and the ungated byte taps at 2.57 ns, since the balance pads
-  towards `core_clk`'s latest register only. Sign-off times every byte path with this skew and
-  meets it. Padding the ungated byte leaves (`BALANCE_BYTE_LEAVES=1`, off by default) took the
-  byte skew to 0.232 ns after routing in trial `r6b`, but that run's repair stage left a setup
-  miss of -0.290 ns on a net that its reroute made long, so the option stays off
-  (`runs/closure.rst`, section 8).
-- The repair stage after routing runs one round by default and passes its database on even when
-  its last reroute leaves a miss (`r6b`: one BIST compare net at 0.221 pF, 2.87 ns slew, -0.290 ns
-  setup). `rel6`'s round ended with setup +0.005 ns and hold +0.009 ns.
-- The project's exception check does not give the same verdict on eight threads every time. On
-  `rel5p`'s database it failed three times out of three in `shift` at one clock gate enable,
-  `_36588_/GATE`: the timer's eight-thread path search returned there a path 27 fs short of the
-  worst with the exceptions taken out, and the true worst with them in place. Both are `core_clk`
-  paths that no exception names. In `rel6`'s `make checks` (at `36c19a4`, eight threads) it passed
-  in all three modes on the same database. The Makefile now runs the check on one thread, where it
-  passes in all three modes (`constraints/exceptions.rst`, section 4).
-- After the tree and at global routing the worst 40 um bins reach 97.2% and 97.8% at the mouth of
-  the north spine channel (bound 85%), and the tree stage moves one cell 37.3 um (bound 30 um).
-- The clock balance puts 1,181 delay buffers in front of the clock gates, whose own subtrees differ
-  in depth (design review I1). Delay cells took 698 cells for the same balance at the tree stage
-  (`BALANCE_DELAY_CELLS`, not taken through routing).
-- Setup and hold close with 5 ps and 9 ps to spare. The setup path is `pix_ready`'s output, whose
-  pad takes 3.67 ns into the 5 pF board load (`runs/worst_paths_rel6.rst`).
+- After the tree and at global routing the worst 40 um bin reaches 93.7% (bound 85%), at the
+  north-west corner of the spine, where the tree stage adds 8% to 12% of a bin's area in tree and
+  tap buffers. The bin spreading of `flow/spread.tcl` (`SPREAD_BINS=1`) brought it to 82.9% and
+  84.4% at those stages on the same placement (`dens3`, `sp1`) with the tree's skew unchanged, but
+  it was not taken through routing, so it is off by default (`runs/clock_rework.rst`, section 6).
+- Setup and hold close with 3.6 ps and 5.9 ps to spare, 1.8 ps and 2.9 ps less than in release
+  1.0, against the target of giving no margin away. The setup path is `pix_ready`'s output, whose
+  16 mA pad takes 3.67 ns into the 5 pF board load; the kit's 30 mA pad would be 0.14 ns slower
+  there (`runs/margins.rst`, section 3). The hold path is lane 1's row store address into its row
+  buffer at the fast corner. The `core_clk` register paths gained 168 ps of setup.
+- Lane 0's BIST compare is not placed beside its macro. Its long nets across the state macros are
+  now buffered at placement (`runs/placement_repair.rst`, section 5), but placing the compare
+  beside its macro needs a placement region before global placement.
+- The repair stage reroutes every net in each round (about 45 minutes on eight threads). The local
+  repair stage (`ECO_MODE=local`) stops in detailed routing on SRAM and pad nets.
 - Four drawn mutants survive, and a fifth (the inverted state-macro BIST write clock) would
   survive if drawn (`runs/mutants.rst`). The figure reached 26 of 30 when the SRAM enable change
   moved the draw, not by a new test.
-- The single-corner hold stage for the paths that the flow leaves to sign-off is not built
-  (design review I6).
-- The local repair stage (`ECO_MODE=local`) stops in detailed routing on SRAM and pad nets, so
-  repair after routing reroutes every net (`runs/closure.rst`).
+- The project's exception check runs on one thread, since on eight the timer's path search once
+  returned a path 27 fs short of the worst (`constraints/exceptions.rst`, section 4).
 
 ## Tools
 
@@ -155,8 +173,8 @@ lock,design,bench,mutants,coverage`, the flow through placement (`make place`), 
 | `make place` | synthesis, floorplan, power grid and placement into `build/jbe_chip/` |
 | `make early` | `signoff run --early` on the placed database |
 | `make fpcheck` | floorplan and scan targets, worst bin and largest legalization move at placement |
-| `make route` | clock tree and routing |
-| `make eco` | the repair stage on the routed database (one round by default; `ECO_ROUNDS=0` skips it, `ECO_MODE=local` for the local variant) |
+| `make route` | clock tree and routing (`SPREAD_BINS=1` moves added cells out of crowded bins after the tree and global routing, off by default) |
+| `make eco` | the repair stage on the routed database, in rounds until nothing is over (at most `ECO_ROUNDS=3`; `ECO_ROUNDS=0` skips it, `ECO_MODE=local` for the local variant, `ECO_ACCEPT=reason` carries the best round on) |
 | `make final`, `make gds` | final report and the GDS with seal ring and fill |
 | `make timing` | the flow's own routed timing per mode and corner, one corner a session |
 | `make signoff` | everything to GDS, the whole `signoff run` and the project's checks in `checks/` |
@@ -164,8 +182,9 @@ lock,design,bench,mutants,coverage`, the flow through placement (`make place`), 
 | `tb/run_bench.sh` | the eleven bench runs in Verilator (`bist_faults` with the bench's SRAM models) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the model |
 
-One `make signoff` rebuilds every result from committed files: about two hours to the GDS and SDF
-files on eight threads, 40 minutes of `signoff run` and about an hour of own checks (`rel6`).
+One `make signoff` rebuilds every result from committed files: about two and a half hours to the
+GDS and SDF files on eight threads with one repair round, 35 minutes of `signoff run` and about
+an hour of own checks (`rel7`).
 
 ## Documents
 
