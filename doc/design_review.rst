@@ -160,6 +160,8 @@ below names its failing case, its fix and the run that shows the fix. The runs a
 |      |                                        |          | target with them (``k1``, ``k2``).     |                            |
 |      |                                        |          | Delay cells (``k4``, off by default)   |                            |
 |      |                                        |          | take 698 cells for the same balance.   |                            |
+|      |                                        |          | The tree through the gates of release  |                            |
+|      |                                        |          | 1.1 takes 55 padding cells (``rel7``). |                            |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------+
 | I2   | The channel north of the spine held    | serious  | The 50% partial blockage kept both     | ``flow/check_density.py``  |
 |      | under 1% free rows, so legalization    |          | placers out of the spine channels      | in ``make fpcheck``; runs  |
@@ -189,8 +191,8 @@ below names its failing case, its fix and the run that shows the fix. The runs a
 | I6   | The flow leaves hold between           | moderate | Timed with sign-off's parasitics on    | ``constraints/exceptions`` |
 |      | ``core_clk`` and ``byte_clk`` and at   |          | ``c3f`` these paths meet (0.170 and    | ``.rst``, sign-off         |
 |      | the byte outputs to sign-off alone.    |          | 0.045 ns at the fast corner). A repair |                            |
-|      |                                        |          | stage with one corner loaded is not    |                            |
-|      |                                        |          | built (open).                          |                            |
+|      |                                        |          | session with the fast corner alone was |                            |
+|      |                                        |          | built for release 1.1 (P4).            |                            |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------+
 | I7   | The repair stage wrote its database    | moderate | The write comes first. The stage stays | ``runs/post_route_repair`` |
 |      | after extraction had dropped the       |          | off by default and was not rerun.      | ``.rst``                   |
