@@ -17,9 +17,10 @@ every third row is kept free of cells.
 
 ## Status
 
-Release 1.1 (run `rel7`) ends `SIGNOFF PASS` with 28 checks passed, and `signoff run --release` on
-the same build also ends `SIGNOFF PASS`, with 29 checks passed (the record check among them). One of the project's own checks still fails, the placement density after the tree
-and at global routing (93.7% in the worst 40 um bin against 85%), so release 1.1 is **not signed
+Release 1.1 (run `rel7`) ends `SIGNOFF PASS` with 28 checks passed, and `signoff run --release`
+on the same build also ends `SIGNOFF PASS`, with 29 checks passed (the record check among them).
+One of the project's own checks still fails, the placement density after the tree and at global
+routing (93.7% in the worst 40 um bin against 85%), so release 1.1 is **not signed
 off** by the specification's definition, which asks for `SIGNOFF PASS` and every own check
 passing. The miss stands in `signoff/pending` with its figures. Every other own check passes,
 among them the byte clock's skew, which failed in release 1.0 (0.220 ns against 0.6 ns, was
@@ -31,7 +32,8 @@ whose fanout count took four antenna diodes on a clock lane for loads. Commit `7
 `flow/eco.tcl` alone. The same command was started again in the same clone at 15:02, and make
 kept the placed, tree, global-route and routed databases, whose inputs had not changed. The
 repair stage passed in its first round, the GDS and SDF files were written at 16:05, and `signoff
-run --record` ended `SIGNOFF PASS` at 16:39 (`runs/release.rst`). The layout flow of every later
+run --record` ended `SIGNOFF PASS` at 16:39. The project's checks ended at 17:26, and `make
+signoff` exited with status 2, since the density check failed (`runs/release.rst`). The layout flow of every later
 commit is that of `7fa53da` unless `SPREAD_BINS=1` is given. `runs/signoff.csv` holds `rel7`'s
 figures, written by `--record`.
 
@@ -112,7 +114,8 @@ target 3 mW), the padding (55 cells, target 100), the tree stage's largest move 
 hold that the flow cut, now timed and repaired at the fast corner alone at the tree stage and in
 each repair round, and a repair stage that repeats until nothing is over, exits non-zero on a
 miss and writes its database only on success (it failed on a bad input as it should,
-`runs/clock_rework.rst`, section 5). Open: the density bound, the two margins that were not
+`runs/clock_rework.rst`, section 5), and the nets that cross a macro from a weak driver, which
+placement now buffers (68 nets, `_00580_` of the BIST compare among them). Open: the density bound, the two margins that were not
 recovered (1.8 ps of setup at `pix_ready`, 3 ps of hold) and the BIST compare's placement (below).
 
 `make handoff` was run on `rel7`'s build (pin list and manifest in `runs/handoff/`), and
