@@ -57,7 +57,7 @@ Run                         Stage reached           WNS (ns)  TNS (ns)  Hold (ns
 ``rel6``                    GDS, sign-off           0.005     --        0.009      0         0        582,056
 ``t1``                      global route            -0.410    -7.391    0.093      0         not run  --
 ``dens1`` to ``dens3``      global route            -0.290    --        0.098      0         not run  --
-``sp1``                     global route            -0.290    -2.719    0.098      0         not run  --
+``sp1``                     detail route            -0.290    -2.719    0.098      0         0        --
 ``ecotest``                 repair stage, failed    -0.680    --        -0.002     --        0        --
 ``rel7``                    GDS, sign-off           0.004     --        0.006      0         0        571,465
 ==========================  ======================  ========  ========  =========  ========  =======  ===============
@@ -164,7 +164,9 @@ and its sign-off run was stopped. ``k1``,
 (``closure.rst``, section 7). ``t1``, ``dens1`` to ``dens3`` and ``sp1``
 give the flow's figures after global routing's legalization, with
 hold at both corners, on ``t1``'s placement (``clock_rework.rst``).
-``sp1`` is the committed bin spreading of ``5dbb940`` on four threads.
+``sp1`` is the committed bin spreading of ``5dbb940``, four threads to
+global routing and eight in detailed routing, whose router ended with
+no violation.
 ``ecotest``'s are the repair stage's own on its failing input.
 ``rel7`` is the release run of release 1.1, with the sign-off
 command's figures written to ``signoff.csv``. Cell area is the

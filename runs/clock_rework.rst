@@ -11,15 +11,16 @@ routing until nothing is over. The runs that decided it are listed
 below. Every run used eight threads unless noted, and ``t1`` and
 ``rel7`` share one netlist and one placement.
 
-======================  ===========  ===================================================================================
+======================  ===========  =====================================================================================
 Run                     Commit       What it ran
-======================  ===========  ===================================================================================
+======================  ===========  =====================================================================================
 ``rel6``                ``36c19a4``  Release 1.0, the baseline (``release.rst``)
 ``t1``                  ``f2736c4``  ``make grt`` in the working copy, synthesis to global routing
 ``rel7``                ``7fa53da``  ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` from a clean clone
 ``dens1`` to ``dens3``  ``f2736c4``  Tree and global-route stages on ``t1``'s placement with bin spreading, four threads
+``sp1``                 ``5dbb940``  The same with the committed ``SPREAD_BINS=1``, then detailed routing on eight threads
 ``ecotest``             ``7fa53da``  The repair stage alone on a bad copy of ``rel7``'s routed database, six threads
-======================  ===========  ===================================================================================
+======================  ===========  =====================================================================================
 
 ``rel7`` was started at ``f2736c4`` at 13:34 and stopped at 15:00 in
 the first repair step, when its routed database showed three pins over
@@ -259,16 +260,22 @@ In ``dens1`` the spread ran after the tree stage's hold repair, which
 left hold at +0.042 ns, and the global-route spread held 20 um moves
 and left one bin at 85.8%. ``dens2`` moved the spread before the hold
 repair (105 cells moved) and ``dens3`` allowed 28 um at global
-routing (three hold cells moved). The spread was not taken through
-routing, so ``rel7`` is built without it and the density bound stays
-open (``signoff/pending``). The worst bin of ``dens3`` at global
-routing leaves 0.6 points to the bound.
+routing (three hold cells moved). ``sp1`` ran the committed option
+(``5dbb940``, ``SPREAD_BINS=1``) on four threads from ``t1``'s placement
+and gave ``dens3``'s figures at both stages (``DENSITY CHECK PASS``).
+Its detailed routing on eight threads (17:28 to 18:03) ended with no
+router violation and 1,819,886 um of wire (``rel7``: 1,817,920 um). The
+repair stage and sign-off were not run on it, so ``rel7`` is built
+without the spread and the density bound stays open
+(``signoff/pending``). The worst bin of ``dens3`` at global routing
+leaves 0.6 points to the bound.
 
 7. Not checked
 --------------
 
 The tree stage was judged on one placement, that of ``t1`` and
-``rel7``, and the spreading trials were not routed. The delay cells of
+``rel7``, and the spreading trial ``sp1`` was routed but not repaired or
+signed off. The delay cells of
 ``BALANCE_DELAY_CELLS`` and the byte leaf padding of
 ``BALANCE_BYTE_LEAVES`` were not tried with the new tree. The override
 ``ECO_ACCEPT`` of the repair stage was not exercised. The failing
