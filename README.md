@@ -140,8 +140,9 @@ with its cause. No item of the sign-off command is open. The own check that fail
 - After the tree and at global routing the worst 40 um bin reaches 93.7% (bound 85%), at the
   north-west corner of the spine, where the tree stage adds 8% to 12% of a bin's area in tree and
   tap buffers. The bin spreading of `flow/spread.tcl` (`SPREAD_BINS=1`) brought it to 82.9% and
-  84.4% at those stages on the same placement (`dens3`, `sp1`) with the tree's skew unchanged, but
-  it was not taken through routing, so it is off by default (`runs/clock_rework.rst`, section 6).
+  84.4% at those stages on the same placement (`dens3`, `sp1`) with the tree's skew unchanged, and
+  `sp1` routed with no router violation, but it was not taken through the repair stage and
+  sign-off, so it is off by default (`runs/clock_rework.rst`, section 6).
 - Setup and hold close with 3.6 ps and 5.9 ps to spare, 1.8 ps and 2.9 ps less than in release
   1.0, against the target of giving no margin away. The setup path is `pix_ready`'s output, whose
   16 mA pad takes 3.67 ns into the 5 pF board load; the kit's 30 mA pad would be 0.14 ns slower
