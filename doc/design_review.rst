@@ -278,9 +278,9 @@ that covers it. The runs are recorded in ``runs/clock_rework.rst``.
 |      | every round.                         |          | fanout.                              |                                    |
 +------+--------------------------------------+----------+--------------------------------------+------------------------------------+
 | P3   | A stage that writes nothing on a     | serious  | ``flow/eco_rounds.sh`` fails by      | Failing input ``ecotest``;         |
-|      | miss stops the release before the    |          | default and writes ``eco.odb`` under | ``rel7`` (no override)             |
-|      | final report, while a stage that     |          | a temporary name only when nothing   |                                    |
-|      | writes anyway passes a miss on.      |          | is over. ``ECO_ACCEPT`` names a      |                                    |
+|      | miss stops the release before the    |          | default and writes ``eco.odb`` under | ``rel7`` (no override); the        |
+|      | final report, while a stage that     |          | a temporary name only when nothing   | override on the same input         |
+|      | writes anyway passes a miss on.      |          | is over. ``ECO_ACCEPT`` names a      | (``ecotest2``)                     |
 |      |                                      |          | reason, carries the best round on    |                                    |
 |      |                                      |          | and records it in                    |                                    |
 |      |                                      |          | ``eco_accept.txt``.                  |                                    |

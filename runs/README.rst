@@ -59,6 +59,7 @@ Run                         Stage reached           WNS (ns)  TNS (ns)  Hold (ns
 ``dens1`` to ``dens3``      global route            -0.290    --        0.098      0         not run  --
 ``sp1``                     detail route            -0.290    -2.719    0.098      0         0        --
 ``ecotest``                 repair stage, failed    -0.680    --        -0.002     --        0        --
+``ecotest2``                repair stage, override  -0.680    --        -0.002     --        0        --
 ``rel7``                    GDS, sign-off           0.004     --        0.006      0         0        571,465
 ==========================  ======================  ========  ========  =========  ========  =======  ===============
 
@@ -119,7 +120,7 @@ The records below give cause, fix and figures of these runs.
 * ``clock_rework.rst``: the clock tree built through the gates, the
   holds that the flow cuts, the repair stage in rounds and the room
   after the tree (``t1``, ``dens1`` to ``dens3``, ``sp1``, ``ecotest``,
-  ``rel7``).
+  ``ecotest2``, ``rel7``).
 * ``clock_power.rst``: the clock network of ``rel6`` and ``rel7`` by
   cell, level and arrival, and its power at the virus workload.
 * ``margins.rst``: setup and hold margins by class, mode and corner,
@@ -167,7 +168,8 @@ hold at both corners, on ``t1``'s placement (``clock_rework.rst``).
 ``sp1`` is the committed bin spreading of ``5dbb940``, four threads to
 global routing and eight in detailed routing, whose router ended with
 no violation.
-``ecotest``'s are the repair stage's own on its failing input.
+``ecotest``'s are the repair stage's own on its failing input, and
+``ecotest2``'s the same with the override ``ECO_ACCEPT``.
 ``rel7`` is the release run of release 1.1, with the sign-off
 command's figures written to ``signoff.csv``. Cell area is the
 standard cell area of the routed design, macros and pads left out.

@@ -20,6 +20,7 @@ Run                     Commit       What it ran
 ``dens1`` to ``dens3``  ``f2736c4``  Tree and global-route stages on ``t1``'s placement with bin spreading, four threads
 ``sp1``                 ``5dbb940``  The same with the committed ``SPREAD_BINS=1``, then detailed routing on eight threads
 ``ecotest``             ``7fa53da``  The repair stage alone on a bad copy of ``rel7``'s routed database, six threads
+``ecotest2``            ``97f3c18``  The same with the override ``ECO_ACCEPT``
 ======================  ===========  =====================================================================================
 
 ``rel7`` was started at ``f2736c4`` at 13:34 and stopped at 15:00 in
@@ -217,7 +218,20 @@ the test folder ``E``::
         ECO_RESULTS=$E/orfs/results/ihp-sg13g2/jbe_chip/base ECO_LOGS=$E/orfs/logs/ihp-sg13g2/jbe_chip/base \
         ECO_ROUNDS=1 ECO_TARGET=$E/eco.odb ECO_RECORD=$E/eco_accept.txt ECO_ACCEPT= flow/eco_rounds.sh
 
-The override ``ECO_ACCEPT`` was not used in any run.
+The same input with ``ECO_ACCEPT='override test on a bad input'``
+(``ecotest2``, 17:28 to 18:17, six threads) gave the same round, and
+the stage exited 0, wrote ``eco.odb`` from round 1 and recorded it::
+
+    eco: ECO_ACCEPT carries round 1 on with its misses (.../eco_accept.txt)
+    # Written by flow/eco_rounds.sh: repair stage accepted with misses
+    reason  override test on a bad input
+    rounds  1
+    taken   round 1 (.../5_4_eco_1.odb)
+    over    setup -0.680 ns
+    over    hold -0.002 ns
+    over    fast hold worst -0.002 ns
+
+No release run used the override.
 
 6. Room after the tree
 ----------------------
@@ -277,10 +291,9 @@ The tree stage was judged on one placement, that of ``t1`` and
 ``rel7``, and the spreading trial ``sp1`` was routed but not repaired or
 signed off. The delay cells of
 ``BALANCE_DELAY_CELLS`` and the byte leaf padding of
-``BALANCE_BYTE_LEAVES`` were not tried with the new tree. The override
-``ECO_ACCEPT`` of the repair stage was not exercised. The failing
-input of the repair stage ran one round on six threads, not the three
-rounds of the default. The fast-corner hold session repairs on
+``BALANCE_BYTE_LEAVES`` were not tried with the new tree. The failing
+input of the repair stage and the override ran one round each on six
+threads, not the three rounds of the default. The fast-corner hold session repairs on
 placement estimates, and its figures after routing are those of the
 repair stage's check on the extraction. Lane 0's BIST compare was not
 moved beside its macro.
