@@ -20,7 +20,7 @@ export BALANCE_BYTE_LEAVES
 
 # 1 moves the cells that the tree and global-route stages add out of
 # 40 um bins over 78% and 84% (flow/spread.tcl)
-SPREAD_BINS ?= 0
+SPREAD_BINS ?= 1
 export SPREAD_BINS
 
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
