@@ -332,28 +332,51 @@ set spi_net [[[$block findInst u_pad_spi_sclk] findITerm p2c] getNet]
 # that the port registers stay within 0.5 ns of their mean arrival.
 # With only pix_ready there, the capture registers behind the leaf tree
 # came 0.54 ns later (r2). The other pix_clk registers follow.
+# pix_ready's register hangs on the first buffer's net itself, and the
+# eight capture registers take one buffer of their own beside them. With
+# all nine and the leaf tap on that net (ten loads), the stage's fanout
+# split put pix_ready behind a second buf_16, 0.137 ns later at the slow
+# corner, and its output then closed setup with 4 ps (rel7,
+# runs/margins.rst).
 set pixel_pad_pin [[$block findInst u_pad_pix_clk] findITerm p2c]
 lassign [$pixel_pad_pin getAvgXY] found x y
 set pixel_first [odb::dbNet_create $block clk_pix_first]
 $pixel_first setSigType CLOCK
 set pixel_tap [odb::dbNet_create $block clk_pix_tap]
 $pixel_tap setSigType CLOCK
+set pixel_capture [odb::dbNet_create $block clk_pix_capture]
+$pixel_capture setSigType CLOCK
 set pixel_loads {}
 set ready_pins {}
+set capture_pins {}
+set capture_x 0.0
+set capture_y 0.0
 foreach pin [$pixel_net getITerms] {
     if {[$pin isOutputSignal]} {
         continue
     }
     set name [[$pin getInst] getName]
-    if {[string match *pix_ready_reg $name] || [string match u_core.u_pix_in.captured_* $name]} {
+    if {[string match *pix_ready_reg $name]} {
         lappend ready_pins $pin
+    } elseif {[string match u_core.u_pix_in.captured_* $name]} {
+        lappend capture_pins $pin
+        lassign [$pin getAvgXY] found pin_x pin_y
+        set capture_x [expr {$capture_x + $pin_x}]
+        set capture_y [expr {$capture_y + $pin_y}]
     } else {
         lappend pixel_loads $pin
     }
 }
+if {[llength $ready_pins] != 1 || [llength $capture_pins] == 0 || [llength $capture_pins] > 8} {
+    error "clock_tree: [llength $ready_pins] pix_ready and [llength $capture_pins] capture registers on pix_clk, expected 1 and 1 to 8"
+}
+set capture_x [expr {$capture_x / [llength $capture_pins] / $dbu}]
+set capture_y [expr {$capture_y / [llength $capture_pins] / $dbu}]
 add_clock_buffer clk_pix_first $trunk_cell [expr {$core_xmin + 5.0}] [microns $y] $pixel_net $pixel_first
 add_clock_buffer clk_pix_tap $trunk_cell [expr {$core_xmin + 15.0}] [microns $y] $pixel_first $pixel_tap
+add_clock_buffer clk_pix_capture $trunk_cell $capture_x $capture_y $pixel_first $pixel_capture
 move_pins $ready_pins $pixel_first
+move_pins $capture_pins $pixel_capture
 move_pins $pixel_loads $pixel_tap
 
 # ------------------------------------------------------------------
