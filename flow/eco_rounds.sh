@@ -85,8 +85,16 @@ for round in $(seq 1 "$rounds"); do
     session ${stem}_repair eco.tcl ECO_STEP=repair ECO_ROUND=$round \
         ECO_INPUT=$input ECO_OUTPUT=${stem}_repair.odb \
         || fail "repair step of round $round ($logs/${stem}_repair.log)"
+    # HOLD_EXTRACTED=1 repairs the fast corner's hold on the extraction
+    # of the round's routed input, which the repair step wrote
+    hold_spef=
+    if [ "${HOLD_EXTRACTED:-0}" = 1 ]; then
+        hold_spef=$results/${stem}_repair.spef
+        [ -s "$hold_spef" ] || fail "no extraction $hold_spef for the fast hold repair"
+    fi
     session ${stem}_hold hold_fast.tcl \
         HOLD_DB=$results/${stem}_repair.odb HOLD_OUTPUT=$results/${stem}_hold.odb HOLD_MARGIN=0.1 \
+        HOLD_SPEF=$hold_spef \
         || fail "fast hold repair of round $round ($logs/${stem}_hold.log)"
     session ${stem}_route eco.tcl ECO_STEP=route ECO_ROUND=$round \
         ECO_INPUT=${stem}_hold.odb ECO_OUTPUT=$stem.odb \

@@ -33,9 +33,6 @@ set results  $::env(RESULTS_DIR)
 if {$database eq ""} {
     fail "HOLD_DB is not set"
 }
-if {$spef ne "" && $output ne ""} {
-    fail "repair runs on placement estimates, so HOLD_SPEF and HOLD_OUTPUT exclude each other"
-}
 if {$output ne "" && ![string is double -strict $margin]} {
     fail "HOLD_MARGIN is not set"
 }
@@ -88,20 +85,34 @@ if {[catch {
 }
 
 # A nominal extraction is read with the fast corner's capacitance unit
-# (C_UNIT), as in the repair stage and sign-off
+# (C_UNIT), as in the repair stage and sign-off. With HOLD_OUTPUT too
+# (a repair), the placement estimates come first and the extraction of
+# the routed input replaces them on every net that it holds, so that
+# only the nets that the repair step made or split keep estimates, and
+# the hold buffers are judged on the wires that the router drew. On
+# rel7's final database, placement estimates gave the macro data and
+# address inputs 0.05 to 0.2 ns more hold than its extraction (lane 1's
+# row buffer address, +0.122 against +0.006 ns), from the wire across
+# the macro's edge. A net that the repair step split keeps its old
+# extraction, and the round's check after routing judges the result.
+set scaled $results/hold_fast.spef
 if {$spef ne ""} {
-    set scaled $results/hold_fast.spef
     if {[catch {
         exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT 0.88 PF/" $spef > $scaled
         exec grep -q "^\\*C_UNIT 0.88 PF" $scaled
-        read_spef $scaled
     } message]} {
         fail "$spef not read with C_UNIT 0.88 ($message)"
     }
-    file delete $scaled
-} else {
-    estimate_parasitics -placement
 }
+proc load_wires {} {
+    if {$::spef eq "" || $::output ne ""} {
+        estimate_parasitics -placement
+    }
+    if {$::spef ne "" && [catch {read_spef $::scaled} message]} {
+        fail "$::scaled not read ($message)"
+    }
+}
+load_wires
 
 # ------------------------------------------------------------------
 #  Hold groups
@@ -189,6 +200,7 @@ if {$output eq ""} {
     foreach {name objects} $groups {
         report_checks -path_delay min -digits 3 {*}$objects
     }
+    file delete $scaled
     exit 0
 }
 
@@ -204,7 +216,7 @@ report_groups before
 set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -hold -hold_margin $margin -verbose
 detailed_placement
-estimate_parasitics -placement
+load_wires
 
 # The resizer leaves a hold miss at an output port in place (bo_valid
 # at -0.045 ns on the first trial of the tree through the gates, with
@@ -259,7 +271,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
         puts "hold_fast: $port_cell $cell_name before [$pad getName] for $name, pass $pass"
     }
     detailed_placement
-    estimate_parasitics -placement
+    load_wires
 }
 global_connect
 check_placement
@@ -271,5 +283,6 @@ foreach {name objects} $groups {
 if {$misses > 0} {
     fail "hold still missed after repair ($misses of the lines above)"
 }
+file delete $scaled
 write_db $output
 puts "hold_fast: wrote $output"
