@@ -11,7 +11,7 @@
 # under LIMIT ns (default 0.1):
 #   hold_estimate: EXTRACTED est ESTIMATE PIN
 # with ESTIMATE ">0.3" where the endpoint is not among the estimate's
-# endpoints under 0.3 ns. Findings in runs/margins.rst, section 7.
+# endpoints under 0.3 ns. Findings in runs/margins.rst, section 5.
 
 set capacitance_unit [dict create slow 1.12 typ 1 fast 0.88]
 

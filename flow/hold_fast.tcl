@@ -90,11 +90,13 @@ if {[catch {
 # the routed input replaces them on every net that it holds, so that
 # only the nets that the repair step made or split keep estimates, and
 # the hold buffers are judged on the wires that the router drew. On
-# rel7's final database, placement estimates gave the macro data and
-# address inputs 0.05 to 0.2 ns more hold than its extraction (lane 1's
-# row buffer address, +0.122 against +0.006 ns), from the wire across
-# the macro's edge. A net that the repair step split keeps its old
-# extraction, and the round's check after routing judges the result.
+# rel7's final database, placement estimates gave SRAM address and data
+# inputs 0.05 ns to over 0.2 ns more hold than its extraction (lane 1's
+# row buffer address, +0.122 against +0.006 ns), since the estimate's
+# signal wire resistance is three times that of the Metal4 and Metal5
+# on which the router takes long nets (runs/margins.rst, section 5).
+# A net that the repair step split keeps its old extraction, and the
+# round's check after routing judges the result.
 set scaled $results/hold_fast.spef
 if {$spef ne ""} {
     if {[catch {

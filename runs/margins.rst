@@ -209,7 +209,75 @@ macro (``u_core.u_lane1.u_row_store.write_address[1]_reg`` to
 less than ``rel6``'s worst. Those two margins were not recovered. The
 16 mA pad stays on ``pix_ready`` (section 3).
 
-5. Commands
+5. Hold on placement estimates and on extraction
+-------------------------------------------------
+
+The repair stage's fast-corner hold session (``flow/hold_fast.tcl``)
+repaired hold to 0.1 ns on placement estimates in ``rel7``, and its
+check after the reroute read +0.006 ns on the extraction. The gap is
+at the macros' inputs. ``checks/hold_estimate.tcl`` times one routed
+database at the fast corner on placement estimates and then on its
+extraction, with ``constraints/jbe_chip.func.sdc``. On ``rel7``'s
+repaired database (``5_4_eco_1.odb`` with ``5_4_eco_1.spef``) the worst
+hold is +0.100 ns on estimates and +0.006 ns extracted. Of the 98
+endpoints under 0.1 ns extracted, 32 are SRAM inputs, and the four
+under 50 ps are all SRAM inputs, which the estimates put 0.07 to
+0.13 ns higher:
+
+=========================================================  =========  =========
+Endpoint (fast corner)                                     Extracted  Estimate
+=========================================================  =========  =========
+lane 1 row buffer 1 ``A_ADDR[1]``                          +0.006     +0.122
+lane 1 state macro ``B_DIN[26]``                           +0.019     +0.144
+lane 1 state macro ``B_DIN[27]``                           +0.027     +0.144
+lane 1 row buffer 1 ``A_ADDR[2]``                          +0.037     +0.135
+=========================================================  =========  =========
+
+On the first of them, the launching register's clock comes 0.187 ns
+earlier on the extraction than on the estimates and the macro's clock
+pin 0.200 ns earlier, so the clocks cancel. The data path from the
+register's Q to ``A_ADDR[1]`` takes 0.440 ns extracted against
+0.549 ns on estimates, and 0.092 ns of that lies between the outputs
+of the placement's macro-crossing buffer ``place11622`` and of
+``place11621``, which it drives over a net of 0.127 pF on estimates
+and 0.084 pF extracted: 0.193 ns on estimates, 0.101 ns extracted. The platform's estimate
+gives every signal wire 2.07 ohm/um, between Metal2 and Metal3, while
+the router takes such a crossing on Metal4 or Metal5, at 0.63 and
+0.68 ohm/um (``setRC.tcl`` of the platform), so the estimate
+overstates a long net's delay. For setup that is pessimistic; for hold
+it hides the miss.
+
+``HOLD_EXTRACTED=1`` (``3525346``) makes each repair round's fast hold
+session read the extraction of the round's routed input over the
+placement estimates, so that only the nets that the round's repair
+step made or split keep estimates. Such a split net keeps its old
+extraction (231 nets warned, ``STA-1651``), and the check after the
+reroute judges the result on a fresh extraction. Trial ``hx1`` ran the
+repair stage with it on ``rel7``'s routed database (six threads,
+``c91672e``); ``rel7``'s repair stage ran on eight.
+
+=====================================  ================  ================
+Repair stage, round 1                  ``rel7``          ``hx1``
+=====================================  ================  ================
+Fast hold session, worst before        +0.058 ns         +0.001 ns
+                                       (estimates)       (extraction)
+Endpoints under 0.1 ns in the session  6                 133
+Hold cells in the database             559               689
+Setup after the reroute (slow)         +0.003 ns         +0.007 ns
+Hold after the reroute (fast)          +0.006 ns         +0.072 ns
+Worst hold path after the reroute      lane 1 row store  lane 0 context
+                                       address to row    former address
+                                       buffer 1          to row buffer 1
+Pins over a limit, router, antennas    0, 0, 0           0, 0, 0
+=====================================  ================  ================
+
+The 130 further delay cells (``sg13g2_dlygate4sd3_1`` and kin) give
+66 ps more hold at the fast corner and no setup away. The release run
+``rel8`` was started before the trial, without the option, so the
+option is off by default and the trial ``hx2`` (section 6) runs it on
+``rel8``'s routed database.
+
+7. Commands
 -----------
 
 The class tables were made with this program on each ``sta.tsv``:
@@ -240,7 +308,7 @@ to 1 ps. The timing session read the Makefile's Liberty of the corner,
     replace_cell u_pad_pix_ready sg13g2_IOPadOut30mA
     report_checks -to [get_ports pix_ready] -path_delay max -fields {slew cap input_pins}
 
-6. Not checked
+8. Not checked
 --------------
 
 Only ``pix_ready`` was tried with the 30 mA pad, and only for setup in
