@@ -255,7 +255,7 @@ below names its failing case, its fix and the run that shows the fix. The runs a
 The plan of release 1.1 (the clock tree built through the gates, the byte clock's skew, clock
 power, a repair stage that repeats, room after the tree, the holds that the flow cuts) was read
 against the released design before the work started, and five faults were found in it (P1 to P5).
-The runs that built it found three more (I19 to I21). Each is listed below with its fix and the run
+The runs that built it found five more (I19 to I23). Each is listed below with its fix and the run
 that covers it. The runs are recorded in ``runs/clock_rework.rst``.
 
 +------+--------------------------------------+----------+--------------------------------------+------------------------------------+
@@ -314,4 +314,23 @@ that covers it. The runs are recorded in ``runs/clock_rework.rst``.
 |      | routing), which sign-off does not    |          |                                      |                                    |
 |      | count. Every round would have        |          |                                      |                                    |
 |      | failed.                              |          |                                      |                                    |
++------+--------------------------------------+----------+--------------------------------------+------------------------------------+
+| I22  | The repair stage's fast hold session | serious  | ``HOLD_EXTRACTED=1`` (default from   | Trial ``hx1`` on ``rel7``'s routed |
+|      | judged placement estimates, which    |          | ``cce8a75``): the session reads the  | database; repair stage of ``rel9`` |
+|      | overstate long nets' delay (2.07     |          | extraction of the round's routed     | (``runs/margins.rst``, section 5;  |
+|      | ohm/um against 0.63 to 0.68 on       |          | input over the estimates, so that    | ``runs/release.rst``, section 9)   |
+|      | Metal4 and Metal5), and so read SRAM |          | only nets that the round changed     |                                    |
+|      | inputs' hold 0.05 to over 0.2 ns too |          | keep estimates.                      |                                    |
+|      | high. ``rel8``'s round 1 ended at    |          |                                      |                                    |
+|      | -0.008 ns (lane 1 row buffer         |          |                                      |                                    |
+|      | address), which the next round's     |          |                                      |                                    |
+|      | session read as over its margin.     |          |                                      |                                    |
++------+--------------------------------------+----------+--------------------------------------+------------------------------------+
+| I23  | The tree stage's fanout split put    | moderate | ``pix_ready``'s register hangs on    | Global routing of ``rel8``         |
+|      | ``pix_ready``'s register behind a    |          | the first ``pix_clk`` buffer's net;  | (``pix_clk`` setup -0.033 ns,      |
+|      | second ``sg13g2_buf_16`` with the    |          | the eight capture registers take a   | ``rel7`` -0.159 ns); sign-off of   |
+|      | capture registers (ten loads on the  |          | buffer of their own (``db1d88d``).   | ``rel9``                           |
+|      | first buffer's net), 0.137 ns later  |          |                                      |                                    |
+|      | at the slow corner, and its output   |          |                                      |                                    |
+|      | closed setup with 4 ps in ``rel7``.  |          |                                      |                                    |
 +------+--------------------------------------+----------+--------------------------------------+------------------------------------+

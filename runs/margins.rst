@@ -247,35 +247,41 @@ the router takes such a crossing on Metal4 or Metal5, at 0.63 and
 overstates a long net's delay. For setup that is pessimistic; for hold
 it hides the miss.
 
-``HOLD_EXTRACTED=1`` (``3525346``) makes each repair round's fast hold
-session read the extraction of the round's routed input over the
-placement estimates, so that only the nets that the round's repair
-step made or split keep estimates. Such a split net keeps its old
-extraction (231 nets warned, ``STA-1651``), and the check after the
-reroute judges the result on a fresh extraction. Trial ``hx1`` ran the
-repair stage with it on ``rel7``'s routed database (six threads,
-``c91672e``); ``rel7``'s repair stage ran on eight.
+``HOLD_EXTRACTED=1`` (``3525346``, the default from ``cce8a75``) makes
+each repair round's fast hold session read the extraction of the
+round's routed input over the placement estimates, so that only the
+nets that the round's repair step made or split keep estimates. Such a
+split net keeps its old extraction (the timer warns on 231 nets in
+``hx1``, ``STA-1651``), and the check after the reroute judges the
+result on a fresh extraction. Trial ``hx1`` ran the repair stage with
+it on ``rel7``'s routed database (six threads, ``c91672e``), trial
+``hx2`` on ``rel8``'s (six threads, ``c91672e``); ``rel7`` and ``rel8``
+ran their repair stages on eight threads without it. Each column gives
+round 1 of the repair stage.
 
-=====================================  ================  ================
-Repair stage, round 1                  ``rel7``          ``hx1``
-=====================================  ================  ================
-Fast hold session, worst before        +0.058 ns         +0.001 ns
-                                       (estimates)       (extraction)
-Endpoints under 0.1 ns in the session  6                 133
-Hold cells in the database             559               689
-Setup after the reroute (slow)         +0.003 ns         +0.007 ns
-Hold after the reroute (fast)          +0.006 ns         +0.072 ns
-Worst hold path after the reroute      lane 1 row store  lane 0 context
-                                       address to row    former address
-                                       buffer 1          to row buffer 1
-Pins over a limit, router, antennas    0, 0, 0           0, 0, 0
-=====================================  ================  ================
+=====================================  ===========  ===========  ===========  ===========
+Figure                                 ``rel7``     ``hx1``      ``rel8``     ``hx2``
+=====================================  ===========  ===========  ===========  ===========
+Routed input                           ``rel7``     ``rel7``     ``rel8``     ``rel8``
+Fast hold session reads                estimates    extraction   estimates    extraction
+Worst hold there before repair         +0.058 ns    +0.001 ns    +0.050 ns    -0.017 ns
+Endpoints under 0.1 ns there           6            133          7            110
+Delay cells (``hold*``) after repair   559          689          541          650
+Setup after the reroute (slow)         +0.003 ns    +0.007 ns    +0.126 ns    +0.125 ns
+Hold after the reroute (fast)          +0.006 ns    +0.072 ns    -0.008 ns    +0.056 ns
+Pins over a limit, router, antennas    0, 0, 0      0, 0, 0      0, 0, 0      0, 0, 0
+Round verdict                          clean        clean        over         clean
+=====================================  ===========  ===========  ===========  ===========
 
-The 130 further delay cells (``sg13g2_dlygate4sd3_1`` and kin) give
-66 ps more hold at the fast corner and no setup away. The release run
-``rel8`` was started before the trial, without the option, so the
-option is off by default and the trial ``hx2`` (section 6) runs it on
-``rel8``'s routed database.
+The worst hold after ``rel7``'s reroute is lane 1's row store address
+into row buffer 1, and after ``rel8``'s lane 1's context former address
+into the same macro (``A_ADDR[1]``). The session that reads the
+extraction mends 110 to 133 endpoints, with 109 to 130 more delay
+cells than the session on estimates, and leaves 56 to 72 ps of hold
+after the reroute, with no setup given away. ``rel8``'s second round read the
+missed endpoint on estimates again, above its 0.1 ns margin (worst
++0.100 ns before repair), which is why the option became the default
+and the release run ``rel9`` was started with it (section 6).
 
 7. Commands
 -----------
