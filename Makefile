@@ -173,7 +173,7 @@ ECO_ACCEPT ?=
 # HOLD_EXTRACTED=1 repairs each round's fast-corner hold on the
 # extraction of the round's routed input instead of placement
 # estimates (flow/hold_fast.tcl)
-HOLD_EXTRACTED ?= 1
+HOLD_EXTRACTED ?= 0
 export HOLD_EXTRACTED
 
 $(ECO_DB): $(ROUTED) $(ECO_SOURCES)

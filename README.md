@@ -177,8 +177,8 @@ lock,design,bench,mutants,coverage`, the flow through placement (`make place`), 
 | `make place` | synthesis, floorplan, power grid and placement into `build/jbe_chip/` |
 | `make early` | `signoff run --early` on the placed database |
 | `make fpcheck` | floorplan and scan targets, worst bin and largest legalization move at placement |
-| `make route` | clock tree and routing (`SPREAD_BINS=1` moves added cells out of crowded bins after the tree and global routing, off by default) |
-| `make eco` | the repair stage on the routed database, in rounds until nothing is over (at most `ECO_ROUNDS=3`; `ECO_ROUNDS=0` skips it, `ECO_MODE=local` for the local variant, `ECO_ACCEPT=reason` carries the best round on) |
+| `make route` | clock tree and routing (`SPREAD_BINS=1`, the default, moves the cells that the tree and global routing add out of crowded bins; `SPREAD_BINS=0` leaves them) |
+| `make eco` | the repair stage on the routed database, in rounds until nothing is over (at most `ECO_ROUNDS=3`; `ECO_ROUNDS=0` skips it, `ECO_MODE=local` for the local variant, `ECO_ACCEPT=reason` carries the best round on; `HOLD_EXTRACTED=1` repairs the fast corner's hold on the routed extraction, off by default) |
 | `make final`, `make gds` | final report and the GDS with seal ring and fill |
 | `make timing` | the flow's own routed timing per mode and corner, one corner a session |
 | `make signoff` | everything to GDS, the whole `signoff run` and the project's checks in `checks/` |
