@@ -315,21 +315,21 @@ that covers it. The runs are recorded in ``runs/clock_rework.rst``.
 |      | count. Every round would have        |          |                                      |                                    |
 |      | failed.                              |          |                                      |                                    |
 +------+--------------------------------------+----------+--------------------------------------+------------------------------------+
-| I22  | The repair stage's fast hold session | serious  | ``HOLD_EXTRACTED=1`` (default from   | Trial ``hx1`` on ``rel7``'s routed |
-|      | judged placement estimates, which    |          | ``cce8a75``): the session reads the  | database; repair stage of ``rel9`` |
-|      | overstate long nets' delay (2.07     |          | extraction of the round's routed     | (``runs/margins.rst``, section 5;  |
-|      | ohm/um against 0.63 to 0.68 on       |          | input over the estimates, so that    | ``runs/release.rst``, section 9)   |
-|      | Metal4 and Metal5), and so read SRAM |          | only nets that the round changed     |                                    |
-|      | inputs' hold 0.05 to over 0.2 ns too |          | keep estimates.                      |                                    |
-|      | high. ``rel8``'s round 1 ended at    |          |                                      |                                    |
-|      | -0.008 ns (lane 1 row buffer         |          |                                      |                                    |
-|      | address), which the next round's     |          |                                      |                                    |
+| I22  | The repair stage's fast hold session | serious  | ``HOLD_EXTRACTED=1`` (``3525346``,   | Trials ``hx1`` and ``hx2`` on      |
+|      | judged placement estimates, which    |          | off by default): the session reads   | ``rel7``'s and ``rel8``'s routed   |
+|      | overstate long nets' delay (2.07     |          | the extraction of the round's routed | databases (``runs/margins.rst``,   |
+|      | ohm/um against 0.63 to 0.68 on       |          | input over the estimates, so that    | section 5); run ``rel9``           |
+|      | Metal4 and Metal5), and so read SRAM |          | only nets that the round changed     | (``runs/release.rst``, section 9)  |
+|      | inputs' hold 0.05 to over 0.2 ns too |          | keep estimates. Release 1.1          |                                    |
+|      | high. ``rel8``'s round 1 ended at    |          | (``rel8``) is built without it and   |                                    |
+|      | -0.008 ns (lane 1 row buffer         |          | passed in its second round at        |                                    |
+|      | address), which the next round's     |          | +0.010 ns.                           |                                    |
 |      | session read as over its margin.     |          |                                      |                                    |
 +------+--------------------------------------+----------+--------------------------------------+------------------------------------+
-| I23  | The tree stage's fanout split put    | moderate | ``pix_ready``'s register hangs on    | Global routing of ``rel8``         |
-|      | ``pix_ready``'s register behind a    |          | the first ``pix_clk`` buffer's net;  | (``pix_clk`` setup -0.033 ns,      |
-|      | second ``sg13g2_buf_16`` with the    |          | the eight capture registers take a   | ``rel7`` -0.159 ns); sign-off of   |
-|      | capture registers (ten loads on the  |          | buffer of their own (``db1d88d``).   | ``rel9``                           |
+| I23  | The tree stage's fanout split put    | moderate | ``pix_ready``'s register hangs on    | Global routing (``pix_clk`` setup  |
+|      | ``pix_ready``'s register behind a    |          | the first ``pix_clk`` buffer's net;  | -0.033 ns, ``rel7`` -0.159 ns) and |
+|      | second ``sg13g2_buf_16`` with the    |          | the eight capture registers take a   | sign-off of ``rel8`` (+0.125 ns,   |
+|      | capture registers (ten loads on the  |          | buffer of their own (``db1d88d``).   | ``rel7`` +0.004 ns)                |
 |      | first buffer's net), 0.137 ns later  |          |                                      |                                    |
 |      | at the slow corner, and its output   |          |                                      |                                    |
 |      | closed setup with 4 ps in ``rel7``.  |          |                                      |                                    |

@@ -247,7 +247,7 @@ the router takes such a crossing on Metal4 or Metal5, at 0.63 and
 overstates a long net's delay. For setup that is pessimistic; for hold
 it hides the miss.
 
-``HOLD_EXTRACTED=1`` (``3525346``, the default from ``cce8a75``) makes
+``HOLD_EXTRACTED=1`` (``3525346``; off by default) makes
 each repair round's fast hold session read the extraction of the
 round's routed input over the placement estimates, so that only the
 nets that the round's repair step made or split keep estimates. Such a
@@ -280,8 +280,51 @@ extraction mends 110 to 133 endpoints, with 109 to 130 more delay
 cells than the session on estimates, and leaves 56 to 72 ps of hold
 after the reroute, with no setup given away. ``rel8``'s second round read the
 missed endpoint on estimates again, above its 0.1 ns margin (worst
-+0.100 ns before repair), which is why the option became the default
-and the release run ``rel9`` was started with it (section 6).
++0.100 ns before repair). Its second round passed by the luck of the
+reroute, with +0.010 ns (section 6). The release run of release 1.1,
+``rel8``, was started before the trials and is built without the
+option, which therefore stays off by default, so that ``make signoff``
+repeats the release. Run ``rel9`` (``cce8a75``, where the option was
+briefly the default) takes the whole flow with it on
+(``runs/release.rst``, section 9).
+
+6. Release run rel8
+-------------------
+
+The table compares the worst slack of each path group in ``func``
+between ``rel6``, ``rel7`` and ``rel8``, in ns, from the path group lines
+of the sign-off setup and hold reports of each run. ``bist`` gives the
+same figures.
+
+================  ========  ========  ========  ========  ========  ========  ========
+Group             Setup     Setup     Setup     Setup     Hold      Hold      Hold
+                  slow      slow      slow      typ       fast      fast      fast
+                  ``rel6``  ``rel7``  ``rel8``  ``rel8``  ``rel6``  ``rel7``  ``rel8``
+================  ========  ========  ========  ========  ========  ========  ========
+``core_clk``      +0.017    +0.185    +0.206    +2.849    +0.009    +0.006    +0.010
+``byte_clk``      +1.692    +1.929    +1.123    +2.530    +0.138    +0.100    +0.099
+``bo_clk``        +4.728    +4.791    +4.978    +6.122    +0.187    +0.138    +0.154
+``pix_clk``       +0.005    +0.004    +0.125    +1.969    +0.092    +0.084    +0.131
+``spi_sclk``      +14.218   +14.496   +14.509   +17.327   +0.107    +0.111    +0.104
+``path``          +0.756    +0.986    +0.986    +1.942    --        --        --
+``asynchronous``  +1.927    +2.298    +2.303    +4.184    +0.205    +0.392    +0.390
+================  ========  ========  ========  ========  ========  ========  ========
+
+``pix_ready``'s register now takes the first ``pix_clk`` buffer's net
+itself (``db1d88d``, design review I23), and its output path gained
+121 ps: +0.125 ns at the slow corner against +0.004 ns in ``rel7``. It
+is still the chip's worst setup path (sign-off's chip-wide figure
++0.124 ns); the worst ``core_clk`` register path has +0.206 ns. The
+worst hold is +0.010 ns at
+the fast corner in ``core_clk``, 1 ps above ``rel6``'s and 4 ps above
+``rel7``'s; it was repaired in the repair stage's second round (section
+5). ``byte_clk``'s setup fell from +1.929 to +1.123 ns: its worst path
+is ``bo_stall`` into the enable of a byte path clock gate
+(``_26284_``), whose last gate, ``sg13g2_and2_1``, drives 250 fF in
+1.35 ns at the slow corner. Against release 1.0, every group keeps or
+gains its margin but ``byte_clk``'s setup (0.57 ns less, 1.12 ns left)
+and the fast-corner hold of ``byte_clk``, ``bo_clk`` and ``spi_sclk``
+(39, 33 and 3 ps less, at least 0.099 ns left).
 
 7. Commands
 -----------
