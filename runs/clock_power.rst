@@ -1,5 +1,5 @@
-Clock network and clock power of runs rel6 and rel7
-===================================================
+Clock network and clock power of runs rel6, rel7 and rel8
+=========================================================
 
 1. Clock network
 ----------------
@@ -301,6 +301,38 @@ The clock network draws 3.97 mW less, nearly all of it the padding
 that was removed. The tree buffers draw 0.52 mW more. Eight of the
 ``sg13g2_buf_16`` are new: two gate lane buffers, four more gate taps
 and two more register taps where one was split in three.
+
+Release run ``rel8`` (``runs/release.rst``, section 9) has the same
+tree stage with bin spreading after it and ``pix_ready``'s register on
+the first ``pix_clk`` buffer's net. The same report on its final
+database and extraction gives the ``core_clk`` and ``byte_clk`` cells of
+``rel7`` less the four antenna diodes (``core_clk`` 2,108 cells,
+44,349.4 um2, 55 padding cells, 259 gates, largest clock fanout 8),
+and ``pix_clk`` 28 cells instead of 29: three ``sg13g2_buf_16`` (the
+first buffer, the leaf tap and the capture registers' buffer) where
+``rel7`` had four (the first buffer, the tap and two fanout splits).
+
+==========  ======  ======  ========  ========  =========  =========  =========  ======
+Clock       Corner  Levels  Earliest  Latest    Skew (ns)  Sink slew  Tree slew  Fanout
+                            (ns)      (ns)                 (ps)       (ps)
+==========  ======  ======  ========  ========  =========  =========  =========  ======
+core_clk    slow    11-14   2.416     2.691     0.276      146.6      219.8      8
+core_clk    fast    11-14   1.001     1.111     0.110      60.6       106.5      8
+byte_clk    slow    10-11   2.620     2.873     0.253      82.7       428.1      6
+byte_clk    fast    10-11   1.087     1.212     0.124      34.2       166.6      6
+pix_clk     slow    1-5     0.468     1.036     0.568      62.1       162.1      8
+pix_clk     fast    1-5     0.194     0.435     0.241      34.1       67.4       8
+==========  ======  ======  ========  ========  =========  =========  =========  ======
+
+``pix_clk``'s spread is that of the port registers, which take the
+clock first for pin timing, against the leaf tree; sign-off holds the
+nine of them apart (``[[timing.offset]]``) and its port skew is
+0.166 ns. Sign-off's power item gives 56.10 mW for ``test=workload``:
+clock 11.64, sequential 12.89, combinational 5.19, macro 14.19 and pad
+12.18 mW. The clock network's share by clock at the typical corner is
+``core_clk`` 11.181 mW (tree buffers 10.133, padding 0.342, gates
+0.639, dummy loads 0.067), ``byte_clk`` 0.161, ``pix_clk`` 0.299 and
+``spi_sclk`` 0.001 mW, 11.642 mW in all: 4.00 mW below ``rel6``.
 
 5. Commands
 -----------

@@ -280,16 +280,21 @@ and gave ``dens3``'s figures at both stages (``DENSITY CHECK PASS``).
 Its detailed routing on eight threads (17:28 to 18:03) ended with no
 router violation and 1,819,886 um of wire (``rel7``: 1,817,920 um). The
 repair stage and sign-off were not run on it, so ``rel7`` is built
-without the spread and the density bound stays open
-(``signoff/pending``). The worst bin of ``dens3`` at global routing
+without the spread. The worst bin of ``dens3`` at global routing
 leaves 0.6 points to the bound.
+
+The spread is on by default from ``2c3d60f``. The release run ``rel8``
+(``runs/release.rst``, section 9) has ``t1``'s placement byte for byte
+and gave ``dens3``'s figures in ``make checks``: 82.9% after the tree
+(largest move 26.6 um) and 84.4% at global routing (16.1 um), with
+``DENSITY CHECK PASS``. Setup at global routing was -0.290 ns against
+``t1``'s -0.410 ns, and the repair stage closed it.
 
 7. Not checked
 --------------
 
-The tree stage was judged on one placement, that of ``t1`` and
-``rel7``, and the spreading trial ``sp1`` was routed but not repaired or
-signed off. The delay cells of
+The tree stage was judged on one placement, that of ``t1``, ``rel7``
+and ``rel8``. The delay cells of
 ``BALANCE_DELAY_CELLS`` and the byte leaf padding of
 ``BALANCE_BYTE_LEAVES`` were not tried with the new tree. The failing
 input of the repair stage and the override ran one round each on six

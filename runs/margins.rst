@@ -366,3 +366,14 @@ pads were not checked with the 30 mA pad. The edge currents are
 averages from the Liberty transition times, not simulated peak
 currents, and the pad's effect on the I/O supply pairs was not
 analysed.
+
+``checks/hold_estimate.tcl`` was run on ``rel7``'s repaired database
+only, at the fast corner, and its failure was seen once, on missing
+inputs (``FAIL hold_estimate: design not loaded``). Trials ``hx1`` and
+``hx2`` ran one repair round each on six threads; ``hx1`` was not taken
+further, and ``hx2`` was taken through the final report and
+``make timing`` but not through sign-off. The nets that a round's
+repair step splits keep their old extraction in the fast hold session;
+how far that moves its repair was not measured. The slow ``byte_clk``
+enable path from ``bo_stall`` (section 6) was not repaired, since it
+meets setup with 1.12 ns.
