@@ -113,8 +113,8 @@ For a capture cycle (``scan_en`` at 0) the tester must pulse ``core_clk`` first 
 acknowledge synchronizer takes the new value of its ``pix_clk`` source, since that crossing has no
 hold check by design (``runs/scan_test.rst``).
 
-The chains of run ``rel6`` are listed below. The chain list of the release run's build folder
-(``scan_chains.txt``) governs the tester program.
+The chains of run ``rel8`` are listed below, with the same ends and lengths as ``rel6``'s. The
+chain list of the release run's build folder (``scan_chains.txt``) governs the tester program.
 
 =======  ==================  ===============  =======
 Chain    Scan in             Scan out         Flops
@@ -158,7 +158,7 @@ sections 6.6 to 6.9 and 8.
 -------------------------
 
 The production tester's strobe timing assumes a core clock insertion delay of at most 3.5 ns from the
-``core_clk`` pad, with at most 0.6 ns of skew. The clock check of run ``rel7`` measured the
+``core_clk`` pad, with at most 0.6 ns of skew. The clock check of run ``rel8`` measured the
 figures below at the slow corner with the final report's extraction, and the clock report the fast
 corner's beside them, with the fast corner's 12% less wire capacitance. Both clocks are within the
 bounds at every corner.
@@ -167,8 +167,8 @@ bounds at every corner.
 Clock        Pins       Earliest    Latest      Skew       Earliest    Latest      Skew
                         slow        slow        slow       fast        fast        fast
 ===========  =========  ==========  ==========  =========  ==========  ==========  =========
-core_clk     4,337      2.329 ns    2.672 ns    0.343 ns   0.984 ns    1.134 ns    0.150 ns
-byte_clk     47         2.531 ns    2.751 ns    0.220 ns   1.082 ns    1.177 ns    0.094 ns
+core_clk     4,337      2.338 ns    2.608 ns    0.270 ns   1.001 ns    1.111 ns    0.110 ns
+byte_clk     47         2.551 ns    2.797 ns    0.246 ns   1.087 ns    1.212 ns    0.124 ns
 ===========  =========  ==========  ==========  =========  ==========  ==========  =========
 
 The Liberty views in the hand-off package carry the smallest and largest clock tree delay of
@@ -220,28 +220,27 @@ and the manifest are also copied into ``runs/handoff/`` to be committed with the
 6. Sign-off figures
 ===================
 
-The figures below are those of run ``rel7``, release 1.1: ``make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record`` from a clean clone with an empty build folder, started at ``f2736c4`` and
-resumed at ``7fa53da`` in the repair stage with the earlier databases kept, with its whole
-``signoff run --record``, the project's checks that it ran, and ``signoff run --release`` on the
-same build. The design is signed off when the command ends ``SIGNOFF PASS`` and every one of the
-project's own checks passes. In ``rel7`` one own check fails, the placement density (section 7),
-so release 1.1 is not signed off. The miss stands in ``signoff/pending``.
+The figures below are those of run ``rel8``, release 1.1: ``make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record`` from a clean clone of ``db1d88d`` with an empty build folder, one command
+without a stop, with its whole ``signoff run --record``, the project's checks that it ran, and
+``signoff run --release`` on the same build. The design is signed off when the command ends
+``SIGNOFF PASS`` and every one of the project's own checks passes. Run ``rel8`` meets both, so
+release 1.1 is signed off, and ``signoff/pending`` is empty.
 
 =========================================  ================  ===================================
-Figure                                     Limit             Run ``rel7``
+Figure                                     Limit             Run ``rel8``
 =========================================  ================  ===================================
 Sign-off verdict                           SIGNOFF PASS      SIGNOFF PASS, 28 checks passed
 Release bars (``--release``)               SIGNOFF PASS      SIGNOFF PASS, 29 checks passed
-Setup slack, slow corner, every mode       >= 0 ns           +0.004 ns (func, bist), +0.887 ns (shift)
-Hold slack, every corner and mode          >= 0 ns           +0.006 ns (fast corner)
-Core clock insertion delay from the pad    <= 3.5 ns         2.672 ns
-Core clock skew                            <= 0.6 ns         0.343 ns
-Byte clock skew (own check)                <= 0.6 ns         0.220 ns
-Worst 40 um bin, tree stage (own check)    <= 85%            93.7% (fails)
+Setup slack, slow corner, every mode       >= 0 ns           +0.124 ns (func, bist), +0.889 ns (shift)
+Hold slack, every corner and mode          >= 0 ns           +0.010 ns (fast corner)
+Core clock insertion delay from the pad    <= 3.5 ns         2.608 ns
+Core clock skew                            <= 0.6 ns         0.270 ns
+Byte clock skew (own check)                <= 0.6 ns         0.246 ns
+Worst 40 um bin, tree stage (own check)    <= 85%            82.9% (84.4% at global routing)
 Static IR drop, VDD, 1.25 x virus power    <= 24 mV          3.84 mV
-Static IR drop, VSS, 1.25 x virus power    <= 24 mV          2.37 mV
-Power at the virus workload                no limit          56.13 mW
+Static IR drop, VSS, 1.25 x virus power    <= 24 mV          2.42 mV
+Power at the virus workload                no limit          56.10 mW
 DRC markers                                0                 0
 LVS                                        clean             26 of 26
 Antenna nets                               0                 0
@@ -253,19 +252,19 @@ BIST on the final netlist                  pass              pass
 7. Open items
 =============
 
-No item of the sign-off command is open. One of the project's own checks fails, the placement
-density, so the release is not signed off. It and the weaknesses below remain, with their figures
-from ``rel7``.
+No item of the sign-off command is open, and every one of the project's own checks passes. The weaknesses below remain, with their figures
+from ``rel8``.
 
 =====================================  ========================================================
 Item                                   Figure and cause
 =====================================  ========================================================
-Placement density                      Worst 40 um bin 93.7% after the tree and at global
-                                       routing (bound 85%), where the tree stage adds its tree
-                                       and tap buffers. Largest move 26.6 um (30 um).
-Timing margins                         Setup +3.6 ps at ``pix_ready``'s output at the slow
-                                       corner, hold +5.9 ps at the fast corner, both a few
-                                       picoseconds below release 1.0's.
+Fast-corner hold in the repair stage   Repaired on placement estimates, which read SRAM
+                                       inputs' hold too high; ``rel8`` took a second round and
+                                       closed hold with +0.010 ns. ``HOLD_EXTRACTED=1`` repairs
+                                       on the routed extraction (+0.056 ns in trial ``hx2``)
+                                       and is off by default.
+Timing margins                         Setup +0.124 ns (``pix_ready``'s output), hold +0.010 ns
+                                       at the fast corner; ``byte_clk`` setup +1.12 ns.
 Exception check, shift mode            Runs on one thread, since on eight the timer's path
                                        search once returned a path 27 fs short of the worst.
 Mutation check                         Passes with 26 of 30. Four drawn mutants survive.

@@ -61,6 +61,10 @@ Run                         Stage reached           WNS (ns)  TNS (ns)  Hold (ns
 ``ecotest``                 repair stage, failed    -0.680    --        -0.002     --        0        --
 ``ecotest2``                repair stage, override  -0.680    --        -0.002     --        0        --
 ``rel7``                    GDS, sign-off           0.004     --        0.006      0         0        571,465
+``rel8``                    GDS, sign-off           0.124     --        0.010      0         0        571,180
+``hx1``                     repair stage            0.007     --        0.072      --        0        --
+``hx2``                     repair stage, final     0.125     --        0.056      --        0        --
+``rel9``                    GDS, sign-off           0.125     --        0.056      0         0        572,817
 ==========================  ======================  ========  ========  =========  ========  =======  ===============
 
 2. Records
@@ -120,11 +124,12 @@ The records below give cause, fix and figures of these runs.
 * ``clock_rework.rst``: the clock tree built through the gates, the
   holds that the flow cuts, the repair stage in rounds and the room
   after the tree (``t1``, ``dens1`` to ``dens3``, ``sp1``, ``ecotest``,
-  ``ecotest2``, ``rel7``).
-* ``clock_power.rst``: the clock network of ``rel6`` and ``rel7`` by
+  ``ecotest2``, ``rel7``, ``rel8``).
+* ``clock_power.rst``: the clock network of ``rel6``, ``rel7`` and ``rel8`` by
   cell, level and arrival, and its power at the virus workload.
 * ``margins.rst``: setup and hold margins by class, mode and corner,
-  and the 30 mA pad for ``pix_ready``.
+  the 30 mA pad for ``pix_ready``, and hold on placement estimates
+  against extraction (``hx1``, ``hx2``).
 
 ``place_6`` is the first run with 96 byte FIFO entries per lane. Its
 layout is shown in ``jbe_chip_placed.png``.
@@ -170,6 +175,14 @@ global routing and eight in detailed routing, whose router ended with
 no violation.
 ``ecotest``'s are the repair stage's own on its failing input, and
 ``ecotest2``'s the same with the override ``ECO_ACCEPT``.
-``rel7`` is the release run of release 1.1, with the sign-off
-command's figures written to ``signoff.csv``. Cell area is the
-standard cell area of the routed design, macros and pads left out.
+``rel7`` is the first release run of release 1.1, and ``rel8`` the
+release run of release 1.1 as landed, with the sign-off command's
+figures written to ``signoff.csv``. Cell area is the standard cell
+area of the routed design, macros and pads left out. ``hx1`` and
+``hx2`` ran the repair stage with ``HOLD_EXTRACTED=1`` on the routed
+databases of ``rel7`` and ``rel8``; their figures are the repair
+stage's own, and ``hx2``'s slack is ``make timing``'s on its final
+database (``margins.rst``, section 5). ``rel9`` is ``make signoff`` from a clean clone of
+``cce8a75``, where ``HOLD_EXTRACTED=1`` was the default, on fourteen
+threads; its figures are the sign-off command's
+(``release.rst``, section 10).

@@ -233,3 +233,139 @@ HANDOFF_RUN=rel7 LAYOUT_COMMIT="f2736c4 7fa53da"`` then wrote the package, 30 of
 The manifest names the checkout ``7fa53da-dirty``, since ``--record`` and the routed picture had
 changed ``runs/signoff.csv`` and ``runs/jbe_chip_routed.png`` in the clone. The pin list equals
 ``rel6``'s.
+
+9. Release 1.1, run ``rel8``
+----------------------------
+
+Run ``rel8`` is the release run of release 1.1 as landed: ``make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record`` in a clean clone of ``db1d88d`` with an empty build folder, started at
+18:40:54 and run to its end without a stop or a change. Its flow differs from ``rel7``'s in two
+places: bin spreading after the tree and at global routing (``SPREAD_BINS=1``, the default from
+``2c3d60f``) and ``pix_ready``'s register on the first ``pix_clk`` buffer's net (``db1d88d``,
+design review I23). From 20:52 to 22:42 the run was lowered to the lowest scheduling priority
+(``renice 19``) while run ``rel9`` used fourteen threads beside it; its thread count stayed at
+eight. The stages took the times below, from the dates of the files that each wrote.
+
+==================  =========
+Stage               Minutes
+==================  =========
+Synthesis           1
+Floorplan           0.5
+Placement           10
+Clock tree          4
+Global routing      7.5
+Detailed routing    48.5
+Repair, round 1     51
+Repair, round 2     54
+Final report, GDS   9
+SDF files           1
+Sign-off run        44
+==================  =========
+
+The repair stage's first round ended with hold at -0.008 ns at the fast corner (lane 1's context
+former address into row buffer 1, ``A_ADDR[1]``), nothing else over; its fast hold session had
+read that endpoint on placement estimates above its 0.1 ns margin (design review I22,
+``margins.rst``, section 5). The second round ended clean (setup +0.124 ns, hold +0.010 ns, no pin
+over a limit, no router or antenna violation). ``signoff run --record`` ended ``SIGNOFF PASS`` with
+28 checks passed at 22:30, and ``runs/signoff.csv`` is its record. The placed, tree and routed
+databases equal those of ``rel9``, which ran on fourteen threads, byte for byte; the global-route
+databases differ in their bytes.
+
+``make signoff`` called ``make checks`` after the sign-off run, in the same build folder, from
+22:30. The table gives each check's figures.
+
+=====================================  ===========================================  ========
+Check                                  ``rel8``                                     Verdict
+=====================================  ===========================================  ========
+No unknown control output after reset  9 passed (``checks/four_state.sh``)           pass
+Floorplan and scan targets             utilization 54.2% at the floorplan, 65.1%    pass
+                                       routed; 4,525 scan flops, 265 clock gates
+Worst 40 um bin, largest move          placement 79.5%, 15.9 um; tree 82.9%,         pass
+                                       26.6 um; global route 84.4%, 16.1 um
+Signal routing layers                  none above Metal5                             pass
+Scan shift and capture, routed SDF     8 of 8 shift and 8 of 8 capture at the slow   pass
+                                       and fast corners (832 s)
+BIST on the final netlist              pass, 10 of 10 fault cases                    pass
+Clock insertion and skew               ``core_clk`` 2.608 ns, skew 0.270 ns;         pass
+                                       ``byte_clk`` 2.797 ns, skew 0.246 ns
+Exceptions, func, shift, bist          12, 15 and 12 exceptions, no same-clock       pass
+                                       path outside the allowed list
+Flow's routed timing, nine views       equal to sign-off's worst paths               pass
+Power runs                             ``test=workload`` 45.078 mW, next             pass
+                                       ``test=boundary`` 38.119 mW
+Static IR drop, 1.25 x virus power     VDD 3.84 mV, VSS 2.42 mV                      pass
+=====================================  ===========================================  ========
+
+``make checks`` ended at 23:18:33, and ``make signoff`` exited with status 0, 4 h 38 min after
+its start. The IR maps of the check carry the build folder's name; ``checks/ir_map.py
+build/jbe_chip/ir rel8 runs`` wrote them again as ``ir_vdd_rel8.png`` and ``ir_vss_rel8.png`` from
+the same solution. ``make handoff HANDOFF_RUN=rel8 LAYOUT_COMMIT=db1d88d NUM_CORES=4`` then wrote
+the package, 28 of 28 files present (``rel7``'s 30 included its two IR maps written again under
+the run's name in the build folder). The
+manifest names the checkout ``db1d88d-dirty``, since ``--record`` and the routed picture had
+changed ``runs/signoff.csv`` and ``runs/jbe_chip_routed.png`` in the clone. The pin list equals
+``rel7``'s.
+
+``signoff run signoff/jbe_chip.toml -D build=build/jbe_chip --release --out
+build/signoff_release -j 6`` on ``rel8``'s build ran from 23:18:37 to 23:44:50, beside the hand-off
+and ``rel9``'s run, and ended as below. The record check found ``rel8``'s figures equal to
+``signoff.csv``.
+
+::
+
+    PASS  electrical   28 of 28 items passed, 514 s
+    PASS  power        5 of 5 items passed, 1301 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS jbe_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+
+10. Run ``rel9``
+----------------
+
+Run ``rel9`` is ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` in a clean clone of ``cce8a75``
+with an empty build folder, started at 20:52:30. At that commit ``HOLD_EXTRACTED=1`` was the
+default; ``b759b22`` set it back to 0, since the release run ``rel8`` was built without it. The
+run shared the machine with ``rel8``, which ran at nice 19 from 20:52 to 22:42, while ``rel9``
+ran at nice 10 from 22:42 to 22:51. Its placed, tree and routed databases equal ``rel8``'s byte for byte.
+
+==================  =========
+Stage               Minutes
+==================  =========
+Synthesis           1
+Floorplan           0.5
+Placement           13
+Clock tree          5
+Global routing      11
+Detailed routing    42
+Repair, round 1     42
+Final report, GDS   8
+SDF files           1
+==================  =========
+
+The repair stage's fast hold session read the routed extraction (worst -0.017 ns before repair,
+110 endpoints under its 0.1 ns margin) and its single round ended clean: setup +0.125 ns, hold
++0.056 ns, no pin over a limit, no router or antenna violation, the figures of trial ``hx2`` on
+the same routed database. ``signoff run --record`` ended ``SIGNOFF PASS`` with 28 checks
+passed at 23:32:43. Its figures against ``rel8``'s, from each run's sign-off report:
+
+=========================================  ===================  ===================
+Figure                                     ``rel8``             ``rel9``
+=========================================  ===================  ===================
+Setup, func and bist: slow, typical, fast  +0.124, +1.942,      +0.125, +1.947,
+                                           +2.265 ns            +2.268 ns
+Setup, shift: slow, typical, fast          +0.889, +3.386,      +0.888, +3.386,
+                                           +4.629 ns            +4.629 ns
+Hold, func and bist: slow, typical, fast   +0.074, +0.081,      +0.257, +0.152,
+                                           +0.010 ns            +0.056 ns
+Hold, shift: slow, typical, fast           +0.290, +0.170,      +0.257, +0.151,
+                                           +0.090 ns            +0.078 ns
+Power at the virus workload, clock         56.10, 11.64 mW      56.16, 11.68 mW
+Standard cell area                         571,180 um2          572,817 um2
+Wire length                                1,824,724 um         1,825,224 um
+Clock-pin slew at typical, port skew       92.1 ps, 0.166 ns    90.7 ps, 0.163 ns
+=========================================  ===================  ===================
+
+The repair on the extraction gives 46 ps more hold at the fast corner for 1,637 um2 of cells and
+0.06 mW. Its own checks (``make checks``) started at 23:32 and had not ended when these records
+were written (23:50). Its ``--record`` wrote the clone's own ``runs/signoff.csv``, which is not
+the committed one; the committed record is ``rel8``'s.

@@ -10,32 +10,30 @@ The chip is one flat level, `jbe_chip`, with its 51-pad ring.
 
 <img src="runs/jbe_chip_routed.png" alt="jbe_chip after routing" width="420">
 
-The picture shows the routed design of run `rel7`, release 1.1: the pixel input on the west side,
+The picture shows the routed design of run `rel8`, release 1.1: the pixel input on the west side,
 the byte output on the east side, the two state macros back to back in the centre spine, the eight
 row buffers on the north and south core edges, and the channels above and below the spine, where
 every third row is kept free of cells.
 
 ## Status
 
-Release 1.1 (run `rel7`) ends `SIGNOFF PASS` with 28 checks passed, and `signoff run --release`
-on the same build also ends `SIGNOFF PASS`, with 29 checks passed (the record check among them).
-One of the project's own checks still fails, the placement density after the tree and at global
-routing (93.7% in the worst 40 um bin against 85%), so release 1.1 is **not signed
-off** by the specification's definition, which asks for `SIGNOFF PASS` and every own check
-passing. The miss stands in `signoff/pending` with its figures. Every other own check passes,
-among them the byte clock's skew, which failed in release 1.0 (0.220 ns against 0.6 ns, was
-0.674 ns).
+Release 1.1 is run `rel8`. It ends `SIGNOFF PASS` with 28 checks passed, `signoff run --release`
+on the same build ends `SIGNOFF PASS` with 29 checks passed (the record check among them), and every one of the project's own checks in `make checks` passes,
+so `make signoff` exits 0. Release 1.1 is therefore **signed off** by the specification's
+definition, which asks for `SIGNOFF PASS` and every own check passing, and `signoff/pending` is
+empty. The placement density, the one own check that failed in the first run of release 1.1
+(`rel7`), now passes with 82.9% after the tree and 84.4% at global routing (bound 85%).
 
-Run `rel7` is `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a clean clone with an empty
-build folder. It was started at commit `f2736c4` at 13:34 and stopped at 15:00 in the repair stage,
-whose fanout count took four antenna diodes on a clock lane for loads. Commit `7fa53da` changes
-`flow/eco.tcl` alone. The same command was started again in the same clone at 15:02, and make
-kept the placed, tree, global-route and routed databases, whose inputs had not changed. The
-repair stage passed in its first round, the GDS and SDF files were written at 16:05, and `signoff
-run --record` ended `SIGNOFF PASS` at 16:39. The project's checks ended at 17:26, and `make
-signoff` exited with status 2, since the density check failed (`runs/release.rst`). The layout flow of every later
-commit is that of `7fa53da` unless `SPREAD_BINS=1` is given. `runs/signoff.csv` holds `rel7`'s
-figures, written by `--record`.
+Run `rel8` is `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a clean clone of `db1d88d`
+with an empty build folder, one command from 18:40:54 to 23:18:33, when `make signoff` exited
+with status 0, without a stop or a change (`runs/release.rst`, section 9). `runs/signoff.csv`
+holds its figures, written by `--record`. Later commits change the flow only by the repair stage's
+option `HOLD_EXTRACTED`, off by default, and the new report `checks/hold_estimate.tcl`, so `make
+signoff` at the last commit runs `rel8`'s flow. With the option on, the repair stage's fast hold
+session reads the routed extraction in place of placement estimates (design review I22); trial
+`hx2` ran it on `rel8`'s routed database and ended its first round with +0.056 ns of hold where
+`rel8`'s first round missed by 8 ps, and run `rel9` takes the whole flow with it on
+(`runs/release.rst`, section 10).
 
 The RTL is that of release 1.0 (freeze at `d6efd34`, SRAM enable change at `63355aa`, design
 review I14), and the bench in `tb/` and `tests/cases/` is unchanged. The outline is recorded in
@@ -44,83 +42,91 @@ the specification's floorplan section and in `runs/rtl_freeze.rst`: die 2,080 x 
 clock tree rework of release 1.1 in `runs/clock_rework.rst`.
 
 The table gives each target of the specification against the measured result and the run that
-gave it. Sign-off figures are those of `rel7`'s `signoff run --record`, and own checks are those
-of `make checks` that `rel7`'s `make signoff` ran.
+gave it. Sign-off figures are those of `rel8`'s `signoff run --record`, and own checks are those
+of `make checks` that `rel8`'s `make signoff` ran.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, virus page 8192 x 11, two lanes | at least 1,990 pixels per 1,000 cycles | 1,999 | signoff bench, `test=workload`, `rel7` |
-| Virus length | under 50,000 cycles | 48,955 | signoff bench, `test=workload`, `rel7` |
-| Bench runs, RTL and gate netlists | all pass | 10 of 10 RTL, 20 of 20 gate | signoff, `rel7` |
-| BIST against faulty SRAM models | each fault reported | 10 of 10 cases | `checks/bist_sim.sh`, `rel7` |
-| Line and branch coverage | 90% | 97.96% lines, 97.16% branches | signoff, `rel7` (also in CI) |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 (`runs/mutants.rst`) | signoff, `rel7` |
-| Equivalence, netlist to RTL | proved | pass (equiv, rtl) | signoff, `rel7` |
-| Cells | about 31,000 planned, corrected to 24,500 | 24,835 logic cells synthesized | signoff, `rel7` |
-| Die area | at most 4,326,400 um2 | 4,326,400 um2 | signoff goals, `rel7` |
-| Utilization of the free core area | 53% at the start | 54.2% at the floorplan, 65.1% routed | `flow/check_floorplan.tcl`, `rel7` |
-| Setup, slow corner, 137 MHz, 5% OCV, every mode | WNS >= 0 | +0.004 ns in func and bist, +0.887 ns in shift | signoff, `rel7` |
-| Hold, every corner and mode | >= 0 | +0.006 ns (fast corner) | signoff, `rel7` |
-| Flow's routed slack against sign-off's | within 0.1 ns | equal to 1 ps in every mode and corner | `make timing` in `make checks`, `rel7` |
-| Slew, capacitance and fanout | Liberty's limits | 0, 0, 0 pins over (antenna diodes aside) | signoff, `rel7` |
-| Clock insertion from the pad | at most 3.5 ns | 2.672 ns `core_clk`, 2.751 ns `byte_clk` | `checks/clock_skew.tcl`, `rel7` |
-| Clock skew | at most 0.6 ns | 0.343 ns `core_clk`, 0.220 ns `byte_clk`; the command's 2.28 ns measures the divider against a lockup latch (`runs/clock_skew.rst`) | `rel7` |
-| Port skew | 0.5 ns (3% of the period with macros) | 0.166 ns; the nine pixel port registers are timed at the pins | signoff, `rel7` |
-| Clock-pin slew | at most 150 ps at typical | 95.6 ps | signoff, `rel7` |
-| Static IR drop at 1.25 x virus power, twelve core supply pads | at most 24 mV per rail | 3.84 mV VDD, 2.37 mV VSS (maps `runs/ir_vdd_rel7.png`, `runs/ir_vss_rel7.png`) | `checks/ir_drop.tcl`, `rel7` |
-| Static IR drop at virus power | at most 1.6% | 0.25% (3.0 mV) | signoff, `rel7` |
-| Power at the virus workload | -- | 56.13 mW (clock 11.68, pads 12.18, macros 14.19) | signoff, `rel7` |
-| Virus power highest of all runs | workload highest | 45.11 mW core, next 38.15 mW (`test=boundary`) | `checks/power_runs.sh`, `rel7` |
-| Router violations, antennas | 0 | 0, 0 | signoff, `rel7` |
-| DRC, LVS | clean | clean, 26 of 26 | signoff, `rel7` |
-| Top layer of signal routing | Metal5 | passed (ports on the pad cells' Metal5) | signoff, `rel7` |
-| Scan shift and capture through eight chains, routed delays | all chains shift and capture | 8 of 8 at both corners | `checks/scan_shift.sh`, `rel7` |
-| BIST on the final netlist | all macros pass | pass | `checks/bist_sim.sh`, `rel7` |
-| No unknown control output after reset | none | 9 passed | `checks/four_state.sh`, `rel7` |
-| Worst 40 um bin, largest legalization move | 85%, 30 um | placement 79.5%, 15.9 um; tree 93.7%, 26.6 um; global route 93.7%, 23.9 um (open) | `flow/check_density.py`, `rel7` |
+| Throughput, virus page 8192 x 11, two lanes | at least 1,990 pixels per 1,000 cycles | 1,999 | signoff bench, `test=workload`, `rel8` |
+| Virus length | under 50,000 cycles | 48,955 | signoff bench, `test=workload`, `rel8` |
+| Bench runs, RTL and gate netlists | all pass | 10 of 10 RTL, 20 of 20 gate | signoff, `rel8` |
+| BIST against faulty SRAM models | each fault reported | 10 of 10 cases | `checks/bist_sim.sh`, `rel8` |
+| Line and branch coverage | 90% | 97.96% lines, 97.16% branches | signoff, `rel8` (also in CI) |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 (`runs/mutants.rst`) | signoff, `rel8` |
+| Equivalence, netlist to RTL | proved | pass (equiv, rtl) | signoff, `rel8` |
+| Cells | about 31,000 planned, corrected to 24,500 | 24,835 logic cells synthesized | signoff, `rel8` |
+| Die area | at most 4,326,400 um2 | 4,326,400 um2 | signoff goals, `rel8` |
+| Utilization of the free core area | 53% at the start | 54.2% at the floorplan, 65.1% routed | `flow/check_floorplan.tcl`, `rel8` |
+| Setup, slow corner, 137 MHz, 5% OCV, every mode | WNS >= 0 | +0.124 ns in func and bist, +0.889 ns in shift | signoff, `rel8` |
+| Hold, every corner and mode | >= 0 | +0.010 ns (fast corner) | signoff, `rel8` |
+| Flow's routed slack against sign-off's | within 0.1 ns | equal to 1 ps in every mode and corner | `make timing` in `make checks`, `rel8` |
+| Slew, capacitance and fanout | Liberty's limits | 0, 0, 0 pins over (antenna diodes aside) | signoff, `rel8` |
+| Clock insertion from the pad | at most 3.5 ns | 2.608 ns `core_clk`, 2.797 ns `byte_clk` | `checks/clock_skew.tcl`, `rel8` |
+| Clock skew | at most 0.6 ns | 0.270 ns `core_clk`, 0.246 ns `byte_clk`; the command's 2.23 ns measures the divider against a lockup latch (`runs/clock_skew.rst`) | `rel8` |
+| Port skew | 0.5 ns (3% of the period with macros) | 0.166 ns; the nine pixel port registers are timed at the pins | signoff, `rel8` |
+| Clock-pin slew | at most 150 ps at typical | 92.1 ps | signoff, `rel8` |
+| Static IR drop at 1.25 x virus power, twelve core supply pads | at most 24 mV per rail | 3.84 mV VDD, 2.42 mV VSS (maps `runs/ir_vdd_rel8.png`, `runs/ir_vss_rel8.png`) | `checks/ir_drop.tcl`, `rel8` |
+| Static IR drop at virus power | at most 1.6% | 0.25% (3.0 mV) | signoff, `rel8` |
+| Power at the virus workload | -- | 56.10 mW (clock 11.64, pads 12.18, macros 14.19) | signoff, `rel8` |
+| Virus power highest of all runs | workload highest | 45.08 mW core, next 38.12 mW (`test=boundary`) | `checks/power_runs.sh`, `rel8` |
+| Router violations, antennas | 0 | 0, 0 | signoff, `rel8` |
+| DRC, LVS | clean | clean, 26 of 26 | signoff, `rel8` |
+| Top layer of signal routing | Metal5 | passed (ports on the pad cells' Metal5) | signoff, `rel8` |
+| Scan shift and capture through eight chains, routed delays | all chains shift and capture | 8 of 8 at both corners | `checks/scan_shift.sh`, `rel8` |
+| BIST on the final netlist | all macros pass | pass | `checks/bist_sim.sh`, `rel8` |
+| No unknown control output after reset | none | 9 passed | `checks/four_state.sh`, `rel8` |
+| Worst 40 um bin, largest legalization move | 85%, 30 um | placement 79.5%, 15.9 um; tree 82.9%, 26.6 um; global route 84.4%, 16.1 um | `flow/check_density.py`, `rel8` |
 | Model against an independent decoder | all segments decode | 41 of 41 with jbig2dec | `model/check_jbig2dec.py` |
 
 ## Release 1.1
 
 Release 1.1 rebuilds the clock tree with the gates inside it, closes the byte clock's skew from the
-late side, and makes the repair stage after routing repeat until nothing is over or fail. The
-function, the bench and the specification's targets are those of release 1.0. The table sets
-release 1.0 (`rel6`, commit `36c19a4`) against release 1.1 (`rel7`, commit `7fa53da`).
-Sign-off's figures are its own, the skew and insertion are `checks/clock_skew.tcl` at the slow
-corner with the fast corner's arrivals from `checks/clock_report.tcl` beside them, and the clock
-cells are counted by `checks/clock_report.tcl` (`runs/clock_power.rst`).
+late side, spreads the cells that the tree adds out of crowded bins, and makes the repair stage
+after routing repeat until nothing is over or fail. The function, the bench and the
+specification's targets are those of release 1.0. The table sets release 1.0 (`rel6`, commit
+`36c19a4`) against the first run of release 1.1 (`rel7`, commits `f2736c4` and `7fa53da`, which
+missed the density bound) and release 1.1 as signed off (`rel8`, commit `db1d88d`). Sign-off's
+figures are its own, the skew and insertion are `checks/clock_skew.tcl` at the slow corner with
+the fast corner's arrivals from `checks/clock_report.tcl` beside them, and the clock cells are
+counted by `checks/clock_report.tcl` (`runs/clock_power.rst`).
 
-| Figure | Release 1.0 (`rel6`) | Release 1.1 (`rel7`) |
-|---|---|---|
-| `core_clk` cells (buffers, padding, gates, loads) | 3,230 (1,405, 1,223, 259, 343) | 2,112 (1,408, 55, 259, 390) |
-| `core_clk` cell area | 54,622.5 um2 | 44,371.2 um2 |
-| Clock network power, virus workload, typical | 15.64 mW | 11.68 mW |
-| Total power, virus workload | 60.13 mW | 56.13 mW |
-| `core_clk` insertion, skew, slow (fast) | 2.994, 0.352 ns (1.275, 0.123) | 2.672, 0.343 ns (1.134, 0.150) |
-| `byte_clk` insertion, skew, slow (fast) | 3.244, 0.674 ns (1.379, 0.263) | 2.751, 0.220 ns (1.177, 0.094) |
-| Setup, func and bist: slow, typical, fast | +0.005, +1.894, +2.262 ns | +0.004, +1.893, +2.264 ns |
-| Setup, shift: slow, typical, fast | +0.583, +3.204, +4.531 ns | +0.887, +3.385, +4.629 ns |
-| Hold, func and bist: slow, typical, fast | +0.043, +0.064, +0.009 ns | +0.057, +0.072, +0.006 ns |
-| Hold, shift: slow, typical, fast | +0.149, +0.104, +0.073 ns | +0.260, +0.153, +0.084 ns |
-| `core_clk` register paths, setup at the slow corner | +0.017 ns | +0.185 ns |
-| Standard cell area | 582,056 um2 | 571,465 um2 |
-| Wire length | 1,828,220 um | 1,822,281 um |
-| Static IR drop at 1.25 x virus power, VDD, VSS | 4.07, 2.68 mV | 3.84, 2.37 mV |
-| Worst bin after the tree, at global routing | 97.2%, 97.8% | 93.7%, 93.7% |
-| Largest move after the tree | 37.3 um | 26.6 um |
+| Figure | Release 1.0 (`rel6`) | `rel7` | Release 1.1 (`rel8`) |
+|---|---|---|---|
+| `core_clk` cells (buffers, padding, gates, loads) | 3,230 (1,405, 1,223, 259, 343) | 2,112 (1,408, 55, 259, 390) | 2,108 (1,408, 55, 259, 386) |
+| `core_clk` cell area | 54,622.5 um2 | 44,371.2 um2 | 44,349.4 um2 |
+| Clock network power, virus workload, typical | 15.64 mW | 11.68 mW | 11.64 mW |
+| Total power, virus workload | 60.13 mW | 56.13 mW | 56.10 mW |
+| `core_clk` insertion, skew, slow (fast) | 2.994, 0.352 ns (1.275, 0.123) | 2.672, 0.343 ns (1.134, 0.150) | 2.608, 0.270 ns (1.111, 0.110) |
+| `byte_clk` insertion, skew, slow (fast) | 3.244, 0.674 ns (1.379, 0.263) | 2.751, 0.220 ns (1.177, 0.094) | 2.797, 0.246 ns (1.212, 0.124) |
+| Setup, func and bist: slow, typical, fast | +0.005, +1.894, +2.262 ns | +0.004, +1.893, +2.264 ns | +0.124, +1.942, +2.265 ns |
+| Setup, shift: slow, typical, fast | +0.583, +3.204, +4.531 ns | +0.887, +3.385, +4.629 ns | +0.889, +3.386, +4.629 ns |
+| Hold, func and bist: slow, typical, fast | +0.043, +0.064, +0.009 ns | +0.057, +0.072, +0.006 ns | +0.074, +0.081, +0.010 ns |
+| Hold, shift: slow, typical, fast | +0.149, +0.104, +0.073 ns | +0.260, +0.153, +0.084 ns | +0.290, +0.170, +0.090 ns |
+| `core_clk` register paths, setup at the slow corner | +0.017 ns | +0.185 ns | +0.206 ns |
+| `pix_ready` output, setup at the slow corner | +0.005 ns | +0.004 ns | +0.125 ns |
+| Standard cell area | 582,056 um2 | 571,465 um2 | 571,180 um2 |
+| Wire length | 1,828,220 um | 1,822,281 um | 1,824,724 um |
+| Static IR drop at 1.25 x virus power, VDD, VSS | 4.07, 2.68 mV | 3.84, 2.37 mV | 3.84, 2.42 mV |
+| Worst bin after the tree, at global routing | 97.2%, 97.8% | 93.7%, 93.7% | 82.9%, 84.4% |
+| Largest move after the tree, at global routing | 37.3, 23.9 um | 26.6, 23.9 um | 26.6, 16.1 um |
+| Repair rounds after routing | 1 (single round) | 1 | 2 (round 1: hold -0.008 ns) |
 
-Closed in release 1.1: the byte clock's skew (0.220 ns), the clock network's power (3.97 mW less,
-target 3 mW), the padding (55 cells, target 100), the tree stage's largest move (26.6 um), the
-hold that the flow cut, now timed and repaired at the fast corner alone at the tree stage and in
-each repair round, and a repair stage that repeats until nothing is over, exits non-zero on a
-miss and writes its database only on success (it failed on a bad input as it should,
-`runs/clock_rework.rst`, section 5), and the nets that cross a macro from a weak driver, which
-placement now buffers (68 nets, `_00580_` of the BIST compare among them). Open: the density bound, the two margins that were not
-recovered (1.8 ps of setup at `pix_ready`, 3 ps of hold) and the BIST compare's placement (below).
+Closed in release 1.1: the byte clock's skew (0.246 ns), the clock network's power (4.00 mW
+less, target 3 mW), the padding (55 cells, target 100), the placement density and moves after the
+tree and at global routing (82.9% and 84.4%, bound 85%, by the bin spreading of `flow/spread.tcl`),
+the hold that the flow cut, now timed and repaired at the fast corner alone at the tree stage and in
+each repair round, a repair stage that repeats until nothing is over, exits non-zero on a miss and
+writes its database only on success (it failed on a bad input as it should,
+`runs/clock_rework.rst`, section 5, and took two rounds in `rel8`), the nets that cross a macro from
+a weak driver, which placement now buffers (68 nets, `_00580_` of the BIST compare among them), and
+the margins: setup gained 119 ps (`pix_ready`'s register on the first `pix_clk` buffer, design
+review I23) and hold 1 ps against release 1.0 (`runs/margins.rst`, section 6). Open: the BIST
+compare's placement and the items below.
 
-`make handoff` was run on `rel7`'s build (pin list and manifest in `runs/handoff/`), and
-`doc/handoff.rst` is the hand-off note. The tag `v1.1` marks this release; `v1.0` stays on
-release 1.0.
+`make handoff` was run on `rel8`'s build (pin list and manifest in `runs/handoff/`), and
+`doc/handoff.rst` is the hand-off note. The tag `v1.1` marks this release; it was first set on
+the landing commit of `rel7` and is moved here. No `v1.0` tag is held in this repository, and none
+was set.
 
 ## Release 1.0
 
@@ -128,30 +134,28 @@ Release 1.0 is the hand-off of run `rel6` (commit `36c19a4`). The sign-off comma
 PASS` on it, and `signoff run --release` on the same build also, but two of the project's own
 checks fail on it: the byte clock's skew (0.674 ns) and the placement density after the tree and
 at global routing (97.2% and 97.8%, a move of 37.3 um), so it is not signed off. The release run
-and its figures are in `runs/release.rst`. The tag `v1.0` marks it.
+and its figures are in `runs/release.rst`.
 
 ## Open items
 
-Each item below is a miss of the project's own checks, a target of release 1.1 that was not met,
-or a design weakness, recorded in the implementation findings of the design review or in `runs/`,
-with its cause. No item of the sign-off command is open. The own check that fails is listed in
-`signoff/pending`.
+Each item below is a target of release 1.1 that was not met or a design weakness, recorded in the
+implementation findings of the design review or in `runs/`, with its cause. No item of the
+sign-off command is open, and every own check passes (`signoff/pending` is empty).
 
-- After the tree and at global routing the worst 40 um bin reaches 93.7% (bound 85%), at the
-  north-west corner of the spine, where the tree stage adds 8% to 12% of a bin's area in tree and
-  tap buffers. The bin spreading of `flow/spread.tcl` (`SPREAD_BINS=1`) brought it to 82.9% and
-  84.4% at those stages on the same placement (`dens3`, `sp1`) with the tree's skew unchanged, and
-  `sp1` routed with no router violation, but it was not taken through the repair stage and
-  sign-off, so it is off by default (`runs/clock_rework.rst`, section 6).
-- Setup and hold close with 3.6 ps and 5.9 ps to spare, 1.8 ps and 2.9 ps less than in release
-  1.0, against the target of giving no margin away. The setup path is `pix_ready`'s output, whose
-  16 mA pad takes 3.67 ns into the 5 pF board load; the kit's 30 mA pad would be 0.14 ns slower
-  there (`runs/margins.rst`, section 3). The hold path is lane 1's row store address into its row
-  buffer at the fast corner. The `core_clk` register paths gained 168 ps of setup.
+- The repair stage's fast hold session repairs on placement estimates by default, which read the
+  SRAM inputs' hold 0.05 ns to over 0.2 ns too high (design review I22). `rel8`'s first repair
+  round missed hold by 8 ps for that reason and its second passed with +0.010 ns, by the reroute.
+  `HOLD_EXTRACTED=1` fixes the cause (trial `hx2` on `rel8`'s routed database: +0.056 ns after one
+  round, setup unchanged) but was not in the release run, so it is off by default
+  (`runs/margins.rst`, section 5).
+- Hold at the fast corner closes with 10 ps, 1 ps more than in release 1.0; `byte_clk`'s setup
+  fell from 1.69 to 1.12 ns and the fast-corner hold of `byte_clk`, `bo_clk` and `spi_sclk` by 39,
+  33 and 3 ps (`runs/margins.rst`, section 6). The 30 mA pad on `pix_ready` was weighed and not
+  taken: 0.14 ns slower into 5 pF (`runs/margins.rst`, section 3).
 - Lane 0's BIST compare is not placed beside its macro. Its long nets across the state macros are
-  now buffered at placement (`runs/placement_repair.rst`, section 5), but placing the compare
-  beside its macro needs a placement region before global placement.
-- The repair stage reroutes every net in each round (about 45 minutes on eight threads). The local
+  buffered at placement (`runs/placement_repair.rst`, section 5), but placing the compare beside
+  its macro needs a placement region before global placement.
+- The repair stage reroutes every net in each round (about 50 minutes on eight threads). The local
   repair stage (`ECO_MODE=local`) stops in detailed routing on SRAM and pad nets.
 - Four drawn mutants survive, and a fifth (the inverted state-macro BIST write clock) would
   survive if drawn (`runs/mutants.rst`). The figure reached 26 of 30 when the SRAM enable change
@@ -186,9 +190,9 @@ lock,design,bench,mutants,coverage`, the flow through placement (`make place`), 
 | `tb/run_bench.sh` | the eleven bench runs in Verilator (`bist_faults` with the bench's SRAM models) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the model |
 
-One `make signoff` rebuilds every result from committed files: about two and a half hours to the
-GDS and SDF files on eight threads with one repair round, 35 minutes of `signoff run` and about
-an hour of own checks (`rel7`).
+One `make signoff` rebuilds every result from committed files: about three hours to the GDS and
+SDF files on eight threads with two repair rounds, 45 minutes of `signoff run` and 48 minutes of
+own checks (`rel8`, partly at low scheduling priority beside another run).
 
 ## Documents
 
