@@ -319,7 +319,7 @@ that covers it. The runs are recorded in ``runs/clock_rework.rst``.
 |      | judged placement estimates, which    |          | off by default): the session reads   | ``rel7``'s and ``rel8``'s routed   |
 |      | overstate long nets' delay (2.07     |          | the extraction of the round's routed | databases (``runs/margins.rst``,   |
 |      | ohm/um against 0.63 to 0.68 on       |          | input over the estimates, so that    | section 5); run ``rel9``           |
-|      | Metal4 and Metal5), and so read SRAM |          | only nets that the round changed     | (``runs/release.rst``, section 9)  |
+|      | Metal4 and Metal5), and so read SRAM |          | only nets that the round changed     | (``runs/release.rst``, section 10) |
 |      | inputs' hold 0.05 to over 0.2 ns too |          | keep estimates. Release 1.1          |                                    |
 |      | high. ``rel8``'s round 1 ended at    |          | (``rel8``) is built without it and   |                                    |
 |      | -0.008 ns (lane 1 row buffer         |          | passed in its second round at        |                                    |

@@ -284,9 +284,10 @@ missed endpoint on estimates again, above its 0.1 ns margin (worst
 reroute, with +0.010 ns (section 6). The release run of release 1.1,
 ``rel8``, was started before the trials and is built without the
 option, which therefore stays off by default, so that ``make signoff``
-repeats the release. Run ``rel9`` (``cce8a75``, where the option was
-briefly the default) takes the whole flow with it on
-(``runs/release.rst``, section 9).
+runs the release's flow. Run ``rel9`` (``cce8a75``, where the option
+was briefly the default) took the whole flow with it on from a clean
+clone: one repair round, hold +0.056 ns at the fast corner and
+``SIGNOFF PASS`` (``runs/release.rst``, section 10).
 
 6. Release run rel8
 -------------------
