@@ -155,8 +155,9 @@ sign-off command is open, and every own check passes (`signoff/pending` is empty
   taken: 0.14 ns slower into 5 pF (`runs/margins.rst`, section 3).
 - Lane 0's BIST compare is not placed beside its macro. Its long nets across the state macros are
   buffered at placement (`runs/placement_repair.rst`, section 5), but placing the compare beside
-  its macro needs a placement region before global placement, which was not tried; its 166 gates
-  follow lane 0's state forwarding registers, most of which stand east of lane 1's macro.
+  its macro needs a placement region before global placement, which was not tried. In trial
+  `longnet`, 35 of its 166 gates stood above, below or east of the state macros, following lane
+  0's state forwarding registers, 78 of whose 114 stood east of lane 1's macro.
 - The repair stage reroutes every net in each round (about 50 minutes on eight threads). The local
   repair stage (`ECO_MODE=local`) stops in detailed routing on SRAM and pad nets.
 - Four drawn mutants survive, and a fifth (the inverted state-macro BIST write clock) would
