@@ -366,6 +366,11 @@ Clock-pin slew at typical, port skew       92.1 ps, 0.166 ns    90.7 ps, 0.163 n
 =========================================  ===================  ===================
 
 The repair on the extraction gives 46 ps more hold at the fast corner for 1,637 um2 of cells and
-0.06 mW. Its own checks (``make checks``) started at 23:32 and had not ended when these records
-were written (23:50). Its ``--record`` wrote the clone's own ``runs/signoff.csv``, which is not
+0.06 mW. Its own checks (``make checks``) all passed, and ``make signoff`` exited with status 0 at
+00:14:48, 3 h 22 min after its start: density 82.9% and 84.4% (moves 26.6 and 16.1 um), scan
+shift and capture 8 of 8 at both corners, BIST pass, ``core_clk`` insertion 2.675 ns and skew
+0.394 ns, ``byte_clk`` 2.838 and 0.280 ns (``checks/clock_skew.tcl``), exceptions pass, the flow's
+routed timing equal to sign-off's in all nine views, power runs ``test=workload`` 45.153 mW (next
+``test=boundary`` 38.171 mW), IR 3.84 and 2.43 mV. ``signoff run --release`` and ``make handoff``
+were not run on it. Its ``--record`` wrote the clone's own ``runs/signoff.csv``, which is not
 the committed one; the committed record is ``rel8``'s.

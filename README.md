@@ -33,8 +33,8 @@ signoff` at the last commit runs `rel8`'s flow. With the option on, the repair s
 session reads the routed extraction in place of placement estimates (design review I22); trial
 `hx2` ran it on `rel8`'s routed database and ended its first round with +0.056 ns of hold where
 `rel8`'s first round missed by 8 ps, and run `rel9` took the whole flow with it on from a clean
-clone and ended `SIGNOFF PASS` with +0.056 ns of hold in one round (`runs/release.rst`, section
-10).
+clone, ended `SIGNOFF PASS` with +0.056 ns of hold after one repair round, passed every own check
+and exited 0 (`runs/release.rst`, section 10).
 
 The RTL is that of release 1.0 (freeze at `d6efd34`, SRAM enable change at `63355aa`, design
 review I14), and the bench in `tb/` and `tests/cases/` is unchanged. The outline is recorded in
