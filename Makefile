@@ -106,7 +106,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SOURCES := flow/config.mk flow/protect.tcl flow/pads.tcl flow/tracks.tcl \
     flow/scan.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/fastroute.tcl flow/set_rc.tcl \
     $(wildcard constraints/*.sdc)
-PLACE_SOURCES := flow/place_repair.tcl
+PLACE_SOURCES := flow/place_repair.tcl flow/macro_fence.tcl flow/macro_fence_drop.tcl
 CTS_SOURCES   := flow/cts_prepare.tcl flow/scan_chains.tcl flow/clock_tree.tcl \
     flow/clock_balance.tcl flow/cts_repair.tcl flow/spread.tcl
 GRT_SOURCES   := flow/route.mk flow/global_route.tcl flow/grt_report.tcl flow/spread.tcl
@@ -173,7 +173,7 @@ ECO_ACCEPT ?=
 # HOLD_EXTRACTED=1 repairs each round's fast-corner hold on the
 # extraction of the round's routed input instead of placement
 # estimates (flow/hold_fast.tcl)
-HOLD_EXTRACTED ?= 0
+HOLD_EXTRACTED ?= 1
 export HOLD_EXTRACTED
 
 $(ECO_DB): $(ROUTED) $(ECO_SOURCES)
@@ -286,6 +286,7 @@ fpcheck: $(FPCHECK_DBS)
 	FLOORPLAN_DB=$(FLOORPLAN) PLACED_DB=$(PLACED) FLOW_CONFIG=flow/config.mk \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/check_floorplan.tcl
 	openroad -python -no_splash -exit flow/check_density.py $(foreach s,$(FPCHECK_STAGES),$(DENSITY_$(s)))
+	DB=$(PLACED) openroad -no_init -no_splash -exit checks/bist_compare.tcl
 
 # The flow's own timing of the final database on its extracted wires,
 # one mode and corner a session, to set beside the sign-off slack
@@ -361,6 +362,7 @@ checks: $(GDS) $(FINAL_V) $(CHAINS) $(SDF_SLOW) $(SDF_FAST)
 	FLOORPLAN_DB=$(FLOORPLAN) PLACED_DB=$(FINAL) FLOW_CONFIG=flow/config.mk \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/check_floorplan.tcl || status=1; \
 	openroad -python -no_splash -exit flow/check_density.py $(DENSITY_place) $(DENSITY_cts) $(DENSITY_grt) || status=1; \
+	DB=$(FINAL) openroad -no_init -no_splash -exit checks/bist_compare.tcl || status=1; \
 	python3 checks/route_layers.py $(ORFS_OUT)/6_final.def || status=1; \
 	checks/scan_shift.sh $(FINAL_V) $(CHAINS) $(SDF_SLOW) $(SDF_FAST) $(BUILD)/scan_shift || status=1; \
 	checks/bist_sim.sh $(FINAL_V) $(BUILD)/bist_sim || status=1; \

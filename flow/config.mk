@@ -65,6 +65,12 @@ export MACRO_PLACE_HALO      = 10 10
 export PLACE_DENSITY         = 0.60
 export SKIP_REPORT_METRICS   = 1
 export TNS_END_PERCENT       = 100
+
+# The global placer misreads a turned macro's pin positions, so the cells
+# on the state macros' pins are placed beside the pins and fixed during
+# global placement only (flow/macro_fence.tcl)
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/macro_fence.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/macro_fence_drop.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # The placement optimizer stops with "bad optional access" on this

@@ -1,0 +1,146 @@
+# ------------------------------------------------------------------
+#  macro_fence.tcl    state macro pin cells placed beside their pins
+#                     ahead of global placement
+# ------------------------------------------------------------------
+#
+# The global placer does not see a turned macro's pins where they are.
+# In trial `probe` (runs/macro_fence.rst) the read registers of both
+# state macros, with every net but their data input cut, came to rest
+# about 290 um east of and 280 um below their pins. Lane 0's macro has
+# its pins on the west edge, so its read and write registers, and lane
+# 0's BIST compare behind them, were placed east of lane 1's macro and
+# in the channels, up to 400 um from the pins they serve. Regions do not
+# serve: with a region in place, the timing-driven placer's rebuffering
+# stops (RSZ-2008, trial `fence`).
+#
+# Sourced before global placement (PRE_GLOBAL_PLACE_TCL). Every cell
+# that shares a net of at most MAX_NET_CELLS standard cells with a
+# state macro's signal pin is placed in the rows beside the macro's pin
+# edge, outside its halo, in the row nearest the mean height of its
+# pins that has room, and fixed, so that the placer places the rest of
+# the logic against cells that stand where the pins are. The lane's BIST
+# compare follows its state_data registers. flow/macro_fence_drop.tcl
+# (POST_GLOBAL_PLACE_TCL) releases the cells, so that legalization and
+# every later repair may move them.
+
+set fence_block [ord::get_db_block]
+set fence_units [$fence_block getDbUnitsPerMicron]
+
+set fence_max_net_cells 4
+# Width of the band beside the halo, and how much of each row's share
+# of it the cells may fill
+set fence_band          [expr {round(40.0 * $fence_units)}]
+set fence_fill          0.70
+
+proc fence_is_cell {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && ![$master isPad] && [$master getType] eq "CORE"}]
+}
+
+set fence_count 0
+set fence_fixed {}
+foreach macro [$fence_block getInsts] {
+    if {![string match RM_IHPSG13_2P_256x32* [[$macro getMaster] getName]]} continue
+    set macro_name [$macro getName]
+    set box [$macro getBBox]
+
+    # Cells on the macro's signal nets, with the heights of their pins
+    set west 0
+    set east 0
+    set heights [dict create]
+    set cells [dict create]
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set pin [$iterm getBBox]
+        if {[$pin xMin] <= [$box xMin]} { incr west }
+        if {[$pin xMax] >= [$box xMax]} { incr east }
+        set loads {}
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {$inst ne $macro && [fence_is_cell $inst]} { lappend loads $inst }
+        }
+        if {[llength $loads] > $fence_max_net_cells} continue
+        foreach inst $loads {
+            set name [$inst getName]
+            dict set cells $name $inst
+            dict lappend heights $name [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        }
+    }
+    if {$west == $east} {
+        error "macro_fence: $macro_name has $west pins on its west and $east on its east edge"
+    }
+    set side [expr {$west > $east ? "west" : "east"}]
+
+    # Rows beside the pin edge, outside the halo: the cut rows end at the
+    # halo, so the nearest row end on the pin side is the band's edge
+    set rows {}
+    foreach row [$fence_block getRows] {
+        set r [$row getBBox]
+        if {[$r yMin] < [$box yMin] || [$r yMax] > [$box yMax]} continue
+        if {$side eq "west" && [$r xMax] <= [$box xMin] && [$r xMax] > [$box xMin] - 2 * $fence_band} {
+            lappend rows [list [$r yMin] [$r xMax] [$row getOrient] [$r dy]]
+        } elseif {$side eq "east" && [$r xMin] >= [$box xMax] && [$r xMin] < [$box xMax] + 2 * $fence_band} {
+            lappend rows [list [$r yMin] [$r xMin] [$row getOrient] [$r dy]]
+        }
+    }
+    if {[llength $rows] < 100} {
+        error "macro_fence: only [llength $rows] rows beside $macro_name"
+    }
+    set capacity [expr {$fence_fill * $fence_band}]
+    set used [lrepeat [llength $rows] 0]
+
+    # Cells in order of their pins' mean height, each in the nearest row
+    # with room
+    set order {}
+    dict for {name inst} $cells {
+        set sum 0.0
+        set list [dict get $heights $name]
+        foreach y $list { set sum [expr {$sum + $y}] }
+        lappend order [list [expr {$sum / [llength $list]}] $name $inst]
+    }
+    set area 0.0
+    set worst 0
+    foreach entry [lsort -real -index 0 $order] {
+        lassign $entry target name inst
+        set master [$inst getMaster]
+        set width [$master getWidth]
+        set best -1
+        set best_distance 0
+        for {set i 0} {$i < [llength $rows]} {incr i} {
+            lassign [lindex $rows $i] row_y edge orient row_h
+            if {[lindex $used $i] + $width > $capacity} continue
+            set distance [expr {abs($row_y + $row_h / 2 - $target)}]
+            if {$best < 0 || $distance < $best_distance} {
+                set best $i
+                set best_distance $distance
+            }
+        }
+        if {$best < 0} {
+            error "macro_fence: no room beside $macro_name for $name"
+        }
+        lassign [lindex $rows $best] row_y edge orient row_h
+        set offset [lindex $used $best]
+        if {$side eq "west"} {
+            set x [expr {$edge - $offset - $width}]
+        } else {
+            set x [expr {$edge + $offset}]
+        }
+        lset used $best [expr {$offset + $width}]
+        $inst setOrient $orient
+        $inst setLocation $x $row_y
+        $inst setPlacementStatus FIRM
+        lappend fence_fixed $name
+        set area [expr {$area + double($width) * [$master getHeight]}]
+        set worst [expr {max($worst, $best_distance)}]
+    }
+    incr fence_count
+    puts [format "macro_fence: %s, pins on the %s edge: %d cells placed beside it, %.0f um2, farthest %.1f um from its pins' mean height" \
+        $macro_name $side [dict size $cells] [expr {$area / $fence_units / $fence_units}] \
+        [expr {double($worst) / $fence_units}]]
+}
+if {$fence_count != 2} {
+    error "macro_fence: expected 2 state macros, placed cells beside $fence_count"
+}
+set ::fence_fixed $fence_fixed
+puts "macro_fence: [llength $fence_fixed] cells fixed for global placement"
