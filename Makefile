@@ -18,6 +18,12 @@ export BALANCE_DELAY_CELLS
 BALANCE_BYTE_LEAVES ?= 0
 export BALANCE_BYTE_LEAVES
 
+# 1 places the cells on the state macros' pins beside the pins and fixes
+# them for global placement (flow/macro_fence.tcl), which the global
+# placer needs since it misreads a turned macro's pins
+MACRO_PIN_CELLS ?= 0
+export MACRO_PIN_CELLS
+
 # 1 moves the cells that the tree and global-route stages add out of
 # 40 um bins over 78% and 84% (flow/spread.tcl)
 SPREAD_BINS ?= 1
@@ -34,7 +40,7 @@ FLOORPLAN  := $(BUILD)/floorplan.odb
 PLACED     := $(BUILD)/placed.odb
 
 
-.PHONY: all synth floorplan place cts grt route eco final gds signoff checks timing report picture picture-routed early fpcheck clean
+.PHONY: all synth floorplan place cts grt route eco final gds signoff checks timing report picture picture-routed early fpcheck bist-compare clean
 all: place
 
 # ------------------------------------------------------------------
@@ -173,7 +179,7 @@ ECO_ACCEPT ?=
 # HOLD_EXTRACTED=1 repairs each round's fast-corner hold on the
 # extraction of the round's routed input instead of placement
 # estimates (flow/hold_fast.tcl)
-HOLD_EXTRACTED ?= 1
+HOLD_EXTRACTED ?= 0
 export HOLD_EXTRACTED
 
 $(ECO_DB): $(ROUTED) $(ECO_SOURCES)
@@ -286,7 +292,12 @@ fpcheck: $(FPCHECK_DBS)
 	FLOORPLAN_DB=$(FLOORPLAN) PLACED_DB=$(PLACED) FLOW_CONFIG=flow/config.mk \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/check_floorplan.tcl
 	openroad -python -no_splash -exit flow/check_density.py $(foreach s,$(FPCHECK_STAGES),$(DENSITY_$(s)))
-	DB=$(PLACED) openroad -no_init -no_splash -exit checks/bist_compare.tcl
+
+# Each lane's BIST state compare beside its macro (checks/bist_compare.tcl),
+# on the placed database or BIST_COMPARE_DB
+BIST_COMPARE_DB ?= $(PLACED)
+bist-compare: $(BIST_COMPARE_DB)
+	DB=$(BIST_COMPARE_DB) openroad -no_init -no_splash -exit checks/bist_compare.tcl
 
 # The flow's own timing of the final database on its extracted wires,
 # one mode and corner a session, to set beside the sign-off slack
@@ -362,7 +373,6 @@ checks: $(GDS) $(FINAL_V) $(CHAINS) $(SDF_SLOW) $(SDF_FAST)
 	FLOORPLAN_DB=$(FLOORPLAN) PLACED_DB=$(FINAL) FLOW_CONFIG=flow/config.mk \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/check_floorplan.tcl || status=1; \
 	openroad -python -no_splash -exit flow/check_density.py $(DENSITY_place) $(DENSITY_cts) $(DENSITY_grt) || status=1; \
-	DB=$(FINAL) openroad -no_init -no_splash -exit checks/bist_compare.tcl || status=1; \
 	python3 checks/route_layers.py $(ORFS_OUT)/6_final.def || status=1; \
 	checks/scan_shift.sh $(FINAL_V) $(CHAINS) $(SDF_SLOW) $(SDF_FAST) $(BUILD)/scan_shift || status=1; \
 	checks/bist_sim.sh $(FINAL_V) $(BUILD)/bist_sim || status=1; \

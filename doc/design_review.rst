@@ -255,7 +255,7 @@ below names its failing case, its fix and the run that shows the fix. The runs a
 The plan of release 1.1 (the clock tree built through the gates, the byte clock's skew, clock
 power, a repair stage that repeats, room after the tree, the holds that the flow cuts) was read
 against the released design before the work started, and five faults were found in it (P1 to P5).
-The runs that built it found five more (I19 to I23). Each is listed below with its fix and the run
+The runs that built it found six more (I19 to I24). Each is listed below with its fix and the run
 that covers it. The runs are recorded in ``runs/clock_rework.rst``.
 
 +------+--------------------------------------+----------+--------------------------------------+------------------------------------+
@@ -333,4 +333,15 @@ that covers it. The runs are recorded in ``runs/clock_rework.rst``.
 |      | first buffer's net), 0.137 ns later  |          |                                      |                                    |
 |      | at the slow corner, and its output   |          |                                      |                                    |
 |      | closed setup with 4 ps in ``rel7``.  |          |                                      |                                    |
++------+--------------------------------------+----------+--------------------------------------+------------------------------------+
+| I24  | The global placer misreads a turned  | serious  | Option ``MACRO_PIN_CELLS=1``         | Global placement trials ``probe``  |
+|      | macro's pin positions: read registers|          | (``flow/macro_fence.tcl``) places the| and ``pin``, placement to global   |
+|      | held only by a state macro's output  |          | cells on the state macros' pins      | routing in ``fence1`` to ``fence3``|
+|      | pin came to rest about 290 um east   |          | beside the pins and fixes them for   | (``runs/macro_fence.rst``);        |
+|      | of it. Lane 0's read and write       |          | global placement: both compares      | ``make bist-compare``, which fails |
+|      | registers and BIST compare stood     |          | within 90 um, 8% fewer routing       | on ``rel8``. Open, in              |
+|      | east of lane 1's macro, 316 um from  |          | tracks. Off by default: the tree     | ``signoff/pending``.               |
+|      | lane 0's pins; lane 1's about 280    |          | stage's hold buffers then crowd the  |                                    |
+|      | um from its pins.                    |          | bins beside the macros (94% after    |                                    |
+|      |                                      |          | the tree, bound 85%).                |                                    |
 +------+--------------------------------------+----------+--------------------------------------+------------------------------------+

@@ -268,6 +268,10 @@ Timing margins                         Setup +0.124 ns (``pix_ready``'s output),
 Exception check, shift mode            Runs on one thread, since on eight the timer's path
                                        search once returned a path 27 fs short of the worst.
 Mutation check                         Passes with 26 of 30. Four drawn mutants survive.
-BIST compare of lane 0                 Placed by the placer across the spine from its macro;
-                                       its long nets are buffered at placement.
+BIST compare of lane 0                 Placed by the placer across the spine from its macro
+                                       (316.3 um from its pin edge, ``make bist-compare``);
+                                       its long nets are buffered at placement. The placer
+                                       misreads the turned state macros' pins (design review
+                                       I24); the fix, ``MACRO_PIN_CELLS=1``, is off by
+                                       default. Listed in ``signoff/pending``.
 =====================================  ========================================================

@@ -66,11 +66,13 @@ export PLACE_DENSITY         = 0.60
 export SKIP_REPORT_METRICS   = 1
 export TNS_END_PERCENT       = 100
 
-# The global placer misreads a turned macro's pin positions, so the cells
-# on the state macros' pins are placed beside the pins and fixed during
-# global placement only (flow/macro_fence.tcl)
+# The global placer misreads a turned macro's pin positions. With
+# MACRO_PIN_CELLS=1 the cells on the state macros' pins are placed beside
+# the pins and fixed during global placement only (flow/macro_fence.tcl)
+ifeq ($(MACRO_PIN_CELLS),1)
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/macro_fence.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/macro_fence_drop.tcl
+endif
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # The placement optimizer stops with "bad optional access" on this

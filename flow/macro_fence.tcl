@@ -13,24 +13,36 @@
 # serve: with a region in place, the timing-driven placer's rebuffering
 # stops (RSZ-2008, trial `fence`).
 #
-# Sourced before global placement (PRE_GLOBAL_PLACE_TCL). Every cell
-# that shares a net of at most MAX_NET_CELLS standard cells with a
-# state macro's signal pin is placed in the rows beside the macro's pin
-# edge, outside its halo, in the row nearest the mean height of its
-# pins that has room, and fixed, so that the placer places the rest of
-# the logic against cells that stand where the pins are. The lane's BIST
-# compare follows its state_data registers. flow/macro_fence_drop.tcl
-# (POST_GLOBAL_PLACE_TCL) releases the cells, so that legalization and
-# every later repair may move them.
+# Sourced before global placement (PRE_GLOBAL_PLACE_TCL) when
+# MACRO_PIN_CELLS=1. Every cell that shares a net of at most
+# fence_max_net_cells standard cells with a state macro's signal pin is
+# placed in the rows beside the macro's pin edge, outside its halo, in
+# the row nearest the mean height of its pins that has room, with free
+# sites between the cells, and fixed, so that the placer places the rest
+# of the logic against cells that stand where the pins are. The lane's
+# BIST compare follows its state_data registers.
+# flow/macro_fence_drop.tcl (POST_GLOBAL_PLACE_TCL) releases the cells,
+# so that legalization and every later repair may move them.
+#
+# The option is off by default: in trials `fence1` to `fence3` the tree
+# stage's hold repair then inserted 534 to 658 buffers where `rel8`'s
+# inserted 205 (177 to 190 of them on scan data inputs, against 13), and
+# the 40 um bins beside the middle of each state macro's pin edge, where
+# its address pins are, reached 94% against the bound of 85%.
 
 set fence_block [ord::get_db_block]
 set fence_units [$fence_block getDbUnitsPerMicron]
 
 set fence_max_net_cells 4
-# Width of the band beside the halo, and how much of each row's share
-# of it the cells may fill
-set fence_band          [expr {round(40.0 * $fence_units)}]
-set fence_fill          0.70
+# Width of the band beside the halo, and how much of it the cells may
+# fill in each row. The cells stand apart by the same ratio, so that the
+# tree's and the repairs' cells find room among them. Packed to 70% of
+# 40 um (trial `fence1`), spread to 40% of 60 um (`fence2`) and to 25%
+# of 80 um (`fence3`), they left 40 um bins at 93.9%, 95.3% and 94.1%
+# after the tree.
+set fence_band          [expr {round(80.0 * $fence_units)}]
+set fence_fill          0.25
+set fence_site          [expr {round(0.48 * $fence_units)}]
 
 proc fence_is_cell {inst} {
     set master [$inst getMaster]
@@ -120,13 +132,13 @@ foreach macro [$fence_block getInsts] {
             error "macro_fence: no room beside $macro_name for $name"
         }
         lassign [lindex $rows $best] row_y edge orient row_h
-        set offset [lindex $used $best]
+        set offset [expr {int(round([lindex $used $best] / $fence_fill / $fence_site)) * $fence_site}]
         if {$side eq "west"} {
             set x [expr {$edge - $offset - $width}]
         } else {
             set x [expr {$edge + $offset}]
         }
-        lset used $best [expr {$offset + $width}]
+        lset used $best [expr {[lindex $used $best] + $width}]
         $inst setOrient $orient
         $inst setLocation $x $row_y
         $inst setPlacementStatus FIRM

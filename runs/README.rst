@@ -65,6 +65,8 @@ Run                         Stage reached           WNS (ns)  TNS (ns)  Hold (ns
 ``hx1``                     repair stage            0.007     --        0.072      --        0        --
 ``hx2``                     repair stage, final     0.125     --        0.056      --        0        --
 ``rel9``                    GDS, sign-off           0.125     --        0.056      0         0        572,817
+``probe``, ``pin``          global placement        --        --        --         --        not run  --
+``fence1`` to ``fence3``    global route            0.074     --        0.092      0         not run  --
 ==========================  ======================  ========  ========  =========  ========  =======  ===============
 
 2. Records
@@ -130,6 +132,10 @@ The records below give cause, fix and figures of these runs.
 * ``margins.rst``: setup and hold margins by class, mode and corner,
   the 30 mA pad for ``pix_ready``, and hold on placement estimates
   against extraction (``hx1``, ``hx2``).
+* ``macro_fence.rst``: the global placer's misreading of the turned
+  state macros' pins, the cells on their pins placed beside them, and
+  the room that the tree stage's hold buffers then take (``keep``,
+  ``probe``, ``R270``, ``fence``, ``pin``, ``fence1`` to ``fence3``).
 
 ``place_6`` is the first run with 96 byte FIFO entries per lane. Its
 layout is shown in ``jbe_chip_placed.png``.
@@ -186,3 +192,9 @@ database (``margins.rst``, section 5). ``rel9`` is ``make signoff`` from a clean
 ``cce8a75``, where ``HOLD_EXTRACTED=1`` was the default, on fourteen
 threads; its figures are the sign-off command's
 (``release.rst``, section 10).
+``probe`` and ``pin`` are global placement sessions on ``rel8``'s
+placement input, outside the flow (``macro_fence.rst``, sections 1 to
+3). ``fence1`` to ``fence3`` ran the flow with ``MACRO_PIN_CELLS=1`` to
+global routing on ``rel8``'s floorplan; the row gives ``fence3``'s
+figures after global routing's legalization, and all three failed the
+density bound after the tree.

@@ -201,7 +201,9 @@ data pins at x 900.6 um. They follow lane 0's ``u_forward`` registers,
 78 of whose 114 stand there too. Moving them after global placement
 would be about ten times the 30 um bound on legalization moves that the
 floorplan check holds, and a placement region would have to be set
-before global placement, which this script does not reach.
+before global placement, which this script does not reach. The
+reason they stand there was found later: the global placer misreads
+the turned state macros' pin positions (``macro_fence.rst``).
 
 The tree stage, routing, the repair stage and sign-off were not run on
 ``longnet``. Whether the tree stage's and the repair stage's setup

@@ -18,18 +18,36 @@ every third row is kept free of cells.
 ## Status
 
 Release 1.1 is run `rel8`. It ends `SIGNOFF PASS` with 28 checks passed, `signoff run --release`
-on the same build ends `SIGNOFF PASS` with 29 checks passed (the record check among them), and every one of the project's own checks in `make checks` passes,
-so `make signoff` exits 0. Release 1.1 is therefore **signed off** by the specification's
-definition, which asks for `SIGNOFF PASS` and every own check passing, and `signoff/pending` is
-empty. The placement density, the one own check that failed in the first run of release 1.1
-(`rel7`), now passes with 82.9% after the tree and 84.4% at global routing (bound 85%).
+on the same build ends `SIGNOFF PASS` with 29 checks passed (the record check among them), and
+every one of the project's own checks in `make checks` passes, so `make signoff` exits 0. One
+target of release 1.1 is not met: lane 0's BIST compare is not placed beside its macro. The
+project's check of it, `checks/bist_compare.tcl` (`make bist-compare`, outside `make checks`),
+fails on `rel8`'s placed and final databases (the farthest compare cell 316.3 um from lane 0's pin
+edge, 34 cells on its far side; lane 1 304.1 um and 13, against 150 um and none), and the miss
+stands in `signoff/pending`. By the specification's definition, which asks for `SIGNOFF PASS` and
+every own check passing, release 1.1 is therefore **not fully signed off**: every check of the
+command and of `make checks` passes, and this one listed miss remains. The placement density, the
+one own check that failed in the first run of release 1.1 (`rel7`), passes with 82.9% after the
+tree and 84.4% at global routing (bound 85%).
+
+The cause of the misplaced compare is found (design review I24, `runs/macro_fence.rst`): the
+global placer misreads the pin positions of the turned state macros, and put the cells on lane
+0's read and write pins east of lane 1's macro and lane 1's about 280 um from their pins. The
+option `MACRO_PIN_CELLS=1` places those cells beside the pins and fixes them for global placement.
+In trials `fence1` to `fence3` (placement to global routing on `rel8`'s floorplan) it placed both
+compares within 36 to 90 um of their pins, cut global routing's track use by 8% and gave better
+setup at every stage (+0.074 ns at global routing in `fence3` against `rel8`'s -0.290 ns), but the
+tree stage then inserted 534 to 658 hold buffers against 205 and the bins beside the state macros'
+address pins reached 93.9% to 95.3% after the tree (bound 85%). So the option is off by default,
+and no release run was made with it.
 
 Run `rel8` is `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a clean clone of `db1d88d`
 with an empty build folder, one command from 18:40:54 to 23:18:33, when `make signoff` exited
 with status 0, without a stop or a change (`runs/release.rst`, section 9). `runs/signoff.csv`
 holds its figures, written by `--record`. Later commits change the flow only by the repair stage's
-option `HOLD_EXTRACTED`, off by default, and the new report `checks/hold_estimate.tcl`, so `make
-signoff` at the last commit runs `rel8`'s flow. With the option on, the repair stage's fast hold
+option `HOLD_EXTRACTED` and the placement option `MACRO_PIN_CELLS`, both off by default, and the
+new reports `checks/hold_estimate.tcl` and `checks/bist_compare.tcl`, so `make signoff` at the
+last commit runs `rel8`'s flow. With the option on, the repair stage's fast hold
 session reads the routed extraction in place of placement estimates (design review I22); trial
 `hx2` ran it on `rel8`'s routed database and ended its first round with +0.056 ns of hold where
 `rel8`'s first round missed by 8 ps, and run `rel9` took the whole flow with it on from a clean
@@ -122,7 +140,8 @@ writes its database only on success (it failed on a bad input as it should,
 a weak driver, which placement now buffers (68 nets, `_00580_` of the BIST compare among them), and
 the margins: setup gained 119 ps (`pix_ready`'s register on the first `pix_clk` buffer, design
 review I23) and hold 1 ps against release 1.0 (`runs/margins.rst`, section 6). Open: the BIST
-compare's placement and the items below.
+compare's placement (in `signoff/pending`, cause found, the fix off by default) and the items
+below.
 
 `make handoff` was run on `rel8`'s build (pin list and manifest in `runs/handoff/`), and
 `doc/handoff.rst` is the hand-off note. The tag `v1.1` marks this release; it was first set on
@@ -153,11 +172,16 @@ sign-off command is open, and every own check passes (`signoff/pending` is empty
   fell from 1.69 to 1.12 ns and the fast-corner hold of `byte_clk`, `bo_clk` and `spi_sclk` by 39,
   33 and 3 ps (`runs/margins.rst`, section 6). The 30 mA pad on `pix_ready` was weighed and not
   taken: 0.14 ns slower into 5 pF (`runs/margins.rst`, section 3).
-- Lane 0's BIST compare is not placed beside its macro. Its long nets across the state macros are
-  buffered at placement (`runs/placement_repair.rst`, section 5), but placing the compare beside
-  its macro needs a placement region before global placement, which was not tried. In trial
-  `longnet`, 35 of its 166 gates stood above, below or east of the state macros, following lane
-  0's state forwarding registers, 78 of whose 114 stood east of lane 1's macro.
+- Lane 0's BIST compare is not placed beside its macro (`signoff/pending`, `make bist-compare`:
+  316.3 um from its pin edge on `rel8`, bound 150 um). Cause: the global placer misreads the pin
+  positions of a turned macro (design review I24). Three attempts: buffering the long nets at
+  placement (`longnet`, `runs/placement_repair.rst`, section 5: the nets are buffered, the cells
+  stay), placement regions (the timing-driven placer stops with RSZ-2008 on a net with loads inside
+  and outside a region), and the state macros' pin cells fixed beside their pins for global
+  placement (`MACRO_PIN_CELLS=1`, trials `fence1` to `fence3`: both compares within 90 um, but
+  bins of 93.9% to 95.3% after the tree, where the tree stage's hold buffers at the address pins
+  and on scan hops crowd the macros' edges; `runs/macro_fence.rst`). What limits the fix is that
+  hold repair; the option is off by default.
 - The repair stage reroutes every net in each round (about 50 minutes on eight threads). The local
   repair stage (`ECO_MODE=local`) stops in detailed routing on SRAM and pad nets.
 - Four drawn mutants survive, and a fifth (the inverted state-macro BIST write clock) would
@@ -181,9 +205,10 @@ lock,design,bench,mutants,coverage`, the flow through placement (`make place`), 
 
 | Command | Result |
 |---|---|
-| `make place` | synthesis, floorplan, power grid and placement into `build/jbe_chip/` |
+| `make place` | synthesis, floorplan, power grid and placement into `build/jbe_chip/` (`MACRO_PIN_CELLS=1` places the cells on the state macros' pins beside the pins for global placement; off by default, `runs/macro_fence.rst`) |
 | `make early` | `signoff run --early` on the placed database |
 | `make fpcheck` | floorplan and scan targets, worst bin and largest legalization move at placement |
+| `make bist-compare` | each lane's BIST state compare beside its state macro (`checks/bist_compare.tcl`, on `build/jbe_chip/placed.odb` or `BIST_COMPARE_DB`); fails on `rel8` |
 | `make route` | clock tree and routing (`SPREAD_BINS=1`, the default, moves the cells that the tree and global routing add out of crowded bins; `SPREAD_BINS=0` leaves them) |
 | `make eco` | the repair stage on the routed database, in rounds until nothing is over (at most `ECO_ROUNDS=3`; `ECO_ROUNDS=0` skips it, `ECO_MODE=local` for the local variant, `ECO_ACCEPT=reason` carries the best round on; `HOLD_EXTRACTED=1` repairs the fast corner's hold on the routed extraction, off by default) |
 | `make final`, `make gds` | final report and the GDS with seal ring and fill |
