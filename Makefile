@@ -21,7 +21,7 @@ export BALANCE_BYTE_LEAVES
 # 1 places the cells on the state macros' pins beside the pins and fixes
 # them for global placement (flow/macro_fence.tcl), which the global
 # placer needs since it misreads a turned macro's pins
-MACRO_PIN_CELLS ?= 0
+MACRO_PIN_CELLS ?= 1
 export MACRO_PIN_CELLS
 
 # 1 moves the cells that the tree and global-route stages add out of
@@ -179,7 +179,7 @@ ECO_ACCEPT ?=
 # HOLD_EXTRACTED=1 repairs each round's fast-corner hold on the
 # extraction of the round's routed input instead of placement
 # estimates (flow/hold_fast.tcl)
-HOLD_EXTRACTED ?= 0
+HOLD_EXTRACTED ?= 1
 export HOLD_EXTRACTED
 
 $(ECO_DB): $(ROUTED) $(ECO_SOURCES)

@@ -316,7 +316,7 @@ that covers it. The runs are recorded in ``runs/clock_rework.rst``.
 |      | failed.                              |          |                                      |                                    |
 +------+--------------------------------------+----------+--------------------------------------+------------------------------------+
 | I22  | The repair stage's fast hold session | serious  | ``HOLD_EXTRACTED=1`` (``3525346``,   | Trials ``hx1`` and ``hx2`` on      |
-|      | judged placement estimates, which    |          | off by default): the session reads   | ``rel7``'s and ``rel8``'s routed   |
+|      | judged placement estimates, which    |          | on from ``rel10``): the session reads| ``rel7``'s and ``rel8``'s routed   |
 |      | overstate long nets' delay (2.07     |          | the extraction of the round's routed | databases (``runs/margins.rst``,   |
 |      | ohm/um against 0.63 to 0.68 on       |          | input over the estimates, so that    | section 5); run ``rel9``           |
 |      | Metal4 and Metal5), and so read SRAM |          | only nets that the round changed     | (``runs/release.rst``, section 10) |
@@ -335,13 +335,13 @@ that covers it. The runs are recorded in ``runs/clock_rework.rst``.
 |      | closed setup with 4 ps in ``rel7``.  |          |                                      |                                    |
 +------+--------------------------------------+----------+--------------------------------------+------------------------------------+
 | I24  | The global placer misreads a turned  | serious  | Option ``MACRO_PIN_CELLS=1``         | Global placement trials ``probe``  |
-|      | macro's pin positions: read registers|          | (``flow/macro_fence.tcl``) places the| and ``pin``, placement to global   |
-|      | held only by a state macro's output  |          | cells on the state macros' pins      | routing in ``fence1`` to ``fence3``|
-|      | pin came to rest about 290 um east   |          | beside the pins and fixes them for   | (``runs/macro_fence.rst``);        |
-|      | of it. Lane 0's read and write       |          | global placement: both compares      | ``make bist-compare``, which fails |
-|      | registers and BIST compare stood     |          | within 90 um, 8% fewer routing       | on ``rel8``. Open, in              |
-|      | east of lane 1's macro, 316 um from  |          | tracks. Off by default: the tree     | ``signoff/pending``.               |
-|      | lane 0's pins; lane 1's about 280    |          | stage's hold buffers then crowd the  |                                    |
-|      | um from its pins.                    |          | bins beside the macros (94% after    |                                    |
-|      |                                      |          | the tree, bound 85%).                |                                    |
+|      | macro's pin positions: read          |          | (``flow/macro_fence.tcl``, on by     | and ``pin``, placement to global   |
+|      | registers held only by a state       |          | default from run ``rel10``) places   | routing in ``fence1`` to ``fence4``|
+|      | macro's output pin came to rest      |          | the cells on the state macros' pins  | (``runs/macro_fence.rst``);        |
+|      | about 290 um east of it. Lane 0's    |          | beside the pins, fixed for global    | ``make bist-compare``, which fails |
+|      | read and write registers and BIST    |          | placement, with every third row      | on ``rel8``; run ``rel10``.        |
+|      | compare stood across the spine,      |          | beside them reserved for the tree    |                                    |
+|      | 316 um from lane 0's pins; lane      |          | stage's hold cells, which the        |                                    |
+|      | 1's about 280 um from its pins.      |          | macros' 0.35 ns input hold time      |                                    |
+|      |                                      |          | needs once the wires are short.      |                                    |
 +------+--------------------------------------+----------+--------------------------------------+------------------------------------+

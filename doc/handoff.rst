@@ -261,8 +261,9 @@ Item                                   Figure and cause
 Fast-corner hold in the repair stage   Repaired on placement estimates, which read SRAM
                                        inputs' hold too high; ``rel8`` took a second round and
                                        closed hold with +0.010 ns. ``HOLD_EXTRACTED=1`` repairs
-                                       on the routed extraction (+0.056 ns in trial ``hx2``)
-                                       and is off by default.
+                                       on the routed extraction (+0.056 ns in trial ``hx2``);
+                                       it was off in ``rel8`` and is on by default from run
+                                       ``rel10``.
 Timing margins                         Setup +0.124 ns (``pix_ready``'s output), hold +0.010 ns
                                        at the fast corner; ``byte_clk`` setup +1.12 ns.
 Exception check, shift mode            Runs on one thread, since on eight the timer's path
@@ -272,6 +273,7 @@ BIST compare of lane 0                 Placed by the placer across the spine fro
                                        (316.3 um from its pin edge, ``make bist-compare``);
                                        its long nets are buffered at placement. The placer
                                        misreads the turned state macros' pins (design review
-                                       I24); the fix, ``MACRO_PIN_CELLS=1``, is off by
-                                       default. Listed in ``signoff/pending``.
+                                       I24). ``rel8`` was built without the fix,
+                                       ``MACRO_PIN_CELLS=1``, which is on by default from
+                                       run ``rel10``. Listed in ``signoff/pending``.
 =====================================  ========================================================

@@ -109,6 +109,17 @@ if {[info exists ::env(SPREAD_BINS)] && $::env(SPREAD_BINS) eq "1"} {
 
 repair_timing -hold -hold_margin 0.05 -match_cell_footprint
 detailed_placement
+
+# With MACRO_PIN_CELLS=1 the drivers of the state macros' inputs stand
+# at the pins, and the macros' 0.35 ns hold time at the fast corner
+# needs hold cells that 300 um of wire gave before. Those of this stage
+# leave every 40 um bin over 84% for a free gap at most 28 um away, as
+# at global routing (flow/grt_report.tcl): in trial `fence4` they took
+# one bin of lane 1's coder to 86.4% after the tree.
+if {[info exists ::env(SPREAD_BINS)] && $::env(SPREAD_BINS) eq "1" &&
+    [info exists ::env(MACRO_PIN_CELLS)] && $::env(MACRO_PIN_CELLS) eq "1"} {
+    spread_bins 0.84 {hold*} 28
+}
 global_connect
 check_placement
 

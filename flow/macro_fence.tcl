@@ -20,15 +20,22 @@
 # the row nearest the mean height of its pins that has room, with free
 # sites between the cells, and fixed, so that the placer places the rest
 # of the logic against cells that stand where the pins are. The lane's
-# BIST compare follows its state_data registers.
-# flow/macro_fence_drop.tcl (POST_GLOBAL_PLACE_TCL) releases the cells,
-# so that legalization and every later repair may move them.
+# BIST compare follows its state_data registers. Every third row of the
+# band is blocked during global placement, so that the hold cells of the
+# macro's inputs find room beside the pins later: with the drivers at
+# the pins, the state macro's 0.35 ns hold time on its data and address
+# inputs at the fast corner is no longer covered by 300 um of wire.
+# flow/macro_fence_drop.tcl (POST_GLOBAL_PLACE_TCL) releases the cells
+# and frees the rows, so that legalization and every later repair may
+# use them.
 #
-# The option is off by default: in trials `fence1` to `fence3` the tree
-# stage's hold repair then inserted 534 to 658 buffers where `rel8`'s
+# In trials `fence1` to `fence3`, without reserved rows, the tree
+# stage's hold repair inserted 534 to 658 buffers where `rel8`'s
 # inserted 205 (177 to 190 of them on scan data inputs, against 13), and
 # the 40 um bins beside the middle of each state macro's pin edge, where
-# its address pins are, reached 94% against the bound of 85%.
+# its address pins are, reached 94% against the bound of 85%. With the
+# reserved rows (`fence4`) it inserted 309, and the worst bin after the
+# tree was 86.4%.
 
 set fence_block [ord::get_db_block]
 set fence_units [$fence_block getDbUnitsPerMicron]
@@ -51,6 +58,7 @@ proc fence_is_cell {inst} {
 
 set fence_count 0
 set fence_fixed {}
+set fence_reserved_count 0
 foreach macro [$fence_block getInsts] {
     if {![string match RM_IHPSG13_2P_256x32* [[$macro getMaster] getName]]} continue
     set macro_name [$macro getName]
@@ -99,6 +107,28 @@ foreach macro [$fence_block getInsts] {
     if {[llength $rows] < 100} {
         error "macro_fence: only [llength $rows] rows beside $macro_name"
     }
+
+    # Every third row of the band is blocked for global placement and
+    # freed again after it, so that the tree stage's hold cells at the
+    # macro's inputs find room beside the pins
+    set rows [lsort -integer -index 0 $rows]
+    set kept {}
+    set index 0
+    foreach row $rows {
+        lassign $row row_y edge orient row_h
+        if {$index % 3 == 1} {
+            if {$side eq "west"} {
+                set blockage [odb::dbBlockage_create $fence_block [expr {$edge - $fence_band}] $row_y $edge [expr {$row_y + $row_h}]]
+            } else {
+                set blockage [odb::dbBlockage_create $fence_block $edge $row_y [expr {$edge + $fence_band}] [expr {$row_y + $row_h}]]
+            }
+            incr fence_reserved_count
+        } else {
+            lappend kept $row
+        }
+        incr index
+    }
+    set rows $kept
     set capacity [expr {$fence_fill * $fence_band}]
     set used [lrepeat [llength $rows] 0]
 
@@ -155,4 +185,5 @@ if {$fence_count != 2} {
     error "macro_fence: expected 2 state macros, placed cells beside $fence_count"
 }
 set ::fence_fixed $fence_fixed
-puts "macro_fence: [llength $fence_fixed] cells fixed for global placement"
+set ::fence_reserved_count $fence_reserved_count
+puts "macro_fence: [llength $fence_fixed] cells fixed and $fence_reserved_count rows reserved for global placement"

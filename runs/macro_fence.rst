@@ -160,26 +160,50 @@ hold buffers take about 245 um2 and clock buffers about 160 um2 of its
 (``_21675_``, ``load_slew15291`` and ``_31746_``, 43.0 to 58.4 um)
 moved was not traced.
 
-5. Decision
------------
+5. Room for the hold cells
+--------------------------
 
-The fix finds the cause of the long nets of lane 0's BIST compare and
-places both compares beside their macros, but every trial with it
-fails the project's density bound after the tree, which ``rel8``
-passes. It stays in the flow as the option ``MACRO_PIN_CELLS=1``, off
-by default, and the release remains ``rel8``, whose compare
-``checks/bist_compare.tcl`` (``make bist-compare``) fails. The item
-stands in ``signoff/pending``. The next step is the tree stage's hold
-buffers: why scan hops between neighbouring registers need fourteen
-times as many with the pin cells in place (the chains are stitched by
-location after placement, ``flow/scan_chains.tcl``), and room for the
-address pins' hold buffers beside each macro.
+The tree stage's extra hold cells serve the state macros' data and
+address inputs, whose hold time at the fast corner is 0.35 ns in the
+macro's Liberty (``B_DIN[15]`` of lane 1 in ``fence3``'s tree database
+with its hold cells taken out: -0.37 ns, the macro's clock 0.33 ns after
+the driving register's). With the drivers 300 um away, the wire covered
+it; at the pins, ``sg13g2_dlygate4sd3_1`` cells must.
+``flow/macro_fence.tcl`` now also blocks every third row of the band
+beside each macro during global placement (124 rows) and
+``flow/macro_fence_drop.tcl`` frees them after it, so that the tree
+stage's hold cells find room beside the pins. ``fence4`` (``make grt
+NUM_CORES=10`` on ``rel8``'s floorplan):
+
+===============================  ===========================
+Figure                           ``fence4``
+===============================  ===========================
+Setup after placement repair     +0.060 ns
+Worst bin, move: placement       78.2%, 19.6 um
+Setup, end of tree stage         +0.018 ns
+Hold buffers of the tree stage   309, and 18 in its fast
+                                 session
+Worst bin, move: tree            86.4%, 21.6 um
+Setup, hold at global routing    +0.033, +0.100 ns
+Worst bin, move: global routing  84.9%, 16.7 um
+Global routing usage, overflow   11.06%, 0
+Lane 0, lane 1 compare           58.6 um, 47.4 um, none on
+(placed)                         the far side
+===============================  ===========================
+
+The bin over 85% after the tree lies in lane 1's coder east of the
+band (x 1,280, y 1,200 um), where the tree stage's repairs added about
+76 um2 of resized logic and 82 um2 of hold cells. The tree stage now
+moves its own hold cells out of bins over 84% by at most 28 um, as
+global routing does (``flow/cts_repair.tcl``, with ``SPREAD_BINS=1``
+and ``MACRO_PIN_CELLS=1``). That change was not tried on its own before
+release run ``rel10``, which runs the whole flow with it.
 
 6. Not checked
 --------------
 
 Detailed routing, the repair stage, sign-off and the project's checks
-after global routing were not run on any trial with the fix. The global
+after global routing were not run on ``fence1`` to ``fence4``. The global
 placement sessions of sections 1 to 3 ran outside the flow, on four
 threads, and their figures are placement estimates. The hold buffers'
 causes are counted by their loads' pins in the tree databases; the clock

@@ -37,17 +37,21 @@ option `MACRO_PIN_CELLS=1` places those cells beside the pins and fixes them for
 In trials `fence1` to `fence3` (placement to global routing on `rel8`'s floorplan) it placed both
 compares within 36 to 90 um of their pins, cut global routing's track use by 8% and gave better
 setup at every stage (+0.074 ns at global routing in `fence3` against `rel8`'s -0.290 ns), but the
-tree stage then inserted 534 to 658 hold buffers against 205 and the bins beside the state macros'
-address pins reached 93.9% to 95.3% after the tree (bound 85%). So the option is off by default,
-and no release run was made with it.
+tree stage then inserted 534 to 658 hold buffers against 205, for the state macros' 0.35 ns input
+hold time that the long wires had covered, and the bins beside the macros' address pins reached
+93.9% to 95.3% after the tree (bound 85%). Trial `fence4` reserves every third row beside the
+macros during global placement: 309 hold buffers, 86.4% after the tree and 84.9% at global
+routing. The tree stage now spreads its hold cells as global routing does, and release run `rel10`
+runs the whole flow with both options on (`runs/macro_fence.rst`).
 
 Run `rel8` is `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a clean clone of `db1d88d`
 with an empty build folder, one command from 18:40:54 to 23:18:33, when `make signoff` exited
 with status 0, without a stop or a change (`runs/release.rst`, section 9). `runs/signoff.csv`
-holds its figures, written by `--record`. Later commits change the flow only by the repair stage's
-option `HOLD_EXTRACTED` and the placement option `MACRO_PIN_CELLS`, both off by default, and the
-new reports `checks/hold_estimate.tcl` and `checks/bist_compare.tcl`, so `make signoff` at the
-last commit runs `rel8`'s flow. With the option on, the repair stage's fast hold
+holds its figures, written by `--record`. Later commits add the repair stage's option
+`HOLD_EXTRACTED`, the placement option `MACRO_PIN_CELLS` with the tree stage's spreading of its hold
+cells, and the reports `checks/hold_estimate.tcl` and `checks/bist_compare.tcl`. Both options are
+on by default from the commit that started release run `rel10`; `make signoff MACRO_PIN_CELLS=0
+HOLD_EXTRACTED=0` runs `rel8`'s flow. With the option on, the repair stage's fast hold
 session reads the routed extraction in place of placement estimates (design review I22); trial
 `hx2` ran it on `rel8`'s routed database and ended its first round with +0.056 ns of hold where
 `rel8`'s first round missed by 8 ps, and run `rel9` took the whole flow with it on from a clean
@@ -140,7 +144,7 @@ writes its database only on success (it failed on a bad input as it should,
 a weak driver, which placement now buffers (68 nets, `_00580_` of the BIST compare among them), and
 the margins: setup gained 119 ps (`pix_ready`'s register on the first `pix_clk` buffer, design
 review I23) and hold 1 ps against release 1.0 (`runs/margins.rst`, section 6). Open: the BIST
-compare's placement (in `signoff/pending`, cause found, the fix off by default) and the items
+compare's placement (in `signoff/pending`, cause found, its fix in run `rel10`) and the items
 below.
 
 `make handoff` was run on `rel8`'s build (pin list and manifest in `runs/handoff/`), and
@@ -166,7 +170,7 @@ sign-off command is open, and every own check passes (`signoff/pending` is empty
   SRAM inputs' hold 0.05 ns to over 0.2 ns too high (design review I22). `rel8`'s first repair
   round missed hold by 8 ps for that reason and its second passed with +0.010 ns, by the reroute.
   `HOLD_EXTRACTED=1` fixes the cause (trial `hx2` on `rel8`'s routed database: +0.056 ns after one
-  round, setup unchanged) but was not in the release run, so it is off by default
+  round, setup unchanged) but was not in the release run `rel8`; it is on by default from run `rel10`
   (`runs/margins.rst`, section 5).
 - Hold at the fast corner closes with 10 ps, 1 ps more than in release 1.0; `byte_clk`'s setup
   fell from 1.69 to 1.12 ns and the fast-corner hold of `byte_clk`, `bo_clk` and `spi_sclk` by 39,
@@ -181,7 +185,9 @@ sign-off command is open, and every own check passes (`signoff/pending` is empty
   placement (`MACRO_PIN_CELLS=1`, trials `fence1` to `fence3`: both compares within 90 um, but
   bins of 93.9% to 95.3% after the tree, where the tree stage's hold buffers at the address pins
   and on scan hops crowd the macros' edges; `runs/macro_fence.rst`). What limits the fix is that
-  hold repair; the option is off by default.
+  hold repair. With every third row beside the macros reserved during global placement (`fence4`),
+  the tree stage's bins reached 86.4%; the tree stage's hold cells are now spread as at global
+  routing, and run `rel10` takes the option through the whole flow.
 - The repair stage reroutes every net in each round (about 50 minutes on eight threads). The local
   repair stage (`ECO_MODE=local`) stops in detailed routing on SRAM and pad nets.
 - Four drawn mutants survive, and a fifth (the inverted state-macro BIST write clock) would
@@ -205,12 +211,12 @@ lock,design,bench,mutants,coverage`, the flow through placement (`make place`), 
 
 | Command | Result |
 |---|---|
-| `make place` | synthesis, floorplan, power grid and placement into `build/jbe_chip/` (`MACRO_PIN_CELLS=1` places the cells on the state macros' pins beside the pins for global placement; off by default, `runs/macro_fence.rst`) |
+| `make place` | synthesis, floorplan, power grid and placement into `build/jbe_chip/` (`MACRO_PIN_CELLS=1`, the default, places the cells on the state macros' pins beside the pins for global placement, `runs/macro_fence.rst`; `MACRO_PIN_CELLS=0` leaves them to the placer) |
 | `make early` | `signoff run --early` on the placed database |
 | `make fpcheck` | floorplan and scan targets, worst bin and largest legalization move at placement |
 | `make bist-compare` | each lane's BIST state compare beside its state macro (`checks/bist_compare.tcl`, on `build/jbe_chip/placed.odb` or `BIST_COMPARE_DB`); fails on `rel8` |
 | `make route` | clock tree and routing (`SPREAD_BINS=1`, the default, moves the cells that the tree and global routing add out of crowded bins; `SPREAD_BINS=0` leaves them) |
-| `make eco` | the repair stage on the routed database, in rounds until nothing is over (at most `ECO_ROUNDS=3`; `ECO_ROUNDS=0` skips it, `ECO_MODE=local` for the local variant, `ECO_ACCEPT=reason` carries the best round on; `HOLD_EXTRACTED=1` repairs the fast corner's hold on the routed extraction, off by default) |
+| `make eco` | the repair stage on the routed database, in rounds until nothing is over (at most `ECO_ROUNDS=3`; `ECO_ROUNDS=0` skips it, `ECO_MODE=local` for the local variant, `ECO_ACCEPT=reason` carries the best round on; `HOLD_EXTRACTED=1`, the default, repairs the fast corner's hold on the routed extraction, `HOLD_EXTRACTED=0` on placement estimates) |
 | `make final`, `make gds` | final report and the GDS with seal ring and fill |
 | `make timing` | the flow's own routed timing per mode and corner, one corner a session |
 | `make signoff` | everything to GDS, the whole `signoff run` and the project's checks in `checks/` |
