@@ -7,7 +7,7 @@
 # compare gates to the fail and fail_macro registers. This check finds
 # those cells on a placed or routed database (forward from the
 # state_data registers through combinational cells, stopping at
-# registers, not along the scan chain) and measures each cell's distance from the macro's pin
+# registers, not along the scan chain, leaving out antenna diodes) and measures each cell's distance from the macro's pin
 # edge. It passes when every cell of every lane stands on the pin side
 # of its macro and within LIMIT um (default 150) of the pin edge.
 #
@@ -70,6 +70,13 @@ foreach macro [$block getInsts] {
             set inst [$load getInst]
             set name [$inst getName]
             if {[[$inst getMaster] isBlock]} continue
+            # Antenna diodes sit on a net where the router needs them and
+            # drive nothing: they are not part of the compare
+            set drives 0
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal]} { set drives 1 }
+            }
+            if {!$drives} continue
             if {[is_register $inst]} {
                 dict set ends $name $inst
                 continue

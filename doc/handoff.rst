@@ -113,20 +113,22 @@ For a capture cycle (``scan_en`` at 0) the tester must pulse ``core_clk`` first 
 acknowledge synchronizer takes the new value of its ``pix_clk`` source, since that crossing has no
 hold check by design (``runs/scan_test.rst``).
 
-The chains of run ``rel8`` are listed below, with the same ends and lengths as ``rel6``'s. The
-chain list of the release run's build folder (``scan_chains.txt``) governs the tester program.
+The chains of run ``rel10`` are listed below. Their scan inputs and lengths are ``rel8``'s, but
+the chains are stitched by location after placement, and five of them leave on other byte outputs
+than in ``rel8`` (chains 1, 2, 5, 6 and 7). The chain list of the release run's build folder
+(``scan_chains.txt``) governs the tester program.
 
 =======  ==================  ===============  =======
 Chain    Scan in             Scan out         Flops
 =======  ==================  ===============  =======
 0        pix_page_start      bo_data[0]       565
-1        pix_row_start       bo_data[1]       566
-2        pix_valid           bo_data[2]       565
+1        pix_row_start       bo_data[2]       566
+2        pix_valid           bo_data[1]       565
 3        pix_data[0]         bo_data[3]       566
 4        pix_data[1]         bo_data[4]       566
-5        pix_data[2]         bo_data[5]       565
-6        pix_data[3]         bo_data[6]       566
-7        spi_mosi            bo_data[7]       566
+5        pix_data[2]         bo_data[7]       565
+6        pix_data[3]         bo_data[5]       566
+7        spi_mosi            bo_data[6]       566
 =======  ==================  ===============  =======
 
 A full load takes 566 shift cycles, or 22.64 us at 25 MHz. The constraints time shift only, and no
@@ -158,7 +160,7 @@ sections 6.6 to 6.9 and 8.
 -------------------------
 
 The production tester's strobe timing assumes a core clock insertion delay of at most 3.5 ns from the
-``core_clk`` pad, with at most 0.6 ns of skew. The clock check of run ``rel8`` measured the
+``core_clk`` pad, with at most 0.6 ns of skew. The clock check of run ``rel10`` measured the
 figures below at the slow corner with the final report's extraction, and the clock report the fast
 corner's beside them, with the fast corner's 12% less wire capacitance. Both clocks are within the
 bounds at every corner.
@@ -167,8 +169,8 @@ bounds at every corner.
 Clock        Pins       Earliest    Latest      Skew       Earliest    Latest      Skew
                         slow        slow        slow       fast        fast        fast
 ===========  =========  ==========  ==========  =========  ==========  ==========  =========
-core_clk     4,337      2.338 ns    2.608 ns    0.270 ns   1.001 ns    1.111 ns    0.110 ns
-byte_clk     47         2.551 ns    2.797 ns    0.246 ns   1.087 ns    1.212 ns    0.124 ns
+core_clk     4,337      2.353 ns    2.687 ns    0.335 ns   1.018 ns    1.156 ns    0.137 ns
+byte_clk     47         2.740 ns    2.985 ns    0.245 ns   1.222 ns    1.339 ns    0.117 ns
 ===========  =========  ==========  ==========  =========  ==========  ==========  =========
 
 The Liberty views in the hand-off package carry the smallest and largest clock tree delay of
@@ -220,27 +222,28 @@ and the manifest are also copied into ``runs/handoff/`` to be committed with the
 6. Sign-off figures
 ===================
 
-The figures below are those of run ``rel8``, release 1.1: ``make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record`` from a clean clone of ``db1d88d`` with an empty build folder, one command
+The figures below are those of run ``rel10``, release 1.1: ``make signoff NUM_CORES=14
+SIGNOFF_ARGS=--record`` from a clean clone of ``e04549c`` with an empty build folder, one command
 without a stop, with its whole ``signoff run --record``, the project's checks that it ran, and
 ``signoff run --release`` on the same build. The design is signed off when the command ends
-``SIGNOFF PASS`` and every one of the project's own checks passes. Run ``rel8`` meets both, so
+``SIGNOFF PASS`` and every one of the project's own checks passes. Run ``rel10`` meets both, so
 release 1.1 is signed off, and ``signoff/pending`` is empty.
 
 =========================================  ================  ===================================
-Figure                                     Limit             Run ``rel8``
+Figure                                     Limit             Run ``rel10``
 =========================================  ================  ===================================
 Sign-off verdict                           SIGNOFF PASS      SIGNOFF PASS, 28 checks passed
 Release bars (``--release``)               SIGNOFF PASS      SIGNOFF PASS, 29 checks passed
-Setup slack, slow corner, every mode       >= 0 ns           +0.124 ns (func, bist), +0.889 ns (shift)
-Hold slack, every corner and mode          >= 0 ns           +0.010 ns (fast corner)
-Core clock insertion delay from the pad    <= 3.5 ns         2.608 ns
-Core clock skew                            <= 0.6 ns         0.270 ns
-Byte clock skew (own check)                <= 0.6 ns         0.246 ns
-Worst 40 um bin, tree stage (own check)    <= 85%            82.9% (84.4% at global routing)
-Static IR drop, VDD, 1.25 x virus power    <= 24 mV          3.84 mV
-Static IR drop, VSS, 1.25 x virus power    <= 24 mV          2.42 mV
-Power at the virus workload                no limit          56.10 mW
+Setup slack, slow corner, every mode       >= 0 ns           +0.202 ns (func, bist), +0.909 ns (shift)
+Hold slack, every corner and mode          >= 0 ns           +0.063 ns (fast corner)
+Core clock insertion delay from the pad    <= 3.5 ns         2.687 ns
+Core clock skew                            <= 0.6 ns         0.335 ns
+Byte clock skew (own check)                <= 0.6 ns         0.245 ns
+Worst 40 um bin, tree stage (own check)    <= 85%            84.1% (84.4% at global routing)
+BIST compare beside its macro (own check)  <= 150 um         58.6 um (lane 0), 47.4 um (lane 1)
+Static IR drop, VDD, 1.25 x virus power    <= 24 mV          3.89 mV
+Static IR drop, VSS, 1.25 x virus power    <= 24 mV          2.63 mV
+Power at the virus workload                no limit          54.86 mW
 DRC markers                                0                 0
 LVS                                        clean             26 of 26
 Antenna nets                               0                 0
@@ -252,28 +255,21 @@ BIST on the final netlist                  pass              pass
 7. Open items
 =============
 
-No item of the sign-off command is open, and every one of the project's own checks passes. The weaknesses below remain, with their figures
-from ``rel8``.
+No item of the sign-off command is open, and every one of the project's own checks passes. The
+weaknesses below remain, with their figures from ``rel10``.
 
 =====================================  ========================================================
 Item                                   Figure and cause
 =====================================  ========================================================
-Fast-corner hold in the repair stage   Repaired on placement estimates, which read SRAM
-                                       inputs' hold too high; ``rel8`` took a second round and
-                                       closed hold with +0.010 ns. ``HOLD_EXTRACTED=1`` repairs
-                                       on the routed extraction (+0.056 ns in trial ``hx2``);
-                                       it was off in ``rel8`` and is on by default from run
-                                       ``rel10``.
-Timing margins                         Setup +0.124 ns (``pix_ready``'s output), hold +0.010 ns
-                                       at the fast corner; ``byte_clk`` setup +1.12 ns.
+Timing margins                         Setup +0.202 ns (``pix_ready``'s output, the 16 mA pad
+                                       into the 5 pF board load), hold +0.063 ns at the fast
+                                       corner; ``byte_clk`` setup +1.25 ns.
 Exception check, shift mode            Runs on one thread, since on eight the timer's path
                                        search once returned a path 27 fs short of the worst.
 Mutation check                         Passes with 26 of 30. Four drawn mutants survive.
-BIST compare of lane 0                 Placed by the placer across the spine from its macro
-                                       (316.3 um from its pin edge, ``make bist-compare``);
-                                       its long nets are buffered at placement. The placer
-                                       misreads the turned state macros' pins (design review
-                                       I24). ``rel8`` was built without the fix,
-                                       ``MACRO_PIN_CELLS=1``, which is on by default from
-                                       run ``rel10``. Listed in ``signoff/pending``.
+Global placement of the state macros'  The placer misreads a turned macro's pins (design
+neighbours                             review I24); the flow places the cells on the state
+                                       macros' pins itself before global placement
+                                       (``MACRO_PIN_CELLS=1``). A later flow or tool version
+                                       that reads the pins right makes this unnecessary.
 =====================================  ========================================================

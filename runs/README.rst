@@ -66,7 +66,8 @@ Run                         Stage reached           WNS (ns)  TNS (ns)  Hold (ns
 ``hx2``                     repair stage, final     0.125     --        0.056      --        0        --
 ``rel9``                    GDS, sign-off           0.125     --        0.056      0         0        572,817
 ``probe``, ``pin``          global placement        --        --        --         --        not run  --
-``fence1`` to ``fence3``    global route            0.074     --        0.092      0         not run  --
+``fence1`` to ``fence4``    global route            0.033     --        0.100      0         not run  --
+``rel10``                   GDS, sign-off           0.202     --        0.063      0         0        567,570
 ==========================  ======================  ========  ========  =========  ========  =======  ===============
 
 2. Records
@@ -135,7 +136,8 @@ The records below give cause, fix and figures of these runs.
 * ``macro_fence.rst``: the global placer's misreading of the turned
   state macros' pins, the cells on their pins placed beside them, and
   the room that the tree stage's hold buffers then take (``keep``,
-  ``probe``, ``R270``, ``fence``, ``pin``, ``fence1`` to ``fence3``).
+  ``probe``, ``R270``, ``fence``, ``pin``, ``fence1`` to ``fence4``,
+  ``rel10``).
 
 ``place_6`` is the first run with 96 byte FIFO entries per lane. Its
 layout is shown in ``jbe_chip_placed.png``.
@@ -167,8 +169,8 @@ its extraction; its sign-off run was stopped in DRC. ``rel5p`` is
 ``rel5``'s repair database taken to GDS again with the ports drawn on
 Metal5. ``rel6`` is the release run, ``make signoff`` from a clean
 checkout of ``36c19a4``, whose final database equals ``rel5p``'s byte
-for byte; its figures are the sign-off command's, written to
-``signoff.csv``, and its layout is shown in ``jbe_chip_routed.png``.
+for byte; its figures are the sign-off command's, then written to
+``signoff.csv``.
 ``r6b`` is the trial of the byte leaves padding through routing
 (``closure.rst``, section 8); its figures are the repair stage's own,
 and its sign-off run was stopped. ``k1``,
@@ -182,8 +184,8 @@ no violation.
 ``ecotest``'s are the repair stage's own on its failing input, and
 ``ecotest2``'s the same with the override ``ECO_ACCEPT``.
 ``rel7`` is the first release run of release 1.1, and ``rel8`` the
-release run of release 1.1 as landed, with the sign-off command's
-figures written to ``signoff.csv``. Cell area is the standard cell
+release run of release 1.1 landed first, with the sign-off command's
+figures then written to ``signoff.csv``. Cell area is the standard cell
 area of the routed design, macros and pads left out. ``hx1`` and
 ``hx2`` ran the repair stage with ``HOLD_EXTRACTED=1`` on the routed
 databases of ``rel7`` and ``rel8``; their figures are the repair
@@ -194,7 +196,11 @@ threads; its figures are the sign-off command's
 (``release.rst``, section 10).
 ``probe`` and ``pin`` are global placement sessions on ``rel8``'s
 placement input, outside the flow (``macro_fence.rst``, sections 1 to
-3). ``fence1`` to ``fence3`` ran the flow with ``MACRO_PIN_CELLS=1`` to
-global routing on ``rel8``'s floorplan; the row gives ``fence3``'s
-figures after global routing's legalization, and all three failed the
-density bound after the tree.
+3). ``fence1`` to ``fence4`` ran the flow with ``MACRO_PIN_CELLS=1`` to
+global routing on ``rel8``'s floorplan; the row gives ``fence4``'s
+figures after global routing's legalization, and all four failed the
+density bound after the tree (``fence4`` by 1.4 points). ``rel10`` is
+the release run of release 1.1 as signed off, ``make signoff`` from a
+clean clone of ``e04549c`` with both options on by default; its figures
+are the sign-off command's, written to ``signoff.csv``, and its layout
+is shown in ``jbe_chip_routed.png`` (``release.rst``, section 11).

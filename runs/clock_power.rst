@@ -334,6 +334,51 @@ clock 11.64, sequential 12.89, combinational 5.19, macro 14.19 and pad
 0.639, dummy loads 0.067), ``byte_clk`` 0.161, ``pix_clk`` 0.299 and
 ``spi_sclk`` 0.001 mW, 11.642 mW in all: 4.00 mW below ``rel6``.
 
+Release run ``rel10`` (``runs/release.rst``, section 11) places the
+cells on the state macros' pins beside the pins (``macro_fence.rst``),
+and the tree builder then built a ``core_clk`` tree of 13 to 15
+levels instead of 11 to 14. The same report on its final database and
+extraction:
+
+==========  ========  ======================  =====  ========
+Clock       Class     Cell                    Count  Area um2
+==========  ========  ======================  =====  ========
+core_clk    buffer    ``sg13g2_buf_16``          26   1,179.4
+core_clk    buffer    ``sg13g2_buf_8``        1,352  31,889.9
+core_clk    padding   ``sg13g2_buf_2``           87     789.3
+core_clk    gate      ``sg13g2_slgcp_1``        259   7,988.8
+core_clk    load      ``sg13g2_inv_1``          336   1,828.9
+core_clk    load      ``sg13g2_inv_2``           15     108.9
+byte_clk    buffer    ``sg13g2_buf_16``           3     136.1
+byte_clk    buffer    ``sg13g2_buf_8``           16     377.4
+byte_clk    gate      ``sg13g2_slgcp_1``          3      92.5
+byte_clk    mux       ``sg13g2_mux2_2``           1      20.0
+byte_clk    load      ``sg13g2_inv_1``            3      16.3
+==========  ========  ======================  =====  ========
+
+``core_clk`` has 2,075 cells and 43,785.1 um2, 87 of them padding
+(target 100); ``pix_clk`` 29 cells and ``spi_sclk`` 34.
+
+==========  ======  ======  ========  ========  =========  =========  =========  ======
+Clock       Corner  Levels  Earliest  Latest    Skew (ns)  Sink slew  Tree slew  Fanout
+                            (ns)      (ns)                 (ps)       (ps)
+==========  ======  ======  ========  ========  =========  =========  =========  ======
+core_clk    slow    13-15   2.414     2.776     0.362      104.0      221.5      8
+core_clk    typ     13-15   1.526     1.732     0.206      65.0       182.1      8
+core_clk    fast    13-15   1.018     1.156     0.137      42.9       154.3      8
+byte_clk    slow    10-11   2.829     3.082     0.253      103.0      465.6      6
+byte_clk    typ     10-11   1.813     1.981     0.168      64.3       287.7      6
+byte_clk    fast    10-11   1.222     1.339     0.117      41.5       192.9      6
+==========  ======  ======  ========  ========  =========  =========  =========  ======
+
+Sign-off's power item gives 54.86 mW for ``test=workload``: clock
+11.19, sequential 12.85, combinational 4.45, macro 14.18 and pad 12.19
+mW. The clock network's share by clock at the typical corner is
+``core_clk`` 10.724 mW (tree buffers 9.554, padding 0.483, gates 0.638,
+dummy loads 0.049), ``byte_clk`` 0.176 and ``pix_clk`` 0.291 mW: 4.45
+mW below ``rel6``'s clock network by sign-off's figure. The padding
+draws 0.14 mW more than in ``rel8`` and the tree buffers 0.58 mW less.
+
 5. Commands
 -----------
 

@@ -199,7 +199,42 @@ global routing does (``flow/cts_repair.tcl``, with ``SPREAD_BINS=1``
 and ``MACRO_PIN_CELLS=1``). That change was not tried on its own before
 release run ``rel10``, which runs the whole flow with it.
 
-6. Not checked
+6. Release run ``rel10``
+------------------------
+
+Release run ``rel10`` (``runs/release.rst``, section 11) took the fix
+through the whole flow from a clean clone of ``e04549c``. Its placed
+database equals ``fence4``'s byte for byte. The figures at each stage:
+
+===============================  ===========================  ===========================
+Figure                           ``rel8``                     ``rel10``
+===============================  ===========================  ===========================
+Worst bin, move: placement       79.5%, 15.9 um               78.2%, 19.6 um
+Worst bin, move: tree            82.9%, 26.6 um               84.1%, 21.6 um
+Worst bin, move: global routing  84.4%, 16.1 um               84.4%, 22.3 um
+Hold cells: tree, its fast       205, 2, 262                  309, 18, 269
+session, global routing
+Setup, hold at global routing    -0.290, +0.098 ns            -0.002, +0.100 ns
+Global routing usage             12.21%                       11.06%
+Routed, before repair: setup,    +0.120, -0.017 ns            +0.198, +0.052 ns
+hold, repair stage's extraction
+Repair rounds                    2                            1 (setup +0.202, hold
+                                                              +0.063 ns, nothing over)
+BIST compare, lane 0 and lane 1  316.3 um, 34 on the far      58.6 um, none; 47.4 um, none
+(final database)                 side; 304.1 um, 13
+===============================  ===========================  ===========================
+
+The tree stage's spreading of its hold cells moved 5 cells out of 2
+bins over 84%. The first version of ``checks/bist_compare.tcl`` failed
+on ``rel10``'s final database with lane 0 at 291.4 um: it counted an
+antenna diode (``ANTENNA_74``) that the router put on lane 0's
+``state_data[12]`` net beside its scan load across the spine, lane 1's
+``state_data[12]`` register, 317 um away. The
+check now leaves out cells that drive nothing; it still fails on
+``rel8``'s final database (316.3 and 304.1 um) and passes on
+``rel10``'s placed and final databases.
+
+7. Not checked
 --------------
 
 Detailed routing, the repair stage, sign-off and the project's checks

@@ -378,3 +378,38 @@ repair step splits keep their old extraction in the fast hold session;
 how far that moves its repair was not measured. The slow ``byte_clk``
 enable path from ``bo_stall`` (section 6) was not repaired, since it
 meets setup with 1.12 ns.
+
+
+9. Release run rel10
+--------------------
+
+The worst slack of each path group in ``func`` of ``rel8`` and
+``rel10``, in ns, read as in section 6 (the first slack after each
+``Path Group:`` line of the sign-off setup and hold reports).
+
+================  =========  =========  =========  =========  =========  =========
+Group             Setup      Setup      Setup      Setup      Hold       Hold
+                  slow       slow       typ        typ        fast       fast
+                  ``rel8``   ``rel10``  ``rel8``   ``rel10``  ``rel8``   ``rel10``
+================  =========  =========  =========  =========  =========  =========
+``core_clk``      +0.206     +0.454     +2.849     +2.997     +0.010     +0.063
+``byte_clk``      +1.123     +1.248     +2.530     +2.120     +0.099     +0.108
+``bo_clk``        +4.978     +4.645     +6.122     +5.906     +0.154     +0.114
+``pix_clk``       +0.125     +0.202     +1.969     +2.021     +0.131     +0.128
+``spi_sclk``      +14.509    +14.559    +17.327    +17.360    +0.104     +0.099
+``path``          +0.986     +1.018     +1.942     +1.950     --         --
+``asynchronous``  +2.303     +2.069     +4.184     +4.045     +0.390     +0.249
+================  =========  =========  =========  =========  =========  =========
+
+``core_clk``'s register paths gained 248 ps of setup at the slow
+corner; their worst is now lane 1's MQ coder (``u_code.count[0]_reg``
+into the code register, +0.454 ns), and the chip's worst setup path is
+still ``pix_ready``'s output (+0.202 ns, 77 ps more than in ``rel8``,
+with the same pad and register). Hold at the fast corner rose from
++0.010 to +0.063 ns; its worst is lane 1's BIST address register into
+its state macro (``u_bist.row_addr[5]_reg``). ``bo_clk``'s setup and
+hold fell by 333 and 40 ps, the reset removal paths' hold by 141 ps
+(``u_core_rst_sync.q_reg`` to a reset pin), and ``byte_clk``'s
+typical-corner setup by 410 ps, each with at least 0.098 ns of hold
+and 1.2 ns of setup left. The causes of these decreases were not
+traced. The ``bist`` mode gives the same figures.

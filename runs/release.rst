@@ -237,7 +237,8 @@ changed ``runs/signoff.csv`` and ``runs/jbe_chip_routed.png`` in the clone. The 
 9. Release 1.1, run ``rel8``
 ----------------------------
 
-Run ``rel8`` is the release run of release 1.1 as landed: ``make signoff NUM_CORES=8
+Run ``rel8`` is the release run of release 1.1 as landed first (superseded by ``rel10``,
+section 11): ``make signoff NUM_CORES=8
 SIGNOFF_ARGS=--record`` in a clean clone of ``db1d88d`` with an empty build folder, started at
 18:40:54 and run to its end without a stop or a change. Its flow differs from ``rel7``'s in two
 places: bin spreading after the tree and at global routing (``SPREAD_BINS=1``, the default from
@@ -374,3 +375,113 @@ routed timing equal to sign-off's in all nine views, power runs ``test=workload`
 ``test=boundary`` 38.171 mW), IR 3.84 and 2.43 mV. ``signoff run --release`` and ``make handoff``
 were not run on it. Its ``--record`` wrote the clone's own ``runs/signoff.csv``, which is not
 the committed one; the committed record is ``rel8``'s.
+
+
+11. Release 1.1, run ``rel10``
+------------------------------
+
+Run ``rel10`` is the release run of release 1.1 as landed: ``make signoff NUM_CORES=14
+SIGNOFF_ARGS=--record`` in a clean clone of ``e04549c`` with an empty build folder, started at
+02:34:21 and run to its end without a stop or a change. Its flow differs from ``rel8``'s in three
+places, all on by default from ``e04549c``: the cells on the state macros' pins are placed beside
+the pins and fixed for global placement, with every third row beside the macros reserved for the
+tree stage's hold cells (``MACRO_PIN_CELLS=1``, design review I24, ``macro_fence.rst``); the tree
+stage moves its hold cells out of bins over 84%; and the repair stage's fast hold session reads the
+routed extraction (``HOLD_EXTRACTED=1``, design review I22). A rehearsal of the test command
+(``.ci/run`` with an empty home and a minimal environment, fresh clone of ``e04549c``, at nice 19
+beside ``rel10``) exited 0. The stages took the times below, from the dates of the files that each
+wrote.
+
+==================  =========
+Stage               Minutes
+==================  =========
+Synthesis           1
+Floorplan           0.5
+Placement           10
+Clock tree          5
+Global routing      5
+Detailed routing    27.5
+Repair, round 1     22.5
+Final report, GDS   6.5
+SDF files           1
+Sign-off run        30
+==================  =========
+
+The placed database equals trial ``fence4``'s byte for byte (``macro_fence.rst``, section 5).
+The tree stage inserted 309 hold cells and its fast session 18 more, and its spreading moved 5 hold
+cells out of 2 bins over 84%; global routing inserted 269. The repair stage's check of the routed
+database on its extraction read setup +0.198 ns and hold +0.052 ns, nothing over. Its fast hold
+session, on that extraction, repaired the holds that the flow's SDC cuts to +0.230 ns
+(``core_clk`` to ``byte_clk``), +0.177 ns (``byte_clk`` to ``core_clk``) and +0.102 ns (byte
+outputs), and its single round ended clean: setup +0.202 ns, hold +0.063 ns, no pin over a limit,
+no router or antenna violation. ``signoff run --record`` ended ``SIGNOFF PASS`` with 28 checks
+passed at 04:23. Its figures against ``rel8``'s, from each run's sign-off report:
+
+=========================================  ===================  ===================
+Figure                                     ``rel8``             ``rel10``
+=========================================  ===================  ===================
+Setup, func and bist: slow, typical, fast  +0.124, +1.942,      +0.202, +1.950,
+                                           +2.265 ns            +2.269 ns
+Setup, shift: slow, typical, fast          +0.889, +3.386,      +0.909, +3.398,
+                                           +4.629 ns            +4.637 ns
+Hold, func and bist: slow, typical, fast   +0.074, +0.081,      +0.254, +0.155,
+                                           +0.010 ns            +0.063 ns
+Hold, shift: slow, typical, fast           +0.290, +0.170,      +0.254, +0.158,
+                                           +0.090 ns            +0.085 ns
+Power at the virus workload, clock         56.10, 11.64 mW      54.86, 11.19 mW
+Standard cell area                         571,180 um2          567,570 um2
+Wire length                                1,824,724 um         1,657,775 um
+Wire capacitance, slow corner              341.1 pF             303.9 pF
+Clock-pin slew at typical, port skew       92.1 ps, 0.166 ns    67.5 ps, 0.149 ns
+Static IR drop at the virus power          0.25% (3.00 mV)      0.25% (3.03 mV)
+=========================================  ===================  ===================
+
+``make signoff`` called ``make checks`` after the sign-off run, in the same build folder, from
+04:23. The table gives each check's figures.
+
+=====================================  ===========================================  ========
+Check                                  ``rel10``                                    Verdict
+=====================================  ===========================================  ========
+No unknown control output after reset  9 passed (``checks/four_state.sh``)           pass
+Floorplan and scan targets             utilization 54.2% at the floorplan, 64.6%    pass
+                                       routed; 4,525 scan flops, 265 clock gates
+Worst 40 um bin, largest move          placement 78.2%, 19.6 um; tree 84.1%,         pass
+                                       21.6 um; global route 84.4%, 22.3 um
+Signal routing layers                  none above Metal5                             pass
+Scan shift and capture, routed SDF     8 of 8 shift and 8 of 8 capture at the slow   pass
+                                       and fast corners (671 s)
+BIST on the final netlist              pass, 10 of 10 fault cases                    pass
+Clock insertion and skew               ``core_clk`` 2.687 ns, skew 0.335 ns;         pass
+                                       ``byte_clk`` 2.985 ns, skew 0.245 ns
+Exceptions, func, shift, bist          12, 15 and 12 exceptions, no same-clock       pass
+                                       path outside the allowed list
+Flow's routed timing, nine views       equal to sign-off's worst paths               pass
+Power runs                             ``test=workload`` 44.102 mW, next             pass
+                                       ``test=boundary`` 37.428 mW
+Static IR drop, 1.25 x virus power     VDD 3.89 mV, VSS 2.63 mV                      pass
+=====================================  ===========================================  ========
+
+``make checks`` ended at 05:01:27, and ``make signoff`` exited with status 0, 2 h 27 min after its
+start. ``checks/ir_map.py build/jbe_chip/ir rel10 runs`` wrote the IR maps again as
+``ir_vdd_rel10.png`` and ``ir_vss_rel10.png`` from the same solution, and the routed picture
+``jbe_chip_routed.png`` is ``flow/picture.py`` on its final DEF.
+
+The BIST compare check (``checks/bist_compare.tcl``, outside ``make checks``) on ``rel10``'s final
+database: lane 0's compare within 58.6 um of its macro's pin edge, lane 1's within 47.4 um, none on
+the far side (bound 150 um), ``BIST COMPARE CHECK PASS``, after the check was corrected to leave
+out antenna diodes (``macro_fence.rst``, section 6).
+
+``signoff run signoff/jbe_chip.toml -D build=build/jbe_chip --release --out
+build/signoff_release -j 6`` on ``rel10``'s build ran from 04:32:29 to 04:55:13, beside ``make
+checks``, and ended as below. The record check found ``rel10``'s figures equal to ``signoff.csv``.
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS jbe_chip: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+``make handoff HANDOFF_RUN=rel10 LAYOUT_COMMIT=e04549c NUM_CORES=8`` then wrote the package, 28 of 28
+files present, from 05:01:37. The manifest names the checkout ``e04549c-dirty``, since ``--record``
+had changed ``runs/signoff.csv`` in the clone. The pin list differs from ``rel8``'s only in the
+scan chain that leaves on five byte outputs (chains 1, 2, 5, 6 and 7), since the chains are
+stitched by location after placement (``doc/handoff.rst``, section 4).

@@ -10,53 +10,43 @@ The chip is one flat level, `jbe_chip`, with its 51-pad ring.
 
 <img src="runs/jbe_chip_routed.png" alt="jbe_chip after routing" width="420">
 
-The picture shows the routed design of run `rel8`, release 1.1: the pixel input on the west side,
+The picture shows the routed design of run `rel10`, release 1.1: the pixel input on the west side,
 the byte output on the east side, the two state macros back to back in the centre spine, the eight
 row buffers on the north and south core edges, and the channels above and below the spine, where
 every third row is kept free of cells.
 
 ## Status
 
-Release 1.1 is run `rel8`. It ends `SIGNOFF PASS` with 28 checks passed, `signoff run --release`
-on the same build ends `SIGNOFF PASS` with 29 checks passed (the record check among them), and
-every one of the project's own checks in `make checks` passes, so `make signoff` exits 0. One
-target of release 1.1 is not met: lane 0's BIST compare is not placed beside its macro. The
-project's check of it, `checks/bist_compare.tcl` (`make bist-compare`, outside `make checks`),
-fails on `rel8`'s placed and final databases (the farthest compare cell 316.3 um from lane 0's pin
-edge, 34 cells on its far side; lane 1 304.1 um and 13, against 150 um and none), and the miss
-stands in `signoff/pending`. By the specification's definition, which asks for `SIGNOFF PASS` and
-every own check passing, release 1.1 is therefore **not fully signed off**: every check of the
-command and of `make checks` passes, and this one listed miss remains. The placement density, the
-one own check that failed in the first run of release 1.1 (`rel7`), passes with 82.9% after the
-tree and 84.4% at global routing (bound 85%).
+Release 1.1 is run `rel10`. It ends `SIGNOFF PASS` with 28 checks passed, `signoff run --release`
+on the same build ends `SIGNOFF PASS` with 29 checks passed (the record check among them), every
+one of the project's own checks in `make checks` passes, so `make signoff` exits 0, and `make bist-compare` passes on its final database (lane 0's BIST
+compare 58.6 um from its pin edge, lane 1's 47.4 um, bound 150 um, none on the far side). Release
+1.1 is therefore **signed off** by the specification's definition, which asks for `SIGNOFF PASS`
+and every own check passing, and `signoff/pending` is empty.
 
-The cause of the misplaced compare is found (design review I24, `runs/macro_fence.rst`): the
-global placer misreads the pin positions of the turned state macros, and put the cells on lane
-0's read and write pins east of lane 1's macro and lane 1's about 280 um from their pins. The
-option `MACRO_PIN_CELLS=1` places those cells beside the pins and fixes them for global placement.
-In trials `fence1` to `fence3` (placement to global routing on `rel8`'s floorplan) it placed both
-compares within 36 to 90 um of their pins, cut global routing's track use by 8% and gave better
-setup at every stage (+0.074 ns at global routing in `fence3` against `rel8`'s -0.290 ns), but the
-tree stage then inserted 534 to 658 hold buffers against 205, for the state macros' 0.35 ns input
-hold time that the long wires had covered, and the bins beside the macros' address pins reached
-93.9% to 95.3% after the tree (bound 85%). Trial `fence4` reserves every third row beside the
-macros during global placement: 309 hold buffers, 86.4% after the tree and 84.9% at global
-routing. The tree stage now spreads its hold cells as global routing does, and release run `rel10`
-runs the whole flow with both options on (`runs/macro_fence.rst`).
+Run `rel10` is `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean clone of `e04549c` with
+an empty build folder, one command from 02:34:21 to 05:01:27, when `make signoff` exited with status
+0, without a stop or a change (`runs/release.rst`, section 11). `runs/signoff.csv` holds its
+figures, written by `--record`. Its flow differs from that of `rel8`, the release run of 1.1 landed
+before it (commit `db1d88d`, `runs/release.rst`, section 9), in two options, both on by default
+from `e04549c`. Later commits change documents and `checks/bist_compare.tcl` (which now leaves out
+antenna diodes, `runs/macro_fence.rst`, section 6), so `make signoff` at the last commit runs
+`rel10`'s flow.
 
-Run `rel8` is `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` in a clean clone of `db1d88d`
-with an empty build folder, one command from 18:40:54 to 23:18:33, when `make signoff` exited
-with status 0, without a stop or a change (`runs/release.rst`, section 9). `runs/signoff.csv`
-holds its figures, written by `--record`. Later commits add the repair stage's option
-`HOLD_EXTRACTED`, the placement option `MACRO_PIN_CELLS` with the tree stage's spreading of its hold
-cells, and the reports `checks/hold_estimate.tcl` and `checks/bist_compare.tcl`. Both options are
-on by default from the commit that started release run `rel10`; `make signoff MACRO_PIN_CELLS=0
-HOLD_EXTRACTED=0` runs `rel8`'s flow. With the option on, the repair stage's fast hold
-session reads the routed extraction in place of placement estimates (design review I22); trial
-`hx2` ran it on `rel8`'s routed database and ended its first round with +0.056 ns of hold where
-`rel8`'s first round missed by 8 ps, and run `rel9` took the whole flow with it on from a clean
-clone, ended `SIGNOFF PASS` with +0.056 ns of hold after one repair round, passed every own check
-and exited 0 (`runs/release.rst`, section 10).
+- `MACRO_PIN_CELLS=1` places the cells on the state macros' pins beside the pins and fixes them for
+  global placement, with every third row beside the macros reserved for the tree stage's hold
+  cells, which the tree stage spreads out of bins over 84%. The global placer misreads the pin
+  positions of the turned state macros (design review I24, `runs/macro_fence.rst`): in `rel8` it
+  put lane 0's read and write registers and BIST compare across the spine, 316 um from their pins,
+  and lane 1's about 280 um from its pins.
+- `HOLD_EXTRACTED=1` repairs the fast corner's hold in the repair stage on the routed extraction
+  instead of placement estimates, which read the SRAM inputs' hold 0.05 to over 0.2 ns too high
+  (design review I22).
+
+Against `rel8`, setup at the slow corner rose from +0.124 to +0.202 ns and hold at the fast corner
+from +0.010 to +0.063 ns, the wire length fell by 9% (1,824,724 to 1,657,775 um), the power at
+the virus workload from 56.10 to 54.86 mW, and the repair stage ended clean after one round instead
+of two.
 
 The RTL is that of release 1.0 (freeze at `d6efd34`, SRAM enable change at `63355aa`, design
 review I14), and the bench in `tb/` and `tests/cases/` is unchanged. The outline is recorded in
@@ -65,92 +55,94 @@ the specification's floorplan section and in `runs/rtl_freeze.rst`: die 2,080 x 
 clock tree rework of release 1.1 in `runs/clock_rework.rst`.
 
 The table gives each target of the specification against the measured result and the run that
-gave it. Sign-off figures are those of `rel8`'s `signoff run --record`, and own checks are those
-of `make checks` that `rel8`'s `make signoff` ran.
+gave it. Sign-off figures are those of `rel10`'s `signoff run --record`, and own checks are those
+of `make checks` that `rel10`'s `make signoff` ran.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, virus page 8192 x 11, two lanes | at least 1,990 pixels per 1,000 cycles | 1,999 | signoff bench, `test=workload`, `rel8` |
-| Virus length | under 50,000 cycles | 48,955 | signoff bench, `test=workload`, `rel8` |
-| Bench runs, RTL and gate netlists | all pass | 10 of 10 RTL, 20 of 20 gate | signoff, `rel8` |
-| BIST against faulty SRAM models | each fault reported | 10 of 10 cases | `checks/bist_sim.sh`, `rel8` |
-| Line and branch coverage | 90% | 97.96% lines, 97.16% branches | signoff, `rel8` (also in CI) |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 (`runs/mutants.rst`) | signoff, `rel8` |
-| Equivalence, netlist to RTL | proved | pass (equiv, rtl) | signoff, `rel8` |
-| Cells | about 31,000 planned, corrected to 24,500 | 24,835 logic cells synthesized | signoff, `rel8` |
-| Die area | at most 4,326,400 um2 | 4,326,400 um2 | signoff goals, `rel8` |
-| Utilization of the free core area | 53% at the start | 54.2% at the floorplan, 65.1% routed | `flow/check_floorplan.tcl`, `rel8` |
-| Setup, slow corner, 137 MHz, 5% OCV, every mode | WNS >= 0 | +0.124 ns in func and bist, +0.889 ns in shift | signoff, `rel8` |
-| Hold, every corner and mode | >= 0 | +0.010 ns (fast corner) | signoff, `rel8` |
-| Flow's routed slack against sign-off's | within 0.1 ns | equal to 1 ps in every mode and corner | `make timing` in `make checks`, `rel8` |
-| Slew, capacitance and fanout | Liberty's limits | 0, 0, 0 pins over (antenna diodes aside) | signoff, `rel8` |
-| Clock insertion from the pad | at most 3.5 ns | 2.608 ns `core_clk`, 2.797 ns `byte_clk` | `checks/clock_skew.tcl`, `rel8` |
-| Clock skew | at most 0.6 ns | 0.270 ns `core_clk`, 0.246 ns `byte_clk`; the command's 2.23 ns measures the divider against a lockup latch (`runs/clock_skew.rst`) | `rel8` |
-| Port skew | 0.5 ns (3% of the period with macros) | 0.166 ns; the nine pixel port registers are timed at the pins | signoff, `rel8` |
-| Clock-pin slew | at most 150 ps at typical | 92.1 ps | signoff, `rel8` |
-| Static IR drop at 1.25 x virus power, twelve core supply pads | at most 24 mV per rail | 3.84 mV VDD, 2.42 mV VSS (maps `runs/ir_vdd_rel8.png`, `runs/ir_vss_rel8.png`) | `checks/ir_drop.tcl`, `rel8` |
-| Static IR drop at virus power | at most 1.6% | 0.25% (3.0 mV) | signoff, `rel8` |
-| Power at the virus workload | -- | 56.10 mW (clock 11.64, pads 12.18, macros 14.19) | signoff, `rel8` |
-| Virus power highest of all runs | workload highest | 45.08 mW core, next 38.12 mW (`test=boundary`) | `checks/power_runs.sh`, `rel8` |
-| Router violations, antennas | 0 | 0, 0 | signoff, `rel8` |
-| DRC, LVS | clean | clean, 26 of 26 | signoff, `rel8` |
-| Top layer of signal routing | Metal5 | passed (ports on the pad cells' Metal5) | signoff, `rel8` |
-| Scan shift and capture through eight chains, routed delays | all chains shift and capture | 8 of 8 at both corners | `checks/scan_shift.sh`, `rel8` |
-| BIST on the final netlist | all macros pass | pass | `checks/bist_sim.sh`, `rel8` |
-| No unknown control output after reset | none | 9 passed | `checks/four_state.sh`, `rel8` |
-| Worst 40 um bin, largest legalization move | 85%, 30 um | placement 79.5%, 15.9 um; tree 82.9%, 26.6 um; global route 84.4%, 16.1 um | `flow/check_density.py`, `rel8` |
+| Throughput, virus page 8192 x 11, two lanes | at least 1,990 pixels per 1,000 cycles | 1,999 | signoff bench, `test=workload`, `rel10` |
+| Virus length | under 50,000 cycles | 48,955 | signoff bench, `test=workload`, `rel10` |
+| Bench runs, RTL and gate netlists | all pass | 10 of 10 RTL, 20 of 20 gate | signoff, `rel10` |
+| BIST against faulty SRAM models | each fault reported | 10 of 10 cases | `checks/bist_sim.sh`, `rel10` |
+| Line and branch coverage | 90% | 97.96% lines, 97.16% branches | signoff, `rel10` (also in CI) |
+| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 18 of 20 (`runs/mutants.rst`) | signoff, `rel10` |
+| Equivalence, netlist to RTL | proved | pass (equiv, rtl) | signoff, `rel10` |
+| Cells | about 31,000 planned, corrected to 24,500 | 24,835 logic cells synthesized | signoff, `rel10` |
+| Die area | at most 4,326,400 um2 | 4,326,400 um2 | signoff goals, `rel10` |
+| Utilization of the free core area | 53% at the start | 54.2% at the floorplan, 64.6% routed | `flow/check_floorplan.tcl`, `rel10` |
+| Setup, slow corner, 137 MHz, 5% OCV, every mode | WNS >= 0 | +0.202 ns in func and bist, +0.909 ns in shift | signoff, `rel10` |
+| Hold, every corner and mode | >= 0 | +0.063 ns (fast corner) | signoff, `rel10` |
+| Flow's routed slack against sign-off's | within 0.1 ns | equal to 1 ps in every mode and corner | `make timing` in `make checks`, `rel10` |
+| Slew, capacitance and fanout | Liberty's limits | 0, 0, 0 pins over (antenna diodes aside) | signoff, `rel10` |
+| Clock insertion from the pad | at most 3.5 ns | 2.687 ns `core_clk`, 2.985 ns `byte_clk` | `checks/clock_skew.tcl`, `rel10` |
+| Clock skew | at most 0.6 ns | 0.335 ns `core_clk`, 0.245 ns `byte_clk`; the command's 2.29 ns measures the divider against a lockup latch (`runs/clock_skew.rst`) | `rel10` |
+| Port skew | 0.5 ns (3% of the period with macros) | 0.149 ns; the nine pixel port registers are timed at the pins | signoff, `rel10` |
+| Clock-pin slew | at most 150 ps at typical | 67.5 ps | signoff, `rel10` |
+| Static IR drop at 1.25 x virus power, twelve core supply pads | at most 24 mV per rail | 3.89 mV VDD, 2.63 mV VSS (maps `runs/ir_vdd_rel10.png`, `runs/ir_vss_rel10.png`) | `checks/ir_drop.tcl`, `rel10` |
+| Static IR drop at virus power | at most 1.6% | 0.25% (3.0 mV) | signoff, `rel10` |
+| Power at the virus workload | -- | 54.86 mW (clock 11.19, pads 12.19, macros 14.18) | signoff, `rel10` |
+| Virus power highest of all runs | workload highest | 44.10 mW core, next 37.43 mW (`test=boundary`) | `checks/power_runs.sh`, `rel10` |
+| Router violations, antennas | 0 | 0, 0 | signoff, `rel10` |
+| DRC, LVS | clean | clean, 26 of 26 | signoff, `rel10` |
+| Top layer of signal routing | Metal5 | passed (ports on the pad cells' Metal5) | signoff, `rel10` |
+| Scan shift and capture through eight chains, routed delays | all chains shift and capture | 8 of 8 at both corners | `checks/scan_shift.sh`, `rel10` |
+| BIST on the final netlist | all macros pass | pass | `checks/bist_sim.sh`, `rel10` |
+| No unknown control output after reset | none | 9 passed | `checks/four_state.sh`, `rel10` |
+| Worst 40 um bin, largest legalization move | 85%, 30 um | placement 78.2%, 19.6 um; tree 84.1%, 21.6 um; global route 84.4%, 22.3 um | `flow/check_density.py`, `rel10` |
+| Each lane's BIST compare beside its state macro | within 150 um of the pin edge, none on the far side | lane 0 58.6 um, lane 1 47.4 um, none on the far side | `checks/bist_compare.tcl` (`make bist-compare`), `rel10` |
 | Model against an independent decoder | all segments decode | 41 of 41 with jbig2dec | `model/check_jbig2dec.py` |
 
 ## Release 1.1
 
 Release 1.1 rebuilds the clock tree with the gates inside it, closes the byte clock's skew from the
-late side, spreads the cells that the tree adds out of crowded bins, and makes the repair stage
-after routing repeat until nothing is over or fail. The function, the bench and the
-specification's targets are those of release 1.0. The table sets release 1.0 (`rel6`, commit
-`36c19a4`) against the first run of release 1.1 (`rel7`, commits `f2736c4` and `7fa53da`, which
-missed the density bound) and release 1.1 as signed off (`rel8`, commit `db1d88d`). Sign-off's
-figures are its own, the skew and insertion are `checks/clock_skew.tcl` at the slow corner with
-the fast corner's arrivals from `checks/clock_report.tcl` beside them, and the clock cells are
-counted by `checks/clock_report.tcl` (`runs/clock_power.rst`).
+late side, spreads the cells that the tree adds out of crowded bins, makes the repair stage after
+routing repeat until nothing is over or fail, and places the cells on the state macros' pins beside
+the pins. The function, the bench and the specification's targets are those of release 1.0. The
+table sets release 1.0 (`rel6`, commit `36c19a4`) against the first run of release 1.1 (`rel7`,
+commits `f2736c4` and `7fa53da`, which missed the density bound), the release run of 1.1 landed
+first (`rel8`, commit `db1d88d`, whose BIST compare stood across the spine) and release 1.1 as
+signed off (`rel10`, commit `e04549c`). Sign-off's figures are its own, the skew and insertion are
+`checks/clock_skew.tcl` at the slow corner with the fast corner's arrivals from
+`checks/clock_report.tcl` beside them, and the clock cells are counted by `checks/clock_report.tcl`
+(`runs/clock_power.rst`).
 
-| Figure | Release 1.0 (`rel6`) | `rel7` | Release 1.1 (`rel8`) |
-|---|---|---|---|
-| `core_clk` cells (buffers, padding, gates, loads) | 3,230 (1,405, 1,223, 259, 343) | 2,112 (1,408, 55, 259, 390) | 2,108 (1,408, 55, 259, 386) |
-| `core_clk` cell area | 54,622.5 um2 | 44,371.2 um2 | 44,349.4 um2 |
-| Clock network power, virus workload, typical | 15.64 mW | 11.68 mW | 11.64 mW |
-| Total power, virus workload | 60.13 mW | 56.13 mW | 56.10 mW |
-| `core_clk` insertion, skew, slow (fast) | 2.994, 0.352 ns (1.275, 0.123) | 2.672, 0.343 ns (1.134, 0.150) | 2.608, 0.270 ns (1.111, 0.110) |
-| `byte_clk` insertion, skew, slow (fast) | 3.244, 0.674 ns (1.379, 0.263) | 2.751, 0.220 ns (1.177, 0.094) | 2.797, 0.246 ns (1.212, 0.124) |
-| Setup, func and bist: slow, typical, fast | +0.005, +1.894, +2.262 ns | +0.004, +1.893, +2.264 ns | +0.124, +1.942, +2.265 ns |
-| Setup, shift: slow, typical, fast | +0.583, +3.204, +4.531 ns | +0.887, +3.385, +4.629 ns | +0.889, +3.386, +4.629 ns |
-| Hold, func and bist: slow, typical, fast | +0.043, +0.064, +0.009 ns | +0.057, +0.072, +0.006 ns | +0.074, +0.081, +0.010 ns |
-| Hold, shift: slow, typical, fast | +0.149, +0.104, +0.073 ns | +0.260, +0.153, +0.084 ns | +0.290, +0.170, +0.090 ns |
-| `core_clk` register paths, setup at the slow corner | +0.017 ns | +0.185 ns | +0.206 ns |
-| `pix_ready` output, setup at the slow corner | +0.005 ns | +0.004 ns | +0.125 ns |
-| Standard cell area | 582,056 um2 | 571,465 um2 | 571,180 um2 |
-| Wire length | 1,828,220 um | 1,822,281 um | 1,824,724 um |
-| Static IR drop at 1.25 x virus power, VDD, VSS | 4.07, 2.68 mV | 3.84, 2.37 mV | 3.84, 2.42 mV |
-| Worst bin after the tree, at global routing | 97.2%, 97.8% | 93.7%, 93.7% | 82.9%, 84.4% |
-| Largest move after the tree, at global routing | 37.3, 23.9 um | 26.6, 23.9 um | 26.6, 16.1 um |
-| Repair rounds after routing | 1 (single round) | 1 | 2 (round 1: hold -0.008 ns) |
+| Figure | Release 1.0 (`rel6`) | `rel7` | `rel8` | Release 1.1 (`rel10`) |
+|---|---|---|---|---|
+| `core_clk` cells (buffers, padding, gates, loads) | 3,230 (1,405, 1,223, 259, 343) | 2,112 (1,408, 55, 259, 390) | 2,108 (1,408, 55, 259, 386) | 2,075 (1,378, 87, 259, 351) |
+| `core_clk` cell area | 54,622.5 um2 | 44,371.2 um2 | 44,349.4 um2 | 43,785.1 um2 |
+| Clock network power, virus workload, typical | 15.64 mW | 11.68 mW | 11.64 mW | 11.19 mW |
+| Total power, virus workload | 60.13 mW | 56.13 mW | 56.10 mW | 54.86 mW |
+| `core_clk` insertion, skew, slow (fast) | 2.994, 0.352 ns (1.275, 0.123) | 2.672, 0.343 ns (1.134, 0.150) | 2.608, 0.270 ns (1.111, 0.110) | 2.687, 0.335 ns (1.156, 0.137) |
+| `byte_clk` insertion, skew, slow (fast) | 3.244, 0.674 ns (1.379, 0.263) | 2.751, 0.220 ns (1.177, 0.094) | 2.797, 0.246 ns (1.212, 0.124) | 2.985, 0.245 ns (1.339, 0.117) |
+| Setup, func and bist: slow, typical, fast | +0.005, +1.894, +2.262 ns | +0.004, +1.893, +2.264 ns | +0.124, +1.942, +2.265 ns | +0.202, +1.950, +2.269 ns |
+| Setup, shift: slow, typical, fast | +0.583, +3.204, +4.531 ns | +0.887, +3.385, +4.629 ns | +0.889, +3.386, +4.629 ns | +0.909, +3.398, +4.637 ns |
+| Hold, func and bist: slow, typical, fast | +0.043, +0.064, +0.009 ns | +0.057, +0.072, +0.006 ns | +0.074, +0.081, +0.010 ns | +0.254, +0.155, +0.063 ns |
+| Hold, shift: slow, typical, fast | +0.149, +0.104, +0.073 ns | +0.260, +0.153, +0.084 ns | +0.290, +0.170, +0.090 ns | +0.254, +0.158, +0.085 ns |
+| `core_clk` register paths, setup at the slow corner | +0.017 ns | +0.185 ns | +0.206 ns | +0.454 ns |
+| `pix_ready` output, setup at the slow corner | +0.005 ns | +0.004 ns | +0.125 ns | +0.202 ns |
+| Standard cell area | 582,056 um2 | 571,465 um2 | 571,180 um2 | 567,570 um2 |
+| Wire length | 1,828,220 um | 1,822,281 um | 1,824,724 um | 1,657,775 um |
+| Static IR drop at 1.25 x virus power, VDD, VSS | 4.07, 2.68 mV | 3.84, 2.37 mV | 3.84, 2.42 mV | 3.89, 2.63 mV |
+| Worst bin after the tree, at global routing | 97.2%, 97.8% | 93.7%, 93.7% | 82.9%, 84.4% | 84.1%, 84.4% |
+| Largest move after the tree, at global routing | 37.3, 23.9 um | 26.6, 23.9 um | 26.6, 16.1 um | 21.6, 22.3 um |
+| Repair rounds after routing | 1 (single round) | 1 | 2 (round 1: hold -0.008 ns) | 1 |
 
-Closed in release 1.1: the byte clock's skew (0.246 ns), the clock network's power (4.00 mW
-less, target 3 mW), the padding (55 cells, target 100), the placement density and moves after the
-tree and at global routing (82.9% and 84.4%, bound 85%, by the bin spreading of `flow/spread.tcl`),
+Closed in release 1.1: the byte clock's skew (0.245 ns), the clock network's power (4.45 mW
+less, target 3 mW), the padding (87 cells, target 100), the placement density and moves after the
+tree and at global routing (84.1% and 84.4%, bound 85%, by the bin spreading of `flow/spread.tcl`),
 the hold that the flow cut, now timed and repaired at the fast corner alone at the tree stage and in
 each repair round, a repair stage that repeats until nothing is over, exits non-zero on a miss and
 writes its database only on success (it failed on a bad input as it should,
-`runs/clock_rework.rst`, section 5, and took two rounds in `rel8`), the nets that cross a macro from
-a weak driver, which placement now buffers (68 nets, `_00580_` of the BIST compare among them), and
-the margins: setup gained 119 ps (`pix_ready`'s register on the first `pix_clk` buffer, design
-review I23) and hold 1 ps against release 1.0 (`runs/margins.rst`, section 6). Open: the BIST
-compare's placement (in `signoff/pending`, cause found, its fix in run `rel10`) and the items
-below.
+`runs/clock_rework.rst`, section 5; one round in `rel10`, two in `rel8`), the long nets of lane 0's
+BIST compare, whose cause was the global placer's reading of the turned state macros' pins and
+whose compare now stands within 58.6 um of its pins (`make bist-compare`, design review I24), and
+the margins: setup gained 197 ps and hold 54 ps against release 1.0 (`runs/margins.rst`, section
+8). Open: the items below.
 
-`make handoff` was run on `rel8`'s build (pin list and manifest in `runs/handoff/`), and
-`doc/handoff.rst` is the hand-off note. The tag `v1.1` marks this release; it was first set on
-the landing commit of `rel7` and is moved here. No `v1.0` tag is held in this repository, and none
-was set.
+`make handoff` was run on `rel10`'s build (pin list and manifest in `runs/handoff/`), and
+`doc/handoff.rst` is the hand-off note. The tag `v1.1` marks this release; it was set on the
+landing commit of `rel7`, moved to that of `rel8` and is moved here. No `v1.0` tag is held in this
+repository, and none was set.
 
 ## Release 1.0
 
@@ -162,34 +154,27 @@ and its figures are in `runs/release.rst`.
 
 ## Open items
 
-Each item below is a target of release 1.1 that was not met or a design weakness, recorded in the
-implementation findings of the design review or in `runs/`, with its cause. No item of the
-sign-off command is open, and every own check passes (`signoff/pending` is empty).
+Each item below is a design weakness or a figure that fell, recorded in the implementation
+findings of the design review or in `runs/`, with its cause. No item of the sign-off command is
+open, and every own check passes (`signoff/pending` is empty).
 
-- The repair stage's fast hold session repairs on placement estimates by default, which read the
-  SRAM inputs' hold 0.05 ns to over 0.2 ns too high (design review I22). `rel8`'s first repair
-  round missed hold by 8 ps for that reason and its second passed with +0.010 ns, by the reroute.
-  `HOLD_EXTRACTED=1` fixes the cause (trial `hx2` on `rel8`'s routed database: +0.056 ns after one
-  round, setup unchanged) but was not in the release run `rel8`; it is on by default from run `rel10`
-  (`runs/margins.rst`, section 5).
-- Hold at the fast corner closes with 10 ps, 1 ps more than in release 1.0; `byte_clk`'s setup
-  fell from 1.69 to 1.12 ns and the fast-corner hold of `byte_clk`, `bo_clk` and `spi_sclk` by 39,
-  33 and 3 ps (`runs/margins.rst`, section 6). The 30 mA pad on `pix_ready` was weighed and not
-  taken: 0.14 ns slower into 5 pF (`runs/margins.rst`, section 3).
-- Lane 0's BIST compare is not placed beside its macro (`signoff/pending`, `make bist-compare`:
-  316.3 um from its pin edge on `rel8`, bound 150 um). Cause: the global placer misreads the pin
-  positions of a turned macro (design review I24). Three attempts: buffering the long nets at
-  placement (`longnet`, `runs/placement_repair.rst`, section 5: the nets are buffered, the cells
-  stay), placement regions (the timing-driven placer stops with RSZ-2008 on a net with loads inside
-  and outside a region), and the state macros' pin cells fixed beside their pins for global
-  placement (`MACRO_PIN_CELLS=1`, trials `fence1` to `fence3`: both compares within 90 um, but
-  bins of 93.9% to 95.3% after the tree, where the tree stage's hold buffers at the address pins
-  and on scan hops crowd the macros' edges; `runs/macro_fence.rst`). What limits the fix is that
-  hold repair. With every third row beside the macros reserved during global placement (`fence4`),
-  the tree stage's bins reached 86.4%; the tree stage's hold cells are now spread as at global
-  routing, and run `rel10` takes the option through the whole flow.
-- The repair stage reroutes every net in each round (about 50 minutes on eight threads). The local
-  repair stage (`ECO_MODE=local`) stops in detailed routing on SRAM and pad nets.
+- The margins: setup +0.202 ns at the slow corner (`pix_ready`'s output, the 16 mA pad into the 5
+  pF board load) and hold +0.063 ns at the fast corner (lane 1's BIST address into its state macro).
+  Against `rel8`, `bo_clk`'s setup fell from 4.98 to 4.65 ns and the fast-corner hold of `bo_clk`,
+  `pix_clk`, `spi_sclk` and the reset paths by 40, 3, 5 and 141 ps, each with at least 0.098 ns left;
+  `byte_clk`'s setup is 1.25 ns, 0.44 ns below release 1.0 (`runs/margins.rst`, section 9). The 30 mA
+  pad on `pix_ready` was weighed and not taken: 0.14 ns slower into 5 pF (`runs/margins.rst`,
+  section 3).
+- The global placer misreads the pin positions of a turned macro (design review I24). The flow
+  places the cells on the state macros' pins itself before global placement and reserves rows
+  beside the macros for the tree stage's hold cells (`MACRO_PIN_CELLS=1`), which the macros' 0.35 ns
+  input hold time needs once the wires are short: 309 at the tree stage against 205 in `rel8`.
+  The worst bins after the tree and at global routing are 84.1% and 84.4%, within 1 point of the
+  85% bound (`runs/macro_fence.rst`). With it the tree builder built `core_clk` with 13 to 15
+  levels instead of 11 to 14: its skew rose from 0.270 to 0.335 ns and its padding from 55 to 87
+  cells, within the 0.6 ns and 100-cell targets (`runs/clock_power.rst`, section 4).
+- The repair stage reroutes every net in each round (22.5 minutes on fourteen threads in `rel10`).
+  The local repair stage (`ECO_MODE=local`) stops in detailed routing on SRAM and pad nets.
 - Four drawn mutants survive, and a fifth (the inverted state-macro BIST write clock) would
   survive if drawn (`runs/mutants.rst`). The figure reached 26 of 30 when the SRAM enable change
   moved the draw, not by a new test.
@@ -214,7 +199,7 @@ lock,design,bench,mutants,coverage`, the flow through placement (`make place`), 
 | `make place` | synthesis, floorplan, power grid and placement into `build/jbe_chip/` (`MACRO_PIN_CELLS=1`, the default, places the cells on the state macros' pins beside the pins for global placement, `runs/macro_fence.rst`; `MACRO_PIN_CELLS=0` leaves them to the placer) |
 | `make early` | `signoff run --early` on the placed database |
 | `make fpcheck` | floorplan and scan targets, worst bin and largest legalization move at placement |
-| `make bist-compare` | each lane's BIST state compare beside its state macro (`checks/bist_compare.tcl`, on `build/jbe_chip/placed.odb` or `BIST_COMPARE_DB`); fails on `rel8` |
+| `make bist-compare` | each lane's BIST state compare beside its state macro (`checks/bist_compare.tcl`, on `build/jbe_chip/placed.odb` or `BIST_COMPARE_DB`); passes on `rel10`, fails on `rel8` |
 | `make route` | clock tree and routing (`SPREAD_BINS=1`, the default, moves the cells that the tree and global routing add out of crowded bins; `SPREAD_BINS=0` leaves them) |
 | `make eco` | the repair stage on the routed database, in rounds until nothing is over (at most `ECO_ROUNDS=3`; `ECO_ROUNDS=0` skips it, `ECO_MODE=local` for the local variant, `ECO_ACCEPT=reason` carries the best round on; `HOLD_EXTRACTED=1`, the default, repairs the fast corner's hold on the routed extraction, `HOLD_EXTRACTED=0` on placement estimates) |
 | `make final`, `make gds` | final report and the GDS with seal ring and fill |
