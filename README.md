@@ -137,7 +137,7 @@ writes its database only on success (it failed on a bad input as it should,
 BIST compare, whose cause was the global placer's reading of the turned state macros' pins and
 whose compare now stands within 58.6 um of its pins (`make bist-compare`, design review I24), and
 the margins: setup gained 197 ps and hold 54 ps against release 1.0 (`runs/margins.rst`, section
-8). Open: the items below.
+9). Open: the items below.
 
 `make handoff` was run on `rel10`'s build (pin list and manifest in `runs/handoff/`), and
 `doc/handoff.rst` is the hand-off note. The tag `v1.1` marks this release; it was set on the
@@ -209,9 +209,10 @@ lock,design,bench,mutants,coverage`, the flow through placement (`make place`), 
 | `tb/run_bench.sh` | the eleven bench runs in Verilator (`bist_faults` with the bench's SRAM models) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the model |
 
-One `make signoff` rebuilds every result from committed files: about three hours to the GDS and
-SDF files on eight threads with two repair rounds, 45 minutes of `signoff run` and 48 minutes of
-own checks (`rel8`, partly at low scheduling priority beside another run).
+One `make signoff` rebuilds every result from committed files: 2 h 27 min on fourteen threads in
+`rel10` (79 minutes to the GDS and SDF files with one repair round, 30 minutes of `signoff run`
+and 38 minutes of own checks); `rel8`, on eight threads with two repair rounds and partly at low
+scheduling priority beside another run, took 4 h 38 min.
 
 ## Documents
 
