@@ -162,9 +162,10 @@ open, and every own check passes (`signoff/pending` is empty).
   pF board load) and hold +0.063 ns at the fast corner (lane 1's BIST address into its state macro).
   Against `rel8`, `bo_clk`'s setup fell from 4.98 to 4.65 ns and the fast-corner hold of `bo_clk`,
   `pix_clk`, `spi_sclk` and the reset paths by 40, 3, 5 and 141 ps, each with at least 0.098 ns left;
-  `byte_clk`'s setup is 1.25 ns, 0.44 ns below release 1.0 (`runs/margins.rst`, section 9). The 30 mA
-  pad on `pix_ready` was weighed and not taken: 0.14 ns slower into 5 pF (`runs/margins.rst`,
-  section 3).
+  against release 1.0 (`rel6`), `byte_clk`'s and `bo_clk`'s setup fell by 0.44 and 0.08 ns and the
+  fast-corner hold of `byte_clk`, `bo_clk` and `spi_sclk` by 30, 73 and 8.5 ps (`runs/margins.rst`,
+  sections 6 and 9). The 30 mA pad on `pix_ready` was weighed and not taken: 0.14 ns slower into
+  5 pF (`runs/margins.rst`, section 3).
 - The global placer misreads the pin positions of a turned macro (design review I24). The flow
   places the cells on the state macros' pins itself before global placement and reserves rows
   beside the macros for the tree stage's hold cells (`MACRO_PIN_CELLS=1`), which the macros' 0.35 ns
