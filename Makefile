@@ -40,7 +40,8 @@ FLOORPLAN  := $(BUILD)/floorplan.odb
 PLACED     := $(BUILD)/placed.odb
 
 
-.PHONY: all synth floorplan place cts grt route eco final gds signoff checks timing report picture picture-routed early fpcheck bist-compare clean
+.PHONY: all synth floorplan place cts grt route eco final gds signoff checks timing report picture picture-routed early fpcheck bist-compare clean \
+    eco-src eco-synth
 all: place
 
 # ------------------------------------------------------------------
@@ -388,6 +389,35 @@ checks: $(GDS) $(FINAL_V) $(CHAINS) $(SDF_SLOW) $(SDF_FAST)
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit checks/ir_drop.tcl || status=1; \
 	python3 checks/ir_map.py $(BUILD)/ir $(IR_RUN) || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------
+#  Release 1.2: page-start event as an ECO on release 1.1's layout
+# ------------------------------------------------------------------
+
+# The patches go onto a copy of rtl/ and tb/ in the ECO's build folder,
+# which also holds the copy's design description for sign-off
+ECO_DESIGN  := $(DESIGN)_eco
+ECO_BUILD   ?= build/$(ECO_DESIGN)
+ECO_SRC     := $(ECO_BUILD)/src
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
+ECO_JSON    := $(ECO_BUILD)/design.json
+ECO_NETLIST := $(ECO_BUILD)/synth.v
+
+$(ECO_JSON): design.json eco/design.py $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	set -e; for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$patch; done
+	python3 eco/design.py design.json $(ECO_SRC) > $@
+
+eco-src: $(ECO_JSON)
+
+# The patched RTL through the same synthesis, for equivalence
+$(ECO_NETLIST): $(ECO_JSON) flow/synth.tcl
+	$(MAKE) --no-print-directory $@ BUILD=$(ECO_BUILD) NETLIST=$@ \
+	    RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | tr '\n' ' ')" ECO_NETLIST=none
+
+eco-synth: $(ECO_NETLIST)
 
 clean:
 	rm -rf $(BUILD)
