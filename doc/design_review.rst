@@ -345,3 +345,86 @@ that covers it. The runs are recorded in ``runs/clock_rework.rst``.
 |      | 1's about 280 um from its pins.      |          | macros' 0.35 ns input hold time      |                                    |
 |      |                                      |          | needs once the wires are short.      |                                    |
 +------+--------------------------------------+----------+--------------------------------------+------------------------------------+
+
+5. Findings of release 1.2
+==========================
+
+The plan of release 1.2 (the page-start event, added as an ECO on the layout of release 1.1) was
+read against the requirements, the released design and the ECO notes of the sign-off command before
+the work started. Eight faults were found in it (Q1 to Q8), and the plan was changed for each. They
+are listed below with the test or run that covers each.
+
++------+--------------------------------------+----------+--------------------------------------+------------------------------------+
+| No.  | Failing case                         | Severity | Fix, or reason for none              | Covered by                         |
++======+======================================+==========+======================================+====================================+
+| Q1   | As first planned, the event sat in   | serious  | The event moves to a register pair   | The ten release 1.1 runs on the    |
+|      | ``STATUS[5]`` and its enable in      |          | of its own, ``EVENT`` (0x0A) and     | patched copy; ``test=page_taken``  |
+|      | ``IRQ_EN[4]``. ``test=spi`` then     |          | ``EVENT_EN`` (0x0B, reset 0), so no  |                                    |
+|      | writes 0xFFF0 to ``IRQ_EN`` and      |          | bit of a release 1.1 register        |                                    |
+|      | reads back 0x0010 against 0x0000,    |          | changes. The bench patch changes an  |                                    |
+|      | and ``test=resets`` reads ``STATUS`` |          | expectation only where the           |                                    |
+|      | as 0x0022 after a page against       |          | specification changed it, each with  |                                    |
+|      | 0x0002. A host written for release   |          | its reason.                          |                                    |
+|      | 1.1 that writes 0xFFFF to            |          |                                      |                                    |
+|      | ``IRQ_EN``, which is legal since     |          |                                      |                                    |
+|      | unlisted bits ignore writes, gets    |          |                                      |                                    |
+|      | ``irq`` at every page start and      |          |                                      |                                    |
+|      | never clears it.                     |          |                                      |                                    |
++------+--------------------------------------+----------+--------------------------------------+------------------------------------+
+| Q2   | Copying the fan-in cones of the      | serious  | The netlist change is built by       | ``[frozen]`` in the ECO's          |
+|      | changed registers leaves the old     |          | addition only, with one OR term in   | sign-off; its ``cells_removed``    |
+|      | ``irq`` and read-mux gates without   |          | front of each changed D pin. Cells   | and ``cells_moved`` figures        |
+|      | loads. Sweeping them removes cells   |          | of release 1.1 are don't-touch       |                                    |
+|      | of release 1.1, which the            |          | during the ECO's repair, and the     |                                    |
+|      | ``[frozen]`` placement check fails,  |          | ECO's goals bound cells removed and  |                                    |
+|      | and a repair that upsizes a cell on  |          | cells moved at 0.                    |                                    |
+|      | a locked site moves it.              |          |                                      |                                    |
++------+--------------------------------------+----------+--------------------------------------+------------------------------------+
+| Q3   | On ``DRT-1010`` the plan fell back   | serious  | A scratch session from the DEF holds | The ECO's ``nets_rerouted`` and    |
+|      | to routing every net again with      |          | every unchanged net as special       | ``cells_added`` figures; the       |
+|      | every cell locked, which cannot meet |          | wiring, routes only the new and      | margin check                       |
+|      | the ECO's bounds. The local repair's |          | changed nets and splices their       | (``checks/margins.py``)            |
+|      | way round ``DRT-1010`` alone         |          | wiring into the patched DEF. The     |                                    |
+|      | reroutes about 600 SRAM and pad      |          | bounds then hold in every case. A    |                                    |
+|      | nets, and full reroutes of this      |          | full reroute is a change of the plan |                                    |
+|      | design needed 39 to 170 antenna      |          | and gets its own review.             |                                    |
+|      | diodes, so ``nets_rerouted`` and     |          |                                      |                                    |
+|      | ``cells_added`` both fail, and       |          |                                      |                                    |
+|      | moving every wire puts the margins   |          |                                      |                                    |
+|      | of each path group at risk.          |          |                                      |                                    |
++------+--------------------------------------+----------+--------------------------------------+------------------------------------+
+| Q4   | ``IRQ_EN[4]`` enabling ``STATUS[5]`` | minor    | Resolved by Q1. ``EVENT_EN`` enables | ``test=page_taken``                |
+|      | breaks the bit-for-bit rule of the   |          | ``EVENT`` bit for bit.               |                                    |
+|      | interrupt, so a driver that takes    |          |                                      |                                    |
+|      | ``STATUS & IRQ_EN`` as the cause of  |          |                                      |                                    |
+|      | ``irq`` finds none.                  |          |                                      |                                    |
++------+--------------------------------------+----------+--------------------------------------+------------------------------------+
+| Q5   | A page start that is dropped, or one | minor    | The host waits for ``PAGE_TAKEN`` or | ``test=page_taken``, its dropped   |
+|      | inside an incoming page, sets only   |          | ``FRAME_ERR``.                       | page start                         |
+|      | ``FRAME_ERR``, so a host that waits  |          |                                      |                                    |
+|      | for ``PAGE_TAKEN`` alone waits       |          |                                      |                                    |
+|      | forever.                             |          |                                      |                                    |
++------+--------------------------------------+----------+--------------------------------------+------------------------------------+
+| Q6   | Two pages sent back to back while    | minor    | The next page start is held until    | ``test=page_taken``                |
+|      | the host writes W and H on the       |          | the host has written. The bench      |                                    |
+|      | interrupt, which takes about 3 us    |          | holds the second page's start until  |                                    |
+|      | over SPI, let a short first page's   |          | then, and one of its pages has eight |                                    |
+|      | successor start with the old size.   |          | transfers or fewer.                  |                                    |
++------+--------------------------------------+----------+--------------------------------------+------------------------------------+
+| Q7   | The margins of each path group and   | minor    | A script of the project compares     | ``checks/margins.py`` in ``make    |
+|      | of the new paths have no sign-off    |          | each path group with the figures     | checks``, seen to fail on a bad    |
+|      | figure, so they cannot be goals of   |          | recorded for ``rel10`` and lists a   | input (``runs/margin_check.rst``)  |
+|      | the ECO's configuration.             |          | miss under a key without a colon.    |                                    |
++------+--------------------------------------+----------+--------------------------------------+------------------------------------+
+| Q8   | Keeping the specification's change   | minor    | The documents are changed directly.  | The interface specification and    |
+|      | only as a patch on a build copy      |          | Only the RTL, the bench and the flow | the hand-off note of release 1.2   |
+|      | leaves the documents describing      |          | scripts of release 1.1 stay frozen.  |                                    |
+|      | release 1.1 while release 1.2 is     |          |                                      |                                    |
+|      | handed off.                          |          |                                      |                                    |
++------+--------------------------------------+----------+--------------------------------------+------------------------------------+
+
+The review also found sound that the lane feed's taken page start leaves out the three drop cases
+and a page start inside a page, that a set wins over a clear in the register file, that the event
+registers are reset by ``rst_n`` alone, that the two new flip-flops stay ungated, since a clock gate
+takes at least eight, and that the scan shift simulation's 4,096 cycles cover chains grown
+by two.

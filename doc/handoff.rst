@@ -12,6 +12,24 @@ each page as two generic-region segments, each at one decision per 137 MHz core 
 are reached through an SPI slave. The chip is one flat level, ``jbe_chip``, with its pad ring, seal
 ring and metal fill.
 
+Release 1.2 adds a page-start event for the host. It is built as an ECO on the final layout of
+release 1.1 and keeps that release's pins, pad ring and outline. No bit of a release 1.1 register
+changes, and the event adds the two registers below.
+
+=======  ============  ===  ==============  =====  ================================================
+Address  Register      Bit  Field           Reset  Use
+=======  ============  ===  ==============  =====  ================================================
+0x0A     ``EVENT``     0    ``PAGE_TAKEN``  0      set when the lane feed takes a page start and
+                                                   captures its W and H, write 1 to clear
+0x0B     ``EVENT_EN``  0    ``EVENT_EN``    0      enables ``PAGE_TAKEN`` onto ``irq``
+=======  ============  ===  ==============  =====  ================================================
+
+Both registers are reset by ``rst_n`` only. ``EVENT_EN`` is 0 after reset, so a host written for
+release 1.1 sees exactly that release's behaviour. A host that changes the page size between pages
+clears ``PAGE_TAKEN``, lets the page start go, and writes the next page's ``WIDTH`` and ``HEIGHT``
+once ``PAGE_TAKEN`` or ``STATUS.FRAME_ERR`` is set. The writes must be complete before the next page
+start reaches the chip, so after a short page the image processor holds that page start until then.
+
 The pins, protocols and registers are specified in the Lingen-JBE interface specification. The board
 connections are described in the Lingen-JBE integration notes.
 

@@ -88,9 +88,30 @@ A first bring-up can follow the sequence below.
 ================
 
 The host need not wait between pages. A new page may follow the last transfer of the previous one at
-once, and ``pix_ready`` holds the image processor back until the chip can take it. If the next page
-has another size, the host writes ``WIDTH`` and ``HEIGHT`` after the previous page start and before
-the next one, and reads one back before sending the new page start.
+once, and ``pix_ready`` holds the image processor back until the chip can take it.
+
+If the next page has another size, the host writes ``WIDTH`` and ``HEIGHT`` after the chip has taken
+the previous page start and before the next one reaches it. The pixel transfers pass between the
+image processor and the chip, so the host sees neither moment on its own. From release 1.2 the chip
+reports the first one with ``EVENT.PAGE_TAKEN``. The host sets ``EVENT_EN`` to 1 once after reset if
+it wants the event on ``irq``, and then follows the steps below for every page.
+
+1. Clear ``PAGE_TAKEN`` by writing 1 to it.
+2. Let the image processor send the page start.
+3. Wait until ``PAGE_TAKEN`` or ``STATUS.FRAME_ERR`` is set.
+4. Write the next page's ``WIDTH`` and ``HEIGHT`` and read one back, then go on with step 1 for the
+   next page.
+
+A page start that is dropped for its size, or that arrives inside an incoming page, sets only
+``FRAME_ERR``, which is why that bit also ends the wait. Steps 4 and 1 must be complete before the
+next page start reaches the chip's lane feed. For a short page this can be almost at once, as the
+Lingen-JBE interface specification, section 2.2, derives, and the image processor then holds the next
+page start until the host has written.
+
+A host that does not use the event, such as one written for release 1.1, writes the next page's size
+once the eighth transfer after the previous page start has been accepted, or after ``PAGE_DONE`` for
+a page of eight transfers or fewer. Since it does not see the transfers, it usually waits for
+``PAGE_DONE``, and the coding pipeline then runs empty between pages.
 
 Each active lane delivers one segment per page, and the host sorts the bytes by ``bo_lane``. A
 segment is the coded data of a generic region with MMR 0, template 2, TPGDON on and the AT pixel at

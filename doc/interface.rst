@@ -95,10 +95,36 @@ registers held when the last write to them completed. The host must therefore co
 ``WIDTH`` and ``HEIGHT`` before it sends the page start (section 10). Later writes affect only later
 pages.
 
-The lane feed takes the page start from the async FIFO before the FIFO can accept the eighth
-transfer after it, because the FIFO holds eight entries and the page start is the oldest. The host
-may therefore write the next page's ``WIDTH`` and ``HEIGHT`` once the eighth transfer after a page
-start has been accepted. For a page of eight transfers or fewer, it waits for ``PAGE_DONE``.
+A host that changes the page size between pages must write the next page's ``WIDTH`` and ``HEIGHT``
+after the lane feed has taken the previous page start and before the next page start reaches the
+lane feed. ``EVENT.PAGE_TAKEN`` (section 6.11) marks the first of these moments. A host that uses it
+follows the steps below for every page.
+
+1. Clear ``PAGE_TAKEN`` by writing 1 to it.
+2. Let the image processor send the page start.
+3. Wait until ``PAGE_TAKEN`` or ``STATUS.FRAME_ERR`` is set, on ``irq`` or by reading ``EVENT`` and
+   ``STATUS``.
+4. Write the next page's ``WIDTH`` and ``HEIGHT``, and read one of them back so that both writes are
+   known to be complete. Then continue with step 1 for the next page.
+
+``FRAME_ERR`` ends the wait because a page start that is dropped, or that arrives inside an incoming
+page, sets ``FRAME_ERR`` and never ``PAGE_TAKEN``. ``irq`` stays 1 while ``PAGE_TAKEN`` and its enable
+are set, so a host that waits on ``irq`` can take step 1 of the next page at once, before step 4.
+
+Step 4, and step 1 of the next page, must be complete before the next page start reaches the lane
+feed. When a page start is taken, up to seven later transfers of its page can wait behind it in the
+async FIFO. If the image processor sends the next page without a pause, its page start may therefore
+reach the lane feed as soon as N - 8 ``pix_clk`` periods after ``PAGE_TAKEN`` is set, where
+N = W/4 x H is the number of transfers in the page, and at once for a page of eight transfers or
+fewer. The SPI frames of steps 4 and 1 (three writes and a read back) take about 4.3 us at 25 MHz.
+Unless the page is long enough to cover the host's whole response, the image processor must hold the
+next page start until these frames are complete.
+
+A host that does not use the event keeps the rule of release 1.1. The lane feed takes the page start
+from the async FIFO before the FIFO can accept the eighth transfer after it, because the FIFO holds
+eight entries and the page start is the oldest. The host may therefore write the next page's
+``WIDTH`` and ``HEIGHT`` once the eighth transfer after a page start has been accepted. For a page of
+eight transfers or fewer, it waits for ``PAGE_DONE``.
 
 W must be a multiple of 4 from 4 to 8,192, and H from 1 to 65,535.
 
@@ -222,22 +248,28 @@ While the register logic is held by ``rst_n``, writes are ignored and reads retu
 6.1 Map
 -------
 
-The registers are 16 bits wide and sit in the ``core_clk`` domain. The map is below.
+The registers are 16 bits wide and sit in the ``core_clk`` domain. Addresses 0x00 to 0x09 are the
+registers of release 1.1, and release 1.2 changes none of their bits. Release 1.2 adds the
+page-start event at 0x0A and 0x0B, which a release 1.1 chip reads as 0 and whose writes it ignores,
+as it does for any unused address. A host written for release 1.1 therefore sees exactly the
+behaviour of release 1.1. The map is below.
 
-=======  ===============  ========  ========
-Address  Name             Access    Reset
-=======  ===============  ========  ========
-0x00     ``ID``           R         0x4A42
-0x01     ``CTRL``         RW        0x0000
-0x02     ``WIDTH``        RW        0x0000
-0x03     ``HEIGHT``       RW        0x0000
-0x04     ``STATUS``       R, W1C    0x0000
-0x05     ``IRQ_EN``       RW        0x000F
-0x06     ``BIST_CTRL``    W         0x0000
-0x07     ``BIST_RESULT``  R         0x0000
-0x08     ``PERF_LO``      R         0x0000
-0x09     ``PERF_HI``      R         0x0000
-=======  ===============  ========  ========
+=======  ===============  ========  ========  =======
+Address  Name             Access    Reset     Release
+=======  ===============  ========  ========  =======
+0x00     ``ID``           R         0x4A42    1.1
+0x01     ``CTRL``         RW        0x0000    1.1
+0x02     ``WIDTH``        RW        0x0000    1.1
+0x03     ``HEIGHT``       RW        0x0000    1.1
+0x04     ``STATUS``       R, W1C    0x0000    1.1
+0x05     ``IRQ_EN``       RW        0x000F    1.1
+0x06     ``BIST_CTRL``    W         0x0000    1.1
+0x07     ``BIST_RESULT``  R         0x0000    1.1
+0x08     ``PERF_LO``      R         0x0000    1.1
+0x09     ``PERF_HI``      R         0x0000    1.1
+0x0A     ``EVENT``        R, W1C    0x0000    1.2
+0x0B     ``EVENT_EN``     RW        0x0000    1.2
+=======  ===============  ========  ========  =======
 
 Unused addresses read 0, and writes to them are ignored. Bits not listed in the tables below read 0
 and ignore writes, and writes to read-only registers are ignored.
@@ -369,11 +401,57 @@ Register       Bits    Access    Reset   Description
 ``PERF_HI``    15:0    R         0       PERF bits 31 to 16
 =============  ======  ========  ======  ==========================================
 
+6.11 EVENT (0x0A)
+-----------------
+
+The event register of release 1.2 holds the page-start event. The bit is sticky and is cleared by
+writing 1 to it.
+
+=======  ===========  ======  ======  =================================================
+Bits     Field        Access  Reset   Description
+=======  ===========  ======  ======  =================================================
+0        PAGE_TAKEN   W1C     0       the lane feed has taken a page start for coding
+                                      and captured its W and H
+=======  ===========  ======  ======  =================================================
+
+``PAGE_TAKEN`` is set by the core clock edge that ends the cycle in which the lane feed takes a page
+start from the async FIFO for coding, which is the cycle in which it captures the page's W and H
+(section 2.2). A page start that is dropped (W = 0, W > 8,192 or H = 0) or that arrives inside an
+incoming page does not set it, and sets ``STATUS.FRAME_ERR`` as in section 2.3. A page start without
+``pix_row_start`` is taken and counts as a framing error, so it sets both bits. For the same transfer,
+``FRAME_ERR`` is set one core cycle later than ``PAGE_TAKEN`` would be.
+
+A write of 1 to bit 0 clears ``PAGE_TAKEN`` and a write of 0 leaves it. A page start taken in the
+cycle of the clear wins, so the bit ends 1 (section 10). ``EVENT`` and ``EVENT_EN`` are reset by
+``rst_n`` only. A soft reset and a BIST run leave both as they are, also when the soft reset then
+discards the page whose start set ``PAGE_TAKEN``.
+
+6.12 EVENT_EN (0x0B)
+--------------------
+
+The event enable register of release 1.2 selects the events that raise ``irq``.
+
+=======  ===========  ======  ======  =================================================
+Bits     Field        Access  Reset   Description
+=======  ===========  ======  ======  =================================================
+0        EVENT_EN     RW      0       enable of ``EVENT[0]``, bit for bit
+=======  ===========  ======  ======  =================================================
+
 7. Interrupt
 ============
 
-``irq`` is active high and comes from a ``core_clk`` flip-flop. It is 1 while any of ``STATUS[3:0]``
-is 1 with its bit in ``IRQ_EN`` set, and it falls after the host clears those bits or their enables.
+``irq`` is active high and comes from a ``core_clk`` flip-flop, which registers the OR of two terms.
+One is any bit of ``STATUS[3:0]`` at 1 with its bit in ``IRQ_EN`` set, as in release 1.1. The other,
+from release 1.2, is ``PAGE_TAKEN`` at 1 with its bit in ``EVENT_EN`` set.
+
+.. code-block:: text
+
+   irq <= |(STATUS[3:0] & IRQ_EN[3:0]) | (EVENT[0] & EVENT_EN[0])
+
+Each enable bit enables the bit of the same number in its own register, so the host finds the cause
+of ``irq`` in ``STATUS & IRQ_EN`` and ``EVENT & EVENT_EN``. ``irq`` follows these registers one core
+cycle later. It falls after the host clears the bits or their enables. With ``EVENT_EN`` at its reset
+value, ``irq`` behaves as in release 1.1.
 
 8. BIST
 =======
@@ -432,9 +510,9 @@ after the release, long before edge 7.
 A write of 1 to ``SOFT_RESET`` loses the page in progress and every byte in flight. ``pix_ready`` is
 cleared on a rising edge of ``pix_clk`` a few cycles after the write, and transfers accepted before it
 falls are discarded. A byte waiting in the output register is discarded, even under ``bo_stall``.
-Registers, including ``STATUS`` and ``PERF``, keep their values. A write of 0 releases the path.
-``pix_ready`` rises only after both sides of the async FIFO have left reset, and a transfer at the
-first edge with ``pix_ready`` at 1 is accepted. After any reset of the coding path the lanes clear
+Registers, including ``STATUS``, ``EVENT`` and ``PERF``, keep their values. A write of 0 releases
+the path. ``pix_ready`` rises only after both sides of the async FIFO have left reset, and a
+transfer at the first edge with ``pix_ready`` at 1 is accepted. After any reset of the coding path the lanes clear
 their state macros (256 cycles) before the first page starts, and pixels sent in the meantime are
 buffered.
 
@@ -453,9 +531,9 @@ states that their order is free.
 +------+--------------------------------------------+------------------------------------------------------------------+
 | No.  | Requests                                   | Outcome                                                          |
 +======+============================================+==================================================================+
-| 1    | an SPI write of 1 to a ``STATUS`` bit and  | The bit ends 1, because the hardware set wins. In different      |
-|      | a hardware set of the same bit in one core | cycles the later action wins, so a host clears only the bits it  |
-|      | cycle                                      | has read as 1.                                                   |
+| 1    | an SPI write of 1 to a ``STATUS`` bit or   | The bit ends 1, because the hardware set wins. In different      |
+|      | to ``EVENT.PAGE_TAKEN`` and a hardware set | cycles the later action wins, so a host clears only the bits it  |
+|      | of the same bit in one core cycle          | has read as 1.                                                   |
 +------+--------------------------------------------+------------------------------------------------------------------+
 | 2    | a BIST start while a page is being coded   | Refused unless the coding path is idle or ``SOFT_RESET`` is 1.   |
 |      | or bytes remain in the coding path         | ``BIST_REFUSED`` is set and coding goes on unchanged.            |

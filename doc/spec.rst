@@ -168,7 +168,8 @@ wrappers.
 |                    |                        | two-flop synchronizers                                       |
 +--------------------+------------------------+--------------------------------------------------------------+
 | Lane feed          | ``jbe_lane_feed``      | column and row count, capture of W and H per page, lane      |
-|                    |                        | split, framing errors, page start                            |
+|                    |                        | split, framing errors, page start, the taken page start      |
+|                    |                        | (``page_taken``, release 1.2)                                |
 +--------------------+------------------------+--------------------------------------------------------------+
 | Row store          | ``jbe_row_store``      | four 256x16 row buffers rotating through incoming, coding,   |
 |                    |                        | above-1 and above-2, word assembly, duplicate-row comparator |
@@ -189,8 +190,9 @@ wrappers.
 | Byte output        | ``jbe_byte_out``       | round robin over the lanes, output registers on              |
 |                    |                        | ``byte_clk``, stall                                          |
 +--------------------+------------------------+--------------------------------------------------------------+
-| SPI and registers  | ``jbe_spi_slave``,     | SPI slave on ``spi_sclk``, register file, status and         |
-|                    | ``jbe_regs``           | interrupt on ``core_clk``, request handshake                 |
+| SPI and registers  | ``jbe_spi_slave``,     | SPI slave on ``spi_sclk``, register file, status, page-start |
+|                    | ``jbe_regs``           | event (release 1.2) and interrupt on ``core_clk``, request   |
+|                    |                        | handshake                                                    |
 +--------------------+------------------------+--------------------------------------------------------------+
 | BIST               | ``jbe_lane_bist``      | one March engine per lane beside its five macros             |
 +--------------------+------------------------+--------------------------------------------------------------+
@@ -305,6 +307,25 @@ changes. A row change is held to at most 19 cycles, which keeps 25 cycles in han
 
 A noise page codes at about one bit per decision (an estimate), or 0.25 bytes per core cycle for both
 lanes. The byte port carries one byte per ``byte_clk`` cycle, or 0.5 bytes per core cycle.
+
+7.4 Page-start event
+--------------------
+
+Release 1.2 adds one event for the host, which must write a page's W and H after the previous page
+start has been taken and before the next one arrives. The lane feed raises ``page_taken`` for the
+cycle in which it takes a page start for coding and captures its W and H. A page start that it drops
+(W = 0, W > 8,192 or H = 0), or one inside an incoming page, raises the framing error instead.
+
+The register file holds the event in ``EVENT.PAGE_TAKEN`` (0x0A), sticky and cleared by writing 1,
+with a set in the cycle of a clear winning. ``EVENT_EN`` (0x0B, reset 0) enables it onto ``irq`` bit
+for bit, beside ``STATUS & IRQ_EN``. Both flip-flops are on ``core_clk`` and are reset by ``rst_n``
+only, so they keep their values through a soft reset and a BIST run. No bit of a release 1.1 register
+changes. The bits, the interrupt and the host's sequence between pages are given in the Lingen-JBE
+interface specification, sections 2.2, 6.11, 6.12 and 7.
+
+Release 1.2 is built as an ECO on the layout of release 1.1, with the same pins. It adds the lane
+feed's output and, in the register file, two flip-flops, the read values of two addresses and one
+term of ``irq``.
 
 8. Timing budgets
 =================
@@ -549,6 +570,14 @@ MQ decoder. A run is chosen with the plusarg ``test=NAME``, and the runs are lis
 |            | row buffer or state macro of one lane, one with    | BIST_FAIL and the interrupt              |
 |            | faults in both lanes and one with none             |                                          |
 +------------+----------------------------------------------------+------------------------------------------+
+| page_taken | two pages of different sizes, one of them of eight | both pages decoded, reset values, write  |
+|            | transfers or fewer, the second page start held     | 1 to clear, the enable, a set and a      |
+|            | until the host has written its W and H on the      | clear in one cycle, a dropped page start |
+|            | interrupt of PAGE_TAKEN                            | that sets only FRAME_ERR                 |
++------------+----------------------------------------------------+------------------------------------------+
+
+The run ``page_taken`` is added by the bench patch of release 1.2. It runs with the other runs of
+sign-off's bench on the patched copy of the RTL and the bench.
 
 The power-virus workload is ``test=workload``. Both lanes code a decision every cycle, both state
 macros are read and written every cycle, and the byte path toggles, so its core power must be the

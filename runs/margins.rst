@@ -411,5 +411,191 @@ its state macro (``u_bist.row_addr[5]_reg``). ``bo_clk``'s setup and
 hold fell by 333 and 40 ps, the reset removal paths' hold by 141 ps
 (``u_core_rst_sync.q_reg`` to a reset pin), and ``byte_clk``'s
 typical-corner setup by 410 ps, each with at least 0.098 ns of hold
-and 1.2 ns of setup left. The causes of these decreases were not
-traced. The ``bist`` mode gives the same figures.
+and 1.2 ns of setup left. Section 10 gives their causes. The
+``bist`` mode gives the same figures.
+
+10. Causes of rel10's decreases
+-------------------------------
+
+Each decrease of section 9 was traced on the worst path of its group in
+``rel10`` and on the same path in ``rel8``. The sign-off reports give
+five paths a group, so the other paths were reported in timing sessions
+on each run's final database, one corner a session, with the sign-off
+command's Liberty and extraction of that corner,
+``constraints/jbe_chip.func.sdc``, propagated clocks and on-chip
+variation. In every corner of both runs these sessions give the worst
+setup and hold of ``sta.tsv`` to the femtosecond. Positions are cell
+origins in um.
+
+Global placement in ``rel10`` moved lane 1's MQ coder north, level
+with the upper half of its state macro's pin edge (688.0 to
+1,390.8 um), where the cells on the macro's pins are now placed
+(``u_code`` at a mean height of 1,189.6 um against 802.5 um in
+``rel8``, from each run's global placement database). The byte FIFOs
+and the byte output data registers moved the other way. Lane 1's FIFO
+went from a mean height of 1,158.8 to 843.2 um, lane 0's from 1,054.7
+to 710.9 um, and the output data registers from 1,083.5 to 747.7 um,
+while the byte output pads stay on the east edge at heights of 408 to
+1,668 um.
+
+``bo_clk`` setup at the slow corner. The worst path of ``rel10`` ends at
+``bo_data[6]``, which had +5.297 ns in ``rel8`` and has +4.645 ns
+(timing sessions, and ``setup.rpt`` of ``rel10``). ``rel8``'s worst,
+``bo_data[7]``, has +4.862 ns in ``rel10``. The register of
+``bo_data[6]`` stands 1,110 um from its pad (Manhattan distance) against
+725 um in ``rel8``, and its output net has 764 um of wire and 143 fF at
+the slow corner against 441 um and 72 fF, so the register and the scan
+mux behind it take 0.428 ns more to the pad's input. The launch clock
+also reaches the register 0.297 ns later. The byte clock as a whole
+arrives about 0.19 ns later (earliest register 2.740 ns against 2.551 ns
+in the clock skew reports of the two runs), and the clock gate of the
+output registers (``_21324_``), which hung on the byte root net in
+``rel8``, hangs behind ``clk_tap_byte_east_buf`` in ``rel10``. It stands
+681 um from the root buffer at the clock mux, against 251 um in
+``rel8``. ``bo_clk`` leaves the mux ahead of that tree and reaches its
+pad only 0.071 ns later. The decrease is caused by the output registers'
+move south with lane 1's byte FIFO, a consequence of the placement
+change of release 1.1.
+
+``bo_clk`` hold at the fast corner. In ``rel8`` the tree stage's fast
+hold session (``flow/hold_fast.tcl``) found the byte outputs at
+-0.045 ns and put eight ``sg13g2_dlygate4sd1_1`` cells before six pads.
+The repair stage's first round added six more, and ``rel8``'s final
+database holds 14 such cells before 10 of the 11 byte output pads. In
+``rel10`` the tree stage found the ports at +0.079 ns, above the
+session's 0.05 ns margin, and inserted none. The repair stage then put
+one before ``bo_valid``. The worst hold path ends at ``bo_eos``, with
++0.169 ns in ``rel8`` and +0.114 ns in ``rel10`` (``hold.rpt`` of
+both runs). Its launch clock comes 0.157 ns later, but without
+``rel8``'s two delay cells (0.277 ns) the register's clock pin reaches
+the pad's input in 0.258 ns against 0.436 ns, and ``bo_clk`` reaches
+its pad 0.040 ns later. The decrease therefore comes from the port
+delay cells that ``rel10`` did not need at the tree stage. It is an
+indirect consequence of the placement change, since the later launch
+clock and the longer wires to the pads found above both delay the port
+paths.
+
+Removal at the fast corner. ``rel8``'s worst removal path was
+``spi_csn`` into the SPI slave's reset pins (+0.390 ns). It has
++0.312 ns in ``rel10``, since its reset gate drives 54.6 fF against
+74.7 fF. The worst path of ``rel10`` runs from ``u_core_rst_sync.q_reg``
+to ``_43179_``, the first flop of the reset controller's acknowledge
+synchronizer, and had +0.710 ns in ``rel8`` (+0.249 ns in ``rel10``,
+timing sessions and ``hold.rpt`` of ``rel10``). In ``rel8`` the reset
+gate ``_43169_`` (``sg13g2_o21ai_1``) drove six loads over 245 um of
+wire, and ``_43179_`` hung on an ``sg13g2_buf_1`` with eight reset
+pins. In ``rel10`` the gate drives one ``sg13g2_buf_8`` beside it,
+which drives ``_43179_`` directly. The reset now reaches ``RESET_B``
+0.315 ns after the synchronizer's clock pin instead of 0.674 ns. The
+capture clock arrives 0.073 ns later and the library removal time is
+0.033 ns smaller. Both buffer trees were built by the timing-driven
+global placement (they are in each run's global placement database),
+and the core reset synchronizer stands 271 um further west and 76 um
+further north in ``rel10``'s final database. The decrease thus
+follows from the new placement as a whole. A link to the cells on the
+state macros' pins was not traced.
+
+``byte_clk`` setup at the typical corner. The worst path is a scan hop
+from ``core_clk`` into ``byte_clk``, which the timer checks in ``func``
+although ``scan_en`` is held at 0. Its lockup latch opens on the falling
+edge of ``core_clk`` (10.949 ns in the report), and the bit must reach
+the next rising edge of ``byte_clk`` (14.598 ns). In ``rel10`` the chain
+stitcher (``flow/scan_chains.tcl``) enters chain 1's ``byte_clk`` group
+from lane 1's ``u_bytes.write_index[2]_reg`` into lane 0's
+``write_index_seen[5]_reg``. The lockup latch ``scan_lockup_1_0`` is
+placed halfway, beside lane 1's state macro, and drives 580 um of wire
+(139 fF) to lane 0 on the far side of both state macros. In ``rel8`` the
+corresponding hop, ``scan_lockup_3_0`` into lane 0's
+``write_index_seen[0]_reg``, came from lane 0's own FIFO over 73 um (13
+fF), and the worst of the group, ``scan_lockup_4_0`` into
+``bo_data[7]_reg`` (+2.530 ns), over 32 um. Against ``scan_lockup_3_0``
+(+2.569 ns), the latch and its wire take 0.383 ns more, the latch opens
+0.117 ns later and the 0.571 ns slew at ``SCD`` raises the setup time by
+0.118 ns, while the capture clock comes 0.169 ns later, which leaves
++2.120 ns (``setup.rpt`` of both runs). The chain order follows the
+placement, so this decrease is a consequence of the placement change
+through the scan stitching. The same hop sets ``rel10``'s slow-corner
+figure of ``byte_clk`` in section 9 (+1.248 ns, against +2.046 ns for
+``scan_lockup_3_0`` in ``rel8``). That figure rose only because
+``rel8``'s worst there, ``bo_stall`` into the clock gate ``_26284_``
+(+1.123 ns), has +2.563 ns in ``rel10``. The hop carries data only in
+``shift``, where it has +17.087 ns at the slow corner (``sta.tsv`` of
+``rel10``).
+
+The stages that changed are listed below, in ns, from the timing
+sessions, which equal ``setup.rpt`` and ``hold.rpt`` wherever those
+give the path.
+
+=================================  ======================================  =========  =========
+Path                               Stage                                   ``rel8``   ``rel10``
+=================================  ======================================  =========  =========
+``bo_data[6]`` setup, slow         Launch clock at the register            2.739      3.036
+                                   Register clock pin to pad input         1.342      1.770
+                                   ``bo_clk`` at its pad                   19.749     19.820
+                                   Slack                                   +5.297     +4.645
+``bo_eos`` hold, fast              Launch clock at the register            1.012      1.169
+                                   Register clock pin to pad input         0.436      0.258
+                                   ``bo_clk`` at its pad                   2.406      2.446
+                                   Slack                                   +0.169     +0.114
+``_43179_`` removal, fast          Synchronizer clock pin to ``RESET_B``   0.674      0.315
+                                   Capture clock at ``_43179_``            1.042      1.115
+                                   Slack                                   +0.710     +0.249
+Lane 0 lockup hop setup, typical   Latch opens                             12.912     13.029
+                                   Bit at ``SCD``                          13.177     13.678
+                                   Capture clock at the register           16.115     16.284
+                                   Library setup time                      0.202      0.320
+                                   Slack                                   +2.569     +2.120
+=================================  ======================================  =========  =========
+
+The lockup hop is ``scan_lockup_3_0`` in ``rel8`` and
+``scan_lockup_1_0`` in ``rel10``. The byte output's launch clock in
+``setup.rpt`` (slow corner) of ``rel10``, and the same stages of
+``rel8``:
+
+::
+
+    rel10
+         2  329.0518    0.1567    0.3108    2.2835 ^ clk_byte_root_buf/X (sg13g2_buf_16)
+         3   27.5569    0.0433    0.3054    2.5889 ^ clk_tap_byte_east_buf/X (sg13g2_buf_16)
+         1   11.4915    0.0899    0.1849    2.7738 ^ _21324_/GCLK (sg13g2_slgcp_1)
+         2  143.4125    0.9063    0.9507    3.9866 ^ u_core.u_byte_out.bo_data[6]_reg/Q (sg13g2_sdfrbpq_1)
+    rel8
+         3  224.5442    0.1210    0.3081    2.2170 ^ clk_byte_root_buf/X (sg13g2_buf_16)
+         1   10.1940    0.0832    0.2415    2.4584 ^ _21324_/GCLK (sg13g2_slgcp_1)
+
+The tree stage's fast hold session of each run, before its repair:
+
+::
+
+    rel8   hold_fast: before   any>ports            slack   -0.045 ns from u_core.u_byte_out.bo_valid_reg/Q to bo_valid
+    rel10  hold_fast: before   any>ports            slack    0.079 ns from u_core.u_byte_out.bo_eos_reg/Q to bo_eos
+
+The reset gate's output in the removal path (timing session of
+``rel8``, ``hold.rpt`` of ``rel10``, fast corner):
+
+::
+
+    rel8     6   60.8931    0.2563    0.2908    1.4261 ^ _43169_/Y (sg13g2_o21ai_1)
+             8   70.7272    0.1884    0.2004    1.6294 ^ place12930/X (sg13g2_buf_1)
+    rel10    1   10.3081    0.0861    0.0785    1.1988 ^ _43169_/Y (sg13g2_o21ai_1)
+             6   95.7713    0.0385    0.0772    1.2760 ^ place12549/X (sg13g2_buf_8)
+
+The lockup latch's output in ``setup.rpt`` (typical corner):
+
+::
+
+    rel8     1   13.3980    0.0673    0.2634   13.1755 ^ scan_lockup_3_0/Q (sg13g2_dllrq_1)
+    rel10    1  139.1223    0.5680    0.6111   13.6401 ^ scan_lockup_1_0/Q (sg13g2_dllrq_1)
+
+No margin is at risk. After the decreases ``rel10`` keeps +4.645 ns of
+``bo_clk`` setup, +0.114 ns of ``bo_clk`` hold, +0.249 ns of removal
+and +2.120 ns (typical) or +1.248 ns (slow) on the lockup hop, so no
+change follows.
+
+Not checked. The sessions ran ``func`` only. ``bist`` and the other
+paths of each group were not compared, and of ``shift`` only the lockup
+hop's slack was read. Why global placement moved the byte FIFOs south
+was not traced beyond the group positions above, and no placement trial
+was run. The tree stage's choice of a tap for ``_21324_`` was not read
+from its log. The fall of recovery setup at the slow corner (+2.303 to
++2.069 ns) and the other changes in section 9 were not traced.
