@@ -403,7 +403,9 @@ ECO_PATCHES := $(wildcard eco/rtl.patch eco/tb.patch)
 ECO_JSON    := $(ECO_BUILD)/design.json
 ECO_NETLIST := $(ECO_BUILD)/synth.v
 
-$(ECO_JSON): design.json eco/design.py $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*)
+$(ECO_JSON): design.json eco/design.py eco/common_toml.py signoff/jbe_chip.toml signoff/jbe_chip.common.toml \
+        $(ECO_PATCHES) $(RTL_FILES) $(wildcard tb/*)
+	python3 eco/common_toml.py --check
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
