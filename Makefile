@@ -41,7 +41,7 @@ PLACED     := $(BUILD)/placed.odb
 
 
 .PHONY: all synth floorplan place cts grt route eco final gds signoff checks timing report picture picture-routed early fpcheck bist-compare clean \
-    eco-src eco-synth
+    eco-src eco-synth eco-patch eco-route eco-final eco-gds eco-checks rebuild-check margins margins-record signoff-base
 all: place
 
 # ------------------------------------------------------------------
@@ -312,19 +312,20 @@ TIMING_MODES   := func shift bist
 TIMING_CORNERS := slow typ fast
 TIMING_DIR     := $(BUILD)/reports/timing
 
+# $(1) database, $(2) its final report folder (SPEF), $(3) report folder
 TIMING_LOOP = \
 	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
 	    case $$corner in slow) libs="$(SLOW_LIBS)";; typ) libs="$(TYP_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
-	    TIMING_DB=$(FINAL) SPEF_FILE=$(ORFS_OUT)/6_final.spef SDC_FILE=constraints/$(DESIGN).$$mode.sdc \
+	    TIMING_DB=$(1) SPEF_FILE=$(2)/6_final.spef SDC_FILE=constraints/$(DESIGN).$$mode.sdc \
 	        MODE=$$mode CORNER=$$corner LIBS="$$libs" \
 	        openroad -no_init -no_splash -threads $(NUM_CORES) -exit checks/routed_timing.tcl \
-	        > $(TIMING_DIR)/$$mode.$$corner.txt 2>&1 || status=1; \
-	    grep -h "^routed timing\|^FAIL" $(TIMING_DIR)/$$mode.$$corner.txt || status=1; \
+	        > $(3)/$$mode.$$corner.txt 2>&1 || status=1; \
+	    grep -h "^routed timing\|^FAIL" $(3)/$$mode.$$corner.txt || status=1; \
 	done; done
 
 timing: $(FINAL)
 	mkdir -p $(TIMING_DIR)
-	status=0; $(TIMING_LOOP); exit $$status
+	status=0; $(call TIMING_LOOP,$(FINAL),$(ORFS_OUT),$(TIMING_DIR)); exit $$status
 
 # ------------------------------------------------------------------
 #  Sign-off
@@ -333,13 +334,6 @@ timing: $(FINAL)
 # The sign-off command and the project's own checks on the final
 # netlist and database. Every check runs, and any failure fails.
 IR_RUN ?= $(notdir $(BUILD))
-
-SKEW_ENV := \
-    CLOCK_DB=$(FINAL) \
-    SPEF_FILE=$(ORFS_OUT)/6_final.spef \
-    SDC_FILE=constraints/$(DESIGN).func.sdc \
-    SLOW_LIBS="$(SLOW_LIBS)" \
-    REPORT_FILE=$(BUILD)/reports/clock_skew.txt
 
 # Routed delays for the scan simulation, one corner a session
 SDF_SLOW := $(BUILD)/final_slow.sdf
@@ -356,7 +350,17 @@ $(SDF_FAST): $(FINAL) checks/sdf_write.tcl
 # SIGNOFF_ARGS takes --record for a run whose figures go to runs/
 SIGNOFF_ARGS ?=
 
-signoff: $(GDS) $(FINAL_V) $(CHAINS) $(SDF_SLOW) $(SDF_FAST)
+# Release 1.2: release 1.1 rebuilt (and compared with rel10), then the
+# ECO, its sign-off and every own check on the ECO's database
+signoff: $(GDS) $(FINAL_V) $(CHAINS) $(SDF_SLOW) $(SDF_FAST) $(ECO_OUTPUTS)
+	status=0; \
+	$(MAKE) --no-print-directory rebuild-check || status=1; \
+	signoff run signoff/$(ECO_DESIGN).toml -D build=$(BUILD) -D eco=$(ECO_BUILD) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+# Release 1.1's own sign-off and checks
+signoff-base: $(GDS) $(FINAL_V) $(CHAINS) $(SDF_SLOW) $(SDF_FAST)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
@@ -367,27 +371,38 @@ signoff: $(GDS) $(FINAL_V) $(CHAINS) $(SDF_SLOW) $(SDF_FAST)
 # after the exceptions to 1e-6 ns, so it runs on one thread: on eight,
 # the timer's path search returned a path 27 fs short of the worst at one
 # endpoint in shift (constraints/exceptions.rst, section 4).
-checks: $(GDS) $(FINAL_V) $(CHAINS) $(SDF_SLOW) $(SDF_FAST)
-	mkdir -p $(BUILD)/reports $(TIMING_DIR)
+#
+# CHECKS runs them on one layout: $(1) database, $(2) netlist, $(3) scan
+# chains, $(4) and $(5) slow and fast SDF, $(6) its final report folder
+# (SPEF and DEF), $(7) report folder, $(8) density stages, $(9) IR run
+# name. The BIST compare is one of them (the targets table lists it).
+CHECKS = \
+	mkdir -p $(7)/reports $(7)/reports/timing; \
 	status=0; \
-	checks/four_state.sh $(FINAL_V) || status=1; \
-	FLOORPLAN_DB=$(FLOORPLAN) PLACED_DB=$(FINAL) FLOW_CONFIG=flow/config.mk \
+	checks/four_state.sh $(2) || status=1; \
+	FLOORPLAN_DB=$(FLOORPLAN) PLACED_DB=$(1) FLOW_CONFIG=flow/config.mk \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/check_floorplan.tcl || status=1; \
-	openroad -python -no_splash -exit flow/check_density.py $(DENSITY_place) $(DENSITY_cts) $(DENSITY_grt) || status=1; \
-	python3 checks/route_layers.py $(ORFS_OUT)/6_final.def || status=1; \
-	checks/scan_shift.sh $(FINAL_V) $(CHAINS) $(SDF_SLOW) $(SDF_FAST) $(BUILD)/scan_shift || status=1; \
-	checks/bist_sim.sh $(FINAL_V) $(BUILD)/bist_sim || status=1; \
-	$(SKEW_ENV) openroad -no_init -no_splash -threads $(NUM_CORES) -exit checks/clock_skew.tcl || status=1; \
+	openroad -python -no_splash -exit flow/check_density.py $(8) || status=1; \
+	python3 checks/route_layers.py $(6)/6_final.def || status=1; \
+	checks/scan_shift.sh $(2) $(3) $(4) $(5) $(7)/scan_shift || status=1; \
+	checks/bist_sim.sh $(2) $(7)/bist_sim || status=1; \
+	DB=$(1) openroad -no_init -no_splash -exit checks/bist_compare.tcl || status=1; \
+	CLOCK_DB=$(1) SPEF_FILE=$(6)/6_final.spef SDC_FILE=constraints/$(DESIGN).func.sdc SLOW_LIBS="$(SLOW_LIBS)" \
+	    REPORT_FILE=$(7)/reports/clock_skew.txt \
+	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit checks/clock_skew.tcl || status=1; \
 	for mode in func shift bist; do \
-	    DATABASE=$(FINAL) SPEF_FILE=$(ORFS_OUT)/6_final.spef SDC_FILE=constraints/$(DESIGN).$$mode.sdc \
-	        SLOW_LIBS="$(SLOW_LIBS)" REPORT_FILE=$(BUILD)/reports/exceptions_$$mode.txt \
+	    DATABASE=$(1) SPEF_FILE=$(6)/6_final.spef SDC_FILE=constraints/$(DESIGN).$$mode.sdc \
+	        SLOW_LIBS="$(SLOW_LIBS)" REPORT_FILE=$(7)/reports/exceptions_$$mode.txt \
 	        openroad -no_init -no_splash -threads 1 -exit checks/exceptions.tcl || status=1; \
 	done; \
-	$(TIMING_LOOP); \
-	POWER_BUILD=$(BUILD)/power checks/power_runs.sh $(FINAL_V) $(FINAL) $(ORFS_OUT)/6_final.spef || status=1; \
-	IR_DATABASE=$(FINAL) IR_POWER=$(BUILD)/power/workload_instances.tsv IR_MAPS=$(BUILD)/ir \
+	$(call TIMING_LOOP,$(1),$(6),$(7)/reports/timing); \
+	POWER_BUILD=$(7)/power checks/power_runs.sh $(2) $(1) $(6)/6_final.spef || status=1; \
+	IR_DATABASE=$(1) IR_POWER=$(7)/power/workload_instances.tsv IR_MAPS=$(7)/ir \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit checks/ir_drop.tcl || status=1; \
-	python3 checks/ir_map.py $(BUILD)/ir $(IR_RUN) || status=1; \
+	python3 checks/ir_map.py $(7)/ir $(9) || status=1
+
+checks: $(GDS) $(FINAL_V) $(CHAINS) $(SDF_SLOW) $(SDF_FAST)
+	$(call CHECKS,$(FINAL),$(FINAL_V),$(CHAINS),$(SDF_SLOW),$(SDF_FAST),$(ORFS_OUT),$(BUILD),$(DENSITY_place) $(DENSITY_cts) $(DENSITY_grt),$(IR_RUN)); \
 	exit $$status
 
 # ------------------------------------------------------------------
@@ -420,6 +435,148 @@ $(ECO_NETLIST): $(ECO_JSON) flow/synth.tcl
 	    RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | tr '\n' ' ')" ECO_NETLIST=none
 
 eco-synth: $(ECO_NETLIST)
+
+# ------------------------------------------------------------------
+#  The ECO on release 1.1's final database
+# ------------------------------------------------------------------
+
+ECO_ORFS_WORK := $(ROOT)/$(ECO_BUILD)/orfs
+ECO_ORFS_OUT  := $(ECO_ORFS_WORK)/results/ihp-sg13g2/$(DESIGN)/base
+ECO_ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+    WORK_HOME=$(ECO_ORFS_WORK) \
+    JBE_ROOT=$(ROOT) \
+    JBE_NETLIST=$(ROOT)/$(NETLIST) \
+    JBE_FLOORPLAN=$(ROOT)/$(OUTLINE)
+
+ECO_PATCHED     := $(ECO_BUILD)/patched.odb
+ECO_CELL_LIST   := $(ECO_BUILD)/eco_cells.txt
+ECO_NET_LIST    := $(ECO_BUILD)/eco_nets.txt
+ECO_CHAINS      := $(ECO_BUILD)/scan_chains.txt
+ECO_ROUTED_DEF  := $(ECO_BUILD)/eco_routed.def
+ECO_ROUTED      := $(ECO_BUILD)/routed.odb
+ECO_FINAL       := $(ECO_BUILD)/final.odb
+ECO_FINAL_V     := $(ECO_BUILD)/final.v
+ECO_GDS         := $(ECO_BUILD)/$(DESIGN).gds
+ECO_SDF_SLOW    := $(ECO_BUILD)/final_slow.sdf
+ECO_SDF_FAST    := $(ECO_BUILD)/final_fast.sdf
+ECO_ROUTE_LEFS  := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+    $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+
+# The netlist change by addition only, placed in free sites beside its
+# fan-in with every start cell locked (eco/page_taken.tcl)
+$(ECO_PATCHED) $(ECO_CELL_LIST) $(ECO_NET_LIST) $(ECO_CHAINS) &: $(FINAL) $(CHAINS) eco/page_taken.tcl
+	mkdir -p $(ECO_BUILD)
+	ECO_START=$(FINAL) ECO_CHAINS_IN=$(CHAINS) ECO_CHAINS_OUT=$(ECO_CHAINS) ECO_CELLS=$(ECO_CELL_LIST) \
+	    ECO_NETS=$(ECO_NET_LIST) ECO_PATCHED_DB=$(ECO_PATCHED).tmp ECO_DEF=$(ECO_BUILD)/patched.def \
+	    openroad -no_init -no_splash -exit eco/page_taken.tcl > $(ECO_BUILD)/page_taken.log 2>&1 \
+	    || (tail -20 $(ECO_BUILD)/page_taken.log; false)
+	grep "^page_taken:" $(ECO_BUILD)/page_taken.log | tail -3
+	mv $(ECO_PATCHED).tmp $(ECO_PATCHED)
+
+# Only the new and changed nets are routed, in a scratch session from
+# the patched DEF that holds every other net as special wiring
+# (eco/route_held.py); their wiring then goes into the patched database,
+# the design rules are checked around it and fill comes back
+# (eco/splice.py). Neither writes its output unless it ends clean.
+$(ECO_ROUTED_DEF): $(ECO_PATCHED) eco/route_held.py eco/def_wiring.py
+	mkdir -p $(ECO_BUILD)/reports
+	ECO_LEFS="$(ECO_ROUTE_LEFS)" ECO_DEF=$(ECO_BUILD)/patched.def ECO_NETS=$(ECO_NET_LIST) \
+	    ECO_CELLS=$(ECO_CELL_LIST) ECO_REPORTS=$(ECO_BUILD)/reports ECO_ROUTED_DEF=$@.tmp \
+	    openroad -python -no_splash -exit eco/route_held.py > $(ECO_BUILD)/route_held.log 2>&1 \
+	    || (tail -20 $(ECO_BUILD)/route_held.log; false)
+	grep "^route_held:" $(ECO_BUILD)/route_held.log | tail -4
+	mv $@.tmp $@
+
+$(ECO_ROUTED): $(ECO_ROUTED_DEF) eco/splice.py eco/def_wiring.py
+	ECO_PATCHED_DB=$(ECO_PATCHED) ECO_ROUTED_DEF=$(ECO_ROUTED_DEF) ECO_CELLS=$(ECO_CELL_LIST) \
+	    ECO_ROUTED_NETS=$(ECO_NET_LIST) ECO_DRC_REPORT=$(ECO_BUILD)/reports/eco_drc.rpt \
+	    FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8" ECO_ROUTED_DB=$@.tmp \
+	    openroad -python -no_splash -exit eco/splice.py > $(ECO_BUILD)/splice.log 2>&1 \
+	    || (tail -20 $(ECO_BUILD)/splice.log; false)
+	grep "^splice:" $(ECO_BUILD)/splice.log
+	mv $@.tmp $@
+
+# The final report and the flow's GDS of the ECO, in a work folder of
+# its own, with release 1.1's constraints of the routed stage
+$(ECO_FINAL): $(ECO_ROUTED) $(FINAL) $(FINAL_SOURCES)
+	mkdir -p $(ECO_ORFS_OUT)
+	cp $(ECO_ROUTED) $(ECO_ORFS_OUT)/6_1_fill.odb
+	cp $(ORFS_OUT)/5_route.sdc $(ECO_ORFS_OUT)/6_1_fill.sdc
+	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds PRE_FINAL_REPORT_TCL=$(ROOT)/flow/names.tcl
+	cp $(ECO_ORFS_OUT)/6_final.v $(ECO_FINAL_V)
+	cp $(ECO_ORFS_OUT)/6_final.odb $@
+
+$(ECO_FINAL_V): $(ECO_FINAL)
+
+$(ECO_GDS): $(ECO_FINAL) $(GDS_SOURCES)
+	$(KLAYOUT_KIT) klayout -e -n sg13g2 -zz -r flow/chip_finish.py \
+	    -rd die=$$(awk '/DIE_AREA/ {print $$6}' $(OUTLINE)) -rd output=$@ \
+	    $(ECO_ORFS_OUT)/6_final.gds > $(ECO_BUILD)/chip_finish.log 2>&1 || (tail $(ECO_BUILD)/chip_finish.log; false)
+
+$(ECO_SDF_SLOW): $(ECO_FINAL) checks/sdf_write.tcl
+	SDF_DATABASE=$(ECO_FINAL) SDF_LIBS="$(SLOW_LIBS)" SDF_FILE=$@ \
+	    openroad -no_init -no_splash -exit checks/sdf_write.tcl > $(ECO_BUILD)/sdf_slow.log 2>&1 || (tail $(ECO_BUILD)/sdf_slow.log; false)
+
+$(ECO_SDF_FAST): $(ECO_FINAL) checks/sdf_write.tcl
+	SDF_DATABASE=$(ECO_FINAL) SDF_LIBS="$(FAST_LIBS)" SDF_FILE=$@ \
+	    openroad -no_init -no_splash -exit checks/sdf_write.tcl > $(ECO_BUILD)/sdf_fast.log 2>&1 || (tail $(ECO_BUILD)/sdf_fast.log; false)
+
+eco-patch: $(ECO_PATCHED)
+eco-route: $(ECO_ROUTED)
+eco-final: $(ECO_FINAL)
+eco-gds: $(ECO_GDS)
+
+ECO_OUTPUTS := $(ECO_GDS) $(ECO_FINAL_V) $(ECO_CHAINS) $(ECO_SDF_SLOW) $(ECO_SDF_FAST) $(ECO_NETLIST) $(ECO_JSON)
+
+# Release 1.1 rebuilt by the unchanged scripts equals rel10 where its
+# files carry no date: the netlist and the DEF (runs/rel10.sha256)
+rebuild-check: $(FINAL)
+	cp $(FINAL_V) $(BUILD)/jbe_chip.v
+	cp $(ORFS_OUT)/6_final.def $(BUILD)/jbe_chip.def
+	cd $(BUILD) && sha256sum -c $(ROOT)/runs/rel10.sha256
+
+# Each path group's worst setup and hold of the ECO, per mode and
+# corner, against rel10's record (checks/margins.py)
+MARGIN_DB        ?= $(ECO_FINAL)
+MARGIN_SPEF      ?= $(ECO_ORFS_OUT)/6_final.spef
+MARGIN_NEW_CELLS ?= $(ECO_CELL_LIST)
+MARGIN_RECORD    ?= runs/margins_rel10.csv
+MARGIN_DIR       ?= $(ECO_BUILD)/reports/margins
+MARGIN_RUN       ?= rel10
+MARGIN_LOOP = \
+	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
+	    case $$corner in slow) libs="$(SLOW_LIBS)";; typ) libs="$(TYP_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
+	    TIMING_DB=$(MARGIN_DB) SPEF_FILE=$(MARGIN_SPEF) SDC_FILE=constraints/$(DESIGN).$$mode.sdc \
+	        MODE=$$mode CORNER=$$corner LIBS="$$libs" NEW_CELLS=$(MARGIN_NEW_CELLS) \
+	        MARGIN_TABLE=$(MARGIN_DIR)/$$mode.$$corner.csv \
+	        openroad -no_init -no_splash -threads 4 -exit checks/margins.tcl \
+	        > $(MARGIN_DIR)/$$mode.$$corner.log 2>&1 || { status=1; tail -3 $(MARGIN_DIR)/$$mode.$$corner.log; }; \
+	done; done
+
+margins:
+	rm -rf $(MARGIN_DIR)
+	mkdir -p $(MARGIN_DIR)
+	status=0; $(MARGIN_LOOP); \
+	python3 checks/margins.py $(MARGIN_DIR) --record $(MARGIN_RECORD) \
+	    $(if $(MARGIN_NEW_CELLS),--new-cells $(MARGIN_NEW_CELLS)) || status=1; \
+	exit $$status
+
+# Every own check on the ECO's database, the density and moves against
+# release 1.1's, and the margins against rel10's record
+DENSITY_eco := eco=$(ECO_FINAL):$(FINAL)
+eco-checks: $(ECO_OUTPUTS)
+	$(call CHECKS,$(ECO_FINAL),$(ECO_FINAL_V),$(ECO_CHAINS),$(ECO_SDF_SLOW),$(ECO_SDF_FAST),$(ECO_ORFS_OUT),$(ECO_BUILD),$(DENSITY_eco),$(notdir $(ECO_BUILD))); \
+	$(MAKE) --no-print-directory margins || status=1; \
+	exit $$status
+
+margins-record:
+	rm -rf $(MARGIN_DIR)
+	mkdir -p $(MARGIN_DIR)
+	status=0; $(MARGIN_LOOP); exit $$status
+	python3 checks/margins.py $(MARGIN_DIR) --write $(MARGIN_RECORD) \
+	    --note "run $(MARGIN_RUN): make margins-record on $(MARGIN_DB)"
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,123 @@
+# ------------------------------------------------------------------
+#  splice.py    puts the routed ECO nets into the patched database
+# ------------------------------------------------------------------
+#
+# Run by openroad -python. Reads the patched database, takes the new
+# cells' places and the routed nets' wiring from the scratch session's
+# DEF, checks the design rules around them with every wire regular
+# again, adds fill and writes the ECO's routed database.
+
+import os
+import sys
+
+import odb
+from openroad import Design, Tech
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from def_wiring import net_wiring, path_items, section  # noqa: E402
+
+tech = Tech()
+design = Design(tech)
+design.readDb(os.environ["ECO_PATCHED_DB"])
+block = design.getBlock()
+db_tech = tech.getDB().getTech()
+
+text = open(os.environ["ECO_ROUTED_DEF"]).read()
+new_cells = open(os.environ["ECO_CELLS"]).read().split()
+routed = open(os.environ["ECO_ROUTED_NETS"]).read().split()
+
+
+# ------------------------------------------------------------------
+#  Places of the new cells
+# ------------------------------------------------------------------
+
+components = {}
+for entry in section(text, "COMPONENTS").split("\n    - ")[1:]:
+    tokens = entry.replace("(", " ").replace(")", " ").split()
+    if "PLACED" in tokens or "FIRM" in tokens:
+        index = tokens.index("PLACED") if "PLACED" in tokens else tokens.index("FIRM")
+        components[tokens[0]] = (tokens[1], int(tokens[index + 1]), int(tokens[index + 2]), tokens[index + 3])
+
+for name, (master, x, y, orient) in components.items():
+    inst = block.findInst(name)
+    if inst is None:
+        sys.exit(f"splice: the router's session added {name} ({master}), which this script does not take")
+    if name in new_cells:
+        inst.setOrient(orient)
+        inst.setLocation(x, y)
+        inst.setPlacementStatus("PLACED")
+    elif inst.getLocation() != [x, y] and tuple(inst.getLocation()) != (x, y):
+        sys.exit(f"splice: {name} moved in the router's session")
+
+# ------------------------------------------------------------------
+#  Wiring of the routed nets
+# ------------------------------------------------------------------
+
+wiring = net_wiring(text, keywords=("+ ROUTED",))
+
+
+def find_via(name):
+    via = block.findVia(name)
+    return via if via is not None else db_tech.findVia(name)
+
+
+wire_length = 0
+points = []
+for name in routed:
+    net = block.findNet(name)
+    if net is None or name not in wiring:
+        sys.exit(f"splice: net {name} has no routing in the router's DEF")
+    if net.getWire() is not None:
+        odb.dbWire_destroy(net.getWire())
+    wire = odb.dbWire_create(net)
+    encoder = odb.dbWireEncoder()
+    encoder.begin(wire)
+    for piece in wiring[name]:
+        layer_name, items = path_items(piece)
+        encoder.newPath(db_tech.findLayer(layer_name), "ROUTED")
+        for item in items:
+            if item[0] == "point":
+                _, x, y, ext = item
+                if ext is None:
+                    encoder.addPoint(x, y)
+                else:
+                    encoder.addPoint(x, y, ext)
+                points.append((x, y))
+            elif item[0] == "rect":
+                encoder.addRect(*item[1:])
+            else:
+                via = find_via(item[1])
+                if via is None:
+                    sys.exit(f"splice: via {item[1]} not found")
+                if isinstance(via, odb.dbTechVia):
+                    encoder.addTechVia(via)
+                else:
+                    encoder.addVia(via)
+    encoder.end()
+    wire_length += wire.getLength()
+print(f"splice: {len(routed)} nets spliced, {wire_length / 1000:.0f} um of wire")
+
+# ------------------------------------------------------------------
+#  Design rules around the change, every wire regular again
+# ------------------------------------------------------------------
+
+margin = 20000
+area = (min(p[0] for p in points) - margin, min(p[1] for p in points) - margin,
+        max(p[0] for p in points) + margin, max(p[1] for p in points) + margin)
+report = os.environ["ECO_DRC_REPORT"]
+design.evalTclString(f"set_thread_count {os.environ.get('NUM_CORES', '4')}")
+design.evalTclString(f"drt::check_drc -box {{{' '.join(str(value) for value in area)}}} -output_file {report}")
+violations = sum(1 for line in open(report) if line.startswith("violation type"))
+print(f"splice: design rule check over {(area[2] - area[0]) / 1000:.0f} x {(area[3] - area[1]) / 1000:.0f} um: "
+      f"{violations} violations")
+if violations:
+    sys.exit("splice: the spliced routing breaks design rules")
+
+# ------------------------------------------------------------------
+#  Fill and the routed database
+# ------------------------------------------------------------------
+
+design.evalTclString(f"filler_placement {os.environ['FILL_CELLS']}")
+design.evalTclString("global_connect")
+design.evalTclString("check_placement")
+design.evalTclString(f"write_db {os.environ['ECO_ROUTED_DB']}")
