@@ -503,6 +503,7 @@ $(ECO_ROUTED): $(ECO_ROUTED_DEF) eco/splice.py eco/def_wiring.py
 $(ECO_FINAL): $(ECO_ROUTED) $(FINAL) $(FINAL_SOURCES)
 	mkdir -p $(ECO_ORFS_OUT)
 	cp $(ECO_ROUTED) $(ECO_ORFS_OUT)/6_1_fill.odb
+	cp $(ORFS_OUT)/5_route.sdc $(ECO_ORFS_OUT)/5_route.sdc
 	cp $(ORFS_OUT)/5_route.sdc $(ECO_ORFS_OUT)/6_1_fill.sdc
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds PRE_FINAL_REPORT_TCL=$(ROOT)/flow/names.tcl
 	cp $(ECO_ORFS_OUT)/6_final.v $(ECO_FINAL_V)

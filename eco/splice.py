@@ -31,11 +31,16 @@ routed = open(os.environ["ECO_ROUTED_NETS"]).read().split()
 #  Places of the new cells
 # ------------------------------------------------------------------
 
+# The DEF's orientations by their database names
+DEF_ORIENT = {"N": "R0", "S": "R180", "W": "R90", "E": "R270",
+              "FN": "MY", "FS": "MX", "FW": "MX90", "FE": "MY90"}
+
 components = {}
 for entry in section(text, "COMPONENTS").split("\n    - ")[1:]:
     tokens = entry.replace("(", " ").replace(")", " ").split()
-    if "PLACED" in tokens or "FIRM" in tokens:
-        index = tokens.index("PLACED") if "PLACED" in tokens else tokens.index("FIRM")
+    status = [token for token in ("PLACED", "FIXED", "FIRM", "COVER") if token in tokens]
+    if status:
+        index = tokens.index(status[0])
         components[tokens[0]] = (tokens[1], int(tokens[index + 1]), int(tokens[index + 2]), tokens[index + 3])
 
 for name, (master, x, y, orient) in components.items():
@@ -43,7 +48,7 @@ for name, (master, x, y, orient) in components.items():
     if inst is None:
         sys.exit(f"splice: the router's session added {name} ({master}), which this script does not take")
     if name in new_cells:
-        inst.setOrient(orient)
+        inst.setOrient(DEF_ORIENT[orient])
         inst.setLocation(x, y)
         inst.setPlacementStatus("PLACED")
     elif inst.getLocation() != [x, y] and tuple(inst.getLocation()) != (x, y):
