@@ -430,9 +430,13 @@ $(ECO_JSON): design.json eco/design.py eco/common_toml.py signoff/jbe_chip.toml 
 eco-src: $(ECO_JSON)
 
 # The patched RTL through the same synthesis, for equivalence
-$(ECO_NETLIST): $(ECO_JSON) flow/synth.tcl
-	$(MAKE) --no-print-directory $@ BUILD=$(ECO_BUILD) NETLIST=$@ \
+# (eco/synth_names.py gives its unnamed registers release 1.1's names,
+# by which equivalence pairs them)
+ECO_SYNTH_RAW := $(ECO_BUILD)/synth_numbered.v
+$(ECO_NETLIST): $(ECO_JSON) flow/synth.tcl eco/synth_names.py $(NETLIST)
+	$(MAKE) --no-print-directory $(ECO_SYNTH_RAW) BUILD=$(ECO_BUILD) NETLIST=$(ECO_SYNTH_RAW) \
 	    RTL_FILES="$$(ls $(ECO_SRC)/rtl/*.sv | tr '\n' ' ')" ECO_NETLIST=none
+	python3 eco/synth_names.py $(NETLIST) $(ECO_SYNTH_RAW) $@
 
 eco-synth: $(ECO_NETLIST)
 

@@ -230,7 +230,9 @@ for inst in new_cells:
         if not 0 <= index < len(rows):
             continue
         orient = rows[index].getOrient()
-        x = x0 + ds * site
+        # on the row's own site grid: rows beside the macros start elsewhere
+        left = rows[index].getOrigin()[0]
+        x = left + round((x0 - left) / site) * site + ds * site
         y = row_y[index]
         if site_free(index, x, x + master.getWidth(), inst) and reachable(master, orient, x, y):
             for row_index in occupied:
