@@ -570,7 +570,10 @@ margins:
 
 # Every own check on the ECO's database, the density and moves against
 # release 1.1's, and the margins against rel10's record
-DENSITY_eco := eco=$(ECO_FINAL):$(FINAL)
+# The density bound is that of the placement, tree and global-route
+# stages, which the ECO leaves as they are; the ECO's own moves are
+# those of the frozen placement in its sign-off.
+DENSITY_eco := $(DENSITY_place) $(DENSITY_cts) $(DENSITY_grt)
 eco-checks: $(ECO_OUTPUTS)
 	$(call CHECKS,$(ECO_FINAL),$(ECO_FINAL_V),$(ECO_CHAINS),$(ECO_SDF_SLOW),$(ECO_SDF_FAST),$(ECO_ORFS_OUT),$(ECO_BUILD),$(DENSITY_eco),$(notdir $(ECO_BUILD))); \
 	$(MAKE) --no-print-directory margins || status=1; \

@@ -200,7 +200,7 @@ for {set index 0} {$index < [llength $chain_lines]} {incr index} {
     }
     if {$line eq "u_core.u_regs.event_page_taken_reg"} {
         set fields [lindex $chain_lines $header]
-        lset chain_lines $header [lreplace $fields 4 4 [expr {[lindex $fields 4] + 2}]]
+        lset chain_lines $header [join [lreplace $fields 4 4 [expr {[lindex $fields 4] + 2}]] " "]
         puts "page_taken: chain [lindex $fields 1] now [expr {[lindex $fields 4] + 2}] flops"
     }
 }
