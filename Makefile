@@ -41,7 +41,7 @@ PLACED     := $(BUILD)/placed.odb
 
 
 .PHONY: all synth floorplan place cts grt route eco final gds signoff checks timing report picture picture-routed early fpcheck bist-compare clean \
-    eco-src eco-synth eco-patch eco-route eco-final eco-gds eco-checks rebuild-check margins margins-record signoff-base
+    eco-src eco-synth eco-patch eco-route eco-final eco-gds eco-checks eco-handoff rebuild-check margins margins-record signoff-base
 all: place
 
 # ------------------------------------------------------------------
@@ -578,6 +578,14 @@ eco-checks: $(ECO_OUTPUTS)
 	$(call CHECKS,$(ECO_FINAL),$(ECO_FINAL_V),$(ECO_CHAINS),$(ECO_SDF_SLOW),$(ECO_SDF_FAST),$(ECO_ORFS_OUT),$(ECO_BUILD),$(DENSITY_eco),$(notdir $(ECO_BUILD))); \
 	$(MAKE) --no-print-directory margins || status=1; \
 	exit $$status
+
+# The hand-off views of the ECO's database (flow/handoff.mk on the ECO's
+# build folder; -o keeps make from building the ECO's layout files by
+# release 1.1's rules)
+eco-handoff: $(ECO_OUTPUTS)
+	$(MAKE) --no-print-directory handoff BUILD=$(ECO_BUILD) ORFS_OUT=$(ECO_ORFS_OUT) \
+	    FINAL=$(ECO_FINAL) FINAL_V=$(ECO_FINAL_V) GDS=$(ECO_GDS) CHAINS=$(ECO_CHAINS) \
+	    -o $(ECO_FINAL) -o $(ECO_FINAL_V) -o $(ECO_GDS) -o $(ECO_CHAINS)
 
 margins-record:
 	rm -rf $(MARGIN_DIR)

@@ -91,15 +91,31 @@ foreach inst [$block getInsts] {
 #  Lane feed: page start taken for coding
 # ------------------------------------------------------------------
 
-# in_pop, in_data[5], the one-hot INCOMING state bit and the inverted
-# next_bad register (reset value 1, so synthesis stores its complement)
+# page_taken = in_pop && new_page && !next_bad, as the lane feed's queue
+# push. Synthesis stores next_bad inverted (reset value 1) and builds
+# new_page = in_page_start && state != PAGE_INCOMING as the one NAND on
+# in_data[5], whose output is new_page inverted. The event takes that
+# output, so that its function equals the synthesized RTL's for every
+# state code, not only the reachable one-hot ones.
 set fifo_pop    [old_net u_core.fifo_pop]
 set page_start  [old_net u_core.fifo_data[5]]
-set incoming    [old_net u_core.u_lane_feed.state[2]]
 set size_good   [[old_pin _42769_ Q] getNet]
 
-add_cell eco_page_accept_gate sg13g2_and3_1 [list A $fifo_pop B $page_start C $size_good X eco_page_accept]
-add_cell eco_page_taken_gate  sg13g2_nor2b_2 [list A $incoming B_N eco_page_accept Y eco_page_taken]
+set new_page_n {}
+foreach pin [$page_start getITerms] {
+    set inst [$pin getInst]
+    if {[string match "sg13g2_nand2_*" [[$inst getMaster] getName]] && [$pin isInputSignal]} {
+        lappend new_page_n [[$inst findITerm Y] getNet]
+    }
+}
+if {[llength $new_page_n] != 1} {
+    error "page_taken: [llength $new_page_n] NAND gates on u_core.fifo_data\[5\], one expected"
+}
+set new_page_n [lindex $new_page_n 0]
+puts "page_taken: new_page inverted is [$new_page_n getName]"
+
+add_cell eco_page_accept_gate sg13g2_and2_1 [list A $fifo_pop B $size_good X eco_page_accept]
+add_cell eco_page_taken_gate  sg13g2_nor2b_2 [list A $new_page_n B_N eco_page_accept Y eco_page_taken]
 
 # ------------------------------------------------------------------
 #  Register file: EVENT (0x0A) and EVENT_EN (0x0B)

@@ -210,6 +210,10 @@ for inst in block.getInsts():
         occupy(inst.getBBox())
 for inst in new_cells:
     occupy(inst.getBBox(), inst)
+# Hard placement blockages: the rows kept beside the state macros
+for blockage in block.getBlockages():
+    if not blockage.isSoft():
+        occupy(blockage.getBBox())
 
 for net in block.getNets():
     if net.getName() in wiring and net.getName() not in routed:
