@@ -228,7 +228,7 @@ for inst in new_cells:
     site = rows[0].getSite().getWidth()
     start = min(range(len(rows)), key=lambda index: abs(row_y[index] - y0))
     candidates = sorted(((abs(dr) * row_height + abs(ds) * site, dr, ds)
-                         for dr in range(-20, 21) for ds in range(-250, 251)))
+                         for dr in range(-60, 61) for ds in range(-600, 601)))
     for _, dr, ds in candidates:
         index = start + dr
         if not 0 <= index < len(rows):
