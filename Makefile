@@ -350,22 +350,6 @@ $(SDF_FAST): $(FINAL) checks/sdf_write.tcl
 # SIGNOFF_ARGS takes --record for a run whose figures go to runs/
 SIGNOFF_ARGS ?=
 
-# Release 1.2: release 1.1 rebuilt (and compared with rel10), then the
-# ECO, its sign-off and every own check on the ECO's database
-signoff: $(GDS) $(FINAL_V) $(CHAINS) $(SDF_SLOW) $(SDF_FAST) $(ECO_OUTPUTS)
-	status=0; \
-	$(MAKE) --no-print-directory rebuild-check || status=1; \
-	signoff run signoff/$(ECO_DESIGN).toml -D build=$(BUILD) -D eco=$(ECO_BUILD) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	exit $$status
-
-# Release 1.1's own sign-off and checks
-signoff-base: $(GDS) $(FINAL_V) $(CHAINS) $(SDF_SLOW) $(SDF_FAST)
-	status=0; \
-	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	exit $$status
-
 # The project's own checks on the final netlist and database
 # The exception check compares each endpoint's worst slack before and
 # after the exceptions to 1e-6 ns, so it runs on one thread: on eight,
@@ -534,6 +518,24 @@ eco-final: $(ECO_FINAL)
 eco-gds: $(ECO_GDS)
 
 ECO_OUTPUTS := $(ECO_GDS) $(ECO_FINAL_V) $(ECO_CHAINS) $(ECO_SDF_SLOW) $(ECO_SDF_FAST) $(ECO_NETLIST) $(ECO_JSON)
+
+# (after ECO_OUTPUTS, since make reads a rule's prerequisites where it
+# stands)
+# Release 1.2: release 1.1 rebuilt (and compared with rel10), then the
+# ECO, its sign-off and every own check on the ECO's database
+signoff: $(GDS) $(FINAL_V) $(CHAINS) $(SDF_SLOW) $(SDF_FAST) $(ECO_OUTPUTS)
+	status=0; \
+	$(MAKE) --no-print-directory rebuild-check || status=1; \
+	signoff run signoff/$(ECO_DESIGN).toml -D build=$(BUILD) -D eco=$(ECO_BUILD) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+# Release 1.1's own sign-off and checks
+signoff-base: $(GDS) $(FINAL_V) $(CHAINS) $(SDF_SLOW) $(SDF_FAST)
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -D build=$(BUILD) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 # Release 1.1 rebuilt by the unchanged scripts equals rel10 where its
 # files carry no date: the netlist and the DEF (runs/rel10.sha256)
