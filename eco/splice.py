@@ -122,7 +122,14 @@ if violations:
 #  Fill and the routed database
 # ------------------------------------------------------------------
 
-design.evalTclString(f"filler_placement {os.environ['FILL_CELLS']}")
+# The list goes as one argument; an error inside evalTclString does not
+# stop this script, so the fill is counted
+design.evalTclString(f"filler_placement {{{os.environ['FILL_CELLS']}}}")
+fill_masters = set(os.environ["FILL_CELLS"].split())
+fill = sum(1 for inst in block.getInsts() if inst.getMaster().getName() in fill_masters)
+print(f"splice: {fill} fill cells placed")
+if fill == 0:
+    sys.exit("splice: no fill placed")
 design.evalTclString("global_connect")
 design.evalTclString("check_placement")
 design.evalTclString(f"write_db {os.environ['ECO_ROUTED_DB']}")
