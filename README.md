@@ -17,6 +17,21 @@ every third row is kept free of cells.
 
 ## Status
 
+Release 1.2 adds the page-start event (`EVENT` at 0x0A, `EVENT_EN` at 0x0B) as an ECO on release
+1.1's final layout, and is **not yet signed off**: see [Release 1.2](#release-12) for what is
+closed, what is open and which run gave each figure. Release 1.1 below is the signed-off layout.
+
+### Releases
+
+| Release | Layout commit | Release run | Verdict |
+|---|---|---|---|
+| 1.0 | `36c19a4` | `rel6` | not signed off: `SIGNOFF PASS`, two own checks failed |
+| 1.1 | `e04549c` | `rel10` | signed off: `SIGNOFF PASS`, `--release` `SIGNOFF PASS`, every own check passed |
+| 1.2 | ECO on `e04549c`, scripts at `ca5476a` | `rel11` (running at this commit) | open |
+
+This repository holds no tag. A tag, where one is set, marks a release's layout commit once and
+never moves; earlier sessions set and moved `v1.1` three times, which is why none is kept.
+
 Release 1.1 is run `rel10`. It ends `SIGNOFF PASS` with 28 checks passed, `signoff run --release`
 on the same build ends `SIGNOFF PASS` with 29 checks passed (the record check among them), every
 one of the project's own checks in `make checks` passes, so `make signoff` exits 0, and `make bist-compare` passes on its final database (lane 0's BIST
@@ -92,6 +107,117 @@ of `make checks` that `rel10`'s `make signoff` ran.
 | Each lane's BIST compare beside its state macro | within 150 um of the pin edge, none on the far side | lane 0 58.6 um, lane 1 47.4 um, none on the far side | `checks/bist_compare.tcl` (`make bist-compare`), `rel10` |
 | Model against an independent decoder | all segments decode | 41 of 41 with jbig2dec | `model/check_jbig2dec.py` |
 
+## Release 1.2
+
+Release 1.2 adds a page-start event that the host reads and takes as an interrupt: `EVENT`
+(0x0A) bit 0 `PAGE_TAKEN`, sticky and write 1 to clear, set in the cycle in which the lane feed
+takes a page start for coding, and `EVENT_EN` (0x0B) bit 0, which enables it onto `irq`. No bit
+of a release 1.1 register changes (interface specification, sections 6.11 and 6.12; design review,
+section 5, Q1 to Q8). It is made as an ECO on release 1.1's final database:
+
+- `make` rebuilds release 1.1 from the unchanged scripts; `make rebuild-check` compares its netlist
+  and DEF with `rel10`'s by SHA-256 (`runs/rel10.sha256`, from `rel10`'s hand-off manifest). The
+  GDS is not compared, since its records carry the time of writing.
+- `eco/rtl.patch` and `eco/tb.patch` go onto a copy of `rtl/` and `tb/` in the build folder
+  (`make eco-src`), whose synthesis (`make eco-synth`) is the reference for equivalence;
+  `eco/synth_names.py` gives its unnamed registers release 1.1's names, since synthesis numbers
+  them afresh and equivalence pairs registers by name (each pair must agree in cell type and named
+  pins, or the script fails). The bench patch adds `test=page_taken` (`runs/eco_bench.rst`).
+- `eco/page_taken.tcl` adds the event by addition only: 16 cells, two scan flip-flops on the
+  existing ungated `core_clk` leaf `clknet_4_12__leaf_clk_tap_east_north_0` (6 to 8 loads) stitched
+  into chain 6 after `bist_result[0]`, and one OR term (`a21o`) in front of `irq_reg/D` and of
+  `spi_rd_data[0]_reg/D`. The taken page start is the lane feed's own `in_pop`, the inverted
+  `next_bad` register and the inverted `new_page` NAND, so that it equals the synthesized RTL for
+  every state code. Start cells are locked during its placement.
+- `eco/route_held.py` routes only the new and changed nets in a scratch session from the patched
+  DEF, with every other net (32,913) held as special wiring; a new cell whose pins a held Metal2 or
+  Metal3 wire covers moves to the nearest free sites (outside the kept rows) where they are
+  reachable. `eco/splice.py` puts the routed wiring into the patched database, checks the design
+  rules over the change's box with every wire regular again, adds fill and writes the ECO's routed
+  database. Neither writes its output unless it ends clean. The final report and GDS follow in the
+  ECO's own work folder (`make eco-gds`).
+- `signoff/jbe_chip_eco.toml` includes the locked `signoff/jbe_chip_eco.limits.toml` and
+  `signoff/jbe_chip.common.toml`, which `eco/common_toml.py` writes from release 1.1's
+  configuration (which stays as signed off); its `[frozen]` table starts at release 1.1's final
+  database and keeps ports, pins, pin order, outline, placement and clock tree, except the two new
+  flip-flops; its goals bound cells added (100), removed (0), moved (0) and nets rerouted (500).
+- `make signoff` builds release 1.1, checks it against `rel10`, builds the ECO, runs `signoff run
+  signoff/jbe_chip_eco.toml` and every own check on the ECO's database (`make eco-checks`, with the
+  BIST compare and the margin check `checks/margins.py` against `runs/margins_rel10.csv`).
+  `make signoff-base` runs release 1.1's own sign-off and checks. `make eco-handoff` writes the
+  hand-off views of the ECO's database.
+
+### Runs
+
+- `d12` is the development run of the ECO: a clean clone of `a3e7c78` whose release 1.1 stages
+  stopped in the repair stage (the sign-off file that `flow/eco.tcl` reads had been split; fixed in
+  `0b2b1b8`) and were made again at `0b2b1b8` on fourteen threads; its `final.v` and `6_final.def`
+  equal `rel10`'s by SHA-256. Its ECO stages were made last with the scripts of the landing
+  commit (splice and later on fourteen threads, page and route stages on six), then `signoff run
+  signoff/jbe_chip_eco.toml` (own output folder), `make margins` and `make eco-checks`.
+- `rel11` was the release run: a clean clone of `1187ae1` running `make signoff NUM_CORES=14
+  SIGNOFF_ARGS=--record` from 16:56 rebuilt release 1.1, and `make rebuild-check` printed OK for its
+  `final.v` and `6_final.def` against `rel10`'s. Its `make signoff` then ran sign-off before the
+  ECO, since the rule stood ahead of the list of the ECO's files (fixed in `ca5476a`), and its ECO
+  scripts were those that `df4d87b` and `be5a0e6` corrected. It was started again in the same
+  build folder at `ca5476a` and stopped during the ECO's sign-off once `d12` showed that the ECO
+  placed no fill (fixed at the next commit). No release run of 1.2 has ended.
+
+### Release 1.1 against 1.2
+
+Figures of 1.2 are `d12`'s sign-off (`report.json`) and `make margins`; those of 1.1 are `rel10`'s.
+
+| Figure | 1.1 (`rel10`) | 1.2 (`d12`) |
+|---|---|---|
+| Cells added, removed, moved, resized (antenna diodes counted) | -- | 16, 0, 0, 0 (goals 100, 0, 0) |
+| Nets rerouted | -- | 41 (goal 500); 6,855 um of new wire |
+| Scan chains (flops) | 565 to 566, chain 6: 566 | chain 6: 568, the others unchanged |
+| Setup, slow corner, func and bist | +0.202 ns | +0.202 ns |
+| Hold, fast corner, every mode | +0.063 ns | +0.067 ns |
+| Setup, slow, per group: `core_clk`, `byte_clk`, `bo_clk`, `pix_clk`, `spi_sclk`, asynchronous | +0.454, +1.248, +4.645, +0.202, +14.559, +2.069 ns | +0.454, +1.248, +4.645, +0.202, +14.558, +2.070 ns |
+| Hold, fast, per group, same order | +0.063, +0.108, +0.114, +0.128, +0.099, +0.249 ns | +0.067, +0.108, +0.114, +0.128, +0.098, +0.249 ns |
+| New paths: worst setup (slow), hold (fast) | -- | +2.507 ns, +0.139 ns (func) |
+| Power at the virus workload | 54.86 mW | 54.88 mW (`so_dev3`, before the fill fix) |
+| `core_clk`, `byte_clk` insertion and skew, slow | 2.687, 0.335 ns; 2.985, 0.245 ns | 2.687, 0.335 ns; 2.985, 0.245 ns |
+| Worst 40 um bin after the tree, at global routing | 84.1%, 84.4% | unchanged stages (density check passes) |
+| Scan shift and capture, both corners | 8 of 8 | 8 of 8 |
+
+The per-group rows are `func`'s; the margin check compares all 108 rows of the nine views, and
+no group fell by more than 3 ps (`make margins` on `d12`, MARGIN CHECK PASS). The IR drop of the
+own check and the power runs had not ended on `d12` when this commit was made.
+
+### Closed and open
+
+`signoff run signoff/jbe_chip_eco.toml` on `d12` ends `SIGNOFF FAIL` with 29 checks passed (DRC
+and LVS 26 of 26 among them, goals 6 of 6) and one failed, `record`, since `runs/signoff.csv` has
+no row of the ECO's configuration until a release run writes it with `--record`.
+
+Closed on `d12`: the function and its bench (`test=page_taken` and the ten release 1.1 runs pass
+on the patched copy, `runs/eco_bench.rst`); the netlist change by addition only (cells removed 0,
+moved 0, resized 0); equivalence with the synthesized patched RTL; `[frozen]` (7 of 7); routing of
+only the changed nets with every other wire held, 0 design-rule violations over the change and
+the sign-off routing check (6 of 6); the margins: no path group of any mode and corner fell by more than 3 ps against
+`rel10` (bound 10 ps), and the new paths are better than `rel10`'s worst in every view. The causes
+of `rel10`'s margin decreases are traced in `runs/margins.rst`, section 10.
+
+Open:
+- The release run: `make signoff` from a clean clone ending `SIGNOFF PASS` with every own check
+  passing, `signoff run --release`, `runs/signoff.csv` from its `--record`, and `make eco-handoff`
+  from its database have not been done (`rel11`, above). `runs/signoff.csv` and `runs/handoff/`
+  are still `rel10`'s, and the hand-off note's figures are release 1.1's.
+- The own checks of `make eco-checks` have not run in full on the present ECO: on an earlier ECO
+  database of `d12` (commit `e1d1bb3`), four-state, route layers, BIST, BIST compare, clock skew,
+  exceptions, power runs, IR and the margins passed, and three failed on faults since fixed
+  (cells in the kept rows, the chain file's header, the density check's choice of database).
+- The new flip-flops stand 185 and 250 um from their first places, since the held wires leave few
+  reachable free sites beside their fan-in; their paths keep over 0.139 ns of hold and 1.861 ns of
+  setup in every view (`d12`, `make margins`).
+- Release 1.1's final database already holds a 40 um bin of 89.9% after the repair stage (3 bins
+  over 85%); the density bound is judged at placement, after the tree and at global routing, which
+  the ECO leaves unchanged.
+- `checks/margins.tcl` and `checks/routed_timing.tcl` share eight lines that read the SPEF at each
+  corner's capacitance.
+
 ## Release 1.1
 
 Release 1.1 rebuilds the clock tree with the gates inside it, closes the byte clock's skew from the
@@ -140,9 +266,8 @@ the margins: setup gained 197 ps and hold 54 ps against release 1.0 (`runs/margi
 9). Open: the items below.
 
 `make handoff` was run on `rel10`'s build (pin list and manifest in `runs/handoff/`), and
-`doc/handoff.rst` is the hand-off note. The tag `v1.1` marks this release; it was set on the
-landing commit of `rel7`, moved to that of `rel8` and is moved here. No `v1.0` tag is held in this
-repository, and none was set.
+`doc/handoff.rst` is the hand-off note of release 1.1's layout (its function part now describes
+release 1.2's registers).
 
 ## Release 1.0
 
