@@ -477,10 +477,16 @@ $(ECO_ROUTED_DEF): $(ECO_PATCHED) eco/route_held.py eco/def_wiring.py
 	grep "^route_held:" $(ECO_BUILD)/route_held.log | tail -4
 	mv $@.tmp $@
 
-$(ECO_ROUTED): $(ECO_ROUTED_DEF) eco/splice.py eco/def_wiring.py
+# The fill is release 1.1's: the same plain fill cells, in the order of
+# flow/route.mk, and the splice fails unless every fill cell that differs
+# from release 1.1's final database lies in a row of a new cell.
+ECO_FILL_CELLS := $(shell sed -n 's/^export FILL_CELLS *= *//p' flow/route.mk)
+
+$(ECO_ROUTED): $(ECO_ROUTED_DEF) eco/splice.py eco/def_wiring.py flow/route.mk $(FINAL)
+	test -n "$(ECO_FILL_CELLS)" || (echo "splice: no FILL_CELLS in flow/route.mk"; false)
 	ECO_PATCHED_DB=$(ECO_PATCHED) ECO_ROUTED_DEF=$(ECO_ROUTED_DEF) ECO_CELLS=$(ECO_CELL_LIST) \
 	    ECO_ROUTED_NETS=$(ECO_NET_LIST) ECO_DRC_REPORT=$(ECO_BUILD)/reports/eco_drc.rpt \
-	    FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8" ECO_ROUTED_DB=$@.tmp \
+	    ECO_START_DB=$(FINAL) FILL_CELLS="$(ECO_FILL_CELLS)" ECO_ROUTED_DB=$@.tmp \
 	    openroad -python -no_splash -exit eco/splice.py > $(ECO_BUILD)/splice.log 2>&1 \
 	    || (tail -20 $(ECO_BUILD)/splice.log; false)
 	grep "^splice:" $(ECO_BUILD)/splice.log

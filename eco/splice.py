@@ -130,6 +130,40 @@ fill = sum(1 for inst in block.getInsts() if inst.getMaster().getName() in fill_
 print(f"splice: {fill} fill cells placed")
 if fill == 0:
     sys.exit("splice: no fill placed")
+
+
+# Fill against release 1.1's final database: a fill cell by master,
+# place and orientation. Outside the rows of the new cells the base
+# layers must stay those of release 1.1, so every difference must lie in
+# such a row.
+def fill_cells(of_block):
+    cells = set()
+    for inst in of_block.getInsts():
+        master = inst.getMaster()
+        if master.getType() == "CORE_SPACER" or master.getName().startswith(("sg13g2_fill", "sg13g2_decap")):
+            x, y = inst.getLocation()
+            cells.add((master.getName(), x, y, inst.getOrient()))
+    return cells
+
+
+start_db = odb.dbDatabase.create()
+odb.read_db(start_db, os.environ["ECO_START_DB"])
+start_fill = fill_cells(start_db.getChip().getBlock())
+eco_fill = fill_cells(block)
+if not start_fill:
+    sys.exit("splice: release 1.1's final database holds no fill")
+new_rows = {block.findInst(name).getLocation()[1] for name in new_cells}
+removed = start_fill - eco_fill
+added = eco_fill - start_fill
+outside = [cell for cell in removed | added if cell[2] not in new_rows]
+print(f"splice: fill against release 1.1: {len(start_fill)} before, {len(eco_fill)} now, "
+      f"{len(removed)} removed and {len(added)} added in {len(new_rows)} rows of new cells, "
+      f"{len(outside)} changed in other rows")
+for cell in sorted(outside)[:10]:
+    print(f"splice: fill changed outside the new cells' rows: {cell[0]} at "
+          f"({cell[1] / 1000:.2f}, {cell[2] / 1000:.2f}) um")
+if outside:
+    sys.exit("splice: the fill differs from release 1.1's outside the new cells' rows")
 design.evalTclString("global_connect")
 design.evalTclString("check_placement")
 design.evalTclString(f"write_db {os.environ['ECO_ROUTED_DB']}")
