@@ -40,8 +40,8 @@ FLOORPLAN  := $(BUILD)/floorplan.odb
 PLACED     := $(BUILD)/placed.odb
 
 
-.PHONY: all synth floorplan place cts grt route eco final gds signoff checks timing report picture picture-routed early fpcheck bist-compare clean \
-    eco-src eco-synth eco-patch eco-route eco-final eco-gds eco-checks eco-handoff rebuild-check margins margins-record signoff-base
+.PHONY: all synth floorplan place cts grt route eco final gds signoff checks timing report picture picture-routed eco-picture early fpcheck bist-compare clean \
+    eco-src eco-synth eco-patch eco-route eco-final eco-gds eco-checks eco-handoff eco-xor rebuild-check margins margins-record signoff-base
 all: place
 
 # ------------------------------------------------------------------
@@ -594,6 +594,23 @@ eco-handoff: $(ECO_OUTPUTS)
 	$(MAKE) --no-print-directory handoff BUILD=$(ECO_BUILD) ORFS_OUT=$(ECO_ORFS_OUT) \
 	    FINAL=$(ECO_FINAL) FINAL_V=$(ECO_FINAL_V) GDS=$(ECO_GDS) CHAINS=$(ECO_CHAINS) \
 	    -o $(ECO_FINAL) -o $(ECO_FINAL_V) -o $(ECO_GDS) -o $(ECO_CHAINS)
+
+# The ECO's finished GDS against release 1.1's, layer by layer: every
+# difference within 10 um of a new cell or of a new or changed net's
+# wiring, before or after (eco/layout_xor.py)
+eco-xor: $(ECO_GDS) $(GDS)
+	klayout -b -r eco/layout_xor.py -rd before=$(GDS) -rd after=$(ECO_GDS) \
+	    -rd def=$(ECO_ORFS_OUT)/6_final.def -rd before_def=$(ORFS_OUT)/6_final.def \
+	    -rd cells=$(ECO_CELL_LIST) -rd nets=$(ECO_NET_LIST) -rd threads=$(NUM_CORES)
+
+# Layout pictures of the ECO: the routed die, and the change's box with
+# the new cells (red) and the new and changed nets' wiring (blue)
+eco-picture: $(ECO_FINAL)
+	klayout -zz -r flow/picture.py -rd def=$(ECO_ORFS_OUT)/6_final.def -rd png=runs/$(ECO_DESIGN)_routed.png \
+	    -rd size=1200 -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp -rd lefs="$(PICTURE_LEFS)"
+	klayout -zz -r eco/picture.py -rd def=$(ECO_ORFS_OUT)/6_final.def -rd png=runs/$(ECO_DESIGN)_change.png \
+	    -rd width=1400 -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp -rd lefs="$(PICTURE_LEFS)" \
+	    -rd cells=$(ECO_CELL_LIST) -rd nets=$(ECO_NET_LIST)
 
 margins-record:
 	rm -rf $(MARGIN_DIR)

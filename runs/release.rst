@@ -485,3 +485,41 @@ files present, from 05:01:37. The manifest names the checkout ``e04549c-dirty``,
 had changed ``runs/signoff.csv`` in the clone. The pin list differs from ``rel8``'s only in the
 scan chain that leaves on five byte outputs (chains 1, 2, 5, 6 and 7), since the chains are
 stitched by location after placement (``doc/handoff.rst``, section 4).
+
+12. Release 1.2, attempt ``rel12``
+----------------------------------
+
+Run ``rel12`` is ``make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`` in a clean clone of
+``d61ff45`` with an empty build folder, started at 19:31. It rebuilt release 1.1 in 31 minutes
+(synthesis at 19:34, detailed routing ended 19:52, the repair stage's one round 20:01, final
+report 20:02), and ``make rebuild-check`` printed OK for ``final.v`` and ``6_final.def`` against
+``rel10``'s. The ECO stages ran from 20:05 to 20:14: 16 cells added, 16 new nets and 25 changed,
+41 nets routed with every other wire held (6,855 um), 0 violations in the design rule check over
+the change's 995 x 343 um box, 37,702 fill cells placed. ``signoff run
+signoff/jbe_chip_eco.toml --record`` ended ``SIGNOFF PASS`` with 29 checks passed, and ``make
+eco-checks`` passed every check, the margin check among them; ``make signoff`` exited 0 at 21:08
+(1 h 37 min). ``signoff run --release`` on its build, with ``signoff/pending`` emptied in the
+clone, ended ``SIGNOFF PASS`` with 30 checks passed (record 19 of 19), and ``make eco-handoff
+HANDOFF_RUN=rel12`` wrote the package.
+
+Its own IR check read 4.14 mV on VDD and 2.68 mV on VSS at 1.25 times the virus power, against
+``rel10``'s 3.89 and 2.63 mV, with the worst VDD pin on a cell named ``FILLER_242_870``, and the
+sign-off IR drop at the virus power rose from 0.25% (3.03 mV) to 0.27% (3.22 mV), while the
+workload's power rose by only 0.04 mW. The power and IR checks run again on ``rel12``'s release
+1.1 database (``build/jbe_chip``, the same scripts) gave 3.89 and 2.63 mV, so the rise came from
+the ECO. The instance power files of the two databases differ in 22,020 instances that only the
+ECO's holds, nearly all ``FILLER_*``: the splice had placed fill from the platform's list
+``sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8``, while release 1.1's flow uses plain
+fill only (``flow/route.mk``: the kit's decap cells break M1.b), so the ECO had replaced the fill
+of the whole die with 22,004 decap cells. The power grid's shapes and vias are equal in both
+databases; the decap cells add leakage (0.015 mW) and supply pins in the fill-rich rows, where the
+drop is now read. Sign-off's DRC and LVS passed on that database, but the ECO changed the base
+layers of every row.
+
+The splice now takes ``FILL_CELLS`` from ``flow/route.mk`` and compares its fill with release
+1.1's final database, cell by master, place and orientation; every fill cell that differs must lie
+in a row of a new cell, or the splice fails and writes nothing (commit ``07134c0``). On
+``rel12``'s patched database, with the old list it failed (52,508 fill cells changed in other
+rows); with the plain fill it passed: 37,517 fill cells against 37,531, 50 removed and 36 added,
+all in the 14 rows of the 16 new cells. ``rel12``'s figures are therefore not release 1.2's, and
+the release run was started again as ``rel13``.

@@ -1,0 +1,160 @@
+# ------------------------------------------------------------------
+#  layout_xor.py    the ECO's GDS against release 1.1's, layer by layer
+# ------------------------------------------------------------------
+#
+# Run as: klayout -b -r eco/layout_xor.py -rd before=GDS -rd after=GDS
+#         -rd def=FILE -rd before_def=FILE -rd cells=FILE -rd nets=FILE
+#         [-rd distance=UM]
+#         [-rd threads=N]
+#
+# Both GDS files are the finished chip (seal ring and fill). Every
+# difference between them, on every layer, must lie within DISTANCE um
+# (10 by default) of a new cell or of the wiring of a new or changed net
+# of the ECO, before or after, read from release 1.1's final DEF
+# (before_def), the ECO's final DEF (def) and the ECO's cell and net
+# lists.
+# Prints one line a layer that differs and ends LAYOUT XOR PASS or FAIL;
+# a missing file, layer or listed cell is a failure.
+
+import os
+import sys
+import time
+
+import pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from def_wiring import net_wiring, path_items, section  # noqa: E402
+
+
+def fail(message):
+    print(f"layout xor: {message}")
+    print("LAYOUT XOR FAIL")
+    sys.exit(1)
+
+
+for name in ("before", "after", "def", "before_def", "cells", "nets"):
+    if name not in globals() or not os.path.isfile(globals()[name]):
+        fail(f"missing input {name}")
+reach_um = float(globals().get("distance", 10))
+start = time.time()
+
+# ------------------------------------------------------------------
+#  Where the ECO may change the layout
+# ------------------------------------------------------------------
+
+text = open(globals()["def"]).read()
+units = int(text.split("\nUNITS DISTANCE MICRONS ", 1)[1].split()[0])
+new_cells = open(cells).read().split()
+changed_nets = open(nets).read().split()
+if not new_cells or not changed_nets:
+    fail("empty cell or net list")
+
+layout_after = pya.Layout()
+layout_after.read(after)
+dbu = layout_after.dbu
+scale = 1.0 / (units * dbu)
+
+places = {}
+for entry in section(text, "COMPONENTS").split("\n    - ")[1:]:
+    tokens = entry.replace("(", " ").replace(")", " ").split()
+    for status in ("PLACED", "FIXED", "FIRM"):
+        if status in tokens:
+            index = tokens.index(status)
+            places[tokens[0]] = (tokens[1], int(tokens[index + 1]), int(tokens[index + 2]))
+            break
+
+allowed = pya.Region()
+for name in new_cells:
+    if name not in places:
+        fail(f"new cell {name} is not in the DEF")
+    master, x, y = places[name]
+    cell = layout_after.cell(master)
+    if cell is None:
+        fail(f"no layout of {master} in {after}")
+    x0, y0 = round(x * scale), round(y * scale)
+    allowed.insert(pya.Box(x0, y0, x0 + cell.bbox().width(), y0 + cell.bbox().height()))
+
+# A changed net's old wiring is gone in the ECO and its new wiring is
+# added, so both are within the ECO's reach
+wiring_after = net_wiring(text, keywords=("+ ROUTED",))
+wiring_before = net_wiring(open(before_def).read(), keywords=("+ ROUTED",))
+old_nets = 0
+for name in changed_nets:
+    if name not in wiring_after:
+        fail(f"net {name} has no routing in the DEF")
+    pieces = list(wiring_after[name])
+    if name in wiring_before:
+        old_nets += 1
+        pieces += wiring_before[name]
+    for piece in pieces:
+        _, items = path_items(piece)
+        points = [pya.Point(round(item[1] * scale), round(item[2] * scale))
+                  for item in items if item[0] == "point"]
+        for point in points:
+            allowed.insert(pya.Box(point, point).enlarged(1, 1))
+        if len(points) > 1:
+            allowed.insert(pya.Path(points, 2).polygon())
+
+reach = round(reach_um / dbu)
+allowed = allowed.sized(reach).merged()
+box = allowed.bbox()
+print(f"layout xor: {len(new_cells)} new cells and {len(changed_nets)} nets ({old_nets} with wiring before), within {reach_um:g} um: "
+      f"{allowed.area() * dbu * dbu:.0f} um2 in a box of {box.width() * dbu:.0f} x {box.height() * dbu:.0f} um")
+
+# ------------------------------------------------------------------
+#  Layer by layer
+# ------------------------------------------------------------------
+
+layout_before = pya.Layout()
+layout_before.read(before)
+if abs(layout_before.dbu - dbu) > 1e-12:
+    fail("the two files have different database units")
+top_before = layout_before.top_cell()
+top_after = layout_after.top_cell()
+if top_before is None or top_after is None:
+    fail("a file has no single top cell")
+
+layers = {}
+for layout, side in ((layout_before, 0), (layout_after, 1)):
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        layers.setdefault((info.layer, info.datatype), [None, None])[side] = index
+if not layers:
+    fail("no layers")
+
+threads = int(globals().get("threads", 1))
+changed_layers = 0
+outside_total = 0
+for (layer, datatype), (index_before, index_after) in sorted(layers.items()):
+    region_before = pya.Region()
+    region_after = pya.Region()
+    if index_before is not None:
+        region_before = pya.Region(top_before.begin_shapes_rec(index_before))
+    if index_after is not None:
+        region_after = pya.Region(top_after.begin_shapes_rec(index_after))
+    region_before.merged_semantics = True
+    region_after.merged_semantics = True
+    region_before.threads = threads
+    region_after.threads = threads
+    difference = region_before ^ region_after
+    if difference.is_empty():
+        continue
+    changed_layers += 1
+    outside = difference - allowed
+    outside_area = outside.area() * dbu * dbu
+    where = ""
+    if not outside.is_empty():
+        outside_total += 1
+        first = outside.bbox()
+        where = (f", outside from ({first.left * dbu:.1f}, {first.bottom * dbu:.1f}) "
+                 f"to ({first.right * dbu:.1f}, {first.top * dbu:.1f}) um")
+    print(f"layout xor: layer {layer}/{datatype}: {difference.area() * dbu * dbu:.2f} um2 differ, "
+          f"{outside_area:.2f} um2 outside the ECO's reach{where}")
+    sys.stdout.flush()
+
+print(f"layout xor: {len(layers)} layers, {changed_layers} differ, {outside_total} outside the ECO's reach "
+      f"({time.time() - start:.0f} s)")
+if outside_total:
+    print("LAYOUT XOR FAIL")
+    sys.exit(1)
+print("LAYOUT XOR PASS")
