@@ -131,10 +131,10 @@ For a capture cycle (``scan_en`` at 0) the tester must pulse ``core_clk`` first 
 acknowledge synchronizer takes the new value of its ``pix_clk`` source, since that crossing has no
 hold check by design (``runs/scan_test.rst``).
 
-The chains of run ``rel10`` are listed below. Their scan inputs and lengths are ``rel8``'s, but
-the chains are stitched by location after placement, and five of them leave on other byte outputs
-than in ``rel8`` (chains 1, 2, 5, 6 and 7). The chain list of the release run's build folder
-(``scan_chains.txt``) governs the tester program.
+The chains of run ``rel13``, release 1.2, are listed below. They are release 1.1's (run
+``rel10``), stitched by location after placement, except chain 6, which holds the two event
+flip-flops of release 1.2 after ``bist_result[0]`` and is two flops longer. The chain list of the
+release run's ECO build folder (``scan_chains.txt``) governs the tester program.
 
 =======  ==================  ===============  =======
 Chain    Scan in             Scan out         Flops
@@ -145,11 +145,11 @@ Chain    Scan in             Scan out         Flops
 3        pix_data[0]         bo_data[3]       566
 4        pix_data[1]         bo_data[4]       566
 5        pix_data[2]         bo_data[7]       565
-6        pix_data[3]         bo_data[5]       566
+6        pix_data[3]         bo_data[5]       568
 7        spi_mosi            bo_data[6]       566
 =======  ==================  ===============  =======
 
-A full load takes 566 shift cycles, or 22.64 us at 25 MHz. The constraints time shift only, and no
+A full load takes 568 shift cycles, or 22.72 us at 25 MHz. The constraints time shift only, and no
 mode times the capture cycle. The scan simulation on the final netlist (``checks/scan_shift.sh``,
 with routed delays at the slow and fast corners) shifts ones, zeros and an alternating pattern
 through every chain, then loads a known pattern, captures once and unloads it.
@@ -178,16 +178,18 @@ sections 6.6 to 6.9 and 8.
 -------------------------
 
 The production tester's strobe timing assumes a core clock insertion delay of at most 3.5 ns from the
-``core_clk`` pad, with at most 0.6 ns of skew. The clock check of run ``rel10`` measured the
-figures below at the slow corner with the final report's extraction, and the clock report the fast
-corner's beside them, with the fast corner's 12% less wire capacitance. Both clocks are within the
-bounds at every corner.
+``core_clk`` pad, with at most 0.6 ns of skew. The clock check of run ``rel13`` (release 1.2)
+measured the slow corner's figures below with the final report's extraction. The fast corner's
+are release 1.1's (run ``rel10``, the clock report with the fast corner's 12% less wire
+capacitance): the ECO adds no clock cell and hangs its two flip-flops on an existing leaf, which
+the sign-off ``[frozen]`` clock tree check confirms, and was not measured again at the fast
+corner. Both clocks are within the bounds at every corner.
 
 ===========  =========  ==========  ==========  =========  ==========  ==========  =========
 Clock        Pins       Earliest    Latest      Skew       Earliest    Latest      Skew
                         slow        slow        slow       fast        fast        fast
 ===========  =========  ==========  ==========  =========  ==========  ==========  =========
-core_clk     4,337      2.353 ns    2.687 ns    0.335 ns   1.018 ns    1.156 ns    0.137 ns
+core_clk     4,338      2.353 ns    2.687 ns    0.335 ns   1.018 ns    1.156 ns    0.137 ns
 byte_clk     47         2.740 ns    2.985 ns    0.245 ns   1.222 ns    1.339 ns    0.117 ns
 ===========  =========  ==========  ==========  =========  ==========  ==========  =========
 
@@ -228,6 +230,13 @@ File                                Content
 ``manifest.csv``                    every file above with its size, SHA-256, run and commit
 ==================================  ==============================================================
 
+Release 1.2's package is written from the ECO's database, netlist and GDS in the ECO's build
+folder:
+
+.. code-block:: text
+
+   make eco-handoff HANDOFF_RUN=NAME LAYOUT_COMMIT="COMMIT"
+
 The kit's extraction rules hold one process model, so one SPEF serves all three corners, as in the
 flow's final report. In the timing models the byte outputs are timed against the forwarded
 ``bo_clk`` pin. OpenSTA reads these arcs with a warning (STA-1212), because their related pin is an
@@ -240,48 +249,65 @@ and the manifest are also copied into ``runs/handoff/`` to be committed with the
 6. Sign-off figures
 ===================
 
-The figures below are those of run ``rel10``, release 1.1: ``make signoff NUM_CORES=14
-SIGNOFF_ARGS=--record`` from a clean clone of ``e04549c`` with an empty build folder, one command
-without a stop, with its whole ``signoff run --record``, the project's checks that it ran, and
-``signoff run --release`` on the same build. The design is signed off when the command ends
-``SIGNOFF PASS`` and every one of the project's own checks passes. Run ``rel10`` meets both, so
-release 1.1 is signed off, and ``signoff/pending`` is empty.
+The figures below are those of run ``rel13``, release 1.2: ``make signoff NUM_CORES=14
+SIGNOFF_ARGS=--record`` from a clean clone of ``07134c0`` with an empty build folder, one command
+without a stop, which rebuilt release 1.1 (equal to run ``rel10`` by the SHA-256 of its netlist and
+DEF), made the ECO, ran ``signoff run signoff/jbe_chip_eco.toml --record`` and the project's checks
+on the ECO's database, followed by ``signoff run --release`` on the same build. The design is signed
+off when the command ends ``SIGNOFF PASS`` and every one of the project's own checks passes. Run
+``rel13`` meets both, so release 1.2 is signed off, and ``signoff/pending`` is empty. Release 1.1's
+figures (run ``rel10``) are given beside them.
 
-=========================================  ================  ===================================
-Figure                                     Limit             Run ``rel10``
-=========================================  ================  ===================================
-Sign-off verdict                           SIGNOFF PASS      SIGNOFF PASS, 28 checks passed
-Release bars (``--release``)               SIGNOFF PASS      SIGNOFF PASS, 29 checks passed
-Setup slack, slow corner, every mode       >= 0 ns           +0.202 ns (func, bist), +0.909 ns (shift)
-Hold slack, every corner and mode          >= 0 ns           +0.063 ns (fast corner)
-Core clock insertion delay from the pad    <= 3.5 ns         2.687 ns
-Core clock skew                            <= 0.6 ns         0.335 ns
-Byte clock skew (own check)                <= 0.6 ns         0.245 ns
-Worst 40 um bin, tree stage (own check)    <= 85%            84.1% (84.4% at global routing)
-BIST compare beside its macro (own check)  <= 150 um         58.6 um (lane 0), 47.4 um (lane 1)
-Static IR drop, VDD, 1.25 x virus power    <= 24 mV          3.89 mV
-Static IR drop, VSS, 1.25 x virus power    <= 24 mV          2.63 mV
-Power at the virus workload                no limit          54.86 mW
-DRC markers                                0                 0
-LVS                                        clean             26 of 26
-Antenna nets                               0                 0
-Scan shift, eight chains                   all pass          8 of 8 at the slow and fast corners
-Scan capture, eight chains                 all pass          8 of 8 at the slow and fast corners
-BIST on the final netlist                  pass              pass
-=========================================  ================  ===================================
+=========================================  ================  ======================  ===================
+Figure                                     Limit             Run ``rel13`` (1.2)     Run ``rel10`` (1.1)
+=========================================  ================  ======================  ===================
+Sign-off verdict                           SIGNOFF PASS      SIGNOFF PASS, 29        SIGNOFF PASS, 28
+                                                             checks passed           checks passed
+Release bars (``--release``)               SIGNOFF PASS      SIGNOFF PASS, 30        SIGNOFF PASS, 29
+ECO goals: cells added, removed, moved     100, 0, 0         16, 0, 0                --
+ECO goal: nets rerouted                    500               41                      --
+Layout against release 1.1 (own check)     change only       21 of 57 layers         --
+                                                             differ, all within the
+                                                             ECO's reach
+Setup slack, slow corner, func and bist    >= 0 ns           +0.202 ns               +0.202 ns
+Setup slack, slow corner, shift            >= 0 ns           +0.909 ns               +0.909 ns
+Hold slack, every corner and mode          >= 0 ns           +0.067 ns (fast)        +0.063 ns (fast)
+Margins against release 1.1 (own check)    10 ps per group   at most 3 ps lower      --
+Core clock insertion delay from the pad    <= 3.5 ns         2.687 ns                2.687 ns
+Core clock skew                            <= 0.6 ns         0.335 ns                0.335 ns
+Byte clock skew (own check)                <= 0.6 ns         0.245 ns                0.245 ns
+Worst 40 um bin, tree stage (own check)    <= 85%            84.1% (84.4% at global  84.1% (84.4%)
+                                                             routing)
+BIST compare beside its macro (own check)  <= 150 um         58.6 um, 47.4 um        58.6 um, 47.4 um
+Static IR drop, VDD, 1.25 x virus power    <= 24 mV          3.89 mV                 3.89 mV
+Static IR drop, VSS, 1.25 x virus power    <= 24 mV          2.63 mV                 2.63 mV
+Power at the virus workload                no limit          54.88 mW                54.86 mW
+DRC markers                                0                 0                       0
+LVS                                        clean             26 of 26                26 of 26
+Antenna nets                               0                 0                       0
+Scan shift, eight chains                   all pass          8 of 8, slow and fast   8 of 8
+Scan capture, eight chains                 all pass          8 of 8, slow and fast   8 of 8
+BIST on the final netlist                  pass              pass                    pass
+=========================================  ================  ======================  ===================
 
 7. Open items
 =============
 
 No item of the sign-off command is open, and every one of the project's own checks passes. The
-weaknesses below remain, with their figures from ``rel10``.
+weaknesses below remain, with their figures from ``rel13`` (release 1.2), which equal ``rel10``'s
+where the ECO did not touch them.
 
 =====================================  ========================================================
 Item                                   Figure and cause
 =====================================  ========================================================
 Timing margins                         Setup +0.202 ns (``pix_ready``'s output, the 16 mA pad
-                                       into the 5 pF board load), hold +0.063 ns at the fast
-                                       corner; ``byte_clk`` setup +1.25 ns.
+                                       into the 5 pF board load), hold +0.067 ns at the fast
+                                       corner (+0.063 ns in release 1.1; the two new loads on
+                                       one ``core_clk`` leaf); ``byte_clk`` setup +1.25 ns.
+ECO placement                          The two event flip-flops stand 185 and 250 um from their
+                                       fan-in's first places, since the held wires leave few
+                                       reachable free sites; their paths keep at least
+                                       1.861 ns of setup and 0.139 ns of hold in every view.
 Exception check, shift mode            Runs on one thread, since on eight the timer's path
                                        search once returned a path 27 fs short of the worst.
 Mutation check                         Passes with 26 of 30. Four drawn mutants survive.

@@ -9,8 +9,10 @@
 #
 # Both GDS files are the finished chip (seal ring and fill). Every
 # difference between them, on every layer, must lie within DISTANCE um
-# (10 by default) of a new cell or of the wiring of a new or changed net
-# of the ECO, before or after, read from release 1.1's final DEF
+# (10 by default) of a new cell, of the wiring of a new or changed net
+# of the ECO, before or after, or of a fill cell that the ECO changed in
+# a row of a new cell (filler_placement lays a whole gap out again), and
+# a changed fill cell in any other row is a failure by itself. All are read from release 1.1's final DEF
 # (before_def), the ECO's final DEF (def) and the ECO's cell and net
 # lists.
 # Prints one line a layer that differs and ends LAYOUT XOR PASS or FAIL;
@@ -54,20 +56,28 @@ layout_after.read(after)
 dbu = layout_after.dbu
 scale = 1.0 / (units * dbu)
 
-places = {}
-for entry in section(text, "COMPONENTS").split("\n    - ")[1:]:
-    tokens = entry.replace("(", " ").replace(")", " ").split()
-    for status in ("PLACED", "FIXED", "FIRM"):
-        if status in tokens:
-            index = tokens.index(status)
-            places[tokens[0]] = (tokens[1], int(tokens[index + 1]), int(tokens[index + 2]))
-            break
+def components(def_text):
+    """Each placed component of a DEF: master, x, y and orientation."""
+    placed = {}
+    for entry in section(def_text, "COMPONENTS").split("\n    - ")[1:]:
+        tokens = entry.replace("(", " ").replace(")", " ").split()
+        for status in ("PLACED", "FIXED", "FIRM"):
+            if status in tokens:
+                index = tokens.index(status)
+                placed[tokens[0]] = (tokens[1], int(tokens[index + 1]), int(tokens[index + 2]),
+                                     tokens[index + 3])
+                break
+    return placed
+
+
+places = components(text)
+before_text = open(before_def).read()
 
 allowed = pya.Region()
 for name in new_cells:
     if name not in places:
         fail(f"new cell {name} is not in the DEF")
-    master, x, y = places[name]
+    master, x, y, _ = places[name]
     cell = layout_after.cell(master)
     if cell is None:
         fail(f"no layout of {master} in {after}")
@@ -77,7 +87,7 @@ for name in new_cells:
 # A changed net's old wiring is gone in the ECO and its new wiring is
 # added, so both are within the ECO's reach
 wiring_after = net_wiring(text, keywords=("+ ROUTED",))
-wiring_before = net_wiring(open(before_def).read(), keywords=("+ ROUTED",))
+wiring_before = net_wiring(before_text, keywords=("+ ROUTED",))
 old_nets = 0
 for name in changed_nets:
     if name not in wiring_after:
@@ -94,6 +104,29 @@ for name in changed_nets:
             allowed.insert(pya.Box(point, point).enlarged(1, 1))
         if len(points) > 1:
             allowed.insert(pya.Path(points, 2).polygon())
+
+# Fill cells by master, place and orientation, before and after
+def fill_of(placed):
+    return {value for value in placed.values() if value[0].startswith(("sg13g2_fill", "sg13g2_decap"))}
+
+
+fill_before = fill_of(components(before_text))
+fill_after = fill_of(places)
+if not fill_before or not fill_after:
+    fail("a DEF holds no fill cells")
+new_rows = {places[name][2] for name in new_cells}
+fill_changed = fill_before ^ fill_after
+fill_elsewhere = [cell for cell in fill_changed if cell[2] not in new_rows]
+print(f"layout xor: fill cells {len(fill_before)} before, {len(fill_after)} after, "
+      f"{len(fill_changed)} changed, {len(fill_elsewhere)} outside the new cells' rows")
+if fill_elsewhere:
+    fail(f"fill changed outside the new cells' rows, first {sorted(fill_elsewhere)[0]}")
+for master, x, y, _ in fill_changed:
+    cell = layout_after.cell(master)
+    if cell is None:
+        fail(f"no layout of {master} in {after}")
+    x0, y0 = round(x * scale), round(y * scale)
+    allowed.insert(pya.Box(x0, y0, x0 + cell.bbox().width(), y0 + cell.bbox().height()))
 
 reach = round(reach_um / dbu)
 allowed = allowed.sized(reach).merged()

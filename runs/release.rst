@@ -523,3 +523,123 @@ in a row of a new cell, or the splice fails and writes nothing (commit ``07134c0
 rows); with the plain fill it passed: 37,517 fill cells against 37,531, 50 removed and 36 added,
 all in the 14 rows of the 16 new cells. ``rel12``'s figures are therefore not release 1.2's, and
 the release run was started again as ``rel13``.
+
+13. Release 1.2, run ``rel13``
+------------------------------
+
+Run ``rel13`` is the release run of release 1.2: ``make signoff NUM_CORES=14
+SIGNOFF_ARGS=--record`` in a clean clone of ``07134c0`` with an empty build folder, started at
+21:33:51 and run to its end without a stop or a change; ``make signoff`` exited with status 0 at
+23:01:51 (1 h 28 min). The stages took the times below, from the dates of the files that each
+wrote.
+
+==========================================  =========
+Stage                                       Minutes
+==========================================  =========
+Release 1.1: synthesis to placement         6
+Release 1.1: clock tree, global routing     4.5
+Release 1.1: detailed routing               12
+Release 1.1: repair, one round              12
+Release 1.1: final report                   1
+ECO: netlist change                         3
+ECO: held-wire routing and splice           5
+ECO: final report, GDS, SDF files           4
+Patched RTL's synthesis                     0.5
+Sign-off run                                16
+Own checks (``make eco-checks``)            25
+==========================================  =========
+
+``make rebuild-check`` printed OK for ``jbe_chip.v`` and ``jbe_chip.def`` against ``rel10``'s
+checksums. The ECO's logs:
+
+::
+
+    page_taken: 16 cells added, 16 new nets, 25 nets changed
+    route_held: 16 new cells placed clear of the held wires
+    route_held: router violations 1, antenna violations 0, unrouted 0
+    route_held: 1 router violations, against held nets net16185
+    splice: 41 nets spliced, 6855 um of wire
+    splice: design rule check over 995 x 343 um: 0 violations
+    splice: 37517 fill cells placed
+    splice: fill against release 1.1: 37531 before, 37517 now, 50 removed and 36 added in 14 rows of new cells, 0 changed in other rows
+
+The one router violation is a Metal2 spacing between the new wiring of
+``u_core.u_regs.read_address[3]`` and the held net ``net16185``, which the router reads as bare
+rectangles; the splice's check over the change's box, with every wire regular, found none, and
+neither did sign-off's DRC. ``signoff run signoff/jbe_chip_eco.toml --record`` ended at 22:36:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 131 s
+    PASS  lvs          26 of 26 items passed, 585 s
+    PASS  drc          3 of 3 items passed, 936 s
+    PASS  goals        6 of 6 items passed, 0 s
+    SIGNOFF PASS jbe_chip_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+Its figures: cells added 16, removed 0, resized 0, moved 0, nets rerouted 41; setup +0.202 ns (func
+and bist) and +0.909 ns (shift) at the slow corner, hold +0.067 ns at the fast corner; power at the
+virus workload 54.88 mW (clock 11.20, macros 14.18, pads 12.19); IR drop at the virus power 0.25%
+(3.03 mV, VDD at ``clkbuf_3_4_0_clk_tap_east_middle_1``, as in ``rel10``); wire length 1,662,397
+um; port skew 0.149 ns; mutants of the patched RTL 26 of 30 and 18 of 20 control. ``make
+eco-checks`` then ran on the ECO's database:
+
+=====================================  ===========================================  ========
+Check                                  ``rel13``                                    Verdict
+=====================================  ===========================================  ========
+No unknown control output after reset  9 passed                                     pass
+Floorplan and scan targets             54.2% at the floorplan, 64.7% in the final   pass
+                                       database; 4,527 scan flops
+Worst 40 um bin, largest move          placement 78.2%, 19.6 um; tree 84.1%,         pass
+                                       21.6 um; global route 84.4%, 22.3 um
+                                       (release 1.1's stages)
+Signal routing layers                  none above Metal5                             pass
+Scan shift and capture, routed SDF     8 of 8 shift and 8 of 8 capture at the slow   pass
+                                       and fast corners; chain 6 568 flops
+BIST on the final netlist              pass, with the fault cases                    pass
+BIST compare beside its macro          58.6 um (lane 0), 47.4 um (lane 1)            pass
+Clock insertion and skew               ``core_clk`` 2.687 ns, skew 0.335 ns, 4,338   pass
+                                       pins; ``byte_clk`` 2.985 ns, skew 0.245 ns
+Exceptions, func, shift, bist          12, 15 and 12 exceptions, no same-clock       pass
+                                       path outside the allowed list
+Flow's routed timing, nine views       setup +0.202 ns and hold +0.067 ns at worst   pass
+Power runs                             ``test=workload`` 44.130 mW, next             pass
+                                       ``test=boundary`` 37.454 mW
+Static IR drop, 1.25 x virus power     VDD 3.89 mV, VSS 2.63 mV                      pass
+Margins against ``rel10``              108 rows, none more than 3 ps lower; new      pass
+                                       paths +2.507 ns setup, +0.139 ns hold
+=====================================  ===========================================  ========
+
+``signoff run signoff/jbe_chip_eco.toml -D build=build/jbe_chip -D eco=build/jbe_chip_eco --release
+-j 6 --out build/signoff_release`` on ``rel13``'s build, with ``signoff/pending`` emptied in the
+clone, ran beside the own checks from 22:49 at low scheduling priority and ended at 23:03:
+
+::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS jbe_chip_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+``make eco-handoff HANDOFF_RUN=rel13 LAYOUT_COMMIT=07134c0 NUM_CORES=6`` then wrote the package, 28
+of 28 files present; the manifest names the checkout ``07134c0-dirty``, since ``--record`` and the
+emptied pending list had changed the clone. The pin list equals ``rel10``'s.
+``checks/ir_map.py build/jbe_chip_eco/ir rel13 runs`` drew the IR maps ``ir_vdd_rel13.png`` and
+``ir_vss_rel13.png`` from the same solution, and ``flow/picture.py`` and ``eco/picture.py`` on its
+final DEF drew ``jbe_chip_eco_routed.png`` and ``jbe_chip_eco_change.png``.
+
+``eco/layout_xor.py``, added after the run (``make eco-xor``), compared ``rel13``'s finished GDS
+with its release 1.1 GDS, layer by layer. Its first version allowed differences within 10 um of a
+new cell or of a changed net's wiring, before or after, and failed on two layers: Activ and
+GatPoly at (1253.1, 1377.0) to (1266.1, 1379.5) um, where filler_placement had laid out again the
+whole gap in which ``u_core.u_regs.event_enable_reg`` stands (at x = 1225.44 um), beyond the
+10 um reach. It now also
+allows the changed fill cells, and fails by itself when a fill cell changed outside the new cells'
+rows, as the splice does. On ``rel13``:
+
+::
+
+    layout xor: fill cells 37531 before, 37517 after, 86 changed, 0 outside the new cells' rows
+    layout xor: 16 new cells and 41 nets (25 with wiring before), within 10 um: 67599 um2 in a box of 975 x 326 um
+    layout xor: 57 layers, 21 differ, 0 outside the ECO's reach (203 s)
+    LAYOUT XOR PASS
+
+On ``rel12``'s build, whose fill held decap cells, it fails (52,508 fill cells changed outside the
+new cells' rows, ``LAYOUT XOR FAIL``).

@@ -16,3 +16,20 @@ jbe_chip,setup_slack_ns,0.201872
 jbe_chip,synth_cells,26798
 jbe_chip,timed_endpoints,41854
 jbe_chip,wire_length_um,1.65777e+06
+jbe_chip_eco,bench_cycles,48955
+jbe_chip_eco,bench_pixels_per_kcycle,1999
+jbe_chip_eco,bench_virus_end_ns,353529
+jbe_chip_eco,bench_virus_start_ns,2267
+jbe_chip_eco,cell_area_um2,567869
+jbe_chip_eco,core_area_um2,1.36238e+06
+jbe_chip_eco,die_area_um2,4.3264e+06
+jbe_chip_eco,excepted_endpoints,9319
+jbe_chip_eco,exceptions,24
+jbe_chip_eco,hold_slack_ns,0.066585
+jbe_chip_eco,max_delays_ns,7.299
+jbe_chip_eco,period_ns,7.299
+jbe_chip_eco,power_mw,54.8843
+jbe_chip_eco,setup_slack_ns,0.201872
+jbe_chip_eco,synth_cells,26822
+jbe_chip_eco,timed_endpoints,41872
+jbe_chip_eco,wire_length_um,1.6624e+06

@@ -18,8 +18,11 @@ every third row is kept free of cells.
 ## Status
 
 Release 1.2 adds the page-start event (`EVENT` at 0x0A, `EVENT_EN` at 0x0B) as an ECO on release
-1.1's final layout, and is **not yet signed off**: see [Release 1.2](#release-12) for what is
-closed, what is open and which run gave each figure. Release 1.1 below is the signed-off layout.
+1.1's final layout, and is **signed off** on run `rel13`: `make signoff` from a clean clone of
+`07134c0` ended `SIGNOFF PASS` on `signoff/jbe_chip_eco.toml` with every own check passing and
+exited 0, and `signoff run --release` on its build ended `SIGNOFF PASS`. See [Release
+1.2](#release-12) for the figures, what is closed and what is open. Release 1.1, below, is the
+layout that the ECO starts from.
 
 ### Releases
 
@@ -27,7 +30,7 @@ closed, what is open and which run gave each figure. Release 1.1 below is the si
 |---|---|---|---|
 | 1.0 | `36c19a4` | `rel6` | not signed off: `SIGNOFF PASS`, two own checks failed |
 | 1.1 | `e04549c` | `rel10` | signed off: `SIGNOFF PASS`, `--release` `SIGNOFF PASS`, every own check passed |
-| 1.2 | ECO on `e04549c`, scripts at `ca5476a` | `rel11` (running at this commit) | open |
+| 1.2 | ECO on `e04549c`'s layout, scripts of `07134c0` | `rel13` | signed off: `SIGNOFF PASS`, `--release` `SIGNOFF PASS`, every own check passed |
 
 This repository holds no tag. A tag, where one is set, marks a release's layout commit once and
 never moves; earlier sessions set and moved `v1.1` three times, which is why none is kept.
@@ -133,9 +136,10 @@ section 5, Q1 to Q8). It is made as an ECO on release 1.1's final database:
   DEF, with every other net (32,913) held as special wiring; a new cell whose pins a held Metal2 or
   Metal3 wire covers moves to the nearest free sites (outside the kept rows) where they are
   reachable. `eco/splice.py` puts the routed wiring into the patched database, checks the design
-  rules over the change's box with every wire regular again, adds fill and writes the ECO's routed
-  database. Neither writes its output unless it ends clean. The final report and GDS follow in the
-  ECO's own work folder (`make eco-gds`).
+  rules over the change's box with every wire regular again, adds release 1.1's plain fill
+  (`flow/route.mk`), fails unless every fill cell that differs from release 1.1's lies in a row of
+  a new cell, and writes the ECO's routed database. Neither writes its output unless it ends
+  clean. The final report and GDS follow in the ECO's own work folder (`make eco-gds`).
 - `signoff/jbe_chip_eco.toml` includes the locked `signoff/jbe_chip_eco.limits.toml` and
   `signoff/jbe_chip.common.toml`, which `eco/common_toml.py` writes from release 1.1's
   configuration (which stays as signed off); its `[frozen]` table starts at release 1.1's final
@@ -145,73 +149,93 @@ section 5, Q1 to Q8). It is made as an ECO on release 1.1's final database:
   signoff/jbe_chip_eco.toml` and every own check on the ECO's database (`make eco-checks`, with the
   BIST compare and the margin check `checks/margins.py` against `runs/margins_rel10.csv`).
   `make signoff-base` runs release 1.1's own sign-off and checks. `make eco-handoff` writes the
-  hand-off views of the ECO's database.
+  hand-off views of the ECO's database, `make eco-xor` compares the ECO's finished GDS with
+  release 1.1's layer by layer (`eco/layout_xor.py`), and `make eco-picture` draws the ECO's
+  routed die and its change.
+
+<img src="runs/jbe_chip_eco_change.png" alt="the ECO's change" width="700">
+
+The picture is the change's box (955 x 305 um) in `rel13`'s final layout: the 16 new cells
+outlined in red and the wiring of the 41 new and changed nets in blue, between the four north row
+buffers (top) and the north end of the state macros' spine (bottom centre). Most new cells stand in
+the channel between the two middle row buffers.
+`runs/jbe_chip_eco_routed.png` is the whole routed die of `rel13`.
 
 ### Runs
 
-- `d12` is the development run of the ECO: a clean clone of `a3e7c78` whose release 1.1 stages
-  stopped in the repair stage (the sign-off file that `flow/eco.tcl` reads had been split; fixed in
-  `0b2b1b8`) and were made again at `0b2b1b8` on fourteen threads; its `final.v` and `6_final.def`
-  equal `rel10`'s by SHA-256. Its ECO stages were made last with the scripts of the landing
-  commit (splice and later on fourteen threads, page and route stages on six), then `signoff run
-  signoff/jbe_chip_eco.toml` (own output folder), `make margins` and `make eco-checks`.
-- `rel11` was the release run: a clean clone of `1187ae1` running `make signoff NUM_CORES=14
-  SIGNOFF_ARGS=--record` from 16:56 rebuilt release 1.1, and `make rebuild-check` printed OK for its
-  `final.v` and `6_final.def` against `rel10`'s. Its `make signoff` then ran sign-off before the
-  ECO, since the rule stood ahead of the list of the ECO's files (fixed in `ca5476a`), and its ECO
-  scripts were those that `df4d87b` and `be5a0e6` corrected. It was started again in the same
-  build folder at `ca5476a` and stopped during the ECO's sign-off once `d12` showed that the ECO
-  placed no fill (fixed at the next commit). No release run of 1.2 has ended.
+- `rel13` is the release run: `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean clone
+  of `07134c0` with an empty build folder, from 21:33:51 to 23:01:51 (1 h 28 min), exit status 0.
+  It rebuilt release 1.1 in 35 minutes (`make rebuild-check`: `final.v` and `6_final.def` OK
+  against `rel10`'s), made the ECO in 11 minutes, its GDS and SDF files by 22:21, ran `signoff run
+  signoff/jbe_chip_eco.toml --record` (`SIGNOFF PASS`, 29 checks passed, at 22:36) and `make
+  eco-checks` (every check passed). `signoff run --release` on its build, with `signoff/pending`
+  emptied in the clone, ended `SIGNOFF PASS` with 30 checks passed (record 19 of 19) at 23:03.
+  `runs/signoff.csv` is its `--record`. `make eco-handoff HANDOFF_RUN=rel13 LAYOUT_COMMIT=07134c0`
+  wrote the package (`runs/handoff/`), and `make eco-xor` and `make eco-picture` were run on its
+  build with the scripts of the next commit, which adds them (`runs/release.rst`, section 13).
+- `rel12`, the same command on `d61ff45`, passed everything too, but its ECO had replaced release
+  1.1's plain fill with the platform's fill list, 22,004 decap cells over the whole die, which
+  raised the own IR check from 3.89 to 4.14 mV and changed the base layers of every row. The
+  splice now takes the fill from `flow/route.mk` and checks it against release 1.1's (commit
+  `07134c0`, `runs/release.rst`, section 12).
+- `rel11` (commits `1187ae1` and `ca5476a`) was stopped on faults since fixed, and `d12` is the
+  development run of the ECO; neither gives a figure below.
 
 ### Release 1.1 against 1.2
 
-Figures of 1.2 are `d12`'s sign-off (`report.json`) and `make margins`; those of 1.1 are `rel10`'s.
+Figures of 1.2 are `rel13`'s: sign-off (`report.json` of its `signoff run --record`), `make
+eco-checks` and `make margins`. Those of 1.1 are `rel10`'s.
 
-| Figure | 1.1 (`rel10`) | 1.2 (`d12`) |
+| Figure | 1.1 (`rel10`) | 1.2 (`rel13`) |
 |---|---|---|
-| Cells added, removed, moved, resized (antenna diodes counted) | -- | 16, 0, 0, 0 (goals 100, 0, 0) |
-| Nets rerouted | -- | 41 (goal 500); 6,855 um of new wire |
+| Cells added, removed, moved, resized (antenna diodes counted) | -- | 16, 0, 0, 0 (goals at most 100, 0, 0) |
+| Nets rerouted | -- | 41 (goal at most 500); 6,855 um of new wire |
+| Fill cells | 37,531 | 37,517: 50 removed and 36 added, all in the 14 rows of new cells |
+| Layout against 1.1 (`make eco-xor`) | -- | 21 of 57 layers differ, all within 10 um of a new cell, a changed net's wiring or a changed fill cell |
 | Scan chains (flops) | 565 to 566, chain 6: 566 | chain 6: 568, the others unchanged |
-| Setup, slow corner, func and bist | +0.202 ns | +0.202 ns |
-| Hold, fast corner, every mode | +0.063 ns | +0.067 ns |
-| Setup, slow, per group: `core_clk`, `byte_clk`, `bo_clk`, `pix_clk`, `spi_sclk`, asynchronous | +0.454, +1.248, +4.645, +0.202, +14.559, +2.069 ns | +0.454, +1.248, +4.645, +0.202, +14.558, +2.070 ns |
-| Hold, fast, per group, same order | +0.063, +0.108, +0.114, +0.128, +0.099, +0.249 ns | +0.067, +0.108, +0.114, +0.128, +0.098, +0.249 ns |
-| New paths: worst setup (slow), hold (fast) | -- | +2.507 ns, +0.139 ns (func) |
-| Power at the virus workload | 54.86 mW | 54.88 mW (`so_dev3`, before the fill fix) |
-| `core_clk`, `byte_clk` insertion and skew, slow | 2.687, 0.335 ns; 2.985, 0.245 ns | 2.687, 0.335 ns; 2.985, 0.245 ns |
-| Worst 40 um bin after the tree, at global routing | 84.1%, 84.4% | unchanged stages (density check passes) |
+| Setup, slow corner: func and bist, shift | +0.202, +0.909 ns | +0.202, +0.909 ns |
+| Hold, fast corner: func and bist, shift | +0.063, +0.085 ns | +0.067, +0.085 ns |
+| Setup, slow, func, per group: `core_clk`, `byte_clk`, `bo_clk`, `pix_clk`, `spi_sclk`, asynchronous | +0.454, +1.248, +4.645, +0.202, +14.559, +2.069 ns | +0.454, +1.248, +4.645, +0.202, +14.558, +2.070 ns |
+| Hold, fast, func, per group, same order | +0.063, +0.108, +0.114, +0.128, +0.099, +0.249 ns | +0.067, +0.108, +0.114, +0.128, +0.098, +0.249 ns |
+| New paths: worst setup (slow), hold (fast), func | -- | +2.507 ns, +0.139 ns |
+| Power at the virus workload (sign-off) | 54.86 mW | 54.88 mW (clock 11.20) |
+| Core power, `test=workload`; next highest run | 44.102 mW; 37.428 mW (`boundary`) | 44.130 mW; 37.454 mW (`boundary`) |
+| Static IR drop at 1.25 x virus power, VDD, VSS | 3.89, 2.63 mV | 3.89, 2.63 mV (maps `runs/ir_vdd_rel13.png`, `runs/ir_vss_rel13.png`) |
+| Static IR drop at the virus power (sign-off) | 0.25% (3.03 mV) | 0.25% (3.03 mV) |
+| `core_clk` insertion and skew, slow | 2.687, 0.335 ns | 2.687, 0.335 ns (4,338 pins) |
+| `byte_clk` insertion and skew, slow | 2.985, 0.245 ns | 2.985, 0.245 ns |
+| Port skew, sign-off | 0.149 ns | 0.149 ns |
+| Worst 40 um bin after the tree, at global routing | 84.1%, 84.4% | 84.1%, 84.4% (stages unchanged) |
+| Wire length | 1,657,775 um | 1,662,397 um |
 | Scan shift and capture, both corners | 8 of 8 | 8 of 8 |
+| Mutants, patched RTL | 26 of 30, 18 of 20 control | 26 of 30, 18 of 20 control |
 
-The per-group rows are `func`'s; the margin check compares all 108 rows of the nine views, and
-no group fell by more than 3 ps (`make margins` on `d12`, MARGIN CHECK PASS). The IR drop of the
-own check and the power runs had not ended on `d12` when this commit was made.
+The per-group rows are `func`'s; the margin check compares all 108 rows of the nine views
+(three modes, three corners) with `runs/margins_rel10.csv`, and no group fell by more than 3 ps
+(bound 10 ps), with the new paths better than `rel10`'s worst in every view (MARGIN CHECK PASS).
 
 ### Closed and open
 
-`signoff run signoff/jbe_chip_eco.toml` on `d12` ends `SIGNOFF FAIL` with 29 checks passed (DRC
-and LVS 26 of 26 among them, goals 6 of 6) and one failed, `record`, since `runs/signoff.csv` has
-no row of the ECO's configuration until a release run writes it with `--record`.
-
-Closed on `d12`: the function and its bench (`test=page_taken` and the ten release 1.1 runs pass
-on the patched copy, `runs/eco_bench.rst`); the netlist change by addition only (cells removed 0,
-moved 0, resized 0); equivalence with the synthesized patched RTL; `[frozen]` (7 of 7); routing of
-only the changed nets with every other wire held, 0 design-rule violations over the change and
-the sign-off routing check (6 of 6); the margins: no path group of any mode and corner fell by more than 3 ps against
-`rel10` (bound 10 ps), and the new paths are better than `rel10`'s worst in every view. The causes
-of `rel10`'s margin decreases are traced in `runs/margins.rst`, section 10.
+Closed on `rel13`: the function and its bench (`test=page_taken` and the ten release 1.1 runs on
+the patched copy, `runs/eco_bench.rst`); release 1.1 rebuilt equal to `rel10`; the netlist change
+by addition only; equivalence with the synthesized patched RTL; `[frozen]` 7 of 7 (ports, pins,
+pin order, outline, placement, clock tree with the two new flip-flops excepted); routing of only
+the changed nets with every other wire held; the goals (6 of 6); `SIGNOFF PASS` and `--release`
+`SIGNOFF PASS`; every own check of `make eco-checks` (four-state, floorplan, density, route layers,
+scan, BIST, BIST compare, clock skew, exceptions, routed timing, power runs, IR, margins); the
+hand-off package; the causes of `rel10`'s margin decreases (`runs/margins.rst`, section 10).
+`signoff/pending` is empty.
 
 Open:
-- The release run: `make signoff` from a clean clone ending `SIGNOFF PASS` with every own check
-  passing, `signoff run --release`, `runs/signoff.csv` from its `--record`, and `make eco-handoff`
-  from its database have not been done (`rel11`, above). `runs/signoff.csv` and `runs/handoff/`
-  are still `rel10`'s, and the hand-off note's figures are release 1.1's.
-- The own checks of `make eco-checks` have not run in full on the present ECO: on an earlier ECO
-  database of `d12` (commit `e1d1bb3`), four-state, route layers, BIST, BIST compare, clock skew,
-  exceptions, power runs, IR and the margins passed, and three failed on faults since fixed
-  (cells in the kept rows, the chain file's header, the density check's choice of database).
 - The new flip-flops stand 185 and 250 um from their first places, since the held wires leave few
-  reachable free sites beside their fan-in; their paths keep over 0.139 ns of hold and 1.861 ns of
-  setup in every view (`d12`, `make margins`).
+  reachable free sites beside their fan-in; their paths keep at least 0.139 ns of hold and 1.861
+  ns of setup in every view (`rel13`, `make margins`).
+- The held-wire router reported one Metal2 spacing between the new wiring of
+  `u_core.u_regs.read_address[3]` and the held net `net16185`; the splice's design rule check
+  over the change's box with every wire regular found none, nor did sign-off's DRC.
+- The ECO's chain list keeps release 1.1's header line, which names `flow/scan_chains.tcl` as its
+  writer, though `eco/page_taken.tcl` wrote it.
+- The fast-corner clock figures of the hand-off note are `rel10`'s, not measured again on the ECO.
 - Release 1.1's final database already holds a 40 um bin of 89.9% after the repair stage (3 bins
   over 85%); the density bound is judged at placement, after the tree and at global routing, which
   the ECO leaves unchanged.
@@ -265,9 +289,9 @@ whose compare now stands within 58.6 um of its pins (`make bist-compare`, design
 the margins: setup gained 197 ps and hold 54 ps against release 1.0 (`runs/margins.rst`, section
 9). Open: the items below.
 
-`make handoff` was run on `rel10`'s build (pin list and manifest in `runs/handoff/`), and
-`doc/handoff.rst` is the hand-off note of release 1.1's layout (its function part now describes
-release 1.2's registers).
+`make handoff` was run on `rel10`'s build. The hand-off package and note now describe release 1.2:
+`make eco-handoff` on `rel13`'s build wrote `runs/handoff/` (the pin list is `rel10`'s), and
+`doc/handoff.rst` gives `rel13`'s figures beside `rel10`'s.
 
 ## Release 1.0
 
@@ -281,10 +305,12 @@ and its figures are in `runs/release.rst`.
 
 Each item below is a design weakness or a figure that fell, recorded in the implementation
 findings of the design review or in `runs/`, with its cause. No item of the sign-off command is
-open, and every own check passes (`signoff/pending` is empty).
+open, and every own check passes (`signoff/pending` is empty). The items that release 1.2's ECO
+leaves open are listed in its section above.
 
 - The margins: setup +0.202 ns at the slow corner (`pix_ready`'s output, the 16 mA pad into the 5
-  pF board load) and hold +0.063 ns at the fast corner (lane 1's BIST address into its state macro).
+  pF board load) and hold +0.063 ns at the fast corner (lane 1's BIST address into its state macro; +0.067 ns
+  in release 1.2, `rel13`).
   Against `rel8`, `bo_clk`'s setup fell from 4.98 to 4.65 ns and the fast-corner hold of `bo_clk`,
   `pix_clk`, `spi_sclk` and the reset paths by 40, 3, 5 and 141 ps, each with at least 0.098 ns left;
   against release 1.0 (`rel6`), `byte_clk`'s and `bo_clk`'s setup fell by 0.44 and 0.08 ns and the
@@ -330,13 +356,19 @@ lock,design,bench,mutants,coverage`, the flow through placement (`make place`), 
 | `make eco` | the repair stage on the routed database, in rounds until nothing is over (at most `ECO_ROUNDS=3`; `ECO_ROUNDS=0` skips it, `ECO_MODE=local` for the local variant, `ECO_ACCEPT=reason` carries the best round on; `HOLD_EXTRACTED=1`, the default, repairs the fast corner's hold on the routed extraction, `HOLD_EXTRACTED=0` on placement estimates) |
 | `make final`, `make gds` | final report and the GDS with seal ring and fill |
 | `make timing` | the flow's own routed timing per mode and corner, one corner a session |
-| `make signoff` | everything to GDS, the whole `signoff run` and the project's checks in `checks/` |
+| `make signoff` | release 1.1 to GDS, `make rebuild-check`, the ECO, the whole `signoff run signoff/jbe_chip_eco.toml` and every own check on the ECO's database |
 | `make handoff` | the hand-off views, pin list and manifest into `build/jbe_chip/handoff/` |
+| `make eco-src`, `make eco-synth` | release 1.2's patched copy of `rtl/` and `tb/` with its `design.json`, and its synthesis for equivalence |
+| `make eco-patch`, `make eco-route`, `make eco-final`, `make eco-gds` | the ECO on release 1.1's final database into `build/jbe_chip_eco/`: netlist change, held-wire routing and splice, final report, GDS |
+| `make eco-checks`, `make margins` | every own check on the ECO's database; the margins against `runs/margins_rel10.csv` |
+| `make eco-xor`, `make eco-picture`, `make eco-handoff` | the ECO's GDS against release 1.1's; its layout pictures; its hand-off package |
+| `make rebuild-check`, `make signoff-base` | release 1.1's rebuilt netlist and DEF against `rel10`'s; release 1.1's own sign-off and checks |
 | `tb/run_bench.sh` | the eleven bench runs in Verilator (`bist_faults` with the bench's SRAM models) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the model |
 
-One `make signoff` rebuilds every result from committed files: 2 h 27 min on fourteen threads in
-`rel10` (79 minutes to the GDS and SDF files with one repair round, 30 minutes of `signoff run`
+One `make signoff` rebuilds every result from committed files: 1 h 28 min on fourteen threads in
+`rel13` (release 1.1 in 35 minutes, the ECO with its GDS and SDF files in 12, 16 minutes of
+`signoff run` and 25 of own checks); release 1.1's alone took 2 h 27 min in `rel10` (79 minutes to the GDS and SDF files with one repair round, 30 minutes of `signoff run`
 and 38 minutes of own checks); `rel8`, on eight threads with two repair rounds and partly at low
 scheduling priority beside another run, took 4 h 38 min.
 
