@@ -428,3 +428,28 @@ and a page start inside a page, that a set wins over a clear in the register fil
 registers are reset by ``rst_n`` alone, that the two new flip-flops stay ungated, since a clock gate
 takes at least eight, and that the scan shift simulation's 4,096 cycles cover chains grown
 by two.
+
+Faults found while the ECO was built are listed below, each with the run that found it, the fix
+and what now covers it (``runs/release.rst``, sections 12 and 13, and the commit messages).
+
+- E1. The splice placed fill from the platform's list, with decap cells, where release 1.1 uses
+  plain fill: in attempt ``rel12`` 22,004 decap cells replaced the fill of the whole die, which
+  changed the base layers of every row and raised the own IR check from 3.89 to 4.14 mV. Fix: the
+  fill list comes from the flow's routing settings, and the splice fails unless every changed fill
+  cell lies in a row of a new cell. Covered by the splice's fill check and ``make eco-xor`` (both
+  fail on ``rel12``'s database and pass on ``rel13``'s).
+- E2. ``filler_placement`` received its cell list as several arguments and placed no fill, with no
+  error (development run ``d12``, 2,610 NW.b markers at sign-off DRC). Fix: one argument, and the
+  splice fails when no fill is placed. Covered by sign-off's DRC and the splice's count.
+- E3. The page-taken term first used the one-hot state bit, which equals the synthesized RTL only
+  for reachable state codes, and sign-off's equivalence failed on ``event_page_taken_reg``. Fix:
+  the lane feed's inverted ``new_page`` NAND. Covered by sign-off's ``equiv``.
+- E4. Synthesis of the patched RTL numbered unnamed registers afresh, so equivalence could not pair
+  them. Fix: ``eco/synth_names.py`` gives them release 1.1's names and checks each pair's cell type
+  and pins. Covered by sign-off's ``equiv`` and the script's own failure on a mismatch.
+- E5. New cells were placed in the rows kept beside the state macros and off the site grid. Fix:
+  the held-wire router moves them to reachable free sites on the row's grid outside the hard
+  blockages. Covered by the floorplan check's placement legality and sign-off's ``placement``.
+- E6. ``make signoff`` ran the sign-off before the ECO's files existed, since its rule stood ahead
+  of their list. Fix: the rule follows the list. Covered by the release runs ``rel12`` and
+  ``rel13``, which built the ECO before the sign-off.
