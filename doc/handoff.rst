@@ -178,12 +178,12 @@ sections 6.6 to 6.9 and 8.
 -------------------------
 
 The production tester's strobe timing assumes a core clock insertion delay of at most 3.5 ns from the
-``core_clk`` pad, with at most 0.6 ns of skew. The clock check of run ``rel13`` (release 1.2)
-measured the slow corner's figures below with the final report's extraction. The fast corner's
-are release 1.1's (run ``rel10``, the clock report with the fast corner's 12% less wire
-capacitance): the ECO adds no clock cell and hangs its two flip-flops on an existing leaf, which
-the sign-off ``[frozen]`` clock tree check confirms, and was not measured again at the fast
-corner. Both clocks are within the bounds at every corner.
+``core_clk`` pad, with at most 0.6 ns of skew. On run ``rel13`` (release 1.2), the clock check
+measured the slow corner's figures below with the final report's extraction, and the clock report
+(``checks/clock_report.tcl``) the fast corner's beside them, with the fast corner's 12% less wire
+capacitance. They equal release 1.1's (run ``rel10``): the ECO adds no clock cell and hangs its two
+flip-flops on an existing leaf, which holds 4,336 ``core_clk`` pins in release 1.1. Both clocks
+are within the bounds at every corner.
 
 ===========  =========  ==========  ==========  =========  ==========  ==========  =========
 Clock        Pins       Earliest    Latest      Skew       Earliest    Latest      Skew

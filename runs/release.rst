@@ -643,3 +643,8 @@ rows, as the splice does. On ``rel13``:
 
 On ``rel12``'s build, whose fill held decap cells, it fails (52,508 fill cells changed outside the
 new cells' rows, ``LAYOUT XOR FAIL``).
+
+After the run, ``checks/clock_report.tcl`` at the fast corner (``CORNER=fast``, the Makefile's
+``FAST_LIBS``, one corner a session) on ``rel13``'s two final databases gave ``core_clk`` 4,336
+pins in release 1.1 and 4,338 in the ECO, each with insertion 1.018 to 1.156 ns and skew 0.137 ns,
+and ``byte_clk`` 1.222 to 1.339 ns, skew 0.117 ns, as in ``rel10``.

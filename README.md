@@ -184,7 +184,9 @@ the channel between the two middle row buffers.
 ### Release 1.1 against 1.2
 
 Figures of 1.2 are `rel13`'s: sign-off (`report.json` of its `signoff run --record`), `make
-eco-checks` and `make margins`. Those of 1.1 are `rel10`'s.
+eco-checks` and `make margins`, and the fast corner's clock figures `checks/clock_report.tcl` on
+its final database after the run (which also counts 4,336 `core_clk` pins on its release 1.1
+database). Those of 1.1 are `rel10`'s.
 
 | Figure | 1.1 (`rel10`) | 1.2 (`rel13`) |
 |---|---|---|
@@ -202,8 +204,8 @@ eco-checks` and `make margins`. Those of 1.1 are `rel10`'s.
 | Core power, `test=workload`; next highest run | 44.102 mW; 37.428 mW (`boundary`) | 44.130 mW; 37.454 mW (`boundary`) |
 | Static IR drop at 1.25 x virus power, VDD, VSS | 3.89, 2.63 mV | 3.89, 2.63 mV (maps `runs/ir_vdd_rel13.png`, `runs/ir_vss_rel13.png`) |
 | Static IR drop at the virus power (sign-off) | 0.25% (3.03 mV) | 0.25% (3.03 mV) |
-| `core_clk` insertion and skew, slow | 2.687, 0.335 ns | 2.687, 0.335 ns (4,338 pins) |
-| `byte_clk` insertion and skew, slow | 2.985, 0.245 ns | 2.985, 0.245 ns |
+| `core_clk` insertion and skew, slow (fast) | 2.687, 0.335 ns (1.156, 0.137) | 2.687, 0.335 ns (1.156, 0.137); 4,338 pins against 4,336 |
+| `byte_clk` insertion and skew, slow (fast) | 2.985, 0.245 ns (1.339, 0.117) | 2.985, 0.245 ns (1.339, 0.117) |
 | Port skew, sign-off | 0.149 ns | 0.149 ns |
 | Worst 40 um bin after the tree, at global routing | 84.1%, 84.4% | 84.1%, 84.4% (stages unchanged) |
 | Wire length | 1,657,775 um | 1,662,397 um |
@@ -235,7 +237,6 @@ Open:
   over the change's box with every wire regular found none, nor did sign-off's DRC.
 - The ECO's chain list keeps release 1.1's header line, which names `flow/scan_chains.tcl` as its
   writer, though `eco/page_taken.tcl` wrote it.
-- The fast-corner clock figures of the hand-off note are `rel10`'s, not measured again on the ECO.
 - Release 1.1's final database already holds a 40 um bin of 89.9% after the repair stage (3 bins
   over 85%); the density bound is judged at placement, after the tree and at global routing, which
   the ECO leaves unchanged.
