@@ -4,13 +4,28 @@
 #
 # The wire decoder of the Python binding cannot return a patch, so the
 # ECO's scripts read routing from the DEF text that their session was
-# built from. Imported by eco/route_held.py and eco/splice.py.
+# built from. Imported by eco/route_held.py, eco/splice.py,
+# eco/picture.py and eco/layout_xor.py.
 
 
 def section(text, name):
     """The text of one DEF section, from its header to its END line."""
     start = text.index(f"\n{name} ")
     return text[start:text.index(f"\nEND {name}", start)]
+
+
+def components(text):
+    """Each placed component: master, x, y and orientation by name."""
+    placed = {}
+    for entry in section(text, "COMPONENTS").split("\n    - ")[1:]:
+        tokens = entry.replace("(", " ").replace(")", " ").split()
+        for status in ("PLACED", "FIXED", "FIRM"):
+            if status in tokens:
+                index = tokens.index(status)
+                placed[tokens[0]] = (tokens[1], int(tokens[index + 1]), int(tokens[index + 2]),
+                                     tokens[index + 3])
+                break
+    return placed
 
 
 def net_wiring(text, keywords=("+ ROUTED", "+ FIXED", "+ COVER")):

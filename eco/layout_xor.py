@@ -25,7 +25,7 @@ import time
 import pya
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from def_wiring import net_wiring, path_items, section  # noqa: E402
+from def_wiring import components, net_wiring, path_items  # noqa: E402
 
 
 def fail(message):
@@ -55,20 +55,6 @@ layout_after = pya.Layout()
 layout_after.read(after)
 dbu = layout_after.dbu
 scale = 1.0 / (units * dbu)
-
-def components(def_text):
-    """Each placed component of a DEF: master, x, y and orientation."""
-    placed = {}
-    for entry in section(def_text, "COMPONENTS").split("\n    - ")[1:]:
-        tokens = entry.replace("(", " ").replace(")", " ").split()
-        for status in ("PLACED", "FIXED", "FIRM"):
-            if status in tokens:
-                index = tokens.index(status)
-                placed[tokens[0]] = (tokens[1], int(tokens[index + 1]), int(tokens[index + 2]),
-                                     tokens[index + 3])
-                break
-    return placed
-
 
 places = components(text)
 before_text = open(before_def).read()

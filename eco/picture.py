@@ -18,7 +18,7 @@ import sys
 import pya
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from def_wiring import net_wiring, path_items, section  # noqa: E402
+from def_wiring import components, net_wiring, path_items  # noqa: E402
 
 def_file = globals()["def"]
 text = open(def_file).read()
@@ -49,22 +49,15 @@ scale = 1.0 / (units * dbu)
 #  New cells and the changed nets' wiring, from the DEF's text
 # ------------------------------------------------------------------
 
-components = {}
-for entry in section(text, "COMPONENTS").split("\n    - ")[1:]:
-    tokens = entry.replace("(", " ").replace(")", " ").split()
-    for status in ("PLACED", "FIXED", "FIRM"):
-        if status in tokens:
-            index = tokens.index(status)
-            components[tokens[0]] = (tokens[1], int(tokens[index + 1]), int(tokens[index + 2]))
-            break
+placed = components(text)
 
 cell_layer = layout.layer(pya.LayerInfo(1001, 0, "eco_cells"))
 wire_layer = layout.layer(pya.LayerInfo(1002, 0, "eco_wires"))
 box = pya.Box()
 for name in new_cells:
-    if name not in components:
+    if name not in placed:
         sys.exit(f"picture: new cell {name} is not in {def_file}")
-    master, x, y = components[name]
+    master, x, y, _ = placed[name]
     cell = layout.cell(master)
     if cell is None:
         sys.exit(f"picture: no layout of {master}")
