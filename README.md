@@ -172,7 +172,9 @@ the channel between the two middle row buffers.
   emptied in the clone, ended `SIGNOFF PASS` with 30 checks passed (record 19 of 19) at 23:03.
   `runs/signoff.csv` is its `--record`. `make eco-handoff HANDOFF_RUN=rel13 LAYOUT_COMMIT=07134c0`
   wrote the package (`runs/handoff/`), and `make eco-xor` and `make eco-picture` were run on its
-  build with the scripts of the next commit, which adds them (`runs/release.rst`, section 13).
+  build with the scripts of the landing commit, which add them (`runs/release.rst`, section 13).
+  Later commits add those two targets and `components()` in `eco/def_wiring.py` (the routing and
+  splice scripts that import it are unchanged), and change documents only.
 - `rel12`, the same command on `d61ff45`, passed everything too, but its ECO had replaced release
   1.1's plain fill with the platform's fill list, 22,004 decap cells over the whole die, which
   raised the own IR check from 3.89 to 4.14 mV and changed the base layers of every row. The
