@@ -41,7 +41,8 @@ PLACED     := $(BUILD)/placed.odb
 
 
 .PHONY: all synth floorplan place cts grt route eco final gds signoff checks timing report picture picture-routed eco-picture early fpcheck bist-compare clean \
-    eco-src eco-synth eco-patch eco-route eco-final eco-gds eco-checks eco-handoff eco-xor rebuild-check margins margins-record signoff-base
+    eco-src eco-synth eco-patch eco-route eco-final eco-gds eco-checks eco-handoff eco-xor rebuild-check margins margins-record signoff-base \
+    signoff-eco handoff base-handoff v2-src v2-outputs v2-signoff v2-checks v2-spares v2-margins v2-handoff v2-picture
 all: place
 
 # ------------------------------------------------------------------
@@ -81,7 +82,20 @@ $(NETLIST): $(RTL_FILES) flow/synth.tcl
 #  Layout
 # ------------------------------------------------------------------
 
+# OUTLINE_FIXED names a recorded outline that the layout takes as it
+# stands (release 2.0: flow/outline_rel10.mk); empty sizes the core from
+# the netlist (flow/size.tcl)
+OUTLINE_FIXED ?=
+ifeq ($(OUTLINE_FIXED),)
 OUTLINE := $(BUILD)/outline.mk
+else
+OUTLINE := $(OUTLINE_FIXED)
+endif
+
+# SPARE_CELLS=1 places release 2.0's spare clusters ahead of global
+# placement (flow/spares_place.tcl); releases 1.1 and 1.2 leave it empty
+SPARE_CELLS ?=
+export SPARE_CELLS
 
 SIZE_ENV := \
     SIZE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -97,9 +111,11 @@ SIZE_ENV := \
     PAD_GAP=4 \
     RING_SPACE=60
 
+ifeq ($(OUTLINE_FIXED),)
 $(OUTLINE): $(NETLIST) flow/size.tcl
 	$(SIZE_ENV) openroad -no_init -no_splash -exit flow/size.tcl > $(BUILD)/size.log 2>&1 || (tail $(BUILD)/size.log; false)
 	cat $(BUILD)/outline.txt
+endif
 
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(ROOT)/flow/config.mk \
@@ -113,7 +129,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SOURCES := flow/config.mk flow/protect.tcl flow/pads.tcl flow/tracks.tcl \
     flow/scan.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/fastroute.tcl flow/set_rc.tcl \
     $(wildcard constraints/*.sdc)
-PLACE_SOURCES := flow/place_repair.tcl flow/macro_fence.tcl flow/macro_fence_drop.tcl
+PLACE_SOURCES := flow/place_repair.tcl flow/macro_fence.tcl flow/macro_fence_drop.tcl \
+    $(if $(SPARE_CELLS),flow/spares_place.tcl flow/spares.tcl)
 CTS_SOURCES   := flow/cts_prepare.tcl flow/scan_chains.tcl flow/clock_tree.tcl \
     flow/clock_balance.tcl flow/cts_repair.tcl flow/spread.tcl
 GRT_SOURCES   := flow/route.mk flow/global_route.tcl flow/grt_report.tcl flow/spread.tcl
@@ -130,7 +147,7 @@ FINAL_V    := $(BUILD)/final.v
 CHAINS     := $(BUILD)/scan_chains.txt
 GDS        := $(BUILD)/$(DESIGN).gds
 
-$(FLOORPLAN): $(OUTLINE) $(FLOORPLAN_SOURCES)
+$(FLOORPLAN): $(OUTLINE) $(FLOORPLAN_SOURCES) $(NETLIST)
 	rm -rf $(ORFS_WORK)
 	$(ORFS) floorplan
 	cp $(ORFS_OUT)/2_floorplan.odb $@
@@ -529,7 +546,7 @@ ECO_OUTPUTS := $(ECO_GDS) $(ECO_FINAL_V) $(ECO_CHAINS) $(ECO_SDF_SLOW) $(ECO_SDF
 # stands)
 # Release 1.2: release 1.1 rebuilt (and compared with rel10), then the
 # ECO, its sign-off and every own check on the ECO's database
-signoff: $(GDS) $(FINAL_V) $(CHAINS) $(SDF_SLOW) $(SDF_FAST) $(ECO_OUTPUTS)
+signoff-eco: $(GDS) $(FINAL_V) $(CHAINS) $(SDF_SLOW) $(SDF_FAST) $(ECO_OUTPUTS)
 	status=0; \
 	$(MAKE) --no-print-directory rebuild-check || status=1; \
 	signoff run signoff/$(ECO_DESIGN).toml -D build=$(BUILD) -D eco=$(ECO_BUILD) $(SIGNOFF_ARGS) || status=1; \
@@ -558,6 +575,7 @@ MARGIN_NEW_CELLS ?= $(ECO_CELL_LIST)
 MARGIN_RECORD    ?= runs/margins_rel10.csv
 MARGIN_DIR       ?= $(ECO_BUILD)/reports/margins
 MARGIN_RUN       ?= rel10
+MARGIN_ARGS      ?=
 MARGIN_LOOP = \
 	for mode in $(TIMING_MODES); do for corner in $(TIMING_CORNERS); do \
 	    case $$corner in slow) libs="$(SLOW_LIBS)";; typ) libs="$(TYP_LIBS)";; fast) libs="$(FAST_LIBS)";; esac; \
@@ -572,7 +590,7 @@ margins:
 	rm -rf $(MARGIN_DIR)
 	mkdir -p $(MARGIN_DIR)
 	status=0; $(MARGIN_LOOP); \
-	python3 checks/margins.py $(MARGIN_DIR) --record $(MARGIN_RECORD) \
+	python3 checks/margins.py $(MARGIN_DIR) --record $(MARGIN_RECORD) $(MARGIN_ARGS) \
 	    $(if $(MARGIN_NEW_CELLS),--new-cells $(MARGIN_NEW_CELLS)) || status=1; \
 	exit $$status
 
@@ -591,7 +609,7 @@ eco-checks: $(ECO_OUTPUTS)
 # build folder; -o keeps make from building the ECO's layout files by
 # release 1.1's rules)
 eco-handoff: $(ECO_OUTPUTS)
-	$(MAKE) --no-print-directory handoff BUILD=$(ECO_BUILD) ORFS_OUT=$(ECO_ORFS_OUT) \
+	$(MAKE) --no-print-directory handoff-views BUILD=$(ECO_BUILD) ORFS_OUT=$(ECO_ORFS_OUT) \
 	    FINAL=$(ECO_FINAL) FINAL_V=$(ECO_FINAL_V) GDS=$(ECO_GDS) CHAINS=$(ECO_CHAINS) \
 	    -o $(ECO_FINAL) -o $(ECO_FINAL_V) -o $(ECO_GDS) -o $(ECO_CHAINS)
 
@@ -611,6 +629,106 @@ eco-picture: $(ECO_FINAL)
 	klayout -zz -r eco/picture.py -rd def=$(ECO_ORFS_OUT)/6_final.def -rd png=runs/$(ECO_DESIGN)_change.png \
 	    -rd width=1400 -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp -rd lefs="$(PICTURE_LEFS)" \
 	    -rd cells=$(ECO_CELL_LIST) -rd nets=$(ECO_NET_LIST)
+
+# ------------------------------------------------------------------
+#  Release 2.0: full-layer revision of release 1.2 with spare cells
+# ------------------------------------------------------------------
+
+# Release 1.2's RTL and bench (the locked files with eco/rtl.patch and
+# eco/tb.patch) and 2.0's own bench additions (v2/tb.patch, applied
+# after them) in a copy in 2.0's build folder. 2.0's layout is the whole
+# flow in a sub-make of its own: the same scripts and options as
+# release 1.1, with release 1.1's recorded outline (OUTLINE_FIXED) and
+# the spare clusters (SPARE_CELLS=1), neither of which 1.1 or 1.2 sets.
+V2_DESIGN  := $(DESIGN)_v2
+V2_BUILD   ?= build/$(V2_DESIGN)
+V2_SRC     := $(V2_BUILD)/src
+V2_PATCHES := $(ECO_PATCHES) $(wildcard v2/tb.patch)
+V2_JSON    := $(V2_BUILD)/design.json
+V2_OUTLINE := flow/outline_rel10.mk
+# Bench runs that v2/tb.patch adds, after release 1.2's
+V2_RUNS    := $(shell sed -n 's/^# bench run: *//p' v2/runs.txt 2>/dev/null)
+V2_ORFS_OUT := $(V2_BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base
+V2_FINAL    := $(V2_BUILD)/final.odb
+
+$(V2_JSON): design.json eco/design.py eco/common_toml.py signoff/jbe_chip.toml signoff/jbe_chip.common.toml \
+        $(V2_PATCHES) $(wildcard v2/runs.txt) $(RTL_FILES) $(wildcard tb/*)
+	python3 eco/common_toml.py --check
+	rm -rf $(V2_SRC)
+	mkdir -p $(V2_SRC)
+	cp -r rtl tb $(V2_SRC)/
+	set -e; for patch in $(V2_PATCHES); do patch -d $(V2_SRC) -p1 --no-backup-if-mismatch -s < $$patch; done
+	python3 eco/design.py design.json $(V2_SRC) $(V2_RUNS) > $@
+
+v2-src: $(V2_JSON)
+
+V2_MAKE = $(MAKE) --no-print-directory BUILD=$(V2_BUILD) OUTLINE_FIXED=$(V2_OUTLINE) SPARE_CELLS=1 \
+    RTL_FILES="$$(ls $(V2_SRC)/rtl/*.sv | tr '\n' ' ')" IR_RUN=$(V2_DESIGN)
+
+# Any target of release 1.1's flow on 2.0's build: make v2-place,
+# v2-grt, v2-final, v2-fpcheck FPCHECK_STAGES="place cts grt", ...
+v2-%: $(V2_JSON)
+	$(V2_MAKE) $*
+
+V2_OUTPUTS := $(V2_BUILD)/$(DESIGN).gds $(V2_BUILD)/final.v $(V2_BUILD)/scan_chains.txt \
+    $(V2_BUILD)/final_slow.sdf $(V2_BUILD)/final_fast.sdf
+
+v2-outputs: $(V2_JSON)
+	$(V2_MAKE) $(V2_OUTPUTS)
+
+# The spare clusters on 2.0's final database: count, area, reach of
+# each kind, ties, clock and scan (checks/spares.py)
+v2-spares:
+	openroad -python -no_splash -exit checks/spares.py $(V2_FINAL) $(V2_BUILD)/scan_chains.txt
+
+# Each path group's worst setup and hold against release 1.2's
+# (rel13's record); falls of more than 50 ps are listed for tracing
+v2-margins:
+	$(MAKE) --no-print-directory margins MARGIN_DB=$(V2_FINAL) MARGIN_SPEF=$(V2_ORFS_OUT)/6_final.spef \
+	    MARGIN_NEW_CELLS= MARGIN_RECORD=runs/margins_rel13.csv MARGIN_DIR=$(V2_BUILD)/reports/margins \
+	    MARGIN_ARGS="--compare 50"
+
+# Every own check on 2.0's final database: release 1.1's set (density
+# at placement, after the tree and at global routing), the spare check
+# and the margins against rel13
+v2-checks: v2-outputs
+	status=0; \
+	$(V2_MAKE) checks || status=1; \
+	$(MAKE) --no-print-directory v2-spares || status=1; \
+	$(MAKE) --no-print-directory v2-margins || status=1; \
+	exit $$status
+
+v2-signoff: v2-outputs $(FINAL)
+	signoff run signoff/$(V2_DESIGN).toml -D build=$(BUILD) -D v2=$(V2_BUILD) $(SIGNOFF_ARGS)
+
+# The hand-off views of 2.0's database (flow/handoff.mk on 2.0's build),
+# the release's hand-off; base-handoff gives release 1.1's
+handoff: v2-handoff
+
+base-handoff: $(GDS) $(FINAL_V) $(CHAINS)
+	$(MAKE) --no-print-directory handoff-views
+
+v2-handoff: v2-outputs
+	$(MAKE) --no-print-directory handoff-views BUILD=$(V2_BUILD) ORFS_OUT=$(V2_ORFS_OUT) \
+	    FINAL=$(V2_FINAL) FINAL_V=$(V2_BUILD)/final.v GDS=$(V2_BUILD)/$(DESIGN).gds CHAINS=$(V2_BUILD)/scan_chains.txt \
+	    SPARE_LIST=1 -o $(V2_FINAL) -o $(V2_BUILD)/final.v -o $(V2_BUILD)/$(DESIGN).gds -o $(V2_BUILD)/scan_chains.txt
+
+# Layout picture of 2.0 with the spare clusters marked
+v2-picture: v2-outputs
+	klayout -zz -r flow/picture.py -rd def=$(V2_ORFS_OUT)/6_final.def -rd png=runs/$(V2_DESIGN)_routed.png \
+	    -rd size=1200 -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp -rd lefs="$(PICTURE_LEFS)" -rd mark=spare_
+
+# Release 2.0: release 1.1's final database (the frozen start) rebuilt
+# and compared with rel10, 2.0 built by the whole flow, its sign-off and
+# every own check on its final database. Releases 1.1 and 1.2 keep their
+# own targets (signoff-base, signoff-eco).
+signoff: $(GDS) $(FINAL_V) $(CHAINS) $(SDF_SLOW) $(SDF_FAST)
+	status=0; \
+	$(MAKE) --no-print-directory rebuild-check || status=1; \
+	$(MAKE) --no-print-directory v2-outputs || exit 1; \
+	$(MAKE) --no-print-directory v2-signoff || status=1; \
+	$(MAKE) --no-print-directory v2-checks || status=1; \
+	exit $$status
 
 margins-record:
 	rm -rf $(MARGIN_DIR)

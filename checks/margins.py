@@ -3,7 +3,8 @@
 #  margins.py    path group margins against a recorded run
 # ------------------------------------------------------------------
 """Usage: margins.py TABLE_DIR --record RECORD [--new-cells FILE]
-       margins.py TABLE_DIR --write RECORD --note TEXT
+       margins.py TABLE_DIR --record RECORD --compare PS
+       margins.py TABLE_DIR --write RECORD --note TEXT [--drop-new-paths]
 
 TABLE_DIR holds the tables of checks/margins.tcl, one per mode and
 corner (MODE.CORNER.csv)."""
@@ -87,8 +88,9 @@ def order(key):
     return MODES.index(mode), CORNERS.index(corner), CHECKS.index(check), group == NEW_PATHS, group
 
 
-def compare(record, now, new_cells):
+def compare(record, now, new_cells, fall_ps=None):
     misses = 0
+    falls = 0
 
     def line(key, label, before, after, verdict, note=""):
         nonlocal misses
@@ -111,7 +113,10 @@ def compare(record, now, new_cells):
             line(key, "record", before, after, "pass")
         elif before is None or after is None:
             line(key, "record", before, after, "FAIL", "  (paths on one side only)")
-        elif after < before - ALLOWED_LOSS_PS:
+        elif fall_ps is not None and after < before - fall_ps:
+            falls += 1
+            line(key, "record", before, after, "fall", f"  ({now[key][1]} -> {now[key][2]})")
+        elif fall_ps is None and after < before - ALLOWED_LOSS_PS:
             line(key, "record", before, after, "FAIL", f"  ({now[key][2]})")
         else:
             line(key, "record", before, after, "pass")
@@ -134,6 +139,8 @@ def compare(record, now, new_cells):
                 line(key, "limit", limit, after, "FAIL", f"  ({now[key][2]})")
             else:
                 line(key, "limit", limit, after, "pass")
+    if fall_ps is not None:
+        print(f"margins: {falls} groups fell by more than {fall_ps} ps against the record")
     if new_cells is not None:
         for check in CHECKS:
             if check not in timed:
@@ -142,7 +149,9 @@ def compare(record, now, new_cells):
     return misses
 
 
-def write_record(now, path, note):
+def write_record(now, path, note, drop_new_paths=False):
+    if drop_new_paths:
+        now = {key: row for key, row in now.items() if key[3] != NEW_PATHS}
     if any(key[3] == NEW_PATHS for key in now):
         raise TableError("a record takes no paths through added cells")
     with open(path, "w", newline="") as output:
@@ -152,6 +161,7 @@ def write_record(now, path, note):
         for key in sorted(now, key=order):
             slack, startpoint, endpoint = now[key]
             writer.writerow([*key, "none" if slack is None else f"{slack / 1000:.3f}", startpoint, endpoint])
+    return len(now)
 
 
 class Parser(argparse.ArgumentParser):
@@ -168,15 +178,19 @@ def main():
     parser.add_argument("--new-cells", type=Path)
     parser.add_argument("--write", type=Path)
     parser.add_argument("--note")
+    parser.add_argument("--compare", type=int, metavar="PS")
+    parser.add_argument("--drop-new-paths", action="store_true")
     options = parser.parse_args()
     if (options.record is None) == (options.write is None) or (options.write and not options.note):
         parser.error("give either --record, or --write with --note")
+    if options.compare is not None and (options.record is None or options.new_cells is not None or options.compare < 0):
+        parser.error("--compare takes a record, no new cells and a fall of 0 ps or more")
 
     try:
         now = read_tables(options.tables)
         if options.write:
-            write_record(now, options.write, options.note)
-            print(f"margins: {len(now)} rows written to {options.write}")
+            count = write_record(now, options.write, options.note, options.drop_new_paths)
+            print(f"margins: {count} rows written to {options.write}")
             return 0
         if options.new_cells is not None and not options.new_cells.is_file():
             raise TableError(f"{options.new_cells} not found")
@@ -188,7 +202,7 @@ def main():
         print("MARGIN CHECK FAIL")
         return 1
 
-    misses = compare(record, now, options.new_cells)
+    misses = compare(record, now, options.new_cells, options.compare)
     print("MARGIN CHECK FAIL" if misses else "MARGIN CHECK PASS")
     return 1 if misses else 0
 

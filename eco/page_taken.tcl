@@ -195,7 +195,12 @@ set chains_in  [open $::env(ECO_CHAINS_IN)]
 set chains_out [open $::env(ECO_CHAINS_OUT) w]
 set stitched 0
 set chain_lines {}
+set retitled 0
 while {[gets $chains_in line] >= 0} {
+    if {[string match "# scan_chains.txt *written by *" $line]} {
+        set line "# scan_chains.txt    written by eco/page_taken.tcl, from release 1.1's list of flow/scan_chains.tcl"
+        incr retitled
+    }
     if {$line eq "u_core.u_regs.status\[0\]_reg"} {
         lappend chain_lines u_core.u_regs.event_page_taken_reg u_core.u_regs.event_enable_reg
         incr stitched
@@ -203,6 +208,9 @@ while {[gets $chains_in line] >= 0} {
     lappend chain_lines $line
 }
 close $chains_in
+if {$retitled != 1} {
+    error "page_taken: the title line of $::env(ECO_CHAINS_IN) found $retitled times"
+}
 if {$stitched != 1} {
     error "page_taken: status\[0\]_reg found $stitched times in $::env(ECO_CHAINS_IN)"
 }

@@ -73,6 +73,12 @@ ifeq ($(MACRO_PIN_CELLS),1)
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/macro_fence.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/macro_fence_drop.tcl
 endif
+# Release 2.0 (SPARE_CELLS=1) places and fixes its spare clusters first
+# (flow/spares_place.tcl, flow/spares.tcl); releases 1.1 and 1.2 leave
+# the variable unset
+ifeq ($(SPARE_CELLS),1)
+export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/spares_place.tcl
+endif
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 
 # The placement optimizer stops with "bad optional access" on this

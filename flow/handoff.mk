@@ -29,7 +29,7 @@ HANDOFF_ENV := \
     HANDOFF_DIR=$(HANDOFF) \
     HANDOFF_DB=$(FINAL)
 
-.PHONY: handoff
+.PHONY: handoff-views
 
 # ------------------------------------------------------------------
 #  Layout copies
@@ -119,11 +119,29 @@ HANDOFF_LIST := \
     --collect scan_shift_log='scan_shift*/**/*.log' \
     --collect bist_log='bist_sim/*.log'
 
-handoff: $(HANDOFF_COPIES) $(HANDOFF_SESSION) $(HANDOFF_SPEFS) $(HANDOFF_MODELS) $(HANDOFF_PINS)
+# ------------------------------------------------------------------
+#  Spare cells
+# ------------------------------------------------------------------
+
+# Release 2.0's spare cells with their places and tie nets, for a later
+# metal-only change (SPARE_LIST=1)
+ifeq ($(SPARE_LIST),1)
+HANDOFF_SPARES := $(HANDOFF)/$(DESIGN).spares.csv
+HANDOFF_LIST   += --view spare_list=$(DESIGN).spares.csv
+
+$(HANDOFF_SPARES): $(FINAL) flow/spare_list.py
+	mkdir -p $(HANDOFF)
+	openroad -python -no_splash -exit flow/spare_list.py $(FINAL) $@ \
+	    > $(HANDOFF)/spare_list.log 2>&1 || (tail -20 $(HANDOFF)/spare_list.log; false)
+endif
+
+# Every view of the layout in BUILD; make handoff, eco-handoff and
+# base-handoff name the release
+handoff-views: $(HANDOFF_COPIES) $(HANDOFF_SESSION) $(HANDOFF_SPEFS) $(HANDOFF_MODELS) $(HANDOFF_PINS) $(HANDOFF_SPARES)
 	rm -rf $(HANDOFF)/ir $(HANDOFF)/scan_shift* $(HANDOFF)/bist_sim
 	status=0; \
 	python3 flow/manifest.py --handoff $(HANDOFF) --build $(BUILD) --run $(HANDOFF_RUN) \
 	    --layout-commit "$(LAYOUT_COMMIT)" --output $(HANDOFF)/manifest.csv $(HANDOFF_LIST) || status=1; \
 	mkdir -p $(HANDOFF_RECORD); \
-	cp $(HANDOFF_PINS) $(HANDOFF)/manifest.csv $(HANDOFF_RECORD)/ || status=1; \
+	cp $(HANDOFF_PINS) $(HANDOFF_SPARES) $(HANDOFF)/manifest.csv $(HANDOFF_RECORD)/ || status=1; \
 	exit $$status

@@ -149,6 +149,9 @@ set flops {}
 set first_stages [dict create]
 foreach inst [$block getInsts] {
     if {![string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} continue
+    # Release 2.0's spare flip-flops keep their scan inputs tied
+    # (flow/spares.tcl) and join no chain
+    if {[string match spare_* [$inst getName]]} continue
     lappend flops $inst
     if {[string match *sync*.meta_reg [$inst getName]]} {
         set loads {}

@@ -1,0 +1,497 @@
+# ------------------------------------------------------------------
+#  spares.tcl    spare cell clusters, placed and fixed ahead of global
+#                placement (release 2.0, SPARE_CELLS=1)
+# ------------------------------------------------------------------
+#
+# A later fix in metal only needs gates that already stand on the die.
+# Each cluster holds one fixed mix: two scan flip-flops, two each of
+# nand2, nor2 and inv, one each of a21oi, o21ai, a21o, mux2, xor2 and
+# buf_4, two antenna diodes, and the tie cells that their inputs need.
+# The mix covers the cell kinds of release 1.2's change (one flip-flop
+# kind, and- and or-type gates, a mux) and adds a strong buffer and the
+# diodes that a metal-only change cannot otherwise add.
+#
+# Clusters stand at corners of the 40 um bins, four rows high and 20 um
+# wide, so that each of the four bins that meet there takes a quarter of
+# one (about 5 points of a bin). Their places are chosen before global
+# placement and fixed, so that the placer's density counts them and the
+# 85% bin bound is judged with them in. The corners are chosen greedily
+# until every sample point of the free rows lies within spare_reach
+# (Manhattan) of a cluster's centre; the samples stand spare_sample
+# apart, so that every cell on a row lies within spare_reach plus
+# spare_sample of one.
+#
+# No cluster stands in a macro's halo, on a hard placement blockage (the
+# rows kept for hold cells above and below the spine), or in the bands
+# beside the state macros' pin edges where flow/macro_fence.tcl places
+# the macros' pin cells and keeps every third row for hold cells.
+#
+# Inputs are tied: D, SCD and SCE and every gate input low, RESET_B and
+# the diodes high, at most eight pins a tie cell (Liberty's fanout
+# limit). Outputs stay open. The flip-flops' clock pins join core_clk's
+# ungated net at the pad, so that the trunk (flow/clock_tree.tcl) hangs
+# them on its taps by place and the tree builder balances them as
+# sinks. Supplies are connected before the gates are set dont_touch,
+# since global_connect skips dont_touch cells; the flip-flops stay free
+# of it, since the tree builder stops on a dont_touch sink. The scan
+# chain script (flow/scan_chains.tcl) leaves every spare_* cell out.
+#
+# Names: spare_<column>_<row>_<kind><n>, column and row being the
+# cluster centre's bin corner in 40 um steps.
+
+set spare_block  [ord::get_db_block]
+set spare_dbu    [$spare_block getDbUnitsPerMicron]
+set spare_db     [ord::get_db]
+
+set spare_bin     40.0
+set spare_reach   140.0
+set spare_sample  10.0
+set spare_halo    10.0
+# Band beside a state macro's pin edge that flow/macro_fence.tcl fills:
+# its fence_band of 80 um beyond the 10 um halo
+set spare_fence   90.0
+set spare_tie_fanout 8
+
+# The mix, by rows from the bottom of the cluster: kind, cell
+set spare_rows {
+    {{dff sg13g2_sdfrbp_1}}
+    {{dff sg13g2_sdfrbp_1}}
+    {{mux sg13g2_mux2_1} {xor sg13g2_xor2_1} {buf sg13g2_buf_4} {ao sg13g2_a21o_1} {aoi sg13g2_a21oi_1}}
+    {{oai sg13g2_o21ai_1} {nand sg13g2_nand2_1} {nand sg13g2_nand2_1} {nor sg13g2_nor2_1} {nor sg13g2_nor2_1}
+     {inv sg13g2_inv_1} {inv sg13g2_inv_1} {diode sg13g2_antennanp} {diode sg13g2_antennanp}}
+}
+# Tie cells are appended to the rows with room, lows first
+set spare_high_pins {RESET_B}
+set spare_high_kinds {diode}
+
+proc spare_um {value} {
+    return [expr {double($value) / $::spare_dbu}]
+}
+
+proc spare_width {cell} {
+    return [[$::spare_db findMaster $cell] getWidth]
+}
+
+# ------------------------------------------------------------------
+#  Free rows and what no cluster may cover
+# ------------------------------------------------------------------
+
+set spare_core [$spare_block getCoreArea]
+set spare_keepout {}
+set spare_state_macros {}
+foreach inst [$spare_block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set box [$inst getBBox]
+    set halo [expr {round($spare_halo * $spare_dbu)}]
+    lappend spare_keepout [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    if {[string match RM_IHPSG13_2P_256x32* [$master getName]]} {
+        lappend spare_state_macros $inst
+    }
+}
+if {[llength $spare_state_macros] != 2} {
+    error "spares: expected 2 state macros, found [llength $spare_state_macros]"
+}
+
+# The pin edge of each state macro, by the side with more signal pins
+set spare_fence_dbu [expr {round($spare_fence * $spare_dbu)}]
+foreach macro $spare_state_macros {
+    set box [$macro getBBox]
+    set west 0
+    set east 0
+    foreach iterm [$macro getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set pin [$iterm getBBox]
+        if {[$pin xMin] <= [$box xMin]} { incr west }
+        if {[$pin xMax] >= [$box xMax]} { incr east }
+    }
+    if {$west == $east} {
+        error "spares: [$macro getName] has $west pins on its west and $east on its east edge"
+    }
+    if {$west > $east} {
+        lappend spare_keepout [list [expr {[$box xMin] - $spare_fence_dbu}] [$box yMin] [$box xMin] [$box yMax]]
+    } else {
+        lappend spare_keepout [list [$box xMax] [$box yMin] [expr {[$box xMax] + $spare_fence_dbu}] [$box yMax]]
+    }
+}
+set spare_blockages 0
+foreach blockage [$spare_block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    lappend spare_keepout [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    incr spare_blockages
+}
+
+proc spare_overlaps {x0 y0 x1 y1} {
+    foreach box $::spare_keepout {
+        lassign $box bx0 by0 bx1 by1
+        if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Rows by their lower edge: each a list of {xmin xmax orient site_width}
+set spare_row_y {}
+array unset spare_row
+foreach row [$spare_block getRows] {
+    set box [$row getBBox]
+    set y [$box yMin]
+    if {![info exists spare_row($y)]} {
+        lappend spare_row_y $y
+        set spare_row($y) {}
+    }
+    lappend spare_row($y) [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth] [$row getOrigin]]
+    set spare_row_height [$box dy]
+}
+set spare_row_y [lsort -integer $spare_row_y]
+
+# The row segment that holds x0..x1 at height y, or an empty list
+proc spare_segment {y x0 x1} {
+    if {![info exists ::spare_row($y)]} {
+        return {}
+    }
+    foreach segment $::spare_row($y) {
+        lassign $segment sx0 sx1
+        if {$x0 >= $sx0 && $x1 <= $sx1} {
+            return $segment
+        }
+    }
+    return {}
+}
+
+# ------------------------------------------------------------------
+#  Cluster sites at the bin corners
+# ------------------------------------------------------------------
+
+set spare_row_widths {}
+set spare_lows 0
+set spare_highs 0
+foreach row $spare_rows {
+    set width 0
+    foreach member $row {
+        lassign $member kind cell
+        incr width [spare_width $cell]
+        set master [$spare_db findMaster $cell]
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+            if {[$mterm getName] eq "CLK"} continue
+            if {[$mterm getName] in $spare_high_pins || $kind in $spare_high_kinds} {
+                incr spare_highs
+            } else {
+                incr spare_lows
+            }
+        }
+    }
+    lappend spare_row_widths $width
+}
+set spare_low_ties  [expr {int(ceil($spare_lows / double($spare_tie_fanout)))}]
+set spare_high_ties [expr {int(ceil($spare_highs / double($spare_tie_fanout)))}]
+
+# Tie cells go into the narrowest rows, one at a time
+set tie_width [spare_width sg13g2_tielo]
+set ties [concat [lrepeat $spare_low_ties {tielo sg13g2_tielo}] [lrepeat $spare_high_ties {tiehi sg13g2_tiehi}]]
+foreach tie $ties {
+    set narrowest 0
+    for {set i 1} {$i < [llength $spare_row_widths]} {incr i} {
+        if {[lindex $spare_row_widths $i] < [lindex $spare_row_widths $narrowest]} {
+            set narrowest $i
+        }
+    }
+    lset spare_rows $narrowest [concat [lindex $spare_rows $narrowest] [list $tie]]
+    lset spare_row_widths $narrowest [expr {[lindex $spare_row_widths $narrowest] + $tie_width}]
+}
+set spare_width_dbu [tcl::mathfunc::max {*}$spare_row_widths]
+set spare_height_rows [llength $spare_rows]
+
+# A cluster centred on bin corner (cx, cy): the row whose lower edge is
+# nearest cy is its upper middle row. Returns the rows' lower edges and
+# the left edge on the site grid, or an empty list where it cannot stand.
+proc spare_site {cx cy} {
+    set nearest -1
+    set best 0
+    for {set i 0} {$i < [llength $::spare_row_y]} {incr i} {
+        set distance [expr {abs([lindex $::spare_row_y $i] - $cy)}]
+        if {$nearest < 0 || $distance < $best} {
+            set nearest $i
+            set best $distance
+        }
+    }
+    set first [expr {$nearest - $::spare_height_rows / 2}]
+    set last [expr {$first + $::spare_height_rows - 1}]
+    if {$first < 0 || $last >= [llength $::spare_row_y]} {
+        return {}
+    }
+    set ys [lrange $::spare_row_y $first $last]
+    # consecutive rows only
+    for {set i 1} {$i < [llength $ys]} {incr i} {
+        if {[lindex $ys $i] - [lindex $ys [expr {$i - 1}]] != $::spare_row_height} {
+            return {}
+        }
+    }
+    set y0 [lindex $ys 0]
+    set y1 [expr {[lindex $ys end] + $::spare_row_height}]
+    set x0 [expr {$cx - $::spare_width_dbu / 2}]
+    # the row segment nearest the centre, for its site grid
+    set segment {}
+    foreach candidate $::spare_row($y0) {
+        lassign $candidate sx0 sx1
+        if {$cx >= $sx0 && $cx <= $sx1} {
+            set segment $candidate
+        }
+    }
+    if {$segment eq {}} {
+        return {}
+    }
+    lassign $segment sx0 sx1 orient site origin
+    # On the site grid, shifted by up to ten sites either way to clear a
+    # keep-out edge
+    set origin_x [lindex $origin 0]
+    set grid_x [expr {$origin_x + (($x0 - $origin_x) / $site) * $site}]
+    foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10} {
+        set x0 [expr {$grid_x + $shift * $site}]
+        set x1 [expr {$x0 + $::spare_width_dbu}]
+        set fits 1
+        foreach y $ys {
+            if {[spare_segment $y $x0 $x1] eq {}} {
+                set fits 0
+                break
+            }
+        }
+        if {$fits && ![spare_overlaps $x0 $y0 $x1 $y1]} {
+            return [list $x0 $ys]
+        }
+    }
+    return {}
+}
+
+set bin [expr {round($spare_bin * $spare_dbu)}]
+set candidates {}
+for {set cx [expr {(([$spare_core xMin] + $bin - 1) / $bin) * $bin}]} {$cx <= [$spare_core xMax]} {incr cx $bin} {
+    for {set cy [expr {(([$spare_core yMin] + $bin - 1) / $bin) * $bin}]} {$cy <= [$spare_core yMax]} {incr cy $bin} {
+        set site [spare_site $cx $cy]
+        if {$site ne {}} {
+            lappend candidates [list $cx $cy {*}$site]
+        }
+    }
+}
+
+# Sample points along the free rows, every spare_sample in both axes
+set sample [expr {round($spare_sample * $spare_dbu)}]
+set points {}
+set last_y -1000000000
+foreach y $spare_row_y {
+    if {$y - $last_y < $sample} continue
+    set last_y $y
+    set py [expr {$y + $spare_row_height / 2}]
+    foreach segment $spare_row($y) {
+        lassign $segment sx0 sx1
+        for {set px [expr {$sx0 + $sample / 2}]} {$px < $sx1} {incr px $sample} {
+            lappend points [list $px $py]
+        }
+    }
+}
+
+# Greedy cover: each round takes the candidate that reaches most of the
+# points not yet reached, the first in bin order on a tie
+set reach [expr {round($spare_reach * $spare_dbu)}]
+set covers {}
+for {set c 0} {$c < [llength $candidates]} {incr c} {
+    lassign [lindex $candidates $c] cx cy
+    set list {}
+    for {set p 0} {$p < [llength $points]} {incr p} {
+        lassign [lindex $points $p] px py
+        if {abs($px - $cx) + abs($py - $cy) <= $reach} {
+            lappend list $p
+        }
+    }
+    lappend covers $list
+}
+set reached [lrepeat [llength $points] 0]
+set left [llength $points]
+set chosen {}
+while {$left > 0} {
+    set best -1
+    set best_count 0
+    for {set c 0} {$c < [llength $candidates]} {incr c} {
+        set count 0
+        foreach p [lindex $covers $c] {
+            if {![lindex $reached $p]} { incr count }
+        }
+        if {$count > $best_count} {
+            set best $c
+            set best_count $count
+        }
+    }
+    if {$best < 0} {
+        error "spares: $left of [llength $points] row points lie beyond $spare_reach um of every cluster site"
+    }
+    lappend chosen $best
+    foreach p [lindex $covers $best] {
+        if {![lindex $reached $p]} {
+            lset reached $p 1
+            incr left -1
+        }
+    }
+}
+
+# A chosen site whose points the other chosen sites all reach is
+# dropped, the last chosen first
+set reach_count [lrepeat [llength $points] 0]
+foreach c $chosen {
+    foreach p [lindex $covers $c] {
+        lset reach_count $p [expr {[lindex $reach_count $p] + 1}]
+    }
+}
+set greedy_count [llength $chosen]
+foreach c [lreverse $chosen] {
+    set needed 0
+    foreach p [lindex $covers $c] {
+        if {[lindex $reach_count $p] == 1} {
+            set needed 1
+            break
+        }
+    }
+    if {!$needed} {
+        set chosen [lsearch -all -inline -not -exact $chosen $c]
+        foreach p [lindex $covers $c] {
+            lset reach_count $p [expr {[lindex $reach_count $p] - 1}]
+        }
+    }
+}
+puts "spares: greedy cover took $greedy_count sites, [llength $chosen] after dropping those that others cover"
+
+# ------------------------------------------------------------------
+#  Cells, ties and clock
+# ------------------------------------------------------------------
+
+set clock_pad_net [[$spare_block findBTerm core_clk] getNet]
+set clock_net ""
+foreach pin [$clock_pad_net getITerms] {
+    set pad_pin [[$pin getInst] findITerm p2c]
+    if {$pad_pin ne "NULL"} {
+        set clock_net [$pad_pin getNet]
+    }
+}
+if {$clock_net eq "" || $clock_net eq "NULL"} {
+    error "spares: core_clk's pad net not found"
+}
+
+proc spare_net {name} {
+    set net [$::spare_block findNet $name]
+    if {$net ne "NULL"} {
+        error "spares: net $name exists already"
+    }
+    set net [odb::dbNet_create $::spare_block $name]
+    $net setSigType SIGNAL
+    return $net
+}
+
+set spare_insts {}
+set spare_gates {}
+set spare_area 0
+foreach c [lsort -integer $chosen] {
+    lassign [lindex $candidates $c] cx cy x0 ys
+    set prefix [format "spare_%d_%d" [expr {$cx / $bin}] [expr {$cy / $bin}]]
+    set counts [dict create]
+    set members {}
+    foreach row $spare_rows y $ys {
+        set x $x0
+        set segment [spare_segment $y $x0 [expr {$x0 + $spare_width_dbu}]]
+        set orient [lindex $segment 2]
+        foreach member $row {
+            lassign $member kind cell
+            set n [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+            dict set counts $kind [expr {$n + 1}]
+            set master [$spare_db findMaster $cell]
+            set inst [odb::dbInst_create $spare_block $master ${prefix}_$kind$n]
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            incr x [$master getWidth]
+            set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight]}]
+            lappend members [list $kind $inst]
+            lappend spare_insts $inst
+        }
+    }
+
+    # Tie cells' nets, then every input pin in order of the rows
+    set tie_nets(low) {}
+    set tie_nets(high) {}
+    foreach member $members {
+        lassign $member kind inst
+        if {$kind eq "tielo"} {
+            set net [spare_net [$inst getName]_net]
+            [$inst findITerm L_LO] connect $net
+            lappend tie_nets(low) [list $net 0]
+        } elseif {$kind eq "tiehi"} {
+            set net [spare_net [$inst getName]_net]
+            [$inst findITerm L_HI] connect $net
+            lappend tie_nets(high) [list $net 0]
+        }
+    }
+    foreach member $members {
+        lassign $member kind inst
+        if {$kind in {tielo tiehi}} continue
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+            if {[$mterm getName] eq "CLK"} {
+                $iterm connect $clock_net
+                continue
+            }
+            if {[$mterm getName] in $spare_high_pins || $kind in $spare_high_kinds} {
+                set level high
+            } else {
+                set level low
+            }
+            set done 0
+            for {set i 0} {$i < [llength $tie_nets($level)]} {incr i} {
+                lassign [lindex $tie_nets($level) $i] net used
+                if {$used < $spare_tie_fanout} {
+                    $iterm connect $net
+                    lset tie_nets($level) $i [list $net [expr {$used + 1}]]
+                    set done 1
+                    break
+                }
+            }
+            if {!$done} {
+                error "spares: no tie cell left in $prefix for [$inst getName]/[$mterm getName]"
+            }
+        }
+        if {$kind ne "dff"} {
+            lappend spare_gates $inst
+        }
+    }
+    foreach member $members {
+        lassign $member kind inst
+        if {$kind in {tielo tiehi}} {
+            lappend spare_gates $inst
+        }
+    }
+}
+
+# Supplies first, then the gates' flag: global_connect skips dont_touch
+# cells. The flip-flops stay free of it for the tree builder.
+global_connect
+foreach inst $spare_gates {
+    $inst setDoNotTouch 1
+}
+foreach inst $spare_insts {
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "spares: [$inst getName]/[$mterm getName] has no supply"
+        }
+    }
+}
+
+puts [format "spares: %d clusters of %d cells (%d rows, %.2f um wide), %d cells, %.0f um2, %d flip-flops on %s" \
+    [llength $chosen] [expr {[llength $spare_insts] / max(1, [llength $chosen])}] $spare_height_rows \
+    [spare_um $spare_width_dbu] [llength $spare_insts] [expr {$spare_area / $spare_dbu / $spare_dbu}] \
+    [expr {2 * [llength $chosen]}] [$clock_net getName]]
+puts [format "spares: %d candidate corners, %d row points within %.0f um of a cluster centre, %d hard blockages and %d macros kept out" \
+    [llength $candidates] [llength $points] $spare_reach $spare_blockages [expr {[llength $spare_keepout] - $spare_blockages - 2}]]
