@@ -268,10 +268,51 @@ proc spare_site {cx cy} {
     return {}
 }
 
+# Free row area of each 40 um bin, hard blockages taken out. A quarter
+# cluster in a bin that a core edge, a halo or the kept rows cut is a
+# large share of it (86% at placement in trial v2a), so a corner takes a
+# cluster only where all four bins are nearly whole.
 set bin [expr {round($spare_bin * $spare_dbu)}]
+array unset spare_free
+proc spare_add_free {x0 y0 x1 y1 sign} {
+    set bin $::bin
+    for {set by [expr {$y0 / $bin}]} {$by * $bin < $y1} {incr by} {
+        set dy [expr {min($y1, ($by + 1) * $bin) - max($y0, $by * $bin)}]
+        for {set bx [expr {$x0 / $bin}]} {$bx * $bin < $x1} {incr bx} {
+            set dx [expr {min($x1, ($bx + 1) * $bin) - max($x0, $bx * $bin)}]
+            if {![info exists ::spare_free($bx,$by)]} {
+                set ::spare_free($bx,$by) 0.0
+            }
+            set ::spare_free($bx,$by) [expr {$::spare_free($bx,$by) + $sign * double($dx) * $dy}]
+        }
+    }
+}
+foreach row [$spare_block getRows] {
+    set box [$row getBBox]
+    spare_add_free [$box xMin] [$box yMin] [$box xMax] [$box yMax] 1
+}
+foreach blockage [$spare_block getBlockages] {
+    if {[$blockage isSoft]} continue
+    set box [$blockage getBBox]
+    spare_add_free [$box xMin] [$box yMin] [$box xMax] [$box yMax] -1
+}
+set spare_whole_bin 0.8
+proc spare_whole_corner {cx cy} {
+    set limit [expr {$::spare_whole_bin * double($::bin) * $::bin}]
+    foreach bx [list [expr {$cx / $::bin - 1}] [expr {$cx / $::bin}]] {
+        foreach by [list [expr {$cy / $::bin - 1}] [expr {$cy / $::bin}]] {
+            if {![info exists ::spare_free($bx,$by)] || $::spare_free($bx,$by) < $limit} {
+                return 0
+            }
+        }
+    }
+    return 1
+}
+
 set candidates {}
 for {set cx [expr {(([$spare_core xMin] + $bin - 1) / $bin) * $bin}]} {$cx <= [$spare_core xMax]} {incr cx $bin} {
     for {set cy [expr {(([$spare_core yMin] + $bin - 1) / $bin) * $bin}]} {$cy <= [$spare_core yMax]} {incr cy $bin} {
+        if {![spare_whole_corner $cx $cy]} continue
         set site [spare_site $cx $cy]
         if {$site ne {}} {
             lappend candidates [list $cx $cy {*}$site]
@@ -438,11 +479,11 @@ foreach c [lsort -integer $chosen] {
         if {$kind in {tielo tiehi}} continue
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
-            if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
             if {[$mterm getName] eq "CLK"} {
                 $iterm connect $clock_net
                 continue
             }
+            if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
             if {[$mterm getName] in $spare_high_pins || $kind in $spare_high_kinds} {
                 set level high
             } else {
@@ -472,6 +513,20 @@ foreach c [lsort -integer $chosen] {
             lappend spare_gates $inst
         }
     }
+}
+
+set spare_clocked 0
+foreach inst $spare_insts {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL"} {
+        if {[$clock_pin getNet] ne $clock_net} {
+            error "spares: [$inst getName]/CLK is not on [$clock_net getName]"
+        }
+        incr spare_clocked
+    }
+}
+if {$spare_clocked != 2 * [llength $chosen]} {
+    error "spares: $spare_clocked clock pins on [$clock_net getName] for [llength $chosen] clusters"
 }
 
 # Supplies first, then the gates' flag: global_connect skips dont_touch
