@@ -17,9 +17,10 @@
 # placement and fixed, so that the placer's density counts them and the
 # 85% bin bound is judged with them in. The corners are chosen greedily
 # until every sample point of the free rows lies within spare_reach
-# (Manhattan) of a cluster's centre; the samples stand spare_sample
+# (Manhattan) of a cluster's outline; the samples stand spare_sample
 # apart, so that every cell on a row lies within spare_reach plus
-# spare_sample of one.
+# spare_sample of one. While other corners can serve, no bin takes
+# parts of two clusters.
 #
 # No cluster stands in a macro's halo, on a hard placement blockage (the
 # rows kept for hold cells above and below the spine), or in the bands
@@ -338,26 +339,32 @@ foreach y $spare_row_y {
 
 # Greedy cover: each round takes the candidate that reaches most of the
 # points not yet reached, the first in bin order on a tie
+# A point's distance is to the cluster's outline, which its cells fill
 set reach [expr {round($spare_reach * $spare_dbu)}]
+set half_width [expr {$spare_width_dbu / 2}]
+set half_height [expr {$spare_height_rows * $spare_row_height / 2}]
 set covers {}
 for {set c 0} {$c < [llength $candidates]} {incr c} {
     lassign [lindex $candidates $c] cx cy
     set list {}
     for {set p 0} {$p < [llength $points]} {incr p} {
         lassign [lindex $points $p] px py
-        if {abs($px - $cx) + abs($py - $cy) <= $reach} {
+        if {max(0, abs($px - $cx) - $half_width) + max(0, abs($py - $cy) - $half_height) <= $reach} {
             lappend list $p
         }
     }
     lappend covers $list
 }
 set reached [lrepeat [llength $points] 0]
+set taken [lrepeat [llength $candidates] 0]
+set spacing 1
 set left [llength $points]
 set chosen {}
 while {$left > 0} {
     set best -1
     set best_count 0
     for {set c 0} {$c < [llength $candidates]} {incr c} {
+        if {[lindex $taken $c]} continue
         set count 0
         foreach p [lindex $covers $c] {
             if {![lindex $reached $p]} { incr count }
@@ -367,10 +374,25 @@ while {$left > 0} {
             set best_count $count
         }
     }
+    if {$best < 0 && $spacing} {
+        set spacing 0
+        set taken [lrepeat [llength $candidates] 0]
+        puts "spares: $left row points left once no bin could hold parts of two clusters"
+        continue
+    }
     if {$best < 0} {
         error "spares: $left of [llength $points] row points lie beyond $spare_reach um of every cluster site"
     }
     lappend chosen $best
+
+    # No bin holds parts of two clusters while others can serve
+    lassign [lindex $candidates $best] best_x best_y
+    for {set c 0} {$spacing && $c < [llength $candidates]} {incr c} {
+        lassign [lindex $candidates $c] cx cy
+        if {abs($cx - $best_x) < 2 * $bin && abs($cy - $best_y) < 2 * $bin} {
+            lset taken $c 1
+        }
+    }
     foreach p [lindex $covers $best] {
         if {![lindex $reached $p]} {
             lset reached $p 1
@@ -548,5 +570,5 @@ puts [format "spares: %d clusters of %d cells (%d rows, %.2f um wide), %d cells,
     [llength $chosen] [expr {[llength $spare_insts] / max(1, [llength $chosen])}] $spare_height_rows \
     [spare_um $spare_width_dbu] [llength $spare_insts] [expr {$spare_area / $spare_dbu / $spare_dbu}] \
     [expr {2 * [llength $chosen]}] [$clock_net getName]]
-puts [format "spares: %d candidate corners, %d row points within %.0f um of a cluster centre, %d hard blockages and %d macros kept out" \
+puts [format "spares: %d candidate corners, %d row points within %.0f um of a cluster, %d hard blockages and %d macros kept out" \
     [llength $candidates] [llength $points] $spare_reach $spare_blockages [expr {[llength $spare_keepout] - $spare_blockages - 2}]]
