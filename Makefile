@@ -18,6 +18,12 @@ export BALANCE_DELAY_CELLS
 BALANCE_BYTE_LEAVES ?= 0
 export BALANCE_BYTE_LEAVES
 
+# What the clock taps are padded up to (flow/clock_balance.tcl): the
+# latest core_clk register (registers, releases 1.1 and 1.2) or the
+# latest tap (taps, release 2.0)
+BALANCE_TAP_TARGET ?= registers
+export BALANCE_TAP_TARGET
+
 # 1 places the cells on the state macros' pins beside the pins and fixes
 # them for global placement (flow/macro_fence.tcl), which the global
 # placer needs since it misreads a turned macro's pins
@@ -662,7 +668,7 @@ $(V2_JSON): design.json eco/design.py eco/common_toml.py signoff/jbe_chip.toml s
 
 v2-src: $(V2_JSON)
 
-V2_MAKE = $(MAKE) --no-print-directory BUILD=$(V2_BUILD) OUTLINE_FIXED=$(V2_OUTLINE) SPARE_CELLS=1 \
+V2_MAKE = $(MAKE) --no-print-directory BUILD=$(V2_BUILD) OUTLINE_FIXED=$(V2_OUTLINE) SPARE_CELLS=1 BALANCE_TAP_TARGET=taps \
     RTL_FILES="$$(ls $(V2_SRC)/rtl/*.sv | tr '\n' ' ')" IR_RUN=$(V2_DESIGN)
 
 # Any target of release 1.1's flow on 2.0's build: make v2-place,

@@ -164,6 +164,10 @@ set balance_step      0.11
 set tap_step          0.14
 set balance_rounds    12
 set balance_spacing   8.0
+set balance_tap_target [expr {[info exists ::env(BALANCE_TAP_TARGET)] ? $::env(BALANCE_TAP_TARGET) : "registers"}]
+if {$balance_tap_target ni {registers taps}} {
+    error "clock_balance: BALANCE_TAP_TARGET is $balance_tap_target, not registers or taps"
+}
 
 # Latest register arrival below a net, through buffers and gates, but
 # not through the gates in ::skipped_gates
@@ -263,6 +267,7 @@ proc pad_stage {stage} {
         }
 
         set branches {}
+        set branch_slowest 0.0
         foreach pin [branch_pins $stage] {
             set inst [$pin getInst]
             if {[$inst getName] eq "clk_tap_byte_buf"} {
@@ -271,6 +276,19 @@ proc pad_stage {stage} {
                 set latest [latest_below [branch_output $inst] $arrivals]
             }
             lappend branches $pin $latest
+            if {$latest ne "" && $latest > $branch_slowest} {
+                set branch_slowest $latest
+            }
+        }
+
+        # With BALANCE_TAP_TARGET=taps the taps meet the latest tap, not
+        # the latest register. A register behind a gate hung late in a
+        # tap is left out of that tap's measure, so padding the tap
+        # delays it too, and the target climbed 0.1 ns a round to the
+        # round limit in trials v2b and v2c (insertion 3.9 ns, 583 leaf
+        # buffers).
+        if {$stage eq "taps" && $::balance_tap_target eq "taps"} {
+            set slowest $branch_slowest
         }
 
         # The leaves' target is held through the stage, because a delay

@@ -1,0 +1,203 @@
+Spare cell check of release 2.0
+===============================
+
+1. Check
+--------
+
+Release 2.0 places clusters of spare cells ahead of global placement
+(``flow/spares.tcl``), so that a later fix can be made in metal only.
+``checks/spares.py`` reads a database and the scan chain list written
+for it. ``make v2-spares`` runs it on 2.0's final database::
+
+    openroad -python -no_splash -exit checks/spares.py FINAL_DB SCAN_CHAINS_TXT
+
+The check lists every cluster by its name prefix
+(``spare_<column>_<row>``) with its centre, cell count and area. It
+prints the totals of clusters, cells and area, and the spares' share of
+the standard-cell area without fill and decap cells. The table below
+gives the items that it checks.
+
+==============  =========================================  ============================================
+Item            Checked                                    Fails when
+==============  =========================================  ============================================
+``clusters``    centre of each cluster                     the nearest 40 um bin corner is not the
+                                                           name's column and row
+``mix``         kinds and cells of each cluster            a kind is missing, doubled or of another
+                                                           cell, or a ``spare_*`` name does not parse
+``placement``   placement status of every spare            a spare is not FIRM or LOCKED
+``ties``        every signal input but the flip-flops'     an input is open or not on a spare tie cell
+                ``CLK``                                    of its own cluster and level, or a tie net
+                                                           has more than 8 loads or a load that is not
+                                                           a spare input
+``outputs``     every output of a spare gate or flip-flop  its net reaches another pin or a port
+``supplies``    ``VDD`` and ``VSS`` of every spare         a pin is open or on a net of the other
+                                                           supply type
+``dont_touch``  flags of gates, diodes, tie cells and      a gate lacks the flag, or a flip-flop has it
+                flip-flops
+``clock``       the flip-flops' ``CLK`` nets, traced back  a net is the pad's own net or not a
+                to the pad                                 ``CLOCK`` net, or the trace passes a cell
+                                                           other than a buffer
+``reach``       distance from every placed logic cell to   a logic cell is unplaced, or lies more than
+                the nearest spare of each kind and of any  150 um from every spare
+                kind
+``scan``        the chain list                             a spare is in a chain, the list has no chain
+                                                           or a line that does not parse, a count
+                                                           differs from its flops, or a name is not in
+                                                           the database
+==============  =========================================  ============================================
+
+Tie levels follow the spare script, which ties ``D``, ``SCD``, ``SCE``
+and every gate input low and ``RESET_B`` and the diodes high. The
+number of tie cells a cluster must hold comes from the same rule of
+eight loads a tie cell, which gives four ``tielo`` and one ``tiehi``
+for the mix. Logic cells are the standard cells of class ``CORE``, tie
+cells included, without spares, fill and decap cells. Antenna diodes,
+macros and pads are left out. Distances are Manhattan, from cell centre
+to cell centre, and are computed with numpy, so that a run takes about
+2 s.
+
+The check ends with ``SPARE CHECK PASS`` or ``SPARE CHECK FAIL`` and
+exits with 0 or 1. A missing file, a database that cannot be read, a
+database without spares or a line of the chain list that does not parse
+fails it. Items that could not run are printed as ``not run`` and fail
+it too. ``read_db`` aborts the whole process on a damaged file, so a
+child process reads the database first.
+
+2. Runs on release 2.0
+----------------------
+
+The check was run on each database of 2.0's layout run in
+``build/jbe_chip_v2/`` as it appeared. The chain list of every run but
+the first is that of the tree stage (``scan_chains.txt``, 00:16). The
+table below names the database of each figure.
+
+============================  ============  ========  =====  ======  =====  =====  ====================
+Database                      Result        Clusters  Cells  Area    Share  Reach  Spare clock drivers
+                                                             (um2)   (%)    (um)
+============================  ============  ========  =====  ======  =====  =====  ====================
+``placed.odb`` (00:13)        FAIL (clock)  58        1,218  17,574  3.30   133.6  the pad net
+``cts.odb`` (00:16)           PASS          58        1,218  17,574  3.01   133.6  116 ``sg13g2_buf_8``
+``global_route.odb`` (00:20)  PASS          58        1,218  17,574  2.97   133.6  116 ``sg13g2_buf_8``
+============================  ============  ========  =====  ======  =====  =====  ====================
+
+The share is taken of the standard-cell area without fill and decap
+cells, which grows from stage to stage with the tree and the repair
+buffers. Each cluster holds 21 cells of 303.0 um2. The logic cell
+farthest from every spare is
+``u_core.u_lane0.u_coder.u_state.u_macro_401``, one of lane 0's state
+macro pin cells, at 133.6 um. Measured to a single kind, the largest
+distance is 157.4 um (``sg13g2_o21ai_1``), again from a pin cell of that
+macro. The check sets no limit on a single kind.
+
+On ``cts.odb`` the 116 spare flip-flops hang in pairs on 58 leaf nets
+of ``core_clk``'s tree. Each net is driven by an ``sg13g2_buf_8``, 21
+or 22 buffers from the pad. The eight chains hold 565 or 566 flops and
+13 lockup latches in all, and no spare.
+
+On ``placed.odb`` the flip-flops' ``CLK`` pins are still on the pad's
+net, where the spare script puts them before the tree stage, so the
+clock item fails there as expected. The chain list given was that of
+the tree stage, so its lockup latches were not found either::
+
+    FAIL clock: spare_39_36_dff1/CLK is on the pad net core_clk_core, not on a tree buffer
+    FAIL clock: 106 more
+    FAIL scan: chain 0 names 2 cells not in the database, the first scan_lockup_0_0
+
+An earlier placement of the same build (53 clusters, 23:56) left every
+spare flip-flop's ``CLK`` open, and the check failed all 106 of them
+with ``CLK is not connected``. The placement of 00:13 has them on the
+pad net.
+
+3. Final database
+-----------------
+
+The final database did not exist when this note was written, so the
+check has not been run on it, and ``make v2-spares`` has not passed.
+
+4. Bad inputs
+-------------
+
+Each bad input below was checked once. The databases are copies of
+``cts.odb`` (00:16), changed by the short script below. It clears the
+cell's ``dont_touch`` flag, since odb refuses to disconnect or remove a
+pin of a ``dont_touch`` cell, and sets the flag back after a
+disconnect.
+
+::
+
+    import sys
+    import odb
+
+    source, target, change, name = sys.argv[1:5]
+    db = odb.dbDatabase.create()
+    odb.read_db(db, source)
+    block = db.getChip().getBlock()
+    inst = block.findInst(name)
+    touch = inst.isDoNotTouch()
+    inst.setDoNotTouch(False)
+    if change == "disconnect":
+        inst.findITerm(sys.argv[5]).disconnect()
+        inst.setDoNotTouch(touch)
+    elif change == "remove":
+        odb.dbInst_destroy(inst)
+    odb.write_db(db, target)
+
+The two databases were written by these commands:
+
+::
+
+    openroad -python -no_splash -exit /tmp/spchk/bad_db.py /tmp/spchk/cts_0016.odb \
+        /tmp/spchk/cts_disconnect.odb disconnect spare_21_16_nand0 A
+    openroad -python -no_splash -exit /tmp/spchk/bad_db.py /tmp/spchk/cts_0016.odb \
+        /tmp/spchk/cts_remove.odb remove spare_26_14_xor0
+
+The chain lists are copies of ``scan_chains.txt`` (00:16) with one
+change each. The untouched copies of the database and the chain list
+passed. The table below gives each input and the check's result.
+
+====================================================  ====================  ======
+Input                                                 Verdict               Status
+====================================================  ====================  ======
+Chain 2 with ``spare_21_16_dff0`` added, count 567    ``SPARE CHECK FAIL``  1
+Chain list with the header of chain 2 cut short       ``SPARE CHECK FAIL``  1
+Chain list of comment lines only                      ``SPARE CHECK FAIL``  1
+Chain list missing                                    ``SPARE CHECK FAIL``  1
+Database with ``spare_21_16_nand0/A`` disconnected    ``SPARE CHECK FAIL``  1
+Database without ``spare_26_14_xor0``                 ``SPARE CHECK FAIL``  1
+Database missing                                      ``SPARE CHECK FAIL``  1
+Floorplan database cut to its first 1,000,000 bytes   ``SPARE CHECK FAIL``  1
+The build's ``floorplan.odb``, which holds no spares  ``SPARE CHECK FAIL``  1
+====================================================  ====================  ======
+
+The first two chain lists and the two changed databases printed these
+lines:
+
+::
+
+    FAIL scan        1 problems
+    FAIL scan: spare spare_21_16_dff0 is in chain 2
+    SPARE CHECK FAIL
+
+    FAIL scan        2 problems
+    FAIL scan: line 1140 not parsed: 'chain 2 pix_valid bo_data[2]'
+    FAIL scan: chain 1 counts 566 flops and lists 1132
+    SPARE CHECK FAIL
+
+    FAIL ties        1 problems
+    FAIL ties: spare_21_16_nand0/A is open, not tied low
+    SPARE CHECK FAIL
+
+    FAIL mix         1 problems
+    FAIL mix: spare_26_14 holds none, not 1 xor
+    SPARE CHECK FAIL
+
+The damaged database stopped the check before any other item:
+
+::
+
+    FAIL clusters    1 problems
+    --   mix         not run
+    ...
+    --   scan        not run
+    FAIL clusters: /tmp/spchk/trunc.odb not readable (read_db aborted by signal 6)
+    SPARE CHECK FAIL
