@@ -695,12 +695,14 @@ v2-margins:
 	    MARGIN_ARGS="--compare 50"
 
 # Every own check on 2.0's final database: release 1.1's set (density
-# at placement, after the tree and at global routing), the spare check
-# and the margins against rel13
+# at placement, after the tree and at global routing), the spare check,
+# the spares' and the clock tree's workload power, and the margins
+# against rel13
 v2-checks: v2-outputs
 	status=0; \
 	$(V2_MAKE) checks || status=1; \
 	$(MAKE) --no-print-directory v2-spares || status=1; \
+	python3 checks/spare_power.py $(V2_BUILD)/power/workload_instances.tsv || status=1; \
 	$(MAKE) --no-print-directory v2-margins || status=1; \
 	exit $$status
 

@@ -248,12 +248,16 @@ proc pad_stage {stage} {
         estimate_parasitics -placement
         set arrivals [dict create]
         set slowest 0.0
+        set core_arrivals [dict create]
         foreach pin [all_registers -clock_pins] {
             set arrival [get_property $pin arrival_max_rise]
             dict set arrivals [sta::sta_to_db_pin $pin] $arrival
             set clocks [get_full_name [get_property $pin clocks]]
-            if {$clocks eq "core_clk" && $arrival > $slowest} {
-                set slowest $arrival
+            if {$clocks eq "core_clk"} {
+                dict set core_arrivals [sta::sta_to_db_pin $pin] $arrival
+                if {$arrival > $slowest} {
+                    set slowest $arrival
+                }
             }
         }
 
@@ -276,19 +280,26 @@ proc pad_stage {stage} {
                 set latest [latest_below [branch_output $inst] $arrivals]
             }
             lappend branches $pin $latest
-            if {$latest ne "" && $latest > $branch_slowest} {
-                set branch_slowest $latest
+            if {$::balance_tap_target eq "taps" && $stage eq "taps" && [$inst getName] ne "clk_tap_byte_buf"} {
+                set core_latest [latest_below [branch_output $inst] $core_arrivals]
+                if {$core_latest ne "" && $core_latest > $branch_slowest} {
+                    set branch_slowest $core_latest
+                }
             }
         }
 
-        # With BALANCE_TAP_TARGET=taps the taps meet the latest tap, not
-        # the latest register. A register behind a gate hung late in a
-        # tap is left out of that tap's measure, so padding the tap
-        # delays it too, and the target climbed 0.1 ns a round to the
-        # round limit in trials v2b and v2c (insertion 3.9 ns, 583 leaf
-        # buffers).
+        # With BALANCE_TAP_TARGET=taps the taps meet the latest core_clk
+        # register below any tap, not the latest register. A register
+        # behind a gate hung late in a tap is left out of that tap's
+        # measure, so padding the tap delays it too, and the target
+        # climbed 0.1 ns a round to the round limit in trials v2b and v2c
+        # (insertion 3.9 ns, 583 leaf buffers).
+        # The gates and SRAM leaves then meet the taps' target too, not
+        # the registers of a late gate (414 leaf buffers in trial v2d).
         if {$stage eq "taps" && $::balance_tap_target eq "taps"} {
             set slowest $branch_slowest
+        } elseif {$stage eq "leaves" && $::balance_tap_target eq "taps"} {
+            set slowest $::balance_tap_final
         }
 
         # The leaves' target is held through the stage, because a delay
@@ -359,6 +370,9 @@ proc pad_stage {stage} {
         if {$added == 0} {
             break
         }
+    }
+    if {$stage eq "taps"} {
+        set ::balance_tap_final $target
     }
     unset target
 }

@@ -67,9 +67,10 @@ child process reads the database first.
 ----------------------
 
 The check was run on each database of 2.0's layout run in
-``build/jbe_chip_v2/`` as it appeared. The chain list of every run but
-the first is that of the tree stage (``scan_chains.txt``, 00:16). The
-table below names the database of each figure.
+``build/jbe_chip_v2/`` as it appeared, each time with the chain list of
+the tree stage (``scan_chains.txt``, 00:16). These databases hold 58
+clusters and were placed before the spare script's later change of the
+cluster sites. The table below names the database of each figure.
 
 ============================  ============  ========  =====  ======  =====  =====  ====================
 Database                      Result        Clusters  Cells  Area    Share  Reach  Spare clock drivers
@@ -78,11 +79,11 @@ Database                      Result        Clusters  Cells  Area    Share  Reac
 ``placed.odb`` (00:13)        FAIL (clock)  58        1,218  17,574  3.30   133.6  the pad net
 ``cts.odb`` (00:16)           PASS          58        1,218  17,574  3.01   133.6  116 ``sg13g2_buf_8``
 ``global_route.odb`` (00:20)  PASS          58        1,218  17,574  2.97   133.6  116 ``sg13g2_buf_8``
+``routed.odb`` (00:36)        PASS          58        1,218  17,574  2.97   133.6  116 ``sg13g2_buf_8``
 ============================  ============  ========  =====  ======  =====  =====  ====================
 
-The share is taken of the standard-cell area without fill and decap
-cells, which grows from stage to stage with the tree and the repair
-buffers. Each cluster holds 21 cells of 303.0 um2. The logic cell
+The share falls from stage to stage, since the tree and the repair
+buffers add to the standard-cell area. Each cluster holds 21 cells of 303.0 um2. The logic cell
 farthest from every spare is
 ``u_core.u_lane0.u_coder.u_state.u_macro_401``, one of lane 0's state
 macro pin cells, at 133.6 um. Measured to a single kind, the largest
@@ -103,7 +104,7 @@ the tree stage, so its lockup latches were not found either::
     FAIL clock: 106 more
     FAIL scan: chain 0 names 2 cells not in the database, the first scan_lockup_0_0
 
-An earlier placement of the same build (53 clusters, 23:56) left every
+An earlier placement of the same build (53 clusters, 00:02) left every
 spare flip-flop's ``CLK`` open, and the check failed all 106 of them
 with ``CLK is not connected``. The placement of 00:13 has them on the
 pad net.
@@ -111,8 +112,12 @@ pad net.
 3. Final database
 -----------------
 
-The final database did not exist when this note was written, so the
-check has not been run on it, and ``make v2-spares`` has not passed.
+The layout run was stopped in the routing step of its first repair
+round (make reported ``Terminated``), so no ``final.odb`` was written.
+The check has therefore not been run on the final database, and
+``make v2-spares`` has not passed. The latest database that it passed
+is ``routed.odb`` (00:36), the detailed route ahead of the repair
+rounds.
 
 4. Bad inputs
 -------------
