@@ -425,7 +425,69 @@ foreach c [lreverse $chosen] {
         }
     }
 }
-puts "spares: greedy cover took $greedy_count sites, [llength $chosen] after dropping those that others cover"
+# Two chosen sites whose points one other site reaches, given the rest,
+# give way to it: the greedy cover put two clusters in the channels
+# between the row buffers where one serves (trial v2e)
+array unset spare_reaches
+for {set c 0} {$c < [llength $candidates]} {incr c} {
+    foreach p [lindex $covers $c] {
+        set spare_reaches($c,$p) 1
+    }
+}
+set exchanges 0
+set improved 1
+while {$improved} {
+    set improved 0
+    foreach first $chosen {
+        foreach second $chosen {
+            if {$second <= $first} continue
+            lassign [lindex $candidates $first] x1 y1
+            lassign [lindex $candidates $second] x2 y2
+            if {abs($x1 - $x2) + abs($y1 - $y2) > 4 * $reach} continue
+            set alone {}
+            foreach c [list $first $second] {
+                foreach p [lindex $covers $c] {
+                    set count [lindex $reach_count $p]
+                    if {[info exists spare_reaches($first,$p)] && [info exists spare_reaches($second,$p)]} {
+                        incr count -2
+                    } else {
+                        incr count -1
+                    }
+                    if {$count == 0} {
+                        dict set alone $p 1
+                    }
+                }
+            }
+            set alone [dict keys $alone]
+            for {set c 0} {$c < [llength $candidates]} {incr c} {
+                if {$c in $chosen} continue
+                set serves 1
+                foreach p $alone {
+                    if {![info exists spare_reaches($c,$p)]} {
+                        set serves 0
+                        break
+                    }
+                }
+                if {!$serves} continue
+                foreach old [list $first $second] {
+                    foreach p [lindex $covers $old] {
+                        lset reach_count $p [expr {[lindex $reach_count $p] - 1}]
+                    }
+                }
+                foreach p [lindex $covers $c] {
+                    lset reach_count $p [expr {[lindex $reach_count $p] + 1}]
+                }
+                set chosen [concat [lsearch -all -inline -not -regexp $chosen "^($first|$second)\$"] $c]
+                incr exchanges
+                set improved 1
+                break
+            }
+            if {$improved} break
+        }
+        if {$improved} break
+    }
+}
+puts "spares: greedy cover took $greedy_count sites, [llength $chosen] after dropping those that others cover and $exchanges exchanges of two for one"
 
 # ------------------------------------------------------------------
 #  Cells, ties and clock
