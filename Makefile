@@ -18,6 +18,12 @@ export BALANCE_DELAY_CELLS
 BALANCE_BYTE_LEAVES ?= 0
 export BALANCE_BYTE_LEAVES
 
+# 1 lets any movable cell, not only the tree's and the repairs' cells,
+# leave a 40 um bin over 84% after the tree and at global routing
+# (release 2.0, whose spare clusters take part of some bins)
+SPREAD_ALL_CELLS ?=
+export SPREAD_ALL_CELLS
+
 # What the clock taps are padded up to (flow/clock_balance.tcl): the
 # latest core_clk register (registers, releases 1.1 and 1.2) or the
 # latest tap (taps, release 2.0)
@@ -668,7 +674,7 @@ $(V2_JSON): design.json eco/design.py eco/common_toml.py signoff/jbe_chip.toml s
 
 v2-src: $(V2_JSON)
 
-V2_MAKE = $(MAKE) --no-print-directory BUILD=$(V2_BUILD) OUTLINE_FIXED=$(V2_OUTLINE) SPARE_CELLS=1 BALANCE_TAP_TARGET=taps \
+V2_MAKE = $(MAKE) --no-print-directory BUILD=$(V2_BUILD) OUTLINE_FIXED=$(V2_OUTLINE) SPARE_CELLS=1 BALANCE_TAP_TARGET=taps SPREAD_ALL_CELLS=1 \
     RTL_FILES="$$(ls $(V2_SRC)/rtl/*.sv | tr '\n' ' ')" IR_RUN=$(V2_DESIGN)
 
 # Any target of release 1.1's flow on 2.0's build: make v2-place,

@@ -119,6 +119,9 @@ detailed_placement
 if {[info exists ::env(SPREAD_BINS)] && $::env(SPREAD_BINS) eq "1" &&
     [info exists ::env(MACRO_PIN_CELLS)] && $::env(MACRO_PIN_CELLS) eq "1"} {
     spread_bins 0.84 {hold*} 28
+    if {[info exists ::env(SPREAD_ALL_CELLS)] && $::env(SPREAD_ALL_CELLS) eq "1"} {
+        spread_bins 0.84 {*} 20
+    }
 }
 global_connect
 check_placement

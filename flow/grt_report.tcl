@@ -14,6 +14,14 @@ if {[info exists ::env(SPREAD_BINS)] && $::env(SPREAD_BINS) eq "1"} {
     source $::env(JBE_ROOT)/flow/spread.tcl
     global_route -start_incremental
     spread_bins 0.84 {hold* rebuffer* wire* load_slew*} 28
+
+    # Release 2.0 (SPREAD_ALL_CELLS=1): any movable cell then leaves a
+    # bin still over 84%, by at most 20 um, so that its tree-stage move
+    # stays inside the bound. Trial v2f's bins reached 90.0% with the
+    # hold cells of this stage where a spare cluster took a quarter.
+    if {[info exists ::env(SPREAD_ALL_CELLS)] && $::env(SPREAD_ALL_CELLS) eq "1"} {
+        spread_bins 0.84 {*} 20
+    }
     global_route -end_incremental
 }
 

@@ -20,7 +20,8 @@
 # (Manhattan) of a cluster's outline; the samples stand spare_sample
 # apart, so that every cell on a row lies within spare_reach plus
 # spare_sample of one. While other corners can serve, no bin takes
-# parts of two clusters.
+# parts of two clusters. A site that the others make redundant is
+# dropped, and two sites give way to one where one serves.
 #
 # No cluster stands in a macro's halo, on a hard placement blockage (the
 # rows kept for hold cells above and below the spine), or in the bands
