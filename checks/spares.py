@@ -418,27 +418,43 @@ if not logic_names:
 logic = numpy.array(logic_points)
 
 spare_points = collections.defaultdict(list)
+outlines = []
 for members in clusters.values():
+    boxes = [inst.getBBox() for kind, number, inst in members]
+    outlines.append((min(box.xMin() for box in boxes) / units, min(box.yMin() for box in boxes) / units,
+                     max(box.xMax() for box in boxes) / units, max(box.yMax() for box in boxes) / units))
     for kind, number, inst in members:
         spare_points[kind].append(centre(inst))
-        spare_points["cluster"].append(centre(inst))
 
+# A kind is measured to the nearest spare's centre, a cluster to its
+# outline, which its cells fill
 print()
-print(f"Reach from {len(logic_names)} logic cells (Manhattan, cell centre to spare centre)")
+print(f"Reach from {len(logic_names)} logic cells (Manhattan, from the cell's centre to a spare's centre, "
+      f"or to a cluster's outline)")
 print(f"{'kind':<8} {'spares':>6} {'largest_um':>11}  cell")
 for kind in list(MIX) + list(TIES) + ["cluster"]:
-    targets = numpy.array(spare_points.get(kind, []))
-    if len(targets) == 0:
+    if kind == "cluster":
+        boxes = numpy.array(outlines)
+        count = len(boxes)
+    else:
+        targets = numpy.array(spare_points.get(kind, []))
+        count = len(targets)
+    if count == 0:
         problems["reach"].append(f"no spare {kind}")
         continue
     nearest = numpy.empty(len(logic))
     for start in range(0, len(logic), 2048):
         chunk = logic[start:start + 2048]
-        distance = (numpy.abs(chunk[:, 0:1] - targets[None, :, 0]) +
-                    numpy.abs(chunk[:, 1:2] - targets[None, :, 1]))
+        if kind == "cluster":
+            x, y = chunk[:, 0:1], chunk[:, 1:2]
+            distance = (numpy.maximum(0.0, numpy.maximum(boxes[None, :, 0] - x, x - boxes[None, :, 2])) +
+                        numpy.maximum(0.0, numpy.maximum(boxes[None, :, 1] - y, y - boxes[None, :, 3])))
+        else:
+            distance = (numpy.abs(chunk[:, 0:1] - targets[None, :, 0]) +
+                        numpy.abs(chunk[:, 1:2] - targets[None, :, 1]))
         nearest[start:start + 2048] = distance.min(axis=1)
     worst = int(nearest.argmax())
-    print(f"{kind:<8} {len(targets):6d} {nearest[worst]:11.1f}  {logic_names[worst]}")
+    print(f"{kind:<8} {count:6d} {nearest[worst]:11.1f}  {logic_names[worst]}")
     if kind == "cluster" and nearest[worst] > REACH_UM:
         beyond = int((nearest > REACH_UM).sum())
         problems["reach"].append(f"{beyond} logic cells lie beyond {REACH_UM:.0f} um of every spare, "
