@@ -453,3 +453,105 @@ and what now covers it (``runs/release.rst``, sections 12 and 13, and the commit
 - E6. ``make signoff`` ran the sign-off before the ECO's files existed, since its rule stood ahead
   of their list. Fix: the rule follows the list. Covered by the release runs ``rel12`` and
   ``rel13``, which built the ECO before the sign-off.
+
+6. Findings of release 2.0
+==========================
+
+The plan of release 2.0 (release 1.2's function built by the whole flow in the same package and
+floorplan, with spare cells) was read against the requirements, the released design, its flow
+scripts and the sign-off command's ECO notes before the work started. Five serious and five minor
+faults were found in it (V1 to V10), and the plan was changed for each. They are listed below with
+the fix in the flow and the test or run that covers each. The release run is ``rel14``
+(``runs/release.rst``, section 15).
+
++-------+------------------------------------+----------+------------------------------------------+--------------------------------+
+| No.   | Failing case                       | Severity | Fix in the plan and the flow             | Covered by                     |
++=======+====================================+==========+==========================================+================================+
+| V1    | The core sized again from 2.0's    | serious  | The layout takes release 1.1's recorded  | ``[frozen]`` outline and pins  |
+|       | netlist grows by one site, and     |          | die and core (``flow/outline_rel10.mk``, | of 2.0's sign-off (rel14); the |
+|       | every macro and row moves, so      |          | ``OUTLINE_FIXED``) and is not sized      | floorplan check's utilization  |
+|       | ``[frozen]`` outline fails.        |          | again.                                   | at the start                   |
++-------+------------------------------------+----------+------------------------------------------+--------------------------------+
+| V2    | A cluster admitted after global    | serious  | ``flow/spares.tcl`` places and fixes the | The density check at           |
+|       | placement lifts a bin under 80% to |          | clusters before global placement, at bin | placement, after the tree and  |
+|       | about 87%, and one at 76% fails    |          | corners so that four bins share each,    | at global routing of rel14,    |
+|       | after the tree.                    |          | only where the four bins keep 80% of     | spares counted                 |
+|       |                                    |          | their row area, and no bin takes parts   |                                |
+|       |                                    |          | of two clusters while other corners      |                                |
+|       |                                    |          | serve.                                   |                                |
++-------+------------------------------------+----------+------------------------------------------+--------------------------------+
+| V3    | Release 1.1's final database       | serious  | The bound stays at placement, after the  | ``runs/release.rst``, section  |
+|       | already holds an 89.9% bin after   |          | tree and at global routing. The final    | 14 (rel14)                     |
+|       | repair, so a bound on the final    |          | database's bins over 85% are measured    |                                |
+|       | database fails before any spare is |          | and traced to their cells.               |                                |
+|       | added.                             |          |                                          |                                |
++-------+------------------------------------+----------+------------------------------------------+--------------------------------+
+| V4    | A repair round resizes, legalizes, | serious  | The repair stage keeps its full reroute  | The repair rounds of rel14     |
+|       | adds diodes and lays fill across   |          | in each round (``flow/eco_rounds.sh``    |                                |
+|       | the die, which held-wire routing   |          | unchanged). Held-wire routing serves     |                                |
+|       | and the splice refuse.             |          | metal-only changes only.                 |                                |
++-------+------------------------------------+----------+------------------------------------------+--------------------------------+
+| V5    | A new default, spares in the       | serious  | Every 2.0 change sits behind a variable  | ``make rebuild-check`` in      |
+|       | placement stage or spare settings  |          | that only the v2 targets set             | rel14                          |
+|       | in the shared configuration change |          | (``OUTLINE_FIXED``, ``SPARE_CELLS``,     |                                |
+|       | release 1.1's rebuilt netlist and  |          | ``BALANCE_TAP_TARGET``,                  |                                |
+|       | DEF.                               |          | ``SPREAD_ALL_CELLS``) or in a script     |                                |
+|       |                                    |          | that only they run. The defaults are     |                                |
+|       |                                    |          | rel10's.                                 |                                |
++-------+------------------------------------+----------+------------------------------------------+--------------------------------+
+| V6    | ``global_connect`` skips           | minor    | ``flow/spares.tcl`` runs                 | The spare check's supplies     |
+|       | ``dont_touch`` cells, so spare     |          | ``global_connect`` before it sets the    | item; sign-off grid and LVS    |
+|       | gates flagged first keep open      |          | flag, and stops if a spare has an open   | (rel14)                        |
+|       | supply pins.                       |          | supply pin.                              |                                |
++-------+------------------------------------+----------+------------------------------------------+--------------------------------+
+| V7    | Signal pins are drawn at the final | minor    | The frozen start is release 1.1's final  | ``[frozen]`` pins of rel14     |
+|       | stage, so an earlier 1.1 database  |          | database, which ``make signoff`` builds  |                                |
+|       | fails ``[frozen]`` pins on all 31  |          | first.                                   |                                |
+|       | signal ports.                      |          |                                          |                                |
++-------+------------------------------------+----------+------------------------------------------+--------------------------------+
+| V8    | The chain script stitches every    | minor    | ``flow/scan_chains.tcl`` leaves out      | The spare check's scan item;   |
+|       | ``sdfrbp``, spares too, and        |          | every ``spare_*`` instance.              | scan shift through the eight   |
+|       | rewires their tied scan inputs.    |          |                                          | chains (rel14)                 |
++-------+------------------------------------+----------+------------------------------------------+--------------------------------+
+| V9    | A metal-only change cannot add an  | minor    | Each cluster holds two                   | The spare check's mix item;    |
+|       | antenna diode, since               |          | ``sg13g2_antennanp``, tied high until    | hand-off note, section 8       |
+|       | ``base_layers`` counts it.         |          | used. The hand-off note says to repair   |                                |
+|       |                                    |          | an antenna by a layer change first.      |                                |
++-------+------------------------------------+----------+------------------------------------------+--------------------------------+
+| V10   | Bench tests for the two survivors  | minor    | 2.0's bench additions go in              | ``make eco-src`` unchanged;    |
+|       | added to release 1.2's patch would |          | ``v2/tb.patch``, after 1.2's. Neither    | 2.0's bench runs               |
+|       | change what 1.2 holds.             |          | survivor can be seen by sign-off's bench |                                |
+|       |                                    |          | (``runs/mutants.rst``, section 4), so    |                                |
+|       |                                    |          | 2.0 has none yet.                        |                                |
++-------+------------------------------------+----------+------------------------------------------+--------------------------------+
+
+The trials that built the flow of release 2.0 found six more faults (``runs/release.rst``, section
+14). Each is listed with its fix and what now covers it.
+
+- F1. The spare script skipped the flip-flops' ``CLK`` pins, which are clock pins, with the
+  signal-input filter, so the 106 spare flip-flops of trial ``v2a`` had no clock and the tree
+  stage stopped in ``flow/clock_balance.tcl`` (STA-2204). Fix: ``CLK`` is connected first, and the
+  script stops unless every spare clock pin is on ``core_clk``'s pad net. Covered by the script's
+  own count and the spare check's ``clock`` item, which failed on ``v2a``'s placement.
+- F2. A cluster on a corner where the core's edge cuts a bin to 23 um took 16 points of that bin
+  (85.9% at placement in ``v2a``). Fix: a corner takes a cluster only where all four bins keep 80%
+  of their row area. Covered by the density check at placement.
+- F3. The greedy cover put three clusters side by side in the channel between the north row
+  buffers, where the spine channel's points need them, and the bin beside them reached 89.1% after
+  the tree (``v2b``). Fix: reach is measured to a cluster's outline, no bin takes parts of two
+  clusters while other corners serve, and two sites give way to one where one serves (58, then 48,
+  then 42 clusters). Covered by the density check after the tree and the spare check's ``reach``.
+- F4. ``flow/clock_balance.tcl`` padded every tap each round in ``v2b`` and ``v2c``: a gate hung
+  0.21 ns late inside a tap is left out of the tap's measure, so padding the tap delays its
+  registers, which set the target, and the target climbed by the tap step to the round limit
+  (``core_clk`` leaves at 4.05 ns, 583 leaf and 807 hold buffers, 14 bins over 85% at global
+  routing). Fix: with ``BALANCE_TAP_TARGET=taps`` (release 2.0 only) the taps meet the latest
+  ``core_clk`` register below any tap, and the gates and SRAM leaves meet the taps' target.
+  Covered by the clock check (insertion and skew) of ``rel14``.
+- F5. The first form of that target counted the byte tap's ``byte_clk`` registers, whose latency
+  with both corners loaded reads 3.57 ns, and padded 127 tap buffers (``v2d``). Fix: only
+  ``core_clk`` registers set it. Covered as F4.
+- F6. Hold cells of the global-route stage took bins that a quarter cluster had brought near the
+  bound to 90.0% (``v2f``), where the spread moves only the tree's and the repairs' cells. Fix:
+  with ``SPREAD_ALL_CELLS=1`` (release 2.0 only) any movable cell leaves a bin still over 84%, by
+  at most 20 um. Covered by the density check at global routing.

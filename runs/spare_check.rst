@@ -38,8 +38,8 @@ Item            Checked                                    Fails when
                 to the pad                                 ``CLOCK`` net, or the trace passes a cell
                                                            other than a buffer
 ``reach``       distance from every placed logic cell to   a logic cell is unplaced, or lies more than
-                the nearest spare of each kind and of any  150 um from every spare
-                kind
+                the nearest spare of each kind and to the  150 um from every cluster's outline
+                nearest cluster's outline
 ``scan``        the chain list                             a spare is in a chain, the list has no chain
                                                            or a line that does not parse, a count
                                                            differs from its flops, or a name is not in
@@ -52,9 +52,12 @@ number of tie cells a cluster must hold comes from the same rule of
 eight loads a tie cell, which gives four ``tielo`` and one ``tiehi``
 for the mix. Logic cells are the standard cells of class ``CORE``, tie
 cells included, without spares, fill and decap cells. Antenna diodes,
-macros and pads are left out. Distances are Manhattan, from cell centre
-to cell centre, and are computed with numpy, so that a run takes about
-2 s.
+macros and pads are left out. Distances are Manhattan, from the logic
+cell's centre to a spare's centre for each kind, and to a cluster's
+outline (the box of its cells, which they fill) for the bound, as the
+spare script places the clusters. They are computed with numpy, so that
+a run takes about 2 s. The runs in section 2 measured every distance
+from centre to centre, before the bound moved to the outline.
 
 The check ends with ``SPARE CHECK PASS`` or ``SPARE CHECK FAIL`` and
 exits with 0 or 1. A missing file, a database that cannot be read, a
