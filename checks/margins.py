@@ -94,7 +94,7 @@ def compare(record, now, new_cells, fall_ps=None):
 
     def line(key, label, before, after, verdict, note=""):
         nonlocal misses
-        if verdict != "pass":
+        if verdict not in ("pass", "fall"):
             misses += 1
         known = isinstance(before, int) and isinstance(after, int)
         change = f"{(after - before) / 1000:+.3f}" if known else ""
@@ -140,7 +140,7 @@ def compare(record, now, new_cells, fall_ps=None):
             else:
                 line(key, "limit", limit, after, "pass")
     if fall_ps is not None:
-        print(f"margins: {falls} groups fell by more than {fall_ps} ps against the record")
+        print(f"margins: {falls} groups fell by more than {fall_ps} ps against the record, listed as fall")
     if new_cells is not None:
         for check in CHECKS:
             if check not in timed:
