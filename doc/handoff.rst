@@ -30,6 +30,11 @@ clears ``PAGE_TAKEN``, lets the page start go, and writes the next page's ``WIDT
 once ``PAGE_TAKEN`` or ``STATUS.FRAME_ERR`` is set. The writes must be complete before the next page
 start reaches the chip, so after a short page the image processor holds that page start until then.
 
+Release 2.0 is a full-layer revision of release 1.2: the same function, pins, pad ring, die and
+core, laid out again by the whole flow with 42 clusters of spare cells for a later change in metal
+only (section 8). Its release run is ``rel14``. The scan chains are stitched again by location, so
+the tester program takes release 2.0's chain list (section 4.1).
+
 The pins, protocols and registers are specified in the Lingen-JBE interface specification. The board
 connections are described in the Lingen-JBE integration notes.
 
@@ -131,25 +136,25 @@ For a capture cycle (``scan_en`` at 0) the tester must pulse ``core_clk`` first 
 acknowledge synchronizer takes the new value of its ``pix_clk`` source, since that crossing has no
 hold check by design (``runs/scan_test.rst``).
 
-The chains of run ``rel13``, release 1.2, are listed below. They are release 1.1's (run
-``rel10``), stitched by location after placement, except chain 6, which holds the two event
-flip-flops of release 1.2 after ``bist_result[0]`` and is two flops longer. The chain list of the
-release run's ECO build folder (``scan_chains.txt``) governs the tester program.
+The chains of run ``rel14``, release 2.0, are listed below. They are stitched by location after
+placement and hold no spare flip-flop. Chains 6 and 7 leave on ``bo_data[6]`` and ``bo_data[5]``,
+where release 1.2's left on ``bo_data[5]`` and ``bo_data[6]``. The chain list of the release run's
+build folder (``scan_chains.txt``) governs the tester program.
 
 =======  ==================  ===============  =======
 Chain    Scan in             Scan out         Flops
 =======  ==================  ===============  =======
 0        pix_page_start      bo_data[0]       565
 1        pix_row_start       bo_data[2]       566
-2        pix_valid           bo_data[1]       565
+2        pix_valid           bo_data[1]       566
 3        pix_data[0]         bo_data[3]       566
 4        pix_data[1]         bo_data[4]       566
-5        pix_data[2]         bo_data[7]       565
-6        pix_data[3]         bo_data[5]       568
-7        spi_mosi            bo_data[6]       566
+5        pix_data[2]         bo_data[7]       566
+6        pix_data[3]         bo_data[6]       566
+7        spi_mosi            bo_data[5]       566
 =======  ==================  ===============  =======
 
-A full load takes 568 shift cycles, or 22.72 us at 25 MHz. The constraints time shift only, and no
+A full load takes 566 shift cycles, or 22.64 us at 25 MHz. The constraints time shift only, and no
 mode times the capture cycle. The scan simulation on the final netlist (``checks/scan_shift.sh``,
 with routed delays at the slow and fast corners) shifts ones, zeros and an alternating pattern
 through every chain, then loads a known pattern, captures once and unloads it.
@@ -178,20 +183,17 @@ sections 6.6 to 6.9 and 8.
 -------------------------
 
 The production tester's strobe timing assumes a core clock insertion delay of at most 3.5 ns from the
-``core_clk`` pad, with at most 0.6 ns of skew. On run ``rel13`` (release 1.2), the clock check
-measured the slow corner's figures below with the final report's extraction, and the clock report
-(``checks/clock_report.tcl``) the fast corner's beside them, with the fast corner's 12% less wire
-capacitance. They equal release 1.1's (run ``rel10``): the ECO adds no clock cell and hangs its two
-flip-flops on an existing leaf, which holds 4,336 ``core_clk`` pins in release 1.1. Both clocks
-are within the bounds at every corner.
+``core_clk`` pad, with at most 0.6 ns of skew. On run ``rel14`` (release 2.0), the clock check
+measured the slow corner's figures below with the final report's extraction. ``core_clk`` holds 86
+more pins than in release 1.2, 84 of them the spare flip-flops. The fast corner was not measured
+on ``rel14``. Both clocks are within the bounds at the slow corner.
 
-===========  =========  ==========  ==========  =========  ==========  ==========  =========
-Clock        Pins       Earliest    Latest      Skew       Earliest    Latest      Skew
-                        slow        slow        slow       fast        fast        fast
-===========  =========  ==========  ==========  =========  ==========  ==========  =========
-core_clk     4,338      2.353 ns    2.687 ns    0.335 ns   1.018 ns    1.156 ns    0.137 ns
-byte_clk     47         2.740 ns    2.985 ns    0.245 ns   1.222 ns    1.339 ns    0.117 ns
-===========  =========  ==========  ==========  =========  ==========  ==========  =========
+===========  =========  ==========  ==========  =========
+Clock        Pins       Earliest    Latest      Skew
+===========  =========  ==========  ==========  =========
+core_clk     4,424      2.360 ns    2.812 ns    0.452 ns
+byte_clk     49         2.568 ns    3.108 ns    0.540 ns
+===========  =========  ==========  ==========  =========
 
 The Liberty views in the hand-off package carry the smallest and largest clock tree delay of
 ``core_clk`` at each corner.
@@ -199,13 +201,13 @@ The Liberty views in the hand-off package carry the smallest and largest clock t
 5. Hand-off package
 ===================
 
-``make handoff`` writes the package into the ``handoff`` folder of the build folder, from the final
-database, the final netlist and the GDS. The run name is the build folder's name unless
-``HANDOFF_RUN`` is given, and the commits of the layout are given in ``LAYOUT_COMMIT``.
+``make handoff`` writes release 2.0's package into ``build/jbe_chip_v2/handoff``, from its final
+database, final netlist and GDS. The run name is the build folder's name unless ``HANDOFF_RUN`` is
+given, and the commit of the layout is given in ``LAYOUT_COMMIT``.
 
 .. code-block:: text
 
-   make handoff BUILD=build/NAME HANDOFF_RUN=NAME LAYOUT_COMMIT="COMMIT"
+   make handoff HANDOFF_RUN=NAME LAYOUT_COMMIT="COMMIT"
 
 The package holds the files below.
 
@@ -224,6 +226,8 @@ File                                Content
 ``jbe_chip.CORNER.lib``             timing model in func mode at corner slow_1p08V_125C,
                                     typ_1p20V_25C or fast_1p32V_m40C
 ``jbe_chip.pins.csv``               pin list (section 2)
+``jbe_chip.spares.csv``             spare cells with place, orientation and connections
+                                    (section 8, release 2.0 only)
 ``ir/``                             static IR drop maps of VDD and VSS at 1.25 times virus power
 ``scan_shift*/``                    logs of the scan shift simulation on the final netlist
 ``bist_sim/``                       logs of the BIST simulation on the final netlist
@@ -231,11 +235,12 @@ File                                Content
 ==================================  ==============================================================
 
 Release 1.2's package is written from the ECO's database, netlist and GDS in the ECO's build
-folder:
+folder, and release 1.1's from its own:
 
 .. code-block:: text
 
    make eco-handoff HANDOFF_RUN=NAME LAYOUT_COMMIT="COMMIT"
+   make base-handoff HANDOFF_RUN=NAME LAYOUT_COMMIT="COMMIT"
 
 The kit's extraction rules hold one process model, so one SPEF serves all three corners, as in the
 flow's final report. In the timing models the byte outputs are timed against the forwarded
@@ -249,39 +254,38 @@ and the manifest are also copied into ``runs/handoff/`` to be committed with the
 6. Sign-off figures
 ===================
 
-The figures below are those of run ``rel13``, release 1.2: ``make signoff NUM_CORES=14
-SIGNOFF_ARGS=--record`` from a clean clone of ``07134c0`` with an empty build folder, one command
+The figures below are those of run ``rel14``, release 2.0: ``make signoff NUM_CORES=14
+SIGNOFF_ARGS=--record`` from a clean clone of ``a56bd18`` with an empty build folder, one command
 without a stop, which rebuilt release 1.1 (equal to run ``rel10`` by the SHA-256 of its netlist and
-DEF), made the ECO, ran ``signoff run signoff/jbe_chip_eco.toml --record`` and the project's checks
-on the ECO's database, followed by ``signoff run --release`` on the same build. The design is signed
-off when the command ends ``SIGNOFF PASS`` and every one of the project's own checks passes. Run
-``rel13`` meets both, so release 1.2 is signed off, and ``signoff/pending`` is empty. Release 1.1's
-figures (run ``rel10``) are given beside them.
+DEF), built release 2.0, ran ``signoff run signoff/jbe_chip_v2.toml --record`` and the project's
+checks on 2.0's final database, followed by ``signoff run --release`` on the same build. The design
+is signed off when the command ends ``SIGNOFF PASS`` and every one of the project's own checks
+passes. Run ``rel14`` meets the first and misses one own target, the density bound at global
+routing, so release 2.0 is not signed off. Release 1.2's figures (run ``rel13``) are given beside
+them.
 
 =========================================  ================  ======================  ===================
-Figure                                     Limit             Run ``rel13`` (1.2)     Run ``rel10`` (1.1)
+Figure                                     Limit             Run ``rel14`` (2.0)     Run ``rel13`` (1.2)
 =========================================  ================  ======================  ===================
-Sign-off verdict                           SIGNOFF PASS      SIGNOFF PASS, 29        SIGNOFF PASS, 28
+Sign-off verdict                           SIGNOFF PASS      SIGNOFF PASS, 29        SIGNOFF PASS, 29
                                                              checks passed           checks passed
-Release bars (``--release``)               SIGNOFF PASS      SIGNOFF PASS, 30        SIGNOFF PASS, 29
-ECO goals: cells added, removed, moved     100, 0, 0         16, 0, 0                --
-ECO goal: nets rerouted                    500               41                      --
-Layout against release 1.1 (own check)     change only       21 of 57 layers         --
-                                                             differ, all within the
-                                                             ECO's reach
-Setup slack, slow corner, func and bist    >= 0 ns           +0.202 ns               +0.202 ns
-Setup slack, slow corner, shift            >= 0 ns           +0.909 ns               +0.909 ns
-Hold slack, every corner and mode          >= 0 ns           +0.067 ns (fast)        +0.063 ns (fast)
-Margins against release 1.1 (own check)    10 ps per group   at most 3 ps lower      --
-Core clock insertion delay from the pad    <= 3.5 ns         2.687 ns                2.687 ns
-Core clock skew                            <= 0.6 ns         0.335 ns                0.335 ns
-Byte clock skew (own check)                <= 0.6 ns         0.245 ns                0.245 ns
-Worst 40 um bin, tree stage (own check)    <= 85%            84.1% (84.4% at global  84.1% (84.4%)
-                                                             routing)
-BIST compare beside its macro (own check)  <= 150 um         58.6 um, 47.4 um        58.6 um, 47.4 um
-Static IR drop, VDD, 1.25 x virus power    <= 24 mV          3.89 mV                 3.89 mV
-Static IR drop, VSS, 1.25 x virus power    <= 24 mV          2.63 mV                 2.63 mV
-Power at the virus workload                no limit          54.88 mW                54.86 mW
+Release bars (``--release``)               SIGNOFF PASS      SIGNOFF PASS, 30        SIGNOFF PASS, 30
+Frozen against release 1.1                 unchanged         ports, pins, pin        7 of 7 items
+                                                             order, outline          with placement
+                                                                                     and clock tree
+Setup slack, slow corner, func and bist    >= 0 ns           +0.196 ns               +0.202 ns
+Setup slack, slow corner, shift            >= 0 ns           +0.899 ns               +0.909 ns
+Hold slack, every corner and mode          >= 0 ns           +0.052 ns (fast)        +0.067 ns (fast)
+Core clock insertion delay from the pad    <= 3.5 ns         2.812 ns                2.687 ns
+Core clock skew                            <= 0.6 ns         0.452 ns                0.335 ns
+Byte clock skew (own check)                <= 0.6 ns         0.540 ns                0.245 ns
+Worst 40 um bin, tree stage (own check)    <= 85%            84.1%                   84.1%
+Worst 40 um bin, global routing            <= 85%            89.4%, missed           84.4%
+BIST compare beside its macro (own check)  <= 150 um         93.6 um, 58.9 um        58.6 um, 47.4 um
+Spare clusters, reach to a cluster         <= 150 um         42, 142.0 um            --
+Static IR drop, VDD, 1.25 x virus power    <= 24 mV          4.27 mV                 3.89 mV
+Static IR drop, VSS, 1.25 x virus power    <= 24 mV          2.73 mV                 2.63 mV
+Power at the virus workload                no limit          56.25 mW                54.88 mW
 DRC markers                                0                 0                       0
 LVS                                        clean             26 of 26                26 of 26
 Antenna nets                               0                 0                       0
@@ -293,27 +297,79 @@ BIST on the final netlist                  pass              pass               
 7. Open items
 =============
 
-No item of the sign-off command is open, and every one of the project's own checks passes. The
-weaknesses below remain, with their figures from ``rel13`` (release 1.2), which equal ``rel10``'s
-where the ECO did not touch them.
+No item of the sign-off command is open. The project's own density check misses its bound at
+global routing in release 2.0, and ``signoff/pending`` lists it (``v2_density``). The weaknesses
+below remain, with their figures from ``rel14``.
 
 =====================================  ========================================================
 Item                                   Figure and cause
 =====================================  ========================================================
-Timing margins                         Setup +0.202 ns (``pix_ready``'s output, the 16 mA pad
-                                       into the 5 pF board load), hold +0.067 ns at the fast
-                                       corner (+0.063 ns in release 1.1; the two new loads on
-                                       one ``core_clk`` leaf); ``byte_clk`` setup +1.25 ns.
-ECO placement                          The two event flip-flops stand 185 and 250 um from their
-                                       fan-in's first places, since the held wires leave few
-                                       reachable free sites; their paths keep at least
-                                       1.861 ns of setup and 0.139 ns of hold in every view.
+Density at global routing              Worst bin 89.4% (2 bins over 85%), largest move 30.1 um.
+                                       The global-route repair's hold cells fill a bin of lane
+                                       0's context former that a quarter spare cluster had
+                                       brought to 82.7%, and the SPI slave's registers a bin
+                                       that the core's edge cuts. Routing is clean (0 router
+                                       violations, DRC 0).
+Timing margins                         Setup +0.196 ns (``pix_ready``'s output, the 16 mA pad
+                                       into the 5 pF board load), hold +0.052 ns at the fast
+                                       corner (``core_clk``); the asynchronous group fell by
+                                       up to 0.24 ns against release 1.2 and keeps +1.858 ns
+                                       of recovery and +0.137 ns of removal.
+Byte clock skew                        0.540 ns against 0.6 ns; its earliest pin is a lockup
+                                       latch's gate. The cause is not traced.
 Exception check, shift mode            Runs on one thread, since on eight the timer's path
                                        search once returned a path 27 fs short of the worst.
 Mutation check                         Passes with 26 of 30. Four drawn mutants survive.
 Global placement of the state macros'  The placer misreads a turned macro's pins (design
 neighbours                             review I24); the flow places the cells on the state
                                        macros' pins itself before global placement
-                                       (``MACRO_PIN_CELLS=1``). A later flow or tool version
-                                       that reads the pins right makes this unnecessary.
+                                       (``MACRO_PIN_CELLS=1``).
 =====================================  ========================================================
+
+8. Spare cells and metal-only changes
+=====================================
+
+Release 2.0 carries spare cells for a later fix in metal only. They stand in clusters of one mix on
+the corners of the 40 um bins, so that every logic cell lies within 150 um (Manhattan) of a cluster.
+Each cluster holds the cells below, 21 cells and 303 um2.
+
+==============================  =====  =================================================
+Cell                            Count  Inputs, outputs
+==============================  =====  =================================================
+``sg13g2_sdfrbp_1``             2      D, SCD, SCE low; RESET_B high; CLK on a ``core_clk``
+                                       leaf; Q and Q_N open
+``sg13g2_nand2_1``              2      inputs low, output open
+``sg13g2_nor2_1``               2      inputs low, output open
+``sg13g2_inv_1``                2      input low, output open
+``sg13g2_a21oi_1``              1      inputs low, output open
+``sg13g2_o21ai_1``              1      inputs low, output open
+``sg13g2_a21o_1``               1      inputs low, output open
+``sg13g2_mux2_1``               1      inputs low, output open
+``sg13g2_xor2_1``               1      inputs low, output open
+``sg13g2_buf_4``                1      input low, output open
+``sg13g2_antennanp``            2      tied high
+``sg13g2_tielo``                4      at most eight loads each
+``sg13g2_tiehi``                1      RESET_B of both flip-flops and the two diodes
+==============================  =====  =================================================
+
+A spare is named ``spare_<column>_<row>_<kind><n>``, where column and row give the cluster's bin
+corner in 40 um steps (``spare_25_38_nand1`` stands at x 1,000 um, y 1,520 um), and the kinds are
+``dff``, ``nand``, ``nor``, ``inv``, ``aoi``, ``oai``, ``ao``, ``mux``, ``xor``, ``buf``,
+``diode``, ``tielo`` and ``tiehi``. The package's ``jbe_chip.spares.csv`` lists every spare with
+its place, orientation and connections. The gates and tie cells are don't-touch, and the
+flip-flops are not, since the tree builder stops on a don't-touch sink. The flip-flops are clock
+sinks of ``core_clk``'s ungated branch, balanced with the registers, and in no scan chain, so a
+change that uses one touches no clock wire and no chain.
+
+A metal-only change takes these steps on the final database:
+
+1. Disconnect the spare's inputs from its tie nets and connect them, and its output, to the
+   changed logic. A flip-flop's SCE and SCD stay low, and its RESET_B stays high or joins a
+   reset net.
+2. Route the changed nets with every other wire held, as release 1.2's ECO did
+   (``eco/route_held.py``), and splice the wiring into the database.
+3. Repair an antenna on the new wiring by a layer change of that wiring first. A spare diode
+   beside the net serves second. A new diode changes the base layers, which ``[frozen]``
+   ``base_layers`` refuses.
+4. Sign off with ``[frozen]`` keeping ``base_layers`` and the placement against release 2.0's
+   final database.

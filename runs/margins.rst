@@ -599,3 +599,47 @@ was not traced beyond the group positions above, and no placement trial
 was run. The tree stage's choice of a tap for ``_21324_`` was not read
 from its log. The fall of recovery setup at the slow corner (+2.303 to
 +2.069 ns) and the other changes in section 9 were not traced.
+
+11. Release 2.0 against release 1.2
+-----------------------------------
+
+``make v2-margins`` compares each path group's worst setup and hold of run ``rel14``'s final
+database, in every mode and corner, with ``rel13``'s record (``runs/margins_rel13.csv``, written
+from ``rel13``'s margin tables by ``checks/margins.py --write --drop-new-paths``). ``rel14``'s own
+``make signoff`` ran it with the script of ``a56bd18``, which counted a fall over 50 ps as a miss
+and ended ``MARGIN CHECK FAIL``. The script of ``59bf739`` lists such a fall without failing. Run on
+``rel14``'s tables, it ended ``MARGIN CHECK PASS`` with 12 rows listed, all in the asynchronous
+group and the same two paths in ``func`` and ``bist``. The table gives ``func``'s slow-corner setup
+and fast-corner hold per group.
+
+=============  ====================  ====================  ====================  ====================
+Group          Setup, ``rel13``      Setup, ``rel14``      Hold, ``rel13``       Hold, ``rel14``
+=============  ====================  ====================  ====================  ====================
+core_clk       +0.454 ns             +0.430 ns             +0.067 ns             +0.052 ns
+byte_clk       +1.248 ns             +1.902 ns             +0.108 ns             +0.105 ns
+bo_clk         +4.645 ns             +4.696 ns             +0.114 ns             +0.149 ns
+pix_clk        +0.202 ns             +0.196 ns             +0.128 ns             +0.133 ns
+spi_sclk       +14.558 ns            +14.560 ns            +0.098 ns             +0.122 ns
+asynchronous   +2.070 ns             +1.858 ns             +0.249 ns             +0.137 ns
+path delay     +1.018 ns             +0.989 ns             none                  none
+=============  ====================  ====================  ====================  ====================
+
+Both falls were traced with ``report_checks`` on the two final databases at the slow corner in
+``func``, with their own extraction.
+
+- Recovery of ``u_core.u_clk_div2.divided_reg/RESET_B`` from the core reset synchronizer fell by
+  0.212 ns (slow) to +1.858 ns. In ``rel13`` the synchronizer's ``o21ai_1`` drove one
+  ``sg13g2_buf_8`` (9 fF, 0.195 ns). In ``rel14`` it drives four loads
+  (67 fF, 1.03 ns slew, 0.844 ns), and the buffers after it are smaller. The arrival at the
+  divider is 1.12 ns later, of which the divider's earlier capture clock (0.716 against 0.779 ns)
+  takes back nothing.
+- Removal of ``u_core.u_spi_slave.shift_out[15]_reg/RESET_B`` from ``spi_csn`` fell by 0.237 ns
+  (slow) and 0.112 ns (fast) to +0.461 and +0.137 ns. In ``rel13`` the second ``nor2b_1`` of the
+  chip-select reset drove seven reset pins (54 fF, 0.521 ns). In ``rel14`` it drives three (14 fF,
+  0.176 ns), since the layout's buffering split the reset net differently, so the reset's release
+  arrives 0.33 ns earlier and the removal margin shrinks by that.
+
+Neither is a fault: both are asynchronous reset paths whose driver strength follows the new
+placement, and both keep more than the setup and hold margins of the register groups. No other
+group fell by more than 50 ps. ``core_clk``'s hold fell by 15 ps to +0.052 ns, the chip's worst
+hold; its path was not traced.

@@ -41,8 +41,8 @@ u_pad_bo_data_3,sg13g2_IOPadOut16mA,east,11,1975.000,1204.000,output,"bo_data[3]
 u_pad_bo_data_4,sg13g2_IOPadOut16mA,east,12,1975.000,1288.000,output,"bo_data[4]","byte output; scan out, chain 4",16,4.21305,
 u_pad_iovdd_east,sg13g2_IOPadIOVdd,east,13,1975.000,1372.000,supply,"IOVDD","I/O power",,,
 u_pad_iovss_east,sg13g2_IOPadIOVss,east,14,1975.000,1456.000,supply,"IOVSS","I/O ground",,,
-u_pad_bo_data_5,sg13g2_IOPadOut16mA,east,15,1975.000,1540.000,output,"bo_data[5]","byte output; scan out, chain 6",16,4.21305,
-u_pad_bo_data_6,sg13g2_IOPadOut16mA,east,16,1975.000,1624.000,output,"bo_data[6]","byte output; scan out, chain 7",16,4.21305,
+u_pad_bo_data_5,sg13g2_IOPadOut16mA,east,15,1975.000,1540.000,output,"bo_data[5]","byte output; scan out, chain 7",16,4.21305,
+u_pad_bo_data_6,sg13g2_IOPadOut16mA,east,16,1975.000,1624.000,output,"bo_data[6]","byte output; scan out, chain 6",16,4.21305,
 u_pad_bo_data_7,sg13g2_IOPadOut16mA,east,17,1975.000,1708.000,output,"bo_data[7]","byte output; scan out, chain 5",16,4.21305,
 u_pad_vdd_south0,sg13g2_IOPadVdd,south,1,497.000,105.000,supply,"VDD","core power",,,
 u_pad_vss_south0,sg13g2_IOPadVss,south,2,714.000,105.000,supply,"VSS","core ground",,,
