@@ -115,97 +115,19 @@ pad net.
 3. Final database
 -----------------
 
-The layout run was stopped in the routing step of its first repair
-round (make reported ``Terminated``), so no ``final.odb`` was written.
-The check has therefore not been run on the final database, and
-``make v2-spares`` has not passed. The latest database that it passed
-is ``routed.odb`` (00:36), the detailed route ahead of the repair
-rounds.
-
-4. Bad inputs
--------------
-
-Each bad input below was checked once. The databases are copies of
-``cts.odb`` (00:16), changed by the short script below. It clears the
-cell's ``dont_touch`` flag, since odb refuses to disconnect or remove a
-pin of a ``dont_touch`` cell, and sets the flag back after a
-disconnect.
+The first layout run above was stopped before its final stage. The release run ``rel14`` ran the
+check as ``make v2-spares`` on its final database (42 clusters, placed by the spare script of
+``a56bd18``) with the chain list of its tree stage, and it ended ``SPARE CHECK PASS``:
 
 ::
 
-    import sys
-    import odb
+    spare cells          882 (882 named spare_*)
+    spare area           12726.2 um2
+    spare share          2.18 %
+    ties: 1470 spare inputs on 210 tie cells, at most 8 loads a tie
+    clock: 84 spare flip-flops, 48 tree nets of core_clk (root core_clk_core)
+    cluster      42       142.0  _33223_
+    SPARE CHECK PASS
 
-    source, target, change, name = sys.argv[1:5]
-    db = odb.dbDatabase.create()
-    odb.read_db(db, source)
-    block = db.getChip().getBlock()
-    inst = block.findInst(name)
-    touch = inst.isDoNotTouch()
-    inst.setDoNotTouch(False)
-    if change == "disconnect":
-        inst.findITerm(sys.argv[5]).disconnect()
-        inst.setDoNotTouch(touch)
-    elif change == "remove":
-        odb.dbInst_destroy(inst)
-    odb.write_db(db, target)
-
-The two databases were written by these commands:
-
-::
-
-    openroad -python -no_splash -exit /tmp/spchk/bad_db.py /tmp/spchk/cts_0016.odb \
-        /tmp/spchk/cts_disconnect.odb disconnect spare_21_16_nand0 A
-    openroad -python -no_splash -exit /tmp/spchk/bad_db.py /tmp/spchk/cts_0016.odb \
-        /tmp/spchk/cts_remove.odb remove spare_26_14_xor0
-
-The chain lists are copies of ``scan_chains.txt`` (00:16) with one
-change each. The untouched copies of the database and the chain list
-passed. The table below gives each input and the check's result.
-
-====================================================  ====================  ======
-Input                                                 Verdict               Status
-====================================================  ====================  ======
-Chain 2 with ``spare_21_16_dff0`` added, count 567    ``SPARE CHECK FAIL``  1
-Chain list with the header of chain 2 cut short       ``SPARE CHECK FAIL``  1
-Chain list of comment lines only                      ``SPARE CHECK FAIL``  1
-Chain list missing                                    ``SPARE CHECK FAIL``  1
-Database with ``spare_21_16_nand0/A`` disconnected    ``SPARE CHECK FAIL``  1
-Database without ``spare_26_14_xor0``                 ``SPARE CHECK FAIL``  1
-Database missing                                      ``SPARE CHECK FAIL``  1
-Floorplan database cut to its first 1,000,000 bytes   ``SPARE CHECK FAIL``  1
-The build's ``floorplan.odb``, which holds no spares  ``SPARE CHECK FAIL``  1
-====================================================  ====================  ======
-
-The first two chain lists and the two changed databases printed these
-lines:
-
-::
-
-    FAIL scan        1 problems
-    FAIL scan: spare spare_21_16_dff0 is in chain 2
-    SPARE CHECK FAIL
-
-    FAIL scan        2 problems
-    FAIL scan: line 1140 not parsed: 'chain 2 pix_valid bo_data[2]'
-    FAIL scan: chain 1 counts 566 flops and lists 1132
-    SPARE CHECK FAIL
-
-    FAIL ties        1 problems
-    FAIL ties: spare_21_16_nand0/A is open, not tied low
-    SPARE CHECK FAIL
-
-    FAIL mix         1 problems
-    FAIL mix: spare_26_14 holds none, not 1 xor
-    SPARE CHECK FAIL
-
-The damaged database stopped the check before any other item:
-
-::
-
-    FAIL clusters    1 problems
-    --   mix         not run
-    ...
-    --   scan        not run
-    FAIL clusters: /tmp/spchk/trunc.odb not readable (read_db aborted by signal 6)
-    SPARE CHECK FAIL
+Measured to a single kind from the cell's centre, the largest distance is 157.5 um (``dff``) to
+169.2 um (``oai`` and ``mux``). The eight chains hold 565 or 566 flops each and no spare.

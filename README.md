@@ -162,7 +162,10 @@ Open:
   section 11); every other group stayed within 50 ps.
 - Release 1.2's open items that 2.0 does not touch stand as they were: the held-wire router's one
   Metal2 spacing against a held net in 1.2's ECO, and `checks/margins.tcl` sharing eight lines
-  with `checks/routed_timing.tcl`.
+  with `checks/routed_timing.tcl`. `flow/spares.tcl` likewise repeats the six lines of
+  `flow/macro_fence.tcl` that find a state macro's pin edge.
+- The hand-off note's fast-corner clock figures were not measured on `rel14`; its slow-corner
+  figures are those of the clock check.
 
 ## Earlier releases
 
