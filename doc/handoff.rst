@@ -184,16 +184,19 @@ sections 6.6 to 6.9 and 8.
 
 The production tester's strobe timing assumes a core clock insertion delay of at most 3.5 ns from the
 ``core_clk`` pad, with at most 0.6 ns of skew. On run ``rel14`` (release 2.0), the clock check
-measured the slow corner's figures below with the final report's extraction. ``core_clk`` holds 86
-more pins than in release 1.2, 84 of them the spare flip-flops. The fast corner was not measured
-on ``rel14``. Both clocks are within the bounds at the slow corner.
+measured the slow corner's figures below with the final report's extraction, and the clock report
+(``checks/clock_report.tcl``, run on ``rel14``'s final database after the run) the fast corner's
+beside them, with the fast corner's 12% less wire capacitance. ``core_clk`` holds 86 more pins
+than in release 1.2, 84 of them the spare flip-flops. Both clocks are within the bounds at every
+corner.
 
-===========  =========  ==========  ==========  =========
-Clock        Pins       Earliest    Latest      Skew
-===========  =========  ==========  ==========  =========
-core_clk     4,424      2.360 ns    2.812 ns    0.452 ns
-byte_clk     49         2.568 ns    3.108 ns    0.540 ns
-===========  =========  ==========  ==========  =========
+===========  =========  ==========  ==========  =========  ==========  ==========  =========
+Clock        Pins       Earliest    Latest      Skew       Earliest    Latest      Skew
+                        slow        slow        slow       fast        fast        fast
+===========  =========  ==========  ==========  =========  ==========  ==========  =========
+core_clk     4,424      2.360 ns    2.812 ns    0.452 ns   1.015 ns    1.186 ns    0.170 ns
+byte_clk     49         2.568 ns    3.108 ns    0.540 ns   1.111 ns    1.371 ns    0.259 ns
+===========  =========  ==========  ==========  =========  ==========  ==========  =========
 
 The Liberty views in the hand-off package carry the smallest and largest clock tree delay of
 ``core_clk`` at each corner.

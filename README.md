@@ -121,6 +121,7 @@ v2-checks`, and `checks/cell_census.py` on its final database. Those of 1.2 are 
 | Worst bins of the final database over 85% | 89.9%, 86.9%, 85.1% (3 bins) | 89.6%, 89.4%, 87.7%, 85.3%, 85.1% (5 bins, `runs/release.rst`, section 15) |
 | `core_clk` sinks, insertion, skew, slow corner (`checks/clock_skew.tcl`) | 4,338 pins, 2.687, 0.335 ns | 4,424 pins, 2.812, 0.452 ns |
 | `byte_clk` sinks, insertion, skew, slow corner | 47 pins, 2.985, 0.245 ns | 49 pins, 3.108, 0.540 ns |
+| `core_clk` and `byte_clk` insertion and skew, fast corner (`checks/clock_report.tcl`) | 1.156, 0.137; 1.339, 0.117 ns | 1.186, 0.170; 1.371, 0.259 ns |
 | Clock-pin slew (sign-off), port skew | 67.5 ps, 0.149 ns | 93.0 ps, 0.168 ns |
 | Wire length, vias | 1,662,397 um, 240,585 | 1,666,453 um, 244,828 |
 | Repair rounds | one (release 1.1's) | one, clean (setup +0.196, hold +0.052 ns) |
@@ -164,8 +165,6 @@ Open:
   Metal2 spacing against a held net in 1.2's ECO, and `checks/margins.tcl` sharing eight lines
   with `checks/routed_timing.tcl`. `flow/spares.tcl` likewise repeats the six lines of
   `flow/macro_fence.tcl` that find a state macro's pin edge.
-- The hand-off note's fast-corner clock figures were not measured on `rel14`; its slow-corner
-  figures are those of the clock check.
 
 ## Earlier releases
 
