@@ -224,7 +224,9 @@ The test command is `.ci/run`. It runs `signoff run signoff/jbe_chip.toml --only
 lock,design,bench,mutants,coverage`, the lock, design and bench checks of releases 1.2 and 2.0 on
 their patched copies, release 1.1's flow through placement (`make place`), `make early` and `make
 fpcheck`, and then release 2.0's placement with its spare clusters (`make v2-place`) and its
-density and floorplan check (`make v2-fpcheck`). @@CI@@
+density and floorplan check (`make v2-fpcheck`). A rehearsal of `.ci/run` in a fresh clone of
+`59bf739`, with an empty HOME and a minimal environment on eight threads, exited 0 in 1,119 s
+(19 minutes); later commits change documents only.
 
 | Command | Result |
 |---|---|
