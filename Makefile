@@ -24,11 +24,28 @@ export BALANCE_BYTE_LEAVES
 SPREAD_ALL_CELLS ?=
 export SPREAD_ALL_CELLS
 
+# Reach in um of the global-route stage's spread of its repair cells
+# (flow/grt_report.tcl); empty keeps 28 (release 2.0.1 gives 25)
+SPREAD_REACH ?=
+export SPREAD_REACH
+
+# 1 moves the tree's cells out of crowded bins before the clock balance
+# instead of after it, and keeps clock cells out of the later spreads
+# of any cell (flow/cts_repair.tcl, release 2.0.1)
+SPREAD_BEFORE_BALANCE ?=
+export SPREAD_BEFORE_BALANCE
+
 # What the clock taps are padded up to (flow/clock_balance.tcl): the
 # latest core_clk register (registers, releases 1.1 and 1.2) or the
 # latest tap (taps, release 2.0)
 BALANCE_TAP_TARGET ?= registers
 export BALANCE_TAP_TARGET
+
+# rehang hangs the clock gates again after the taps are padded, with a
+# byte gate buffer beside each lane's byte gates (flow/clock_balance.tcl,
+# release 2.0.1); empty keeps the former order
+BALANCE_GATES ?=
+export BALANCE_GATES
 
 # 1 places the cells on the state macros' pins beside the pins and fixes
 # them for global placement (flow/macro_fence.tcl), which the global
@@ -54,7 +71,8 @@ PLACED     := $(BUILD)/placed.odb
 
 .PHONY: all synth floorplan place cts grt route eco final gds signoff checks timing report picture picture-routed eco-picture early fpcheck bist-compare clean \
     eco-src eco-synth eco-patch eco-route eco-final eco-gds eco-checks eco-handoff eco-xor rebuild-check margins margins-record signoff-base \
-    signoff-eco handoff base-handoff v2-src v2-outputs v2-signoff v2-checks v2-spares v2-margins v2-handoff v2-picture
+    signoff-eco handoff base-handoff v2-src v2-outputs v2-signoff v2-checks v2-spares v2-margins v2-handoff v2-picture \
+    v2-spare-trial v2-spare-sites v2-sites
 all: place
 
 # ------------------------------------------------------------------
@@ -109,6 +127,11 @@ endif
 SPARE_CELLS ?=
 export SPARE_CELLS
 
+# SPARE_SITES names the committed corner list that flow/spares.tcl reads
+# (release 2.0.1); empty lets it choose the corners itself (release 2.0)
+SPARE_SITES ?=
+export SPARE_SITES
+
 SIZE_ENV := \
     SIZE_LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                $(PLATFORM_DIR)/lef/sg13g2_io.lef $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)" \
@@ -141,8 +164,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOORPLAN_SOURCES := flow/config.mk flow/protect.tcl flow/pads.tcl flow/tracks.tcl \
     flow/scan.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/fastroute.tcl flow/set_rc.tcl \
     $(wildcard constraints/*.sdc)
-PLACE_SOURCES := flow/place_repair.tcl flow/macro_fence.tcl flow/macro_fence_drop.tcl \
-    $(if $(SPARE_CELLS),flow/spares_place.tcl flow/spares.tcl)
+PLACE_SOURCES := flow/place_repair.tcl flow/macro_fence.tcl flow/macro_edge.tcl flow/macro_fence_drop.tcl \
+    $(if $(SPARE_CELLS),flow/spares_place.tcl flow/spares.tcl $(SPARE_SITES))
 CTS_SOURCES   := flow/cts_prepare.tcl flow/scan_chains.tcl flow/clock_tree.tcl \
     flow/clock_balance.tcl flow/cts_repair.tcl flow/spread.tcl
 GRT_SOURCES   := flow/route.mk flow/global_route.tcl flow/grt_report.tcl flow/spread.tcl
@@ -674,8 +697,35 @@ $(V2_JSON): design.json eco/design.py eco/common_toml.py signoff/jbe_chip.toml s
 
 v2-src: $(V2_JSON)
 
-V2_MAKE = $(MAKE) --no-print-directory BUILD=$(V2_BUILD) OUTLINE_FIXED=$(V2_OUTLINE) SPARE_CELLS=1 BALANCE_TAP_TARGET=taps SPREAD_ALL_CELLS=1 \
+# Release 2.0.1 reads its spare cluster corners from a committed list,
+# chosen once by make v2-spare-sites (flow/spare_sites.tcl), so that
+# every build has the same clusters whatever its thread count.
+V2_SPARE_SITES := flow/spare_sites.txt
+V2_SETTINGS = OUTLINE_FIXED=$(V2_OUTLINE) BALANCE_GATES=rehang SPREAD_ALL_CELLS=1 SPREAD_REACH=25 SPREAD_BEFORE_BALANCE=1 \
     RTL_FILES="$$(ls $(V2_SRC)/rtl/*.sv | tr '\n' ' ')" IR_RUN=$(V2_DESIGN)
+V2_MAKE = $(MAKE) --no-print-directory BUILD=$(V2_BUILD) SPARE_CELLS=1 SPARE_SITES=$(V2_SPARE_SITES) $(V2_SETTINGS)
+
+# The corner list's source: a trial of 2.0.1's flow without spares, to
+# global routing, in a build folder of its own (SPARE_TRIAL); its bin
+# fill (runs/spare_fill.csv, written by flow/check_density.py --table);
+# and the choice on its floorplan (flow/spare_sites.tcl). Run by hand
+# once: make v2-spare-trial, then make v2-spare-sites SPARE_NOTE="...".
+SPARE_TRIAL ?= build/$(V2_DESIGN)_trial
+SPARE_NOTE  ?=
+v2-spare-trial: $(V2_JSON)
+	mkdir -p $(SPARE_TRIAL)
+	rm -rf $(SPARE_TRIAL)/src
+	cp -r $(V2_SRC) $(SPARE_TRIAL)/src
+	$(MAKE) --no-print-directory BUILD=$(SPARE_TRIAL) SPARE_CELLS= SPARE_SITES= $(V2_SETTINGS) \
+	    RTL_FILES="$$(ls $(SPARE_TRIAL)/src/rtl/*.sv | tr '\n' ' ')" $(SPARE_TRIAL)/global_route.odb
+
+v2-spare-sites:
+	openroad -python -no_splash -exit flow/check_density.py --table runs/spare_fill.csv \
+	    grt=$(SPARE_TRIAL)/global_route.odb | tee $(SPARE_TRIAL)/spare_fill.log
+	grep -q "bins written to runs/spare_fill.csv" $(SPARE_TRIAL)/spare_fill.log
+	SPARE_DB=$(SPARE_TRIAL)/floorplan.odb SPARE_FILL=runs/spare_fill.csv SPARE_SITES_OUT=$(V2_SPARE_SITES) \
+	    SPARE_SITES_NOTE="$(SPARE_NOTE)" openroad -no_init -no_splash -exit flow/spare_sites.tcl \
+	    | tee $(SPARE_TRIAL)/spare_sites.log
 
 # Any target of release 1.1's flow on 2.0's build: make v2-place,
 # v2-grt, v2-final, v2-fpcheck FPCHECK_STAGES="place cts grt", ...
@@ -688,6 +738,12 @@ V2_OUTPUTS := $(V2_BUILD)/$(DESIGN).gds $(V2_BUILD)/final.v $(V2_BUILD)/scan_cha
 v2-outputs: $(V2_JSON)
 	$(V2_MAKE) $(V2_OUTPUTS)
 
+# The spare clusters of 2.0's placed database (or SITES_DB) against the
+# committed corner list (checks/spare_sites.py)
+SITES_DB ?= $(V2_BUILD)/placed.odb
+v2-sites:
+	openroad -python -no_splash -exit checks/spare_sites.py $(SITES_DB) $(V2_SPARE_SITES)
+
 # The spare clusters on 2.0's final database: count, area, reach of
 # each kind, ties, clock and scan (checks/spares.py)
 v2-spares:
@@ -696,9 +752,12 @@ v2-spares:
 # Each path group's worst setup and hold against release 1.2's
 # (rel13's record); falls of more than 50 ps are listed for tracing
 v2-margins:
+	status=0; \
 	$(MAKE) --no-print-directory margins MARGIN_DB=$(V2_FINAL) MARGIN_SPEF=$(V2_ORFS_OUT)/6_final.spef \
 	    MARGIN_NEW_CELLS= MARGIN_RECORD=runs/margins_rel13.csv MARGIN_DIR=$(V2_BUILD)/reports/margins \
-	    MARGIN_ARGS="--compare 50"
+	    MARGIN_ARGS="--compare 50" || status=1; \
+	python3 checks/margins.py $(V2_BUILD)/reports/margins --record runs/margins_rel14.csv --compare 50 || status=1; \
+	exit $$status
 
 # Every own check on 2.0's final database: release 1.1's set (density
 # at placement, after the tree and at global routing), the spare check,
@@ -708,6 +767,7 @@ v2-checks: v2-outputs
 	status=0; \
 	$(V2_MAKE) checks || status=1; \
 	$(MAKE) --no-print-directory v2-spares || status=1; \
+	$(MAKE) --no-print-directory v2-sites SITES_DB=$(V2_FINAL) || status=1; \
 	python3 checks/spare_power.py $(V2_BUILD)/power/workload_instances.tsv || status=1; \
 	$(MAKE) --no-print-directory v2-margins || status=1; \
 	exit $$status

@@ -7,7 +7,7 @@
 # a session as in routed_timing.tcl. NEW_CELLS may name a file of added
 # instances, one name a line, whose paths get a row of their own.
 
-set capacitance_unit [dict create slow 1.12 typ 1 fast 0.88]
+source [file join [file dirname [info script]] load_routed.tcl]
 
 proc fail {message} {
     puts "FAIL margins: $message"
@@ -38,26 +38,8 @@ suppress_message STA 1010
 # scaled copy goes beside the table, because the SPEF's own folder can
 # belong to a finished run.
 if {[catch {
-    foreach lib $::env(LIBS) {
-        read_liberty $lib
-    }
-    read_db $::env(TIMING_DB)
-    if {![dict exists $capacitance_unit $::env(CORNER)]} {
-        error "no capacitance unit for corner $::env(CORNER)"
-    }
     file mkdir [file dirname $table_file]
-    set spef [file rootname $table_file].spef
-    exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT [dict get $capacitance_unit $::env(CORNER)] PF/" \
-        $::env(SPEF_FILE) > $spef
-    if {[catch {exec grep -c "^\\*C_UNIT [dict get $capacitance_unit $::env(CORNER)] PF" $spef}]} {
-        file delete $spef
-        error "C_UNIT of $::env(SPEF_FILE) not read"
-    }
-    read_spef $spef
-    file delete $spef
-    set ::clock_tree_built 1
-    read_sdc $::env(SDC_FILE)
-    set_propagated_clock [all_clocks]
+    load_routed [file rootname $table_file].spef
 } message]} {
     file delete [file rootname $table_file].spef
     fail $message

@@ -7,10 +7,9 @@
 # session, as sign-off does, so that generated clocks take one
 # corner's latency. Writes one summary line and the worst paths.
 
-# The extraction is nominal. The slow corner reads it with 12% more
-# capacitance and the fast corner with 12% less, as sign-off's SPEF
-# does (its C_UNIT), by a copy with the unit changed.
-set capacitance_unit [dict create slow 1.12 typ 1 fast 0.88]
+# The extraction is nominal and read at the corner's capacitance
+# (checks/load_routed.tcl).
+source [file join [file dirname [info script]] load_routed.tcl]
 
 proc fail {message} {
     puts "FAIL routed_timing: $message"
@@ -24,24 +23,7 @@ foreach name {TIMING_DB SPEF_FILE SDC_FILE MODE CORNER LIBS} {
 }
 
 if {[catch {
-    foreach lib $::env(LIBS) {
-        read_liberty $lib
-    }
-    read_db $::env(TIMING_DB)
-    if {![dict exists $capacitance_unit $::env(CORNER)]} {
-        error "no capacitance unit for corner $::env(CORNER)"
-    }
-    set spef [file join [file dirname $::env(SPEF_FILE)] routed_timing.$::env(MODE).$::env(CORNER).spef]
-    exec sed -e "s/^\\*C_UNIT 1 PF/*C_UNIT [dict get $capacitance_unit $::env(CORNER)] PF/" \
-        $::env(SPEF_FILE) > $spef
-    if {[catch {exec grep -c "^\\*C_UNIT [dict get $capacitance_unit $::env(CORNER)] PF" $spef}]} {
-        error "C_UNIT of $::env(SPEF_FILE) not read"
-    }
-    read_spef $spef
-    file delete $spef
-    set ::clock_tree_built 1
-    read_sdc $::env(SDC_FILE)
-    set_propagated_clock [all_clocks]
+    load_routed [file join [file dirname $::env(SPEF_FILE)] routed_timing.$::env(MODE).$::env(CORNER).spef]
 } message]} {
     fail $message
 }

@@ -2,7 +2,7 @@
 #  check_density.py    bin utilization and legalization moves
 # ------------------------------------------------------------------
 
-# openroad -python -exit flow/check_density.py STAGE=DB[:INPUT_DB] ...
+# openroad -python -exit flow/check_density.py [--table FILE] STAGE=DB[:INPUT_DB] ...
 # Each database gets its worst 40 um bin of placed cells over free row
 # area. A bin counts once half of it is free row area: a bin cut by a
 # macro halo holds a strip of rows as narrow as 10 um, which the cells
@@ -12,7 +12,9 @@
 # move and are only counted, as are cells that the stage added. The
 # tree builder takes each clock gate to its registers, and placement
 # repair takes each macro's tie cells to its pins, so both are counted
-# apart as well.
+# apart as well. --table writes every counted bin of the last database
+# (lower left corner, used and free row area, fill) as CSV, for the
+# spare sites' choice (flow/spare_sites.tcl).
 
 import sys
 import collections
@@ -74,7 +76,14 @@ def worst_bins(path):
             continue
         bins.append((used[key] / area, key))
     bins.sort(reverse=True)
+    table.clear()
+    for key, area in free.items():
+        if area >= MIN_FREE * step * step:
+            table.append((key, used[key] / dbu / dbu, area / dbu / dbu))
     return bins
+
+
+table = []
 
 
 def load(path):
@@ -122,6 +131,13 @@ def largest_move(path, input_path):
 
 
 failures = 0
+table_path = None
+if "--table" in sys.argv:
+    position = sys.argv.index("--table")
+    if position + 1 >= len(sys.argv) or "=" in sys.argv[position + 1]:
+        print("check_density: --table needs a file name")
+        sys.exit(1)
+    table_path = sys.argv[position + 1]
 arguments = [a for a in sys.argv[1:] if "=" in a]
 if not arguments:
     print("check_density: no STAGE=DB[:LOG] argument")
@@ -148,6 +164,17 @@ for argument in arguments:
         print(f"{'ok' if passed else 'MISS':4s} {stage:6s} largest move {move:.1f} um "
               f"(limit {MOVE_LIMIT_UM:.0f}) at {name}, {forced} cells started on a macro, "
               f"{gates} clock gates and ties")
+
+if table_path:
+    if not table:
+        print(f"check_density: no bin for {table_path}")
+        sys.exit(1)
+    with open(table_path, "w") as out:
+        out.write(f"# Bin fill of {database}, written by flow/check_density.py --table\n")
+        out.write("x_um,y_um,used_um2,free_um2,fill\n")
+        for (bx, by), used_area, free_area in sorted(table, key=lambda row: (row[0][1], row[0][0])):
+            out.write(f"{bx * BIN_UM:.0f},{by * BIN_UM:.0f},{used_area:.2f},{free_area:.2f},{used_area / free_area:.4f}\n")
+    print(f"check_density: {len(table)} bins written to {table_path}")
 
 print(f"DENSITY CHECK {'PASS' if failures == 0 else 'FAIL'}")
 sys.exit(1 if failures else 0)

@@ -26,6 +26,14 @@ if {[info exists ::env(BALANCE_DELAY_CELLS)]} {
 # later. Off by default: tried at the tree stage only (runs/closure.rst).
 set ::balance_byte_leaves [expr {[info exists ::env(BALANCE_BYTE_LEAVES)] && $::env(BALANCE_BYTE_LEAVES) eq "1"}]
 
+# BALANCE_GATES=rehang: release 2.0.1's order of the gates' balance
+# (see Balance below); empty keeps the former order
+set balance_gates [expr {[info exists ::env(BALANCE_GATES)] ? $::env(BALANCE_GATES) : ""}]
+if {$balance_gates ni {"" rehang}} {
+    error "clock_balance: BALANCE_GATES is $balance_gates, not empty or rehang"
+}
+set ::balance_rehang [expr {$balance_gates eq "rehang"}]
+
 # ------------------------------------------------------------------
 #  Macros by query
 # ------------------------------------------------------------------
@@ -140,6 +148,35 @@ foreach inst [concat $state_macros $row_buffers] {
     move_pins $pins $output
     incr macro_count
 }
+
+# With BALANCE_GATES=rehang the byte path's gates of each side get a
+# buffer of their own beside them, on the test clock mux's output, the
+# byte root buffer's input. That buffer stands at the mux, up to 860 um
+# from lane 0's gates, and the hang's distance cost preferred a leaf net
+# of the west byte tap, which left lane 0's FIFO read registers 0.5 ns
+# late (run rel14, byte_clk skew 0.540 ns). A gate's own delay is one
+# stage more than a byte tap's, so its buffer starts one stage earlier,
+# and the leaves pad what it lacks.
+if {$::balance_rehang} {
+    set byte_root_net [$block findNet clk_byte_root]
+    set byte_mux_net [[[$block findInst u_core.u_clk_mux.u_mux] findITerm X] getNet]
+    set byte_gate_pins [dict create]
+    foreach pin [$byte_root_net getITerms] {
+        if {[$pin isInputSignal] && [[[$pin getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+            lassign [$pin getAvgXY] found x y
+            dict lappend byte_gate_pins [expr {[microns $x] < $centre_x ? "west" : "east"}] [list [microns $x] [microns $y]]
+        }
+    }
+    dict for {side points} $byte_gate_pins {
+        set x [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]]] / [llength $points]}]
+        set y [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]]] / [llength $points]}]
+        set output [odb::dbNet_create $block clk_byte_gates_$side]
+        $output setSigType CLOCK
+        add_clock_buffer clk_byte_gates_$side sg13g2_buf_16 $x $y $byte_mux_net $output
+        puts [format "clock_balance: byte gate buffer %s for %d gates at %.1f %.1f" clk_byte_gates_$side \
+            [llength $points] $x $y]
+    }
+}
 detailed_placement
 
 # ------------------------------------------------------------------
@@ -167,6 +204,19 @@ set balance_spacing   8.0
 set balance_tap_target [expr {[info exists ::env(BALANCE_TAP_TARGET)] ? $::env(BALANCE_TAP_TARGET) : "registers"}]
 if {$balance_tap_target ni {registers taps}} {
     error "clock_balance: BALANCE_TAP_TARGET is $balance_tap_target, not registers or taps"
+}
+
+# BALANCE_GATES=rehang (release 2.0.1) balances the hung gates after the
+# taps: a gate hung inside a tap rides on that tap's padding, which
+# left release 2.0's perf counter gate 0.45 ns after the earliest
+# registers (run rel14). The taps meet the latest core_clk register
+# below any tap, without the hung gates (as BALANCE_TAP_TARGET=taps);
+# the gates are then hung again on the padded tree, and the leaves pad
+# what a gate still lacks within the taps' tolerance. Empty keeps the
+# former order (releases 1.1, 1.2 and 2.0).
+if {$::balance_rehang} {
+    set balance_tap_target taps
+    set leaf_tolerance $balance_tolerance
 }
 
 # Latest register arrival below a net, through buffers and gates, but
@@ -213,6 +263,10 @@ proc branch_pins {stage} {
             set clocks [get_property [get_pins $name/CLK] clocks]
             if {[get_full_name $clocks] eq "core_clk"} {
                 lappend pins [$inst findITerm CLK]
+            } elseif {$::balance_rehang && [get_full_name $clocks] eq "byte_clk"} {
+                # Release 2.0.1: the byte gates meet the latest byte register
+                lappend pins [$inst findITerm CLK]
+                dict set ::byte_gates $inst 1
             }
         }
     }
@@ -240,6 +294,8 @@ proc branch_output {inst} {
     }
     return [$output getNet]
 }
+
+set byte_gates [dict create]
 
 # Pads the branches of a stage up to the target, in rounds
 proc pad_stage {stage} {
@@ -314,7 +370,7 @@ proc pad_stage {stage} {
         foreach {pin latest} $branches {
             set inst [$pin getInst]
             set goal $target
-            if {[string match clkbuf_*clk_tap_byte_* [$inst getName]]} {
+            if {[string match clkbuf_*clk_tap_byte_* [$inst getName]] || [dict exists $::byte_gates $inst]} {
                 set goal $byte_latest
             }
             set tolerance [expr {$stage eq "taps" ? $balance_tolerance : $leaf_tolerance}]
@@ -511,7 +567,10 @@ proc best_net {pin kind depth candidates} {
         }
         set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
         set error [expr {$arrival + $::hang_wire * $distance + $depth - ($reference - $::hang_margin)}]
-        set cost [expr {abs($error) + $::hang_distance * $distance + 0.002 * max(0.0, $distance - $::hang_reach)}]
+        # With BALANCE_GATES=rehang a late gate costs three times an early
+        # one, since the leaves pad an early gate and nothing mends a late one
+        set weight [expr {$::balance_rehang && $error > 0 ? 3.0 : 1.0}]
+        set cost [expr {$weight * abs($error) + $::hang_distance * $distance + 0.002 * max(0.0, $distance - $::hang_reach)}]
         if {$best eq "" || $cost < [lindex $best 2]} {
             set best [list $net $error $cost]
         }
@@ -524,65 +583,86 @@ proc hang {pin net} {
     $pin connect $net
 }
 
-# Gates to hang and rounds that correct them by their measured error
+# Gates to hang and rounds that correct them by their measured error.
+# The first pass (stage "first") chooses the gates to hang; a later
+# pass moves only those still off by more than the tolerance.
 set hung {}
-for {set round 0} {$round <= $hang_rounds} {incr round} {
-    estimate_parasitics -placement
-    set arrivals [register_arrivals]
-    set candidates [hang_candidates $arrivals]
-    if {$round == 0} {
-        set gate_latest [dict create]
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-                continue
+proc hang_gates {stage} {
+    global block hung hang_rounds hang_tolerance hang_margin
+    for {set round 0} {$round <= $hang_rounds} {incr round} {
+        estimate_parasitics -placement
+        set arrivals [register_arrivals]
+        set candidates [hang_candidates $arrivals]
+        if {$round == 0 && $stage eq "first"} {
+            set gate_latest [dict create]
+            foreach inst [$block getInsts] {
+                if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
+                    continue
+                }
+                set pin [$inst findITerm CLK]
+                set latest [latest_below [branch_output $inst] $arrivals]
+                if {[[$pin getNet] getName] eq "clk_byte_root"} {
+                    lappend hung [list $pin byte]
+                } elseif {[regexp {clk_tap_gates_[a-z]+_[a-z]+} [[$pin getNet] getName] tap]} {
+                    dict lappend gate_latest $tap [list $pin $latest]
+                }
             }
-            set pin [$inst findITerm CLK]
-            set latest [latest_below [branch_output $inst] $arrivals]
-            if {[[$pin getNet] getName] eq "clk_byte_root"} {
-                lappend hung [list $pin byte]
-            } elseif {[regexp {clk_tap_gates_[a-z]+_[a-z]+} [[$pin getNet] getName] tap]} {
-                dict lappend gate_latest $tap [list $pin $latest]
-            }
-        }
-        # A gate deeper than most of its tap's is hung apart
-        dict for {tap gates} $gate_latest {
-            set values [lsort -real [lmap gate $gates {lindex $gate 1}]]
-            set median [lindex $values [expr {[llength $values] / 2}]]
-            foreach gate $gates {
-                if {[lindex $gate 1] > $median + $hang_tolerance} {
-                    lappend hung [list [lindex $gate 0] core]
+            # A gate deeper than most of its tap's is hung apart
+            dict for {tap gates} $gate_latest {
+                set values [lsort -real [lmap gate $gates {lindex $gate 1}]]
+                set median [lindex $values [expr {[llength $values] / 2}]]
+                foreach gate $gates {
+                    if {[lindex $gate 1] > $median + $hang_tolerance} {
+                        lappend hung [list [lindex $gate 0] core]
+                    }
                 }
             }
         }
+        set moved 0
+        set worst_early 0.0
+        set worst_late 0.0
+        foreach entry $hung {
+            lassign $entry pin kind
+            set latest [latest_below [branch_output [$pin getInst]] $arrivals]
+            set reference [lindex [lsearch -index 1 -inline $candidates $kind] 2]
+            set error [expr {$latest - ($reference - $hang_margin)}]
+            set worst_early [expr {min($worst_early, $error)}]
+            set worst_late [expr {max($worst_late, $error)}]
+            if {abs($error) <= $hang_tolerance && ($round > 0 || $stage ne "first")} {
+                continue
+            }
+            set best [best_net $pin $kind [expr {$latest - [pin_arrival $pin]}] $candidates]
+            if {$best eq ""} {
+                error "clock_balance: no tree net with room for [[$pin getInst] getName]"
+            }
+            if {[lindex $best 0] ne [$pin getNet] && (($round == 0 && $stage eq "first") || abs([lindex $best 1]) < abs($error) - 0.02)} {
+                hang $pin [lindex $best 0]
+                incr moved
+            }
+        }
+        puts [format "clock_balance: %shang round %d, %d gates, error %.3f to %.3f ns, %d moved" \
+            [expr {$stage eq "first" ? "" : "$stage "}] $round [llength $hung] $worst_early $worst_late $moved]
+        if {$moved == 0} {
+            break
+        }
     }
-    set moved 0
-    set worst_early 0.0
-    set worst_late 0.0
-    foreach entry $hung {
-        lassign $entry pin kind
-        set latest [latest_below [branch_output [$pin getInst]] $arrivals]
-        set reference [lindex [lsearch -index 1 -inline $candidates $kind] 2]
-        set error [expr {$latest - ($reference - $hang_margin)}]
-        set worst_early [expr {min($worst_early, $error)}]
-        set worst_late [expr {max($worst_late, $error)}]
-        if {abs($error) <= $hang_tolerance && $round > 0} {
-            continue
+    # Each hung gate's net and error as the rounds left them (release
+    # 2.0.1 only, so that the logs of earlier releases stay as they were)
+    if {$::balance_rehang} {
+        estimate_parasitics -placement
+        set arrivals [register_arrivals]
+        set candidates [hang_candidates $arrivals]
+        foreach entry $hung {
+            lassign $entry pin kind
+            set latest [latest_below [branch_output [$pin getInst]] $arrivals]
+            set reference [lindex [lsearch -index 1 -inline $candidates $kind] 2]
+            puts [format "clock_balance: %s hung %-4s %-12s on %-40s loads %d, latest %.3f, error %+.3f ns" \
+                $stage $kind [[$pin getInst] getName] [[$pin getNet] getName] [input_count [$pin getNet]] \
+                $latest [expr {$latest - ($reference - $hang_margin)}]]
         }
-        set best [best_net $pin $kind [expr {$latest - [pin_arrival $pin]}] $candidates]
-        if {$best eq ""} {
-            error "clock_balance: no tree net with room for [[$pin getInst] getName]"
-        }
-        if {[lindex $best 0] ne [$pin getNet] && ($round == 0 || abs([lindex $best 1]) < abs($error) - 0.02)} {
-            hang $pin [lindex $best 0]
-            incr moved
-        }
-    }
-    puts [format "clock_balance: hang round %d, %d gates, error %.3f to %.3f ns, %d moved" \
-        $round [llength $hung] $worst_early $worst_late $moved]
-    if {$moved == 0} {
-        break
     }
 }
+hang_gates first
 
 # ------------------------------------------------------------------
 #  Roots
@@ -597,6 +677,13 @@ set delay_count 0
 pad_stage taps
 set skipped_gates [dict create]
 detailed_placement
+
+# With BALANCE_GATES=rehang the hung gates are hung again on the padded
+# tree, so that a gate inside a padded tap meets the taps' target
+if {$::balance_rehang} {
+    hang_gates rehang
+    detailed_placement
+}
 
 # ------------------------------------------------------------------
 #  Leaves

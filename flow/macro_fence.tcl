@@ -51,6 +51,8 @@ set fence_band          [expr {round(80.0 * $fence_units)}]
 set fence_fill          0.25
 set fence_site          [expr {round(0.48 * $fence_units)}]
 
+source [file join $::env(JBE_ROOT) flow macro_edge.tcl]
+
 proc fence_is_cell {inst} {
     set master [$inst getMaster]
     return [expr {![$master isBlock] && ![$master isPad] && [$master getType] eq "CORE"}]
@@ -65,16 +67,12 @@ foreach macro [$fence_block getInsts] {
     set box [$macro getBBox]
 
     # Cells on the macro's signal nets, with the heights of their pins
-    set west 0
-    set east 0
     set heights [dict create]
     set cells [dict create]
     foreach iterm [$macro getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         set pin [$iterm getBBox]
-        if {[$pin xMin] <= [$box xMin]} { incr west }
-        if {[$pin xMax] >= [$box xMax]} { incr east }
         set loads {}
         foreach other [$net getITerms] {
             set inst [$other getInst]
@@ -87,10 +85,9 @@ foreach macro [$fence_block getInsts] {
             dict lappend heights $name [expr {([$pin yMin] + [$pin yMax]) / 2}]
         }
     }
-    if {$west == $east} {
-        error "macro_fence: $macro_name has $west pins on its west and $east on its east edge"
+    if {[catch {macro_pin_edge $macro} side]} {
+        error "macro_fence: $side"
     }
-    set side [expr {$west > $east ? "west" : "east"}]
 
     # Rows beside the pin edge, outside the halo: the cut rows end at the
     # halo, so the nearest row end on the pin side is the band's edge

@@ -40,6 +40,15 @@
 #
 # Names: spare_<column>_<row>_<kind><n>, column and row being the
 # cluster centre's bin corner in 40 um steps.
+#
+# Release 2.0.1 chooses the corners once, from the bin fill at global
+# routing of a trial without spares (SPARE_FILL, flow/spare_sites.tcl):
+# the cover takes corners whose bins stay at or under 80%, 82.5% and
+# 85% with the parts of every chosen cluster, in turn, and a corner
+# over 85% only for row points that no other corner reaches. The flow
+# then reads the committed list (SPARE_SITES), so that every build has
+# the same clusters whatever its thread count. Without either variable
+# the corners are chosen in the build, as in release 2.0.
 
 set spare_block  [ord::get_db_block]
 set spare_dbu    [$spare_block getDbUnitsPerMicron]
@@ -48,6 +57,14 @@ set spare_db     [ord::get_db]
 set spare_bin     40.0
 set spare_reach   140.0
 set spare_sample  10.0
+# Release 2.0.1's choice on a trial's fill (SPARE_FILL) samples every
+# second row and every 5 um, within 144 um of an outline (6.3 um at most
+# from a cell's centre to a sample), since the rows north of the spine
+# are reached only from a corner 142.6 um away (trial t1)
+if {[info exists ::env(SPARE_FILL)] && $::env(SPARE_FILL) ne ""} {
+    set spare_reach  144.0
+    set spare_sample 5.0
+}
 set spare_halo    10.0
 # Band beside a state macro's pin edge that flow/macro_fence.tcl fills:
 # its fence_band of 80 um beyond the 10 um halo
@@ -98,21 +115,13 @@ if {[llength $spare_state_macros] != 2} {
 
 # The pin edge of each state macro, by the side with more signal pins
 set spare_fence_dbu [expr {round($spare_fence * $spare_dbu)}]
+source [file join [file dirname [info script]] macro_edge.tcl]
 foreach macro $spare_state_macros {
     set box [$macro getBBox]
-    set west 0
-    set east 0
-    foreach iterm [$macro getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-        set pin [$iterm getBBox]
-        if {[$pin xMin] <= [$box xMin]} { incr west }
-        if {[$pin xMax] >= [$box xMax]} { incr east }
+    if {[catch {macro_pin_edge $macro} side]} {
+        error "spares: $side"
     }
-    if {$west == $east} {
-        error "spares: [$macro getName] has $west pins on its west and $east on its east edge"
-    }
-    if {$west > $east} {
+    if {$side eq "west"} {
         lappend spare_keepout [list [expr {[$box xMin] - $spare_fence_dbu}] [$box yMin] [$box xMin] [$box yMax]]
     } else {
         lappend spare_keepout [list [$box xMax] [$box yMin] [expr {[$box xMax] + $spare_fence_dbu}] [$box yMax]]
@@ -338,6 +347,161 @@ foreach y $spare_row_y {
     }
 }
 
+# With SPARE_FILL (release 2.0.1's site choice, flow/spare_sites.tcl)
+# each corner is judged on the bin fill at global routing of a trial
+# without spares (flow/check_density.py --table): a corner is left out
+# where one of its bins would pass 85% with its part of the cluster,
+# and corners whose bins stay at or under 80% serve first. Without it
+# every corner is tier 1, as in release 2.0.
+set spare_fill_file [expr {[info exists ::env(SPARE_FILL)] ? $::env(SPARE_FILL) : ""}]
+set spare_fill_limit  0.85
+# Tiers: at or under 80%, 82.5% and 85%; the cover takes each tier in
+# turn and a corner over 85% only where nothing else reaches (tier 4)
+set spare_fill_tiers {0.80 0.825 0.85}
+set spare_tier {}
+set spare_worst {}
+if {$spare_fill_file ne ""} {
+    array unset spare_table
+    set file [open $spare_fill_file]
+    set header 0
+    while {[gets $file line] >= 0} {
+        if {[string match "#*" $line]} continue
+        if {!$header} {
+            if {$line ne "x_um,y_um,used_um2,free_um2,fill"} {
+                error "spares: $spare_fill_file has the header '$line'"
+            }
+            set header 1
+            continue
+        }
+        set fields [split $line ,]
+        if {[llength $fields] != 5 || ![string is double -strict [lindex $fields 2]]
+            || ![string is double -strict [lindex $fields 3]]} {
+            error "spares: $spare_fill_file has the line '$line'"
+        }
+        lassign $fields x y used free
+        set spare_table([expr {round($x / $spare_bin)}],[expr {round($y / $spare_bin)}]) [list $used $free]
+    }
+    close $file
+    if {[array size spare_table] == 0} {
+        error "spares: $spare_fill_file holds no bin"
+    }
+}
+# The part of a candidate's cluster in each bin, in um2
+proc spare_shares {c} {
+    if {[info exists ::spare_share_cache($c)]} {
+        return $::spare_share_cache($c)
+    }
+    lassign [lindex $::candidates $c] cx cy x0 ys
+    set x1 [expr {$x0 + $::spare_width_dbu}]
+    set y0 [lindex $ys 0]
+    set y1 [expr {[lindex $ys end] + $::spare_row_height}]
+    set shares {}
+    for {set by [expr {$y0 / $::bin}]} {$by * $::bin < $y1} {incr by} {
+        set dy [expr {min($y1, ($by + 1) * $::bin) - max($y0, $by * $::bin)}]
+        for {set bx [expr {$x0 / $::bin}]} {$bx * $::bin < $x1} {incr bx} {
+            set dx [expr {min($x1, ($bx + 1) * $::bin) - max($x0, $bx * $::bin)}]
+            lappend shares "$bx,$by" [expr {[spare_um $dx] * [spare_um $dy]}]
+        }
+    }
+    set ::spare_share_cache($c) $shares
+    return $shares
+}
+
+# Each candidate's fullest bin with its cluster added to the fill and to
+# the clusters chosen so far, and its tier
+proc spare_retier {} {
+    set ::spare_worst {}
+    set ::spare_tier {}
+    for {set c 0} {$c < [llength $::candidates]} {incr c} {
+        if {$::spare_fill_file eq ""} {
+            lappend ::spare_worst 0.0
+            lappend ::spare_tier 1
+            continue
+        }
+        set worst 0.0
+        foreach {key area} [spare_shares $c] {
+            if {![info exists ::spare_table($key)]} {
+                lassign [lindex $::candidates $c] cx cy
+                error "spares: bin $key of corner [spare_um $cx] [spare_um $cy] is not in $::spare_fill_file"
+            }
+            lassign $::spare_table($key) used free
+            set worst [expr {max($worst, ($used + $area) / $free)}]
+        }
+        lappend ::spare_worst $worst
+        lappend ::spare_tier [spare_tier_of $worst]
+    }
+}
+
+proc spare_tier_of {fill} {
+    set tier 1
+    foreach limit $::spare_fill_tiers {
+        if {$fill <= $limit} break
+        incr tier
+    }
+    return $tier
+}
+
+# Adds (sign 1) or takes out (-1) a chosen cluster's parts
+proc spare_apply {c sign} {
+    if {$::spare_fill_file eq ""} {
+        return
+    }
+    foreach {key area} [spare_shares $c] {
+        lassign $::spare_table($key) used free
+        set ::spare_table($key) [list [expr {$used + $sign * $area}] $free]
+    }
+}
+spare_retier
+
+# Corners that the greedy cover may not take: those above the fill tier
+# it has reached, and, while spacing holds, those beside a chosen one
+proc spare_taken {} {
+    set taken {}
+    for {set c 0} {$c < [llength $::candidates]} {incr c} {
+        set blocked [expr {[lindex $::spare_tier $c] > $::level}]
+        lassign [lindex $::candidates $c] cx cy
+        foreach chosen $::chosen {
+            lassign [lindex $::candidates $chosen] chosen_x chosen_y
+            if {$::spacing && abs($cx - $chosen_x) < 2 * $::bin && abs($cy - $chosen_y) < 2 * $::bin} {
+                set blocked 1
+            }
+        }
+        lappend taken $blocked
+    }
+    return $taken
+}
+
+# With SPARE_SITES (release 2.0.1) the corners are read from the
+# committed list that flow/spare_sites.tcl wrote once, so that every
+# build has the same clusters and names whatever its thread count.
+# Each listed corner must still be a site by the rules above.
+set spare_sites_file [expr {[info exists ::env(SPARE_SITES)] ? $::env(SPARE_SITES) : ""}]
+if {$spare_sites_file ne ""} {
+    if {[file pathtype $spare_sites_file] eq "relative" && [info exists ::env(JBE_ROOT)]} {
+        set spare_sites_file [file join $::env(JBE_ROOT) $spare_sites_file]
+    }
+    set chosen {}
+    set file [open $spare_sites_file]
+    while {[gets $file line] >= 0} {
+        if {[string match "#*" $line] || [string trim $line] eq ""} continue
+        if {[llength $line] < 2 || ![string is double -strict [lindex $line 0]]
+            || ![string is double -strict [lindex $line 1]]} {
+            error "spares: $spare_sites_file has the line '$line'"
+        }
+        set cx [expr {round([lindex $line 0] * $spare_dbu)}]
+        set cy [expr {round([lindex $line 1] * $spare_dbu)}]
+        set found [lsearch -exact -index 0 [lmap candidate $candidates {list "[lindex $candidate 0],[lindex $candidate 1]"}] "$cx,$cy"]
+        if {$found < 0} {
+            error "spares: corner [lindex $line 0] [lindex $line 1] of $spare_sites_file is not a cluster site"
+        }
+        lappend chosen $found
+    }
+    close $file
+    if {[llength $chosen] == 0} {
+        error "spares: $spare_sites_file lists no corner"
+    }
+    puts "spares: [llength $chosen] corners read from $spare_sites_file"
+} else {
 # Greedy cover: each round takes the candidate that reaches most of the
 # points not yet reached, the first in bin order on a tie
 # A point's distance is to the cluster's outline, which its cells fill
@@ -357,10 +521,149 @@ for {set c 0} {$c < [llength $candidates]} {incr c} {
     lappend covers $list
 }
 set reached [lrepeat [llength $points] 0]
-set taken [lrepeat [llength $candidates] 0]
-set spacing 1
-set left [llength $points]
+# With the fill, a bin's parts of two clusters count in its tier, so
+# the spacing rule below stands aside
+set spacing [expr {$spare_fill_file eq ""}]
+set level 1
 set chosen {}
+set taken [spare_taken]
+set left [llength $points]
+
+# Row points that only corners over the bound reach are served first,
+# each time by the corner that reaches most of them, the least full on
+# a tie, so that the corners under the bound are chosen around them
+set forced {}
+if {$spare_fill_file ne ""} {
+    set served [lrepeat [llength $points] 0]
+    for {set c 0} {$c < [llength $candidates]} {incr c} {
+        if {[lindex $spare_tier $c] < 4} {
+            foreach p [lindex $covers $c] {
+                lset served $p 1
+            }
+        }
+    }
+    for {set p 0} {$p < [llength $points]} {incr p} {
+        if {![lindex $served $p]} {
+            dict set forced $p 1
+        }
+    }
+}
+# The forced points take the fewest corners that reach them all, and of
+# those the set whose fullest bin is least full with all their parts in
+proc spare_subsets {items size} {
+    if {$size == 0} {
+        return [list {}]
+    }
+    set result {}
+    for {set i 0} {$i <= [llength $items] - $size} {incr i} {
+        foreach rest [spare_subsets [lrange $items [expr {$i + 1}] end] [expr {$size - 1}]] {
+            lappend result [concat [list [lindex $items $i]] $rest]
+        }
+    }
+    return $result
+}
+# Taking those corners can leave other points that only corners over
+# the bound reach (their bins take the new parts too), so the set is
+# chosen again for all such points until none is left.
+proc spare_unserved {} {
+    set served [lrepeat [llength $::points] 0]
+    for {set c 0} {$c < [llength $::candidates]} {incr c} {
+        if {[lindex $::spare_tier $c] < 4 || $c in $::chosen} {
+            foreach p [lindex $::covers $c] {
+                lset served $p 1
+            }
+        }
+    }
+    set unserved {}
+    for {set p 0} {$p < [llength $::points]} {incr p} {
+        if {![lindex $served $p]} {
+            lappend unserved $p
+        }
+    }
+    return $unserved
+}
+set best_set {}
+set best_worst 0.0
+while {[dict size $forced] > 0} {
+    set reaching {}
+    for {set c 0} {$c < [llength $candidates]} {incr c} {
+        foreach p [lindex $covers $c] {
+            if {[dict exists $forced $p]} {
+                lappend reaching $c
+                break
+            }
+        }
+    }
+    set best_set {}
+    for {set size 1} {$size <= 4 && $best_set eq {}} {incr size} {
+        foreach subset [spare_subsets $reaching $size] {
+            set reached_forced [dict create]
+            foreach c $subset {
+                foreach p [lindex $covers $c] {
+                    if {[dict exists $forced $p]} {
+                        dict set reached_forced $p 1
+                    }
+                }
+            }
+            if {[dict size $reached_forced] < [dict size $forced]} continue
+            foreach c $subset {
+                spare_apply $c 1
+            }
+            set worst 0.0
+            foreach c $subset {
+                foreach {key area} [spare_shares $c] {
+                    lassign $spare_table($key) used free
+                    set worst [expr {max($worst, $used / $free)}]
+                }
+            }
+            foreach c $subset {
+                spare_apply $c -1
+            }
+            if {$best_set eq {} || $worst < $best_worst} {
+                set best_set $subset
+                set best_worst $worst
+            }
+        }
+    }
+    if {$best_set eq {}} {
+        error "spares: [dict size $forced] row points lie beyond $spare_reach um of every cluster site, or need more than four"
+    }
+    set chosen $best_set
+    foreach c $chosen {
+        spare_apply $c 1
+    }
+    spare_retier
+    set more [spare_unserved]
+    if {[llength $more] == 0} {
+        break
+    }
+    puts "spares: [llength $more] more row points that only corners over the bound reach once [llength $chosen] are taken"
+    foreach p $more {
+        dict set forced $p 1
+    }
+    foreach c $chosen {
+        spare_apply $c -1
+    }
+    set chosen {}
+    spare_retier
+}
+foreach c $best_set {
+    lassign [lindex $candidates $c] cx cy
+    set count 0
+    foreach p [lindex $covers $c] {
+        if {[dict exists $forced $p]} { incr count }
+        if {![lindex $reached $p]} {
+            lset reached $p 1
+            incr left -1
+        }
+    }
+    puts [format "spares: corner %.0f %.0f taken over the bound for %d of %d row points that no corner under it reaches" \
+        [spare_um $cx] [spare_um $cy] $count [dict size $forced]]
+}
+if {[llength $best_set] > 0} {
+    puts [format "spares: the %d corners' fullest bin %.1f%%" [llength $best_set] [expr {100 * $best_worst}]]
+}
+set taken [spare_taken]
 while {$left > 0} {
     set best -1
     set best_count 0
@@ -370,21 +673,43 @@ while {$left > 0} {
         foreach p [lindex $covers $c] {
             if {![lindex $reached $p]} { incr count }
         }
-        if {$count > $best_count} {
+        if {$count > $best_count || ($level == 4 && $count > 0 && $count == $best_count
+                                     && [lindex $spare_worst $c] < [lindex $spare_worst $best])} {
             set best $c
             set best_count $count
         }
     }
+    if {$best < 0 && $level < 3 && $spare_fill_file ne ""} {
+        puts [format "spares: %d row points left for corners whose bins stay at or under %.1f%%" \
+            $left [expr {100 * [lindex $spare_fill_tiers [expr {$level - 1}]]}]]
+        incr level
+        set taken [spare_taken]
+        continue
+    }
     if {$best < 0 && $spacing} {
         set spacing 0
-        set taken [lrepeat [llength $candidates] 0]
+        set taken [spare_taken]
         puts "spares: $left row points left once no bin could hold parts of two clusters"
+        continue
+    }
+    # Where no corner under the bound reaches a point, fill and reach
+    # conflict: the corner that reaches most of the points left is
+    # taken, the least full first, and the list records its tier
+    # (trial t1: the rows north of the spine between the north row
+    # buffers, reached only from the dense bins south of the SPI pads)
+    if {$best < 0 && $level < 4 && $spare_fill_file ne ""} {
+        set level 4
+        set taken [spare_taken]
+        puts "spares: $left row points left that only corners over [expr {round(100 * $spare_fill_limit)}]% reach"
         continue
     }
     if {$best < 0} {
         error "spares: $left of [llength $points] row points lie beyond $spare_reach um of every cluster site"
     }
     lappend chosen $best
+    spare_apply $best 1
+    spare_retier
+    set taken [spare_taken]
 
     # No bin holds parts of two clusters while others can serve
     lassign [lindex $candidates $best] best_x best_y
@@ -421,6 +746,7 @@ foreach c [lreverse $chosen] {
     }
     if {!$needed} {
         set chosen [lsearch -all -inline -not -exact $chosen $c]
+        spare_apply $c -1
         foreach p [lindex $covers $c] {
             lset reach_count $p [expr {[lindex $reach_count $p] - 1}]
         }
@@ -460,8 +786,16 @@ while {$improved} {
                 }
             }
             set alone [dict keys $alone]
+            # The pair's parts are taken out while a replacement is
+            # judged; it may stand no fuller than the fuller of the two
+            spare_apply $first -1
+            spare_apply $second -1
+            spare_retier
+            set tier_limit [expr {max([lindex $spare_tier $first], [lindex $spare_tier $second])}]
+            set fill_limit [expr {max([lindex $spare_worst $first], [lindex $spare_worst $second])}]
             for {set c 0} {$c < [llength $candidates]} {incr c} {
-                if {$c in $chosen} continue
+                if {$c in $chosen || [lindex $spare_tier $c] > $tier_limit
+                    || [lindex $spare_worst $c] > $fill_limit} continue
                 set serves 1
                 foreach p $alone {
                     if {![info exists spare_reaches($c,$p)]} {
@@ -479,9 +813,14 @@ while {$improved} {
                     lset reach_count $p [expr {[lindex $reach_count $p] + 1}]
                 }
                 set chosen [concat [lsearch -all -inline -not -regexp $chosen "^($first|$second)\$"] $c]
+                spare_apply $c 1
                 incr exchanges
                 set improved 1
                 break
+            }
+            if {!$improved} {
+                spare_apply $first 1
+                spare_apply $second 1
             }
             if {$improved} break
         }
@@ -489,6 +828,45 @@ while {$improved} {
     }
 }
 puts "spares: greedy cover took $greedy_count sites, [llength $chosen] after dropping those that others cover and $exchanges exchanges of two for one"
+spare_retier
+
+# With SPARE_SITES_OUT the chosen corners are written, with each one's
+# fullest bin, and no cell is made (flow/spare_sites.tcl)
+if {[info exists ::env(SPARE_SITES_OUT)] && $::env(SPARE_SITES_OUT) ne ""} {
+    set out [open $::env(SPARE_SITES_OUT) w]
+    puts $out "# Spare cluster corners (bin corner x and y in um), written by flow/spare_sites.tcl"
+    puts $out "# (flow/spares.tcl with SPARE_SITES_OUT); read by flow/spares.tcl with SPARE_SITES."
+    foreach line [split [expr {[info exists ::env(SPARE_SITES_NOTE)] ? $::env(SPARE_SITES_NOTE) : ""}] "\n"] {
+        if {$line ne ""} {
+            puts $out "# $line"
+        }
+    }
+    puts $out "# Fullest bin of a corner with the parts of every listed cluster, from $spare_fill_file;"
+    puts $out "# margin in points below the 85% bound; tiers 1 to 3 at or under 80%, 82.5% and 85%,"
+    puts $out "# tier 4 over 85%, taken only where no corner under it reaches a row point."
+    puts $out "# cx_um cy_um fullest_bin margin tier"
+    foreach c [lsort -integer $chosen] {
+        lassign [lindex $candidates $c] cx cy
+        # the fullest of its bins with every chosen cluster's parts in
+        set worst 0.0
+        foreach {key area} [spare_shares $c] {
+            lassign $spare_table($key) used free
+            set worst [expr {max($worst, $used / $free)}]
+        }
+        set spare_final($c) $worst
+        puts $out [format "%.2f %.2f %.4f %.2f %d" [spare_um $cx] [spare_um $cy] $worst \
+            [expr {100 * ($spare_fill_limit - $worst)}] [spare_tier_of $worst]]
+    }
+    close $out
+    set tiers [dict create 1 0 2 0 3 0 4 0]
+    foreach tier $spare_tier {
+        dict incr tiers $tier
+    }
+    puts "spares: [llength $candidates] candidate corners, tiers 1 to 4: [dict values $tiers]"
+    puts "spares: [llength $chosen] corners written to $::env(SPARE_SITES_OUT)"
+    return
+}
+}
 
 # ------------------------------------------------------------------
 #  Cells, ties and clock
@@ -633,5 +1011,10 @@ puts [format "spares: %d clusters of %d cells (%d rows, %.2f um wide), %d cells,
     [llength $chosen] [expr {[llength $spare_insts] / max(1, [llength $chosen])}] $spare_height_rows \
     [spare_um $spare_width_dbu] [llength $spare_insts] [expr {$spare_area / $spare_dbu / $spare_dbu}] \
     [expr {2 * [llength $chosen]}] [$clock_net getName]]
-puts [format "spares: %d candidate corners, %d row points within %.0f um of a cluster, %d hard blockages and %d macros kept out" \
-    [llength $candidates] [llength $points] $spare_reach $spare_blockages [expr {[llength $spare_keepout] - $spare_blockages - 2}]]
+if {$spare_sites_file ne ""} {
+    puts [format "spares: %d candidate corners, %d hard blockages and %d macros kept out" \
+        [llength $candidates] $spare_blockages [expr {[llength $spare_keepout] - $spare_blockages - 2}]]
+} else {
+    puts [format "spares: %d candidate corners, %d row points within %.0f um of a cluster, %d hard blockages and %d macros kept out" \
+        [llength $candidates] [llength $points] $spare_reach $spare_blockages [expr {[llength $spare_keepout] - $spare_blockages - 2}]]
+}

@@ -37,7 +37,9 @@ proc spread_occupy {spans_name x0 x1 y step {add 1}} {
     }
 }
 
-proc spread_bins {limit patterns max_move} {
+# Cells named by a pattern in keep, and clock gates when keep is not
+# empty, stay where they are.
+proc spread_bins {limit patterns max_move {keep {}}} {
     set block [ord::get_db_block]
     set dbu [$block getDefUnits]
     set step [expr {40 * $dbu}]
@@ -77,6 +79,15 @@ proc spread_bins {limit patterns max_move} {
         }
         spread_add_box used [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $step
         if {[$inst isFixed]} {
+            continue
+        }
+        set kept [expr {[llength $keep] > 0 && [$master getName] eq "sg13g2_slgcp_1"}]
+        foreach pattern $keep {
+            if {[string match $pattern [$inst getName]]} {
+                set kept 1
+            }
+        }
+        if {$kept} {
             continue
         }
         foreach pattern $patterns {
