@@ -362,7 +362,11 @@ proc pad_stage {stage} {
         # buffer can also slow the branches that share its net. The taps
         # follow the latest register, so that a tap that overshoots
         # raises the others at their roots, not at every gate.
-        if {![info exists target] || $stage eq "taps"} {
+        # With BALANCE_GATES=rehang the taps' target is held too: a tap
+        # padded by one step more than it lacked overshoots by up to
+        # 0.06 ns, and the others chased it by a few buffers a round to
+        # the round limit (trial t2: 2.687 to 3.002 ns in twelve rounds).
+        if {![info exists target] || ($stage eq "taps" && !$::balance_rehang)} {
             set target $slowest
         }
 
