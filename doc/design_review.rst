@@ -556,3 +556,111 @@ The trials that built the flow of release 2.0 found six more faults (``runs/rele
   with ``SPREAD_ALL_CELLS=1`` (release 2.0 only) any movable cell leaves a bin still over 84%, by
   at most 20 um. Covered by the density check at global routing, which still misses in ``rel14``
   (89.4%, listed as ``v2_density`` in ``signoff/pending``).
+
+7. Findings of release 2.0.1
+============================
+
+The plan of release 2.0.1 (release 2.0 rebuilt with the causes of its density miss and of its
+clock tree's fall removed) was read against the requirements, release 2.0's run records and the
+flow scripts before the work started. Five serious faults were found in it (W1 to W5), and the
+plan was changed for each. They are listed below with the fix in the flow and the test or run that
+covers each. The trials are in ``runs/release.rst``, section 19, and the release run in section 20.
+
++-------+------------------------------------+----------+------------------------------------------+--------------------------------+
+| No.   | Failing case                       | Severity | Fix in the plan and the flow             | Covered by                     |
++=======+====================================+==========+==========================================+================================+
+| W1    | Sites chosen from a spare-free     | serious  | The corners are chosen from each 40 um   | The density check at global    |
+|       | global placement cannot see the    |          | bin's fill at global routing of trial    | routing of the release run;    |
+|       | bins that fill at global routing:  |          | t1, release 2.0.1's flow without spares  | the list's header and the      |
+|       | rel14's bin at x 520, y 1,280 um   |          | (runs/spare_fill.csv, written by         | generator's log                |
+|       | stood at 82.7% after the tree and  |          | flow/check_density.py --table). A corner | (runs/release.rst, section 19) |
+|       | 89.4% there, with 202 um2 of hold  |          | whose bins would pass 85% with the parts |                                |
+|       | cells.                             |          | of every chosen cluster is left out,     |                                |
+|       |                                    |          | unless no other corner reaches a row     |                                |
+|       |                                    |          | point; tiers at 80%, 82.5% and 85% serve |                                |
+|       |                                    |          | in turn (flow/spares.tcl with            |                                |
+|       |                                    |          | SPARE_FILL).                             |                                |
++-------+------------------------------------+----------+------------------------------------------+--------------------------------+
+| W2    | A choice made in every build ties  | serious  | flow/spare_sites.tcl chose the corners   | checks/spare_sites.py in CI    |
+|       | the clusters to the thread count,  |          | once; flow/spare_sites.txt is committed  | (make v2-sites after make      |
+|       | so CI's eight-thread placement and |          | with the trial named in its header, and  | v2-place) and in make          |
+|       | a later ECO see other clusters     |          | flow/spares.tcl reads it (SPARE_SITES,   | v2-checks on the final         |
+|       | than the release.                  |          | given by the v2 targets only).           | database; it fails on rel14's  |
+|       |                                    |          |                                          | placement, whose clusters the  |
+|       |                                    |          |                                          | list does not name             |
++-------+------------------------------------+----------+------------------------------------------+--------------------------------+
+| W3    | A fix to a shared script changes   | serious  | Every change sits behind                 | make rebuild-check in that run |
+|       | release 1.1's rebuild, and make    |          | BALANCE_GATES=rehang,                    | (runs/release.rst, section 19) |
+|       | rebuild-check fails 43 minutes     |          | SPREAD_BEFORE_BALANCE=1, SPREAD_REACH,   | and in the release run         |
+|       | into the release run.              |          | SPARE_SITES or SPARE_FILL, which only    |                                |
+|       |                                    |          | the v2 targets give. Release 1.1 was     |                                |
+|       |                                    |          | rebuilt alone at 0442f83 before the      |                                |
+|       |                                    |          | release run.                             |                                |
++-------+------------------------------------+----------+------------------------------------------+--------------------------------+
+| W4    | The 30.1 um move is a tree-stage   | serious  | SPREAD_REACH=25 at global routing.       | The density check's moves; the |
+|       | hold cell moved 28 um by the       |          | SPREAD_BEFORE_BALANCE=1 spreads the      | tree stage's skew log;         |
+|       | global-route spread and 2.1 um by  |          | tree's cells before the balance and      | checks/clock_skew.tcl and      |
+|       | legalization; the tree stage's     |          | keeps clock cells out of every later     | checks/clock_report.tcl on the |
+|       | spread moves clock cells after the |          | spread; skew is logged before and after  | final database                 |
+|       | balance; the aim named the slow    |          | each move. The clock check runs at both  |                                |
+|       | corner only; and the global-route  |          | corners. The fill that chose the sites   |                                |
+|       | hold cells remain.                 |          | includes the global-route hold cells.    |                                |
++-------+------------------------------------+----------+------------------------------------------+--------------------------------+
+| W5    | Splitting a cluster where fill and | serious  | No cluster is split. Where only corners  | The spare check (clusters,     |
+|       | reach conflict puts the same area  |          | over the bound reach some row points,    | reach by kind and to the       |
+|       | in the same neighbourhood and      |          | the fewest such corners that reach them  | outline) on the final database |
+|       | breaks the clusters item of the    |          | all are taken, the set with the least    |                                |
+|       | spare check.                       |          | full bin first, and the list records     |                                |
+|       |                                    |          | them as tier 4 (two corners in t1's      |                                |
+|       |                                    |          | fill, both between the north row         |                                |
+|       |                                    |          | buffers).                                |                                |
++-------+------------------------------------+----------+------------------------------------------+--------------------------------+
+
+The trials that built release 2.0.1's flow found six more faults. Each is listed with its fix and
+what now covers it.
+
+- G1. Release 2.0's byte path gates hung on leaf nets of the byte taps, up to 0.500 ns late
+  (``_26329_``, lane 0's FIFO read side, on ``clknet_1_1_0_clk_tap_byte_west``): the only early
+  net, the byte root, starts at the test clock mux, 861 um from that gate, and the hang's distance
+  cost (0.0004 ns per um, and 0.002 beyond 250 um) outweighed the error. That gate set
+  ``byte_clk``'s latest pin in ``rel14`` (3.108 ns against 2.568 ns at the lockup latch
+  ``scan_lockup_2_1``, an ordinary early pin of the east byte tap). Fix, with
+  ``BALANCE_GATES=rehang``: each side's byte gates get a buffer of their own beside them on the
+  mux's output, one stage ahead of the byte taps, the leaves pad them to the latest byte register,
+  and a late error costs three times an early one in the hang. Trial ``w1``: errors -0.047 to
+  +0.019 ns. Covered by the clock check of the release run (``byte_clk`` skew at both corners).
+- G2. A clock gate hung inside a register tap rides on that tap's padding: ``rel14``'s perf
+  counter gate ``_43174_`` hung on ``clknet_0_clk_tap_east_north_0`` before five delay cells were
+  put in front of that tap, and its registers set ``core_clk``'s latest pin at 2.812 ns, 0.452 ns
+  after the earliest. Fix: with ``BALANCE_GATES=rehang`` the hung gates are hung again after the
+  taps are padded, and the leaves pad what a gate lacks within the taps' tolerance of 0.08 ns
+  (0.2 ns before). Covered by the clock check of the release run.
+- G3. The tree stage's spread of clock cells out of bins over 78% came after the balance: in trial
+  ``t1`` it moved three buffers of gate ``_20544_``'s tree 44 to 73 um and raised its registers'
+  clock by 0.149 ns (``core_clk`` skew 0.219 to 0.268 ns on placement estimates). Fix:
+  ``SPREAD_BEFORE_BALANCE=1`` spreads the tree's cells before the balance, which then measures
+  them where they stand, and keeps clock cells out of the later spreads of any cell. Covered by
+  the tree stage's skew log (after the balance and at the stage's end, equal in ``t1``, ``t2`` and
+  the release run).
+- G4. The taps' target followed the latest tap each round, and a tap padded one step past what it
+  lacked overshot by up to 0.12 ns; in trial ``t2`` the other taps chased it by two to four
+  buffers a round to the round limit (2.687 to 3.002 ns in twelve rounds). Fix: with
+  ``BALANCE_GATES=rehang`` the target is held from the first round; the taps then settled in three
+  rounds. Covered by the tree stage's log of the release run.
+- G5. The rows north of the spine between the north row buffers (x 960 to 1,130 um, y 1,400 to
+  1,500 um) lie in the band of kept rows, where no cluster fits, and are reached only from the
+  corners between the row buffers, whose bins stood at 77% to 83% at global routing in ``t1``;
+  each such corner passes 85% with its cluster (86.0% to 87.9%). Fill and reach conflict there.
+  Fix: the fewest corners that reach those points are taken, the pair with the least full bin
+  (x 1,000 and 1,080, y 1,520 um), listed as tier 4, and the other corners are chosen around
+  them. With the clusters fixed before global placement, the placer moved other cells out of
+  those bins: their eight bins stood at 76.8% to 83.8% at global routing in ``t2``, below the
+  86.0% and 87.9% that the spare-free fill and the clusters' parts add up to. Covered by the
+  density check at global routing of the release run.
+- G6. ``checks/spare_sites.py`` compares a database's clusters with the committed list. It fails
+  on ``rel14``'s placement, whose 42 clusters the list of 39 does not name, and passes on ``t2``'s.
+  Covered by CI (``make v2-sites``) and ``make v2-checks``.
+
+A weakness found on the way stays: the test clock mux (``sg13g2_mux2_2``) drives the byte root
+buffer, the ``bo_clk`` pad and both byte gate buffers, the west one about 700 um away, so the
+slew at ``clk_byte_gates_east_buf/A`` reads 402 ps at the fast corner in ``t2`` (sink slew 48 ps).
