@@ -30,10 +30,11 @@ clears ``PAGE_TAKEN``, lets the page start go, and writes the next page's ``WIDT
 once ``PAGE_TAKEN`` or ``STATUS.FRAME_ERR`` is set. The writes must be complete before the next page
 start reaches the chip, so after a short page the image processor holds that page start until then.
 
-Release 2.0 is a full-layer revision of release 1.2: the same function, pins, pad ring, die and
-core, laid out again by the whole flow with 42 clusters of spare cells for a later change in metal
-only (section 8). Its release run is ``rel14``. The scan chains are stitched again by location, so
-the tester program takes release 2.0's chain list (section 4.1).
+Release 2.0.1 is a full-layer revision of release 1.2: the same function, pins, pad ring, die and
+core, laid out again by the whole flow with 39 clusters of spare cells for a later change in metal
+only (section 8). Its release run is ``rel15``. It replaces release 2.0 (run ``rel14``, not signed
+off), whose package it supersedes. The scan chains are stitched again by location, so the tester
+program takes release 2.0.1's chain list (section 4.1).
 
 The pins, protocols and registers are specified in the Lingen-JBE interface specification. The board
 connections are described in the Lingen-JBE integration notes.
@@ -136,22 +137,23 @@ For a capture cycle (``scan_en`` at 0) the tester must pulse ``core_clk`` first 
 acknowledge synchronizer takes the new value of its ``pix_clk`` source, since that crossing has no
 hold check by design (``runs/scan_test.rst``).
 
-The chains of run ``rel14``, release 2.0, are listed below. They are stitched by location after
-placement and hold no spare flip-flop. Chains 6 and 7 leave on ``bo_data[6]`` and ``bo_data[5]``,
-where release 1.2's left on ``bo_data[5]`` and ``bo_data[6]``. The chain list of the release run's
-build folder (``scan_chains.txt``) governs the tester program.
+The chains of run ``rel15``, release 2.0.1, are listed below. They are stitched by location after
+placement and hold no spare flip-flop. Chains 1 and 2 leave on ``bo_data[1]`` and ``bo_data[2]``,
+where releases 1.2 and 2.0 left on ``bo_data[2]`` and ``bo_data[1]``; chains 6 and 7 leave on
+``bo_data[5]`` and ``bo_data[6]`` as in release 1.2 (release 2.0 had them the other way). The
+chain list of the release run's build folder (``scan_chains.txt``) governs the tester program.
 
 =======  ==================  ===============  =======
 Chain    Scan in             Scan out         Flops
 =======  ==================  ===============  =======
 0        pix_page_start      bo_data[0]       565
-1        pix_row_start       bo_data[2]       566
-2        pix_valid           bo_data[1]       566
+1        pix_row_start       bo_data[1]       566
+2        pix_valid           bo_data[2]       566
 3        pix_data[0]         bo_data[3]       566
 4        pix_data[1]         bo_data[4]       566
 5        pix_data[2]         bo_data[7]       566
-6        pix_data[3]         bo_data[6]       566
-7        spi_mosi            bo_data[5]       566
+6        pix_data[3]         bo_data[5]       566
+7        spi_mosi            bo_data[6]       566
 =======  ==================  ===============  =======
 
 A full load takes 566 shift cycles, or 22.64 us at 25 MHz. The constraints time shift only, and no
@@ -183,19 +185,20 @@ sections 6.6 to 6.9 and 8.
 -------------------------
 
 The production tester's strobe timing assumes a core clock insertion delay of at most 3.5 ns from the
-``core_clk`` pad, with at most 0.6 ns of skew. On run ``rel14`` (release 2.0), the clock check
+``core_clk`` pad, with at most 0.6 ns of skew. On run ``rel15`` (release 2.0.1), the clock check
 measured the slow corner's figures below with the final report's extraction, and the clock report
-(``checks/clock_report.tcl``, run on ``rel14``'s final database after the run) the fast corner's
-beside them, with the fast corner's 12% less wire capacitance. ``core_clk`` holds 86 more pins
-than in release 1.2, 84 of them the spare flip-flops. Both clocks are within the bounds at every
-corner.
+(``checks/clock_report.tcl``, run on ``rel15``'s final database after the run) the fast corner's
+beside them, with the fast corner's 12% less wire capacitance. ``core_clk`` holds 79 more pins
+than in release 1.2, 78 of them the spare flip-flops. Both clocks are within the bounds at every
+corner; release 2.0's figures were 0.452 and 0.170 ns of ``core_clk`` skew and 0.540 and 0.259 ns
+of ``byte_clk`` skew.
 
 ===========  =========  ==========  ==========  =========  ==========  ==========  =========
 Clock        Pins       Earliest    Latest      Skew       Earliest    Latest      Skew
                         slow        slow        slow       fast        fast        fast
 ===========  =========  ==========  ==========  =========  ==========  ==========  =========
-core_clk     4,424      2.360 ns    2.812 ns    0.452 ns   1.015 ns    1.186 ns    0.170 ns
-byte_clk     49         2.568 ns    3.108 ns    0.540 ns   1.111 ns    1.371 ns    0.259 ns
+core_clk     4,417      2.114 ns    2.408 ns    0.294 ns   0.916 ns    1.030 ns    0.114 ns
+byte_clk     48         3.083 ns    3.141 ns    0.058 ns   1.291 ns    1.317 ns    0.026 ns
 ===========  =========  ==========  ==========  =========  ==========  ==========  =========
 
 The Liberty views in the hand-off package carry the smallest and largest clock tree delay of
@@ -204,7 +207,7 @@ The Liberty views in the hand-off package carry the smallest and largest clock t
 5. Hand-off package
 ===================
 
-``make handoff`` writes release 2.0's package into ``build/jbe_chip_v2/handoff``, from its final
+``make handoff`` writes release 2.0.1's package into ``build/jbe_chip_v2/handoff``, from its final
 database, final netlist and GDS. The run name is the build folder's name unless ``HANDOFF_RUN`` is
 given, and the commit of the layout is given in ``LAYOUT_COMMIT``.
 
@@ -230,7 +233,7 @@ File                                Content
                                     typ_1p20V_25C or fast_1p32V_m40C
 ``jbe_chip.pins.csv``               pin list (section 2)
 ``jbe_chip.spares.csv``             spare cells with place, orientation and connections
-                                    (section 8, release 2.0 only)
+                                    (section 8, releases 2.0 and 2.0.1)
 ``ir/``                             static IR drop maps of VDD and VSS at 1.25 times virus power
 ``scan_shift*/``                    logs of the scan shift simulation on the final netlist
 ``bist_sim/``                       logs of the BIST simulation on the final netlist
@@ -257,69 +260,73 @@ and the manifest are also copied into ``runs/handoff/`` to be committed with the
 6. Sign-off figures
 ===================
 
-The figures below are those of run ``rel14``, release 2.0: ``make signoff NUM_CORES=14
-SIGNOFF_ARGS=--record`` from a clean clone of ``a56bd18`` with an empty build folder, one command
-without a stop, which rebuilt release 1.1 (equal to run ``rel10`` by the SHA-256 of its netlist and
-DEF), built release 2.0, ran ``signoff run signoff/jbe_chip_v2.toml --record`` and the project's
-checks on 2.0's final database, followed by ``signoff run --release`` on the same build. The design
-is signed off when the command ends ``SIGNOFF PASS`` and every one of the project's own checks
-passes. Run ``rel14`` meets the first and misses one own target, the density bound at global
-routing, so release 2.0 is not signed off. Release 1.2's figures (run ``rel13``) are given beside
+The figures below are those of run ``rel15``, release 2.0.1: ``make signoff NUM_CORES=14
+SIGNOFF_ARGS=--record`` from a clean clone of ``eeac52a`` with an empty build folder, one command
+without a stop (06:14:07 to 08:07:02, exit status 0), which rebuilt release 1.1 (equal to run
+``rel10`` by the SHA-256 of its netlist and DEF), built release 2.0.1, ran ``signoff run
+signoff/jbe_chip_v2.toml --record`` and the project's checks on 2.0.1's final database, followed by
+``signoff run --release`` on the same build. The design is signed off when the command ends
+``SIGNOFF PASS`` and every one of the project's own checks passes. Run ``rel15`` meets both, so
+release 2.0.1 is signed off. Release 2.0's figures (run ``rel14``, not signed off) are given beside
 them.
 
 =========================================  ================  ======================  ===================
-Figure                                     Limit             Run ``rel14`` (2.0)     Run ``rel13`` (1.2)
+Figure                                     Limit             Run ``rel15`` (2.0.1)   Run ``rel14`` (2.0)
 =========================================  ================  ======================  ===================
 Sign-off verdict                           SIGNOFF PASS      SIGNOFF PASS, 29        SIGNOFF PASS, 29
                                                              checks passed           checks passed
 Release bars (``--release``)               SIGNOFF PASS      SIGNOFF PASS, 30        SIGNOFF PASS, 30
-Frozen against release 1.1                 unchanged         ports, pins, pin        7 of 7 items
-                                                             order, outline          with placement
-                                                                                     and clock tree
-Setup slack, slow corner, func and bist    >= 0 ns           +0.196 ns               +0.202 ns
-Setup slack, slow corner, shift            >= 0 ns           +0.899 ns               +0.909 ns
-Hold slack, every corner and mode          >= 0 ns           +0.052 ns (fast)        +0.067 ns (fast)
-Core clock insertion delay from the pad    <= 3.5 ns         2.812 ns                2.687 ns
-Core clock skew                            <= 0.6 ns         0.452 ns                0.335 ns
-Byte clock skew (own check)                <= 0.6 ns         0.540 ns                0.245 ns
-Worst 40 um bin, tree stage (own check)    <= 85%            84.1%                   84.1%
-Worst 40 um bin, global routing            <= 85%            89.4%, missed           84.4%
-BIST compare beside its macro (own check)  <= 150 um         93.6 um, 58.9 um        58.6 um, 47.4 um
-Spare clusters, reach to a cluster         <= 150 um         42, 142.0 um            --
-Static IR drop, VDD, 1.25 x virus power    <= 24 mV          4.27 mV                 3.89 mV
-Static IR drop, VSS, 1.25 x virus power    <= 24 mV          2.73 mV                 2.63 mV
-Power at the virus workload                no limit          56.25 mW                54.88 mW
+Frozen against release 1.1                 unchanged         ports, pins, pin        ports, pins, pin
+                                                             order, outline          order, outline
+Setup slack, slow corner, func and bist    >= 0 ns           +0.193 ns               +0.196 ns
+Setup slack, slow corner, shift            >= 0 ns           +0.630 ns               +0.899 ns
+Hold slack, every corner and mode          >= 0 ns           +0.079 ns (fast)        +0.052 ns (fast)
+Core clock insertion delay from the pad    <= 3.5 ns         2.408 ns                2.812 ns
+Core clock skew                            <= 0.6 ns         0.294 ns                0.452 ns
+Byte clock skew (own check)                <= 0.6 ns         0.058 ns                0.540 ns
+Worst 40 um bin, tree stage (own check)    <= 85%            83.7%                   84.1%
+Worst 40 um bin, global routing            <= 85%            84.6%                   89.4%, missed
+Largest move, global routing               <= 30 um          19.4 um                 30.1 um, missed
+BIST compare beside its macro (own check)  <= 150 um         99.8 um, 52.1 um        93.6 um, 58.9 um
+Spare clusters, reach to a cluster         <= 150 um         39, 143.7 um            42, 142.0 um
+Static IR drop, VDD, 1.25 x virus power    <= 24 mV          3.98 mV                 4.27 mV
+Static IR drop, VSS, 1.25 x virus power    <= 24 mV          3.59 mV                 2.73 mV
+Power at the virus workload                no limit          56.79 mW                56.25 mW
 DRC markers                                0                 0                       0
 LVS                                        clean             26 of 26                26 of 26
 Antenna nets                               0                 0                       0
-Scan shift, eight chains                   all pass          8 of 8, slow and fast   8 of 8
-Scan capture, eight chains                 all pass          8 of 8, slow and fast   8 of 8
+Scan shift, eight chains                   all pass          8 of 8, slow and fast   8 of 8, slow and fast
+Scan capture, eight chains                 all pass          8 of 8, slow and fast   8 of 8, slow and fast
 BIST on the final netlist                  pass              pass                    pass
 =========================================  ================  ======================  ===================
 
 7. Open items
 =============
 
-No item of the sign-off command is open. The project's own density check misses its bound at
-global routing in release 2.0, and ``signoff/pending`` lists it (``v2_density``). The weaknesses
-below remain, with their figures from ``rel14``.
+No item of the sign-off command is open, and ``signoff/pending`` is empty. The weaknesses below
+remain, with their figures from ``rel15``.
 
 =====================================  ========================================================
 Item                                   Figure and cause
 =====================================  ========================================================
-Density at global routing              Worst bin 89.4% (2 bins over 85%), largest move 30.1 um.
-                                       The global-route repair's hold cells fill a bin of lane
-                                       0's context former that a quarter spare cluster had
-                                       brought to 82.7%, and the SPI slave's registers a bin
-                                       that the core's edge cuts. Routing is clean (0 router
-                                       violations, DRC 0).
-Timing margins                         Setup +0.196 ns (``pix_ready``'s output, the 16 mA pad
-                                       into the 5 pF board load), hold +0.052 ns at the fast
-                                       corner (``core_clk``); the asynchronous group fell by
-                                       up to 0.24 ns against release 1.2 and keeps +1.858 ns
-                                       of recovery and +0.137 ns of removal.
-Byte clock skew                        0.540 ns against 0.6 ns; its earliest pin is a lockup
-                                       latch's gate. The cause is not traced.
+``bo_clk`` and the byte tree           The byte gate buffers hang on the test clock mux's
+                                       output, which also drives the ``bo_clk`` pad: its load
+                                       rose from 0.107 to 0.289 pF, ``bo_clk`` leaves the pad
+                                       0.32 ns later at the fast corner, and ``bo_data`` hold
+                                       fell to +0.081 ns (+0.149 ns in release 2.0). The
+                                       largest ``byte_clk`` tree slew is 1,079 ps at the slow
+                                       corner; sink slews stay at 113.5 ps at most.
+Clock padding                          209 padding cells on ``core_clk`` against release 1.1's
+                                       target of 100; the clock tree's workload power is
+                                       12.357 mW (11.748 mW in release 2.0).
+Timing margins                         Setup +0.193 ns (``pix_ready``'s output, the 16 mA pad
+                                       into the 5 pF board load), hold +0.079 ns at the fast
+                                       corner; the reset bypass gate drives seven loads with a
+                                       1.43 ns slew, which leaves +0.958 ns of recovery and
+                                       +0.630 ns on ``shift``'s reset path.
+Final database density                 Eight bins over 85%, up to 88.4%, north of the spine,
+                                       after the repair round's hold cells. Routing is clean
+                                       (0 router violations, DRC 0).
 Exception check, shift mode            Runs on one thread, since on eight the timer's path
                                        search once returned a path 27 fs short of the worst.
 Mutation check                         Passes with 26 of 30. Four drawn mutants survive.
@@ -332,8 +339,10 @@ neighbours                             review I24); the flow places the cells on
 8. Spare cells and metal-only changes
 =====================================
 
-Release 2.0 carries spare cells for a later fix in metal only. They stand in clusters of one mix on
+Release 2.0.1 carries spare cells for a later fix in metal only. They stand in clusters of one mix on
 the corners of the 40 um bins, so that every logic cell lies within 150 um (Manhattan) of a cluster.
+The 39 corners are committed in ``flow/spare_sites.txt``, which every build of release 2.0.1
+reads, so a later ECO finds the same clusters under the same names.
 Each cluster holds the cells below, 21 cells and 303 um2.
 
 ==============================  =====  =================================================
@@ -374,5 +383,5 @@ A metal-only change takes these steps on the final database:
 3. Repair an antenna on the new wiring by a layer change of that wiring first. A spare diode
    beside the net serves second. A new diode changes the base layers, which ``[frozen]``
    ``base_layers`` refuses.
-4. Sign off with ``[frozen]`` keeping ``base_layers`` and the placement against release 2.0's
+4. Sign off with ``[frozen]`` keeping ``base_layers`` and the placement against release 2.0.1's
    final database.

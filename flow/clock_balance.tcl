@@ -364,7 +364,7 @@ proc pad_stage {stage} {
         # raises the others at their roots, not at every gate.
         # With BALANCE_GATES=rehang the taps' target is held too: a tap
         # padded by one step more than it lacked overshoots by up to
-        # 0.06 ns, and the others chased it by a few buffers a round to
+        # 0.12 ns, and the others chased it by a few buffers a round to
         # the round limit (trial t2: 2.687 to 3.002 ns in twelve rounds).
         if {![info exists target] || ($stage eq "taps" && !$::balance_rehang)} {
             set target $slowest

@@ -643,3 +643,58 @@ Neither is a fault: both are asynchronous reset paths whose driver strength foll
 placement, and both keep more than the setup and hold margins of the register groups. No other
 group fell by more than 50 ps. ``core_clk``'s hold fell by 15 ps to +0.052 ns, the chip's worst
 hold; its path was not traced.
+
+12. Release 2.0.1 against releases 1.2 and 2.0
+----------------------------------------------
+
+``make v2-margins`` in run ``rel15``'s ``make signoff`` compared each path group's worst setup and
+hold of release 2.0.1's final database, in every mode and corner, with ``rel13``'s record and with
+``rel14``'s (``runs/margins_rel14.csv``, written from ``rel14``'s margin tables by
+``checks/margins.py --write``). Both comparisons ended ``MARGIN CHECK PASS``; 16 rows fell by more
+than 50 ps against ``rel13`` and 21 against ``rel14``, each listed. The table gives ``func``'s
+slow-corner setup and fast-corner hold per group.
+
+=============  ==========  ==========  ==========  ==========  ==========  ==========
+Group          Setup 1.2   Setup 2.0   Setup       Hold 1.2    Hold 2.0    Hold
+                                       2.0.1                               2.0.1
+=============  ==========  ==========  ==========  ==========  ==========  ==========
+core_clk       +0.454      +0.430      +0.429      +0.067      +0.052      +0.079
+byte_clk       +1.248      +1.902      +1.999      +0.108      +0.105      +0.125
+bo_clk         +4.645      +4.696      +5.147      +0.114      +0.149      +0.081
+pix_clk        +0.202      +0.196      +0.193      +0.128      +0.133      +0.122
+spi_sclk       +14.558     +14.560     +14.519     +0.098      +0.122      +0.094
+asynchronous   +2.070      +1.858      +0.958      +0.249      +0.137      +0.188
+path delay     +1.018      +0.989      +0.984      none        none        none
+=============  ==========  ==========  ==========  ==========  ==========  ==========
+
+Figures in ns. The falls come from six paths, each traced with ``report_checks`` on the final
+databases with their own extraction (``checks/load_routed.tcl``, one corner a session).
+
+- Recovery at lane 1's row store (``page_width[8]_reg/RESET_B`` from
+  ``u_reset_ctrl.path_rst_core_reg``), ``func`` and ``bist``: -0.900 ns against ``rel14`` and
+  -1.112 ns against ``rel13`` at the slow corner, to +0.958 ns. The reset bypass gate ``_43206_``
+  (``o21ai_1``) drives seven loads (94 fF, 1.426 ns slew, 1.388 ns) where ``rel14``'s drove two
+  (26 fF, 0.534 ns) and a ``buf_16``: the placement stage's buffering of the reset net split it
+  differently. The capture register hangs on a gate of the east gate tap, 0.28 ns earlier than
+  the launch register on the shared tap.
+- ``shift``'s ``path delay`` group (``rst_n`` through the same gate to lane 1's context former),
+  -0.269 ns against ``rel14`` at the slow corner, to +0.630 ns, the lowest setup margin of
+  ``shift``: the same ``o21ai_1`` and its seven loads.
+- ``bo_clk`` hold (``bo_data[6]``), -0.068 ns at the fast corner, -0.187 ns at the slow corner,
+  against ``rel14``, to +0.081 ns: the byte gate buffers of ``BALANCE_GATES=rehang`` hang on the
+  test clock mux's output, which also drives the ``bo_clk`` pad. The mux's load rose from 0.107 to
+  0.289 pF and its slew from 0.146 to 0.381 ns at the fast corner; ``bo_clk`` leaves its pad
+  0.32 ns later (the pad's delay 1.593 to 1.759 ns), ``bo_data[6]`` 0.03 ns later. This is a
+  weakness of 2.0.1's byte gate buffers (design review, section 7) and is listed open.
+- ``spi_sclk`` hold (``shift_in[6]_reg`` to ``read_frame_reg/D``), -0.072 ns at the slow corner
+  against ``rel14``, to +0.354 ns: ``rel14``'s fast-corner hold repair put a delay cell
+  (``dlygate4sd3_1``) on this path and ``rel15``'s needed none; the fast corner keeps +0.094 ns.
+- Removal at ``u_spi_slave.shift_in[1]_reg/RESET_B`` from ``spi_csn``, -0.057 and -0.061 ns against
+  ``rel13`` (slow and fast), to +0.641 and +0.188 ns: the chip-select reset's second ``nor2b_1``
+  drives four reset pins directly (24 fF, 0.108 ns) where ``rel13``'s drove seven and three
+  buffers, so the release arrives 0.55 ns earlier, the mechanism of section 11's second path.
+- ``shift``'s ``pix_clk`` setup (lockup latch ``scan_lockup_7_0`` to ``_43225_/SCD``), -0.155 ns
+  against ``rel14``, to +18.011 ns: the chains are stitched again by location, and chain 7's
+  lockup latch from the ``spi_sclk`` part now feeds this flip-flop. Not a margin of concern.
+
+Against ``rel14``, ``core_clk``'s hold rose by 27 ps to +0.079 ns and ``byte_clk``'s setup by 97 ps.

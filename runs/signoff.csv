@@ -37,16 +37,16 @@ jbe_chip_v2,bench_cycles,48955
 jbe_chip_v2,bench_pixels_per_kcycle,1999
 jbe_chip_v2,bench_virus_end_ns,353529
 jbe_chip_v2,bench_virus_start_ns,2267
-jbe_chip_v2,cell_area_um2,584460
+jbe_chip_v2,cell_area_um2,583834
 jbe_chip_v2,core_area_um2,1.36238e+06
 jbe_chip_v2,die_area_um2,4.3264e+06
-jbe_chip_v2,excepted_endpoints,9251
+jbe_chip_v2,excepted_endpoints,9337
 jbe_chip_v2,exceptions,24
-jbe_chip_v2,hold_slack_ns,0.051866
+jbe_chip_v2,hold_slack_ns,0.078872
 jbe_chip_v2,max_delays_ns,7.299
 jbe_chip_v2,period_ns,7.299
-jbe_chip_v2,power_mw,56.2504
-jbe_chip_v2,setup_slack_ns,0.196101
+jbe_chip_v2,power_mw,56.7929
+jbe_chip_v2,setup_slack_ns,0.192762
 jbe_chip_v2,synth_cells,26822
-jbe_chip_v2,timed_endpoints,41850
-jbe_chip_v2,wire_length_um,1.66645e+06
+jbe_chip_v2,timed_endpoints,41887
+jbe_chip_v2,wire_length_um,1.66145e+06

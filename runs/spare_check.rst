@@ -131,3 +131,31 @@ check as ``make v2-spares`` on its final database (42 clusters, placed by the sp
 
 Measured to a single kind from the cell's centre, the largest distance is 157.5 um (``dff``) to
 169.2 um (``oai`` and ``mux``). The eight chains hold 565 or 566 flops each and no spare.
+
+4. Release 2.0.1
+----------------
+
+Release 2.0.1's clusters come from the committed corner list ``flow/spare_sites.txt`` (39 corners,
+chosen from trial ``t1``'s bin fill at global routing, ``runs/release.rst``, section 19). The spare
+check ran as ``make v2-spares`` in ``make v2-checks`` of run ``rel15`` on its final database and
+ended ``SPARE CHECK PASS``:
+
+::
+
+    spare cells          819 (819 named spare_*)
+    spare area           11817.2 um2
+    spare share          2.02 %
+    ties: 1365 spare inputs on 195 tie cells, at most 8 loads a tie
+    clock: 78 spare flip-flops, 43 tree nets of core_clk (root core_clk_core)
+    cluster      39       143.7  _34125_
+    SPARE CHECK PASS
+
+Measured to a single kind from the cell's centre, the largest distance is 159.1 um (``dff``) to
+168.1 um (``tiehi``). The eight chains hold 565 or 566 flops each and no spare.
+
+``checks/spare_sites.py`` compares a database's clusters with the list (``make v2-sites``). It
+passed on ``rel15``'s final database and on the placement of the CI rehearsal of ``eeac52a`` at
+eight threads (``39 corners listed ..., 39 clusters ... (819 cells, 21 a cluster)``, ``SPARE SITES
+PASS``). On ``rel14``'s placement, whose 42 clusters the script of ``a56bd18`` chose in the build,
+it failed as it should, with exit status 1, listing each corner listed and not built and each
+cluster built and not listed, and ``SPARE SITES FAIL``.

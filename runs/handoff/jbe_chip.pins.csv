@@ -32,8 +32,8 @@ u_pad_bo_valid,sg13g2_IOPadOut16mA,east,2,1975.000,448.000,output,"bo_valid","by
 u_pad_bo_lane,sg13g2_IOPadOut16mA,east,3,1975.000,532.000,output,"bo_lane","byte output",16,4.21305,
 u_pad_bo_eos,sg13g2_IOPadOut16mA,east,4,1975.000,616.000,output,"bo_eos","byte output",16,4.21305,
 u_pad_bo_data_0,sg13g2_IOPadOut16mA,east,5,1975.000,700.000,output,"bo_data[0]","byte output; scan out, chain 0",16,4.21305,
-u_pad_bo_data_1,sg13g2_IOPadOut16mA,east,6,1975.000,784.000,output,"bo_data[1]","byte output; scan out, chain 2",16,4.21305,
-u_pad_bo_data_2,sg13g2_IOPadOut16mA,east,7,1975.000,868.000,output,"bo_data[2]","byte output; scan out, chain 1",16,4.21305,
+u_pad_bo_data_1,sg13g2_IOPadOut16mA,east,6,1975.000,784.000,output,"bo_data[1]","byte output; scan out, chain 1",16,4.21305,
+u_pad_bo_data_2,sg13g2_IOPadOut16mA,east,7,1975.000,868.000,output,"bo_data[2]","byte output; scan out, chain 2",16,4.21305,
 u_pad_vdd_east0,sg13g2_IOPadVdd,east,8,1975.000,952.000,supply,"VDD","core power",,,
 u_pad_vss_east0,sg13g2_IOPadVss,east,9,1975.000,1036.000,supply,"VSS","core ground",,,
 u_pad_bo_clk,sg13g2_IOPadOut16mA,east,10,1975.000,1120.000,output,"bo_clk","byte output clock",16,4.21305,
@@ -41,8 +41,8 @@ u_pad_bo_data_3,sg13g2_IOPadOut16mA,east,11,1975.000,1204.000,output,"bo_data[3]
 u_pad_bo_data_4,sg13g2_IOPadOut16mA,east,12,1975.000,1288.000,output,"bo_data[4]","byte output; scan out, chain 4",16,4.21305,
 u_pad_iovdd_east,sg13g2_IOPadIOVdd,east,13,1975.000,1372.000,supply,"IOVDD","I/O power",,,
 u_pad_iovss_east,sg13g2_IOPadIOVss,east,14,1975.000,1456.000,supply,"IOVSS","I/O ground",,,
-u_pad_bo_data_5,sg13g2_IOPadOut16mA,east,15,1975.000,1540.000,output,"bo_data[5]","byte output; scan out, chain 7",16,4.21305,
-u_pad_bo_data_6,sg13g2_IOPadOut16mA,east,16,1975.000,1624.000,output,"bo_data[6]","byte output; scan out, chain 6",16,4.21305,
+u_pad_bo_data_5,sg13g2_IOPadOut16mA,east,15,1975.000,1540.000,output,"bo_data[5]","byte output; scan out, chain 6",16,4.21305,
+u_pad_bo_data_6,sg13g2_IOPadOut16mA,east,16,1975.000,1624.000,output,"bo_data[6]","byte output; scan out, chain 7",16,4.21305,
 u_pad_bo_data_7,sg13g2_IOPadOut16mA,east,17,1975.000,1708.000,output,"bo_data[7]","byte output; scan out, chain 5",16,4.21305,
 u_pad_vdd_south0,sg13g2_IOPadVdd,south,1,497.000,105.000,supply,"VDD","core power",,,
 u_pad_vss_south0,sg13g2_IOPadVss,south,2,714.000,105.000,supply,"VSS","core ground",,,

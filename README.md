@@ -8,9 +8,9 @@ cycle, which gives 274 Mpixel/s. Each lane has four 256x16 row buffers, a contex
 1,024-context state store in one 256x32 two-port macro, a pipelined MQ encoder and a byte FIFO.
 The chip is one flat level, `jbe_chip`, with its 51-pad ring.
 
-<img src="runs/jbe_chip_v2_routed.png" alt="jbe_chip release 2.0 after routing" width="420">
+<img src="runs/jbe_chip_v2_routed.png" alt="jbe_chip release 2.0.1 after routing" width="420">
 
-The picture shows the routed design of run `rel14`, release 2.0, with its 42 spare clusters marked
+The picture shows the routed design of run `rel15`, release 2.0.1, with its 39 spare clusters marked
 in red (`make v2-picture`): the pixel input on the west side, the byte output on the east side, the
 two state macros back to back in the centre spine, the eight row buffers on the north and south
 core edges, and the channels above and below the spine, where every third row is kept free of
@@ -18,18 +18,16 @@ cells. `runs/jbe_chip_routed.png` is release 1.1's (run `rel10`).
 
 ## Status
 
-Release 2.0 is a full-layer revision: release 1.2's function built from its RTL by the whole flow,
-in release 1.1's package and floorplan, with 42 clusters of spare cells so that a later fix can be
-made in metal only. Its release run is `rel14`: `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record`
-in a clean clone of `a56bd18`. It rebuilt release 1.1 equal to `rel10` (`make rebuild-check` OK),
-built 2.0, and `signoff run signoff/jbe_chip_v2.toml --record` ended **`SIGNOFF PASS`** (29 checks
-passed); `signoff run --release` on the same build ended `SIGNOFF PASS` (30 checks passed, the record check among them). Of the project's own checks,
-one target is missed: the worst 40 um bin at global routing is 89.4% against the bound of 85% (2
-bins over), and the largest move there 30.1 um against 30 um. The margin comparison of
-`a56bd18` also ended `FAIL`, because it counted the falls it should list; its correction
-(`59bf739`) passes on `rel14`'s tables. So `make signoff` exited 2, and release 2.0 is **not
-signed off** by the specification's definition. The miss is listed in
-`signoff/pending` with the three attempts made on it ([Closed and open](#closed-and-open)).
+Release 2.0.1 is release 2.0's full-layer revision built again with the causes of 2.0's density
+miss and clock tree fall removed: release 1.2's function, release 1.1's package and floorplan, and
+39 clusters of spare cells for a later fix in metal only. Its release run is `rel15`: `make signoff
+NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean clone of `eeac52a` with an empty build folder,
+06:14:07 to 08:07:02, **exit status 0**. It rebuilt release 1.1 equal to `rel10` (`make
+rebuild-check` OK), built 2.0.1, and `signoff run signoff/jbe_chip_v2.toml --record` ended
+**`SIGNOFF PASS`** (29 checks passed); `signoff run --release` on the same build ended `SIGNOFF
+PASS` (30 checks passed, the record check among them). Every own check of `make v2-checks` passed,
+the density at global routing among them (84.6%, bound 85%). `signoff/pending` is empty. Release
+2.0.1 is **signed off**; what stays open is in [Closed and open](#closed-and-open).
 
 ### Releases
 
@@ -39,137 +37,180 @@ signed off** by the specification's definition. The miss is listed in
 | 1.1 | `e04549c` | `rel10` | signed off: `SIGNOFF PASS`, `--release` `SIGNOFF PASS`, every own check passed |
 | 1.2 | ECO on `e04549c`'s layout, scripts of `07134c0` | `rel13` | signed off: `SIGNOFF PASS`, `--release` `SIGNOFF PASS`, every own check passed |
 | 2.0 | `a56bd18` | `rel14` | not signed off: `SIGNOFF PASS`, `--release` `SIGNOFF PASS`, the density at global routing missed (89.4%, bound 85%) |
+| 2.0.1 | `eeac52a` | `rel15` | signed off: `SIGNOFF PASS`, `--release` `SIGNOFF PASS`, every own check passed |
 
 This repository holds no tag. A tag, where one is set, marks a release's layout commit once and
 never moves; `v1.1` was set and moved three times before, which is why none is kept.
 
-## Release 2.0
+## Release 2.0.1
 
-- Source: the locked `rtl/`, `tb/` and `tests/cases/` with `eco/rtl.patch` and `eco/tb.patch` on a
-  copy in `build/jbe_chip_v2/src` (`make v2-src`). A bench patch of 2.0 (`v2/tb.patch`, applied
-  after 1.2's) would go there too; there is none, since neither survivor of the control draw can
-  be seen by sign-off's bench (`runs/mutants.rst`, section 4). The copy's synthesis is
-  `files.synth`.
-- Package: release 1.1's die and core, taken from its recorded outline (`flow/outline_rel10.mk`)
-  and not sized again from 2.0's netlist (design review V1). `signoff/jbe_chip_v2.toml` includes
-  the locked `signoff/jbe_chip_v2.limits.toml` and the common file, and its `[frozen]` table keeps
-  ports, pins, pin order and outline against release 1.1's final database.
-- Flow: `make v2-*` runs release 1.1's flow in a sub-make on 2.0's build folder, with `rel10`'s
-  scripts and options and four settings that only 2.0's targets give: `OUTLINE_FIXED`,
-  `SPARE_CELLS=1`, `BALANCE_TAP_TARGET=taps` and `SPREAD_ALL_CELLS=1`. The last two are flow
-  changes found in the trials (design review F4 to F6, `runs/release.rst`, section 14). The repair
-  stage keeps its full reroute in each round.
-- Spare cells (`flow/spares.tcl`, before global placement): 42 clusters of 21 cells (two
-  `sdfrbp_1`, two each of `nand2_1`, `nor2_1` and `inv_1`, one each of `a21oi_1`, `o21ai_1`,
-  `a21o_1`, `mux2_1`, `xor2_1` and `buf_4`, two `antennanp`, four `tielo` and one `tiehi`), 882
-  cells and 12,726 um2, placed and fixed on corners of the 40 um bins so that the placer counts
-  them, clear of macro halos, the channel blockages and the bands where the state macros' pin
-  cells and kept rows stand. The corners are chosen so that every row point lies within 140 um of
-  a cluster's outline, sampled every 10 um. Inputs are tied (at most eight pins a tie cell, the
-  Liberty fanout limit), outputs are open, supplies are connected before the gates are set
-  don't-touch, and the flip-flops hang on `core_clk`'s ungated net before the tree is built and
-  join no chain. The mix has 21 cells where the plan counted 16 to 18, because the fanout limit
-  needs five tie cells; 42 clusters serve where the plan estimated about 45.
-- Checks: `make v2-checks` runs release 1.1's own checks on 2.0's final database (density at
-  placement, after the tree and at global routing, with the BIST compare), the spare check
-  (`checks/spares.py`, `runs/spare_check.rst`), the spares' and the clock tree's workload power
-  (`checks/spare_power.py`) and the margins against 1.2's (`make v2-margins`, `--compare 50`
-  against `runs/margins_rel13.csv`).
+Release 2.0.1 is release 2.0's design built again, with the causes of 2.0's density miss and of
+its clock tree's fall removed. The source, `signoff/jbe_chip_v2.toml`, the locked limits, the build
+folder `build/jbe_chip_v2/`, the outline, the `[frozen]` table and the floorplan are release 2.0's,
+and no bound is eased; release 2.0.1 is a new layout commit (`eeac52a`) and a new release run of
+that configuration. The plan's five faults (W1 to W5) and the six found in the trials (G1 to G6)
+are in the design review, section 7.
+
+- Clock tree (`BALANCE_GATES=rehang`, in place of 2.0's `BALANCE_TAP_TARGET=taps`): the clock
+  gates that hang apart are hung again after the taps are padded, so that a gate inside a padded
+  tap meets the taps' target (2.0's perf counter gate rode on five delay cells and set the latest
+  pin); the taps' target is held from the first round; the leaves pad a gate within the taps'
+  tolerance of 0.08 ns. Each lane's byte gates get a buffer of their own beside them on the test
+  clock mux's output, since the byte root buffer stands at the mux, up to 861 um from lane 0's
+  gate, and 2.0's hang preferred a leaf net 0.5 ns late. The tree's cells leave crowded bins
+  before the balance instead of after it, and clock cells stay out of every later spread
+  (`SPREAD_BEFORE_BALANCE=1`); the tree stage logs both clocks' skew before and after that move,
+  after the balance and at its end.
+- Spare sites: the corners were chosen once from each 40 um bin's fill at global routing of trial
+  `t1`, release 2.0.1's flow without spares (`runs/spare_fill.csv`). A corner whose bins would
+  pass 85% with the parts of every chosen cluster is left out, corners at or under 80%, 82.5% and
+  85% serve in turn, and the rows north of the spine between the north row buffers, which only
+  corners over the bound reach, take the two such corners whose bins stay least full (design
+  review G5). The list, `flow/spare_sites.txt`, is committed with its generator
+  (`flow/spare_sites.tcl`, `make v2-spare-sites`) and the trial named in its header, and
+  `flow/spares.tcl` reads it (`SPARE_SITES`), so that CI's build at eight threads, the release's at
+  fourteen and a later ECO's have the same 39 clusters and names (`checks/spare_sites.py`, `make
+  v2-sites`). No cluster is split.
+- Moves: the global-route spread of the repair's cells reaches 25 um (`SPREAD_REACH=25`), which
+  leaves room for legalization inside the 30 um bound (2.0's 30.1 um was 28 um of spread and 2.1
+  um of legalization).
+- Every v2 setting (`OUTLINE_FIXED`, `SPARE_CELLS=1`, `SPARE_SITES`, `BALANCE_GATES=rehang`,
+  `SPREAD_ALL_CELLS=1`, `SPREAD_REACH=25`, `SPREAD_BEFORE_BALANCE=1`) is given only by the v2
+  targets, so releases 1.1 and 1.2 build as before (design review W3).
+- Checks: `make v2-checks` runs every check of release 2.0 (release 1.1's own checks on the final
+  database, the spare check, the spares' power and the margins), compares the margins with both
+  `rel13`'s and `rel14`'s (`runs/margins_rel13.csv`, `runs/margins_rel14.csv`, `--compare 50`) and
+  checks the clusters against the list. The two small repeats are gone: the state macros' pin edge
+  is found in `flow/macro_edge.tcl`, and the routed database is loaded in `checks/load_routed.tcl`.
+
 - `make signoff` builds release 1.1's final database (the frozen start) and runs `make
-  rebuild-check`, then builds 2.0, runs `signoff run signoff/jbe_chip_v2.toml` and `make
+  rebuild-check`, then builds 2.0.1, runs `signoff run signoff/jbe_chip_v2.toml` and `make
   v2-checks`. Releases 1.1 and 1.2 keep their own targets, `make signoff-base` and `make
-  signoff-eco`. `make handoff` writes 2.0's hand-off package, with the spare list.
+  signoff-eco`. `make handoff` writes 2.0.1's hand-off package, with the spare list. The corner
+  list is remade only by hand: `make v2-spare-trial` (the spare-free trial to global routing in a
+  folder of its own), then `make v2-spare-sites SPARE_NOTE="..."`.
 
 ### Runs
 
-- `rel14` is the release run: `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean clone
-  of `a56bd18` with an empty build folder, started at 01:25:04 and run to its end without a stop
-  or a change; it exited with status 2 at 03:27:54 (2 h 03 min). Release 1.1 took 43 minutes to its SDF
-  files (beside the trial runs below, at low priority), 2.0 from synthesis to its SDF files 36
-  (02:08:56 to 02:45:11), `signoff run --record` about 16 and `make v2-checks` 27.
-  `signoff run --release` on its build, in a folder of its own, ended `SIGNOFF PASS` (30 checks passed, the record check among them).
-  `runs/signoff.csv` is its `--record`, with the rows of 1.1 and 1.2 kept. `make handoff
-  HANDOFF_RUN=rel14 LAYOUT_COMMIT=a56bd18` wrote the package (`runs/handoff/`).
-- Its margin comparison ran with the script of `a56bd18`, which counted a fall over 50 ps as a
-  miss and ended `MARGIN CHECK FAIL`. Commit `59bf739` lists falls without failing, and `make
-  v2-margins` with it on `rel14`'s build gave `MARGIN CHECK PASS` with 12 falls listed,
-  each traced in `runs/margins.rst`, section 11. Its density miss is traced to cells in
-  `runs/release.rst`, section 15.
-- Trials `v2a` to `v2g` built the flow (`runs/release.rst`, section 14). They give no figure below.
+- `rel15` is the release run: `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean clone
+  of `eeac52a` with an empty build folder, started at 06:14:07 and run to its end without a stop
+  or a change; it exited with status 0 at 08:07:02 (1 h 53 min). Release 1.1 took 38 minutes to
+  its final database and `make rebuild-check` (06:51:43), 2.0.1 37 minutes from synthesis to its SDF
+  files (07:28:43), `signoff run --record` 15 and `make v2-checks` 23. `signoff run --release` on its build, in a folder of its
+  own (`-j 6`, beside `make v2-checks`), ended `SIGNOFF PASS` at 07:59:24. `runs/signoff.csv` is its
+  `--record`, with the rows of 1.1 and 1.2 kept. `make handoff HANDOFF_RUN=rel15
+  LAYOUT_COMMIT=eeac52a` wrote the package (`runs/handoff/`, 29 of 29 files).
+- Before it, release 1.1 was rebuilt alone from `0442f83` (`make rebuild-check NUM_CORES=14`,
+  placement onward): `OK` for the netlist and the DEF (design review W3).
+- Trials `w1`, `t1` and `t2` built the flow (`runs/release.rst`, section 19); `t1` chose the spare
+  corners. `t2` ran 2.0.1's flow at 14 threads to its final database before the release run, with
+  the same figures as `rel15` where both were measured. They give no figure below.
+- The fast corner's clock figures come from `checks/clock_report.tcl` (`CORNER=fast`, one corner a
+  session) on `rel15`'s final database after the run, as for `rel13` and `rel14`.
 
-### Release 1.2 against 2.0
+### Release 2.0 against 2.0.1
 
-Figures of 2.0 are `rel14`'s: sign-off (`report.json` of its `signoff run --record`), `make
-v2-checks`, and `checks/cell_census.py` on its final database. Those of 1.2 are `rel13`'s
-(release 1.1's layout with the ECO), from the same sources.
+Figures are `rel14`'s and `rel15`'s: sign-off (`report.json` of each `signoff run --record`), `make
+v2-checks`, `checks/cell_census.py`, `checks/clock_report.tcl` and `flow/check_density.py` on each
+final database, and the tree stage's log. The aims are the plan's (architecture, section 12.2):
+each clock's skew within 50 ps of release 1.2's.
 
-| Figure | 1.2 (`rel13`) | 2.0 (`rel14`) |
+| Figure | 2.0 (`rel14`) | 2.0.1 (`rel15`) |
 |---|---|---|
-| Cells: logic, spare, clock tree, hold, antenna diode (`checks/cell_census.py`) | 30,768, 0, 1,897, 714, 79 | 30,787, 882, 1,958, 860, 68 |
-| Standard-cell area without fill | 567,869 um2 | 584,460 um2 (spares 12,726 um2, 2.2%) |
-| Utilization of the free core area: floorplan, final | 54.2%, 64.7% | 54.2%, 66.6% |
-| Setup, slow corner: func and bist, shift | +0.202, +0.909 ns | +0.196, +0.899 ns |
-| Hold, fast corner: func and bist, shift | +0.067, +0.085 ns | +0.052, +0.083 ns |
-| Setup, slow, func, per group: `core_clk`, `byte_clk`, `bo_clk`, `pix_clk`, `spi_sclk`, asynchronous | +0.454, +1.248, +4.645, +0.202, +14.558, +2.070 ns | +0.430, +1.902, +4.696, +0.196, +14.560, +1.858 ns |
-| Hold, fast, func, per group, same order | +0.067, +0.108, +0.114, +0.128, +0.098, +0.249 ns | +0.052, +0.105, +0.149, +0.133, +0.122, +0.137 ns |
-| Power at the virus workload (sign-off): total, clock network | 54.88, 11.20 mW | 56.25, 12.03 mW |
-| Core power, `test=workload`: all, clock tree, spare flip-flops, spare gates (`checks/spare_power.py`) | 44.130, 10.895, --, -- mW | 45.527, 11.748, 0.503, 0.000 mW; next run `boundary` 38.817 mW |
-| Static IR drop at 1.25 x virus power, VDD, VSS (own check) | 3.89, 2.63 mV | 4.27, 2.73 mV (maps `runs/ir_vdd_rel14.png`, `runs/ir_vss_rel14.png`) |
-| Static IR drop at the virus power (sign-off) | 0.25% (3.03 mV) | 0.28% (3.33 mV) |
-| Worst 40 um bin: placement, tree, global routing (bound 85%) | 78.2%, 84.1%, 84.4% (release 1.1's stages) | 81.0%, 84.1%, **89.4%** (2 bins over) |
-| Largest move: placement, tree, global routing (bound 30 um) | 19.6, 21.6, 22.3 um | 17.8, 29.6, **30.1** um |
-| Worst bins of the final database over 85% | 89.9%, 86.9%, 85.1% (3 bins) | 89.6%, 89.4%, 87.7%, 85.3%, 85.1% (5 bins, `runs/release.rst`, section 15) |
-| `core_clk` sinks, insertion, skew, slow corner (`checks/clock_skew.tcl`) | 4,338 pins, 2.687, 0.335 ns | 4,424 pins, 2.812, 0.452 ns |
-| `byte_clk` sinks, insertion, skew, slow corner | 47 pins, 2.985, 0.245 ns | 49 pins, 3.108, 0.540 ns |
-| `core_clk` and `byte_clk` insertion and skew, fast corner (`checks/clock_report.tcl`) | 1.156, 0.137; 1.339, 0.117 ns | 1.186, 0.170; 1.371, 0.259 ns |
-| Clock-pin slew (sign-off), port skew | 67.5 ps, 0.149 ns | 93.0 ps, 0.168 ns |
-| Wire length, vias | 1,662,397 um, 240,585 | 1,666,453 um, 244,828 |
-| Repair rounds | one (release 1.1's) | one, clean (setup +0.196, hold +0.052 ns) |
-| Run time of `make signoff` on fourteen threads | 1 h 28 min (`rel13`) | 2 h 03 min (`rel14`; 2.0 alone 36 min to its SDF files) |
+| Cells: logic, spare, clock tree, hold, antenna diode (`checks/cell_census.py`) | 30,787, 882, 1,958, 860, 68 | 30,842, 819, 2,115, 729, 81 |
+| Standard-cell area without fill | 584,460 um2 (spares 12,726 um2, 2.2%) | 583,834 um2 (spares 11,817 um2, 2.0%) |
+| Utilization of the free core area: floorplan, final | 54.2%, 66.6% | 54.2%, 66.5% |
+| Setup, slow corner: func and bist, shift | +0.196, +0.899 ns | +0.193, +0.630 ns |
+| Hold, fast corner: func and bist, shift | +0.052, +0.083 ns | +0.079, +0.097 ns |
+| Setup, slow, func, per group: `core_clk`, `byte_clk`, `bo_clk`, `pix_clk`, `spi_sclk`, asynchronous | +0.430, +1.902, +4.696, +0.196, +14.560, +1.858 ns | +0.429, +1.999, +5.147, +0.193, +14.519, +0.958 ns |
+| Hold, fast, func, per group, same order | +0.052, +0.105, +0.149, +0.133, +0.122, +0.137 ns | +0.079, +0.125, +0.081, +0.122, +0.094, +0.188 ns |
+| Power at the virus workload (sign-off): total, clock network | 56.25, 12.03 mW | 56.79, 12.66 mW |
+| Core power, `test=workload`: all, clock tree, spare flip-flops, spare gates (`checks/spare_power.py`) | 45.527, 11.748, 0.503, 0.000 mW; next run `boundary` 38.817 mW | 46.059, 12.357, 0.467, 0.000 mW; next run `boundary` 39.375 mW |
+| Static IR drop at 1.25 x virus power, VDD, VSS (own check) | 4.27, 2.73 mV | 3.98, 3.59 mV (maps `runs/ir_vdd_rel15.png`, `runs/ir_vss_rel15.png`) |
+| Static IR drop at the virus power (sign-off) | 0.28% (3.33 mV) | 0.26% (3.11 mV) |
+| Worst 40 um bin: placement, tree, global routing (bound 85%) | 81.0%, 84.1%, **89.4%** (2 bins over) | 78.3%, 83.7%, 84.6% |
+| Largest move: placement, tree, global routing (bound 30 um) | 17.8, 29.6, **30.1** um | 21.6, 25.7, 19.4 um |
+| SPI slave's bin at x 1,040, y 1,600 um, global routing (release 1.1, `rel10`: 75.7%) | 87.7% | 83.6% |
+| Worst bins of the final database over 85% | 89.6%, 89.4%, 87.7%, 85.3%, 85.1% (5 bins) | 88.4%, 88.0%, 86.4%, 86.4%, 85.5%, 85.4%, 85.3%, 85.0% (8 bins, `runs/release.rst`, section 20) |
+| `core_clk` sinks, insertion, skew, slow corner (`checks/clock_skew.tcl`; aim 0.385 ns) | 4,424 pins, 2.812, 0.452 ns | 4,417 pins, 2.408, **0.294** ns |
+| `byte_clk` sinks, insertion, skew, slow corner (aim 0.295 ns) | 49 pins, 3.108, 0.540 ns | 48 pins, 3.141, **0.058** ns |
+| `core_clk` insertion and skew, fast corner (`checks/clock_report.tcl`; aim 0.187 ns) | 1.186, 0.170 ns | 1.030, **0.114** ns |
+| `byte_clk` insertion and skew, fast corner (aim 0.167 ns) | 1.371, 0.259 ns | 1.317, **0.026** ns |
+| `core_clk` padding cells (`checks/clock_report.tcl`; release 1.1's target 100) | 72 | **209** |
+| `byte_clk`'s largest tree slew, slow corner | 401 ps (`clk_byte_root_buf/A`) | **1,079 ps** (`clk_byte_gates_east_buf/A`) |
+| Hold cells: tree stage, its fast-corner pass, global routing (release 1.2: 309, 18, 269) | 431, 15, 263 | 304, 53, 206 |
+| Clock-pin slew (sign-off), port skew | 93.0 ps, 0.168 ns | 89.2 ps, 0.160 ns |
+| Spare clusters, cells; reach of every logic cell to a cluster's outline (bound 150 um) | 42, 882; 142.0 um | 39, 819; 143.7 um |
+| Reach to the nearest spare of each kind, centre to centre | 157.5 (`dff`) to 169.2 um (`oai`, `mux`) | 159.1 (`dff`) to 168.1 um (`tiehi`) |
+| Wire length, vias | 1,666,453 um, 244,828 | 1,661,446 um, 244,544 |
+| Repair rounds | one, clean (setup +0.196, hold +0.052 ns) | one, clean (setup +0.193, hold +0.079 ns) |
+| Run time of `make signoff` on fourteen threads | 2 h 03 min | 1 h 53 min |
 
-The per-group rows are `func`'s; all 108 rows of the nine views are in `runs/margins.rst`, section
-11.
+The per-group rows are `func`'s; all 108 rows of the nine views, and each fall of more than 50 ps
+against `rel13` and `rel14` with its traced cause, are in `runs/margins.rst`, section 12.
 
 ### Closed and open
 
-Closed on `rel14`: the source (1.2's patched RTL and bench, the eleven bench runs on the copy, gate
-simulation on 2.0's netlist, mutants of the patched RTL at 26 of 30 and 18 of 20); the control
-draw's two survivors examined (`runs/mutants.rst`, section 4); release 1.1 rebuilt equal to
-`rel10`; `[frozen]` ports, pins, pin order and outline against release 1.1; the spare clusters and
-the spare check (`SPARE CHECK PASS` on the final database: 42 clusters, 882 cells, every logic cell within 142.0 um of a cluster's outline, 157.5 to 169.2 um of the nearest spare of each kind, no spare in a chain); the repair stage's full reroute (one round, clean); `SIGNOFF PASS`;
-the density at placement (81.0%) and after the tree (84.1%); the final database's bins over 85%
-measured and traced; every other own check of `make v2-checks`; the ECO's chain list names its
-writer (`eco/page_taken.tcl`, release 1.2's open item); the hand-off package with the spare list
-and the hand-off note's metal-only procedure (section 8).
+Closed on `rel15`:
+- The source (1.2's patched RTL and bench, the bench runs on the copy, gate simulation on 2.0.1's
+  netlist, mutants of the patched RTL at 26 of 30 and 18 of 20), release 1.1 rebuilt equal to
+  `rel10`, and `[frozen]` ports, pins, pin order and outline against release 1.1: as in 2.0.
+- The density at placement, after the tree and at global routing (78.3%, 83.7%, 84.6%) and the
+  moves (21.6, 25.7, 19.4 um): 2.0's `v2_density` row is closed and gone from `signoff/pending`.
+  The SPI slave's bin at the north pads is at 83.6% at global routing (87.7% in 2.0).
+- The clock aims at both corners: `core_clk` 0.294 and 0.114 ns, `byte_clk` 0.058 and 0.026 ns,
+  against 0.385, 0.187, 0.295 and 0.167 ns. `byte_clk`'s fall in 2.0 is traced to lane 0's FIFO
+  read gate hung on a leaf net 0.5 ns late (design review G1) and removed; its earliest pin in
+  2.0, the lockup latch `scan_lockup_2_1`, was an ordinary early pin of the east byte tap.
+  `core_clk`'s is traced to the perf counter gate riding on its tap's padding (G2) and removed.
+  The tree stage logs the skew before and after its spread, after the balance and at its end:
+  0.255 ns at each step after the balance (placement estimates, both corners loaded).
+- The tree stage's hold cells: 304 against release 1.2's 309 (431 in 2.0); hold margin +0.079 ns.
+- The spare corners chosen once from `t1`'s fill at global routing and committed with their
+  generator; `checks/spare_sites.py` passes on CI's eight-thread placement and on the release's
+  final database with the same 39 clusters (`SPARE SITES PASS`), and fails on 2.0's placement.
+  `SPARE CHECK PASS`: every logic cell within 143.7 um of a cluster's outline; the spare flip-flops
+  on `core_clk`'s ungated branch, balanced as sinks, in no chain.
+- Every own check of 2.0 passed again on `rel15`'s final database, the spare check and the spares'
+  power (flip-flops 0.467 mW) among them; the margins compared with `rel13` and `rel14`, every
+  fall over 50 ps traced (`runs/margins.rst`, section 12).
+- The two repeats removed (`flow/macro_edge.tcl`, `checks/load_routed.tcl`, with `make
+  rebuild-check` equal); `signoff run --release` `SIGNOFF PASS`; the hand-off package from
+  `rel15`'s database with the spare list.
 
 Open:
-- The density at global routing: worst bin 89.4% (bound 85%, 2 bins over) and largest move 30.1
-  um (bound 30 um), listed in `signoff/pending` as `jbe_chip_v2:density`. The bin at x 520, y
-  1,280 um holds lane 0's context former, 202 um2 of hold cells that the global-route repair
-  added, and a quarter of cluster `spare_13_32` (87 um2); it stood at 82.7% after the tree. The
-  second, x 1,040, y 1,600 um, is a bin that the core's north edge cuts to 25 um, with the SPI
-  slave's address registers drawn toward the SPI pads beside the two clusters in the channel
-  between the north row buffers. The move is a hold cell of the tree stage moved 28 um by the
-  spread and 2.1 um by legalization. Three attempts were made (the cluster rules of design review
-  F2 and F3, the clock balance of F4 and F5, the spread of any cell of F6), the best at global
-  routing being trial `v2e`'s 87.3% with 48 clusters. A fourth would have to keep clusters out of
-  bins that the global-route repair fills, which the placement does not yet know.
-- `byte_clk`'s skew rose from 0.245 to 0.540 ns (bound 0.6 ns). Its earliest pin is now the gate
-  of the lockup latch `scan_lockup_2_1` at 2.568 ns, where `rel13`'s was a register at 2.740 ns,
-  and its latest a byte FIFO read index at 3.108 ns; the cause is not traced further.
-  `core_clk`'s skew rose from 0.335 to 0.452 ns, with 86 more sinks (84 of them spare
-  flip-flops).
-- The asynchronous group's margins fell against 1.2's by up to 242 ps (`runs/margins.rst`,
-  section 11); every other group stayed within 50 ps.
-- Release 1.2's open items that 2.0 does not touch stand as they were: the held-wire router's one
-  Metal2 spacing against a held net in 1.2's ECO, and `checks/margins.tcl` sharing eight lines
-  with `checks/routed_timing.tcl`. `flow/spares.tcl` likewise repeats the six lines of
-  `flow/macro_fence.tcl` that find a state macro's pin edge.
+- `bo_clk`'s hold fell by 68 ps at the fast corner to +0.081 ns (187 ps at the slow corner), and
+  `byte_clk`'s largest tree slew rose to 1,079 ps at the slow corner (401 ps in 2.0): the byte gate
+  buffers hang on the test clock mux's output (`sg13g2_mux2_2`), which also drives the byte root
+  buffer and the `bo_clk` pad, so its load rose from 0.107 to 0.289 pF and `bo_clk` leaves its pad
+  0.32 ns later. Sink slews stay at 113.5 ps at most, sign-off's electrical and clock checks pass.
+  A trial that put both buffers at the mux cut that wire but raised `byte_clk`'s skew at placement
+  estimates from 0.085 to 0.357 ns and was not taken (`runs/release.rst`, section 19). A buffer of
+  the gates' own at the mux, in front of the two, is the next step, and is not tried.
+- `core_clk`'s padding is 209 cells against release 1.1's target of 100 (72 in 2.0): the leaves
+  now pad a gate within 0.08 ns of the taps' target, not 0.2 ns, which took 178 delay buffers at
+  the leaves. The clock tree's workload power rose from 11.748 to 12.357 mW.
+- The asynchronous group's recovery margin fell to +0.958 ns (1.858 ns in 2.0) and `shift`'s reset
+  path to +0.630 ns (0.899 ns): the reset bypass gate `_43206_` (`o21ai_1`) drives seven loads with
+  a 1.43 ns slew after the placement's buffering.
+- The final database holds eight bins over 85%, up to 88.4%, all north of the spine (the kept-row
+  band at y 1,400 um and the bins between the north row buffers): the register file, the SPI slave
+  and the repair round's hold cells (`runs/release.rst`, section 20). The bound is judged at
+  placement, after the tree and at global routing (design review V3).
+- Two of the 39 corners stand where fill and reach conflict: the rows north of the spine between
+  the north row buffers are reached only from corners whose bins pass 85% on the spare-free fill
+  with their cluster added (86.0% and 87.9% predicted, 77.6% to 83.8% measured at global routing;
+  design review G5).
+- Release 1.2's open item that 2.0.1 does not touch stands: the held-wire router's one Metal2
+  spacing against a held net in 1.2's ECO.
 
 ## Earlier releases
 
 Each release's full account, as the README gave it, is kept in `runs/release.rst`.
 
+- Release 2.0 (run `rel14`, not signed off) is the first full-layer revision with spare cells; its
+  density at global routing missed (89.4%) and its clock tree fell from 1.2's
+  (`runs/release.rst`, sections 14, 15 and 21).
 - Release 1.2 (run `rel13`, signed off) adds the page-start event (`EVENT` at 0x0A, `EVENT_EN` at
   0x0B) as an ECO on release 1.1's final layout: 16 cells added, none removed or moved, 41 nets
   rerouted with every other wire held (`runs/release.rst`, sections 12, 13 and 16).
@@ -182,9 +223,9 @@ Each release's full account, as the README gave it, is kept in `runs/release.rst
 ## Open items
 
 Each item below is a design weakness or a figure that fell, recorded in the implementation
-findings of the design review or in `runs/`, with its cause. The items of release 2.0 are listed
-in its section above; those below are older and stand in 2.0 too, where the figures of release
-1.1 (`rel10`) and 1.2 (`rel13`) are given.
+findings of the design review or in `runs/`, with its cause. The items of release 2.0.1 are
+listed in its section above; those below are older and stand in 2.0.1 too, where the figures of
+release 1.1 (`rel10`) and 1.2 (`rel13`) are given.
 
 - The margins: setup +0.202 ns at the slow corner (`pix_ready`'s output, the 16 mA pad into the 5
   pF board load) and hold +0.063 ns at the fast corner (lane 1's BIST address into its state macro; +0.067 ns
@@ -221,12 +262,15 @@ maps) and Python 3. Debian's `jbig2dec` is used only by `model/check_jbig2dec.py
 ## Use
 
 The test command is `.ci/run`. It runs `signoff run signoff/jbe_chip.toml --only
-lock,design,bench,mutants,coverage`, the lock, design and bench checks of releases 1.2 and 2.0 on
-their patched copies, release 1.1's flow through placement (`make place`), `make early` and `make
-fpcheck`, and then release 2.0's placement with its spare clusters (`make v2-place`) and its
-density and floorplan check (`make v2-fpcheck`). A rehearsal of `.ci/run` in a fresh clone of
-`59bf739`, with an empty HOME and a minimal environment on eight threads, exited 0 in 1,119 s
-(19 minutes); later commits change documents only.
+lock,design,bench,mutants,coverage`, the lock, design and bench checks of releases 1.2 and 2.0.1
+on their patched copies, release 1.1's flow through placement (`make place`), `make early` and
+`make fpcheck`, and then release 2.0.1's placement with its spare clusters from the committed list
+(`make v2-place`), the clusters against the list (`make v2-sites`) and its density and floorplan
+check (`make v2-fpcheck`). A rehearsal of `.ci/run` in a fresh clone of `eeac52a`, with an empty
+HOME and a minimal environment on eight threads, exited 0 in 1,052 s (18 minutes), beside the
+release run at low priority; its placement gave the same worst bin and move as the release's
+(78.3%, 21.6 um). Later commits change documents, run records and one comment of
+`flow/clock_balance.tcl`.
 
 | Command | Result |
 |---|---|
@@ -234,18 +278,19 @@ density and floorplan check (`make v2-fpcheck`). A rehearsal of `.ci/run` in a f
 | `make early`, `make fpcheck` | `signoff run --early` on the placed database; floorplan and scan targets, worst bin and largest move at placement |
 | `make route`, `make eco`, `make final`, `make gds` | release 1.1's tree and routing, repair stage (`ECO_ROUNDS=3`, `HOLD_EXTRACTED=1`), final report and GDS with seal ring and fill |
 | `make timing`, `make bist-compare` | the flow's own routed timing per mode and corner; each lane's BIST compare beside its state macro |
-| `make signoff` | release 2.0: release 1.1 to its final database and `make rebuild-check`, 2.0 to GDS, `signoff run signoff/jbe_chip_v2.toml` and `make v2-checks` |
-| `make v2-src`, `make v2-place`, `make v2-final`, `make v2-outputs` | release 2.0's patched copy and design description; any stage of release 1.1's flow on 2.0's build folder (`make v2-STAGE`), with the recorded outline and the spare clusters |
-| `make v2-checks`, `make v2-spares`, `make v2-margins` | every own check on 2.0's final database; the spare check; the margins against `rel13`'s |
-| `make v2-signoff`, `make handoff`, `make v2-picture` | 2.0's sign-off; its hand-off package with the spare list; its layout picture with the clusters marked |
+| `make signoff` | release 2.0.1: release 1.1 to its final database and `make rebuild-check`, 2.0.1 to GDS, `signoff run signoff/jbe_chip_v2.toml` and `make v2-checks` |
+| `make v2-src`, `make v2-place`, `make v2-final`, `make v2-outputs` | release 2.0.1's patched copy and design description; any stage of release 1.1's flow on 2.0.1's build folder (`make v2-STAGE`), with the recorded outline, the v2 settings and the spare clusters of `flow/spare_sites.txt` |
+| `make v2-checks`, `make v2-spares`, `make v2-sites`, `make v2-margins` | every own check on 2.0.1's final database; the spare check; the clusters against the committed list (`SITES_DB`, placement by default); the margins against `rel13`'s and `rel14`'s |
+| `make v2-spare-trial`, `make v2-spare-sites` | the spare-free trial to global routing (`SPARE_TRIAL`); the corner choice from its bin fill into `flow/spare_sites.txt` and `runs/spare_fill.csv` (by hand only) |
+| `make v2-signoff`, `make handoff`, `make v2-picture` | 2.0.1's sign-off; its hand-off package with the spare list; its layout picture with the clusters marked |
 | `make signoff-eco`, `make eco-checks`, `make eco-handoff`, `make eco-xor`, `make eco-picture` | release 1.2: its sign-off and checks, hand-off, layout XOR against 1.1 and pictures |
 | `make signoff-base`, `make base-handoff`, `make rebuild-check` | release 1.1's own sign-off and checks; its hand-off; its rebuilt netlist and DEF against `rel10`'s |
 | `tb/run_bench.sh` | the eleven bench runs in Verilator (`bist_faults` with the bench's SRAM models) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the model |
 
-One `make signoff` rebuilds every result from committed files: 2 h 03 min on fourteen threads in
-`rel14` (release 1.1 in 43 minutes beside trial runs, 2.0 to its SDF files in 36, 16 minutes of
-`signoff run` and 27 of own checks). Release 1.2's `make signoff-eco` took 1 h 28 min
+One `make signoff` rebuilds every result from committed files: 1 h 53 min on fourteen threads in
+`rel15` (release 1.1 in 38 minutes, 2.0.1 to its SDF files in 37, 15 minutes of `signoff run` and
+23 of own checks; 2 h 03 min in `rel14`). Release 1.2's `make signoff-eco` took 1 h 28 min
 in `rel13`.
 
 ## Documents
