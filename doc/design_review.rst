@@ -555,7 +555,8 @@ The trials that built the flow of release 2.0 found six more faults (``runs/rele
   bound to 90.0% (``v2f``), where the spread moves only the tree's and the repairs' cells. Fix:
   with ``SPREAD_ALL_CELLS=1`` (release 2.0 only) any movable cell leaves a bin still over 84%, by
   at most 20 um. Covered by the density check at global routing, which still misses in ``rel14``
-  (89.4%, listed as ``v2_density`` in ``signoff/pending``).
+  (89.4%, listed as ``v2_density`` in ``signoff/pending``). Closed in release 2.0.1 (84.6% in
+  ``rel15``, section 7), and the row removed.
 
 7. Findings of release 2.0.1
 ============================

@@ -315,7 +315,7 @@ Item                                   Figure and cause
                                        0.32 ns later at the fast corner, and ``bo_data`` hold
                                        fell to +0.081 ns (+0.149 ns in release 2.0). The
                                        largest ``byte_clk`` tree slew is 1,079 ps at the slow
-                                       corner; sink slews stay at 113.5 ps at most.
+                                       corner; its sink slews stay at 113.5 ps at most.
 Clock padding                          209 padding cells on ``core_clk`` against release 1.1's
                                        target of 100; the clock tree's workload power is
                                        12.357 mW (11.748 mW in release 2.0).

@@ -183,7 +183,7 @@ Open:
   `byte_clk`'s largest tree slew rose to 1,079 ps at the slow corner (401 ps in 2.0): the byte gate
   buffers hang on the test clock mux's output (`sg13g2_mux2_2`), which also drives the byte root
   buffer and the `bo_clk` pad, so its load rose from 0.107 to 0.289 pF and `bo_clk` leaves its pad
-  0.32 ns later. Sink slews stay at 113.5 ps at most, sign-off's electrical and clock checks pass.
+  0.32 ns later. `byte_clk`'s sink slews stay at 113.5 ps at most, and sign-off's electrical and clock checks pass.
   A trial that put both buffers at the mux cut that wire but raised `byte_clk`'s skew at placement
   estimates from 0.085 to 0.357 ns and was not taken (`runs/release.rst`, section 19). A buffer of
   the gates' own at the mux, in front of the two, is the next step, and is not tried.
