@@ -72,7 +72,8 @@ PLACED     := $(BUILD)/placed.odb
 .PHONY: all synth floorplan place cts grt route eco final gds signoff checks timing report picture picture-routed eco-picture early fpcheck bist-compare clean \
     eco-src eco-synth eco-patch eco-route eco-final eco-gds eco-checks eco-handoff eco-xor rebuild-check margins margins-record signoff-base \
     signoff-eco handoff base-handoff v2-src v2-outputs v2-signoff v2-checks v2-spares v2-margins v2-handoff v2-picture \
-    v2-spare-trial v2-spare-sites v2-sites v21-src
+    v2-spare-trial v2-spare-sites v2-sites v21-src v21-synth v21-patch v21-route v21-final v21-outputs \
+    v21-own-checks v21-checks v21-signoff v21-gatesim
 all: place
 
 # ------------------------------------------------------------------
@@ -792,41 +793,18 @@ v2-picture: v2-outputs
 	klayout -zz -r flow/picture.py -rd def=$(V2_ORFS_OUT)/6_final.def -rd png=runs/$(V2_DESIGN)_routed.png \
 	    -rd size=1200 -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp -rd lefs="$(PICTURE_LEFS)" -rd mark=spare_
 
-# Release 2.0: release 1.1's final database (the frozen start) rebuilt
-# and compared with rel10, 2.0 built by the whole flow, its sign-off and
-# every own check on its final database. Releases 1.1 and 1.2 keep their
-# own targets (signoff-base, signoff-eco).
-signoff: $(GDS) $(FINAL_V) $(CHAINS) $(SDF_SLOW) $(SDF_FAST)
+# Release 2.1: release 2.0.1 rebuilt and compared with rel15, the
+# metal-only change on its final database, 2.1's sign-off and every own
+# check. Releases 1.1, 1.2 and 2.0.1 keep their own targets
+# (signoff-base, signoff-eco, v2-signoff and v2-checks).
+signoff:
 	status=0; \
-	$(MAKE) --no-print-directory rebuild-check || status=1; \
 	$(MAKE) --no-print-directory v2-outputs || exit 1; \
-	$(MAKE) --no-print-directory v2-signoff || status=1; \
-	$(MAKE) --no-print-directory v2-checks || status=1; \
+	$(MAKE) --no-print-directory $(V21_STARTED) || exit 1; \
+	$(MAKE) --no-print-directory v21-outputs || exit 1; \
+	$(MAKE) --no-print-directory v21-signoff || status=1; \
+	$(MAKE) --no-print-directory v21-checks || status=1; \
 	exit $$status
-
-# ------------------------------------------------------------------
-#  Release 2.1: coder stall event in metal only on release 2.0.1
-# ------------------------------------------------------------------
-
-# Release 1.2's patches and 2.1's (eco/stall_rtl.patch, eco/stall_tb.patch)
-# on a copy of rtl/ and tb/ in 2.1's build folder
-V21_DESIGN  := $(DESIGN)_v21
-V21_BUILD   ?= build/$(V21_DESIGN)
-V21_SRC     := $(V21_BUILD)/src
-V21_PATCHES := $(ECO_PATCHES) $(wildcard eco/stall_rtl.patch eco/stall_tb.patch)
-V21_JSON    := $(V21_BUILD)/design.json
-V21_RUNS    := +test=coder_stall
-
-$(V21_JSON): design.json eco/design.py eco/common_toml.py signoff/jbe_chip.toml signoff/jbe_chip.common.toml \
-        $(V21_PATCHES) $(RTL_FILES) $(wildcard tb/*)
-	python3 eco/common_toml.py --check
-	rm -rf $(V21_SRC)
-	mkdir -p $(V21_SRC)
-	cp -r rtl tb $(V21_SRC)/
-	set -e; for patch in $(V21_PATCHES); do patch -d $(V21_SRC) -p1 --no-backup-if-mismatch -s < $$patch; done
-	python3 eco/design.py design.json $(V21_SRC) $(V21_RUNS) > $@
-
-v21-src: $(V21_JSON)
 
 margins-record:
 	rm -rf $(MARGIN_DIR)
@@ -838,3 +816,6 @@ margins-record:
 clean:
 	rm -rf $(BUILD)
 include flow/handoff.mk
+include flow/v21.mk
+-include flow/v21_checks.mk
+-include flow/v21_gatesim.mk

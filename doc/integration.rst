@@ -123,3 +123,36 @@ from lane 1.
 A framing error sets ``FRAME_ERR`` and leaves the page's segments without meaning. The host can
 discard everything in flight with a write of 1 and then 0 to ``CTRL.SOFT_RESET``, and then resend
 the page.
+
+7. Coder stall
+==============
+
+A lane codes one decision per core cycle only while its byte FIFO has room. A host that holds
+``bo_stall`` long enough for a byte FIFO to fill therefore slows the page, and ``PERF_LO`` and
+``PERF_HI`` show the longer coding time but not its cause. From release 2.1 the chip records such a
+wait in ``STALL.CODER_STALL``. A host that wants to know whether its own ``bo_stall`` slowed a page
+follows the steps below.
+
+1. Write 1 to ``STALL_EN`` once after reset. This arms ``CODER_STALL`` and also enables it onto
+   ``irq``.
+2. Clear ``CODER_STALL`` by writing 1 to it before the page starts.
+3. After ``PAGE_DONE``, read ``STALL``.
+
+A 1 means that a coder waited for room in its byte FIFO at least once since the clear, because the
+byte output was not taken as fast as the bytes were coded. The byte port carries about twice the
+bytes of a noise page (the Lingen-JBE specification, section 7.3), so on ordinary pages the wait comes
+from the host's ``bo_stall``. A 0 means that no decision waited, and ``PERF`` is then the page's
+coding time without any effect of ``bo_stall``. The bit is sticky and does not count, so it shows only
+that there was at least one stall since it was cleared, not how many or how long.
+
+A byte FIFO that fills during a segment's flush, after the last decision, does not set the bit, and
+neither does a soft reset or a BIST run. Both registers keep their values through either. Since
+``STALL_EN`` also enables the interrupt, a host that polls ``STALL`` sees ``irq`` stay 1 from the
+first stall until it clears the bit.
+
+When pages follow one another at once, the next page can start coding and stall before the host has
+read the bit, and a 1 then covers both pages. A host that needs the answer for each page alone holds
+the next page until it has read and cleared ``CODER_STALL``.
+
+A host that keeps ``STALL_EN`` at 0, such as one written for release 1.2, never sees the bit set.
+Both registers then read 0 and ``irq`` behaves as in release 1.2.

@@ -252,7 +252,11 @@ The registers are 16 bits wide and sit in the ``core_clk`` domain. Addresses 0x0
 registers of release 1.1, and release 1.2 changes none of their bits. Release 1.2 adds the
 page-start event at 0x0A and 0x0B, which a release 1.1 chip reads as 0 and whose writes it ignores,
 as it does for any unused address. A host written for release 1.1 therefore sees exactly the
-behaviour of release 1.1. The map is below.
+behaviour of release 1.1. From release 2.1 the coder stall event sits at 0x0C and 0x0D, and no bit of
+an earlier register changes. While ``STALL_EN`` stays at its reset value, both addresses read 0x0000,
+``irq`` is unchanged, and a write to 0x0C only clears a bit that is already 0. A host written
+for release 1.2 or 2.0.1 (both have the same function) therefore sees exactly its former behaviour.
+The map is below.
 
 =======  ===============  ========  ========  =======
 Address  Name             Access    Reset     Release
@@ -269,6 +273,8 @@ Address  Name             Access    Reset     Release
 0x09     ``PERF_HI``      R         0x0000    1.1
 0x0A     ``EVENT``        R, W1C    0x0000    1.2
 0x0B     ``EVENT_EN``     RW        0x0000    1.2
+0x0C     ``STALL``        R, W1C    0x0000    2.1
+0x0D     ``STALL_EN``     RW        0x0000    2.1
 =======  ===============  ========  ========  =======
 
 Unused addresses read 0, and writes to them are ignored. Bits not listed in the tables below read 0
@@ -437,21 +443,69 @@ Bits     Field        Access  Reset   Description
 0        EVENT_EN     RW      0       enable of ``EVENT[0]``, bit for bit
 =======  ===========  ======  ======  =================================================
 
+6.13 STALL (0x0C)
+-----------------
+
+The stall register of release 2.1 holds the coder stall event. The bit is sticky and is cleared by
+writing 1 to it.
+
+=======  ===========  ======  ======  =================================================
+Bits     Field        Access  Reset   Description
+=======  ===========  ======  ======  =================================================
+0        CODER_STALL  W1C     0       a lane's coder has waited for room in its byte
+                                      FIFO while ``STALL_EN`` was 1
+=======  ===========  ======  ======  =================================================
+
+``CODER_STALL`` is set by the core clock edge that ends a cycle in which ``STALL_EN[0]`` is 1 and a
+lane is coding, a decision waits in its decision FIFO and its byte FIFO has no room, so that S0 of
+its MQ encoder takes no decision (the Lingen-JBE specification, section 6). Such a cycle arises when
+the byte output is not taken, under ``bo_stall``, for long enough to fill a byte FIFO. A stall of
+either lane, or of both in one cycle, sets the same bit. While ``STALL_EN[0]`` is 0 no stall is
+recorded.
+
+The byte FIFO's room alone does not set the bit. The FIFO's pointers leave reset one or two core
+cycles apart, so it can show no room for a cycle after a soft reset or a BIST start, while no lane is
+coding. Under ``bo_stall`` it can also fill during a segment's flush, after the last decision, when no
+decision waits. Neither case sets ``CODER_STALL``.
+
+A write of 1 to bit 0 clears ``CODER_STALL`` and a write of 0 leaves it. A stall in the cycle of the
+clear wins, so the bit ends 1 (section 10). ``STALL`` and ``STALL_EN`` are reset by ``rst_n`` only.
+A soft reset and a BIST run leave both as they are, and neither sets ``CODER_STALL``. A write of 0 to
+``STALL_EN`` stops further sets but leaves a bit that is already set, which then reads 1 until it is
+cleared.
+
+6.14 STALL_EN (0x0D)
+--------------------
+
+The stall enable register of release 2.1 arms ``CODER_STALL`` and enables it onto ``irq``.
+
+=======  ===========  ======  ======  =================================================
+Bits     Field        Access  Reset   Description
+=======  ===========  ======  ======  =================================================
+0        STALL_EN     RW      0       records ``CODER_STALL`` and enables ``STALL[0]``
+                                      onto ``irq``
+=======  ===========  ======  ======  =================================================
+
+The event has a register pair of its own rather than a bit of ``EVENT``, because a host may write
+ones to the unlisted bits of ``EVENT_EN``, and these bits must go on ignoring the writes.
+
 7. Interrupt
 ============
 
-``irq`` is active high and comes from a ``core_clk`` flip-flop, which registers the OR of two terms.
-One is any bit of ``STATUS[3:0]`` at 1 with its bit in ``IRQ_EN`` set, as in release 1.1. The other,
-from release 1.2, is ``PAGE_TAKEN`` at 1 with its bit in ``EVENT_EN`` set.
+``irq`` is active high and comes from a ``core_clk`` flip-flop, which registers the OR of three
+terms. The first is any bit of ``STATUS[3:0]`` at 1 with its bit in ``IRQ_EN`` set, as in release 1.1.
+The second, from release 1.2, is ``PAGE_TAKEN`` at 1 with its bit in ``EVENT_EN`` set. The third,
+from release 2.1, is ``CODER_STALL`` at 1 with ``STALL_EN`` set.
 
 .. code-block:: text
 
-   irq <= |(STATUS[3:0] & IRQ_EN[3:0]) | (EVENT[0] & EVENT_EN[0])
+   irq <= |(STATUS[3:0] & IRQ_EN[3:0]) | (EVENT[0] & EVENT_EN[0]) | (STALL[0] & STALL_EN[0])
 
 Each enable bit enables the bit of the same number in its own register, so the host finds the cause
-of ``irq`` in ``STATUS & IRQ_EN`` and ``EVENT & EVENT_EN``. ``irq`` follows these registers one core
-cycle later. It falls after the host clears the bits or their enables. With ``EVENT_EN`` at its reset
-value, ``irq`` behaves as in release 1.1.
+of ``irq`` in ``STATUS & IRQ_EN``, ``EVENT & EVENT_EN`` and ``STALL & STALL_EN``. ``irq`` follows
+these registers one core cycle later, so it rises one core cycle after an enabled bit sets. It falls
+after the host clears the bits or their enables. With ``EVENT_EN`` and ``STALL_EN`` at their reset
+values, ``irq`` behaves as in release 1.1.
 
 8. BIST
 =======
@@ -510,7 +564,7 @@ after the release, long before edge 7.
 A write of 1 to ``SOFT_RESET`` loses the page in progress and every byte in flight. ``pix_ready`` is
 cleared on a rising edge of ``pix_clk`` a few cycles after the write, and transfers accepted before it
 falls are discarded. A byte waiting in the output register is discarded, even under ``bo_stall``.
-Registers, including ``STATUS``, ``EVENT`` and ``PERF``, keep their values. A write of 0 releases
+Registers, including ``STATUS``, ``EVENT``, ``STALL`` and ``PERF``, keep their values. A write of 0 releases
 the path. ``pix_ready`` rises only after both sides of the async FIFO have left reset, and a
 transfer at the first edge with ``pix_ready`` at 1 is accepted. After any reset of the coding path the lanes clear
 their state macros (256 cycles) before the first page starts, and pixels sent in the meantime are
@@ -531,9 +585,10 @@ states that their order is free.
 +------+--------------------------------------------+------------------------------------------------------------------+
 | No.  | Requests                                   | Outcome                                                          |
 +======+============================================+==================================================================+
-| 1    | an SPI write of 1 to a ``STATUS`` bit or   | The bit ends 1, because the hardware set wins. In different      |
-|      | to ``EVENT.PAGE_TAKEN`` and a hardware set | cycles the later action wins, so a host clears only the bits it  |
-|      | of the same bit in one core cycle          | has read as 1.                                                   |
+| 1    | an SPI write of 1 to a ``STATUS`` bit, to  | The bit ends 1, because the hardware set wins. In different      |
+|      | ``EVENT.PAGE_TAKEN`` or to                 | cycles the later action wins, so a host clears only the bits it  |
+|      | ``STALL.CODER_STALL`` and a hardware set   | has read as 1.                                                   |
+|      | of the same bit in one core cycle          |                                                                  |
 +------+--------------------------------------------+------------------------------------------------------------------+
 | 2    | a BIST start while a page is being coded   | Refused unless the coding path is idle or ``SOFT_RESET`` is 1.   |
 |      | or bytes remain in the coding path         | ``BIST_REFUSED`` is set and coding goes on unchanged.            |
@@ -579,5 +634,9 @@ states that their order is free.
 | 13   | ``bo_stall`` rising while a byte is shown  | The byte is held and transfers at the first rising edge of       |
 |      |                                            | ``bo_clk`` with ``bo_stall`` at 0.                               |
 +------+--------------------------------------------+------------------------------------------------------------------+
-| 14   | ``rst_n`` with any other request           | ``rst_n`` wins.                                                  |
+| 14   | an SPI write to ``STALL_EN`` and a coder   | The stall is recorded, or not, by the value that ``STALL_EN``    |
+|      | stall in one core cycle                    | held in that cycle. The written value applies from the next      |
+|      |                                            | cycle.                                                           |
++------+--------------------------------------------+------------------------------------------------------------------+
+| 15   | ``rst_n`` with any other request           | ``rst_n`` wins.                                                  |
 +------+--------------------------------------------+------------------------------------------------------------------+

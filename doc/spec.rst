@@ -191,8 +191,8 @@ wrappers.
 |                    |                        | ``byte_clk``, stall                                          |
 +--------------------+------------------------+--------------------------------------------------------------+
 | SPI and registers  | ``jbe_spi_slave``,     | SPI slave on ``spi_sclk``, register file, status, page-start |
-|                    | ``jbe_regs``           | event (release 1.2) and interrupt on ``core_clk``, request   |
-|                    |                        | handshake                                                    |
+|                    | ``jbe_regs``           | event (release 1.2), coder stall event (release 2.1) and     |
+|                    |                        | interrupt on ``core_clk``, request handshake                 |
 +--------------------+------------------------+--------------------------------------------------------------+
 | BIST               | ``jbe_lane_bist``      | one March engine per lane beside its five macros             |
 +--------------------+------------------------+--------------------------------------------------------------+
@@ -205,7 +205,8 @@ wrappers.
 +--------------------+------------------------+--------------------------------------------------------------+
 
 Each lane (``jbe_lane``) holds the row store, the context former, the BIST engine and the coder
-(``jbe_coder``), which holds the state store, the MQ encoder and the byte FIFO.
+(``jbe_coder``), which holds the state store, the MQ encoder and the byte FIFO. From release 2.1 the
+coder also reports its stall at S0 (``coder_stall``, section 7.5).
 
 The state store packs four 7-bit context states into one 32-bit word. Field ``f`` of a word holds
 context ``CX`` with ``CX[1:0]`` = ``f``, and ``CX[9:2]`` is the word address. Bits ``[8f+5:8f]`` hold
@@ -326,6 +327,31 @@ interface specification, sections 2.2, 6.11, 6.12 and 7.
 Release 1.2 is built as an ECO on the layout of release 1.1, with the same pins. It adds the lane
 feed's output and, in the register file, two flip-flops, the read values of two addresses and one
 term of ``irq``.
+
+7.5 Coder stall event
+---------------------
+
+Release 2.1 adds a second event, which tells the host whether the byte output slowed the coding.
+A lane's coder stalls in a cycle in which the lane is coding, a decision waits in its decision FIFO
+and its byte FIFO has no room, so that S0 takes no decision (section 6). The coder raises
+``coder_stall`` for such a cycle.
+
+The byte FIFO's room alone is not a stall. Its write and read pointers leave reset one or two core
+cycles apart, so the room can read 0 for a cycle after a soft reset or a BIST start. Under
+``bo_stall`` a segment's flush can also fill the FIFO after the last decision, when no decision
+waits. Neither case is a stall, and neither sets the event.
+
+The register file holds the OR of both lanes' stalls in ``STALL.CODER_STALL`` (0x0C), sticky and
+cleared by writing 1, with a set in the cycle of a clear winning. ``STALL_EN`` (0x0D, reset 0) arms
+the bit, which records a stall only while the enable is 1, and enables it onto ``irq`` beside the two
+earlier terms. Both flip-flops are on ``core_clk`` and are reset by ``rst_n`` only, so they keep
+their values through a soft reset and a BIST run. No bit of an earlier register changes, and while
+``STALL_EN`` stays 0 both addresses read 0. The bits and the interrupt are given in the Lingen-JBE
+interface specification, sections 6.13, 6.14 and 7.
+
+Release 2.1 is built in metal only on the layout of release 2.0.1, from its spare cells. It adds each
+coder's stall term and, in the register file, two flip-flops, the read values of two addresses and
+one term of ``irq``.
 
 8. Timing budgets
 =================

@@ -17,6 +17,7 @@ from openroad import Design, Tech
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from def_wiring import net_wiring, path_items  # noqa: E402
+import held_wires  # noqa: E402
 
 tech = Tech()
 for lef in os.environ["ECO_LEFS"].split():
@@ -40,50 +41,47 @@ if missing:
 db_tech = tech.getDB().getTech()
 
 
-def find_via(name):
-    via = block.findVia(name)
-    if via is None:
-        via = db_tech.findVia(name)
-    if via is None:
-        raise ValueError(f"via {name} not found")
-    return via
-
-
 def piece_shapes(piece):
-    layer_name, items = path_items(piece)
-    layer = db_tech.findLayer(layer_name)
-    if layer is None:
-        raise ValueError(f"layer {layer_name} not found")
-    shapes = []
-    point = None
-    for item in items:
-        if item[0] == "point":
-            _, x, y, ext = item
-            ext = layer.getWidth() // 2 if ext is None else ext
-            if point is not None and (x, y) != point[:2]:
-                (x1, y1, ext1), (x2, y2, ext2) = sorted([point, (x, y, ext)])
-                half = layer.getWidth() // 2
-                if y1 == y2:
-                    shapes.append((layer, x1 - ext1, y1 - half, x2 + ext2, y1 + half, "HORIZONTAL"))
-                elif x1 == x2:
-                    shapes.append((layer, x1 - half, y1 - ext1, x1 + half, y2 + ext2, "VERTICAL"))
-                else:
-                    raise ValueError(f"diagonal wire on {layer.getName()}")
-            point = (x, y, ext)
-        elif item[0] == "rect":
-            dx1, dy1, dx2, dy2 = item[1:]
-            shapes.append((layer, point[0] + dx1, point[1] + dy1, point[0] + dx2, point[1] + dy2, None))
-        else:
-            via = find_via(item[1])
-            shapes.append((via, point[0], point[1]))
-            bottom, top = via.getBottomLayer(), via.getTopLayer()
-            layer = top if layer.getName() == bottom.getName() else bottom
-            point = (point[0], point[1], layer.getWidth() // 2)
-    return shapes
+    return held_wires.piece_shapes(block, db_tech, piece, path_items)
 
 
 wiring = net_wiring(open(os.environ["ECO_DEF"]).read())
 
+
+# ------------------------------------------------------------------
+#  Release 2.1: spare pins under held wires
+# ------------------------------------------------------------------
+
+# With ECO_KEEP_PLACES=1 no cell moves. A held net whose wire covers a
+# used spare's pin is routed again instead, and counted.
+keep_places = os.environ.get("ECO_KEEP_PLACES", "") == "1"
+reopened = []
+if keep_places:
+    spare_index = held_wires.HeldIndex()
+    for name, pieces in wiring.items():
+        net = block.findNet(name)
+        if net is None or net.isSpecial() or name in routed:
+            continue
+        spare_index.add_shapes((shape for piece in pieces for shape in piece_shapes(piece)), name)
+    for name in open(os.environ["ECO_CELLS"]).read().split():
+        inst = block.findInst(name)
+        if inst is None:
+            sys.exit(f"route_held: used spare {name} not in the DEF")
+        x, y = inst.getLocation()
+        for pin_name, shapes in held_wires.pin_boxes(inst.getMaster(), inst.getOrient(), x, y, names=True):
+            iterm = inst.findITerm(pin_name)
+            if iterm.getNet() is None or iterm.getNet().getName() not in routed:
+                continue
+            for blocker in sorted(spare_index.pin_blockers(shapes) - routed - set(reopened)):
+                reopened.append(blocker)
+                print(f"route_held: {blocker} covers {name}/{pin_name} and is routed again")
+    for name in reopened:
+        net = block.findNet(name)
+        odb.dbWire_destroy(net.getWire())
+        routed.add(name)
+    with open(os.environ["ECO_NETS_OUT"], "w") as listing:
+        listing.write("".join(f"{name}\n" for name in sorted(routed)))
+    print(f"route_held: {len(reopened)} held nets over used spare pins routed again")
 
 # ------------------------------------------------------------------
 #  Held nets become special
@@ -119,67 +117,17 @@ print(f"route_held: {held} nets held as special wiring ({held_shapes} shapes), {
 # leave it no access (the router then shorts to the held wire). Such a
 # cell moves to the nearest free sites where no held wire comes within a
 # via pad and a spacing of any of its signal pins.
-BUCKET = 10000
-keep_out = {"Metal2": (100 + 210, 145 + 210), "Metal3": (145 + 210, 100 + 210)}
-held_index = {name: {} for name in keep_out}
-
-
-def index_box(layer_name, box):
-    if layer_name not in held_index:
-        return
-    buckets = held_index[layer_name]
-    for bx in range(box[0] // BUCKET, box[2] // BUCKET + 1):
-        for by in range(box[1] // BUCKET, box[3] // BUCKET + 1):
-            buckets.setdefault((bx, by), []).append(box)
-
-
-def held_overlap(layer_name, box):
-    buckets = held_index[layer_name]
-    for bx in range(box[0] // BUCKET, box[2] // BUCKET + 1):
-        for by in range(box[1] // BUCKET, box[3] // BUCKET + 1):
-            for other in buckets.get((bx, by), ()):
-                if other[0] < box[2] and box[0] < other[2] and other[1] < box[3] and box[1] < other[3]:
-                    return True
-    return False
-
-
-def index_shapes(shapes):
-    for shape in shapes:
-        if len(shape) == 3:
-            via, x, y = shape
-            for box in via.getBoxes():
-                layer = box.getTechLayer()
-                if layer is not None:
-                    index_box(layer.getName(), (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax()))
-        else:
-            index_box(shape[0].getName(), shape[1:5])
-
-
-def pin_boxes(master, orient, x, y):
-    height = master.getHeight()
-    boxes = []
-    for mterm in master.getMTerms():
-        if mterm.getSigType() in ("POWER", "GROUND"):
-            continue
-        for mpin in mterm.getMPins():
-            pin = [b for b in mpin.getGeometry() if b.getTechLayer() and b.getTechLayer().getName() == "Metal1"]
-            if orient == "MX":
-                pin = [(x + b.xMin(), y + height - b.yMax(), x + b.xMax(), y + height - b.yMin()) for b in pin]
-            else:
-                pin = [(x + b.xMin(), y + b.yMin(), x + b.xMax(), y + b.yMax()) for b in pin]
-            boxes.append(pin)
-    return boxes
+held_index = held_wires.HeldIndex()
 
 
 def pin_reachable(shapes):
     # Every shape of the pin, widened by a via's pad and the spacing, is
     # clear, since the router may pick its access point on any of them
-    return all(not held_overlap(layer, (box[0] - dx, box[1] - dy, box[2] + dx, box[3] + dy))
-               for box in shapes for layer, (dx, dy) in keep_out.items())
+    return not held_index.pin_blockers(shapes)
 
 
 def reachable(master, orient, x, y):
-    return all(pin_reachable(pin) for pin in pin_boxes(master, orient, x, y))
+    return all(pin_reachable(pin) for pin in held_wires.pin_boxes(master, orient, x, y))
 
 
 rows = sorted(block.getRows(), key=lambda row: row.getOrigin()[1])
@@ -217,10 +165,10 @@ for blockage in block.getBlockages():
 
 for net in block.getNets():
     if net.getName() in wiring and net.getName() not in routed:
-        index_shapes(shape for piece in wiring[net.getName()] for shape in piece_shapes(piece))
+        held_index.add_shapes(shape for piece in wiring[net.getName()] for shape in piece_shapes(piece))
 
 moved_new = 0
-for inst in new_cells:
+for inst in [] if keep_places else new_cells:
     master = inst.getMaster()
     x0, y0 = inst.getLocation()
     if reachable(master, inst.getOrient(), x0, y0):
@@ -278,7 +226,8 @@ design.evalTclString(route)
 
 violations = int(design.evalTclString("drt::detailed_route_num_drvs"))
 antennas = int(design.evalTclString("check_antennas"))
-for attempt in range(3):
+# The repair inserts diodes, which a metal-only change cannot take
+for attempt in range(0 if keep_places else 3):
     if antennas == 0:
         break
     design.evalTclString("repair_antennas")
@@ -286,6 +235,24 @@ for attempt in range(3):
                          f"-output_drc {report}/eco_route_drc.rpt -verbose 1")
     violations = int(design.evalTclString("drt::detailed_route_num_drvs"))
     antennas = int(design.evalTclString("check_antennas"))
+
+# Release 2.1 takes layer jumps only, which add no cell
+cells_before = len(block.getInsts())
+for attempt in range(3 if keep_places else 0):
+    if antennas == 0:
+        break
+    design.evalTclString(f"check_antennas -verbose -report_file {report}/eco_antenna_{attempt}.rpt")
+    design.evalTclString("repair_antennas -jumper_only")
+    design.evalTclString(f"detailed_route "
+                         f"-output_drc {report}/eco_route_drc.rpt -verbose 1 "
+                         f"-droute_end_iter {os.environ.get('ECO_ROUTE_ITERATIONS', '64')}")
+    violations = int(design.evalTclString("drt::detailed_route_num_drvs"))
+    antennas = int(design.evalTclString("check_antennas"))
+    print(f"route_held: layer jumps, round {attempt + 1}: antenna violations {antennas}")
+if len(block.getInsts()) != cells_before:
+    sys.exit("route_held: the antenna repair added cells")
+if antennas and keep_places:
+    design.evalTclString(f"check_antennas -verbose -report_file {report}/eco_antenna_left.rpt")
 
 unrouted = [name for name in routed if block.findNet(name).getWire() is None]
 print(f"route_held: router violations {violations}, antenna violations {antennas}, unrouted {len(unrouted)}")

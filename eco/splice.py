@@ -123,8 +123,11 @@ if violations:
 # ------------------------------------------------------------------
 
 # The list goes as one argument; an error inside evalTclString does not
-# stop this script, so the fill is counted
-design.evalTclString(f"filler_placement {{{os.environ['FILL_CELLS']}}}")
+# stop this script, so the fill is counted. With ECO_KEEP_PLACES=1
+# (release 2.1) no cell moved and the start's fill stays as it is.
+keep_places = os.environ.get("ECO_KEEP_PLACES", "") == "1"
+if not keep_places:
+    design.evalTclString(f"filler_placement {{{os.environ['FILL_CELLS']}}}")
 fill_masters = set(os.environ["FILL_CELLS"].split())
 fill = sum(1 for inst in block.getInsts() if inst.getMaster().getName() in fill_masters)
 print(f"splice: {fill} fill cells placed")
@@ -152,7 +155,7 @@ start_fill = fill_cells(start_db.getChip().getBlock())
 eco_fill = fill_cells(block)
 if not start_fill:
     sys.exit("splice: release 1.1's final database holds no fill")
-new_rows = {block.findInst(name).getLocation()[1] for name in new_cells}
+new_rows = set() if keep_places else {block.findInst(name).getLocation()[1] for name in new_cells}
 removed = start_fill - eco_fill
 added = eco_fill - start_fill
 outside = [cell for cell in removed | added if cell[2] not in new_rows]

@@ -11,7 +11,8 @@ the synthesis of the patched RTL, and equivalence pairs registers by
 name. This script gives each unnamed flip-flop and clock gate of the ECO
 netlist the name of its partner in release 1.1's synthesis. Partners go
 in order of appearance, and each pair must agree in cell type and in
-every named net on its pins; otherwise the script fails. Every other
+every named net on its pins, and are taken in order among such cells;
+otherwise the script fails. Every other
 unnamed cell and net of the ECO netlist gets the prefix _e, so that no
 name meets a taken one."""
 
@@ -38,11 +39,23 @@ def main(base_path, eco_path, output_path):
     eco = sequential(eco_text)
     if len(base) != len(eco):
         sys.exit(f"synth_names: {len(base)} unnamed registers in {base_path}, {len(eco)} in {eco_path}")
+
+    # Partners are taken in order among the cells of one type and one set
+    # of named nets, since a change elsewhere can swap two neighbours
+    def groups(cells):
+        grouped = {}
+        for name, cell_type, pins in cells:
+            grouped.setdefault((cell_type, pins), []).append(name)
+        return grouped
+
+    base_groups, eco_groups = groups(base), groups(eco)
     names = {}
-    for (base_name, base_type, base_pins), (eco_name, eco_type, eco_pins) in zip(base, eco):
-        if (base_type, base_pins) != (eco_type, eco_pins):
-            sys.exit(f"synth_names: {eco_name} ({eco_type}) does not match {base_name} ({base_type})")
-        names[eco_name] = base_name
+    for key, eco_names in eco_groups.items():
+        base_names = base_groups.get(key, [])
+        if len(base_names) != len(eco_names):
+            sys.exit(f"synth_names: {eco_names[0]} ({key[0]}) and {len(eco_names) - 1} more have "
+                     f"{len(base_names)} partners in {base_path}")
+        names.update(zip(eco_names, base_names))
 
     def rename(match):
         token = match.group(0)
