@@ -817,5 +817,5 @@ clean:
 	rm -rf $(BUILD)
 include flow/handoff.mk
 include flow/v21.mk
--include flow/v21_checks.mk
+include flow/v21_checks.mk
 -include flow/v21_gatesim.mk

@@ -2,7 +2,7 @@
 # ------------------------------------------------------------------
 #  margins.py    path group margins against a recorded run
 # ------------------------------------------------------------------
-"""Usage: margins.py TABLE_DIR --record RECORD [--new-cells FILE]
+"""Usage: margins.py TABLE_DIR --record RECORD [--new-cells FILE] [--rise [MODE:]CHECK:GROUP=REASON ...]
        margins.py TABLE_DIR --record RECORD --compare PS
        margins.py TABLE_DIR --write RECORD --note TEXT [--drop-new-paths]
 
@@ -88,23 +88,58 @@ def order(key):
     return MODES.index(mode), CORNERS.index(corner), CHECKS.index(check), group == NEW_PATHS, group
 
 
-def compare(record, now, new_cells, fall_ps=None):
+def worst_of(record, key):
+    figures = [slack for other, (slack, *_) in record.items() if other[:3] == key[:3] and slack is not None]
+    return min(figures) if figures else None
+
+
+def parse_rise(text):
+    spec, reason = text.split("=", 1) if "=" in text else (text, "")
+    fields = spec.split(":")
+    if len(fields) == 2:
+        fields.insert(0, None)
+    if len(fields) != 3 or fields[0] not in (None, *MODES) or fields[1] not in CHECKS or not fields[2]:
+        raise TableError(f"--rise {text} not parsed")
+    if not reason.strip():
+        raise TableError(f"--rise {spec} gives no reason")
+    return fields[0], fields[1], fields[2], reason.strip()
+
+
+def excepted(rises, key):
+    for mode, check, group, reason in rises:
+        if mode in (None, key[0]) and (check, group) == key[2:]:
+            return reason
+    return None
+
+
+def compare(record, now, new_cells, fall_ps=None, rises=()):
     misses = 0
     falls = 0
 
     def line(key, label, before, after, verdict, note=""):
         nonlocal misses
-        if verdict not in ("pass", "fall"):
+        if verdict not in ("pass", "fall", "rise", "excepted"):
             misses += 1
         known = isinstance(before, int) and isinstance(after, int)
         change = f"{(after - before) / 1000:+.3f}" if known else ""
         print(f"{key[0]:<5} {key[1]:<4} {key[2]:<5} {key[3]:<14} {label:<6} {ns(before):>8}"
               f"  now {ns(after):>8}  change {change:>7}  {verdict}{note}")
 
+    for mode, check, group, reason in rises:
+        where = f"in {mode}" if mode else "in every mode"
+        if not any(excepted([(mode, check, group, reason)], key) for key in record):
+            print(f"FAIL margins: excepted group {check} {group} {where} not in the record")
+            misses += 1
+        else:
+            print(f"margins: {check} {group} {where} expected to rise: {reason}")
+
+    # An excepted group may fall below its own figure less the allowed
+    # loss, but never below the record's worst of its mode, corner and check
     groups = sorted(set(record) | {key for key in now if key[3] != NEW_PATHS}, key=order)
     for key in groups:
         before = record[key][0] if key in record else MISSING
         after = now[key][0] if key in now else MISSING
+        reason = excepted(rises, key)
         if key not in now:
             line(key, "record", before, after, "FAIL", "  (group not in the database)")
         elif key not in record:
@@ -116,6 +151,12 @@ def compare(record, now, new_cells, fall_ps=None):
         elif fall_ps is not None and after < before - fall_ps:
             falls += 1
             line(key, "record", before, after, "fall", f"  ({now[key][1]} -> {now[key][2]})")
+        elif reason is not None:
+            limit = min(before - ALLOWED_LOSS_PS, worst_of(record, key))
+            if after < limit:
+                line(key, "record", before, after, "FAIL", f"  (under {ns(limit)}, {now[key][2]})")
+            else:
+                line(key, "record", before, after, "rise" if after > before else "excepted", f"  ({reason})")
         elif fall_ps is None and after < before - ALLOWED_LOSS_PS:
             line(key, "record", before, after, "FAIL", f"  ({now[key][2]})")
         else:
@@ -125,9 +166,7 @@ def compare(record, now, new_cells, fall_ps=None):
     new_keys = sorted((key for key in now if key[3] == NEW_PATHS), key=order)
     timed = set()
     for key in new_keys:
-        figures = [slack for other, (slack, *_) in record.items()
-                   if other[:3] == key[:3] and slack is not None]
-        limit = min(figures) if figures else None
+        limit = worst_of(record, key)
         after = now[key][0]
         if limit is None:
             line(key, "limit", limit, after, "FAIL", "  (no figure in the record)")
@@ -180,11 +219,14 @@ def main():
     parser.add_argument("--note")
     parser.add_argument("--compare", type=int, metavar="PS")
     parser.add_argument("--drop-new-paths", action="store_true")
+    parser.add_argument("--rise", action="append", default=[], metavar="[MODE:]CHECK:GROUP=REASON")
     options = parser.parse_args()
     if (options.record is None) == (options.write is None) or (options.write and not options.note):
         parser.error("give either --record, or --write with --note")
     if options.compare is not None and (options.record is None or options.new_cells is not None or options.compare < 0):
         parser.error("--compare takes a record, no new cells and a fall of 0 ps or more")
+    if options.rise and (options.record is None or options.compare is not None):
+        parser.error("--rise takes a record and no --compare")
 
     try:
         now = read_tables(options.tables)
@@ -197,12 +239,13 @@ def main():
         record = read_table(options.record)
         if any(key[3] == NEW_PATHS for key in record):
             raise TableError(f"{options.record} holds paths through added cells")
+        rises = [parse_rise(text) for text in options.rise]
     except TableError as error:
         print(f"FAIL margins: {error}")
         print("MARGIN CHECK FAIL")
         return 1
 
-    misses = compare(record, now, options.new_cells, options.compare)
+    misses = compare(record, now, options.new_cells, options.compare, rises)
     print("MARGIN CHECK FAIL" if misses else "MARGIN CHECK PASS")
     return 1 if misses else 0
 

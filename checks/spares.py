@@ -4,8 +4,11 @@
 # ------------------------------------------------------------------
 
 # Usage: openroad -python -no_splash -exit checks/spares.py DATABASE SCAN_CHAINS
+#            [--used MAP --start DATABASE]
 
+import argparse
 import collections
+import csv
 import os
 import re
 import sys
@@ -45,6 +48,7 @@ FILL_PREFIXES = ("sg13g2_fill", "sg13g2_decap")
 NAME = re.compile(r"^spare_(\d+)_(\d+)_([a-z]+)(\d+)$")
 HEADER = re.compile(r"^chain\s+(\d+)\s+(\S+)\s+(\S+)\s+(\d+)$")
 LOCKUP_PREFIX = "scan_lockup_"
+MAP_FIELDS = ["instance", "cell", "signal", "connections"]
 
 ITEMS = ["clusters", "mix", "placement", "ties", "outputs", "supplies", "dont_touch", "clock",
          "reach", "scan"]
@@ -100,39 +104,78 @@ def level_of(kind, pin):
     return "high" if pin in HIGH_PINS or kind in HIGH_KINDS else "low"
 
 
+def connections(inst):
+    """Net of each signal pin, without the database's escapes; open is empty."""
+    nets = {}
+    for iterm in inst.getITerms():
+        if iterm.getMTerm().getSigType() in ("POWER", "GROUND"):
+            continue
+        net = iterm.getNet()
+        nets[iterm.getMTerm().getName()] = net.getName().replace("\\", "") if net is not None else ""
+    return nets
+
+
+def read_database(item, path):
+    # read_db aborts the whole process on a damaged file, so a child reads
+    # it first and the result is judged here.
+    child = os.fork()
+    if child == 0:
+        os.close(1)
+        os.close(2)
+        probe = odb.dbDatabase.create()
+        odb.read_db(probe, path)
+        chip = probe.getChip()
+        os._exit(0 if chip is not None and chip.getBlock() is not None else 3)
+    _, status = os.waitpid(child, 0)
+    if status != 0:
+        code = os.waitstatus_to_exitcode(status)
+        reason = f"aborted by signal {-code}" if code < 0 else f"exit status {code}"
+        stop(item, f"{path} not readable (read_db {reason})")
+    database = odb.dbDatabase.create()
+    odb.read_db(database, path)
+    return database
+
+
+class Parser(argparse.ArgumentParser):
+    def error(self, message):
+        stop("clusters", f"{message}; usage: spares.py DATABASE SCAN_CHAINS [--used MAP --start DATABASE]")
+
+
 # ------------------------------------------------------------------
 #  Inputs
 # ------------------------------------------------------------------
 
-if len(sys.argv) != 3:
-    stop("clusters", "usage: spares.py DATABASE SCAN_CHAINS")
-database_path, chains_path = sys.argv[1], sys.argv[2]
+parser = Parser(add_help=False)
+parser.add_argument("database")
+parser.add_argument("chains")
+parser.add_argument("--used")
+parser.add_argument("--start")
+options = parser.parse_args()
+if (options.used is None) != (options.start is None):
+    parser.error("--used and --start go together")
+database_path, chains_path = options.database, options.chains
 for path in (database_path, chains_path):
     if not os.path.isfile(path):
         stop("clusters" if path == database_path else "scan", f"no file {path}")
 
-# read_db aborts the whole process on a damaged file, so a child reads
-# it first and the result is judged here.
-child = os.fork()
-if child == 0:
-    os.close(1)
-    os.close(2)
-    probe = odb.dbDatabase.create()
-    odb.read_db(probe, database_path)
-    chip = probe.getChip()
-    os._exit(0 if chip is not None and chip.getBlock() is not None else 3)
-_, status = os.waitpid(child, 0)
-if status != 0:
-    code = os.waitstatus_to_exitcode(status)
-    reason = f"aborted by signal {-code}" if code < 0 else f"exit status {code}"
-    stop("clusters", f"{database_path} not readable (read_db {reason})")
+# The used spares of a metal-only change are checked against the map and
+# against the database that the change started from
+if options.used:
+    ITEMS.append("used")
+    problems["used"] = []
+    for path in (options.used, options.start):
+        if not os.path.isfile(path):
+            stop("used", f"no file {path}")
 
-db = odb.dbDatabase.create()
-odb.read_db(db, database_path)
+db = read_database("clusters", database_path)
 block = db.getChip().getBlock()
 units = block.getDbUnitsPerMicron()
 print(f"database {database_path}, design {block.getName()}")
 print(f"scan chains {chains_path}")
+if options.used:
+    start_db = read_database("used", options.start)
+    start_block = start_db.getChip().getBlock()
+    print(f"used spares {options.used}, start {options.start}")
 
 # ------------------------------------------------------------------
 #  Spare cells by cluster
@@ -211,6 +254,81 @@ print(f"spare share          {100.0 * spare_area / standard_area:.2f} %")
 checked.add("clusters")
 
 # ------------------------------------------------------------------
+#  Used spares against the map and the start
+# ------------------------------------------------------------------
+
+used = {}
+if options.used:
+    with open(options.used, newline="") as map_file:
+        lines = map_file.read().splitlines()
+    rows = list(csv.reader(lines))
+    if not rows or rows[0] != MAP_FIELDS:
+        stop("used", f"{options.used} has no header line {','.join(MAP_FIELDS)}")
+    for number, fields in enumerate(rows[1:], 2):
+        where = f"{options.used}, line {number}"
+        if len(fields) != len(MAP_FIELDS):
+            problems["used"].append(f"{where} not parsed")
+            continue
+        name, cell, signal, text = (field.strip() for field in fields)
+        pins = [token.split("=", 1) for token in text.split()]
+        if not signal or not pins or any(len(pin) != 2 or not pin[0] for pin in pins) or \
+                len({pin for pin, net in pins}) != len(pins):
+            problems["used"].append(f"{where} not parsed")
+            continue
+        inst = block.findInst(name)
+        if name not in spare_names or inst is None:
+            problems["used"].append(f"{where}: {name} is not a spare cell of the database")
+            continue
+        if name in used:
+            problems["used"].append(f"{where}: {name} is listed again")
+            continue
+        used[name] = signal
+        if cell != inst.getMaster().getName():
+            problems["used"].append(f"{name} is {inst.getMaster().getName()}, the map gives {cell}")
+
+        # A pin that the map leaves out, or gives no net, must be open
+        expected_nets = dict(pins)
+        nets = connections(inst)
+        for pin in sorted(set(nets) | set(expected_nets)):
+            if pin not in nets:
+                problems["used"].append(f"{name} has no pin {pin}, which the map lists")
+            elif nets[pin] != expected_nets.get(pin, ""):
+                problems["used"].append(f"{name}/{pin} is on {nets[pin] or 'no net'}, "
+                                        f"the map gives {expected_nets.get(pin) or 'no net'}")
+
+    # Every spare keeps its place, and one that is not in the map keeps
+    # the connections that it had at the start
+    start_spares = {inst.getName(): inst for inst in start_block.getInsts() if inst.getName().startswith("spare_")}
+    for name in sorted(set(start_spares) - spare_names):
+        problems["used"].append(f"{name} of the start is not in the database")
+    changed = 0
+    for name in sorted(spare_names):
+        inst = block.findInst(name)
+        before = start_spares.get(name)
+        if before is None:
+            problems["used"].append(f"{name} is not a spare of the start")
+            continue
+        place = (inst.getMaster().getName(), *inst.getLocation(), inst.getOrient())
+        place_before = (before.getMaster().getName(), *before.getLocation(), before.getOrient())
+        if place != place_before:
+            problems["used"].append(f"{name} is {' '.join(map(str, place))}, at the start "
+                                    f"{' '.join(map(str, place_before))}")
+        nets, nets_before = connections(inst), connections(before)
+        if nets != nets_before:
+            changed += 1
+            if name not in used:
+                pins = [f"{pin} on {nets.get(pin) or 'no net'} (start {nets_before.get(pin) or 'no net'})"
+                        for pin in sorted(set(nets) | set(nets_before)) if nets.get(pin) != nets_before.get(pin)]
+                problems["used"].append(f"{name} is not in the map, and its connections differ from the start: "
+                                        f"{', '.join(pins)}")
+
+    print()
+    print(f"Used spares ({len(used)} in the map, {changed} connected otherwise than at the start)")
+    for name, signal in sorted(used.items()):
+        print(f"{name:<24} {block.findInst(name).getMaster().getName():<18} {signal}")
+    checked.add("used")
+
+# ------------------------------------------------------------------
 #  Mix, placement, supplies and dont_touch
 # ------------------------------------------------------------------
 
@@ -261,6 +379,8 @@ for key, members in clusters.items():
         if kind in TIES:
             tie_loads[name] = []
             continue
+        if name in used:
+            continue
 
         for iterm in input_pins(inst):
             pin = iterm.getMTerm().getName()
@@ -302,14 +422,15 @@ for key, members in clusters.items():
         name = inst.getName()
         output = inst.findITerm(TIES[kind][1])
         net = output.getNet() if output is not None else None
-        if net is None:
+        if net is None or name in used:
             continue
         loads = [iterm for iterm in net.getITerms() if iterm.getInst().getName() != name]
         if len(loads) + len(net.getBTerms()) > TIE_FANOUT:
             problems["ties"].append(f"{name} drives {len(loads)} pins and {len(net.getBTerms())} ports, "
                                     f"over {TIE_FANOUT}")
         strangers = [f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}" for iterm in loads
-                     if (iterm.getInst().getName(), iterm.getMTerm().getName()) not in spare_inputs]
+                     if (iterm.getInst().getName(), iterm.getMTerm().getName()) not in spare_inputs
+                     and iterm.getInst().getName() not in used]
         if strangers:
             problems["ties"].append(f"{name} also drives {' '.join(strangers[:3])}")
         tie_loads[name] = loads
@@ -417,14 +538,33 @@ if not logic_names:
     stop("reach", "no placed logic standard cell in the database")
 logic = numpy.array(logic_points)
 
-spare_points = collections.defaultdict(list)
-outlines = []
-for members in clusters.values():
-    boxes = [inst.getBBox() for kind, number, inst in members]
-    outlines.append((min(box.xMin() for box in boxes) / units, min(box.yMin() for box in boxes) / units,
-                     max(box.xMax() for box in boxes) / units, max(box.yMax() for box in boxes) / units))
-    for kind, number, inst in members:
-        spare_points[kind].append(centre(inst))
+
+def nearest_spare(groups, kind):
+    """Each logic cell's distance to the nearest spare of a kind or cluster."""
+    if kind == "cluster":
+        outlines = []
+        for members in groups:
+            boxes = [inst.getBBox() for _, _, inst in members]
+            outlines.append((min(box.xMin() for box in boxes) / units, min(box.yMin() for box in boxes) / units,
+                             max(box.xMax() for box in boxes) / units, max(box.yMax() for box in boxes) / units))
+        targets = numpy.array(outlines)
+    else:
+        targets = numpy.array([centre(inst) for members in groups for other, _, inst in members if other == kind])
+    if len(targets) == 0:
+        return 0, None
+    nearest = numpy.empty(len(logic))
+    for start in range(0, len(logic), 2048):
+        chunk = logic[start:start + 2048]
+        if kind == "cluster":
+            x, y = chunk[:, 0:1], chunk[:, 1:2]
+            distance = (numpy.maximum(0.0, numpy.maximum(targets[None, :, 0] - x, x - targets[None, :, 2])) +
+                        numpy.maximum(0.0, numpy.maximum(targets[None, :, 1] - y, y - targets[None, :, 3])))
+        else:
+            distance = (numpy.abs(chunk[:, 0:1] - targets[None, :, 0]) +
+                        numpy.abs(chunk[:, 1:2] - targets[None, :, 1]))
+        nearest[start:start + 2048] = distance.min(axis=1)
+    return len(targets), nearest
+
 
 # A kind is measured to the nearest spare's centre, a cluster to its
 # outline, which its cells fill
@@ -432,34 +572,37 @@ print()
 print(f"Reach from {len(logic_names)} logic cells (Manhattan, from the cell's centre to a spare's centre, "
       f"or to a cluster's outline)")
 print(f"{'kind':<8} {'spares':>6} {'largest_um':>11}  cell")
+reach_all = {}
 for kind in list(MIX) + list(TIES) + ["cluster"]:
-    if kind == "cluster":
-        boxes = numpy.array(outlines)
-        count = len(boxes)
-    else:
-        targets = numpy.array(spare_points.get(kind, []))
-        count = len(targets)
+    count, nearest = nearest_spare(clusters.values(), kind)
     if count == 0:
         problems["reach"].append(f"no spare {kind}")
         continue
-    nearest = numpy.empty(len(logic))
-    for start in range(0, len(logic), 2048):
-        chunk = logic[start:start + 2048]
-        if kind == "cluster":
-            x, y = chunk[:, 0:1], chunk[:, 1:2]
-            distance = (numpy.maximum(0.0, numpy.maximum(boxes[None, :, 0] - x, x - boxes[None, :, 2])) +
-                        numpy.maximum(0.0, numpy.maximum(boxes[None, :, 1] - y, y - boxes[None, :, 3])))
-        else:
-            distance = (numpy.abs(chunk[:, 0:1] - targets[None, :, 0]) +
-                        numpy.abs(chunk[:, 1:2] - targets[None, :, 1]))
-        nearest[start:start + 2048] = distance.min(axis=1)
     worst = int(nearest.argmax())
+    reach_all[kind] = (count, nearest[worst])
     print(f"{kind:<8} {count:6d} {nearest[worst]:11.1f}  {logic_names[worst]}")
     if kind == "cluster" and nearest[worst] > REACH_UM:
         beyond = int((nearest > REACH_UM).sum())
         problems["reach"].append(f"{beyond} logic cells lie beyond {REACH_UM:.0f} um of every spare, "
                                  f"the farthest {logic_names[worst]} at {nearest[worst]:.1f} um")
 checked.add("reach")
+
+# The unused spares' reach is reported, not bounded, since every use
+# takes a spare from its neighbourhood
+if options.used:
+    remaining = [[member for member in members if member[2].getName() not in used] for members in clusters.values()]
+    remaining = [members for members in remaining if members]
+    print()
+    print(f"Reach of the {sum(len(members) for members in remaining)} unused spares beside that of all "
+          f"{spare_count} (release 2.0.1's)")
+    print(f"{'kind':<8} {'all':>6} {'largest_um':>11} {'unused':>7} {'largest_um':>11}  cell")
+    for kind, (count, largest) in reach_all.items():
+        unused_count, nearest = nearest_spare(remaining, kind)
+        if unused_count == 0:
+            print(f"{kind:<8} {count:6d} {largest:11.1f} {0:7d} {'none':>11}")
+            continue
+        worst = int(nearest.argmax())
+        print(f"{kind:<8} {count:6d} {largest:11.1f} {unused_count:7d} {nearest[worst]:11.1f}  {logic_names[worst]}")
 
 # ------------------------------------------------------------------
 #  Scan chains
@@ -494,7 +637,8 @@ for index, count, names in chains:
     if count != len(flops):
         problems["scan"].append(f"chain {index} counts {count} flops and lists {len(flops)}")
     for name in spares:
-        problems["scan"].append(f"spare {name} is in chain {index}")
+        if name not in used:
+            problems["scan"].append(f"spare {name} is in chain {index}")
     missing = [name for name in names if name not in known]
     if missing:
         problems["scan"].append(f"chain {index} names {len(missing)} cells not in the database, "

@@ -24,6 +24,7 @@ db_tech = tech.getDB().getTech()
 
 text = open(os.environ["ECO_ROUTED_DEF"]).read()
 new_cells = open(os.environ["ECO_CELLS"]).read().split()
+keep_places = os.environ.get("ECO_KEEP_PLACES", "") == "1"
 routed = open(os.environ["ECO_ROUTED_NETS"]).read().split()
 
 
@@ -47,7 +48,10 @@ for name, (master, x, y, orient) in components.items():
     inst = block.findInst(name)
     if inst is None:
         sys.exit(f"splice: the router's session added {name} ({master}), which this script does not take")
-    if name in new_cells:
+    if name in new_cells and keep_places:
+        if tuple(inst.getLocation()) != (x, y):
+            sys.exit(f"splice: used spare {name} moved in the router's session")
+    elif name in new_cells:
         inst.setOrient(DEF_ORIENT[orient])
         inst.setLocation(x, y)
         inst.setPlacementStatus("PLACED")
@@ -125,7 +129,6 @@ if violations:
 # The list goes as one argument; an error inside evalTclString does not
 # stop this script, so the fill is counted. With ECO_KEEP_PLACES=1
 # (release 2.1) no cell moved and the start's fill stays as it is.
-keep_places = os.environ.get("ECO_KEEP_PLACES", "") == "1"
 if not keep_places:
     design.evalTclString(f"filler_placement {{{os.environ['FILL_CELLS']}}}")
 fill_masters = set(os.environ["FILL_CELLS"].split())

@@ -81,7 +81,21 @@ tiles = [
     (6.0,     (0.8, 0.8, 5.2, 5.2),       (0.5, 1.0, 5.5, 5.0)),
     (3.2,     (0.7, 0.7, 2.5, 2.5),       (0.45, 0.9, 2.75, 2.3)),
 ]
+# A metal-only revision keeps its start's front-end fill, which the
+# tiles would redraw around its new vias (frontend_fill_from, release
+# 2.1)
 remaining = free
+start_fill = globals().get("frontend_fill_from", "")
+if start_fill:
+    tiles = []
+    start_layout = pya.Layout()
+    start_layout.read(start_fill)
+    for layer_spec in [(1, 22), (5, 22)]:
+        region = pya.Region(start_layout.top_cell().begin_shapes_rec(start_layout.layer(*layer_spec)))
+        if region.is_empty():
+            raise SystemExit(f"chip_finish: no fill on {layer_spec} in {start_fill}")
+        top.shapes(layout.layer(*layer_spec)).insert(region)
+    print(f"fill: Activ and GatPoly fill taken from {start_fill}")
 for pitch, activ_box, gatpoly_box in tiles:
     tile = layout.create_cell("activ_gatpoly_tile")
     tile.shapes(activ_fill).insert(pya.DBox(*activ_box))

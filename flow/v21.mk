@@ -123,9 +123,9 @@ $(V21_FINAL): $(V21_ROUTED) $(FINAL_SOURCES)
 
 $(V21_FINAL_V): $(V21_FINAL)
 
-$(V21_GDS): $(V21_FINAL) $(GDS_SOURCES)
+$(V21_GDS): $(V21_FINAL) $(GDS_SOURCES) $(V2_BUILD)/$(DESIGN).gds
 	$(KLAYOUT_KIT) klayout -e -n sg13g2 -zz -r flow/chip_finish.py \
-	    -rd die=$$(awk '/DIE_AREA/ {print $$6}' $(V2_OUTLINE)) -rd output=$@ \
+	    -rd die=$$(awk '/DIE_AREA/ {print $$6}' $(V2_OUTLINE)) -rd output=$@ -rd frontend_fill_from=$(V2_BUILD)/$(DESIGN).gds \
 	    $(V21_ORFS_OUT)/6_final.gds > $(V21_BUILD)/chip_finish.log 2>&1 || (tail $(V21_BUILD)/chip_finish.log; false)
 
 $(V21_SDF_SLOW): $(V21_FINAL) checks/sdf_write.tcl
