@@ -73,7 +73,7 @@ PLACED     := $(BUILD)/placed.odb
     eco-src eco-synth eco-patch eco-route eco-final eco-gds eco-checks eco-handoff eco-xor rebuild-check margins margins-record signoff-base \
     signoff-eco handoff base-handoff v2-src v2-outputs v2-signoff v2-checks v2-spares v2-margins v2-handoff v2-picture \
     v2-spare-trial v2-spare-sites v2-sites v21-src v21-synth v21-patch v21-route v21-final v21-outputs \
-    v21-own-checks v21-checks v21-signoff v21-gatesim
+    v21-own-checks v21-checks v21-signoff v21-gatesim v21-handoff v21-picture v21-drivers
 all: place
 
 # ------------------------------------------------------------------
@@ -776,9 +776,10 @@ v2-checks: v2-outputs
 v2-signoff: v2-outputs $(FINAL)
 	signoff run signoff/$(V2_DESIGN).toml -D build=$(BUILD) -D v2=$(V2_BUILD) $(SIGNOFF_ARGS)
 
-# The hand-off views of 2.0's database (flow/handoff.mk on 2.0's build),
-# the release's hand-off; base-handoff gives release 1.1's
-handoff: v2-handoff
+# The hand-off views of 2.0's database (flow/handoff.mk on 2.0's build);
+# the release's hand-off is 2.1's (flow/v21.mk), base-handoff gives
+# release 1.1's
+handoff: v21-handoff
 
 base-handoff: $(GDS) $(FINAL_V) $(CHAINS)
 	$(MAKE) --no-print-directory handoff-views

@@ -665,3 +665,97 @@ what now covers it.
 A weakness found on the way stays: the test clock mux (``sg13g2_mux2_2``) drives the byte root
 buffer, the ``bo_clk`` pad and both byte gate buffers, the west one about 700 um away, so the
 slew at ``clk_byte_gates_east_buf/A`` reads 402 ps at the fast corner in ``t2`` (sink slew 48 ps).
+
+8. Findings of release 2.1
+==========================
+
+The plan of release 2.1 (the coder stall event built from release 2.0.1's spare cells in metal
+only, and a spare buffer on the reset bypass net) was read against the requirements, the interface
+specification, the RTL, release 1.2's ECO scripts, the spare check and the sign-off command's
+description of ``[frozen]`` before the work started. Five serious faults were found in it (X1 to
+X5), and the plan was changed for each. The table lists them with the fix and the test or run that
+covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - No.
+     - Failing case
+     - Fix in the plan and the scripts
+     - Covered by
+   * - X1
+     - The event in ``EVENT[1]`` with its enable in ``EVENT_EN[1]``: the interface specification
+       lets a host write ones to unlisted bits, and ``test=page_taken`` writes 0xFFFE and 0xFFFF to
+       ``EVENT_EN`` and expects 0x0000 and 0x0001, so a host that writes 0xFFFF would arm the new
+       interrupt unknowingly.
+     - A new pair, ``STALL`` at 0x0C and ``STALL_EN`` at 0x0D (eco/stall_rtl.patch). Release 1.2's
+       bench never writes 0x0D, and its write of 0xFFFF to 0x0C only clears.
+     - Release 1.2's eleven runs unchanged on 2.1's RTL and on its synthesized and final netlists
+       (sign-off's bench and gatesim); ``test=coder_stall``.
+   * - X2
+     - Release 1.2's held-wire router clears a blocked pin by moving its cell, which frozen
+       placement forbids; a held wire may cover a spare's open output; the router's antenna repair
+       inserts diodes.
+     - eco/stall_eco.py measures each candidate spare's pin reach against rel15's wiring before the
+       choice, and never takes a spare whose pin a clock net covers. With ``ECO_KEEP_PLACES=1``
+       eco/route_held.py moves no cell, routes again each held net over a used pin and lists it,
+       and repairs antennas by layer jumps only. eco/splice.py keeps every place and the fill.
+     - ``[frozen]`` placement and base_layers, ``cells_added`` and ``cells_moved`` at 0, sign-off's
+       antenna check, the router's log (26 held nets routed again).
+   * - X3
+     - The byte FIFO's ``room`` alone reads 0 for a cycle after a soft reset or a BIST start, and
+       during a flush under ``bo_stall`` with no decision waiting.
+     - The set term is coding (``mode[1]``), a decision waiting (``dec_valid``) and no room, in the
+       RTL patch and the netlist alike.
+     - ``test=coder_stall`` (a soft reset with the read pointer away from 0, a stall after a
+       segment's last decision); sign-off's equiv against the synthesized 2.1 RTL.
+   * - X4
+     - 2.0.1's spare check fails on every used spare by construction, and the gates are dont_touch.
+     - The spare check reads the committed map (checks/spares.py ``--used``, ``--start``), checks the
+       used spares' connections against it and every other spare as before. eco/stall_eco.py clears
+       dont_touch for the edit and sets it again.
+     - ``make v21-spares`` on 2.1's final database; the same check on a copy of rel15's database
+       with one spare input moved and left out of the map, where it fails.
+   * - X5
+     - A metal-only change cannot add the buffers that a larger net needs, and Liberty's fanout
+       limit of 8 binds.
+     - Before any connection, eco/stall_eco.py reads each tapped driver's fanout, load and slew at
+       the slow corner from rel15's parasitics and refuses a pin where the fanout would pass 8 or
+       the estimated load and slew their limits. The lanes' stall terms leave their clusters through
+       a spare ``buf_4``. The flip-flops' reset and scan enable come from the nearest net of the
+       same buffer tree with room.
+     - Sign-off's electrical check; the driver table of the ECO's run record
+       (``reports/drivers_before.csv``).
+
+The implementation found five more faults, each fixed in the scripts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 47 47
+
+   * - No.
+     - Failing case
+     - Fix and check
+   * - Y1
+     - The first choice took spares under held clock nets (``clknet_3_6__leaf__20906_`` over
+       ``spare_25_38_mux0/X``), so the clock wiring would have been routed again.
+     - A spare whose pins a clock net covers is never a candidate. No clock net is among the
+       rerouted nets.
+   * - Y2
+     - The chip finish redraws its Activ and GatPoly fill tiles around every instance, via cells
+       included, so six fill tiles beside new ``Via2`` cells changed and the layout XOR failed.
+     - 2.1's GDS takes 2.0.1's front-end fill as it is (``frontend_fill_from``). The layout XOR
+       shows every layer below Metal1 equal.
+   * - Y3
+     - eco/splice.py set each listed cell PLACED, as release 1.2's new cells need, so the used
+       spares lost their FIRM status and the spare check failed.
+     - With ``ECO_KEEP_PLACES=1`` the splice only checks that a used spare has not moved.
+   * - Y4
+     - A tie net whose last spare input left it has no load, and the router reported it unrouted.
+     - eco/stall_eco.py removes such a net's wire and does not route it; the tie cell stays.
+   * - Y5
+     - eco/synth_names.py paired unnamed clock gates in order of appearance, and 2.1's synthesis
+       swapped two neighbours (``read_now``'s gate and the next one).
+     - Partners are taken in order among the cells of one kind with the same named nets, which is
+       release 1.2's pairing wherever that one held.

@@ -124,14 +124,15 @@ HANDOFF_LIST := \
 # ------------------------------------------------------------------
 
 # Release 2.0's spare cells with their places and tie nets, for a later
-# metal-only change (SPARE_LIST=1)
+# metal-only change (SPARE_LIST=1), and with SPARE_USED the map of the
+# spares that release 2.1 uses
 ifeq ($(SPARE_LIST),1)
 HANDOFF_SPARES := $(HANDOFF)/$(DESIGN).spares.csv
 HANDOFF_LIST   += --view spare_list=$(DESIGN).spares.csv
 
-$(HANDOFF_SPARES): $(FINAL) flow/spare_list.py
+$(HANDOFF_SPARES): $(FINAL) flow/spare_list.py $(SPARE_USED)
 	mkdir -p $(HANDOFF)
-	openroad -python -no_splash -exit flow/spare_list.py $(FINAL) $@ \
+	openroad -python -no_splash -exit flow/spare_list.py $(FINAL) $@ $(SPARE_USED) \
 	    > $(HANDOFF)/spare_list.log 2>&1 || (tail -20 $(HANDOFF)/spare_list.log; false)
 endif
 

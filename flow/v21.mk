@@ -172,3 +172,32 @@ v21-checks: $(V21_OUTPUTS)
 
 v21-signoff: $(V21_OUTPUTS)
 	signoff run signoff/$(V21_DESIGN).toml -D v2=$(V2_BUILD) -D v21=$(V21_BUILD) $(SIGNOFF_ARGS)
+
+# The hand-off views of 2.1's database, its spare list marking the used
+# spares from the committed map
+v21-handoff: $(V21_OUTPUTS)
+	$(MAKE) --no-print-directory handoff-views BUILD=$(V21_BUILD) ORFS_OUT=$(V21_ORFS_OUT) \
+	    FINAL=$(V21_FINAL) FINAL_V=$(V21_FINAL_V) GDS=$(V21_GDS) CHAINS=$(V21_CHAINS) \
+	    SPARE_LIST=1 SPARE_USED=eco/stall_spares.csv \
+	    -o $(V21_FINAL) -o $(V21_FINAL_V) -o $(V21_GDS) -o $(V21_CHAINS)
+
+# The change's box with the used spares (red) and the new and changed
+# nets' wiring (blue)
+v21-picture: $(V21_FINAL)
+	klayout -zz -r eco/picture.py -rd def=$(V21_ORFS_OUT)/6_final.def -rd png=runs/$(V21_DESIGN)_change.png \
+	    -rd width=1400 -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp -rd lefs="$(PICTURE_LEFS)" \
+	    -rd cells=$(V21_CELL_LIST) -rd nets=$(V21_ROUTED_NETS)
+
+# Load and slew of each driver that the change touched, on 2.0.1's and
+# 2.1's final databases at the slow corner (eco/driver_table.tcl)
+V21_DRIVERS := $(V21_BUILD)/reports/drivers_before.csv
+v21-drivers: $(V21_FINAL)
+	for side in start final; do \
+	    if [ $$side = start ]; then db=$(V21_START); spef=$(V2_ORFS_OUT)/6_final.spef; \
+	    else db=$(V21_FINAL); spef=$(V21_ORFS_OUT)/6_final.spef; fi; \
+	    DRIVER_DB=$$db DRIVER_SPEF=$$spef DRIVER_SDC=constraints/$(DESIGN).func.sdc SLOW_LIBS="$(SLOW_LIBS)" \
+	        DRIVER_LIST=$(V21_DRIVERS) DRIVER_TABLE=$(V21_BUILD)/reports/drivers_$$side.csv \
+	        openroad -no_init -no_splash -exit eco/driver_table.tcl > $(V21_BUILD)/reports/drivers_$$side.log 2>&1 \
+	        || { tail -3 $(V21_BUILD)/reports/drivers_$$side.log; exit 1; }; \
+	done
+	paste -d, $(V21_BUILD)/reports/drivers_start.csv $(V21_BUILD)/reports/drivers_final.csv

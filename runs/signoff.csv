@@ -50,3 +50,20 @@ jbe_chip_v2,setup_slack_ns,0.192762
 jbe_chip_v2,synth_cells,26822
 jbe_chip_v2,timed_endpoints,41887
 jbe_chip_v2,wire_length_um,1.66145e+06
+jbe_chip_v21,bench_cycles,48955
+jbe_chip_v21,bench_pixels_per_kcycle,1999
+jbe_chip_v21,bench_virus_end_ns,353529
+jbe_chip_v21,bench_virus_start_ns,2267
+jbe_chip_v21,cell_area_um2,583834
+jbe_chip_v21,core_area_um2,1.36238e+06
+jbe_chip_v21,die_area_um2,4.3264e+06
+jbe_chip_v21,excepted_endpoints,9341
+jbe_chip_v21,exceptions,24
+jbe_chip_v21,hold_slack_ns,0.079005
+jbe_chip_v21,max_delays_ns,7.299
+jbe_chip_v21,period_ns,7.299
+jbe_chip_v21,power_mw,56.7995
+jbe_chip_v21,setup_slack_ns,0.192762
+jbe_chip_v21,synth_cells,26799
+jbe_chip_v21,timed_endpoints,41905
+jbe_chip_v21,wire_length_um,1.66984e+06
