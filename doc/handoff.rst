@@ -36,6 +36,18 @@ only (section 8). Its release run is ``rel15``. It replaces release 2.0 (run ``r
 off), whose package it supersedes. The scan chains are stitched again by location, so the tester
 program takes release 2.0.1's chain list (section 4.1).
 
+Release 2.1 adds a coder stall event as a metal-only change of release 2.0.1 with its spare cells
+(section 9). Its masks below Metal1 are release 2.0.1's. The event adds the two registers below.
+
+=======  ============  ===  ===============  =====  ===============================================
+Address  Register      Bit  Field            Reset  Use
+=======  ============  ===  ===============  =====  ===============================================
+0x0C     ``STALL``     0    ``CODER_STALL``  0      set by a cycle in which a lane codes, a decision
+                                                    waits and its byte FIFO has no room, while
+                                                    armed, write 1 to clear
+0x0D     ``STALL_EN``  0    ``STALL_EN``     0      arms ``CODER_STALL`` and enables it onto ``irq``
+=======  ============  ===  ===============  =====  ===============================================
+
 The pins, protocols and registers are specified in the Lingen-JBE interface specification. The board
 connections are described in the Lingen-JBE integration notes.
 
@@ -385,3 +397,31 @@ A metal-only change takes these steps on the final database:
    ``base_layers`` refuses.
 4. Sign off with ``[frozen]`` keeping ``base_layers`` and the placement against release 2.0.1's
    final database.
+
+9. Metal-only change of release 2.1
+====================================
+
+Release 2.1 reconnects 26 of the 819 spare cells of release 2.0.1's final database. No cell is
+added, removed, moved or resized, and every layer below Metal1 is release 2.0.1's. The hand-off
+spare list (``jbe_chip.spares.csv``) names the signal of each used spare in its ``used_for`` column,
+from the committed map ``eco/stall_spares.csv``. The used spares by kind are listed below.
+
+========================  =====  ===================================================
+Kind                      Used   Function
+========================  =====  ===================================================
+``sg13g2_sdfrbp_1``       2      ``STALL[0]`` and ``STALL_EN[0]``, in scan chain 6
+``sg13g2_nand2_1``        9      the lanes' stall terms, the write and read decode
+``sg13g2_nor2_1``         6      the lanes' stall terms, the write and read decode
+``sg13g2_buf_4``          3      the lanes' stall terms to the register file, the
+                                 reset bypass net (``u_core.path_rst_n``'s seven loads)
+``sg13g2_mux2_1``         2      ``STALL_EN``'s next state, the read data bit
+``sg13g2_o21ai_1``        2      ``STALL``'s next state
+``sg13g2_a21o_1``         2      the read data bit 0 and the ``irq`` term
+========================  =====  ===================================================
+
+The two flip-flops stand between ``u_core.u_lane1.u_row_store.page_width[12]_reg`` and
+``page_width[9]_reg`` in chain 6, which now holds 568 flip-flops, so the tester program takes release 2.1's
+chain list. The spares were chosen on release 2.0.1's wiring: a held net over a used pin was routed
+again (26 nets), no clock net among them, and 94 nets were rerouted in all. The remaining 793
+spares keep their tie nets and places for a later change.
+
