@@ -201,3 +201,10 @@ v21-drivers: $(V21_FINAL)
 	        || { tail -3 $(V21_BUILD)/reports/drivers_$$side.log; exit 1; }; \
 	done
 	paste -d, $(V21_BUILD)/reports/drivers_start.csv $(V21_BUILD)/reports/drivers_final.csv
+
+# The routed gate simulation of test=coder_stall and test=page_taken has
+# its own rules (flow/v21_gatesim.mk); without them the check fails
+ifeq ($(wildcard flow/v21_gatesim.mk),)
+v21-gatesim:
+	@echo "FAIL v21-gatesim: no routed gate simulation of test=coder_stall and test=page_taken (flow/v21_gatesim.mk)"; false
+endif

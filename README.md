@@ -8,26 +8,27 @@ cycle, which gives 274 Mpixel/s. Each lane has four 256x16 row buffers, a contex
 1,024-context state store in one 256x32 two-port macro, a pipelined MQ encoder and a byte FIFO.
 The chip is one flat level, `jbe_chip`, with its 51-pad ring.
 
-<img src="runs/jbe_chip_v2_routed.png" alt="jbe_chip release 2.0.1 after routing" width="420">
+<img src="runs/jbe_chip_v21_change.png" alt="jbe_chip release 2.1, the metal-only change" width="420">
 
-The picture shows the routed design of run `rel15`, release 2.0.1, with its 39 spare clusters marked
-in red (`make v2-picture`): the pixel input on the west side, the byte output on the east side, the
-two state macros back to back in the centre spine, the eight row buffers on the north and south
-core edges, and the channels above and below the spine, where every third row is kept free of
-cells. `runs/jbe_chip_routed.png` is release 1.1's (run `rel10`).
+The picture shows release 2.1's change on release 2.0.1's layout (run `r21a`, `make v21-picture`):
+the 26 used spare cells in red and the 94 new and rerouted nets' wiring in blue, over the north half
+of the die with the register file, the two lanes' coders beside the spine and the north row
+buffers. `runs/jbe_chip_v2_routed.png` is release 2.0.1's routed die with its 39 spare clusters,
+and `runs/jbe_chip_routed.png` release 1.1's.
 
 ## Status
 
-Release 2.0.1 is release 2.0's full-layer revision built again with the causes of 2.0's density
-miss and clock tree fall removed: release 1.2's function, release 1.1's package and floorplan, and
-39 clusters of spare cells for a later fix in metal only. Its release run is `rel15`: `make signoff
-NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean clone of `eeac52a` with an empty build folder,
-06:14:07 to 08:07:02, **exit status 0**. It rebuilt release 1.1 equal to `rel10` (`make
-rebuild-check` OK), built 2.0.1, and `signoff run signoff/jbe_chip_v2.toml --record` ended
-**`SIGNOFF PASS`** (29 checks passed); `signoff run --release` on the same build ended `SIGNOFF
-PASS` (30 checks passed, the record check among them). Every own check of `make v2-checks` passed,
-the density at global routing among them (84.6%, bound 85%). `signoff/pending` is empty. Release
-2.0.1 is **signed off**; what stays open is in [Closed and open](#closed-and-open).
+Release 2.1 adds the coder stall event (`STALL` at 0x0C, `STALL_EN` at 0x0D) and buffers the reset
+bypass net of release 2.0.1 as a metal-only change on 2.0.1's final database: 26 spare cells are
+reconnected, no cell is added, removed, moved or resized, and every layer below Metal1 is 2.0.1's.
+Run `r21a` is `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` on the working build folder, in
+which 2.0.1's build is `rel15`'s, checked equal to `rel15`'s netlist and DEF by their checksums
+before the change: `signoff run signoff/jbe_chip_v21.toml --record` ended **`SIGNOFF PASS`** (30
+checks passed) and `signoff run --release` on the same build ended **`SIGNOFF PASS`** (31 checks passed). The own checks of `make
+v21-checks` all passed but one: four-state, floorplan, density (2.0.1's stages), routing layers, scan shift and capture at both corners (chain 6 at 568 flip-flops), BIST, the BIST compare, clock skew, exceptions, timing, power runs, IR, spare sites, the spare check with the map, the spares' power, the margins against `rel15` and the layout XOR; the routed gate simulation with SDF of `test=coder_stall` and `test=page_taken` has no script in the flow yet, and `make v21-checks` read its empty target as done (from `a8e4122`'s successor on it fails, see the open items). The release run that the release needs, `make signoff` from a clean clone
+with an empty build folder, which rebuilds 2.0.1 itself, **has not been run**, so release 2.1 is
+**not signed off**; release 2.0.1 (run `rel15`) stays the signed-off release. What is closed and
+open is in [Closed and open in 2.1](#closed-and-open-in-21).
 
 ### Releases
 
@@ -38,9 +39,90 @@ the density at global routing among them (84.6%, bound 85%). `signoff/pending` i
 | 1.2 | ECO on `e04549c`'s layout, scripts of `07134c0` | `rel13` | signed off: `SIGNOFF PASS`, `--release` `SIGNOFF PASS`, every own check passed |
 | 2.0 | `a56bd18` | `rel14` | not signed off: `SIGNOFF PASS`, `--release` `SIGNOFF PASS`, the density at global routing missed (89.4%, bound 85%) |
 | 2.0.1 | `eeac52a` | `rel15` | signed off: `SIGNOFF PASS`, `--release` `SIGNOFF PASS`, every own check passed |
+| 2.1 | metal-only change on `eeac52a`'s layout, scripts of `a8e4122` | `r21a` (working build) | not signed off: `SIGNOFF PASS`, `--release` `SIGNOFF PASS`, own checks passed but the SDF gate simulation (not run); no clean-clone release run |
 
 This repository holds no tag. A tag, where one is set, marks a release's layout commit once and
 never moves; `v1.1` was set and moved three times before, which is why none is kept.
+
+## Release 2.1
+
+Release 2.1 is a metal-only change of release 2.0.1. A lane's coder stops taking decisions when its
+byte FIFO has no room, so a host could not tell whether a slow page came from its own `bo_stall`.
+`CODER_STALL` (`STALL[0]`, write 1 to clear) is set by a cycle in which a lane is coding, a decision
+waits in its decision FIFO and its byte FIFO has no room, while `STALL_EN[0]` arms it and enables it
+onto `irq` (interface specification, sections 6.13, 6.14 and 7; integration notes, section 7).
+Both addresses read 0 while `STALL_EN` stays at its reset value, so a host written for release 1.2
+or 2.0.1 sees what it did. The plan's five faults (X1 to X5) and the five found in the work (Y1 to
+Y5) are in the design review, section 8.
+
+- RTL and bench: `eco/stall_rtl.patch` and `eco/stall_tb.patch` on top of release 1.2's patches,
+  applied to a copy in `build/jbe_chip_v21/` (`make v21-src`). `test=coder_stall` is the twelfth
+  run; 1.2's eleven pass unchanged.
+- The change (`eco/stall_eco.py`): 26 spares are chosen on `rel15`'s database by distance, by each
+  pin's reach under `rel15`'s held wiring (no spare under a clock net) and by each tapped driver's
+  fanout, load and slew at the slow corner, then reconnected with dont_touch cleared and set again.
+  The map `eco/stall_spares.csv` names each used spare's signal and connections and must equal the
+  build's. The two flip-flops join chain 6, which holds `PAGE_TAKEN`, and their reset and scan
+  enable come from nets of the same buffer trees with room.
+- Routing holds every other wire (`eco/route_held.py` and `eco/splice.py` with `ECO_KEEP_PLACES=1`):
+  no cell moves, the 26 held nets over used pins are routed again, antennas take layer jumps only
+  (none was needed), and the fill cells stay. 2.1's GDS keeps 2.0.1's Activ and GatPoly fill.
+- The reset bypass net: a spare `buf_4` beside `_43206_` takes its seven loads.
+
+### Release 2.0.1 against 2.1
+
+The table compares `rel15` with `r21a`. Timing figures are sign-off's unless named; the driver
+figures come from `eco/driver_table.tcl` at the slow corner (`runs/drivers_v21.csv`).
+
+| Figure | 2.0.1 (`rel15`) | 2.1 (`r21a`) |
+|---|---|---|
+| Cells: logic, spare, clock, hold, diode | 30,842, 819, 2,115, 729, 81 | the same cells and places |
+| Spares used: nand2, nor2, buf_4, mux2, o21ai, a21o, flip-flop | none | 9, 6, 3, 2, 2, 2, 2 (26 in 8 clusters) |
+| Cells added, removed, moved, resized | | 0, 0, 0, 0 |
+| Nets rerouted (sign-off) | | 94, of which 26 held nets over used pins |
+| Masks changed | | Metal1 to Metal5, Via1 to Via4 (`make v21-xor`; nothing below Metal1 and no Cont) |
+| Setup, worst (slow) | +0.193 ns | +0.193 ns |
+| Hold, worst (fast) | +0.079 ns | +0.079 ns |
+| Recovery of lane 1's row store (slow) | +0.958 ns | +1.959 ns (`rel14` +1.858) |
+| `shift` reset path (slow) | +0.630 ns | +0.843 ns (`rel14` +0.899) |
+| Other path groups, every mode and corner | | none more than 4 ps lower |
+| Paths through the used spares | | worst +0.354 ns (hold, slow), above `rel15`'s worst |
+| Reset bypass net slew (slow) | 1.349 ns on `_43206_` | 0.148 ns on `spare_20_32_buf0` |
+| Clock skew `core_clk`, `byte_clk` (slow) | 0.294, 0.058 ns | 0.294, 0.058 ns (`checks/clock_skew.tcl`) |
+| Power (sign-off), workload power | 56.79 mW, 46.059 mW | 56.80 mW, 46.066 mW |
+| IR drop, own (VDD, VSS) | 3.98, 3.59 mV | 3.98, 3.59 mV |
+| Wire length | 1.66145e6 um | 1.66984e6 um (sign-off record) |
+| Unused spares' reach to the outline | 143.7 um | 143.7 um (every cluster keeps unused cells); by kind 160.4 to 257.6 um (nand2), against 159.1 to 168.1 um with all spares |
+
+### Closed and open in 2.1
+
+Closed on `r21a`:
+- The specification, the interface specification and the integration notes describe the event;
+  the RTL patch and `test=coder_stall` follow them, and sign-off's bench (17 of 17), coverage,
+  mutants, rtl, equiv (against the synthesized 2.1 RTL) and gatesim (24 of 24, zero-delay, on the
+  synthesized and the final netlist) passed.
+- `[frozen]` 7 of 7 against 2.0.1's final database: ports, pins, pin order, outline, placement,
+  clock tree and base layers, with cells added, removed, moved and resized at 0 and 94 nets
+  rerouted (goal at most 200). LVS, DRC, antennas, electrical (28 of 28) and IR passed.
+- The start: 2.0.1's netlist and DEF equal `rel15`'s checksums (`runs/rel15.sha256`).
+- The reset bypass aim: the net's slew 0.148 ns (aim under 0.5 ns), recovery +1.959 ns (aim within
+  100 ps of `rel14`'s +1.858 ns), `shift`'s reset path +0.843 ns (toward `rel14`'s +0.899 ns).
+- Each tapped driver's fanout stays at 8 or below; the largest load is 0.143 pF (limit 0.3 pF)
+  and the largest slew 0.962 ns (`_35927_`, lane 1's byte FIFO room, from 0.615 ns), listed in
+  `runs/drivers_v21.csv`.
+- `make v21-checks` on `r21a`'s final database: every own check of 2.0.1 passed again (four-state, density and moves of 2.0.1's stages, scan shift and capture at both corners, BIST, clock skew, power, IR), `SPARE SITES PASS`, `SPARE CHECK PASS` with the map (the check failed once on a copy of `rel15`'s database with a used spare left out of it), `MARGIN CHECK PASS` against `rel15`'s record and `LAYOUT XOR PASS` (against 2.0.1's GDS as written again in `r21a`, whose tiles are unchanged). CI's rehearsal of `fb330e7` (fresh clone, empty HOME, eight threads) exited 0.
+
+Open:
+- No clean-clone release run of 2.1 has been made: run `r21a` used the working build folder, whose
+  2.0.1 part is `rel15`'s build (checked by checksum, not rebuilt), and a build whose scripts moved
+  during the work (the spare choice, the splice's status and the fill were fixed before `r21a`'s
+  sign-off, see design review Y1 to Y5). Release 2.1 is not signed off until that run passes.
+- The routed gate simulation of `test=coder_stall` and `test=page_taken` with the SDF files has not been run: its script is not in the flow, and a first version of it stopped while Icarus read the bench (`tb/jbe_tb_faults.sv`, line 30). In `r21a` the empty target `v21-gatesim` read as done; `flow/v21.mk` now makes it fail while `flow/v21_gatesim.mk` is missing. Sign-off's zero-delay gate simulation of both runs on 2.1's final netlist passed.
+- The lanes' stall terms reach the register file over 400 to 600 um through a spare `buf_4` each,
+  and the register file's decode spreads over five clusters (`spare_27_38`, `32_29`, `32_32`,
+  `32_35`, `34_36`), since the two clusters beside it stand in bins over 85% (design review G5)
+  and some of their pins lie under clock wiring; every path through them keeps at least +0.354 ns.
+- 2.0.1's open items stand, but for the reset bypass gate, which 2.1 closes.
 
 ## Release 2.0.1
 
