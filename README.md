@@ -25,7 +25,7 @@ Run `r21a` is `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` on the working b
 which 2.0.1's build is `rel15`'s, checked equal to `rel15`'s netlist and DEF by their checksums
 before the change: `signoff run signoff/jbe_chip_v21.toml --record` ended **`SIGNOFF PASS`** (30
 checks passed) and `signoff run --release` on the same build ended **`SIGNOFF PASS`** (31 checks passed). The own checks of `make
-v21-checks` all passed but one: four-state, floorplan, density (2.0.1's stages), routing layers, scan shift and capture at both corners (chain 6 at 568 flip-flops), BIST, the BIST compare, clock skew, exceptions, timing, power runs, IR, spare sites, the spare check with the map, the spares' power, the margins against `rel15` and the layout XOR; the routed gate simulation with SDF of `test=coder_stall` and `test=page_taken` has no script in the flow yet, and `make v21-checks` read its empty target as done (from `a8e4122`'s successor on it fails, see the open items). The release run that the release needs, `make signoff` from a clean clone
+v21-checks` all passed but one: four-state, floorplan, density (2.0.1's stages), routing layers, scan shift and capture at both corners (chain 6 at 568 flip-flops), BIST, the BIST compare, clock skew, exceptions, timing, power runs, IR, spare sites, the spare check with the map, the spares' power, the margins against `rel15` and the layout XOR; the routed gate simulation with SDF of `test=coder_stall` and `test=page_taken` has no script in the flow yet, and `make v21-checks` read its empty target as done (it now fails, see the open items). The release run that the release needs, `make signoff` from a clean clone
 with an empty build folder, which rebuilds 2.0.1 itself, **has not been run**, so release 2.1 is
 **not signed off**; release 2.0.1 (run `rel15`) stays the signed-off release. What is closed and
 open is in [Closed and open in 2.1](#closed-and-open-in-21).
@@ -122,6 +122,7 @@ Open:
   and the register file's decode spreads over five clusters (`spare_27_38`, `32_29`, `32_32`,
   `32_35`, `34_36`), since the two clusters beside it stand in bins over 85% (design review G5)
   and some of their pins lie under clock wiring; every path through them keeps at least +0.354 ns.
+- The hand-off package of 2.1 (`make handoff HANDOFF_RUN=r21a`) has not been written; `runs/handoff/` is still 2.0.1's.
 - 2.0.1's open items stand, but for the reset bypass gate, which 2.1 closes.
 
 ## Release 2.0.1
