@@ -36,7 +36,7 @@ Adds test=coder_stall for the coder stall event of release 2.1 (STALL 0x0C, STAL
          expect_register(ADDR_IRQ_EN, 16'h000F, 16'hFFFF, "IRQ_EN after writes to EVENT and EVENT_EN");
          expect_register(ADDR_STATUS, 16'h0000, 16'hFFFF, "STATUS after writes to EVENT and EVENT_EN");
          expect_register(ADDR_CTRL, 16'h0000, 16'hFFFF, "CTRL after writes to EVENT and EVENT_EN");
-@@ -1922,6 +1927,469 @@
+@@ -1922,6 +1927,485 @@
      endtask
  
      // ============================================================
@@ -273,8 +273,19 @@ Adds test=coder_stall for the coder stall event of release 2.1 (STALL 0x0C, STAL
 +        expect_irq(1'b0, {what, ", cleared"});
 +    endtask
 +
-+    task automatic soft_reset(input logic [15:0] expected, input string what);
-+        write_register(ADDR_CTRL, 16'h0001);
++    // Starts a write a whole number of core cycles after a bo_clk edge.
++    // Parity 0 and 1 put the start of a path reset on a byte_clk edge and
++    // between two. In a zero-delay simulation the read pointer leaves its
++    // value in the same time step as the write pointer when the reset
++    // starts on a byte_clk edge, so only the other parity shows the hazard.
++    task automatic write_at_parity(input logic [6:0] address, input logic [15:0] data, input int parity);
++        @(posedge bo_clk);
++        #(WRITE_PHASE + parity * core_period);
++        write_register(address, data);
++    endtask
++
++    task automatic soft_reset(input logic [15:0] expected, input int parity, input string what);
++        write_at_parity(ADDR_CTRL, 16'h0001, parity);
 +        expect_register(ADDR_STALL, expected, 16'hFFFF, {what, ", STALL during soft reset"});
 +        expect_register(ADDR_STALL_EN, 16'h0001, 16'hFFFF, {what, ", STALL_EN during soft reset"});
 +        write_register(ADDR_CTRL, 16'h0000);
@@ -283,10 +294,10 @@ Adds test=coder_stall for the coder stall event of release 2.1 (STALL 0x0C, STAL
 +        expect_irq(expected[CODER_STALL], {what, ", after soft reset"});
 +    endtask
 +
-+    task automatic bist_run(input logic [15:0] expected, input string what);
++    task automatic bist_run(input logic [15:0] expected, input int parity, input string what);
 +        int polls;
 +        wait_not_busy(1.0e5, {what, ", before BIST"});
-+        write_register(ADDR_BIST_CTRL, 16'h0001);
++        write_at_parity(ADDR_BIST_CTRL, 16'h0001, parity);
 +        wait_bist_done(what, polls);
 +        expect_register(ADDR_STALL, expected, 16'hFFFF, {what, ", STALL after BIST"});
 +        expect_register(ADDR_STALL_EN, 16'h0001, 16'hFFFF, {what, ", STALL_EN after BIST"});
@@ -414,7 +425,9 @@ Adds test=coder_stall for the coder stall event of release 2.1 (STALL 0x0C, STAL
 +        write_register(ADDR_STATUS, 16'h000F);
 +        expect_irq(1'b0, "STATUS cleared");
 +
-+        // Armed, lane 1 alone
++        // Armed, lane 1 alone. The last write before the page is a clear
++        // of CODER_STALL, which must not act again once the stall ends.
++        write_register(ADDR_STALL, 16'h0001);
 +        start_stalled_page(1, 1'b1, "lane 1 out of room");
 +        expect_register(ADDR_STALL, 16'h0001, 16'hFFFF, "STALL with lane 1 out of room");
 +        finish_stalled_page(1, "lane 1 out of room");
@@ -423,8 +436,8 @@ Adds test=coder_stall for the coder stall event of release 2.1 (STALL 0x0C, STAL
 +        expect_irq(1'b1, "CODER_STALL after the page of lane 1");
 +
 +        // Soft reset and BIST keep CODER_STALL at 1
-+        soft_reset(16'h0001, "CODER_STALL at 1");
-+        bist_run(16'h0001, "CODER_STALL at 1");
++        soft_reset(16'h0001, 0, "CODER_STALL at 1");
++        bist_run(16'h0001, 0, "CODER_STALL at 1");
 +        write_register(ADDR_STALL, 16'h0001);
 +        expect_register(ADDR_STALL, 16'h0000, 16'hFFFF, "STALL cleared after soft reset and BIST");
 +        expect_irq(1'b0, "CODER_STALL cleared after soft reset and BIST");
@@ -435,20 +448,23 @@ Adds test=coder_stall for the coder stall event of release 2.1 (STALL 0x0C, STAL
 +        run_pages(0, page_count - 1, "pages with no host stall");
 +        expect_register(ADDR_STALL, 16'h0000, 16'hFFFF, "STALL after pages with no host stall");
 +        $display("BIST after the pages with read pointers at %0d and %0d", read_pointer(0), read_pointer(1));
-+        bist_run(16'h0000, "BIST after the pages");
-+        for (int trial = 0; trial < 2; trial++) begin
++        bist_run(16'h0000, 0, "BIST after the pages");
++        for (int trial = 0; trial < 4; trial++) begin
 +            string what;
-+            what = trial == 0 ? "soft reset after a page" : "BIST after a page";
++            if (trial < 2)
++                what = $sformatf("soft reset at parity %0d after a page", trial % 2);
++            else
++                what = $sformatf("BIST at parity %0d after a page", trial % 2);
 +            run_pages(POINTER_PAGE, POINTER_PAGE, {what, ", page before"});
 +            expect_register(ADDR_STALL, 16'h0000, 16'hFFFF, {what, ", STALL after the page"});
 +            if (!pointer_looks_full(0) || !pointer_looks_full(1))
 +                fail($sformatf("%s: read pointers at %0d and %0d, the case cannot give the reset its hazard", what,
 +                               read_pointer(0), read_pointer(1)));
 +            $display("%s with read pointers at %0d and %0d", what, read_pointer(0), read_pointer(1));
-+            if (trial == 0)
-+                soft_reset(16'h0000, what);
++            if (trial < 2)
++                soft_reset(16'h0000, trial % 2, what);
 +            else
-+                bist_run(16'h0000, what);
++                bist_run(16'h0000, trial % 2, what);
 +            write_register(ADDR_STATUS, 16'h000F);
 +        end
 +
@@ -506,7 +522,7 @@ Adds test=coder_stall for the coder stall event of release 2.1 (STALL 0x0C, STAL
      //  Main
      // ============================================================
  
-@@ -1934,6 +2402,7 @@
+@@ -1934,6 +2418,7 @@
              "stall":       case_name = "pages";
              "bist_faults": case_name = "bist";
              "page_taken":  case_name = "widths";
@@ -514,7 +530,7 @@ Adds test=coder_stall for the coder stall event of release 2.1 (STALL 0x0C, STAL
              default:       case_name = test_name;
          endcase
  
-@@ -1951,6 +2420,7 @@
+@@ -1951,6 +2436,7 @@
              "bist_faults": begin u_source.period = 10.02; u_source.phase = 5.3;  core_phase = 2.93; end
              "spi":         begin u_source.period = 10.03; u_source.phase = 2.3;  core_phase = 3.41; u_spi.half_period = 19.9; end
              "page_taken":  begin u_source.period = 9.98;  u_source.phase = 3.7;  core_phase = 2.57; end
@@ -522,7 +538,7 @@ Adds test=coder_stall for the coder stall event of release 2.1 (STALL 0x0C, STAL
              default:       fail($sformatf("unknown test %s", test_name));
          endcase
          $display("test=%s case=%s core_clk %0.3f ns pix_clk %0.3f ns spi_sclk %0.3f ns",
-@@ -1979,6 +2449,7 @@
+@@ -1979,6 +2465,7 @@
              "bist_faults": test_bist_faults();
              "spi":         test_spi();
              "page_taken":  test_page_taken();

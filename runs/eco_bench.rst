@@ -211,3 +211,226 @@ no draw reached.
 The run was not simulated on the ECO's synthesized or final netlist (``gatesim``), and coverage was
 not measured. The run checks that ``irq`` follows the event registers within ten core cycles, not
 that it is registered exactly one cycle after them.
+
+6. Release 2.1: the coder stall event
+-------------------------------------
+
+Release 2.1 adds the coder stall event, ``STALL.CODER_STALL`` at 0x0C with its enable ``STALL_EN``
+at 0x0D (interface specification, sections 6.13, 6.14 and 7). ``eco/stall_tb.patch`` adds the run
+``test=coder_stall`` on top of release 1.2's bench patch, and a hold to the byte sink that raises
+``bo_stall`` for good once a lane has sent a given number of bytes. The run was written from the
+specification and the interface specification and, like the other runs, drives and observes the chip
+at its pins only.
+
+6.1 The run test=coder_stall
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run takes the ``widths`` case. Page 0 (2,480 x 2, split 1,248 + 1,232, segments of 293 and 286
+bytes) is copied twice with one lane's part set to white. In each copy the other lane codes exactly
+its part of page 0, so its bytes must equal the model's. The white lane sends a segment of three
+bytes, which can never take its FIFO out of room. A segment of more than 97 bytes (96 FIFO entries and
+the output register) cannot leave the chip under a held ``bo_stall``, so the coding lane must run out
+of room. Every segment is decoded and compared with the pixels sent. The table below lists the parts
+of the run in their order.
+
+====  ==================================  ==========================================================
+No.   Part                                Checked
+====  ==================================  ==========================================================
+1     Registers                           Both read 0 after ``rst_n``. Bits 15 to 1 read 0 and
+                                          ignore writes. A write of 1 to a clear bit leaves it 0.
+                                          0x0E, 0x4C and 0x4D read 0 and writes there change
+                                          nothing. Earlier registers keep their values.
+2     Disarmed, lane 0 then lane 1        ``bo_stall`` held over the whole page for twice its coding
+                                          time. Both addresses read 0 during the stall, ``irq``
+                                          rises once, on ``PAGE_DONE`` after the release, as in
+                                          release 1.2, and arming after the page still reads 0.
+3     Armed, lane 0                       ``irq`` rises while the page stalls and ``STALL`` reads 1.
+                                          Three writes of 1 to the bit during the stall leave
+                                          ``irq`` high throughout (a set and a clear in one cycle).
+                                          The timed writes of section 6.2. A clear with
+                                          ``STALL_EN`` at 0 during the stall reads 0.
+4     Writes that keep the bit            0xFFFE to 0x0C, 1 to 0x4C, 1 to 0x0A and 1 to 0x0D leave
+                                          ``CODER_STALL`` at 1. A write of 1 clears it.
+5     Armed, lane 1                       The last write before the page clears the bit. ``irq``
+                                          rises during the stall, and the bit still reads 1 after
+                                          the page.
+6     Soft reset and BIST with the bit    Both keep ``STALL``, ``STALL_EN`` and ``irq`` at 1.
+7     Pages that never run out of room    All eight pages with no host stall, armed. The bit
+                                          stays 0 and the bytes match the model.
+8     Resets with the read pointers       A BIST after part 7, then page 1 (segments of 298 and
+      away from 0                         294 bytes, read pointers at 10 and 6) before each of two
+                                          soft resets and two BIST runs, started at either parity
+                                          of ``core_clk`` against ``byte_clk``. The bit stays 0.
+9     Soft reset in mid-traffic           Page 2 cut by a soft reset with no host stall. The bit
+                                          stays 0, and page 2 then decodes.
+10    Flush trials                        Section 6.3.
+11    ``rst_n``                           During a stall with the bit set, both read 0 after it and
+                                          ``irq`` is 0.
+====  ==================================  ==========================================================
+
+With the write pointer back at 0 and the read pointer 1 to 16 entries past it, the byte FIFO shows
+at least 80 entries in use, so ``room`` reads 0 until the read side also resets. In a zero-delay
+simulation the read pointer resets in the same time step as the write pointer when the path reset
+starts on a ``byte_clk`` edge, and one core cycle later otherwise. Part 8 therefore starts each reset
+at both parities. A trace in a scratch copy showed ``room`` at 0 outside coding at parity 0 and not
+at parity 1, for the soft reset and the BIST alike.
+
+6.2 Timing at the pins
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bench cannot see the core cycle in which a lane first stalls, so the cycle of ``irq`` is checked
+against the writes. Each timed write starts 1.1 ns after a ``core_clk`` edge, so it completes a
+fixed number of core cycles after its start, and the bench measures the time from the start of the
+frame to the change of ``irq``. The writes to ``STALL_EN`` were made while lane 0 stalled in every
+cycle, and the other two after its page. The table gives the results.
+
+===================================================  =========  ====================================
+Write                                                ``irq``    Time from the start of the frame
+===================================================  =========  ====================================
+``IRQ_EN`` = 0x0002 with ``PAGE_DONE`` at 1          rises      969.8 ns
+``STALL_EN`` = 1 with ``CODER_STALL`` at 1           rises      969.8 ns, equal to the above
+``STALL_EN`` = 1 with ``CODER_STALL`` at 0, stall    rises      977.1 ns, one core cycle later
+``STALL_EN`` = 0 with ``CODER_STALL`` at 1           falls      equal to the next row
+write of 1 to ``CODER_STALL``, ``STALL_EN`` at 1     falls      equal to the row above
+===================================================  =========  ====================================
+
+The third row shows that a stall in the cycle of the write to ``STALL_EN`` is not recorded, that the
+next one sets the bit, and that ``irq`` follows one cycle after the bit (interface specification,
+section 10, request 14). The run fails if a difference is off by more than 0.01 ns.
+
+6.3 Flush trials
+~~~~~~~~~~~~~~~~
+
+The byte sink lets lane 0 send a given number of bytes of the copy with lane 1 white and then holds
+``bo_stall`` for 4,000 core cycles. The output register keeps one more byte, so the rest of the
+segment fills the byte FIFO to a known level. A lane issues a decision only while 17 entries are free,
+so it runs out of room at a fill of 80. At least four bytes of a segment are written after its last
+decision (the two byte-outs of the flush, the held byte and 0xAC). A fill of 80 to 83 therefore runs
+out of room only after the last decision, when no decision waits, and a fill of 97 cannot be reached
+without a stall. Lane 1's segment must be out before the hold begins. The table gives the trials and
+what the run requires.
+
+===============  ====================================  ========================  ===========
+Fill             Case                                  Required                  Passing run
+===============  ====================================  ========================  ===========
+79               never out of room                     bit 0, ``PAGE_DONE`` 1    bit 0
+80 to 83         out of room after the last decision   bit 0, ``PAGE_DONE`` 1    bit 0
+97               stall before the end                  bit 1, ``PAGE_DONE`` 0    bit 1
+90, 86, 84, 85   search between 83 and 97              either                    1, 1, 0, 1
+===============  ====================================  ========================  ===========
+
+The search ends at 84 and 85, so five bytes follow the last decision of this segment. The hold lasts
+past the lane's 256-cycle clear, so a lane that is back in coding with a full FIFO and no page to
+code also must not set the bit.
+
+6.4 Changed expectations
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+No expectation changed. ``test=page_taken`` writes 0xFFFF to 0x0C and reads 0x0000 there. 0x0C is
+now ``STALL`` with ``STALL_EN`` at 0, so the write clears nothing and the read still gives 0x0000.
+The patch names the address ``ADDR_STALL`` there and changes the label and a comment. No earlier run
+writes 0x0D, so the new ``irq`` term stays 0 in all of them.
+
+6.5 Runs
+~~~~~~~~
+
+``make v21-src`` applied the four patches of ``eco/`` to ``build/jbe_chip_v21/src``. The bench was
+run from a copy of that folder, with ``tests/`` linked in, and sign-off on the folder itself, as
+follows.
+
+::
+
+    BENCH_BUILD=build/bench BENCH_JOBS=2 tb/run_bench.sh
+    signoff run signoff/jbe_chip_v21.toml --only design,bench -j 2 --out build/signoff_v21_bench
+
+Every run passed. The table gives the wall times of ``tb/run_bench.sh``, whose build took 10 min
+with another build sharing the machine.
+
+=================  ======  ========
+Run                Result  Time (s)
+=================  ======  ========
+test=workload      PASS    0.47
+test=pages         PASS    0.65
+test=hazards       PASS    0.08
+test=carry         PASS    0.06
+test=widths        PASS    0.19
+test=boundary      PASS    0.20
+test=stall         PASS    0.93
+test=resets        PASS    0.58
+test=bist          PASS    0.22
+test=bist_faults   PASS    0.58
+test=spi           PASS    0.33
+test=page_taken    PASS    0.56
+test=coder_stall   PASS    1.68
+=================  ======  ========
+
+``test=coder_stall`` simulates 202,012 core cycles (1.47 ms, within the watchdog of 3 ms). Sign-off
+gave the lines below. Its bench holds the twelve runs of ``design.json``, the most that it allows,
+and took 6.0 s of simulation together (``rtl_simulation_s``), of which ``test=coder_stall`` took
+1.9 s.
+
+::
+
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        17 of 17 items passed, 69 s
+
+6.6 Mutants
+~~~~~~~~~~~
+
+The mutation check was run on the patched copy with the default draw and with seeds 1 and 2, each
+as below with its own ``--out`` folder, in 214 to 246 s each.
+
+::
+
+    signoff run signoff/jbe_chip_v21.toml --only mutants -j 4 --out build/signoff_v21_mutants
+
+The table gives the figures. Every draw passes both bars.
+
+=======  ==============  ==============  ===========================================================
+Draw     All modules     Control logic   Mutants in the lines of release 2.1
+=======  ==============  ==============  ===========================================================
+default  26 of 30        18 of 20        105, ``write_now`` stuck at 1 in the decode of 0x0C, caught
+seed 1   29 of 30        18 of 20        none drawn
+seed 2   28 of 30        14 of 20        15, ``mode == MODE_CODE`` read as the drain mode in lane
+                                         0's stall term, caught
+=======  ==============  ==============  ===========================================================
+
+Draw 105 survived the first run of the default draw, which gave 17 of 20 in control logic. The
+mutated decode clears the bit in every cycle while the last write was a clear of 0x0C, so the bit
+follows the stall and falls when it ends. Part 5 was added for it, and the draw now fails at
+``STALL after the page of lane 1``. Every other survivor lies in logic of release
+1.1 and is the same as in release 1.2's draws (section 4.3).
+
+No draw reached most of the new lines, so 27 mutants of those lines were put by hand into a scratch
+copy, selected by a plusarg, and ``test=coder_stall`` was run on each. None of these changes is part
+of ``eco/stall_rtl.patch``. 23 failed the run. The table gives the four that passed.
+
+===========================================  =======================================================
+Change                                       Why the run passes
+===========================================  =======================================================
+stall term without ``mode == MODE_CODE``     Equal in every reachable state. A decision waits only
+                                             in coding, since a page starts after the clear and the
+                                             FIFO is reset with the coder.
+stall term ``dec_valid && !dec_ready``       The same argument.
+stall term with ``&& !issue`` added          Equal, since no room means no issue.
+set from ``coder_stall`` one cycle late      No pin marks the first or last cycle of a stall, and
+                                             the enable and the clear are timed against a stall in
+                                             every cycle, where a late set looks the same.
+===========================================  =======================================================
+
+The 23 that failed are these: the stall term without the decision (flush trial at a fill of 80),
+room alone (the BIST after part 7, whose lane 1 pointer is at 1), room left out, the term stuck at 0
+and ``!dec_ready`` alone (parts 3 and 7), each lane's term alone and the AND of both (one lane never
+sets the bit), no enable on the set, a clear that wins, a clear without bit 0, a clear taken from
+bit 1, a clear that never acts, a clear by the disarm, the enable taken from bit 1 or decoded from
+the low four address bits, a set with the written enable (section 6.2), ``STALL`` read through the
+enable or reading the enable, ``irq`` without the term, without the enable or one cycle late, and
+``write_now`` stuck at 1 in the decode of 0x0C.
+
+6.7 Not checked
+~~~~~~~~~~~~~~~
+
+The run was not simulated on 2.1's synthesized or final netlist, with or without SDF, and coverage was
+not measured. The first cycle of a stall is not seen at a pin, so a set that lags the stall by a
+cycle would pass. The parity of part 8 was checked by a trace only in the zero-delay simulation. The
+hand mutants were run on ``test=coder_stall`` alone.

@@ -122,6 +122,7 @@ Open:
   and the register file's decode spreads over five clusters (`spare_27_38`, `32_29`, `32_32`,
   `32_35`, `34_36`), since the two clusters beside it stand in bins over 85% (design review G5)
   and some of their pins lie under clock wiring; every path through them keeps at least +0.354 ns.
+- `eco/stall_tb.patch` changed after `r21a`, which ran its earlier version: lane 1's page now starts right after a clear of 0x0C, which kills a mutant of the 0x0C decode that survived the first version, and the soft resets and BIST starts now come at both `core_clk` and `byte_clk` phases. Only sign-off's lock, design and bench checks (17 of 17) have run on the new version; its mutants, coverage and gate simulation have not been run again (`runs/eco_bench.rst`, section 6). One hand-made mutant survives: a set that lags the stall by one cycle, which no pin can show.
 - The hand-off package of 2.1 (`make handoff HANDOFF_RUN=r21a`) has not been written; `runs/handoff/` is still 2.0.1's.
 - 2.0.1's open items stand, but for the reset bypass gate, which 2.1 closes.
 
