@@ -233,10 +233,10 @@ def read_sdf(source, pick):
 WIRE_LIMIT_PS = 10.0
 
 
-def rewrite_sdf(source, target, pick, renamed, instances):
+def rewrite_sdf(source, target, pick, renamed, instances, macro_wires):
     design, cells, wires = read_sdf(source, pick)
     counts = {"ports": 0, "missing": 0, "constant": 0, "folded": 0, "kept": 0, "whole": 0,
-              "conditions": 0, "buses": 0}
+              "conditions": 0, "buses": 0, "macro": 0}
 
     # Icarus ignores conditional paths, so each must have a path without
     # a condition beside it
@@ -273,6 +273,14 @@ def rewrite_sdf(source, target, pick, renamed, instances):
 
     kept = []
     for driver, loads in nets.items():
+        if macro_wires and driver in paths_to and instances[driver[0]].startswith("RM_IHPSG13"):
+            access = edge_values([path[2] for path in paths_to[driver]], pick)
+            for load_instance, load_pin, values in loads:
+                kept.append(driver + (load_instance, load_pin,
+                                      [None if value is None or wire is None else value + wire
+                                       for value, wire in zip(access, values)]))
+                counts["macro"] += 1
+            continue
         if driver not in paths_to:
             if instances[driver[0]].startswith("sg13g2_tie"):
                 counts["constant"] += len(loads)
@@ -293,14 +301,19 @@ def rewrite_sdf(source, target, pick, renamed, instances):
             else:
                 counts["folded"] += 1
 
-    # Icarus takes no bit of a bus in IOPATH, so a macro's read data
-    # gets one path for the whole bus
+    # Icarus takes no bit of a bus in IOPATH. Without --macro-wires (the
+    # scan checks) a macro's read data gets one path for the whole bus,
+    # which Icarus with -ginterconnect drops without a message; with it
+    # (the chip testbench) each wire from a macro's read data carries
+    # that bit's clock-to-output delay instead, and the macro keeps none.
     for cell in cell_of.values():
         merged = {}
-        for source_pin, pin, values in cell["paths"]:
-            bus = re.match(r"^([A-Za-z_][A-Za-z0-9_]*)\[[0-9]+\]$", pin)
-            merged.setdefault((source_pin, bus.group(1) if bus else pin), []).append(values)
-        counts["buses"] += sum(1 for groups in merged.values() if len(groups) > 1)
+        macro = cell["type"].startswith("RM_IHPSG13")
+        if not (macro_wires and macro):
+            for source_pin, pin, values in cell["paths"]:
+                bus = None if macro_wires else re.match(r"^([A-Za-z_][A-Za-z0-9_]*)\[[0-9]+\]$", pin)
+                merged.setdefault((source_pin, bus.group(1) if bus else pin), []).append(values)
+            counts["buses"] += sum(1 for groups in merged.values() if len(groups) > 1)
         cell["merged"] = {key: edge_values(groups, pick) for key, groups in merged.items()}
 
     def text_of(values):
@@ -331,7 +344,7 @@ def rewrite_sdf(source, target, pick, renamed, instances):
     print(f"scan prepare: {target}: {pick} delays of {len(cell_of)} cells, "
           f"{counts['folded']} wires folded into their drivers, {counts['kept']} kept "
           f"(at least {WIRE_LIMIT_PS:.0f} ps beyond the nearest load), {counts['whole']} kept whole, "
-          f"{counts['buses']} bus paths; left out {counts['conditions']} conditional paths, "
+          f"{counts['buses']} bus paths, {counts['macro']} macro read wires; left out {counts['conditions']} conditional paths, "
           f"{counts['ports']} port wires, {counts['constant']} tie-cell wires and "
           f"{counts['missing']} wires to cells not in the netlist")
 
@@ -342,19 +355,27 @@ def rewrite_sdf(source, target, pick, renamed, instances):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--netlist", required=True)
-parser.add_argument("--chains", required=True)
+parser.add_argument("--chains")
+parser.add_argument("--macro-wires", action="store_true",
+                    help="a macro's read delay on each wire from its read data, not on a bus path")
 parser.add_argument("--out", required=True)
 parser.add_argument("--sdf", nargs=3, action="append", default=[],
                     metavar=("SOURCE", "TARGET", "PICK"))
 arguments = parser.parse_args()
 
 renamed, instances = rewrite_netlist(arguments.netlist, f"{arguments.out}/netlist.v")
-chains = read_chains(arguments.chains, instances)
-longest = write_tables(chains, renamed, f"{arguments.out}/chains.txt",
-                       f"{arguments.out}/scan_probes.svh")
-print(f"scan prepare: {len(renamed)} instances renamed, {sum(c['length'] for c in chains)} flops "
-      f"in {len(chains)} chains, longest {longest}")
+
+# The chip testbench on the same netlist needs no chain tables
+if arguments.chains:
+    chains = read_chains(arguments.chains, instances)
+    longest = write_tables(chains, renamed, f"{arguments.out}/chains.txt",
+                           f"{arguments.out}/scan_probes.svh")
+    print(f"scan prepare: {len(renamed)} instances renamed, {sum(c['length'] for c in chains)} flops "
+          f"in {len(chains)} chains, longest {longest}")
+else:
+    print(f"scan prepare: {len(renamed)} instances renamed")
+
 for source, target, pick in arguments.sdf:
     if pick not in ("min", "max"):
         fail(f"delay pick {pick} is neither min nor max")
-    rewrite_sdf(source, target, pick, renamed, instances)
+    rewrite_sdf(source, target, pick, renamed, instances, arguments.macro_wires)
