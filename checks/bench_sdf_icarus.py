@@ -24,8 +24,9 @@
 #   - a ternary between a string literal and a string: if and return
 #   - a bit select after a variable queue index: a size cast or a shift
 #   - a queue local to an automatic task (vvp stops at its size()): a
-#     queue of the bench module, which check_pages, never run twice at
-#     once and the only user of the name, fills anew on each call
+#     queue of the bench module, which check_pages and check_half_page,
+#     the only users of the name, each called from the test's own
+#     thread and never two at once, fill anew on each call
 #   - a case statement on a string (vvp compares it as an empty
 #     vector): the test name in a 24-character vector, which
 #     $value$plusargs, case, == and the messages read as text
@@ -61,8 +62,8 @@ REWRITES = {
          'if (macro == jbe_tb_faults::STATE) return "state macro"; return $sformatf("row buffer %0d", macro);'),
         ("literal", 'return text == "" ? "no fault" : text;', 'if (text == "") return "no fault"; return text;'),
         ("literal", "            logic [8:0] received [$];\n", ""),
-        ("literal", "push_back(received[at][7:0]);", "push_back(8'(received[at]));"),
-        ("literal", "received[at - 1][8]", "(received[at - 1] >> 8)"),
+        ("pattern", r"received\[([^\]]+)\]\[7:0\]", r"8'(received[\1])"),
+        ("pattern", r"received\[([^\]]+)\]\[8\]", r"(received[\1] >> 8)"),
         ("literal", 'string test_name  = "workload";', 'logic [8 * 24 - 1:0] test_name = "workload";'),
         ("literal", "module jbe_tb;", "module jbe_tb;\n    import jbe_tb_faults::faults, jbe_tb_faults::clear;\n    logic [8:0] received [$];"),
     ],
