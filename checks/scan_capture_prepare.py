@@ -303,9 +303,11 @@ def rewrite_sdf(source, target, pick, renamed, instances, macro_wires):
 
     # Icarus takes no bit of a bus in IOPATH. Without --macro-wires (the
     # scan checks) a macro's read data gets one path for the whole bus,
-    # which Icarus with -ginterconnect drops without a message; with it
+    # the latest bit's delay (the earliest at the fast corner), for
+    # which Icarus warns that it uses one delay for all bits. With it
     # (the chip testbench) each wire from a macro's read data carries
-    # that bit's clock-to-output delay instead, and the macro keeps none.
+    # its own bit's clock-to-output delay instead, and the macro keeps
+    # no path of the SDF, only its model's own 1 ps.
     for cell in cell_of.values():
         merged = {}
         macro = cell["type"].startswith("RM_IHPSG13")

@@ -728,7 +728,7 @@ covers each.
      - Sign-off's electrical check; the driver table of the ECO's run record
        (``reports/drivers_before.csv``).
 
-The implementation found five more faults, each fixed in the scripts:
+The implementation found eight more faults, each fixed in the scripts:
 
 .. list-table::
    :header-rows: 1
@@ -759,3 +759,25 @@ The implementation found five more faults, each fixed in the scripts:
        swapped two neighbours (``read_now``'s gate and the next one).
      - Partners are taken in order among the cells of one kind with the same named nets, which is
        release 1.2's pairing wherever that one held.
+   * - Y6
+     - ``make v21-checks`` of run ``r21a`` called ``v21-gatesim``, an empty target, and read it as
+       done, although no routed gate simulation had run.
+     - ``flow/v21.mk`` makes the target fail while ``flow/v21_gatesim.mk`` is missing; that file
+       now holds the runs. Run ``rel16`` (scripts of ``f059ca7``) shows the check failing when Icarus
+       cannot build the bench.
+   * - Y7
+     - Icarus 13, the simulator here that applies SDF, refused the bench (``inside``, unpacked
+       localparam arrays, a function with outputs, package arrays written from the bench, a case
+       on a string, a queue local to an automatic task), and ran a case on a string as an empty
+       vector without failing, so ``+test=page_taken`` ran the workload.
+     - checks/bench_sdf_icarus.py rewrites a copy of the bench in forms Icarus reads, each by an
+       exact line or pattern that must be found, and fails otherwise. The runs print the test name
+       and case that they took, and ``test=page_taken`` checks its own steps.
+   * - Y8
+     - The bench's own pin monitors want each output to change in the time step of its clock
+       edge, which only a netlist without delays does.
+     - checks/bench_sdf_delays.sv holds them off in the routed runs and checks instead that
+       ``pix_ready`` is still at its sampled value at the ``pix_clk`` edge, that ``bo_*`` move only
+       while ``bo_clk`` is high, the period of ``bo_clk`` and ``spi_miso`` at 0 under a high
+       ``spi_csn``, and that ``bo_clk`` trails ``core_clk`` (the SDF applied). A move of an output
+       within its clock's time step is not checked in these runs.

@@ -430,7 +430,76 @@ enable or reading the enable, ``irq`` without the term, without the enable or on
 6.7 Not checked
 ~~~~~~~~~~~~~~~
 
-The run was not simulated on 2.1's synthesized or final netlist, with or without SDF, and coverage was
-not measured. The first cycle of a stall is not seen at a pin, so a set that lags the stall by a
+Sign-off's gate simulation (zero delay) runs the twelve runs on 2.1's synthesized and final
+netlists, and section 6.8 gives the runs with the routed delays; coverage was not measured. The first cycle of a stall is not seen at a pin, so a set that lags the stall by a
 cycle would pass. The parity of part 8 was checked by a trace only in the zero-delay simulation. The
 hand mutants were run on ``test=coder_stall`` alone.
+
+6.8 Routed gate simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make v21-gatesim`` (``flow/v21_gatesim.mk``) runs ``test=coder_stall`` and ``test=page_taken`` on
+2.1's final netlist with the SDF file of each corner, the latest delays at the slow corner and the
+earliest at the fast corner, in Icarus with the kit's cell, pad and SRAM models
+(``checks/bench_sdf.sh``). The SDF file is rewritten as for the scan checks (``runs/scan_test.rst``,
+section 2), with one difference (``--macro-wires``): each wire from a macro's read data carries its
+own bit's clock-to-output delay, where the scan checks give each read bus one path.
+
+Icarus 13 does not read the bench as written, so ``checks/bench_sdf_icarus.py`` writes a copy in forms
+that it reads. Each rewrite is an exact line or a pattern that must be found, or the copy is not
+written and the check fails (seen on a bench whose ``test_name`` line had one space less). The
+table lists them.
+
+=====================================  ==========================================================
+Form that Icarus refused or ran wrong  Rewrite
+=====================================  ==========================================================
+``inside`` on a character              comparisons
+unpacked ``localparam`` arrays         variables set at time 0 (the MQ decoder's tables)
+package arrays initialised by          no initialiser: ``registered`` is a bit array, and
+``default``                            ``faults`` is set by ``clear()`` before each fault run
+function with output arguments         a task (``locate``, called only by the bench's own SRAM
+                                       models, which are not in this run)
+field of a package array's element     a package function that returns it
+package array written, package         the two names imported into the bench
+function called, from the bench
+ternary of a string literal and a      ``if`` and ``return``
+string
+bit select after a queue index         a size cast or a shift by 8
+queue local to an automatic task       a queue of the bench module, filled anew by each call of
+(vvp stopped at its ``size()``)        ``check_pages`` and ``check_half_page``, its only users,
+                                       both called from the test's own thread
+``case`` on a string (vvp compared     the test name in a vector of 24 characters
+an empty vector and ran the workload)
+=====================================  ==========================================================
+
+The bench's own pin monitors want each output to change in the time step of its clock edge, which
+only a netlist without delays does, so ``checks/bench_sdf_delays.sv`` holds them off and checks the
+pins where the bench samples them instead: ``pix_ready`` unchanged between its sample 0.2 ns before a
+``pix_clk`` edge and the edge, ``bo_*`` moving only while ``bo_clk`` is high, the ``bo_clk`` period
+at twice ``core_clk``'s, and ``spi_miso`` at 0 under a high ``spi_csn``. It also proves that the
+delays were applied: ``bo_clk`` must trail a ``core_clk`` edge. The bench's own checks of the
+streams, registers and ``irq`` all run. A run passes on ``BENCH PASS``, the proof line, no SDF
+message and no time-out.
+
+Run ``g16`` is ``checks/bench_sdf.sh`` with the scripts of ``0151b1d`` on run ``rel16``'s 2.1 final
+netlist and SDF files, two runs at a time for each corner and both corners at once, beside
+``rel16``'s own checks. Every run passed.
+
+=================  ======  ======  =============  ===========  =========================================
+Run                Corner  Result  Core cycles    Time (s)     ``bo_clk`` after a ``core_clk`` edge
+=================  ======  ======  =============  ===========  =========================================
+test=coder_stall   slow    PASS    202,059        1,557        6.043 ns
+test=page_taken    slow    PASS    71,296         513          6.043 ns
+test=coder_stall   fast    PASS    202,047        1,452        2.541 ns
+test=page_taken    fast    PASS    70,864         493          2.541 ns
+=================  ======  ======  =============  ===========  =========================================
+
+Before it, ``test=page_taken`` passed on 2.0.1's synthesized netlist without delays (74 s) and on
+2.0.1's final netlist with the slow SDF file (527 s, 6.039 ns). The cycle counts differ from the
+zero-delay runs (202,012 for ``test=coder_stall``) since the runs wait on the pins, and the
+``PAGE_TAKEN`` sweep turned at a lead of 91 ``pix_clk`` edges against 92 without delays.
+
+Not checked in these runs: the timing checks of the cell models (Icarus runs none), the bench's
+own pin monitors (above), conditional delay paths (left out, as for the scan checks), wire delays
+under 10 ps beyond a net's nearest load, and the other ten runs of the bench.
+
