@@ -494,6 +494,11 @@ test=coder_stall   fast    PASS    202,047        1,452        2.541 ns
 test=page_taken    fast    PASS    70,864         493          2.541 ns
 =================  ======  ======  =============  ===========  =========================================
 
+In the release run ``rel17`` (``make v21-gatesim`` within ``make signoff``, scripts of ``0151b1d``,
+both corners at once with an hour a run) every run passed again with the same core cycles and
+``bo_clk`` figures: ``test=coder_stall`` in 1,792 s (slow) and 1,725 s (fast), ``test=page_taken``
+in 637 and 613 s (``runs/release.rst``, section 23).
+
 Before it, ``test=page_taken`` passed on 2.0.1's synthesized netlist without delays (74 s) and on
 2.0.1's final netlist with the slow SDF file (527 s, 6.039 ns). The cycle counts differ from the
 zero-delay runs (202,012 for ``test=coder_stall``) since the runs wait on the pins, and the

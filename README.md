@@ -10,8 +10,9 @@ The chip is one flat level, `jbe_chip`, with its 51-pad ring.
 
 <img src="runs/jbe_chip_v21_change.png" alt="jbe_chip release 2.1, the metal-only change" width="420">
 
-The picture shows release 2.1's change on release 2.0.1's layout (run `r21a`, `make v21-picture`):
-the 26 used spare cells in red and the 94 new and rerouted nets' wiring in blue, over the north half
+The picture shows release 2.1's change on release 2.0.1's layout (`make v21-picture` on run
+`rel17`'s build, the same file as on `r21a`'s): the 26 used spare cells in red and, in blue, the
+wiring of the 96 nets in the change's routed list (sign-off counts 94 nets rerouted), over the north half
 of the die with the register file, the two lanes' coders beside the spine and the north row
 buffers. `runs/jbe_chip_v2_routed.png` is release 2.0.1's routed die with its 39 spare clusters,
 and `runs/jbe_chip_routed.png` release 1.1's.
@@ -21,14 +22,13 @@ and `runs/jbe_chip_routed.png` release 1.1's.
 Release 2.1 adds the coder stall event (`STALL` at 0x0C, `STALL_EN` at 0x0D) and buffers the reset
 bypass net of release 2.0.1 as a metal-only change on 2.0.1's final database: 26 spare cells are
 reconnected, no cell is added, removed, moved or resized, and every layer below Metal1 is 2.0.1's.
-Run `r21a` is `make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` on the working build folder, in
-which 2.0.1's build is `rel15`'s, checked equal to `rel15`'s netlist and DEF by their checksums
-before the change: `signoff run signoff/jbe_chip_v21.toml --record` ended **`SIGNOFF PASS`** (30
-checks passed) and `signoff run --release` on the same build ended **`SIGNOFF PASS`** (31 checks passed). The own checks of `make
-v21-checks` all passed but one: four-state, floorplan, density (2.0.1's stages), routing layers, scan shift and capture at both corners (chain 6 at 568 flip-flops), BIST, the BIST compare, clock skew, exceptions, timing, power runs, IR, spare sites, the spare check with the map, the spares' power, the margins against `rel15` and the layout XOR; the routed gate simulation with SDF of `test=coder_stall` and `test=page_taken` has no script in the flow yet, and `make v21-checks` read its empty target as done (it now fails, see the open items). The release run that the release needs, `make signoff` from a clean clone
-with an empty build folder, which rebuilds 2.0.1 itself, **has not been run**, so release 2.1 is
-**not signed off**; release 2.0.1 (run `rel15`) stays the signed-off release. What is closed and
-open is in [Closed and open in 2.1](#closed-and-open-in-21).
+Its release run `rel17` is `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean clone of
+`0151b1d` with an empty build folder, run to its end without a stop or a change: it rebuilt 2.0.1,
+whose netlist and DEF equal `rel15`'s checksums, made the change, ran `signoff run
+signoff/jbe_chip_v21.toml --record`, which ended **`SIGNOFF PASS`** (30 checks passed), and every own
+check of `make v21-checks`, and exited with status 0. `signoff run --release` on the same build
+ended **`SIGNOFF PASS`** (31 checks passed). Release 2.1 is therefore **signed off**, and release 2.0.1 (run `rel15`) stays the signed-off release of the base layers that 2.1 keeps. What is closed and open is in [Closed and open
+in 2.1](#closed-and-open-in-21).
 
 ### Releases
 
@@ -39,7 +39,7 @@ open is in [Closed and open in 2.1](#closed-and-open-in-21).
 | 1.2 | ECO on `e04549c`'s layout, scripts of `07134c0` | `rel13` | signed off: `SIGNOFF PASS`, `--release` `SIGNOFF PASS`, every own check passed |
 | 2.0 | `a56bd18` | `rel14` | not signed off: `SIGNOFF PASS`, `--release` `SIGNOFF PASS`, the density at global routing missed (89.4%, bound 85%) |
 | 2.0.1 | `eeac52a` | `rel15` | signed off: `SIGNOFF PASS`, `--release` `SIGNOFF PASS`, every own check passed |
-| 2.1 | metal-only change on `eeac52a`'s layout, scripts of `a8e4122` | `r21a` (working build) | not signed off: `SIGNOFF PASS`, `--release` `SIGNOFF PASS`, own checks passed but the SDF gate simulation (not run); no clean-clone release run |
+| 2.1 | metal-only change on `eeac52a`'s layout, scripts of `0151b1d` | `rel17` | signed off: `SIGNOFF PASS`, `--release` `SIGNOFF PASS`, every own check passed |
 
 This repository holds no tag. A tag, where one is set, marks a release's layout commit once and
 never moves; `v1.1` was set and moved three times before, which is why none is kept.
@@ -69,12 +69,33 @@ Y5) are in the design review, section 8.
   (none was needed), and the fill cells stay. 2.1's GDS keeps 2.0.1's Activ and GatPoly fill.
 - The reset bypass net: a spare `buf_4` beside `_43206_` takes its seven loads.
 
+### Runs of 2.1
+
+- `rel17` is the release run: `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean clone of
+  `0151b1d` (`/work/rel17`, its build folder a link to an empty folder under `/var/cache`), started
+  at 20:23:54 and run to its end without a stop or a change; it exited with status 0 at 23:06:37 (2 h 43 min). 2.0.1 took
+  55 minutes to its SDF files (21:19:09), the change with 2.1's synthesis 11, `signoff run
+  --record` 24 (to 21:54:19), and `make v21-checks` the rest: 42 minutes to the routed gate
+  simulation, which started at 22:36:45 and ended at 23:06:37 (30 minutes; `test=coder_stall` took 1,792 s at the slow corner).
+  `signoff run --release` on its build, in a folder of its own (`-j 4`, beside `make v21-checks`),
+  ended `SIGNOFF PASS` at 22:29:05. `make v21-picture` and `make v21-drivers` on its build gave
+  the committed picture and driver table unchanged.
+- `rel16`, the same command in a clean clone of `f059ca7`, ran from 18:26:44 to 20:20:06 and
+  exited with status 2: `signoff run --record` ended `SIGNOFF PASS` and every own check passed but
+  the routed gate simulation, which stopped while Icarus built the bench (design review Y6 and
+  Y7). Run `g16` then passed both gate simulation runs at both corners on `rel16`'s netlist and SDF
+  files with the scripts of `0151b1d` (`runs/eco_bench.rst`, section 6.8).
+- `r21a` (the working build, `runs/release.rst`, section 22) came before both; `rel17` repeats its
+  figures.
+
 ### Release 2.0.1 against 2.1
 
-The table compares `rel15` with `r21a`. Timing figures are sign-off's unless named; the driver
-figures come from `eco/driver_table.tcl` at the slow corner (`runs/drivers_v21.csv`).
+The table compares `rel15` with `rel17`. Timing figures are sign-off's unless named; the driver
+figures come from `eco/driver_table.tcl` at the slow corner (`runs/drivers_v21.csv`, `make
+v21-drivers` on `r21a`'s build and again on `rel17`'s, with the same figures for all 28 drivers; the two used spare buffers are read with a list of their own). `rel17`'s sign-off record equals
+`r21a`'s to the recorded digits (`runs/signoff.csv` unchanged), and so do the own checks' figures in the table (margins, clock skew, power runs, IR and spare reach).
 
-| Figure | 2.0.1 (`rel15`) | 2.1 (`r21a`) |
+| Figure | 2.0.1 (`rel15`) | 2.1 (`rel17`) |
 |---|---|---|
 | Cells: logic, spare, clock, hold, diode | 30,842, 819, 2,115, 729, 81 | the same cells and places |
 | Spares used: nand2, nor2, buf_4, mux2, o21ai, a21o, flip-flop | none | 9, 6, 3, 2, 2, 2, 2 (26 in 8 clusters) |
@@ -96,34 +117,46 @@ figures come from `eco/driver_table.tcl` at the slow corner (`runs/drivers_v21.c
 
 ### Closed and open in 2.1
 
-Closed on `r21a`:
+Closed on `rel17`:
+- The release run: a clean clone with an empty build folder, one `make signoff` (section Runs
+  below), `SIGNOFF PASS` with `--record` and with `--release`, and every own check passed.
 - The specification, the interface specification and the integration notes describe the event;
-  the RTL patch and `test=coder_stall` follow them, and sign-off's bench (17 of 17), coverage,
-  mutants, rtl, equiv (against the synthesized 2.1 RTL) and gatesim (24 of 24, zero-delay, on the
-  synthesized and the final netlist) passed.
+  the RTL patch and `test=coder_stall` follow them. Sign-off's bench (17 of 17), coverage (3 of 3),
+  mutants (2 of 2), rtl, equiv (against the synthesized 2.1 RTL) and gatesim (24 of 24, zero-delay,
+  on the synthesized and the final netlist) passed on the final `eco/stall_tb.patch`.
 - `[frozen]` 7 of 7 against 2.0.1's final database: ports, pins, pin order, outline, placement,
   clock tree and base layers, with cells added, removed, moved and resized at 0 and 94 nets
   rerouted (goal at most 200). LVS, DRC, antennas, electrical (28 of 28) and IR passed.
-- The start: 2.0.1's netlist and DEF equal `rel15`'s checksums (`runs/rel15.sha256`).
+- The start: 2.0.1 rebuilt by `make` at fourteen threads, its netlist and DEF equal to `rel15`'s
+  checksums (`runs/rel15.sha256`, `build/jbe_chip_v21/start_check.txt`).
 - The reset bypass aim: the net's slew 0.148 ns (aim under 0.5 ns), recovery +1.959 ns (aim within
   100 ps of `rel14`'s +1.858 ns), `shift`'s reset path +0.843 ns (toward `rel14`'s +0.899 ns).
 - Each tapped driver's fanout stays at 8 or below; the largest load is 0.143 pF (limit 0.3 pF)
   and the largest slew 0.962 ns (`_35927_`, lane 1's byte FIFO room, from 0.615 ns), listed in
   `runs/drivers_v21.csv`.
-- `make v21-checks` on `r21a`'s final database: every own check of 2.0.1 passed again (four-state, density and moves of 2.0.1's stages, scan shift and capture at both corners, BIST, clock skew, power, IR), `SPARE SITES PASS`, `SPARE CHECK PASS` with the map (the check failed once on a copy of `rel15`'s database with a used spare left out of it), `MARGIN CHECK PASS` against `rel15`'s record and `LAYOUT XOR PASS` (against 2.0.1's GDS as written again in `r21a`, whose tiles are unchanged). CI's rehearsal of `fb330e7` (fresh clone, empty HOME, eight threads) exited 0.
+- `make v21-checks` on `rel17`'s final database: every own check of 2.0.1 passed again
+  (four-state, floorplan, density and moves of 2.0.1's stages, routing layers, scan shift and
+  capture of the eight chains at both corners with chain 6 at 568 flip-flops, BIST, the BIST
+  compare, clock skew, exceptions, timing, power runs, IR), `SPARE SITES PASS`, `SPARE CHECK PASS`
+  with the map (the check failed once on a copy of `rel15`'s database with a used spare left out of
+  it), `SPARE POWER PASS`, `MARGIN CHECK PASS` against `rel15`'s record (no group more than 4 ps
+  lower but the two that rose), `LAYOUT XOR PASS` against 2.0.1's GDS rebuilt in the same run
+  (Metal1 to Metal5 and Via1 to Via4 differ, no other layer) and the routed gate simulation: `test=coder_stall` and `test=page_taken` passed at both corners (1,792 and 637 s at the slow corner, 1,725 and 613 s at the fast; `bo_clk` 6.043 and 2.541 ns after a `core_clk` edge, so the delays were applied; `runs/eco_bench.rst`, section 6.8).
+- The hand-off package of 2.1: `make handoff HANDOFF_RUN=rel17 LAYOUT_COMMIT=0151b1d` @HANDOFF@
+- CI: a rehearsal of `.ci/run` on a fresh clone of `0151b1d` (empty HOME, minimal environment,
+  eight threads, at low priority beside `rel17`) exited 0 in 1,428 s.
 
 Open:
-- No clean-clone release run of 2.1 has been made: run `r21a` used the working build folder, whose
-  2.0.1 part is `rel15`'s build (checked by checksum, not rebuilt), and a build whose scripts moved
-  during the work (the spare choice, the splice's status and the fill were fixed before `r21a`'s
-  sign-off, see design review Y1 to Y5). Release 2.1 is not signed off until that run passes.
-- The routed gate simulation of `test=coder_stall` and `test=page_taken` with the SDF files has not been run: its script is not in the flow, and a first version of it stopped while Icarus read the bench (`tb/jbe_tb_faults.sv`, line 30). In `r21a` the empty target `v21-gatesim` read as done; `flow/v21.mk` now makes it fail while `flow/v21_gatesim.mk` is missing. Sign-off's zero-delay gate simulation of both runs on 2.1's final netlist passed.
+- The routed gate simulation runs in Icarus on a rewritten copy of the bench (design review Y7),
+  with the bench's own pin monitors held off and the pins checked at their sample points instead
+  (Y8); Icarus runs no timing check of the cell models, and only two of the twelve runs are
+  simulated with delays (`runs/eco_bench.rst`, section 6.8).
 - The lanes' stall terms reach the register file over 400 to 600 um through a spare `buf_4` each,
   and the register file's decode spreads over five clusters (`spare_27_38`, `32_29`, `32_32`,
   `32_35`, `34_36`), since the two clusters beside it stand in bins over 85% (design review G5)
   and some of their pins lie under clock wiring; every path through them keeps at least +0.354 ns.
-- `eco/stall_tb.patch` changed after `r21a`, which ran its earlier version: lane 1's page now starts right after a clear of 0x0C, which kills a mutant of the 0x0C decode that survived the first version, and the soft resets and BIST starts now come at both `core_clk` and `byte_clk` phases. Only sign-off's lock, design and bench checks (17 of 17) have run on the new version; its mutants, coverage and gate simulation have not been run again (`runs/eco_bench.rst`, section 6). One hand-made mutant survives: a set that lags the stall by one cycle, which no pin can show.
-- The hand-off package of 2.1 (`make handoff HANDOFF_RUN=r21a`) has not been written; `runs/handoff/` is still 2.0.1's.
+- One hand-made mutant survives `test=coder_stall`: a set that lags the stall by one cycle, which
+  no pin can show (`runs/eco_bench.rst`, section 6.6).
 - 2.0.1's open items stand, but for the reset bypass gate, which 2.1 closes.
 
 ## Release 2.0.1
@@ -346,15 +379,14 @@ maps) and Python 3. Debian's `jbig2dec` is used only by `model/check_jbig2dec.py
 ## Use
 
 The test command is `.ci/run`. It runs `signoff run signoff/jbe_chip.toml --only
-lock,design,bench,mutants,coverage`, the lock, design and bench checks of releases 1.2 and 2.0.1
-on their patched copies, release 1.1's flow through placement (`make place`), `make early` and
-`make fpcheck`, and then release 2.0.1's placement with its spare clusters from the committed list
-(`make v2-place`), the clusters against the list (`make v2-sites`) and its density and floorplan
-check (`make v2-fpcheck`). A rehearsal of `.ci/run` in a fresh clone of `eeac52a`, with an empty
-HOME and a minimal environment on eight threads, exited 0 in 1,052 s (18 minutes), beside the
-release run at low priority; its placement gave the same worst bin and move as the release's
-(78.3%, 21.6 um). Later commits change documents, run records and one comment of
-`flow/clock_balance.tcl`.
+lock,design,bench,mutants,coverage`, the lock, design and bench checks of releases 1.2, 2.0.1 and
+2.1 on their patched copies (`make eco-src`, `make v2-src`, `make v21-src`), release 1.1's flow
+through placement (`make place`), `make early` and `make fpcheck`, and then release 2.0.1's
+placement with its spare clusters from the committed list (`make v2-place`), the clusters against
+the list (`make v2-sites`) and its density and floorplan check (`make v2-fpcheck`). A rehearsal of
+`.ci/run` in a fresh clone of `0151b1d`, with an empty HOME and a minimal environment on eight
+threads, exited 0 in 1,428 s (24 minutes), at low priority beside the release run `rel17`. Later
+commits change documents, run records and one comment of `checks/scan_capture_prepare.py`.
 
 | Command | Result |
 |---|---|
@@ -362,20 +394,23 @@ release run at low priority; its placement gave the same worst bin and move as t
 | `make early`, `make fpcheck` | `signoff run --early` on the placed database; floorplan and scan targets, worst bin and largest move at placement |
 | `make route`, `make eco`, `make final`, `make gds` | release 1.1's tree and routing, repair stage (`ECO_ROUNDS=3`, `HOLD_EXTRACTED=1`), final report and GDS with seal ring and fill |
 | `make timing`, `make bist-compare` | the flow's own routed timing per mode and corner; each lane's BIST compare beside its state macro |
-| `make signoff` | release 2.0.1: release 1.1 to its final database and `make rebuild-check`, 2.0.1 to GDS, `signoff run signoff/jbe_chip_v2.toml` and `make v2-checks` |
+| `make signoff` | release 2.1: release 2.0.1 to its SDF files, the start check against `rel15`'s checksums, the metal-only change to 2.1's GDS and SDF files, `signoff run signoff/jbe_chip_v21.toml` and `make v21-checks` |
+| `make v21-src`, `make v21-synth`, `make v21-patch`, `make v21-route`, `make v21-final`, `make v21-outputs` | release 2.1's patched copy and design description; its synthesized RTL (for equiv); the spare choice and reconnection; the held-wire route and splice; the final report and GDS; every output |
+| `make v21-signoff`, `make v21-checks`, `make v21-gatesim` | 2.1's sign-off; every own check of 2.1 (2.0.1's set, spare sites, spares with the map, spare power, margins against `rel15`, layout XOR, routed gate simulation); the routed gate simulation alone |
+| `make handoff`, `make v21-picture`, `make v21-drivers` | 2.1's hand-off package with the used spares marked; the change's picture; the touched drivers' table |
 | `make v2-src`, `make v2-place`, `make v2-final`, `make v2-outputs` | release 2.0.1's patched copy and design description; any stage of release 1.1's flow on 2.0.1's build folder (`make v2-STAGE`), with the recorded outline, the v2 settings and the spare clusters of `flow/spare_sites.txt` |
 | `make v2-checks`, `make v2-spares`, `make v2-sites`, `make v2-margins` | every own check on 2.0.1's final database; the spare check; the clusters against the committed list (`SITES_DB`, placement by default); the margins against `rel13`'s and `rel14`'s |
 | `make v2-spare-trial`, `make v2-spare-sites` | the spare-free trial to global routing (`SPARE_TRIAL`); the corner choice from its bin fill into `flow/spare_sites.txt` and `runs/spare_fill.csv` (by hand only) |
-| `make v2-signoff`, `make handoff`, `make v2-picture` | 2.0.1's sign-off; its hand-off package with the spare list; its layout picture with the clusters marked |
+| `make v2-signoff`, `make v2-checks`, `make v2-picture` | 2.0.1's sign-off; its own checks; its layout picture with the clusters marked |
 | `make signoff-eco`, `make eco-checks`, `make eco-handoff`, `make eco-xor`, `make eco-picture` | release 1.2: its sign-off and checks, hand-off, layout XOR against 1.1 and pictures |
 | `make signoff-base`, `make base-handoff`, `make rebuild-check` | release 1.1's own sign-off and checks; its hand-off; its rebuilt netlist and DEF against `rel10`'s |
 | `tb/run_bench.sh` | the eleven bench runs in Verilator (`bist_faults` with the bench's SRAM models) |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the model |
 
-One `make signoff` rebuilds every result from committed files: 1 h 53 min on fourteen threads in
-`rel15` (release 1.1 in 38 minutes, 2.0.1 to its SDF files in 37, 15 minutes of `signoff run` and
-23 of own checks; 2 h 03 min in `rel14`). Release 1.2's `make signoff-eco` took 1 h 28 min
-in `rel13`.
+One `make signoff` rebuilds every result from committed files: 2 h 43 min on fourteen threads in
+`rel17` (2.0.1 to its SDF files in 55 minutes, the change in 11, 24 minutes of `signoff run` and
+the rest in own checks); 2.0.1's took 1 h 53 min in `rel15` and release 1.2's `make signoff-eco`
+1 h 28 min in `rel13`.
 
 ## Documents
 
