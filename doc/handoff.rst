@@ -425,3 +425,13 @@ chain list. The spares were chosen on release 2.0.1's wiring: a held net over a 
 again (26 nets), no clock net among them, and 94 nets were rerouted in all. The remaining 793
 spares keep their tie nets and places for a later change.
 
+The package of release 2.1 comes from its release run ``rel17`` (``make handoff HANDOFF_RUN=rel17
+LAYOUT_COMMIT=0151b1d``, 29 of 29 files in the manifest). That run's sign-off, with ``[frozen]``
+against release 2.0.1's final database, ended ``SIGNOFF PASS`` with ``--record`` and with
+``--release``. Its worst setup and hold slack (to the nanosecond's third digit), the own IR
+check's drop and the clock figures equal release 2.0.1's (sections 6 and 4.3), and sign-off's
+power is 56.80 mW against 56.79 mW. Of the paths that the change touched, the recovery of lane 1's
+row store at the slow corner rose from +0.958 to +1.959 ns and ``shift``'s reset path from +0.630
+to +0.843 ns, no other path group fell by more than 4 ps, and the paths through the used spares
+keep at least +0.354 ns. The reset bypass net's slew fell from 1.349 to 0.148 ns.
+

@@ -142,7 +142,7 @@ Closed on `rel17`:
   it), `SPARE POWER PASS`, `MARGIN CHECK PASS` against `rel15`'s record (no group more than 4 ps
   lower but the two that rose), `LAYOUT XOR PASS` against 2.0.1's GDS rebuilt in the same run
   (Metal1 to Metal5 and Via1 to Via4 differ, no other layer) and the routed gate simulation: `test=coder_stall` and `test=page_taken` passed at both corners (1,792 and 637 s at the slow corner, 1,725 and 613 s at the fast; `bo_clk` 6.043 and 2.541 ns after a `core_clk` edge, so the delays were applied; `runs/eco_bench.rst`, section 6.8).
-- The hand-off package of 2.1: `make handoff HANDOFF_RUN=rel17 LAYOUT_COMMIT=0151b1d` @HANDOFF@
+- The hand-off package of 2.1: `make handoff HANDOFF_RUN=rel17 LAYOUT_COMMIT=0151b1d` wrote 29 of 29 files from `rel17`'s build (`runs/handoff/`: the manifest, the pin list and the spare list, whose `used_for` column names the 26 used spares' signals).
 - CI: a rehearsal of `.ci/run` on a fresh clone of `0151b1d` (empty HOME, minimal environment,
   eight threads, at low priority beside `rel17`) exited 0 in 1,428 s.
 
