@@ -155,6 +155,8 @@ Open:
   and the register file's decode spreads over five clusters (`spare_27_38`, `32_29`, `32_32`,
   `32_35`, `34_36`), since the two clusters beside it stand in bins over 85% (design review G5)
   and some of their pins lie under clock wiring; every path through them keeps at least +0.354 ns.
+- `checks/bench_sdf.sh` repeats the twelve lines of `checks/scan_shift.sh` that write the kit's
+  models in picoseconds; they were left as they are, so that the scripts stay those of `rel17`.
 - One hand-made mutant survives `test=coder_stall`: a set that lags the stall by one cycle, which
   no pin can show (`runs/eco_bench.rst`, section 6.6).
 - 2.0.1's open items stand, but for the reset bypass gate, which 2.1 closes.
