@@ -143,8 +143,8 @@ Closed on `rel17`:
   lower but the two that rose), `LAYOUT XOR PASS` against 2.0.1's GDS rebuilt in the same run
   (Metal1 to Metal5 and Via1 to Via4 differ, no other layer) and the routed gate simulation: `test=coder_stall` and `test=page_taken` passed at both corners (1,792 and 637 s at the slow corner, 1,725 and 613 s at the fast; `bo_clk` 6.043 and 2.541 ns after a `core_clk` edge, so the delays were applied; `runs/eco_bench.rst`, section 6.8).
 - The hand-off package of 2.1: `make handoff HANDOFF_RUN=rel17 LAYOUT_COMMIT=0151b1d` wrote 29 of 29 files from `rel17`'s build (`runs/handoff/`: the manifest, the pin list and the spare list, whose `used_for` column names the 26 used spares' signals).
-- CI: a rehearsal of `.ci/run` on a fresh clone of `0151b1d` (empty HOME, minimal environment,
-  eight threads, at low priority beside `rel17`) exited 0 in 1,428 s.
+- CI: rehearsals of `.ci/run` on fresh clones of `0151b1d` (empty HOME, minimal environment,
+  eight threads, at low priority beside `rel17`) and of `1999298` exited 0 in 1,428 and 1,091 s.
 
 Open:
 - The routed gate simulation runs in Icarus on a rewritten copy of the bench (design review Y7),
@@ -387,8 +387,10 @@ through placement (`make place`), `make early` and `make fpcheck`, and then rele
 placement with its spare clusters from the committed list (`make v2-place`), the clusters against
 the list (`make v2-sites`) and its density and floorplan check (`make v2-fpcheck`). A rehearsal of
 `.ci/run` in a fresh clone of `0151b1d`, with an empty HOME and a minimal environment on eight
-threads, exited 0 in 1,428 s (24 minutes), at low priority beside the release run `rel17`. Later
-commits change documents, run records and one comment of `checks/scan_capture_prepare.py`.
+threads, exited 0 in 1,428 s (24 minutes), at low priority beside the release run `rel17`, and one
+in a fresh clone of `1999298` alone on the machine exited 0 in 1,091 s (18 minutes). Commits after
+`0151b1d` change documents, run records, the hand-off records and one comment of
+`checks/scan_capture_prepare.py`.
 
 | Command | Result |
 |---|---|
