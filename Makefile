@@ -777,9 +777,9 @@ v2-signoff: v2-outputs $(FINAL)
 	signoff run signoff/$(V2_DESIGN).toml -D build=$(BUILD) -D v2=$(V2_BUILD) $(SIGNOFF_ARGS)
 
 # The hand-off views of 2.0's database (flow/handoff.mk on 2.0's build);
-# the release's hand-off is 2.1's (flow/v21.mk), base-handoff gives
+# the release's hand-off is 2.2's (flow/v22.mk), base-handoff gives
 # release 1.1's
-handoff: v21-handoff
+handoff: v22-handoff
 
 base-handoff: $(GDS) $(FINAL_V) $(CHAINS)
 	$(MAKE) --no-print-directory handoff-views
@@ -794,17 +794,15 @@ v2-picture: v2-outputs
 	klayout -zz -r flow/picture.py -rd def=$(V2_ORFS_OUT)/6_final.def -rd png=runs/$(V2_DESIGN)_routed.png \
 	    -rd size=1200 -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp -rd lefs="$(PICTURE_LEFS)" -rd mark=spare_
 
-# Release 2.1: release 2.0.1 rebuilt and compared with rel15, the
-# metal-only change on its final database, 2.1's sign-off and every own
-# check. Releases 1.1, 1.2 and 2.0.1 keep their own targets
-# (signoff-base, signoff-eco, v2-signoff and v2-checks).
+# Release 2.2: the full flow on 2.2's copy, its sign-off and every own
+# check. Releases 1.1, 1.2, 2.0.1 and 2.1 keep their own targets
+# (signoff-base, signoff-eco, v2-signoff, v21-signoff), which the
+# README names with the commit at which each was last built.
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory v2-outputs || exit 1; \
-	$(MAKE) --no-print-directory $(V21_STARTED) || exit 1; \
-	$(MAKE) --no-print-directory v21-outputs || exit 1; \
-	$(MAKE) --no-print-directory v21-signoff || status=1; \
-	$(MAKE) --no-print-directory v21-checks || status=1; \
+	$(MAKE) --no-print-directory v22-outputs || exit 1; \
+	$(MAKE) --no-print-directory v22-signoff || status=1; \
+	$(MAKE) --no-print-directory v22-checks || status=1; \
 	exit $$status
 
 margins-record:
@@ -820,3 +818,4 @@ include flow/handoff.mk
 include flow/v21.mk
 include flow/v21_checks.mk
 -include flow/v21_gatesim.mk
+include flow/v22.mk

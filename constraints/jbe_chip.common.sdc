@@ -25,9 +25,12 @@ set_load 5.0 [all_outputs]
 #  Reset and interrupt
 # ------------------------------------------------------------------
 
-# rst_n is asserted asynchronously and reaches only the clear pins of
-# the reset synchronizers and, in test mode, the reset bypass. Its
-# arrival is bounded by one core clock period and has no hold check.
+# rst_n is asserted asynchronously. It clears the reset synchronizers
+# and, straight from the pad, the SPI slave's frame logic, holding
+# registers and request toggles, which spi_sclk clocks only inside a
+# frame that starts after rst_n is high. In test mode it resets every
+# flip-flop through the reset bypass. Its arrival is bounded by one
+# core clock period and has no hold check.
 set_max_delay 7.299 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
@@ -40,9 +43,9 @@ set_false_path -hold -to [get_ports irq]
 #  Clock-domain crossings
 # ------------------------------------------------------------------
 
-# Pixel FIFO pointers and the soft-reset handshake cross between
-# pix_clk and core_clk through two-flop synchronizers (Gray pointers,
-# toggles). The wires are bounded by one core clock period so that
+# Pixel FIFO pointers and the hold and BIST pause handshakes cross
+# between pix_clk and core_clk through two-flop synchronizers (Gray
+# pointers, levels). The wires are bounded by one core clock period so that
 # the synchronizers see every bit within one cycle of each other. Their
 # hold cuts are set by each mode, since in scan shift every clock comes
 # from one tester clock.

@@ -111,8 +111,11 @@ plusarg (``test=NAME``). Results are kept with the runs.
 | S2   | A BIST accepted while pixels still     | serious  | From an accepted start until BIST_EN   | ``test=bist``              |
 |      | arrive lets the pixel port take pixels |          | is released, the coding path is held   |                            |
 |      | that are then lost, because BIST owns  |          | in reset with ``pix_ready`` low. A     |                            |
-|      | the row buffers.                       |          | start is accepted only with the async  |                            |
-|      |                                        |          | FIFO empty.                            |                            |
+|      | the row buffers.                       |          | start is decided with ``pix_ready``    |                            |
+|      |                                        |          | held low once every accepted transfer  |                            |
+|      |                                        |          | has reached the async FIFO, and is     |                            |
+|      |                                        |          | accepted only with the FIFO empty      |                            |
+|      |                                        |          | (release 2.2, section 9).              |                            |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------+
 | S3   | The soft reset cleared ``pix_ready``   | moderate | Both assertion and release of the soft | ``test=resets``, and the   |
 |      | asynchronously to ``pix_clk``, so the  |          | reset are synchronized to ``pix_clk``, | crossings check            |
@@ -122,9 +125,11 @@ plusarg (``test=NAME``). Results are kept with the runs.
 +------+----------------------------------------+----------+----------------------------------------+----------------------------+
 | S4   | The plan did not say what becomes of   | moderate | A byte transfers at a ``bo_clk`` edge  | ``test=stall``             |
 |      | the byte shown when ``bo_stall``       |          | with ``bo_valid`` at 1 and             |                            |
-|      | rises, so a byte could be lost or sent |          | ``bo_stall`` at 0, and ``bo_stall`` is |                            |
-|      | twice.                                 |          | the hold enable of the output          |                            |
-|      |                                        |          | registers.                             |                            |
+|      | rises, so a byte could be lost or sent |          | ``bo_stall`` at 0. At an edge with     |                            |
+|      | twice.                                 |          | ``bo_stall`` at 1 the outputs keep     |                            |
+|      |                                        |          | their values while ``bo_valid`` is 1,  |                            |
+|      |                                        |          | and an empty output register can take  |                            |
+|      |                                        |          | the next byte.                         |                            |
 +------+----------------------------------------+----------+----------------------------------------+----------------------------+
 | S5   | W and H had no capture point. With one | moderate | W and H are captured for each page     | ``test=boundary``          |
 |      | page coding and the next arriving, a   |          | when its page start reaches the lane   |                            |
@@ -781,3 +786,65 @@ The implementation found eight more faults, each fixed in the scripts:
        while ``bo_clk`` is high, the period of ``bo_clk`` and ``spi_miso`` at 0 under a high
        ``spi_csn``, and that ``bo_clk`` trails ``core_clk`` (the SDF applied). A move of an output
        within its clock's time step is not checked in these runs.
+
+9. Findings of release 2.2
+==========================
+
+Release 2.2 is a full-layer revision of release 2.1 that mends two faults of the RTL, both present
+since release 1.1, and two of the hand-off. Each fault was shown by a case at the pins or found by
+reading the delivered views and constraints. The table lists them with the fix and the test or run
+that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - No.
+     - Failing case
+     - Fix
+     - Covered by
+   * - Z1
+     - A page start that the lane feed cannot take at once, because its output stage holds a
+       transfer of the page before, waits in the async FIFO's head register. The read side advanced
+       the Gray pointer when it loaded that register, so the write side's level stopped counting
+       the waiting entry and the FIFO accepted eight transfers behind the page start. PAGE_TAKEN
+       then rose one transfer late, and a host that wrote the next size after the eighth transfer
+       (release 1.1's rule) had the held page coded with that size: a 188 x 2 page came out as
+       92 x 1 and its other transfers were dropped with FRAME_ERR.
+     - The write side counts its level against a release pointer, which advances when the head
+       register is popped, so an entry in the head register keeps its place among the eight. A
+       load pointer of its own addresses the entries (eco/v22_rtl.patch, ``jbe_async_fifo``).
+     - ``test=page_taken``: pages of 4,096 x 2, 4 x 2 and 188 x 2 back to back and a 92 x 1 page
+       sized by release 1.1's rule; it counts the transfers accepted behind the held page start
+       (7; 8 on release 2.1's RTL, where the run fails) and decodes every page. The sustained rate
+       is unchanged (``test=workload``, 1,999 pixels per 1,000 cycles).
+   * - Z2
+     - The register file accepted a BIST start in one core cycle from ``path_idle``, which sees the
+       pixel side only through synchronized pointers. A transfer accepted at the pins in the last
+       few core cycles was not yet seen, pix_ready stayed 1 until the hold had crossed, and the
+       hold then reset the FIFO with the transfer in it: the page was lost without a status bit.
+     - Outside a soft reset, a start first takes pix_ready to 0 through a pause request
+       (``bist_pause``, through ``jbe_sync``) and waits for the pix_clk side's acknowledge, which
+       rises two pix_clk edges after the last accepted transfer has been written with
+       ``wr_active``. Only then does ``path_idle`` decide, and a start that finds anything refused.
+       A request that finds an earlier acknowledge still high waits for it to fall.
+     - ``test=bist``: a one-transfer page swept over 65 offsets, one core cycle apart, around SPI
+       edge 23 of the start's write; every offset either refuses the start and codes the page or
+       holds the transfer until the BIST has ended (8 of 65 offsets lose the page on release 2.1's
+       RTL, where the run fails). Sign-off's crossings check lists the two new synchronizers.
+   * - Z3
+     - The hand-off's slow and fast timing models were built on the nominal extraction, so they
+       carried 12% less and 12% more wire capacitance than sign-off's slow and fast corners, and
+       the hand-off note said that one SPEF served all three corners.
+     - Each corner's model is built on that corner's SPEF, and its rule depends on it
+       (flow/handoff.mk, flow/handoff_views.tcl); the hand-off note, section 5, is corrected.
+     - ``make handoff`` on the release run's database (``runs/handoff/manifest.csv``).
+   * - Z4
+     - The reason of the ``rst_n`` exception named only the reset synchronizers and the bypass,
+       while in functional mode ``rst_n`` also resets the SPI slave's frame logic, holding
+       registers and toggles straight from the pad. The exception record placed the crossing hold
+       cuts in the common SDC, at line numbers that no longer held.
+     - The reason names the SPI slave's registers and why they need no synchronizer. The record
+       is written again from the delivered constraints on the release database.
+     - Sign-off's exceptions check; ``checks/exceptions.tcl`` in ``make v22-checks``;
+       ``constraints/exceptions.rst``.

@@ -189,9 +189,9 @@ tester follows the sequence below over SPI.
 5. Clear ``BIST_DONE`` by writing 1 to it.
 
 Each lane's engine runs March C- (10N) on its four row buffers together and then on its state macro,
-2 x 2,560 operations. With the switch of BIST_EN before and after, a run takes 5,135 core cycles, or
-37.5 us at 137 MHz. The registers and their bits are given in the Lingen-JBE interface specification,
-sections 6.6 to 6.9 and 8.
+2 x 2,560 operations. With the switch of BIST_EN before and after, ``BIST_DONE`` is set 5,139 core
+cycles after the start is accepted, or 37.5 us at 137 MHz. The registers and their bits are given in
+the Lingen-JBE interface specification, sections 6.6 to 6.9 and 8.
 
 4.3 Clock insertion delay
 -------------------------
@@ -239,10 +239,12 @@ File                                Content
 ``jbe_chip.lef``                    abstract of the die, signal pins on the pad cells' Metal5
                                     pad pin, supply pins on the bond pads
 ``jbe_chip.spef``                   parasitics extracted by OpenRCX with the kit's rules
+``jbe_chip.slow.spef``              the same parasitics with the slow corner's capacitance unit
+``jbe_chip.fast.spef``              the same parasitics with the fast corner's capacitance unit
 ``jbe_chip.MODE.sdc``               constraints of mode func, shift or bist, with the files that
                                     they share written in
 ``jbe_chip.CORNER.lib``             timing model in func mode at corner slow_1p08V_125C,
-                                    typ_1p20V_25C or fast_1p32V_m40C
+                                    typ_1p20V_25C or fast_1p32V_m40C, on that corner's SPEF
 ``jbe_chip.pins.csv``               pin list (section 2)
 ``jbe_chip.spares.csv``             spare cells with place, orientation and connections
                                     (section 8, releases 2.0 and 2.0.1)
@@ -260,8 +262,9 @@ folder, and release 1.1's from its own:
    make eco-handoff HANDOFF_RUN=NAME LAYOUT_COMMIT="COMMIT"
    make base-handoff HANDOFF_RUN=NAME LAYOUT_COMMIT="COMMIT"
 
-The kit's extraction rules hold one process model, so one SPEF serves all three corners, as in the
-flow's final report. In the timing models the byte outputs are timed against the forwarded
+The kit's extraction rules hold one process model. The slow and fast corners read its parasitics
+with the capacitance units that sign-off gives them, 1.12 and 0.88 pF (``jbe_chip.slow.spef`` and
+``jbe_chip.fast.spef``), and each corner's timing model is built on its own SPEF. In the timing models the byte outputs are timed against the forwarded
 ``bo_clk`` pin. OpenSTA reads these arcs with a warning (STA-1212), because their related pin is an
 output, and a reader that refuses such arcs loses the byte output timing.
 

@@ -38,17 +38,19 @@ Every output is rated for a 5 pF board load.
 
 The board supplies three clocks and receives one. The three inputs are asynchronous to one another.
 
-============  ==========  ============================================================
-Clock         Frequency   Board connection
-============  ==========  ============================================================
-core_clk      137 MHz     from the board oscillator, 25 MHz from the tester in scan shift
-pix_clk       100 MHz     forwarded by the image processor with the pixel data
-spi_sclk      25 MHz max  from the host's SPI master, only during frames
-bo_clk        68.5 MHz    forwarded by the chip with the byte data
-============  ==========  ============================================================
+============  ===============  ============================================================
+Clock         Frequency        Board connection
+============  ===============  ============================================================
+core_clk      137 MHz          from the board oscillator, 25 MHz from the tester in scan shift
+pix_clk       100 MHz at most  forwarded by the image processor with the pixel data
+spi_sclk      25 MHz max       from the host's SPI master, only during frames
+bo_clk        68.5 MHz         forwarded by the chip with the byte data
+============  ===============  ============================================================
 
 The image processor launches the pixel inputs on the rising edge of ``pix_clk`` and must have them at
-the pins within 4.5 ns. It samples ``pix_ready`` on the next rising edge.
+the pins within 4.5 ns. It samples ``pix_ready`` on the next rising edge. ``pix_clk`` may stop between
+pages. A BIST start is decided, and the coding path leaves a soft reset or a BIST hold, only while
+``pix_clk`` runs.
 
 ``bo_clk`` is the core clock divided by two and forwarded with the byte data through the same pad
 type. The host captures ``bo_data``, ``bo_lane``, ``bo_valid`` and ``bo_eos`` on every rising edge of

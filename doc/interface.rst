@@ -31,7 +31,7 @@ the die, the clock that times them and their budget at the pin.
 +--------------------+------+-------------------------+----------+--------------+----------------------------------+
 | ``spi_miso``       | out  | ``sg13g2_IOPadOut4mA``  | north    | ``spi_sclk`` | output 18 ns                     |
 +--------------------+------+-------------------------+----------+--------------+----------------------------------+
-| ``pix_clk``        | in   | ``sg13g2_IOPadIn``      | west     | clock        | 100 MHz, asynchronous to         |
+| ``pix_clk``        | in   | ``sg13g2_IOPadIn``      | west     | clock        | 100 MHz at most, asynchronous to |
 |                    |      |                         |          |              | ``core_clk``                     |
 +--------------------+------+-------------------------+----------+--------------+----------------------------------+
 | ``pix_data[3:0]``  | in   | ``sg13g2_IOPadIn``      | west     | ``pix_clk``  | input 4.5 ns                     |
@@ -82,8 +82,8 @@ transfer of every page, together with ``pix_row_start``. A row has W/4 transfers
 rows.
 
 ``pix_ready`` is a flip-flop output on ``pix_clk`` and changes only after rising edges of
-``pix_clk``. It is 0 while the ``pix_clk`` side is in reset, while the async FIFO is full (8 entries)
-and while BIST holds the coding path. A transfer at any edge where ``pix_ready`` is 1 is accepted,
+``pix_clk``. It is 0 while the ``pix_clk`` side is in reset, while the async FIFO is full (8 entries),
+while a BIST start is decided and while BIST holds the coding path. A transfer at any edge where ``pix_ready`` is 1 is accepted,
 including the first such edge after a reset.
 
 2.2 Page parameters
@@ -122,9 +122,10 @@ next page start until these frames are complete.
 
 A host that does not use the event keeps the rule of release 1.1. The lane feed takes the page start
 from the async FIFO before the FIFO can accept the eighth transfer after it, because the FIFO holds
-eight entries and the page start is the oldest. The host may therefore write the next page's
-``WIDTH`` and ``HEIGHT`` once the eighth transfer after a page start has been accepted. For a page of
-eight transfers or fewer, it waits for ``PAGE_DONE``.
+eight entries, its output register included, and the page start is the oldest. The host may
+therefore write the next page's ``WIDTH`` and ``HEIGHT`` once the eighth transfer after a page start
+has been accepted. For a page of eight transfers or fewer, it waits for ``PAGE_DONE``. A host may
+change from one rule to the other between pages.
 
 W must be a multiple of 4 from 4 to 8,192, and H from 1 to 65,535.
 
@@ -149,7 +150,7 @@ cases below set ``STATUS.FRAME_ERR``.
 | no page is incoming                          |                                                            |
 +----------------------------------------------+------------------------------------------------------------+
 | ``pix_page_start`` with W = 0, W > 8,192 or  | dropped, with every transfer up to the next                |
-| H = 0                                        | ``pix_page_start``                                         |
+| H = 0                                        | ``pix_page_start``; only the page start sets ``FRAME_ERR`` |
 +----------------------------------------------+------------------------------------------------------------+
 
 3. Lane split
@@ -179,15 +180,17 @@ ends with 0xFF 0xAC.
 ==============
 
 ``bo_clk`` runs at half the core clock frequency whenever ``core_clk`` runs and ``rst_n`` is high.
-It is held low while ``rst_n`` is low, because the divider is reset with the core. ``bo_data``, ``bo_lane``, ``bo_valid``
+It is held low while ``rst_n`` is low, because the divider is reset with the core. Its first rising
+edge comes at the third or fourth rising edge of ``core_clk`` after ``rst_n`` rises. ``bo_data``, ``bo_lane``, ``bo_valid``
 and ``bo_eos`` are launched on the rising edge of ``byte_clk`` and captured by the host on the next
 rising edge of ``bo_clk``. ``bo_stall`` is driven by the host after a rising edge of ``bo_clk`` and
 sampled by the chip at the next one.
 
 A byte transfers at a rising edge of ``bo_clk`` at which ``bo_valid`` is 1 and ``bo_stall`` is 0. At an
-edge where ``bo_stall`` is 1, the four outputs keep their values. At an edge where ``bo_stall`` is 0,
-the outputs move to the next byte, or ``bo_valid`` falls if no byte is waiting. ``bo_stall`` is the
-hold enable of the output registers, so a byte is never lost or repeated. The host must ignore
+edge where ``bo_stall`` is 1, the outputs keep their values while ``bo_valid`` is 1. An empty output
+register can take the next byte at such an edge, and the byte then waits for an edge with
+``bo_stall`` at 0. At an edge where ``bo_stall`` is 0, the outputs move to the next byte, or
+``bo_valid`` falls if no byte is waiting. A byte is never lost or repeated. The host must ignore
 ``bo_data``, ``bo_lane`` and ``bo_eos`` while ``bo_valid`` is 0.
 
 ``bo_lane`` gives the lane of the byte, and ``bo_eos`` is 1 on the last byte of a segment. When both
@@ -346,8 +349,9 @@ sticky bit is cleared by writing 1 to it.
 | 4      | BIST_FAIL      | R       | 0      | result of the last BIST, 1 if a macro failed, cleared when a BIST  |
 |        |                |         |        | is accepted                                                        |
 +--------+----------------+---------+--------+--------------------------------------------------------------------+
-| 8      | BUSY           | R       | 0      | live, 1 from the acceptance of a page until all its segments are   |
-|        |                |         |        | finished and while bytes remain anywhere in the coding path        |
+| 8      | BUSY           | R       | 0      | live, 1 from the taking of a page start by the lane feed (section  |
+|        |                |         |        | 2.2) until all its segments are finished and while bytes remain    |
+|        |                |         |        | anywhere in the coding path                                        |
 +--------+----------------+---------+--------+--------------------------------------------------------------------+
 | 9      | BIST_BUSY      | R       | 0      | live, 1 from an accepted BIST start until both lanes have released |
 |        |                |         |        | BIST_EN                                                            |
@@ -514,6 +518,13 @@ A write of 1 to ``BIST_CTRL.START`` requests a BIST run. The start is accepted w
 (``BIST_BUSY`` = 0) and either the coding path is idle or ``CTRL.SOFT_RESET`` is 1. The coding path is
 idle when ``BUSY`` is 0, the async FIFO is empty, and the byte FIFOs and the output register are
 empty. Otherwise the start is refused, ``STATUS.BIST_REFUSED`` is set, and nothing else changes.
+
+With ``SOFT_RESET`` at 0, the start is decided after ``pix_ready`` has been held at 0 and every
+transfer accepted before has reached the async FIFO, about 10 core cycles after the write while
+``pix_clk`` runs at 100 MHz. ``pix_ready`` rises again after a refusal. A start that arrives while
+another is being decided is refused. While ``pix_clk`` is stopped, the decision waits for it, or for
+a write of 1 to ``SOFT_RESET``, which accepts the start. ``BIST_DONE`` is set 5,139 core cycles after
+the start is accepted.
 
 An accepted start clears ``BIST_FAIL`` and sets ``BIST_BUSY``. From then until both lanes' engines
 have finished and released BIST_EN, the coding path is held in reset whatever ``SOFT_RESET`` holds, so

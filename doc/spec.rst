@@ -284,7 +284,7 @@ condition below holds:
 - Every lane has finished the 256-cycle clear of its state macro, which starts after that flush or
   after reset.
 
-An inactive lane is left out of the condition for that page. A page can arrive while the previous
+An inactive lane is left out of the first condition for that page. A page can arrive while the previous
 one is still being coded. Its rows fill the incoming buffers, and coding waits for the condition.
 
 Within a page, a lane starts row ``r`` as soon as row ``r`` is complete in its buffer and row ``r-1``

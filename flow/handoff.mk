@@ -78,10 +78,18 @@ $(HANDOFF)/$(DESIGN).fast.spef: $(HANDOFF)/$(DESIGN).spef
 #  Timing models
 # ------------------------------------------------------------------
 
-$(HANDOFF)/$(DESIGN).%.lib: $(FINAL) $(HANDOFF)/$(DESIGN).spef $(HANDOFF)/$(DESIGN).func.sdc flow/handoff_views.tcl
-	$(HANDOFF_ENV) HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" \
-	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/handoff_views.tcl \
-	    > $(HANDOFF)/model_$*.log 2>&1 || (tail -20 $(HANDOFF)/model_$*.log; false)
+# Each corner's model is built on that corner's parasitics
+HANDOFF_SPEF_slow_1p08V_125C := $(HANDOFF)/$(DESIGN).slow.spef
+HANDOFF_SPEF_typ_1p20V_25C   := $(HANDOFF)/$(DESIGN).spef
+HANDOFF_SPEF_fast_1p32V_m40C := $(HANDOFF)/$(DESIGN).fast.spef
+
+define HANDOFF_MODEL
+$(HANDOFF)/$(DESIGN).$(1).lib: $(FINAL) $(HANDOFF_SPEF_$(1)) $(HANDOFF)/$(DESIGN).func.sdc flow/handoff_views.tcl
+	$$(HANDOFF_ENV) HANDOFF_CORNER=$(1) HANDOFF_LIBS="$$(HANDOFF_LIBS_$(1))" HANDOFF_SPEF=$(HANDOFF_SPEF_$(1)) \
+	    openroad -no_init -no_splash -threads $$(NUM_CORES) -exit flow/handoff_views.tcl \
+	    > $(HANDOFF)/model_$(1).log 2>&1 || (tail -20 $(HANDOFF)/model_$(1).log; false)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_MODEL,$(corner))))
 
 # ------------------------------------------------------------------
 #  Pin list

@@ -19,7 +19,7 @@ if {[info exists ::env(HANDOFF_CORNER)]} {
     read_db $::env(HANDOFF_DB)
     read_sdc $views/$design.func.sdc
     set_propagated_clock [all_clocks]
-    read_spef $views/$design.spef
+    read_spef $::env(HANDOFF_SPEF)
     write_timing_model -library_name ${design}_$corner -cell_name $design $views/$design.$corner.lib
     exit
 }
