@@ -848,3 +848,27 @@ that covers each.
        is written again from the delivered constraints on the release database.
      - Sign-off's exceptions check; ``checks/exceptions.tcl`` in ``make v22-checks``;
        ``constraints/exceptions.rst``.
+
+The implementation found two more faults, which are not fixed in release 2.2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 47 47
+
+   * - No.
+     - Failing case
+     - State
+   * - Z5
+     - The synthesis of the first FIFO mend merged the release pointer's top bits into
+       ``rd_gray[3]_reg``, so the crossing list's ``rd_binary[3]_reg`` named no register and
+       sign-off's crossings check failed (trial ``t22``).
+     - Fixed: the top Gray bit is the top binary bit in the RTL (one register), and the check
+       passes (12 of 12 on ``rel18``).
+   * - Z6
+     - On 2.2's netlist the bins of the channel between the north row buffers pass the 85% bound
+       after the tree and at global routing: 86.8% and 88.8% on ``rel18`` at the spare corner
+       x 1,080 um, y 1,520 um, which stands over the bound by choice (G5). Kept rows and a longer
+       spread reach moved the overflow in eight trials without removing it
+       (``runs/release.rst``, section 26).
+     - Open. The corner choice of ``make v2-spare-sites`` on a spare-free trial of 2.2, or more
+       row area in the channel, is the next step; neither is tried.

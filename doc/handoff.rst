@@ -275,38 +275,38 @@ and the manifest are also copied into ``runs/handoff/`` to be committed with the
 6. Sign-off figures
 ===================
 
-The figures below are those of run ``rel15``, release 2.0.1: ``make signoff NUM_CORES=14
-SIGNOFF_ARGS=--record`` from a clean clone of ``eeac52a`` with an empty build folder, one command
-without a stop (06:14:07 to 08:07:02, exit status 0), which rebuilt release 1.1 (equal to run
-``rel10`` by the SHA-256 of its netlist and DEF), built release 2.0.1, ran ``signoff run
-signoff/jbe_chip_v2.toml --record`` and the project's checks on 2.0.1's final database, followed by
+The figures below are those of run ``rel18``, release 2.2: ``make signoff NUM_CORES=14
+SIGNOFF_ARGS=--record`` from a clean clone of ``cf396be`` with an empty build folder, one command
+without a stop (09:10:10 to 10:34:28), which built release 2.2, ran ``signoff run
+signoff/jbe_chip_v22.toml --record`` and the project's checks on its final database, followed by
 ``signoff run --release`` on the same build. The design is signed off when the command ends
-``SIGNOFF PASS`` and every one of the project's own checks passes. Run ``rel15`` meets both, so
-release 2.0.1 is signed off. Release 2.0's figures (run ``rel14``, not signed off) are given beside
-them.
+``SIGNOFF PASS`` and every one of the project's own checks passes. Run ``rel18`` ends
+``SIGNOFF PASS``, but two own checks miss (the density after the tree and at global routing, and
+``byte_clk``'s insertion), so release 2.2 is not signed off. Release 2.0.1's figures (run
+``rel15``, signed off), whose base layers release 2.1 keeps, are given beside them.
 
 =========================================  ================  ======================  ===================
-Figure                                     Limit             Run ``rel15`` (2.0.1)   Run ``rel14`` (2.0)
+Figure                                     Limit             Run ``rel18`` (2.2)     Run ``rel15`` (2.0.1)
 =========================================  ================  ======================  ===================
 Sign-off verdict                           SIGNOFF PASS      SIGNOFF PASS, 29        SIGNOFF PASS, 29
                                                              checks passed           checks passed
 Release bars (``--release``)               SIGNOFF PASS      SIGNOFF PASS, 30        SIGNOFF PASS, 30
-Frozen against release 1.1                 unchanged         ports, pins, pin        ports, pins, pin
-                                                             order, outline          order, outline
-Setup slack, slow corner, func and bist    >= 0 ns           +0.193 ns               +0.196 ns
-Setup slack, slow corner, shift            >= 0 ns           +0.630 ns               +0.899 ns
-Hold slack, every corner and mode          >= 0 ns           +0.079 ns (fast)        +0.052 ns (fast)
-Core clock insertion delay from the pad    <= 3.5 ns         2.408 ns                2.812 ns
-Core clock skew                            <= 0.6 ns         0.294 ns                0.452 ns
-Byte clock skew (own check)                <= 0.6 ns         0.058 ns                0.540 ns
-Worst 40 um bin, tree stage (own check)    <= 85%            83.7%                   84.1%
-Worst 40 um bin, global routing            <= 85%            84.6%                   89.4%, missed
-Largest move, global routing               <= 30 um          19.4 um                 30.1 um, missed
-BIST compare beside its macro (own check)  <= 150 um         99.8 um, 52.1 um        93.6 um, 58.9 um
-Spare clusters, reach to a cluster         <= 150 um         39, 143.7 um            42, 142.0 um
-Static IR drop, VDD, 1.25 x virus power    <= 24 mV          3.98 mV                 4.27 mV
-Static IR drop, VSS, 1.25 x virus power    <= 24 mV          3.59 mV                 2.73 mV
-Power at the virus workload                no limit          56.79 mW                56.25 mW
+Pad list against the delivered one         unchanged         51 of 51 pads equal     (frozen against 1.1)
+Setup slack, slow corner, func and bist    >= 0 ns           +0.203 ns               +0.193 ns
+Setup slack, slow corner, shift            >= 0 ns           +0.513 ns               +0.630 ns
+Hold slack, every corner and mode          >= 0 ns           +0.043 ns (fast)        +0.079 ns (fast)
+Core clock insertion delay from the pad    <= 3.5 ns         2.456 ns                2.408 ns
+Core clock skew                            <= 0.6 ns         0.265 ns                0.294 ns
+Byte clock insertion (own check)           <= 3.5 ns         3.605 ns, missed        3.141 ns
+Byte clock skew (own check)                <= 0.6 ns         0.173 ns                0.058 ns
+Worst 40 um bin, tree stage (own check)    <= 85%            86.8%, missed           83.7%
+Worst 40 um bin, global routing            <= 85%            88.8%, missed           84.6%
+Largest move, global routing               <= 30 um          20.6 um                 19.4 um
+BIST compare beside its macro (own check)  <= 150 um         119.5 um, 45.4 um       99.8 um, 52.1 um
+Spare clusters, reach to a cluster         <= 150 um         39, spare check passed  39, 143.7 um
+Static IR drop, VDD, 1.25 x virus power    <= 24 mV          3.81 mV                 3.98 mV
+Static IR drop, VSS, 1.25 x virus power    <= 24 mV          2.55 mV                 3.59 mV
+Power at the virus workload                no limit          56.25 mW                56.79 mW
 DRC markers                                0                 0                       0
 LVS                                        clean             26 of 26                26 of 26
 Antenna nets                               0                 0                       0
@@ -319,32 +319,23 @@ BIST on the final netlist                  pass              pass               
 =============
 
 No item of the sign-off command is open, and ``signoff/pending`` is empty. The weaknesses below
-remain, with their figures from ``rel15``.
+remain, with their figures from ``rel18``.
 
 =====================================  ========================================================
 Item                                   Figure and cause
 =====================================  ========================================================
-``bo_clk`` and the byte tree           The byte gate buffers hang on the test clock mux's
-                                       output, which also drives the ``bo_clk`` pad: its load
-                                       rose from 0.107 to 0.289 pF, ``bo_clk`` leaves the pad
-                                       0.32 ns later at the fast corner, and ``bo_data`` hold
-                                       fell to +0.081 ns (+0.149 ns in release 2.0). The
-                                       largest ``byte_clk`` tree slew is 1,079 ps at the slow
-                                       corner; its sink slews stay at 113.5 ps at most.
-Clock padding                          209 padding cells on ``core_clk`` against release 1.1's
-                                       target of 100; the clock tree's workload power is
-                                       12.357 mW (11.748 mW in release 2.0).
-Timing margins                         Setup +0.193 ns (``pix_ready``'s output, the 16 mA pad
-                                       into the 5 pF board load), hold +0.079 ns at the fast
-                                       corner; the reset bypass gate drives seven loads with a
-                                       1.43 ns slew, which leaves +0.958 ns of recovery and
-                                       +0.630 ns on ``shift``'s reset path.
-Final database density                 Eight bins over 85%, up to 88.4%, north of the spine,
-                                       after the repair round's hold cells. Routing is clean
-                                       (0 router violations, DRC 0).
+Density in the north channel           86.8% after the tree and 88.8% at global routing at
+                                       the spare corner x 1,080 um, y 1,520 um, between the
+                                       north row buffers, where the register file and the SPI
+                                       slave stand (bound 85%). Routing is clean (DRC 0).
+``byte_clk`` insertion                 3.605 ns at the slow corner against the own target of
+                                       3.5 ns; sign-off's clock check passed.
+Timing margins                         Setup +0.203 ns (slow), hold +0.043 ns at the fast
+                                       corner; 29 path groups fell by more than 50 ps against
+                                       ``rel15``, the most ``byte_clk`` setup by 0.350 ns to
+                                       +1.649 ns.
 Exception check, shift mode            Runs on one thread, since on eight the timer's path
                                        search once returned a path 27 fs short of the worst.
-Mutation check                         Passes with 26 of 30. Four drawn mutants survive.
 Global placement of the state macros'  The placer misreads a turned macro's pins (design
 neighbours                             review I24); the flow places the cells on the state
                                        macros' pins itself before global placement
@@ -354,10 +345,10 @@ neighbours                             review I24); the flow places the cells on
 8. Spare cells and metal-only changes
 =====================================
 
-Release 2.0.1 carries spare cells for a later fix in metal only. They stand in clusters of one mix on
+Releases 2.0.1 and 2.2 carry spare cells for a later fix in metal only. They stand in clusters of one mix on
 the corners of the 40 um bins, so that every logic cell lies within 150 um (Manhattan) of a cluster.
 The 39 corners are committed in ``flow/spare_sites.txt``, which every build of release 2.0.1
-reads, so a later ECO finds the same clusters under the same names.
+and 2.2 reads, so a later ECO finds the same clusters under the same names.
 Each cluster holds the cells below, 21 cells and 303 um2.
 
 ==============================  =====  =================================================
@@ -398,43 +389,14 @@ A metal-only change takes these steps on the final database:
 3. Repair an antenna on the new wiring by a layer change of that wiring first. A spare diode
    beside the net serves second. A new diode changes the base layers, which ``[frozen]``
    ``base_layers`` refuses.
-4. Sign off with ``[frozen]`` keeping ``base_layers`` and the placement against release 2.0.1's
+4. Sign off with ``[frozen]`` keeping ``base_layers`` and the placement against the release's
    final database.
 
-9. Metal-only change of release 2.1
-====================================
+9. Package of release 2.2
+=========================
 
-Release 2.1 reconnects 26 of the 819 spare cells of release 2.0.1's final database. No cell is
-added, removed, moved or resized, and every layer below Metal1 is release 2.0.1's. The hand-off
-spare list (``jbe_chip.spares.csv``) names the signal of each used spare in its ``used_for`` column,
-from the committed map ``eco/stall_spares.csv``. The used spares by kind are listed below.
-
-========================  =====  ===================================================
-Kind                      Used   Function
-========================  =====  ===================================================
-``sg13g2_sdfrbp_1``       2      ``STALL[0]`` and ``STALL_EN[0]``, in scan chain 6
-``sg13g2_nand2_1``        9      the lanes' stall terms, the write and read decode
-``sg13g2_nor2_1``         6      the lanes' stall terms, the write and read decode
-``sg13g2_buf_4``          3      the lanes' stall terms to the register file, the
-                                 reset bypass net (``u_core.path_rst_n``'s seven loads)
-``sg13g2_mux2_1``         2      ``STALL_EN``'s next state, the read data bit
-``sg13g2_o21ai_1``        2      ``STALL``'s next state
-``sg13g2_a21o_1``         2      the read data bit 0 and the ``irq`` term
-========================  =====  ===================================================
-
-The two flip-flops stand between ``u_core.u_lane1.u_row_store.page_width[12]_reg`` and
-``page_width[9]_reg`` in chain 6, which now holds 568 flip-flops, so the tester program takes release 2.1's
-chain list. The spares were chosen on release 2.0.1's wiring: a held net over a used pin was routed
-again (26 nets), no clock net among them, and 94 nets were rerouted in all. The remaining 793
-spares keep their tie nets and places for a later change.
-
-The package of release 2.1 comes from its release run ``rel17`` (``make handoff HANDOFF_RUN=rel17
-LAYOUT_COMMIT=0151b1d``, 29 of 29 files in the manifest). That run's sign-off, with ``[frozen]``
-against release 2.0.1's final database, ended ``SIGNOFF PASS`` with ``--record`` and with
-``--release``. Its worst setup and hold slack (to the nanosecond's third digit), the own IR
-check's drop and the clock figures equal release 2.0.1's (sections 6 and 4.3), and sign-off's
-power is 56.80 mW against 56.79 mW. Of the paths that the change touched, the recovery of lane 1's
-row store at the slow corner rose from +0.958 to +1.959 ns and ``shift``'s reset path from +0.630
-to +0.843 ns, no other path group fell by more than 4 ps, and the paths through the used spares
-keep at least +0.354 ns. The reset bypass net's slew fell from 1.349 to 0.148 ns.
-
+Release 2.2 is a full-layer revision, so none of its spares is used: its spare list carries no
+``used_for`` column, and release 2.1's function is part of its RTL. Its chain 6 is stitched
+afresh, so the tester program takes release 2.2's chain list. The package comes from its release
+run ``rel18`` (``make handoff HANDOFF_RUN=rel18 LAYOUT_COMMIT=cf396be``, 29 of 29 files in the
+manifest), with the slow and fast timing models built on their corner's SPEF.
