@@ -190,7 +190,8 @@ tester follows the sequence below over SPI.
 
 Each lane's engine runs March C- (10N) on its four row buffers together and then on its state macro,
 2 x 2,560 operations. With the switch of BIST_EN before and after, ``BIST_DONE`` is set 5,139 core
-cycles after the start is accepted, or 37.5 us at 137 MHz. The registers and their bits are given in
+cycles after a decided start is accepted, or 37.5 us at 137 MHz, and 5,138 after a write that
+``SOFT_RESET`` at 1 accepts. The registers and their bits are given in
 the Lingen-JBE interface specification, sections 6.6 to 6.9 and 8.
 
 4.3 Clock insertion delay

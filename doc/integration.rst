@@ -49,8 +49,8 @@ bo_clk        68.5 MHz         forwarded by the chip with the byte data
 
 The image processor launches the pixel inputs on the rising edge of ``pix_clk`` and must have them at
 the pins within 4.5 ns. It samples ``pix_ready`` on the next rising edge. ``pix_clk`` may stop between
-pages. A BIST start is decided, and the coding path leaves a soft reset or a BIST hold, only while
-``pix_clk`` runs.
+pages. With ``SOFT_RESET`` at 0, a BIST start is decided, and the coding path leaves a soft reset or
+a BIST hold, only while ``pix_clk`` runs.
 
 ``bo_clk`` is the core clock divided by two and forwarded with the byte data through the same pad
 type. The host captures ``bo_data``, ``bo_lane``, ``bo_valid`` and ``bo_eos`` on every rising edge of

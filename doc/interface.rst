@@ -520,11 +520,12 @@ idle when ``BUSY`` is 0, the async FIFO is empty, and the byte FIFOs and the out
 empty. Otherwise the start is refused, ``STATUS.BIST_REFUSED`` is set, and nothing else changes.
 
 With ``SOFT_RESET`` at 0, the start is decided after ``pix_ready`` has been held at 0 and every
-transfer accepted before has reached the async FIFO, about 10 core cycles after the write while
-``pix_clk`` runs at 100 MHz. ``pix_ready`` rises again after a refusal. A start that arrives while
-another is being decided is refused. While ``pix_clk`` is stopped, the decision waits for it, or for
-a write of 1 to ``SOFT_RESET``, which accepts the start. ``BIST_DONE`` is set 5,139 core cycles after
-the start is accepted.
+transfer accepted before has reached the async FIFO, 9 to 11 core cycles after the write while
+``pix_clk`` runs at 100 MHz, and at most six ``pix_clk`` periods and three core cycles after it at a
+slower ``pix_clk``. ``pix_ready`` rises again after a refusal. A start that arrives while another is
+being decided is refused. While ``pix_clk`` is stopped, the decision waits for it, or for a write of 1
+to ``SOFT_RESET``, which accepts the start. ``BIST_DONE`` is set 5,139 core cycles after a decided
+start is accepted, and 5,138 after a write that ``SOFT_RESET`` at 1 accepts.
 
 An accepted start clears ``BIST_FAIL`` and sets ``BIST_BUSY``. From then until both lanes' engines
 have finished and released BIST_EN, the coding path is held in reset whatever ``SOFT_RESET`` holds, so
