@@ -47,6 +47,21 @@ export BALANCE_TAP_TARGET
 BALANCE_GATES ?=
 export BALANCE_GATES
 
+# Gap in um between neighbouring north row buffers (flow/macros.tcl,
+# release 2.2); empty keeps two halos (20 um)
+NORTH_ROW_GAP ?=
+export NORTH_ROW_GAP
+
+# "N Y": every Nth row of the north channel from Y um kept free during
+# global placement (flow/macro_fence.tcl, release 2.2); empty keeps none
+NORTH_KEEP_ROWS ?=
+export NORTH_KEEP_ROWS
+
+# 1 puts a buffer beside the test clock mux that drives the mux's loads
+# (flow/clock_tree.tcl, release 2.2); empty leaves them on the mux
+BYTE_MUX_BUFFER ?=
+export BYTE_MUX_BUFFER
+
 # 1 places the cells on the state macros' pins beside the pins and fixes
 # them for global placement (flow/macro_fence.tcl), which the global
 # placer needs since it misreads a turned macro's pins

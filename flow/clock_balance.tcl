@@ -22,8 +22,11 @@ if {[info exists ::env(BALANCE_DELAY_CELLS)]} {
 }
 
 # Optional padding of the ungated byte leaves up to the byte clock's
-# gated branches (BALANCE_BYTE_LEAVES=1), which arrive 0.5 to 0.7 ns
-# later. Off by default: tried at the tree stage only (runs/closure.rst).
+# gated branches (BALANCE_BYTE_LEAVES=1). Off by default. Release 2.2
+# sets it: with the byte mux buffer (flow/clock_tree.tcl) the byte gates
+# come up to 0.14 ns later than the byte taps' registers, the output
+# stage's ungated registers launch before bo_clk leaves its pad, and in
+# one trial the fast corner's port hold stood at -0.349 ns before repair.
 set ::balance_byte_leaves [expr {[info exists ::env(BALANCE_BYTE_LEAVES)] && $::env(BALANCE_BYTE_LEAVES) eq "1"}]
 
 # BALANCE_GATES=rehang: release 2.0.1's order of the gates' balance
@@ -160,6 +163,10 @@ foreach inst [concat $state_macros $row_buffers] {
 if {$::balance_rehang} {
     set byte_root_net [$block findNet clk_byte_root]
     set byte_mux_net [[[$block findInst u_core.u_clk_mux.u_mux] findITerm X] getNet]
+    # With BYTE_MUX_BUFFER=1 the buffer beside the mux drives them
+    if {[$block findNet clk_byte_mux] ne "NULL"} {
+        set byte_mux_net [$block findNet clk_byte_mux]
+    }
     set byte_gate_pins [dict create]
     foreach pin [$byte_root_net getITerms] {
         if {[$pin isInputSignal] && [[[$pin getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
@@ -530,9 +537,13 @@ proc ungated_latest {root arrivals} {
 }
 
 set byte_mux [$block findInst u_core.u_clk_mux.u_mux]
+set byte_hang_root [[$byte_mux findITerm X] getNet]
+if {[$block findNet clk_byte_mux] ne "NULL"} {
+    set byte_hang_root [$block findNet clk_byte_mux]
+}
 set hang_roots [list core [$block findNet clk_lane_west] core [$block findNet clk_lane_east] \
     core [$block findNet clk_gate_lane_west] core [$block findNet clk_gate_lane_east] \
-    byte [[$byte_mux findITerm X] getNet]]
+    byte $byte_hang_root]
 
 # Candidate nets with the latest ungated register of their clock, the
 # driver's arrival and location

@@ -281,10 +281,36 @@ foreach inst [$block getInsts] {
 set mux [$block findInst u_core.u_clk_mux.u_mux]
 set byte_net [[$mux findITerm X] getNet]
 
+# With BYTE_MUX_BUFFER=1 (release 2.2) the mux, a kept sg13g2_mux2_2,
+# drives one buffer beside it, and that buffer drives every load the mux
+# had: the byte root buffer, the bo_clk pad and, with
+# BALANCE_GATES=rehang, the byte gate buffers (flow/clock_balance.tcl).
+# Those loads span the die from the bo_clk pad on the east side to lane
+# 0's byte gates on the west. On the mux's own output in run rel18 they
+# made a net of 1,994 um and 0.414 pF, the mux's late delay was 0.97 ns
+# with a 1.31 ns slew at the slow corner, and byte_clk's insertion
+# 3.605 ns. Every byte path takes the buffer, so the gates' buffers
+# still start one stage ahead of the byte taps.
+if {[info exists ::env(BYTE_MUX_BUFFER)] && $::env(BYTE_MUX_BUFFER) eq "1"} {
+    set mux_loads {}
+    foreach pin [$byte_net getITerms] {
+        if {[$pin isInputSignal]} {
+            lappend mux_loads $pin
+        }
+    }
+    lassign [[$mux findITerm X] getAvgXY] found x y
+    set byte_mux_net [odb::dbNet_create $block clk_byte_mux]
+    $byte_mux_net setSigType CLOCK
+    add_clock_buffer clk_byte_mux $trunk_cell [microns $x] [microns $y] $byte_net $byte_mux_net
+    move_pins $mux_loads $byte_mux_net
+    set byte_net $byte_mux_net
+    puts [format "clock_tree: byte mux buffer for %d loads at %.1f %.1f" [llength $mux_loads] [microns $x] [microns $y]]
+}
+
 # The byte clock's registers lie in both lanes and at the east output.
 # One tree over all of them leaves long leaf wires into lane 0, so each
 # side gets a tap of its own behind a root buffer at the mux. The
-# bo_clk pad stays on the mux output.
+# bo_clk pad stays on the mux output (or the byte mux buffer's).
 lassign [[$mux findITerm X] getAvgXY] found mux_x mux_y
 set byte_root [odb::dbNet_create $block clk_byte_root]
 $byte_root setSigType CLOCK

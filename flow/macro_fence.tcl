@@ -184,3 +184,48 @@ if {$fence_count != 2} {
 set ::fence_fixed $fence_fixed
 set ::fence_reserved_count $fence_reserved_count
 puts "macro_fence: [llength $fence_fixed] cells fixed and $fence_reserved_count rows reserved for global placement"
+
+# With NORTH_KEEP_ROWS="N Y" (release 2.2) every Nth row of the north
+# channel, between the two inner north row buffers and from Y um up to
+# the core's north edge, is blocked during global placement as well.
+# The channel holds the register file and the SPI slave, and after the
+# global placer has filled it the tree stage adds the register file's
+# clock gates and leaf buffers beside their registers and both repair
+# stages their hold cells (about 10 points of a 40 um bin after the
+# tree and 3 more at global routing, run rel18). flow/macro_fence_drop.tcl
+# frees these rows with the band's, so that they are free for those cells.
+set ::north_kept {}
+if {[info exists ::env(NORTH_KEEP_ROWS)] && $::env(NORTH_KEEP_ROWS) ne ""} {
+    lassign $::env(NORTH_KEEP_ROWS) keep_every keep_from
+    set core [$fence_block getCoreArea]
+    set north {}
+    foreach inst [$fence_block getInsts] {
+        if {[string match RM_IHPSG13_1P_256x16* [[$inst getMaster] getName]] && [[$inst getBBox] yMin] > ([$core yMin] + [$core yMax]) / 2} {
+            lappend north [list [[$inst getBBox] xMin] [[$inst getBBox] xMax] [[$inst getBBox] yMin]]
+        }
+    }
+    set north [lsort -integer -index 0 $north]
+    set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
+    set channel {}
+    for {set i 0} {$i + 1 < [llength $north]} {incr i} {
+        set left [lindex $north $i]
+        set right [lindex $north [expr {$i + 1}]]
+        if {[lindex $left 1] <= $centre_x && [lindex $right 0] >= $centre_x} {
+            set channel [list [expr {[lindex $left 1] + round(10.0 * $fence_units)}] \
+                [expr {[lindex $right 0] - round(10.0 * $fence_units)}] \
+                [expr {[lindex $left 2] - round(10.0 * $fence_units)}]]
+        }
+    }
+    if {$channel eq ""} {
+        error "macro_fence: no north channel at the core's centre line"
+    }
+    lassign $channel keep_x0 keep_x1 keep_y0
+    set keep_y0 [expr {max($keep_y0, round($keep_from * $fence_units))}]
+    set row_h [[[lindex [$fence_block getRows] 0] getSite] getHeight]
+    set first [expr {[$core yMin] + int(ceil(double($keep_y0 - [$core yMin]) / $row_h)) * $row_h}]
+    for {set y [expr {$first + $row_h}]} {$y + $row_h <= [$core yMax]} {incr y [expr {$keep_every * $row_h}]} {
+        lappend ::north_kept [odb::dbBlockage_create $fence_block $keep_x0 $y $keep_x1 [expr {$y + $row_h}]]
+    }
+    puts [format "macro_fence: %d rows of the north channel (x %.2f to %.2f um) kept for global placement" \
+        [llength $::north_kept] [expr {double($keep_x0) / $fence_units}] [expr {double($keep_x1) / $fence_units}]]
+}

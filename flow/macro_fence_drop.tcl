@@ -43,4 +43,12 @@ foreach blockage [$fence_block getBlockages] {
 if {$fence_freed != $::fence_reserved_count} {
     error "macro_fence_drop: freed $fence_freed reserved rows, flow/macro_fence.tcl reserved $::fence_reserved_count"
 }
-puts "macro_fence_drop: released $fence_released cells, $fence_removed removed by the placer, $fence_freed reserved rows freed"
+# The north channel's kept rows (NORTH_KEEP_ROWS, flow/macro_fence.tcl)
+set north_freed 0
+if {[info exists ::north_kept]} {
+    foreach blockage $::north_kept {
+        odb::dbBlockage_destroy $blockage
+        incr north_freed
+    }
+}
+puts "macro_fence_drop: released $fence_released cells, $fence_removed removed by the placer, $fence_freed reserved rows freed, $north_freed north channel rows freed"

@@ -100,18 +100,31 @@ set south_y    $core_y
 set north_y    [expr {$core_y + $core_h - $row_h}]
 set step       [expr {$row_w + 2 * $halo}]
 
+# With NORTH_ROW_GAP (um, release 2.2) the two inner north row buffers
+# stand that far from the outer ones instead of two halos apart, which
+# widens the north channel between them by twice the difference. The
+# channel holds the register file, the SPI slave under its pads, two
+# spare clusters that the spare reach needs there, and the clock gates
+# and leaf buffers that the tree stage adds beside their registers; its
+# worst 40 um bin reached 88.8% at global routing in run rel18. A gap
+# between two row buffers holds no row, since both halos cover it.
+set north_step $step
+if {[info exists ::env(NORTH_ROW_GAP)] && $::env(NORTH_ROW_GAP) ne ""} {
+    set north_step [expr {$row_w + round($::env(NORTH_ROW_GAP) * $units)}]
+}
+
 lassign [dict get $lane_rows [lindex $states 0]] first second third fourth
 place $first  MX $core_x $south_y
 place $second MX [expr {$core_x + $step}] $south_y
 place $third  R0 $core_x $north_y
-place $fourth R0 [expr {$core_x + $step}] $north_y
+place $fourth R0 [expr {$core_x + $north_step}] $north_y
 
 set east_x [expr {$core_x + $core_w - $row_w}]
 lassign [dict get $lane_rows [lindex $states 1]] first second third fourth
 place $first  R180 $east_x $south_y
 place $second R180 [expr {$east_x - $step}] $south_y
 place $third  MY   $east_x $north_y
-place $fourth MY   [expr {$east_x - $step}] $north_y
+place $fourth MY   [expr {$east_x - $north_step}] $north_y
 
 # ------------------------------------------------------------------
 #  Channel blockages

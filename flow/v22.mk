@@ -5,8 +5,18 @@
 # Release 2.1's source (release 1.2's patches and 2.1's) with 2.2's
 # mends of the async FIFO and the BIST start (eco/v22_rtl.patch) and
 # their bench runs (eco/v22_tb.patch), in a copy in 2.2's build folder.
-# The layout is 2.0.1's flow on that copy: the same scripts, settings,
-# recorded outline and spare clusters.
+# The layout is 2.0.1's flow on that copy, with its recorded outline,
+# pads and spare clusters, and four settings of its own:
+#   BYTE_MUX_BUFFER=1      a buffer beside the test clock mux drives the
+#                          mux's loads (flow/clock_tree.tcl)
+#   BALANCE_BYTE_LEAVES=1  the ungated byte leaves are padded up to the
+#                          byte gates' branches (flow/clock_balance.tcl)
+#   NORTH_ROW_GAP=4        the inner north row buffers stand 4 um from
+#                          the outer ones (flow/macros.tcl)
+#   NORTH_KEEP_ROWS="4 0"  every fourth row of the north channel is kept
+#                          free in global placement (flow/macro_fence.tcl)
+# Run rel18, with 2.0.1's settings alone, missed byte_clk's insertion
+# target (3.605 ns) and the density bound in the north channel (88.8%).
 V22_DESIGN  := $(DESIGN)_v22
 V22_BUILD   ?= build/$(V22_DESIGN)
 V22_SRC     := $(V22_BUILD)/src
@@ -30,7 +40,7 @@ $(V22_JSON): design.json eco/design.py eco/common_toml.py signoff/jbe_chip.toml 
 v22-src: $(V22_JSON)
 
 V22_SETTINGS = OUTLINE_FIXED=$(V2_OUTLINE) BALANCE_GATES=rehang SPREAD_ALL_CELLS=1 SPREAD_REACH=25 SPREAD_BEFORE_BALANCE=1 \
-    RTL_FILES="$$(ls $(V22_SRC)/rtl/*.sv | tr '\n' ' ')" IR_RUN=$(V22_DESIGN)
+    BYTE_MUX_BUFFER=1 BALANCE_BYTE_LEAVES=1 NORTH_ROW_GAP=4 NORTH_KEEP_ROWS="4 0" RTL_FILES="$$(ls $(V22_SRC)/rtl/*.sv | tr '\n' ' ')" IR_RUN=$(V22_DESIGN)
 V22_MAKE = $(MAKE) --no-print-directory BUILD=$(V22_BUILD) SPARE_CELLS=1 SPARE_SITES=$(V2_SPARE_SITES) $(V22_SETTINGS)
 
 # Any target of the flow on 2.2's build: make v22-place, v22-grt,
