@@ -164,10 +164,20 @@ if {$step eq "repair"} {
     # drivers up to 39% more than the estimate (bf_eos[0] in r4), so
     # slew and capacitance are repaired 35% inside the limits here
     # (35 more buffers on r4), against 20% before routing.
+    # From the second round on, setup repair only sizes gates and swaps
+    # pins. In round 2 of trial t39p2 (release 2.2) the resizer's buffer
+    # removal and its rebuffering each stopped the session with a
+    # segmentation fault while building a buffered net from the global
+    # router (rsz::Resizer::makeBufferedNetGroute,
+    # grt::GlobalRouter::getPinGridPositions), with setup at +0.096 ns.
+    set setup_options {}
+    if {$round > 1} {
+        set setup_options [list -sequence "sizeup,swap"]
+    }
     estimate_parasitics -placement
     for {set pass 1} {$pass <= 3} {incr pass} {
         repair_design -slew_margin 35 -cap_margin 35 -verbose
-        repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose
+        repair_timing -setup -setup_margin 0.1 -repair_tns 100 -verbose {*}$setup_options
         detailed_placement
         estimate_parasitics -placement
         set slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
