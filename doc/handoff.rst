@@ -48,6 +48,13 @@ Address  Register      Bit  Field            Reset  Use
 0x0D     ``STALL_EN``  0    ``STALL_EN``     0      arms ``CODER_STALL`` and enables it onto ``irq``
 =======  ============  ===  ===============  =====  ===============================================
 
+Release 2.2 is a full-layer revision of release 2.1 that mends two faults present since release
+1.1: the async FIFO's bound on a held page start and the BIST start's race with a pixel transfer
+(Lingen-JBE interface specification, sections 2.2 and 8). Its function, registers, pins, pad ring,
+die and core are release 2.1's; the layout is new, its scan chains are stitched again (section
+4.1) and none of its spare cells is used (section 9). Its release run is ``rel20``, and its package
+supersedes release 2.1's.
+
 The pins, protocols and registers are specified in the Lingen-JBE interface specification. The board
 connections are described in the Lingen-JBE integration notes.
 
@@ -149,26 +156,25 @@ For a capture cycle (``scan_en`` at 0) the tester must pulse ``core_clk`` first 
 acknowledge synchronizer takes the new value of its ``pix_clk`` source, since that crossing has no
 hold check by design (``runs/scan_test.rst``).
 
-The chains of run ``rel15``, release 2.0.1, are listed below. They are stitched by location after
-placement and hold no spare flip-flop. Chains 1 and 2 leave on ``bo_data[1]`` and ``bo_data[2]``,
-where releases 1.2 and 2.0 left on ``bo_data[2]`` and ``bo_data[1]``; chains 6 and 7 leave on
-``bo_data[5]`` and ``bo_data[6]`` as in release 1.2 (release 2.0 had them the other way). The
-chain list of the release run's build folder (``scan_chains.txt``) governs the tester program.
+The chains of run ``rel20``, release 2.2, are listed below. They are stitched by location after
+placement and hold no spare flip-flop. Their scan ports are release 2.1's; the cells in each chain
+and their order are new, so the tester program takes release 2.2's chain list. The chain list of
+the release run's build folder (``scan_chains.txt``) governs the tester program.
 
 =======  ==================  ===============  =======
 Chain    Scan in             Scan out         Flops
 =======  ==================  ===============  =======
-0        pix_page_start      bo_data[0]       565
-1        pix_row_start       bo_data[1]       566
-2        pix_valid           bo_data[2]       566
-3        pix_data[0]         bo_data[3]       566
-4        pix_data[1]         bo_data[4]       566
-5        pix_data[2]         bo_data[7]       566
-6        pix_data[3]         bo_data[5]       566
-7        spi_mosi            bo_data[6]       566
+0        pix_page_start      bo_data[0]       568
+1        pix_row_start       bo_data[1]       568
+2        pix_valid           bo_data[2]       568
+3        pix_data[0]         bo_data[3]       569
+4        pix_data[1]         bo_data[4]       568
+5        pix_data[2]         bo_data[7]       568
+6        pix_data[3]         bo_data[5]       568
+7        spi_mosi            bo_data[6]       569
 =======  ==================  ===============  =======
 
-A full load takes 566 shift cycles, or 22.64 us at 25 MHz. The constraints time shift only, and no
+A full load takes 569 shift cycles, or 22.76 us at 25 MHz. The constraints time shift only, and no
 mode times the capture cycle. The scan simulation on the final netlist (``checks/scan_shift.sh``,
 with routed delays at the slow and fast corners) shifts ones, zeros and an alternating pattern
 through every chain, then loads a known pattern, captures once and unloads it.
@@ -198,20 +204,20 @@ the Lingen-JBE interface specification, sections 6.6 to 6.9 and 8.
 -------------------------
 
 The production tester's strobe timing assumes a core clock insertion delay of at most 3.5 ns from the
-``core_clk`` pad, with at most 0.6 ns of skew. On run ``rel15`` (release 2.0.1), the clock check
-measured the slow corner's figures below with the final report's extraction, and the clock report
-(``checks/clock_report.tcl``, run on ``rel15``'s final database after the run) the fast corner's
-beside them, with the fast corner's 12% less wire capacitance. ``core_clk`` holds 79 more pins
-than in release 1.2, 78 of them the spare flip-flops. Both clocks are within the bounds at every
-corner; release 2.0's figures were 0.452 and 0.170 ns of ``core_clk`` skew and 0.540 and 0.259 ns
-of ``byte_clk`` skew.
+``core_clk`` pad, with at most 0.6 ns of skew, and ``byte_clk`` is held to the same bounds. On run
+``rel20`` (release 2.2), the clock check (``checks/clock_skew.tcl``) measured the slow corner's
+figures below with the final report's extraction, and the clock report
+(``checks/clock_report.tcl``, one corner a session, run on ``rel20``'s final database after the
+run) the fast corner's beside them, with the fast corner's 12% less wire capacitance. Both clocks
+are within the bounds at both corners. ``byte_clk`` passes a buffer beside the test clock mux,
+which drives the byte tree and the ``bo_clk`` pad.
 
 ===========  =========  ==========  ==========  =========  ==========  ==========  =========
 Clock        Pins       Earliest    Latest      Skew       Earliest    Latest      Skew
                         slow        slow        slow       fast        fast        fast
 ===========  =========  ==========  ==========  =========  ==========  ==========  =========
-core_clk     4,417      2.114 ns    2.408 ns    0.294 ns   0.916 ns    1.030 ns    0.114 ns
-byte_clk     48         3.083 ns    3.141 ns    0.058 ns   1.291 ns    1.317 ns    0.026 ns
+core_clk     4,430      2.141 ns    2.464 ns    0.323 ns   0.937 ns    1.059 ns    0.122 ns
+byte_clk     48         2.612 ns    2.676 ns    0.064 ns   1.112 ns    1.186 ns    0.074 ns
 ===========  =========  ==========  ==========  =========  ==========  ==========  =========
 
 The Liberty views in the hand-off package carry the smallest and largest clock tree delay of
@@ -220,9 +226,11 @@ The Liberty views in the hand-off package carry the smallest and largest clock t
 5. Hand-off package
 ===================
 
-``make handoff`` writes release 2.0.1's package into ``build/jbe_chip_v2/handoff``, from its final
+``make handoff`` writes release 2.2's package into ``build/jbe_chip_v22/handoff``, from its final
 database, final netlist and GDS. The run name is the build folder's name unless ``HANDOFF_RUN`` is
-given, and the commit of the layout is given in ``LAYOUT_COMMIT``.
+given, and the commit of the layout is given in ``LAYOUT_COMMIT``. The manifest gives each view
+that the hand-off writes the commit of the checkout it ran in, so the package is written from a
+checkout of the layout commit without changes.
 
 .. code-block:: text
 
@@ -276,38 +284,39 @@ and the manifest are also copied into ``runs/handoff/`` to be committed with the
 6. Sign-off figures
 ===================
 
-The figures below are those of run ``rel18``, release 2.2: ``make signoff NUM_CORES=14
-SIGNOFF_ARGS=--record`` from a clean clone of ``cf396be`` with an empty build folder, one command
-without a stop (09:10:10 to 10:34:28), which built release 2.2, ran ``signoff run
+The figures below are those of run ``rel20``, release 2.2: ``make signoff NUM_CORES=7
+SIGNOFF_ARGS=--record`` from a clean clone of ``4f04fc2`` with an empty build folder, one command
+without a stop (18:17:24 to 20:30:22), which built release 2.2, ran ``signoff run
 signoff/jbe_chip_v22.toml --record`` and the project's checks on its final database, followed by
 ``signoff run --release`` on the same build. The design is signed off when the command ends
-``SIGNOFF PASS`` and every one of the project's own checks passes. Run ``rel18`` ends
-``SIGNOFF PASS``, but two own checks miss (the density after the tree and at global routing, and
-``byte_clk``'s insertion), so release 2.2 is not signed off. Release 2.0.1's figures (run
-``rel15``, signed off), whose base layers release 2.1 keeps, are given beside them.
+``SIGNOFF PASS`` and every one of the project's own checks passes. Run ``rel20`` ends ``SIGNOFF PASS`` with ``--record`` and every own check passes; the
+first ``--release`` on its build failed only its record item, because the record it compared
+was ``rel18``'s, and is run again against ``rel20``'s. Release 2.0.1's
+figures (run ``rel15``, signed off), whose base layers release 2.1 keeps, are given beside them.
 
 =========================================  ================  ======================  ===================
-Figure                                     Limit             Run ``rel18`` (2.2)     Run ``rel15`` (2.0.1)
+Figure                                     Limit             Run ``rel20`` (2.2)     Run ``rel15`` (2.0.1)
 =========================================  ================  ======================  ===================
 Sign-off verdict                           SIGNOFF PASS      SIGNOFF PASS, 29        SIGNOFF PASS, 29
                                                              checks passed           checks passed
-Release bars (``--release``)               SIGNOFF PASS      SIGNOFF PASS, 30        SIGNOFF PASS, 30
+Release bars (``--release``)               SIGNOFF PASS      29 passed, record run   SIGNOFF PASS, 30
+                                                             again (see above)
 Pad list against the delivered one         unchanged         51 of 51 pads equal     (frozen against 1.1)
-Setup slack, slow corner, func and bist    >= 0 ns           +0.203 ns               +0.193 ns
-Setup slack, slow corner, shift            >= 0 ns           +0.513 ns               +0.630 ns
-Hold slack, every corner and mode          >= 0 ns           +0.043 ns (fast)        +0.079 ns (fast)
-Core clock insertion delay from the pad    <= 3.5 ns         2.456 ns                2.408 ns
-Core clock skew                            <= 0.6 ns         0.265 ns                0.294 ns
-Byte clock insertion (own check)           <= 3.5 ns         3.605 ns, missed        3.141 ns
-Byte clock skew (own check)                <= 0.6 ns         0.173 ns                0.058 ns
-Worst 40 um bin, tree stage (own check)    <= 85%            86.8%, missed           83.7%
-Worst 40 um bin, global routing            <= 85%            88.8%, missed           84.6%
-Largest move, global routing               <= 30 um          20.6 um                 19.4 um
-BIST compare beside its macro (own check)  <= 150 um         119.5 um, 45.4 um       99.8 um, 52.1 um
-Spare clusters, reach to a cluster         <= 150 um         39, spare check passed  39, 143.7 um
-Static IR drop, VDD, 1.25 x virus power    <= 24 mV          3.81 mV                 3.98 mV
-Static IR drop, VSS, 1.25 x virus power    <= 24 mV          2.55 mV                 3.59 mV
-Power at the virus workload                no limit          56.25 mW                56.79 mW
+Setup slack, slow corner, func and bist    >= 0 ns           +0.187 ns               +0.193 ns
+Setup slack, slow corner, shift            >= 0 ns           +0.811 ns               +0.630 ns
+Hold slack, every corner and mode          >= 0 ns           +0.082 ns (fast)        +0.079 ns (fast)
+Core clock insertion delay from the pad    <= 3.5 ns         2.464 ns                2.408 ns
+Core clock skew                            <= 0.6 ns         0.323 ns                0.294 ns
+Byte clock insertion (own check)           <= 3.5 ns         2.676 ns                3.141 ns
+Byte clock skew (own check)                <= 0.6 ns         0.064 ns                0.058 ns
+Worst 40 um bin, tree stage (own check)    <= 85%            84.5%                   83.7%
+Worst 40 um bin, global routing            <= 85%            84.4%                   84.6%
+Largest move, global routing               <= 30 um          22.0 um                 19.4 um
+BIST compare beside its macro (own check)  <= 150 um         119.5 um, 50.7 um       99.8 um, 52.1 um
+Spare clusters, reach to a cluster         <= 150 um         39, 143.6 um            39, 143.7 um
+Static IR drop, VDD, 1.25 x virus power    <= 24 mV          3.65 mV                 3.98 mV
+Static IR drop, VSS, 1.25 x virus power    <= 24 mV          2.56 mV                 3.59 mV
+Power at the virus workload                no limit          56.60 mW                56.79 mW
 DRC markers                                0                 0                       0
 LVS                                        clean             26 of 26                26 of 26
 Antenna nets                               0                 0                       0
@@ -320,21 +329,22 @@ BIST on the final netlist                  pass              pass               
 =============
 
 No item of the sign-off command is open, and ``signoff/pending`` is empty. The weaknesses below
-remain, with their figures from ``rel18``.
+remain, with their figures from ``rel20``.
 
 =====================================  ========================================================
 Item                                   Figure and cause
 =====================================  ========================================================
-Density in the north channel           86.8% after the tree and 88.8% at global routing at
-                                       the spare corner x 1,080 um, y 1,520 um, between the
-                                       north row buffers, where the register file and the SPI
-                                       slave stand (bound 85%). Routing is clean (DRC 0).
-``byte_clk`` insertion                 3.605 ns at the slow corner against the own target of
-                                       3.5 ns; sign-off's clock check passed.
-Timing margins                         Setup +0.203 ns (slow), hold +0.043 ns at the fast
-                                       corner; 29 path groups fell by more than 50 ps against
-                                       ``rel15``, the most ``byte_clk`` setup by 0.350 ns to
-                                       +1.649 ns.
+Final database's bins                  No check bounds them: 4 bins over 85%, the worst 86.3%
+                                       at x 1,360 um, y 1,400 um, after the repair rounds'
+                                       hold cells (18 in that bin). Routing is clean (DRC 0).
+Timing margins                         Setup +0.187 ns (slow, ``pix_ready``'s output), hold
+                                       +0.082 ns at the fast corner; 14 path groups fell by
+                                       more than 50 ps against ``rel15``, the most
+                                       ``byte_clk`` setup at the typical corner by 0.172 ns
+                                       to +2.671 ns.
+Repair stage, second round             The resizer's buffer moves stop a session that starts
+                                       from a round's routed database; rounds after the first
+                                       size gates and swap pins only.
 Exception check, shift mode            Runs on one thread, since on eight the timer's path
                                        search once returned a path 27 fs short of the worst.
 Global placement of the state macros'  The placer misreads a turned macro's pins (design
@@ -397,7 +407,9 @@ A metal-only change takes these steps on the final database:
 =========================
 
 Release 2.2 is a full-layer revision, so none of its spares is used: its spare list carries no
-``used_for`` column, and release 2.1's function is part of its RTL. Its chain 6 is stitched
-afresh, so the tester program takes release 2.2's chain list. The package comes from its release
-run ``rel18`` (``make handoff HANDOFF_RUN=rel18 LAYOUT_COMMIT=cf396be``, 29 of 29 files in the
-manifest), with the slow and fast timing models built on their corner's SPEF.
+``used_for`` column, and release 2.1's function is part of its RTL. Its chains are stitched afresh
+(section 4.1), so the tester program takes release 2.2's chain list. The package comes from its
+release run ``rel20``, written from a checkout of ``4f04fc2`` without changes on ``rel20``'s
+build (``make handoff HANDOFF_RUN=rel20 LAYOUT_COMMIT=4f04fc2``, 29 of 29 files in the manifest,
+every view and copy given commit ``4f04fc2``), with the slow and fast timing models built on
+their corner's SPEF. Its pad list equals release 2.1's.

@@ -75,16 +75,16 @@ jbe_chip_v22,bench_page_c_transfers_behind_start,7
 jbe_chip_v22,bench_pixels_per_kcycle,1999
 jbe_chip_v22,bench_virus_end_ns,353489
 jbe_chip_v22,bench_virus_start_ns,2267
-jbe_chip_v22,cell_area_um2,583288
+jbe_chip_v22,cell_area_um2,580799
 jbe_chip_v22,core_area_um2,1.36238e+06
 jbe_chip_v22,die_area_um2,4.3264e+06
-jbe_chip_v22,excepted_endpoints,9398
+jbe_chip_v22,excepted_endpoints,9314
 jbe_chip_v22,exceptions,24
-jbe_chip_v22,hold_slack_ns,0.042577
+jbe_chip_v22,hold_slack_ns,0.082318
 jbe_chip_v22,max_delays_ns,7.299
 jbe_chip_v22,period_ns,7.299
-jbe_chip_v22,power_mw,56.2516
-jbe_chip_v22,setup_slack_ns,0.20252
+jbe_chip_v22,power_mw,56.5986
+jbe_chip_v22,setup_slack_ns,0.187329
 jbe_chip_v22,synth_cells,26893
-jbe_chip_v22,timed_endpoints,42063
-jbe_chip_v22,wire_length_um,1.67856e+06
+jbe_chip_v22,timed_endpoints,42024
+jbe_chip_v22,wire_length_um,1.67518e+06

@@ -11,7 +11,7 @@ The chip is one flat level, `jbe_chip`, with its 51-pad ring.
 <img src="runs/jbe_chip_v22_routed.png" alt="jbe_chip release 2.2, routed" width="420">
 
 The picture is release 2.2's routed die with its 39 spare clusters marked (`make v22-picture` on
-run `rel18`'s build). `runs/jbe_chip_v21_change.png` shows release 2.1's metal-only change on
+run `rel20`'s build). `runs/jbe_chip_v21_change.png` shows release 2.1's metal-only change on
 2.0.1's layout, `runs/jbe_chip_v2_routed.png` release 2.0.1's routed die and
 `runs/jbe_chip_routed.png` release 1.1's.
 
@@ -19,17 +19,17 @@ run `rel18`'s build). `runs/jbe_chip_v21_change.png` shows release 2.1's metal-o
 
 Release 2.2 mends the async FIFO's bound on a held page start and the BIST start's race with a
 pixel transfer, both present since release 1.1, builds the hand-off's corner models on their own
-parasitics and corrects the reason of the `rst_n` exception. It is a full-layer revision: release
-2.0.1's flow on 2.2's source, in 2.1's package. Its release run `rel18` is `make signoff
-NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean clone of `cf396be` with an empty build folder, run
-to its end without a stop or a change. `signoff run signoff/jbe_chip_v22.toml --record` ended
-**`SIGNOFF PASS`** (29 checks passed) and `signoff run --release` ended **`SIGNOFF PASS`** (30 checks passed, record 23 of 23) on the same build.
-Two own checks missed: the density bound of 85% per 40 um bin (86.8% after the tree, 88.8% at
-global routing, at the spare corner x 1,080 um, y 1,520 um in the north channel) and the own
-insertion target of 3.5 ns for `byte_clk` (3.605 ns at the slow corner). Release 2.2 is therefore
-**not signed off**, as release 2.0 was not for its density miss, and release 2.1 (run `rel17`)
-stays the signed-off release. What is closed and open is in [Closed and open in
-2.2](#closed-and-open-in-22).
+parasitics and corrects the reason of the `rst_n` exception. It is a full-layer revision in 2.1's
+package. Its release run `rel20` is `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record` in a clean
+clone of `4f04fc2` with an empty build folder, run to its end without a stop or a change.
+`signoff run signoff/jbe_chip_v22.toml --record` ended **`SIGNOFF PASS`** (29 checks passed,
+record written) and every own check of `make v22-checks` passed. The first `signoff run --release`
+on the same build ended `SIGNOFF FAIL` on one item, `record`'s `excepted_endpoints` (9,314 against
+9,398), because the `runs/signoff.csv` that it compared had been set back to `rel18`'s rows in the
+clone while it ran, for the hand-off's checkout without changes; its other 29 checks passed. A
+second `--release` against `rel20`'s record started at 20:55:51; until it ends, release 2.2's
+`--release` bar is open.
+What is closed and open is in [Closed and open in 2.2](#closed-and-open-in-22).
 
 ### Releases
 
@@ -41,7 +41,8 @@ stays the signed-off release. What is closed and open is in [Closed and open in
 | 2.0 | `a56bd18` | `rel14` | not signed off: `SIGNOFF PASS`, `--release` `SIGNOFF PASS`, the density at global routing missed (89.4%, bound 85%) |
 | 2.0.1 | `eeac52a` | `rel15` | signed off: `SIGNOFF PASS`, `--release` `SIGNOFF PASS`, every own check passed |
 | 2.1 | metal-only change on `eeac52a`'s layout, scripts of `0151b1d` | `rel17` | signed off: `SIGNOFF PASS`, `--release` `SIGNOFF PASS`, every own check passed |
-| 2.2 | `cf396be` | `rel18` | not signed off: `SIGNOFF PASS`, `--release` `SIGNOFF PASS`, the density after the tree and at global routing (86.8%, 88.8%, bound 85%) and `byte_clk`'s own insertion target (3.605 ns, target 3.5 ns) missed |
+| 2.2 (first layout) | `cf396be` | `rel18` | not signed off: `SIGNOFF PASS`, `--release` `SIGNOFF PASS`, the density after the tree and at global routing (86.8%, 88.8%) and `byte_clk`'s insertion (3.605 ns, target 3.5 ns) missed |
+| 2.2 | `4f04fc2` | `rel20` | `SIGNOFF PASS` (`--record`), every own check passed; `--release` ended `SIGNOFF FAIL` on the record item alone, against `rel18`'s record, and is being run again against `rel20`'s |
 
 This repository holds no tag. A tag, where one is set, marks a release's layout commit once and
 never moves; `v1.1` was set and moved three times before, which is why none is kept.
@@ -51,13 +52,14 @@ metal-only change (`flow/v21.mk`, `flow/v21_checks.mk`, `flow/v21_gatesim.mk`, `
 `eco/route_held.py`, `eco/splice.py`, `eco/stall_spares.csv` and the routed gate simulation's
 `checks/bench_sdf*`) runs as `make signoff` at commit `0151b1d` (run `rel17`; unchanged up to `27875b3`); release 1.2's
 ECO (`make signoff-eco`) runs at `07134c0`. `make v21-signoff` and `make signoff-eco` still name
-those flows here, and their sources are unchanged, but neither was run at this commit.
+those flows here, and their sources are unchanged, but neither was run at this commit. Release
+2.2's first layout (`rel18`) is `make signoff` at `cf396be`.
 
 ## Release 2.2
 
 Release 2.2 is a full-layer revision of release 2.1 that mends two faults of the RTL, both present
 since release 1.1, and two of the hand-off. It adds no function, and every register and pin is
-2.1's (design review, section 9, Z1 to Z6).
+2.1's (design review, section 9, Z1 to Z9).
 
 - The async FIFO's level now counts its head register (`jbe_async_fifo`): the write side counts
   against a release pointer that advances when the head register is popped, so a page start that
@@ -74,97 +76,139 @@ since release 1.1, and two of the hand-off. It adds no function, and every regis
   sized by release 1.1's rule) and `test=bist` the start swept over 65 offsets across a one-transfer
   page. Both runs fail on release 2.1's RTL (8 transfers behind the held page start where 7 are
   allowed; 8 of 65 pages lost).
-- The layout is release 2.0.1's flow on 2.2's copy, with the same scripts, settings, recorded
-  outline, pads and spare clusters (`flow/v22.mk`), signed off by `signoff/jbe_chip_v22.toml` with
-  release 2.0.1's limits. The pad list is checked against the delivered one
-  (`checks/pin_compare.py`).
-- The hand-off's slow and fast timing models are built on their corner's SPEF, and the reason of
-  the `rst_n` exception names the SPI slave's registers that it resets from the pad.
+- The layout is release 2.0.1's flow on 2.2's copy, with the recorded outline, the pads and the
+  spare clusters of `flow/spare_sites.txt`, and four settings of its own (`flow/v22.mk`), signed
+  off by `signoff/jbe_chip_v22.toml` with release 2.0.1's limits:
+  - `BYTE_MUX_BUFFER=1`: a buffer beside the test clock mux (`clk_byte_mux_buf`) drives the mux's
+    loads, the `bo_clk` pad, the byte root buffer and both byte gate buffers. On the kept
+    `sg13g2_mux2_2` alone they were 1,994 um of wire and 0.414 pF in `rel18`, the mux took 0.97 ns
+    and `byte_clk`'s insertion reached 3.605 ns (design review Z7).
+  - `BALANCE_BYTE_LEAVES=1`: the ungated byte leaves are padded up to the byte gates, which the
+    buffer left later than them, so that the output stage's registers do not launch before
+    `bo_clk` leaves its pad (Z8).
+  - `NORTH_KEEP_ROWS="4 0"`: every fourth row of the channel between the north row buffers is kept
+    free in global placement and freed after it, as the bands beside the state macros keep every
+    third row for their hold cells; the tree stage's clock gates and leaf buffers and the repairs'
+    hold cells then find room beside the register file (Z6).
+  - `NORTH_ROW_GAP=4`: the two inner north row buffers stand 4 um from the outer ones instead of
+    20, which widens that channel by 32 um of rows.
+- The repair stage's rounds after the first size gates and swap pins only, since the resizer's
+  buffer moves stopped a second round with a segmentation fault (Z9, `flow/eco.tcl`).
+- The pad list is checked against the delivered one (`checks/pin_compare.py`). The hand-off's slow
+  and fast timing models are built on their corner's SPEF, and the reason of the `rst_n` exception
+  names the SPI slave's registers that it resets from the pad.
 
 ### Runs of 2.2
 
-- `rel18` is the release run: `make signoff NUM_CORES=14 SIGNOFF_ARGS=--record` in a clean clone
-  of `cf396be` (`/work/rel18`, its build folder a link to an empty folder under `/var/cache`),
-  started at 09:10:10 and run to its end without a stop or a change; it ended at 10:34:28 (1 h 24 min) with exit status 2, since `make v22-checks` found two own checks missing (the density check and `checks/clock_skew.tcl`). The flow took about 55 minutes to its SDF files, `signoff run --record` 17 and `make v22-checks` the rest. `signoff run
-  --release` on its build, in a folder of its own (`-j 4`, beside `make v22-checks`), started at 10:20 and ended `SIGNOFF PASS` (30 passed) at 10:55:02.
-  The hand-off package comes from its build (`make handoff HANDOFF_RUN=rel18 LAYOUT_COMMIT=cf396be`,
-  29 of 29 files; `runs/handoff/` holds its manifest, pin list, equal to 2.1's, and spare list).
-- Eight trials of the flow to global routing came before it (`runs/release.rst`, section 26):
-  the first form of the FIFO mend failed sign-off's crossings check, and no trial that kept rows
-  free in the north channel or lengthened the global-route spread's reach met the density bound
-  at both the tree stage and global routing within the 30 um move bound. None of their settings
-  is in the flow.
-- A rehearsal of `.ci/run` in a fresh clone of `cf396be`, with a minimal environment and a HOME
-  that does not exist, on eight threads at low priority beside `rel18`, exited 0 in 596 s.
+- `rel20` is the release run: `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record` in a clean clone
+  of `4f04fc2` (`/work/rel20`, its build folder a link to an empty folder under `/var/cache`),
+  started at 18:17:24 and run to its end without a stop or a change; it ended at 20:30:22 (2 h 13 min) with exit
+  status 0. Seven threads, as in trial `t39p2`, whose placed and tree databases it repeats
+  exactly (the flow logs' hashes). The flow took 1 h 26 min to its SDF files, two repair rounds
+  (the first left one antenna net), `signoff run --record` 17 minutes and `make v22-checks` the
+  rest. `signoff run --release` on its build, in a folder of its own (`-j 4`, beside `make
+  v22-checks`), started at 20:07 and ended `SIGNOFF FAIL` at 20:48:13 on `record` alone (22 of 23 items; `excepted_endpoints` 9,314 against the 9,398 of `rel18`'s rows, which had been restored in the clone's `runs/signoff.csv` during the run); it is being run again against `rel20`'s record. The hand-off package comes from a clean checkout
+  of `4f04fc2` with `rel20`'s build (`make handoff HANDOFF_RUN=rel20 LAYOUT_COMMIT=4f04fc2`,
+  29 of 29 files, every view and copy given commit `4f04fc2`; `runs/handoff/` holds its manifest, pin list, equal to 2.1's, and spare list).
+- `rel19`, the same command at `b1bbdcb` (16:52:05), stopped at 17:57:41 in the repair stage's
+  second round, where the resizer ended its session with a segmentation fault (design review Z9);
+  it wrote no verdict. `4f04fc2` changes only the repair rounds after the first.
+- `rel18` (`cf396be`, 2.0.1's settings alone) ended `SIGNOFF PASS` but missed the density bound and
+  `byte_clk`'s insertion target, and is not signed off (`runs/release.rst`, section 26).
+- Trials between them traced both misses against 2.0.1, rebuilt to global routing (`r201`), and
+  tried the fixes to global routing (`t39`, `e1`, `e2`, `k3`, `k4`, `p1`, `p2`; `runs/release.rst`,
+  section 27). Only `p2`'s settings are in the flow.
+- A rehearsal of `.ci/run` in a fresh clone of `4f04fc2`, with a minimal environment and a HOME that
+  does not exist, on eight threads at low priority beside `rel20`, exited 0 in 689 s.
 
-### Release 2.1 against 2.2
+### 2.1, the first layout of 2.2 and 2.2
 
-The table compares `rel17` with `rel18`. Timing, power and area figures are sign-off's; the clock
-figures are the own check's (`checks/clock_skew.tcl`, slow corner).
+The table compares `rel17`, `rel18` and `rel20`. Timing, power and area figures are sign-off's;
+the clock figures are the own check's (`checks/clock_skew.tcl`, slow corner).
 
-| Figure | 2.1 (`rel17`) | 2.2 (`rel18`) |
-|---|---|---|
-| Cells after synthesis (sign-off) | 26,799 | 26,893 |
-| Setup, worst (slow) | +0.193 ns | +0.203 ns |
-| Hold, worst (fast) | +0.079 ns | +0.043 ns |
-| `shift` setup, worst (slow) | +0.843 ns | +0.513 ns |
-| `core_clk` insertion and skew (own check) | 2.408, 0.294 ns | 2.456, 0.265 ns |
-| `byte_clk` insertion and skew (own check, target 3.5 ns) | 3.141, 0.058 ns | **3.605**, 0.173 ns |
-| Worst 40 um bin: placement, tree stage, global routing (bound 85%) | 78.3%, 83.7%, 84.6% (`rel15`) | 79.6%, **86.8%**, **88.8%** |
-| Largest move: placement, tree stage, global routing (bound 30 um) | 21.6, 25.7, 19.4 um (`rel15`) | 15.9, 26.8, 20.6 um |
-| Power (sign-off), workload power | 56.80 mW, 46.066 mW | 56.25 mW, 45.510 mW |
-| IR drop, own (VDD, VSS) | 3.98, 3.59 mV | 3.81, 2.55 mV |
-| Wire length | 1.66984e6 um | 1.67856e6 um |
-| Repair rounds | (2.0.1: one, clean) | one, clean (setup +0.202, hold +0.085 ns, the flow's figures) |
+| Figure | 2.1 (`rel17`) | 2.2 first layout (`rel18`) | 2.2 (`rel20`) |
+|---|---|---|---|
+| Cells after synthesis (sign-off) | 26,799 | 26,893 | 26,893 |
+| Setup, worst (slow) | +0.193 ns | +0.203 ns | +0.187 ns |
+| Hold, worst (fast) | +0.079 ns | +0.043 ns | +0.082 ns |
+| `shift` setup, worst (slow) | +0.843 ns | +0.513 ns | +0.811 ns |
+| `core_clk` insertion and skew (own check) | 2.408, 0.294 ns | 2.456, 0.265 ns | 2.464, 0.323 ns |
+| `byte_clk` insertion and skew (own check, target 3.5 ns) | 3.141, 0.058 ns | **3.605**, 0.173 ns | 2.676, 0.064 ns |
+| Worst 40 um bin: placement, tree stage, global routing (bound 85%) | 78.3%, 83.7%, 84.6% (`rel15`) | 79.6%, **86.8%**, **88.8%** | 76.2%, 84.5%, 84.4% |
+| North channel's bins at global routing, average and worst | 80.8%, 84.6% (`r201`) | 80.8%, 88.8% | 63.5%, 79.5% |
+| Largest move: placement, tree stage, global routing (bound 30 um) | 21.6, 25.7, 19.4 um (`rel15`) | 15.9, 26.8, 20.6 um | 17.0, 21.8, 22.0 um |
+| Worst bins of the final database (not bounded, traced) | 88.4%, 8 over 85% (`rel15`) | 88.8%, 3 over 85% | 86.3%, 4 over 85% |
+| Power (sign-off), workload power | 56.80 mW, 46.066 mW | 56.25 mW, 45.510 mW | 56.60 mW, 45.874 mW |
+| IR drop, own (VDD, VSS) | 3.98, 3.59 mV | 3.81, 2.55 mV | 3.65, 2.56 mV |
+| Wire length | 1.66984e6 um | 1.67856e6 um | 1.6752e6 um |
+| Repair rounds | (2.0.1: one, clean) | one, clean | two: the first left one antenna net, the second clean (setup +0.187, hold +0.082 ns, the flow's figures) |
 
 ### Closed and open in 2.2
 
-Closed on `rel18`:
+Closed on `rel20`:
 - The async FIFO's bound: at most seven transfers are accepted behind a held page start, so
   PAGE_TAKEN and the capture of W and H come before the eighth (`test=page_taken`, 7 behind; 8 on
   2.1's RTL, where the run fails). The sustained rate is unchanged (1,999 pixels per 1,000 cycles).
 - The BIST start: no offset of the sweep loses the page (`test=bist`: 25 refused, 40 accepted; 8
   of 65 pages lost on 2.1's RTL, where the run fails). Sign-off's crossings check (12 of 12) lists
   the pause request and its acknowledge.
+- `byte_clk`'s insertion: 2.676 ns at the slow corner (skew 0.064 ns) and 1.186 ns at the fast
+  corner (0.074 ns), against 3.605 ns on `rel18`; traced to the test clock mux's net
+  (`runs/release.rst`, section 27; design review Z7, Z8).
+- The density bound: 76.2%, 84.5% and 84.4% at placement, after the tree and at global routing,
+  with moves of at most 22.0 um; the north channel's bins average 63.5% at global routing (Z6).
 - Sign-off of the layout: `SIGNOFF PASS` with `--record` (bench 17 of 17, coverage 3 of 3,
-  mutants 2 of 2, gatesim 24 of 24, equiv, rtl, crossings, slack 57 of 57, clocks 24 of 24,
-  electrical 28 of 28, LVS 26 of 26, DRC 3 of 3, IR) and `SIGNOFF PASS` (30 passed) with `--release`.
-- The hand-off's slow and fast models on their corner's SPEF; the hand-off note corrected.
-- The `rst_n` exception's reason; `constraints/exceptions.rst` written again from `rel18`'s
+  mutants 2 of 2, gatesim 24 of 24, equiv, rtl, crossings 12 of 12, slack 57 of 57, clocks 24 of
+  24, electrical 28 of 28, LVS 26 of 26, DRC 3 of 3, IR); the `--release` bar is not yet closed (see Open).
+- Own checks that passed on `rel20`'s final database: four-state, floorplan, routing layers, scan
+  shift and capture of the eight chains at both corners, BIST on the final netlist, the BIST compare
+  (119.5 and 50.7 um), exceptions in the three modes (160, 4,339 and 160 endpoints), the flow's
+  routed timing in every mode and corner, power runs (`test=workload` 45.874 mW), IR (3.65 and
+  2.56 mV at 57.342 mW), `SPARE CHECK PASS`, `SPARE SITES PASS`, `SPARE POWER PASS`, `MARGIN CHECK
+  PASS` against `rel15`'s record (14 groups fell by more than 50 ps, listed as falls; the largest
+  0.172 ns, `byte_clk` setup at the typical corner to +2.671 ns) and `PIN CHECK PASS` (51 pads
+  equal to the delivered list).
+- The hand-off's slow and fast models on their corner's SPEF; the package written from a checkout
+  of the layout commit without changes; the hand-off note true of 2.2's package (sections 1, 4.1,
+  4.3, 5, 6, 7 and 9).
+- The `rst_n` exception's reason; `constraints/exceptions.rst` written again from `rel20`'s
   exception reports.
-- The document corrections: the byte port's hold, the inactive lane at a page start, the BIST
-  length, the start of `bo_clk`, the framing table, `pix_clk`'s range and stop, `BUSY` and the
-  change between the page-size rules (interface specification, sections 1, 2.2, 2.3, 4, 6.6 and
-  8; specification, section 7.2; integration notes, section 3; hand-off note, section 4.2; design
-  review, S2 and S4).
-- Own checks that passed on `rel18`'s final database: four-state (9 of 9), floorplan, routing layers, scan shift and capture of the eight chains at both corners, BIST on the final netlist, the BIST compare (119.5 and 45.4 um), exceptions in the three modes, the flow's routed timing in every mode and corner, power runs (`test=workload` 45.510 mW), IR (3.81 and 2.55 mV at 56.887 mW), `SPARE CHECK PASS`, `SPARE SITES PASS`, `SPARE POWER PASS`, `MARGIN CHECK PASS` against `rel15`'s record (29 groups fell by more than 50 ps, listed as falls; the largest fall 0.350 ns, `byte_clk` setup to +1.649 ns) and `PIN CHECK PASS` (51 pads equal to the delivered list).
+- The document corrections of the BIST start: when a start is decided, at 100 MHz and at a slower
+  `pix_clk`, and `BIST_DONE`'s delay after a start that `SOFT_RESET` at 1 accepts (interface
+  specification, section 8; integration notes, section 3; hand-off note, section 4.2). The
+  figures were taken as given (9 to 11 core cycles, six `pix_clk` periods and three core cycles,
+  5,138 core cycles) and not measured again here; the bench's own figure is 5,015 cycles from the
+  write's SPI edge 23 (`test=bist`).
 
 Open:
-- The density bound: 86.8% after the tree and 88.8% at global routing in the bin at x 1,080 um,
-  y 1,520 um, a spare corner that stands over the bound by choice (design review G5) in the
-  channel between the north row buffers, which holds the register file and the SPI slave. With 94
-  more cells than 2.1 the channel's worst bins moved by up to 4 points; eight trials of kept rows
-  and a longer spread reach moved the overflow without removing it (`runs/release.rst`, section
-  26). The next step is the corner choice of `make v2-spare-sites` on a spare-free trial of 2.2,
-  which is not yet run.
-- `byte_clk`'s insertion at the slow corner is 3.605 ns against the own target of 3.5 ns (3.141 ns
-  in 2.1); sign-off's clock check, with its own bounds, passed. Its cause is not traced yet.
-- The hold margin at the fast corner fell from +0.079 to +0.043 ns, and `shift`'s setup from
-  +0.843 to +0.513 ns; both are not yet traced to their paths.
+- `signoff run --release` on `rel20`'s build against `rel20`'s record: the first ended `SIGNOFF
+  FAIL` on the record item alone, compared with `rel18`'s rows; the second is running.
+- The final database's bins, which no check bounds: 4 over 85%, the worst 86.3% at x 1,360 um,
+  y 1,400 um, after the repair rounds' hold cells (18 of them in that bin, 13 at global routing),
+  against 8 over 85% in 2.0.1 (`rel15`).
+- The repair stage's second round is a worked-round tool fault: the resizer's buffer moves stop a
+  session that starts from a round's routed database (design review Z9). The first round left one
+  antenna net (`net16731`, Metal2 ratio 308 against 200), which the router's repair did not clear in
+  three passes and the second round's new routing did.
 - The routed gate simulation with SDF delays, which release 2.1 ran for its two new runs, was not
   run on 2.2; sign-off's gatesim (zero-delay, synthesized and final netlists) passed.
-- `constraints/exceptions.rst`, section 3: the scan hops' hold was measured on run `c3f` and not
-  again on `rel18`.
+- `constraints/exceptions.rst`, section 2: the flow's hold cuts were traced on run `c3f` and not
+  again.
 - The BIST start waits for `pix_clk`: while it is stopped, a start is decided only by a write of 1
   to `SOFT_RESET` (integration notes, section 3).
 - `flow/v22.mk`'s rule that makes the patched copy repeats the eight lines of `v2-src` and
   `v21-src`; they were left as they are, so that the makefiles of 2.0.1 and 2.1 stay as they ran.
+- Release 2.2 runs at seven threads, the count of trial `t39p2`; at another count the placement
+  differs and the density and timing figures above are not known.
 
 
 ## Earlier releases
 
 Each release's full account, as the README gave it, is kept in `runs/release.rst`.
 
+- Release 2.2's first layout (run `rel18`, `cf396be`, not signed off) is 2.2's RTL on 2.0.1's flow
+  and settings alone; it missed the density bound (88.8% at global routing) and `byte_clk`'s
+  insertion target (3.605 ns) (`runs/release.rst`, section 26).
 - Release 2.1 (run `rel17`, signed off) adds the coder stall event (`STALL` at 0x0C, `STALL_EN` at
   0x0D) and buffers the reset bypass net as a metal-only change of 2.0.1's final database with 26
   spare cells (`runs/release.rst`, sections 22 to 24).
@@ -228,12 +272,12 @@ lock,design,bench` on release 1.1's source, makes release 2.2's copy (`make v22-
 `signoff run signoff/jbe_chip_v22.toml --only lock,design,bench,mutants,coverage` on it, and then
 2.2's flow through placement (`make v22-place`), `signoff run --early` on the placed database
 (`make v22-early`), the spare clusters against the committed list (`make v2-sites` on 2.2's
-placement) and the floorplan and density check (`make v22-fpcheck`). A rehearsal of `.ci/run` in a fresh clone of `cf396be`, with a minimal environment and a HOME that does not exist, on eight threads at low priority beside the release run `rel18`, exited 0 in 596 s. Later commits change documents, run records and the hand-off records.
+placement) and the floorplan and density check (`make v22-fpcheck`). A rehearsal of `.ci/run` in a fresh clone of `4f04fc2`, with a minimal environment and a HOME that does not exist, on eight threads at low priority beside the release run `rel20`, exited 0 in 689 s. Later commits change documents, run records and the hand-off records.
 
 | Command | Result |
 |---|---|
 | `make signoff` | release 2.2: its copy, the flow to its GDS and SDF files, `signoff run signoff/jbe_chip_v22.toml` and `make v22-checks` |
-| `make v22-src`, `make v22-place`, `make v22-final`, `make v22-outputs` | release 2.2's patched copy and design description; any stage of the flow on 2.2's build folder (`make v22-STAGE`), with the recorded outline, 2.0.1's settings and the spare clusters of `flow/spare_sites.txt`; every output |
+| `make v22-src`, `make v22-place`, `make v22-final`, `make v22-outputs` | release 2.2's patched copy and design description; any stage of the flow on 2.2's build folder (`make v22-STAGE`), with the recorded outline, 2.0.1's settings and 2.2's four, and the spare clusters of `flow/spare_sites.txt`; every output |
 | `make v22-early`, `make v22-fpcheck` | `signoff run --early` on 2.2's placed database (its own folder); floorplan and scan targets, worst bin and largest move (`FPCHECK_STAGES`) |
 | `make v22-signoff`, `make v22-checks` | 2.2's sign-off; every own check on its final database (release 1.1's set, the spare check, the clusters against the list, the spares' power, margins against `rel15`, the pad list against `runs/handoff/`) |
 | `make v22-margins`, `make v22-pins` | the margins against `rel15`'s record, falls over 50 ps listed; the pad list against the delivered one |
@@ -247,7 +291,7 @@ placement) and the floorplan and density check (`make v22-fpcheck`). A rehearsal
 | `tb/run_bench.sh` | release 1.1's bench runs in Verilator; on 2.2's copy (`build/jbe_chip_v22/src`) the thirteen runs of 2.2 |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` from the model |
 
-One `make signoff` rebuilds every result from committed files: 1 h 24 min on fourteen threads in `rel18` (2.1's took 2 h 43 min in `rel17` and 2.0.1's 1 h 53 min in `rel15`).
+One `make signoff` rebuilds every result from committed files: 2 h 13 min on seven threads in `rel20` (2.2's first layout took 1 h 24 min on fourteen in `rel18`, 2.1's 2 h 43 min in `rel17` and 2.0.1's 1 h 53 min in `rel15`). Release 2.2 is built at `NUM_CORES=7`, the count at which its layout was judged.
 
 ## Documents
 
