@@ -289,9 +289,8 @@ SIGNOFF_ARGS=--record`` from a clean clone of ``4f04fc2`` with an empty build fo
 without a stop (18:17:24 to 20:30:22), which built release 2.2, ran ``signoff run
 signoff/jbe_chip_v22.toml --record`` and the project's checks on its final database, followed by
 ``signoff run --release`` on the same build. The design is signed off when the command ends
-``SIGNOFF PASS`` and every one of the project's own checks passes. Run ``rel20`` ends ``SIGNOFF PASS`` with ``--record`` and every own check passes; the
-first ``--release`` on its build failed only its record item, because the record it compared
-was ``rel18``'s, and is run again against ``rel20``'s. Release 2.0.1's
+``SIGNOFF PASS`` and every one of the project's own checks passes. Run ``rel20`` ends ``SIGNOFF PASS``, every own check passes, and ``--release`` on its build
+ends ``SIGNOFF PASS`` against its record, so release 2.2 is signed off. Release 2.0.1's
 figures (run ``rel15``, signed off), whose base layers release 2.1 keeps, are given beside them.
 
 =========================================  ================  ======================  ===================
@@ -299,8 +298,7 @@ Figure                                     Limit             Run ``rel20`` (2.2)
 =========================================  ================  ======================  ===================
 Sign-off verdict                           SIGNOFF PASS      SIGNOFF PASS, 29        SIGNOFF PASS, 29
                                                              checks passed           checks passed
-Release bars (``--release``)               SIGNOFF PASS      29 passed, record run   SIGNOFF PASS, 30
-                                                             again (see above)
+Release bars (``--release``)               SIGNOFF PASS      SIGNOFF PASS, 30        SIGNOFF PASS, 30
 Pad list against the delivered one         unchanged         51 of 51 pads equal     (frozen against 1.1)
 Setup slack, slow corner, func and bist    >= 0 ns           +0.187 ns               +0.193 ns
 Setup slack, slow corner, shift            >= 0 ns           +0.811 ns               +0.630 ns

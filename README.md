@@ -23,12 +23,11 @@ parasitics and corrects the reason of the `rst_n` exception. It is a full-layer 
 package. Its release run `rel20` is `make signoff NUM_CORES=7 SIGNOFF_ARGS=--record` in a clean
 clone of `4f04fc2` with an empty build folder, run to its end without a stop or a change.
 `signoff run signoff/jbe_chip_v22.toml --record` ended **`SIGNOFF PASS`** (29 checks passed,
-record written) and every own check of `make v22-checks` passed. The first `signoff run --release`
-on the same build ended `SIGNOFF FAIL` on one item, `record`'s `excepted_endpoints` (9,314 against
-9,398), because the `runs/signoff.csv` that it compared had been set back to `rel18`'s rows in the
-clone while it ran, for the hand-off's checkout without changes; its other 29 checks passed. A
-second `--release` against `rel20`'s record started at 20:55:51; until it ends, release 2.2's
-`--release` bar is open.
+record written), every own check of `make v22-checks` passed, and `signoff run --release` on the
+same build ended **`SIGNOFF PASS`** (30 checks passed, record 23 of 23) against `rel20`'s record.
+Release 2.2 is **signed off** and replaces release 2.1 (run `rel17`) as the signed-off release. A
+first `--release` had failed only its record item, since the clone's `runs/signoff.csv` was set
+back to `rel18`'s rows during it.
 What is closed and open is in [Closed and open in 2.2](#closed-and-open-in-22).
 
 ### Releases
@@ -42,7 +41,7 @@ What is closed and open is in [Closed and open in 2.2](#closed-and-open-in-22).
 | 2.0.1 | `eeac52a` | `rel15` | signed off: `SIGNOFF PASS`, `--release` `SIGNOFF PASS`, every own check passed |
 | 2.1 | metal-only change on `eeac52a`'s layout, scripts of `0151b1d` | `rel17` | signed off: `SIGNOFF PASS`, `--release` `SIGNOFF PASS`, every own check passed |
 | 2.2 (first layout) | `cf396be` | `rel18` | not signed off: `SIGNOFF PASS`, `--release` `SIGNOFF PASS`, the density after the tree and at global routing (86.8%, 88.8%) and `byte_clk`'s insertion (3.605 ns, target 3.5 ns) missed |
-| 2.2 | `4f04fc2` | `rel20` | `SIGNOFF PASS` (`--record`), every own check passed; `--release` ended `SIGNOFF FAIL` on the record item alone, against `rel18`'s record, and is being run again against `rel20`'s |
+| 2.2 | `4f04fc2` | `rel20` | signed off: `SIGNOFF PASS`, `--release` `SIGNOFF PASS`, every own check passed |
 
 This repository holds no tag. A tag, where one is set, marks a release's layout commit once and
 never moves; `v1.1` was set and moved three times before, which is why none is kept.
@@ -107,7 +106,7 @@ since release 1.1, and two of the hand-off. It adds no function, and every regis
   exactly (the flow logs' hashes). The flow took 1 h 26 min to its SDF files, two repair rounds
   (the first left one antenna net), `signoff run --record` 17 minutes and `make v22-checks` the
   rest. `signoff run --release` on its build, in a folder of its own (`-j 4`, beside `make
-  v22-checks`), started at 20:07 and ended `SIGNOFF FAIL` at 20:48:13 on `record` alone (22 of 23 items; `excepted_endpoints` 9,314 against the 9,398 of `rel18`'s rows, which had been restored in the clone's `runs/signoff.csv` during the run); it is being run again against `rel20`'s record. The hand-off package comes from a clean checkout
+  v22-checks`), started at 20:07 and ended `SIGNOFF FAIL` at 20:48:13 on `record` alone (22 of 23 items; `excepted_endpoints` 9,314 against the 9,398 of `rel18`'s rows, which had been restored in the clone's `runs/signoff.csv` during the run); a second `--release` against `rel20`'s rows (`-j 12`, 20:55:51 to 21:09:43) ended `SIGNOFF PASS` (30 passed, record 23 of 23). The hand-off package comes from a clean checkout
   of `4f04fc2` with `rel20`'s build (`make handoff HANDOFF_RUN=rel20 LAYOUT_COMMIT=4f04fc2`,
   29 of 29 files, every view and copy given commit `4f04fc2`; `runs/handoff/` holds its manifest, pin list, equal to 2.1's, and spare list).
 - `rel19`, the same command at `b1bbdcb` (16:52:05), stopped at 17:57:41 in the repair stage's
@@ -159,7 +158,7 @@ Closed on `rel20`:
   with moves of at most 22.0 um; the north channel's bins average 63.5% at global routing (Z6).
 - Sign-off of the layout: `SIGNOFF PASS` with `--record` (bench 17 of 17, coverage 3 of 3,
   mutants 2 of 2, gatesim 24 of 24, equiv, rtl, crossings 12 of 12, slack 57 of 57, clocks 24 of
-  24, electrical 28 of 28, LVS 26 of 26, DRC 3 of 3, IR); the `--release` bar is not yet closed (see Open).
+  24, electrical 28 of 28, LVS 26 of 26, DRC 3 of 3, IR) and `SIGNOFF PASS` (30 passed, record 23 of 23) with `--release` against `rel20`'s record.
 - Own checks that passed on `rel20`'s final database: four-state, floorplan, routing layers, scan
   shift and capture of the eight chains at both corners, BIST on the final netlist, the BIST compare
   (119.5 and 50.7 um), exceptions in the three modes (160, 4,339 and 160 endpoints), the flow's
@@ -181,8 +180,6 @@ Closed on `rel20`:
   write's SPI edge 23 (`test=bist`).
 
 Open:
-- `signoff run --release` on `rel20`'s build against `rel20`'s record: the first ended `SIGNOFF
-  FAIL` on the record item alone, compared with `rel18`'s rows; the second is running.
 - The final database's bins, which no check bounds: 4 over 85%, the worst 86.3% at x 1,360 um,
   y 1,400 um, after the repair rounds' hold cells (18 of them in that bin, 13 at global routing),
   against 8 over 85% in 2.0.1 (`rel15`).
