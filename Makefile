@@ -84,7 +84,7 @@ FLOORPLAN  := $(BUILD)/floorplan.odb
 PLACED     := $(BUILD)/placed.odb
 
 
-.PHONY: all synth floorplan place cts grt route eco final gds signoff checks timing report picture picture-routed eco-picture early fpcheck bist-compare clean \
+.PHONY: all synth floorplan place cts grt route eco final gds signoff checks timing report picture picture-routed eco-picture early fpcheck bist-compare pad-straps-bad-input tm2-wide-test clean \
     eco-src eco-synth eco-patch eco-route eco-final eco-gds eco-checks eco-handoff eco-xor rebuild-check margins margins-record signoff-base \
     signoff-eco handoff base-handoff v2-src v2-outputs v2-signoff v2-checks v2-spares v2-margins v2-handoff v2-picture \
     v2-spare-trial v2-spare-sites v2-sites v21-src v21-synth v21-patch v21-route v21-final v21-outputs \
@@ -178,7 +178,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Each stage starts again when its own scripts change. A change to the
 # settings or the constraints starts the layout afresh.
 FLOORPLAN_SOURCES := flow/config.mk flow/protect.tcl flow/pads.tcl flow/tracks.tcl \
-    flow/scan.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/fastroute.tcl flow/set_rc.tcl \
+    flow/scan.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/pad_straps.tcl flow/fastroute.tcl flow/set_rc.tcl \
     $(wildcard constraints/*.sdc)
 PLACE_SOURCES := flow/place_repair.tcl flow/macro_fence.tcl flow/macro_edge.tcl flow/macro_fence_drop.tcl \
     $(if $(SPARE_CELLS),flow/spares_place.tcl flow/spares.tcl $(SPARE_SITES))
@@ -361,6 +361,17 @@ fpcheck: $(FPCHECK_DBS)
 	FLOORPLAN_DB=$(FLOORPLAN) PLACED_DB=$(PLACED) FLOW_CONFIG=flow/config.mk \
 	    openroad -no_init -no_splash -threads $(NUM_CORES) -exit flow/check_floorplan.tcl
 	openroad -python -no_splash -exit flow/check_density.py $(foreach s,$(FPCHECK_STAGES),$(DENSITY_$(s)))
+
+# The PDN stage's TopMetal2 step (flow/pad_straps.tcl) stops on a grid
+# with a pair under the spacing beside a wide line
+# (flow/pad_straps_bad_input.tcl), and the own deck checks/tm2_wide.drc
+# marks the cases that break that spacing and no other
+# (checks/tm2_wide_test.py)
+pad-straps-bad-input: $(FLOORPLAN)
+	IN_DB=$(FLOORPLAN) openroad -no_init -no_splash -exit flow/pad_straps_bad_input.tcl
+
+tm2-wide-test:
+	python3 checks/tm2_wide_test.py $(BUILD)/tm2_wide_test
 
 # Each lane's BIST state compare beside its macro (checks/bist_compare.tcl),
 # on the placed database or BIST_COMPARE_DB

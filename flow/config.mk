@@ -46,6 +46,8 @@ export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan.tcl
 export MACRO_PLACEMENT_TCL   = $(FLOW_DIR)/macros.tcl
 export TAPCELL_TCL           = $(FLOW_DIR)/rows.tcl
 export PDN_TCL               = $(FLOW_DIR)/pdn.tcl
+# Pad connections that reach no ring removed, TopMetal2 spacing held
+export POST_PDN_TCL          = $(FLOW_DIR)/pad_straps.tcl
 
 export DONT_BUFFER_PORTS     = 1
 export REMOVE_ABC_BUFFERS    = 1

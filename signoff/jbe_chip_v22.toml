@@ -15,6 +15,11 @@ synth = "$v22/synth.v"
 odb   = "$v22/final.odb"
 gds   = "$v22/jbe_chip.gds"
 
+# The kit's recommended TopMetal2 spacing beside a wide line (TM2.bR),
+# which the sign-off deck does not report, as an own deck
+[decks]
+own = ["checks/tm2_wide.drc"]
+
 # ------------------------------------------------------------------
 #  Clock-domain crossings
 # ------------------------------------------------------------------
