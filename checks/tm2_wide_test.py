@@ -61,7 +61,8 @@ def markers(work, name, first, second):
 def main():
     if len(sys.argv) != 2:
         raise SystemExit("usage: tm2_wide_test.py WORK_DIR")
-    work = sys.argv[1]
+    # KLayout takes a relative report path as relative to the layout
+    work = os.path.abspath(sys.argv[1])
     os.makedirs(work, exist_ok=True)
     failed = 0
     for name, first, second, expected in CASES:

@@ -849,7 +849,8 @@ that covers each.
      - Sign-off's exceptions check; ``checks/exceptions.tcl`` in ``make v22-checks``;
        ``constraints/exceptions.rst``.
 
-The implementation found five more faults. Z5 to Z9 are fixed in release 2.2:
+The implementation found six more faults. Z5 to Z9 are fixed in release 2.2 and Z10 in release
+2.2.1, which is 2.2's design laid out again with the grid step that mends it:
 
 .. list-table::
    :header-rows: 1
@@ -901,3 +902,19 @@ The implementation found five more faults. Z5 to Z9 are fixed in release 2.2:
        after the first is needed only for a miss that the first left, here one antenna net.
      - Worked round: from the second round on, setup repair only sizes gates and swaps pins
        (flow/eco.tcl). The tool's fault itself stays; a session that stops still fails the stage.
+   * - Z10
+     - The grid generator joins the ring to the pad ring's supply rails with TopMetal2 straps over
+       the pads and fillers. Where a TopMetal1 core strap of the other net crosses the ring under a
+       strap's end, it can place no via stack to the ring, and it leaves the strap with its via to
+       the pad rail alone: 18 such straps on 2.2's floorplan, none of them carrying current. Two,
+       over the south fillers at x 991.665 and 1,041.665 um, stood 4.005 um from a VDD strap
+       8.33 um wide over a parallel run of 52.78 um, under the 5.0 um of the kit's recommended
+       rule TM2.bR. The technology LEF carries only the 2.0 um spacing, so the grid generator kept
+       none of it, and sign-off's DRC passed release 2.2's GDS (``rel20``, 3 of 3) with both
+       pairs in it.
+     - Fixed: the PDN stage removes every TopMetal2 pad connection that has no via to a ring of
+       its net, with its via, and stops if any two TopMetal2 supply shapes are still under the
+       spacing beside a wide line (flow/pad_straps.tcl). Covered by the own deck
+       ``checks/tm2_wide.drc`` in sign-off (``own/tm2_wide``), the step's stop on a bad grid
+       (``make v22-pad-straps-bad-input``) and the deck's cases (``make tm2-wide-test``), both in
+       CI.
