@@ -63,3 +63,40 @@ Macro supply pin shapes reached   552 of 672       672 of 672
 
 The drop at the virus power, via current density and the grid's DRC
 are not run at this stage.
+
+4. Pad connections without a ring via
+--------------------------------------
+
+The grid generator joins the ring to the pad ring's supply rails with
+TopMetal2 straps over the pads and fillers, one or two to each cell
+(8.33 um wide over a 50 um filler). Each strap
+needs a via stack from TopMetal2 to its ring side on Metal5. Where a
+TopMetal1 core strap of the other net crosses the ring under the
+strap's end, the stack cannot be placed; the generator then slides the
+strap along the rail to an unblocked place or, finding none, leaves it
+with its via to the pad rail alone. Such a strap carries no current.
+
+The PDN stage removes every TopMetal2 pad connection that has no via to
+a ring of its net, with its via, and then stops if any two TopMetal2
+supply shapes are closer than the kit's recommended spacing beside a
+wide line (TM2.bR: 5.0 um beside a line wider than 5.0 um over a
+parallel run of more than 50.0 um), which the technology LEF does not
+carry (``flow/pad_straps.tcl``, the flow's ``POST_PDN_TCL``). Its
+report is ``pad_straps.txt`` in the flow's report folder. On release
+2.2.1's floorplan (run ``rel21``):
+
+======================================  =====  =====  =====  =====
+Figure                                  North  South  East   West
+======================================  =====  =====  =====  =====
+Pad connections without a ring via      10     8      0      0
+======================================  =====  =====  =====  =====
+
+The 143 other TopMetal2 straps that reach out of the core are kept,
+and no pair of the 149 TopMetal2 supply shapes is under the spacing. Two of the removed straps, over the south
+fillers at x 991.665 and 1,041.665 um, stood 4.005 um from a VDD strap
+8.33 um wide over 52.78 um. On the east and west sides the straps run
+along TopMetal2's own direction and every one reaches its ring.
+
+The floorplan check's ``supply_pads_joined`` item (a strap within
+200 um of every core supply pad) passes without them on the placed
+database of the CI rehearsal of ``38e581d``.
