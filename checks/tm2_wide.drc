@@ -20,10 +20,9 @@ run   = 50.0
 
 topmetal2 = input(134, 0)
 # What survives shrinking by half the width and growing back is wider
-# than the width. The check is transparent: a wide line's own edge in
-# the first input lies on its edge in the second and would otherwise
-# shield it from a neighbour (shielded, two straps 4.005 um apart over
-# 52.78 um gave no marker).
+# than the width. The check is transparent (no shielding): shielded, it
+# gave no marker for two straps 8.33 um wide, 4.005 um apart over
+# 52.78 um, the first case of checks/tm2_wide_test.py.
 wide_lines = topmetal2.sized(-wide / 2).sized(wide / 2)
 topmetal2.sep(wide_lines, space.um, projection_limits(run.um + 0.001.um, nil), transparent).output(
   "TM2.bR", "TopMetal2 space beside a line wider than #{wide} um, over a parallel run of more than #{run} um: #{space} um")

@@ -52,8 +52,14 @@ Release 2.2 is a full-layer revision of release 2.1 that mends two faults presen
 1.1: the async FIFO's bound on a held page start and the BIST start's race with a pixel transfer
 (Lingen-JBE interface specification, sections 2.2 and 8). Its function, registers, pins, pad ring,
 die and core are release 2.1's; the layout is new, its scan chains are stitched again (section
-4.1) and none of its spare cells is used (section 9). Its release run is ``rel20``, and its package
-supersedes release 2.1's.
+4.1) and none of its spare cells is used (section 9). Its release run was ``rel20``.
+
+Release 2.2.1 is release 2.2's design laid out again with one change to the power grid: the
+TopMetal2 straps that join the ring to the pad ring's supply rails and have no via to the ring are
+removed, since two of them stood 4.005 um from a wide strap, under the kit's recommended TopMetal2
+spacing (TM2.bR). Its function, registers, pins, pad ring, die, core, netlists, scan chains and
+spare cells are release 2.2's. Its release run is ``rel21``, and its package supersedes release
+2.2's, whose GDS breaks that rule at two places.
 
 The pins, protocols and registers are specified in the Lingen-JBE interface specification. The board
 connections are described in the Lingen-JBE integration notes.
@@ -156,9 +162,10 @@ For a capture cycle (``scan_en`` at 0) the tester must pulse ``core_clk`` first 
 acknowledge synchronizer takes the new value of its ``pix_clk`` source, since that crossing has no
 hold check by design (``runs/scan_test.rst``).
 
-The chains of run ``rel20``, release 2.2, are listed below. They are stitched by location after
-placement and hold no spare flip-flop. Their scan ports are release 2.1's; the cells in each chain
-and their order are new, so the tester program takes release 2.2's chain list. The chain list of
+The chains of run ``rel21``, release 2.2.1, are listed below, the same as release 2.2's. They are
+stitched by location after placement and hold no spare flip-flop. Their scan ports are release
+2.1's; the cells in each chain and their order are new in 2.2, so the tester program takes release
+2.2.1's chain list. The chain list of
 the release run's build folder (``scan_chains.txt``) governs the tester program.
 
 =======  ==================  ===============  =======
@@ -205,9 +212,9 @@ the Lingen-JBE interface specification, sections 6.6 to 6.9 and 8.
 
 The production tester's strobe timing assumes a core clock insertion delay of at most 3.5 ns from the
 ``core_clk`` pad, with at most 0.6 ns of skew, and ``byte_clk`` is held to the same bounds. On run
-``rel20`` (release 2.2), the clock check (``checks/clock_skew.tcl``) measured the slow corner's
+``rel21`` (release 2.2.1), the clock check (``checks/clock_skew.tcl``) measured the slow corner's
 figures below with the final report's extraction, and the clock report
-(``checks/clock_report.tcl``, one corner a session, run on ``rel20``'s final database after the
+(``checks/clock_report.tcl``, one corner a session, run on ``rel21``'s final database after the
 run) the fast corner's beside them, with the fast corner's 12% less wire capacitance. Both clocks
 are within the bounds at both corners. ``byte_clk`` passes a buffer beside the test clock mux,
 which drives the byte tree and the ``bo_clk`` pad.
@@ -226,7 +233,7 @@ The Liberty views in the hand-off package carry the smallest and largest clock t
 5. Hand-off package
 ===================
 
-``make handoff`` writes release 2.2's package into ``build/jbe_chip_v22/handoff``, from its final
+``make handoff`` writes release 2.2.1's package into ``build/jbe_chip_v22/handoff``, from its final
 database, final netlist and GDS. The run name is the build folder's name unless ``HANDOFF_RUN`` is
 given, and the commit of the layout is given in ``LAYOUT_COMMIT``. The manifest gives each view
 that the hand-off writes the commit of the checkout it ran in, so the package is written from a
@@ -284,17 +291,19 @@ and the manifest are also copied into ``runs/handoff/`` to be committed with the
 6. Sign-off figures
 ===================
 
-The figures below are those of run ``rel20``, release 2.2: ``make signoff NUM_CORES=7
-SIGNOFF_ARGS=--record`` from a clean clone of ``4f04fc2`` with an empty build folder, one command
-without a stop (18:17:24 to 20:30:22), which built release 2.2, ran ``signoff run
+The figures below are those of run ``rel21``, release 2.2.1: ``make signoff NUM_CORES=7
+SIGNOFF_ARGS=--record`` from a clean clone of ``5199d12`` with an empty build folder, one command
+without a stop (08:38:28 to 10:24:07), which built release 2.2.1, ran ``signoff run
 signoff/jbe_chip_v22.toml --record`` and the project's checks on its final database, followed by
 ``signoff run --release`` on the same build. The design is signed off when the command ends
-``SIGNOFF PASS`` and every one of the project's own checks passes. Run ``rel20`` ends ``SIGNOFF PASS``, every own check passes, and ``--release`` on its build
-ends ``SIGNOFF PASS`` against its record, so release 2.2 is signed off. Release 2.0.1's
-figures (run ``rel15``, signed off), whose base layers release 2.1 keeps, are given beside them.
+``SIGNOFF PASS`` and every one of the project's own checks passes. Run ``rel21`` ends ``SIGNOFF
+PASS``, every own check passes, and ``--release`` on its build ends ``SIGNOFF PASS`` against its
+record, so release 2.2.1 is signed off. Every figure of release 2.2 (run ``rel20``) was the same
+but the TopMetal2 spacing, broken at two places. Release 2.0.1's figures (run ``rel15``, signed
+off), whose base layers release 2.1 keeps, are given beside them.
 
 =========================================  ================  ======================  ===================
-Figure                                     Limit             Run ``rel20`` (2.2)     Run ``rel15`` (2.0.1)
+Figure                                     Limit             Run ``rel21`` (2.2.1)   Run ``rel15`` (2.0.1)
 =========================================  ================  ======================  ===================
 Sign-off verdict                           SIGNOFF PASS      SIGNOFF PASS, 29        SIGNOFF PASS, 29
                                                              checks passed           checks passed
@@ -316,6 +325,8 @@ Static IR drop, VDD, 1.25 x virus power    <= 24 mV          3.65 mV            
 Static IR drop, VSS, 1.25 x virus power    <= 24 mV          2.56 mV                 3.59 mV
 Power at the virus workload                no limit          56.60 mW                56.79 mW
 DRC markers                                0                 0                       0
+TM2.bR spacing, kit's recommended rule     5.0 um beside a   0 markers (own deck     not checked
+                                           line over 5.0 um  in sign-off)
 LVS                                        clean             26 of 26                26 of 26
 Antenna nets                               0                 0                       0
 Scan shift, eight chains                   all pass          8 of 8, slow and fast   8 of 8, slow and fast
@@ -327,14 +338,20 @@ BIST on the final netlist                  pass              pass               
 =============
 
 No item of the sign-off command is open, and ``signoff/pending`` is empty. The weaknesses below
-remain, with their figures from ``rel20``.
+remain, with their figures from ``rel21``.
 
 =====================================  ========================================================
 Item                                   Figure and cause
 =====================================  ========================================================
 Final database's bins                  No check bounds them: 4 bins over 85%, the worst 86.3%
                                        at x 1,360 um, y 1,400 um, after the repair rounds'
-                                       hold cells (18 in that bin). Routing is clean (DRC 0).
+                                       hold cells (18 in that bin on ``rel20``). Routing is
+                                       clean (DRC 0).
+TopMetal2 rule as the kit writes it    The kit's TM2.bR, shielded, gave no marker for two
+                                       straps 4.005 um apart over 52.78 um, and sign-off's
+                                       DRC passed release 2.2's GDS with two such pairs. The
+                                       own deck ``checks/tm2_wide.drc``, transparent, runs
+                                       beside it in sign-off.
 Timing margins                         Setup +0.187 ns (slow, ``pix_ready``'s output), hold
                                        +0.082 ns at the fast corner; 14 path groups fell by
                                        more than 50 ps against ``rel15``, the most
@@ -401,13 +418,15 @@ A metal-only change takes these steps on the final database:
 4. Sign off with ``[frozen]`` keeping ``base_layers`` and the placement against the release's
    final database.
 
-9. Package of release 2.2
-=========================
+9. Package of release 2.2.1
+===========================
 
-Release 2.2 is a full-layer revision, so none of its spares is used: its spare list carries no
-``used_for`` column, and release 2.1's function is part of its RTL. Its chains are stitched afresh
-(section 4.1), so the tester program takes release 2.2's chain list. The package comes from its
-release run ``rel20``, written from a checkout of ``4f04fc2`` without changes on ``rel20``'s
-build (``make handoff HANDOFF_RUN=rel20 LAYOUT_COMMIT=4f04fc2``, 29 of 29 files in the manifest,
-every view and copy given commit ``4f04fc2``), with the slow and fast timing models built on
-their corner's SPEF. Its pad list equals release 2.1's.
+Release 2.2.1, like release 2.2, is a full-layer revision, so none of its spares is used: its
+spare list carries no ``used_for`` column, and release 2.1's function is part of its RTL. Its
+chains are release 2.2's (section 4.1). The package comes from its release run ``rel21``, written
+from a checkout of ``5199d12`` without changes on ``rel21``'s build (``make handoff
+HANDOFF_RUN=rel21 LAYOUT_COMMIT=5199d12``, 29 of 29 files in the manifest, every view and copy
+given commit ``5199d12``), with the slow and fast timing models built on their corner's SPEF. Its
+pad list equals release 2.1's. Against release 2.2's package, the netlists, LEF, constraints, pin
+list, spare list and scan logs are equal byte for byte; the GDS, DEF, SPEFs, timing models, IR
+maps and BIST logs differ.

@@ -26,7 +26,7 @@ V22_RUNS    := +test=coder_stall
 V22_ORFS_OUT := $(V22_BUILD)/orfs/results/ihp-sg13g2/$(DESIGN)/base
 V22_FINAL    := $(V22_BUILD)/final.odb
 
-.PHONY: v22-src v22-outputs v22-early v22-signoff v22-margins v22-pins v22-checks v22-handoff v22-picture
+.PHONY: v22-src v22-outputs v22-early v22-signoff v22-margins v22-pins v22-checks v22-handoff v22-picture v22-pad-straps-picture
 
 $(V22_JSON): design.json eco/design.py eco/common_toml.py signoff/jbe_chip.toml signoff/jbe_chip.common.toml \
         $(V22_PATCHES) $(RTL_FILES) $(wildcard tb/*)
@@ -112,3 +112,9 @@ v22-handoff: v22-outputs
 v22-picture: v22-outputs
 	klayout -zz -r flow/picture.py -rd def=$(V22_ORFS_OUT)/6_final.def -rd png=runs/$(V22_DESIGN)_routed.png \
 	    -rd size=1200 -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp -rd lefs="$(PICTURE_LEFS)" -rd mark=spare_
+
+# The south pad connections between the I/O supply pads and the ring, on
+# the top metals, after the PDN stage's TopMetal2 step (flow/pad_straps.tcl)
+v22-pad-straps-picture: v22-outputs
+	$(KLAYOUT_KIT) klayout -zz -r flow/pad_straps_picture.py -rd gds=$(V22_BUILD)/$(DESIGN).gds \
+	    -rd png=runs/$(V22_DESIGN)_pad_straps.png -rd layer_properties=$(PLATFORM_DIR)/sg13g2.lyp

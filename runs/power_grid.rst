@@ -72,9 +72,9 @@ TopMetal2 straps over the pads and fillers, one or two to each cell
 (8.33 um wide over a 50 um filler). Each strap
 needs a via stack from TopMetal2 to its ring side on Metal5. Where a
 TopMetal1 core strap of the other net crosses the ring under the
-strap's end, the stack cannot be placed; the generator then slides the
-strap along the rail to an unblocked place or, finding none, leaves it
-with its via to the pad rail alone. Such a strap carries no current.
+strap's end, the stack cannot be placed, and the generator leaves some
+straps, moved along the rail or not, with their via to the pad rail
+alone. Such a strap carries no current.
 
 The PDN stage removes every TopMetal2 pad connection that has no via to
 a ring of its net, with its via, and then stops if any two TopMetal2
