@@ -85,9 +85,9 @@ at `4f04fc2`.
 - CI runs `make v22-pad-straps-bad-input` (the step stops on an added pair) and `make
   tm2-wide-test` (seven layouts, the south pair among them, each marked or not as the rule says).
 
-Nothing else of the layout changed: `rel21`'s placement, tree, routing and repair rounds gave
-`rel20`'s figures, and its netlists, LEF, constraints, pin list and spare list equal `rel20`'s byte
-for byte.
+Beside the grid, `rel21`'s placement, tree, routing and repair rounds gave `rel20`'s figures, and
+its netlists, LEF, constraints, pin list and spare list equal `rel20`'s byte for byte; the two GDS
+files were not compared shape by shape.
 
 ### Runs of 2.2.1
 
@@ -107,10 +107,9 @@ for byte.
   `rel21`'s build (`make handoff HANDOFF_RUN=rel21 LAYOUT_COMMIT=5199d12`, 29 of 29 files, every
   view and copy given commit `5199d12`; `runs/handoff/` holds its manifest, pin list and spare
   list).
-- A rehearsal of `.ci/run` in a fresh clone of `38e581d`, with a minimal environment and a HOME that
-  does not exist, on eight threads at low priority beside `rel21`, exited 0 in 533 s. One of
-  `5199d12` had stopped at `make tm2-wide-test`, whose report path KLayout took as relative to the
-  layout's folder; `38e581d` makes it absolute.
+- Rehearsals of `.ci/run` in fresh clones, with a minimal environment and a HOME that does not
+  exist, on eight threads at low priority: `38e581d` beside `rel21` exited 0 in 533 s, and
+  `fb8589e`, the records commit, exited 0 in 624 s.
 
 ## Release 2.2
 
@@ -343,10 +342,9 @@ lock,design,bench` on release 1.1's source, makes release 2.2's copy (`make v22-
 placement) and the floorplan and density check (`make v22-fpcheck`). After the placement it runs
 `make v22-pad-straps-bad-input` (the PDN stage's TopMetal2 step must stop on a grid with an added
 pair under the spacing) and `make tm2-wide-test` (the own TopMetal2 deck on seven two-line
-layouts). A rehearsal of `.ci/run` in a fresh clone of `38e581d`, with a minimal environment and a
-HOME that does not exist, on eight threads at low priority beside the release run `rel21`, exited 0
-in 533 s. Later commits change documents, run records, the hand-off records and a comment of
-`checks/tm2_wide.drc`.
+layouts). A rehearsal of `.ci/run` in a fresh clone of `fb8589e`, with a minimal environment and a
+HOME that does not exist, on eight threads at low priority, exited 0 in 624 s. Later commits change
+documents only.
 
 | Command | Result |
 |---|---|
